@@ -1,0 +1,526 @@
+// Variant selector
+
+module wme_selector
+  import wme_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+
+  input  logic        pkt_valid,
+  input  logic [7:0]  pkt_data,
+  input  logic [7:0]  pkt_pos,
+  input  logic        pkt_start,
+  input  logic        pkt_last,
+  input  logic [2:0]  pkt_class,
+  input  logic        pkt_pusi,
+  input  logic        pkt_payload,
+  input  logic [3:0]  pkt_cc,
+  input  logic        pkt_gap,
+
+  input  logic        rbsp_valid,
+  input  logic [7:0]  rbsp_data,
+  input  logic        rbsp_half,
+  input  logic        rbsp_first,
+  input  logic        rbsp_end,
+
+  input  logic        hdr_valid,
+  input  logic        hdr_half,
+  input  logic        hdr_ok,
+  input  logic [9:0]  hdr_mb_end,
+  input  logic [9:0]  hdr_end,
+
+  output logic        buf_wr_req,
+  output logic [8:0]  buf_wr_addr,
+  output logic [31:0] buf_wr_data,
+
+  output logic        mark_req,
+  output logic [6:0]  mark_index,
+  input  logic        mark_ack,
+  input  logic        mark_bit,
+
+  output logic        rw_start,
+  output logic        rw_abort,
+  output logic        rw_half,
+  output logic [15:0] rw_address,
+  output logic [10:0] rw_rbsp_len,
+  output logic [9:0]  rw_ep_total,
+  output logic [9:0]  rw_mb_end,
+  output logic [9:0]  rw_hdr_end,
+  input  logic        slice_ready,
+
+  output logic [STATUS_BITS-1:0] status,
+  output logic        ev_spliced,
+  output logic        ev_dropped,
+  output logic        ev_invalid,
+  output logic        ev_truncated,
+  output logic        ev_early,
+  output logic        ev_late,
+  output logic        ev_fallback,
+  output logic        busy
+);
+
+  localparam logic [1:0] PHASE_IDLE   = 2'd0;
+  localparam logic [1:0] PHASE_FIELDS = 2'd1;
+  localparam logic [1:0] PHASE_SELECT = 2'd2;
+  localparam logic [1:0] PHASE_DONE   = 2'd3;
+
+  localparam logic [10:0] RBSP_LIMIT = 11'd1024;
+
+  // ---------------------------------------------------------------------------
+  // Half state
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  have;
+  logic [1:0]  bad;
+  logic [1:0]  complete;
+  logic [1:0]  dropping;
+  logic [1:0]  hdr_got;
+  logic [1:0]  hdr_good;
+  logic [9:0]  mb_end    [2];
+  logic [9:0]  header_end[2];
+  logic [10:0] length    [2];
+  logic [9:0]  ep_count  [2];
+  logic [1:0]  zero_run  [2];
+  logic [23:0] packer    [2];
+  logic [3:0]  last_cc   [2];
+  logic [1:0]  gap;
+
+  logic        reading;
+  logic        ready_seen;
+  logic        reading_now;
+
+  // ---------------------------------------------------------------------------
+  // RBSP byte steering
+  // ---------------------------------------------------------------------------
+
+  logic        take;
+  logic        half;
+  logic        early_hit;
+  logic        early_event;
+  logic        restart;
+  logic        store;
+  logic        overflow;
+  logic        finish;
+  logic [10:0] length_now;
+  logic [10:0] length_next;
+  logic [1:0]  byte_slot;
+  logic [23:0] packer_next;
+  logic        emit_full;
+  logic        emit_part;
+  logic [1:0]  zero_next;
+  logic        ep_add;
+
+  assign take = run & (rbsp_valid | rbsp_end);
+  assign half = rbsp_half;
+
+  // Bytes for the half that the rewriter reads are dropped, and the new variant
+  // of that half is invalid.
+  assign reading_now = reading & !(ready_seen & !slice_ready);
+  assign early_hit   = rbsp_valid & reading_now & (rw_half == half) & (rbsp_first | !dropping[half]);
+  assign early_event = run & early_hit;
+
+  assign restart  = rbsp_valid & rbsp_first & !early_hit;
+  assign store    = rbsp_valid & !early_hit
+                  & (rbsp_first | (!dropping[half] & have[half] & !bad[half]
+                                   & (length[half] != RBSP_LIMIT)));
+  assign overflow = rbsp_valid & !rbsp_first & !early_hit & !dropping[half] & have[half]
+                  & (length[half] == RBSP_LIMIT);
+
+  assign length_now  = rbsp_first ? 11'd0 : length[half];
+  assign byte_slot   = length_now[1:0];
+  assign length_next = length_now + 11'd1;
+
+  always_comb begin
+    packer_next = rbsp_first ? 24'd0 : packer[half];
+    case (byte_slot)
+      2'd0: packer_next = {rbsp_data, 16'd0};
+      2'd1: packer_next[15:8] = rbsp_data;
+      2'd2: packer_next[7:0] = rbsp_data;
+      default: begin
+      end
+    endcase
+  end
+
+  // pack four bytes a word, pad the last one with zeros
+  assign finish    = rbsp_end & !early_hit
+                   & (restart | (have[half] & !bad[half] & !dropping[half]));
+  assign emit_full = store & (byte_slot == 2'd3);
+  assign emit_part = finish & (store ? (length_next[1:0] != 2'd0) : (length[half][1:0] != 2'd0));
+
+  // count emulation prevention by the insertion rule, after the header byte
+  always_comb begin
+    ep_add    = 1'b0;
+    zero_next = 2'd0;
+    if ((zero_run[half] == 2'd2) & (rbsp_data <= 8'h03)) begin
+      ep_add    = 1'b1;
+      zero_next = (rbsp_data == 8'h00) ? 2'd1 : 2'd0;
+    end else if (rbsp_data == 8'h00) begin
+      zero_next = (zero_run[half] == 2'd2) ? 2'd2 : zero_run[half] + 2'd1;
+    end
+  end
+
+  logic        wr_pending;
+  logic [8:0]  wr_addr;
+  logic [31:0] wr_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_pending <= 1'b0;
+      wr_addr    <= 9'd0;
+      wr_data    <= 32'd0;
+    end else if (run) begin
+      wr_pending <= take & (emit_full | emit_part);
+      if (take & emit_full) begin
+        wr_addr <= {half, length_now[9:2]};
+        wr_data <= {packer[half], rbsp_data};
+      end else if (take & emit_part) begin
+        wr_addr <= {half, store ? length_now[9:2] : length[half][9:2]};
+        wr_data <= {store ? packer_next : packer[half], 8'd0};
+      end
+    end
+  end
+
+  assign buf_wr_req  = wr_pending & run;
+  assign buf_wr_addr = wr_addr;
+  assign buf_wr_data = wr_data;
+
+  // ---------------------------------------------------------------------------
+  // SPLICE run
+  // ---------------------------------------------------------------------------
+
+  logic [1:0]  phase;
+  logic [2:0]  field_index;
+  logic [15:0] segment;
+  logic [15:0] address;
+  logic [1:0]  segment_gap;
+  logic        second_seen;
+  logic        run_spliced;
+  logic        mark_wait;
+  logic        mark_got;
+  logic        mark_value;
+  logic [1:0]  result_wait;
+  logic [1:0]  invalid_due;
+  logic [1:0]  invalid_new;
+  logic [1:0]  result_in;
+  logic [1:0]  result_fine;
+  logic [1:0]  result_lost;
+  logic [1:0]  restart_half;
+
+  logic        splice_byte;
+  logic        run_begin;
+  logic        run_second;
+  logic        field_byte;
+  logic        fields_done;
+  logic        undecided;
+  logic        abort_truncated;
+  logic        abort_late;
+  logic        drop_late;
+  logic        decide;
+
+  logic [1:0]  fine;
+  logic [1:0]  usable;
+  logic [1:0]  waiting;
+  logic        choose_b;
+  logic        use_half;
+  logic        use_ok;
+  logic        select_ready;
+  logic        use_fallback;
+
+  assign splice_byte = run & pkt_valid & (pkt_class == CLASS_SPLICE);
+  assign run_begin   = splice_byte & pkt_start & pkt_pusi;
+  assign run_second  = splice_byte & pkt_start & !pkt_pusi & !second_seen & (phase != PHASE_IDLE);
+  assign field_byte  = splice_byte & pkt_payload & (phase == PHASE_FIELDS);
+  assign fields_done = field_byte & (field_index == 3'd4);
+
+  assign undecided       = (phase == PHASE_FIELDS) | (phase == PHASE_SELECT);
+  assign abort_truncated = run_begin & reading_now & slice_ready;
+  assign abort_late      = (run_begin & reading_now & !slice_ready)
+                         | (run_second & run_spliced & !slice_ready);
+  assign drop_late       = (run_begin | run_second) & undecided;
+
+  // half condition at the selection
+  assign fine[0]    = have[0] & !bad[0] & complete[0] & hdr_got[0] & hdr_good[0];
+  assign fine[1]    = have[1] & !bad[1] & complete[1] & hdr_got[1] & hdr_good[1];
+  assign usable     = fine & ~segment_gap;
+  assign waiting[0] = have[0] & !bad[0] & !hdr_got[0];
+  assign waiting[1] = have[1] & !bad[1] & !hdr_got[1];
+
+  // selection term
+  assign choose_b     = mark_value;
+  assign use_half     = choose_b;
+  assign use_ok       = usable[use_half];
+  assign select_ready = !waiting[use_half];
+  assign use_fallback = 1'b0;
+
+  assign decide = run & (phase == PHASE_SELECT) & mark_got & select_ready & !drop_late;
+
+  // A decoder result that is still due for the other half is awaited after the
+  // selection, so that its variant is not counted invalid only for being slow.
+  assign restart_half[0] = restart & !half;
+  assign restart_half[1] = restart & half;
+  assign result_in[0]    = hdr_valid & !hdr_half;
+  assign result_in[1]    = hdr_valid & hdr_half;
+  assign result_fine     = have & ~bad & complete & {hdr_ok, hdr_ok};
+  assign result_lost     = result_wait & (restart_half | {2{run_begin | run_second}});
+
+  always_comb begin
+    invalid_new = 2'b00;
+    if (decide) begin
+      invalid_new = (~fine & ~waiting) | (waiting & result_in & ~result_fine);
+    end
+    invalid_new = invalid_new | result_lost
+                | (result_wait & ~result_lost & result_in & ~result_fine);
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase           <= PHASE_IDLE;
+      field_index     <= 3'd0;
+      segment         <= 16'd0;
+      address         <= 16'd0;
+      segment_gap     <= 2'b00;
+      second_seen     <= 1'b0;
+      run_spliced     <= 1'b0;
+      result_wait     <= 2'b00;
+      invalid_due     <= 2'b00;
+      status          <= '0;
+      rw_start        <= 1'b0;
+      rw_abort        <= 1'b0;
+      rw_half         <= 1'b0;
+      rw_address      <= 16'd0;
+      rw_rbsp_len     <= 11'd0;
+      rw_ep_total     <= 10'd0;
+      rw_mb_end       <= 10'd0;
+      rw_hdr_end      <= 10'd0;
+      reading         <= 1'b0;
+      ready_seen      <= 1'b0;
+      mark_index      <= 7'd0;
+    end else if (run) begin
+      rw_start        <= decide & use_ok;
+      rw_abort        <= abort_truncated | abort_late;
+      invalid_due     <= (invalid_due & (invalid_due - 2'd1)) | invalid_new;
+
+      // start a run, or close the decision at its second packet
+      if (run_begin) begin
+        phase       <= PHASE_FIELDS;
+        field_index <= 3'd0;
+        second_seen <= 1'b0;
+        run_spliced <= 1'b0;
+      end else if (run_second) begin
+        second_seen <= 1'b1;
+        if (undecided) begin
+          phase <= PHASE_DONE;
+        end
+      end
+
+      // read the splice fields
+      if (field_byte) begin
+        field_index <= field_index + 3'd1;
+        case (field_index)
+          3'd0: segment[15:8] <= pkt_data;
+          3'd1: segment[7:0]  <= pkt_data;
+          3'd2: address[15:8] <= pkt_data;
+          3'd3: address[7:0]  <= pkt_data;
+          default: begin
+          end
+        endcase
+      end
+
+      if (fields_done) begin
+        phase          <= PHASE_SELECT;
+        mark_index     <= segment[6:0];
+        segment_gap[0] <= gap[0] | (pkt_data[7:4] != last_cc[0]);
+        segment_gap[1] <= gap[1] | (pkt_data[3:0] != last_cc[1]);
+      end
+
+      // settle results that came after the selection
+      for (int h = 0; h < 2; h++) begin
+        if (result_wait[h] & (result_lost[h] | result_in[h])) begin
+          result_wait[h] <= 1'b0;
+          if (!result_lost[h]) begin
+            status[2 + h] <= result_fine[h];
+          end
+        end
+      end
+
+      // select and hand the half to the rewriter
+      if (decide) begin
+        result_wait <= waiting & ~result_in;
+        phase       <= PHASE_DONE;
+        run_spliced <= use_ok;
+        status      <= {segment, segment_gap, fine | (waiting & result_in & result_fine), use_ok, use_half};
+        if (use_ok) begin
+          rw_half     <= use_half;
+          rw_address  <= address;
+          rw_rbsp_len <= length[use_half];
+          rw_ep_total <= ep_count[use_half];
+          rw_mb_end   <= mb_end[use_half];
+          rw_hdr_end  <= header_end[use_half];
+        end
+      end else if (drop_late) begin
+        status <= {segment, segment_gap[1], segment_gap[0], fine[1], fine[0], 1'b0, use_half};
+      end
+
+      // follow the slice until the rewriter lets it go
+      if (decide & use_ok) begin
+        reading    <= 1'b1;
+        ready_seen <= 1'b0;
+      end else if (abort_truncated | abort_late | (reading & ready_seen & !slice_ready)) begin
+        reading    <= 1'b0;
+        ready_seen <= 1'b0;
+      end else if (reading & slice_ready) begin
+        ready_seen <= 1'b1;
+      end
+    end
+  end
+
+  // mark lookup, answered whatever run is
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mark_req   <= 1'b0;
+      mark_wait  <= 1'b0;
+      mark_got   <= 1'b0;
+      mark_value <= 1'b0;
+    end else begin
+      mark_req <= fields_done;
+
+      if (fields_done) begin
+        mark_wait <= 1'b1;
+        mark_got  <= 1'b0;
+      end else if (mark_ack) begin
+        mark_wait <= 1'b0;
+      end
+
+      if (mark_ack & mark_wait) begin
+        mark_got   <= 1'b1;
+        mark_value <= mark_bit;
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Half bookkeeping
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      have     <= 2'b00;
+      bad      <= 2'b00;
+      complete <= 2'b00;
+      dropping <= 2'b00;
+      hdr_got  <= 2'b00;
+      hdr_good <= 2'b00;
+      gap      <= 2'b00;
+      for (int h = 0; h < 2; h++) begin
+        mb_end[h]     <= 10'd0;
+        header_end[h] <= 10'd0;
+        length[h]     <= 11'd0;
+        ep_count[h]   <= 10'd0;
+        zero_run[h]   <= 2'd0;
+        packer[h]     <= 24'd0;
+        last_cc[h]    <= 4'd0;
+      end
+    end else if (run) begin
+      // decoder results for the latest slice of a half
+      if (hdr_valid) begin
+        hdr_got[hdr_half]    <= 1'b1;
+        hdr_good[hdr_half]   <= hdr_ok;
+        mb_end[hdr_half]     <= hdr_mb_end;
+        header_end[hdr_half] <= hdr_end;
+      end
+
+      // continuity of the variant packets
+      if (pkt_valid & (pkt_pos == 8'd4) & ((pkt_class == CLASS_A) | (pkt_class == CLASS_B))) begin
+        last_cc[pkt_class[0]] <= pkt_cc;
+        gap[pkt_class[0]]     <= !pkt_pusi & (gap[pkt_class[0]] | pkt_gap);
+      end
+
+      // a selection uses up both halves
+      if (decide) begin
+        have <= have & waiting & ~result_in;
+      end else if (drop_late) begin
+        have <= 2'b00;
+      end
+
+      for (int h = 0; h < 2; h++) begin
+        if (result_wait[h] & (result_lost[h] | result_in[h])) begin
+          have[h] <= 1'b0;
+        end
+      end
+
+      // RBSP bytes and ends
+      if (rbsp_valid & early_hit) begin
+        dropping[half] <= 1'b1;
+        bad[half]      <= 1'b1;
+        if (rbsp_first) begin
+          have[half]     <= 1'b1;
+          complete[half] <= 1'b0;
+          hdr_got[half]  <= 1'b0;
+        end
+      end else if (restart) begin
+        have[half]     <= 1'b1;
+        bad[half]      <= 1'b0;
+        dropping[half] <= 1'b0;
+        complete[half] <= 1'b0;
+        hdr_got[half]  <= 1'b0;
+        zero_run[half] <= 2'd0;
+        ep_count[half] <= 10'd0;
+      end
+
+      if (store) begin
+        length[half] <= length_next;
+        packer[half] <= packer_next;
+        if (!rbsp_first) begin
+          zero_run[half] <= zero_next;
+          ep_count[half] <= ep_count[half] + {9'd0, ep_add};
+        end
+      end
+
+      if (overflow) begin
+        bad[half] <= 1'b1;
+      end
+
+      if (rbsp_end) begin
+        if (finish) begin
+          complete[half] <= 1'b1;
+        end else begin
+          dropping[half] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Events
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_spliced   <= 1'b0;
+      ev_dropped   <= 1'b0;
+      ev_invalid   <= 1'b0;
+      ev_truncated <= 1'b0;
+      ev_early     <= 1'b0;
+      ev_late      <= 1'b0;
+      ev_fallback  <= 1'b0;
+    end else begin
+      ev_spliced   <= decide & use_ok;
+      ev_dropped   <= (decide & !use_ok) | (run & drop_late);
+      ev_invalid   <= run & (invalid_due != 2'b00);
+      ev_truncated <= run & abort_truncated;
+      ev_early     <= early_event;
+      ev_late      <= run & (abort_late | drop_late);
+      ev_fallback  <= decide & use_fallback;
+    end
+  end
+
+  assign busy = wr_pending | mark_req | mark_wait | (invalid_due != 2'b00) | rw_start | rw_abort
+              | ((phase == PHASE_SELECT) & mark_got & select_ready)
+              | ev_spliced | ev_dropped | ev_invalid | ev_truncated | ev_early | ev_late
+              | ev_fallback;
+
+  logic unused_inputs;
+  assign unused_inputs = ^{pkt_last};
+
+endmodule
