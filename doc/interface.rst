@@ -130,9 +130,10 @@ Address    Name        Access  Reset     Contents
 +0x3       PID_B       RW      1FFF      Bits 12:0 PID of variant B
 +0x4       PID_SPLICE  RW      1FFF      Bits 12:0 PID of the SPLICE runs
 +0x8       STATUS      RO/W1C  0         Bit 0 fallback flag (W1C, reads 0 in the base revision),
-                                         bit 1 last selected half (1 is B), bit 2 last segment
-                                         spliced, bits 4:3 last A and B valid, bits 6:5 last A and B
-                                         gap, bits 31:16 last segment number
+                                         bit 1 half used by the last segment, or selected when it was
+                                         dropped (1 is B), bit 2 last segment spliced, bit 3 A valid,
+                                         bit 4 B valid, bit 5 A gap, bit 6 B gap, bits 31:16 last
+                                         segment number. Written at each first SPLICE packet
 +0x9       SEGMENTS    RO/WC   0         Bits 15:0 segments spliced, bits 31:16 segments dropped
 +0xA       ERRORS0     RO/WC   0         Counts: bits 7:0 sync errors, 15:8 continuity gaps, 23:16
                                          parameter sets ignored, 31:24 FIFO overflows

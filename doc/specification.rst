@@ -66,6 +66,12 @@ accepted, as long as ``ts_out_ready`` has stayed high. Idle input cycles move
 through the pipeline as empty slots, so a packet always leaves completely
 even when the input stops after its last byte.
 
+The three header bytes of a packet must arrive without input gaps between
+them: once byte 0 is accepted, ``ts_in_valid`` stays high until byte 2 has
+been accepted. The lane classes a packet by its PID before byte 0 leaves, and
+with a fixed latency there is no room to wait for a late byte 2. A packet that
+breaks this rule is passed on as OTHER and counted as a sync error.
+
 The lane core between the two skid buffers advances in every cycle in which
 its run signal is high. The run signal is a register that is high while the
 output skid buffer has at least one free entry after the current cycle. When
@@ -122,11 +128,14 @@ Per-PID context
 ~~~~~~~~~~~~~~~
 
 The continuity counter and the PES parsing state of each class (MAIN, A, B,
-SPLICE) are held in two words of the context RAM. At each packet boundary the
-TS parser writes back the two words of the class that ended and reads the two
-words of the class that starts. These four port cycles are reserved and fall
-on fixed cycles after byte 187 and byte 2, so the parser never waits for the
-port.
+SPLICE) are held in two words of the context RAM. In the four run cycles after byte 2
+of a packet is taken from the ingress, the TS parser reads the two words of
+the packet's class and writes back the two words of the class before it.
+These four port cycles are reserved, so the parser never waits for the port.
+Back-to-back packets of one class keep their context in registers. Word 0
+holds the PID that the context belongs to, so a context saved under another
+PID value is taken as fresh, and every class starts fresh after reset. Only
+packets with a payload are checked and update the counter.
 
 PES headers
 ~~~~~~~~~~~
@@ -268,8 +277,15 @@ bytes, so writes need at most one port cycle in four. For each half it keeps:
 - the decoder's three results for the slice;
 - whether the half is complete and valid.
 
-A variant's half is restarted by the start of its PES packet. A variant is
-complete at the end of its NAL unit.
+A variant's half is restarted by the start of its PES packet, and only the
+first NAL unit after that start is stored. A variant is complete at the end of
+its NAL unit. The gap flag is cleared at the variant's PES start, so a gap on
+that first packet belongs to the segment before. The byte limits (the FIFO
+caps and the 1024-byte limit) count RBSP bytes including the NAL header byte,
+after trailing zeros are dropped.
+
+At every selection both halves are used up, whether the segment was spliced
+or dropped, so a stale variant is never spliced in a later segment.
 
 Selection
 ~~~~~~~~~
@@ -279,6 +295,11 @@ each half's gap flag also when the continuity counter in the fields differs
 from that of the last packet stored for the half, so that a lost last packet
 is charged to its own segment. It asks the hub for bit (segment number mod
 128) of the session mark. A bit of 0 selects A and a bit of 1 selects B.
+
+The selected half's decoder results may arrive until byte 0 of the second
+SPLICE packet. When they are still missing then, the segment is dropped and
+counted as late. A first SPLICE packet with fewer than five payload bytes is
+dropped and starts no run.
 
 In the base revision the segment is spliced when the selected half is valid,
 complete, supported and without a gap. Otherwise no slice is inserted, every
@@ -346,8 +367,9 @@ one. A gap in the input therefore stays a gap in the output.
 Outcomes of contract violations
 -------------------------------
 
-Every violation is counted in a per-lane register (see the interface
-description), and the lane keeps running.
+Every violation that the lane can tell apart is counted in a per-lane
+register (see the interface description), and the lane keeps running. A
+missing SPLICE run looks like a restarted variant and is not counted.
 
 ===========================================  ====================================================
 Violation                                    Outcome

@@ -1,0 +1,69 @@
+Design review
+=============
+
+The architecture plan was reviewed before design work by reviewers who had
+no part in it and had only the requirements and the plan. A second reading of
+the plan later added five cases (S1 to S5). Each row gives the failing case,
+its severity, what was changed, and the bench run or flow run that covers it.
+Bench runs are named by their ``+test`` plusarg.
+
+======  ===============================================  ========  ================================================  ============================
+Id      Failing case                                     Severity  Fix                                               Covered by
+======  ===============================================  ========  ================================================  ============================
+R1      A ring read cannot return its word within its    high      Posted reads: the next read frame to the hub      ``ring``
+        own frame, since the crossing and the                      returns the word with a ready bit, and requests
+        acknowledge take longer than the frame                     cross in order
+R2      A reset of one domain alone after an odd number  medium    Four-phase handshake that rests at zero, acts     ``resets``
+        of transfers replays or invents a write with a             only on a synchronized rising request, held
+        toggle handshake                                           registers without reset, each side sees the
+                                                                   other's reset state
+R3      rst_n between mark words 1 and 2 misaligns       medium    mark_first marks word 0, the hub restarts on it   ``resets``, ``marks``
+        every later mark                                           and drops a group that did not start with it
+R4      A lost last A packet is seen only at the next    high      The first SPLICE packet carries the last A and B  ``gaps``
+        segment, which then falls back wrongly                     continuity counters, and gap flags are kept per
+                                                                   segment in the base revision
+R5      With three lanes a shared macro row is wider     medium    The floorplan script picks one row per lane when  floorplan runs at 3, 4 and 5
+        than the core                                              a shared row does not fit                         lanes, floorplan check
+R6      One cycle of ts_out_ready low overwrites the     high      Two-entry skid buffers at both ends and one       ``stall`` runs
+        byte at the pin                                            lane-wide stall with hold registers for SRAM
+                                                                   data and the mark answer
+R7      The SRAMs' address and clock pins face a gap     low       Orientations chosen so that both pin edges face   floorplan check
+        that the placer fills with cells                           a band or a channel, halos and blocked gaps
+R8      The last SPLICE slot's stuffing depends on       high      The selector counts each variant's emulation      ``splice``
+        emulation-prevention bytes that are not known              prevention as it writes, a short pass at the
+        yet when that byte leaves                                  splice counts the rewritten header's, and the
+                                                                   slice starts in the second SPLICE packet (S3)
+R9      A High-profile SPS with explicit scaling lists   high      The specification derives the bound, the FIFO     ``workload``, ``params``
+        puts the decoder far behind the byte path                  holds 128 entries, scaling-list codes of one bit
+                                                                   are taken two a cycle, SPS and PPS decoding
+                                                                   stops after the last needed field
+R10     Ungated port registers arrive earlier than the   medium    The tree balances gated and ungated sinks to one  clock tree run
+        mean of mostly gated sinks                                 latency
+R11     PPS ids up to 255 with SPS and context need      medium    PPS ids 0 to 127 are stored, a higher id is       ``params``
+        more than 256 words                                        ignored and counted, and a slice naming it is
+                                                                   unsupported
+R12     Back-to-back packets of different PIDs need the  low       The TS parser runs three cycles behind the        ``params``
+        new context and the old write-back on one port             ingress, with four reserved port cycles at each
+                                                                   boundary
+S1      With a delay counted in accepted bytes, the      high      The lane pipeline moves every cycle and carries   ``idle``
+        last bytes before a pause never leave and the              empty slots, so a packet leaves completely, and
+        lane clock never stops                                     stored variants are not activity
+S2      A packet boundary inside an SPS leaves the       high      The NAL layer and the decoder keep their state    ``params``
+        decoder on the old class while the next                    for each class, and the FIFO entries carry their
+        packet's bytes are decoded                                 class
+S3      A 40-byte delay is too short to count the        high      The first SPLICE packet carries only the splice   ``splice``
+        emulation prevention of a long slice header                fields and is dropped, and the slice starts in
+                                                                   the second packet of the run
+S4      Back-to-back ring writes arrive faster than the  medium    Frames addressed to the hub start at least 10     ``ring``
+        four-phase handshake completes with wire delay             ring_clk cycles apart, and a frame that arrives
+                                                                   earlier is not acted on
+S5      An SPS of one-bit scaling-list codes is denser   high      Two one-bit codes are decoded in one cycle, and   ``params``
+        than the plan's worst case                                 the bound is derived from alternating one-bit and
+                                                                   three-bit codes
+======  ===============================================  ========  ================================================  ============================
+
+Two budget corrections came with the first review and are in the
+specification. A scan flop with asynchronous reset costs about 0.4 ns at the
+slow corner, so the tight loops use flops without reset where the reset
+value does not matter. Taps add about one point of utilization, so the core
+is sized from cells, taps and macros.
