@@ -362,7 +362,8 @@ Continuity counters on the MAIN PID are renumbered so that the output stays
 continuous. Each MAIN packet leaves with its own counter plus an offset
 modulo 16. The offset starts at 0 and grows by one for every inserted packet,
 and an inserted packet takes the counter of the MAIN packet before it plus
-one. A gap in the input therefore stays a gap in the output.
+one. A gap in the input therefore stays a gap in the output. An inserted
+packet before any MAIN packet has been seen takes the counter 0.
 
 Outcomes of contract violations
 -------------------------------
@@ -447,3 +448,69 @@ address is sampled at the rising edge and its data is valid shortly after the
 falling edge, so every macro output goes straight into a register at the next
 rising edge. The context RAM's port gives the TS parser its four reserved
 cycles at each packet boundary and the decoder every other cycle.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle (width to height) sized so that cells, taps and
+macros fill 45% of the core at the first placement. The floorplan script
+computes it from the synthesized cell area, with every flop counted as its
+scan twin and with the share of the rows that the taps take:
+
+.. math::
+
+   A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros} (1 - t)}{0.45 - t}
+
+where ``t`` is the taps' share of the free rows. The outline is fixed at RTL
+freeze from this figure and then kept.
+
+Each lane is a horizontal band that runs from its TS input pins on the west
+edge to its output pins on the east edge. The macros stand in two rows, one
+shared by lanes 0 and 1 and one by lanes 2 and 3. From west to east each row
+holds the two context RAMs, a central channel of about 200 um for the clock
+trunk, the resets, scan enable and the hub's lane links, and then the two
+slice buffers, with at least 60 um between neighbouring macros. The macros of
+lanes 0 and 2 are mirrored (MX) so that their port-0 pins face north into
+their own lane's band, and those of lanes 1 and 3 stand in R0 with their pins
+facing south. Halos cover both pin edges, and the gaps between macros are
+blocked for cells but left open for routing. A shared row needs about
+2.65 mm, which the four- and five-lane cores hold. With three lanes each lane
+has its own row, and with five lanes the fifth lane's row stands at the south
+edge. The hub sits at the centre of the north edge beside its pins.
+
+Power grid
+----------
+
+The grid is made of met1 rails, met4 vertical straps and met5 horizontal
+straps. Over each macro a macro grid takes met5 across its met4 supply pins
+(vccd1, vssd1). Signals use met1 to met4. The block is fed at both ends of
+every met5 strap on the west and east edges, where it meets the chip's core
+ring, and these points are the power sources at sign-off. The static drop is
+at most 3% on each rail at the workload's power with 5 mW for each active
+SRAM.
+
+Clock tree
+----------
+
+The tree for ``clk`` starts at the north pin. Its trunk runs down the central
+channels to one clock gate in the middle of each lane band, and each lane's
+gated tree reaches the lane's flops and both of its SRAMs. Most sinks sit
+behind the lane gates, while the ingress, mark and hub registers are on the
+free-running clock. Sign-off holds every port register within 0.5 ns of the
+mean arrival of all ``clk`` sinks, so the tree balances gated and ungated
+sinks to one latency.
+
+Timing budget
+-------------
+
+At the slow corner (ss, 1.60 V, 100 C) a cycle of 13.333 ns less 0.4 ns of
+setup uncertainty and 5% of late derate leaves about 11.7 ns for clock to
+output, logic, wire and setup. A scan flop with an asynchronous reset costs
+about 0.4 ns of this more than one without, so the registers of the tight
+loops have no reset where their reset value does not matter. Port budgets
+count from the mean clock arrival at the registers: an input with 4.7 ns
+outside delay leaves about 8.2 ns to its pin register, and an output with
+6.0 ns leaves about 6.9 ns from its register. Hold is met at
+ff_n40C_1v95 with 50 ps of uncertainty. The SRAMs have a typical-corner
+Liberty only, so their timing carries a 10% derate, and every figure that
+rests on them is an estimate.

@@ -541,7 +541,7 @@ class Lane:
         self.sps_history = {}
         self.insertion = None
         self.offset = 0
-        self.last_main_cc = 0
+        self.last_main_cc = 15
         self.counts = {name: 0 for name in (
             "sync", "gaps", "ignored", "overflows", "spliced", "dropped",
             "invalid", "truncated", "early", "late")}
