@@ -225,6 +225,13 @@ Slice header
     PPS has entropy_coding_mode_flag set and one slice group, the header ends
     within the first 64 bytes, and every cabac_alignment_one_bit is 1.
 
+A parameter set is stored as soon as its last needed field is decoded, so
+that a slice in the next packet can use a PPS that ended its packet. The
+stored flags of the 128 PPS and 32 SPS entries are registers cleared by
+reset, because the SRAM holds no known value after power-up. A set that is
+ignored leaves an older entry with the same id in place. A slice's results
+are given at the end of its NAL unit, or at its 64th byte.
+
 FIFO bound
 ~~~~~~~~~~
 

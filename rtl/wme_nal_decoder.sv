@@ -1,0 +1,1262 @@
+// Element decoder and syntax sequencer
+
+module wme_nal_decoder
+  import wme_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+
+  // FIFO head
+  input  logic        head_valid,
+  input  logic [7:0]  head_data,
+  input  logic [1:0]  head_bank,
+  input  logic        head_first,
+  input  logic        head_last,
+  input  logic        head_empty,
+  output logic        take,
+
+  // context RAM, client b
+  output logic        ctx_req,
+  output logic        ctx_we,
+  output logic [7:0]  ctx_addr,
+  output logic [31:0] ctx_wdata,
+  input  logic        ctx_gnt,
+  input  logic [31:0] ctx_rdata,
+  input  logic        ctx_rvalid,
+
+  // slice results
+  output logic        hdr_valid,
+  output logic        hdr_half,
+  output logic        hdr_ok,
+  output logic [9:0]  hdr_mb_end,
+  output logic [9:0]  hdr_end,
+
+  output logic        ev_ps_ignored,
+  output logic        busy
+);
+
+  // syntax elements
+  localparam logic [6:0] E_START         = 7'd0;
+  localparam logic [6:0] E_HEADER        = 7'd1;
+  localparam logic [6:0] E_DONE          = 7'd2;
+  localparam logic [6:0] E_FAIL          = 7'd3;
+  localparam logic [6:0] S_PROFILE       = 7'd4;
+  localparam logic [6:0] S_CONSTRAINT    = 7'd5;
+  localparam logic [6:0] S_LEVEL         = 7'd6;
+  localparam logic [6:0] S_ID            = 7'd7;
+  localparam logic [6:0] S_CHROMA        = 7'd8;
+  localparam logic [6:0] S_SEPARATE      = 7'd9;
+  localparam logic [6:0] S_DEPTH_LUMA    = 7'd10;
+  localparam logic [6:0] S_DEPTH_CHROMA  = 7'd11;
+  localparam logic [6:0] S_BYPASS        = 7'd12;
+  localparam logic [6:0] S_MATRIX        = 7'd13;
+  localparam logic [6:0] S_LIST          = 7'd14;
+  localparam logic [6:0] S_DELTA         = 7'd15;
+  localparam logic [6:0] S_FRAME_NUM     = 7'd16;
+  localparam logic [6:0] S_POC_TYPE      = 7'd17;
+  localparam logic [6:0] S_POC_LSB       = 7'd18;
+  localparam logic [6:0] S_DELTA_ZERO    = 7'd19;
+  localparam logic [6:0] S_OFFSET_NONREF = 7'd20;
+  localparam logic [6:0] S_OFFSET_FIELD  = 7'd21;
+  localparam logic [6:0] S_CYCLE         = 7'd22;
+  localparam logic [6:0] S_OFFSET_REF    = 7'd23;
+  localparam logic [6:0] S_MAX_REFS      = 7'd24;
+  localparam logic [6:0] S_GAPS          = 7'd25;
+  localparam logic [6:0] S_WIDTH         = 7'd26;
+  localparam logic [6:0] S_HEIGHT        = 7'd27;
+  localparam logic [6:0] S_FRAME_MBS     = 7'd28;
+  localparam logic [6:0] P_ID            = 7'd32;
+  localparam logic [6:0] P_SPS_ID        = 7'd33;
+  localparam logic [6:0] P_ENTROPY       = 7'd34;
+  localparam logic [6:0] P_BOTTOM        = 7'd35;
+  localparam logic [6:0] P_GROUPS        = 7'd36;
+  localparam logic [6:0] P_L0            = 7'd37;
+  localparam logic [6:0] P_L1            = 7'd38;
+  localparam logic [6:0] P_WP            = 7'd39;
+  localparam logic [6:0] P_WBI           = 7'd40;
+  localparam logic [6:0] P_QP            = 7'd41;
+  localparam logic [6:0] P_QS            = 7'd42;
+  localparam logic [6:0] P_CHROMA_QP     = 7'd43;
+  localparam logic [6:0] P_DEBLOCK       = 7'd44;
+  localparam logic [6:0] P_CONSTRAINED   = 7'd45;
+  localparam logic [6:0] P_REDUNDANT     = 7'd46;
+  localparam logic [6:0] H_FIRST_MB      = 7'd48;
+  localparam logic [6:0] H_TYPE          = 7'd49;
+  localparam logic [6:0] H_PPS_ID        = 7'd50;
+  localparam logic [6:0] H_FETCH         = 7'd51;
+  localparam logic [6:0] H_COLOUR        = 7'd52;
+  localparam logic [6:0] H_FRAME_NUM     = 7'd53;
+  localparam logic [6:0] H_FIELD         = 7'd54;
+  localparam logic [6:0] H_BOTTOM        = 7'd55;
+  localparam logic [6:0] H_IDR_ID        = 7'd56;
+  localparam logic [6:0] H_POC_LSB       = 7'd57;
+  localparam logic [6:0] H_POC_BOTTOM    = 7'd58;
+  localparam logic [6:0] H_POC_DELTA0    = 7'd59;
+  localparam logic [6:0] H_POC_DELTA1    = 7'd60;
+  localparam logic [6:0] H_REDUNDANT     = 7'd61;
+  localparam logic [6:0] H_DIRECT        = 7'd62;
+  localparam logic [6:0] H_OVERRIDE      = 7'd63;
+  localparam logic [6:0] H_NUM_L0        = 7'd64;
+  localparam logic [6:0] H_NUM_L1        = 7'd65;
+  localparam logic [6:0] H_MOD_FLAG0     = 7'd66;
+  localparam logic [6:0] H_MOD_IDC0      = 7'd67;
+  localparam logic [6:0] H_MOD_ARG0      = 7'd68;
+  localparam logic [6:0] H_MOD_FLAG1     = 7'd69;
+  localparam logic [6:0] H_MOD_IDC1      = 7'd70;
+  localparam logic [6:0] H_MOD_ARG1      = 7'd71;
+  localparam logic [6:0] W_LUMA_DENOM    = 7'd72;
+  localparam logic [6:0] W_CHROMA_DENOM  = 7'd73;
+  localparam logic [6:0] W_LUMA_FLAG     = 7'd74;
+  localparam logic [6:0] W_LUMA_WEIGHT   = 7'd75;
+  localparam logic [6:0] W_LUMA_OFFSET   = 7'd76;
+  localparam logic [6:0] W_CHROMA_FLAG   = 7'd77;
+  localparam logic [6:0] W_CHROMA_WEIGHT = 7'd78;
+  localparam logic [6:0] W_CHROMA_OFFSET = 7'd79;
+  localparam logic [6:0] M_NO_OUTPUT     = 7'd80;
+  localparam logic [6:0] M_LONG_TERM     = 7'd81;
+  localparam logic [6:0] M_ADAPTIVE      = 7'd82;
+  localparam logic [6:0] M_OP            = 7'd83;
+  localparam logic [6:0] M_DIFF          = 7'd84;
+  localparam logic [6:0] M_LT_NUM        = 7'd85;
+  localparam logic [6:0] M_LT_IDX        = 7'd86;
+  localparam logic [6:0] M_MAX_IDX       = 7'd87;
+  localparam logic [6:0] H_CABAC_INIT    = 7'd88;
+  localparam logic [6:0] H_QP_DELTA      = 7'd89;
+  localparam logic [6:0] H_SP_SWITCH     = 7'd90;
+  localparam logic [6:0] H_QS_DELTA      = 7'd91;
+  localparam logic [6:0] H_DEBLOCK_IDC   = 7'd92;
+  localparam logic [6:0] H_ALPHA         = 7'd93;
+  localparam logic [6:0] H_BETA          = 7'd94;
+  localparam logic [6:0] H_ALIGN         = 7'd95;
+
+  // element codings
+  localparam logic [1:0] CODE_NONE  = 2'd0;
+  localparam logic [1:0] CODE_FIXED = 2'd1;
+  localparam logic [1:0] CODE_GOLOMB = 2'd2;
+
+  // slice types after the modulo 5
+  localparam logic [2:0] TYPE_P  = 3'd0;
+  localparam logic [2:0] TYPE_B  = 3'd1;
+  localparam logic [2:0] TYPE_I  = 3'd2;
+  localparam logic [2:0] TYPE_SP = 3'd3;
+  localparam logic [2:0] TYPE_SI = 3'd4;
+
+  // control modes
+  localparam logic [1:0] MODE_RUN     = 2'd0;
+  localparam logic [1:0] MODE_SAVE    = 2'd1;
+  localparam logic [1:0] MODE_RESTORE = 2'd2;
+
+  // parameter-set fetch
+  localparam logic [2:0] FETCH_IDLE     = 3'd0;
+  localparam logic [2:0] FETCH_PPS      = 3'd1;
+  localparam logic [2:0] FETCH_PPS_WAIT = 3'd2;
+  localparam logic [2:0] FETCH_SPS      = 3'd3;
+  localparam logic [2:0] FETCH_SPS_WAIT = 3'd4;
+
+  localparam int IMAGE_WORDS = 7;
+  localparam int IMAGE_PAD   = 28;
+
+  // decoder state of the current class, saved and restored as one image
+  logic [39:0] window;
+  logic [5:0]  fill;
+  logic [6:0]  loaded;
+  logic        ended;
+  logic [6:0]  element;
+  logic [15:0] value;
+  logic [3:0]  value_zeros;
+  logic [7:0]  count;
+  logic [3:0]  list;
+  logic [7:0]  last_scale;
+  logic        scale_end;
+  logic        failed;
+  logic        stopped;
+  logic        cut;
+  logic        is_sps;
+  logic        is_pps;
+  logic        high;
+  logic [6:0]  ps_id;
+  logic [25:0] pword;
+  logic [15:0] sword;
+  logic [2:0]  slice_type;
+  logic        field_pic;
+  logic        ref_idc;
+  logic        idr;
+  logic [5:0]  refs_l0;
+  logic [5:0]  refs_l1;
+  logic [9:0]  mb_end;
+  logic [9:0]  hdr_pos;
+  logic        fetched;
+
+  logic [39:0] window_next;
+  logic [5:0]  fill_next;
+  logic [6:0]  loaded_next;
+  logic        ended_next;
+  logic [6:0]  element_next;
+  logic [15:0] value_next;
+  logic [3:0]  value_zeros_next;
+  logic [7:0]  count_next;
+  logic [3:0]  list_next;
+  logic [7:0]  last_scale_next;
+  logic        scale_end_next;
+  logic        failed_next;
+  logic        stopped_next;
+  logic        cut_next;
+  logic        is_sps_next;
+  logic        is_pps_next;
+  logic        high_next;
+  logic [6:0]  ps_id_next;
+  logic [25:0] pword_next;
+  logic [15:0] sword_next;
+  logic [2:0]  slice_type_next;
+  logic        field_pic_next;
+  logic        ref_idc_next;
+  logic        idr_next;
+  logic [5:0]  refs_l0_next;
+  logic [5:0]  refs_l1_next;
+  logic [9:0]  mb_end_next;
+  logic [9:0]  hdr_pos_next;
+  logic        fetched_next;
+
+  logic [32*IMAGE_WORDS-1:0] image;
+  logic [32*IMAGE_WORDS-1:0] image_restored;
+  logic [IMAGE_PAD-1:0]      unused_image;
+
+  assign image = {window, fill, loaded, ended, element, value, value_zeros, count, list,
+                  last_scale, scale_end, failed, stopped, cut, is_sps, is_pps, high, ps_id, pword,
+                  sword, slice_type, field_pic, ref_idc, idr, refs_l0, refs_l1, mb_end, hdr_pos,
+                  fetched, {IMAGE_PAD{1'b0}}};
+
+  // control registers
+  logic [1:0]  bank;
+  logic [1:0]  bank_new;
+  logic        active;
+  logic [2:0]  saved;
+  logic [1:0]  mode;
+  logic [2:0]  issue_index;
+  logic [2:0]  return_index;
+  logic [2:0]  fetch;
+  logic [127:0] pps_stored;
+  logic [31:0]  sps_stored;
+  logic         pps_known;
+  logic         sps_known;
+
+  // Stored flags live in flops because the SRAM holds garbage after power-up.
+  assign pps_known = pps_stored[ps_id];
+  assign sps_known = sps_stored[ctx_rdata[5:1]];
+
+  // stored fields in use
+  logic [1:0] chroma_format;
+  logic       separate_planes;
+  logic [3:0] frame_num_minus4;
+  logic [1:0] poc_type;
+  logic [3:0] poc_lsb_minus4;
+  logic       poc_always_zero;
+  logic       frame_mbs_only;
+  logic       chroma_array;
+  logic       bottom_present;
+  logic       weighted_pred;
+  logic [1:0] weighted_bipred;
+  logic       deblocking_present;
+  logic       redundant_present;
+  logic       type_b;
+  logic       type_p;
+  logic       type_i;
+
+  assign chroma_format      = sword[2:1];
+  assign separate_planes    = sword[3];
+  assign frame_num_minus4   = sword[7:4];
+  assign poc_type           = sword[9:8];
+  assign poc_lsb_minus4     = sword[13:10];
+  assign poc_always_zero    = sword[14];
+  assign frame_mbs_only     = sword[15];
+  assign chroma_array       = (chroma_format != 2'd0) & !separate_planes;
+  assign bottom_present     = pword[7];
+  assign weighted_pred      = pword[21];
+  assign weighted_bipred    = pword[23:22];
+  assign deblocking_present = pword[24];
+  assign redundant_present  = pword[25];
+  assign type_b             = (slice_type == TYPE_B);
+  assign type_p             = (slice_type == TYPE_P) | (slice_type == TYPE_SP);
+  assign type_i             = (slice_type == TYPE_I) | (slice_type == TYPE_SI);
+
+  // value tests on the previous element
+  logic       value_small;
+  logic [3:0] value_low;
+  logic       over_4;
+  logic       over_10;
+  logic       over_13;
+  logic       over_32;
+  logic       over_128;
+  logic       over_256;
+
+  // Every tested value is an Exp-Golomb codeNum + 1, whose top one is at bit value_zeros,
+  // so the range tests look at that count and a few low bits instead of all 16.
+  logic value_one;
+  logic value_two;
+
+  assign value_small = (value_zeros[3:2] == 2'd0);
+  assign value_low   = value[3:0];
+  assign value_one   = (value_zeros == 4'd0);
+  assign value_two   = (value_zeros == 4'd1) & !value[0];
+  assign over_4      = !value_small | (value_low > 4'd4);
+  assign over_10     = !value_small | (value_low > 4'd10);
+  assign over_13     = !value_small | (value_low > 4'd13);
+  assign over_32     = (value_zeros > 4'd5) | ((value_zeros == 4'd5) & (value[4:0] != 5'd0));
+  assign over_128    = (value_zeros > 4'd7) | ((value_zeros == 4'd7) & (value[6:0] != 7'd0));
+  assign over_256    = (value_zeros > 4'd8) | ((value_zeros == 4'd8) & (value[7:0] != 8'd0));
+
+  // next element
+  logic [6:0] current;
+  logic [7:0] count_step;
+  logic [3:0] list_step;
+  logic       last_list;
+  logic [6:0] list_size;
+
+  assign last_list = (list == ((chroma_format == 2'd3) ? 4'd11 : 4'd7));
+  assign list_size = (list < 4'd6) ? 7'd16 : 7'd64;
+
+  always_comb begin
+    current    = E_FAIL;
+    count_step = count;
+    list_step  = list;
+    case (element)
+      E_START: current = E_HEADER;
+      E_HEADER: begin
+        if (bank != 2'd0) begin
+          current = H_FIRST_MB;
+        end else if (value[4:0] == 5'd7) begin
+          current = S_PROFILE;
+        end else if (value[4:0] == 5'd8) begin
+          current = P_ID;
+        end
+      end
+
+      // sequence parameter set
+      S_PROFILE:      current = S_CONSTRAINT;
+      S_CONSTRAINT:   current = S_LEVEL;
+      S_LEVEL:        current = S_ID;
+      S_ID: begin
+        if (!over_32) begin
+          current = high ? S_CHROMA : S_FRAME_NUM;
+        end
+      end
+      S_CHROMA: begin
+        if (!over_4) begin
+          current = (value_low == 4'd4) ? S_SEPARATE : S_DEPTH_LUMA;
+        end
+      end
+      S_SEPARATE:     current = S_DEPTH_LUMA;
+      S_DEPTH_LUMA:   current = S_DEPTH_CHROMA;
+      S_DEPTH_CHROMA: current = S_BYPASS;
+      S_BYPASS:       current = S_MATRIX;
+      S_MATRIX: begin
+        if (value[0]) begin
+          current   = S_LIST;
+          list_step = 4'd0;
+        end else begin
+          current = S_FRAME_NUM;
+        end
+      end
+      S_LIST, S_DELTA: begin
+        if (element == S_LIST ? value[0] : !(scale_end | (count == {1'b0, list_size}))) begin
+          current = S_DELTA;
+        end else if (last_list) begin
+          current = S_FRAME_NUM;
+        end else begin
+          current   = S_LIST;
+          list_step = list + 4'd1;
+        end
+      end
+      S_FRAME_NUM: begin
+        if (!over_13) begin
+          current = S_POC_TYPE;
+        end
+      end
+      S_POC_TYPE: begin
+        if (value_small && value_low == 4'd1) begin
+          current = S_POC_LSB;
+        end else if (value_small && value_low == 4'd2) begin
+          current = S_DELTA_ZERO;
+        end else if (value_small && value_low == 4'd3) begin
+          current = S_MAX_REFS;
+        end
+      end
+      S_POC_LSB: begin
+        if (!over_13) begin
+          current = S_MAX_REFS;
+        end
+      end
+      S_DELTA_ZERO:    current = S_OFFSET_NONREF;
+      S_OFFSET_NONREF: current = S_OFFSET_FIELD;
+      S_OFFSET_FIELD:  current = S_CYCLE;
+      S_CYCLE: begin
+        if (!over_256) begin
+          if (value_one) begin
+            current = S_MAX_REFS;
+          end else begin
+            current    = S_OFFSET_REF;
+            count_step = value[7:0] - 8'd2;
+          end
+        end
+      end
+      S_OFFSET_REF: begin
+        if (count == 8'd0) begin
+          current = S_MAX_REFS;
+        end else begin
+          current    = S_OFFSET_REF;
+          count_step = count - 8'd1;
+        end
+      end
+      S_MAX_REFS:  current = S_GAPS;
+      S_GAPS:      current = S_WIDTH;
+      S_WIDTH:     current = S_HEIGHT;
+      S_HEIGHT:    current = S_FRAME_MBS;
+      S_FRAME_MBS: current = E_DONE;
+
+      // picture parameter set
+      P_ID: begin
+        if (!over_128) begin
+          current = P_SPS_ID;
+        end
+      end
+      P_SPS_ID: begin
+        if (!over_32) begin
+          current = P_ENTROPY;
+        end
+      end
+      P_ENTROPY: current = P_BOTTOM;
+      P_BOTTOM:  current = P_GROUPS;
+      P_GROUPS:  current = value_one ? P_L0 : E_DONE;
+      P_L0: begin
+        if (!over_32) begin
+          current = P_L1;
+        end
+      end
+      P_L1: begin
+        if (!over_32) begin
+          current = P_WP;
+        end
+      end
+      P_WP:          current = P_WBI;
+      P_WBI:         current = P_QP;
+      P_QP:          current = P_QS;
+      P_QS:          current = P_CHROMA_QP;
+      P_CHROMA_QP:   current = P_DEBLOCK;
+      P_DEBLOCK:     current = P_CONSTRAINED;
+      P_CONSTRAINED: current = P_REDUNDANT;
+      P_REDUNDANT:   current = E_DONE;
+
+      // slice header
+      H_FIRST_MB: current = H_TYPE;
+      H_TYPE: begin
+        if (!over_10 && value_low != 4'd0) begin
+          current = H_PPS_ID;
+        end
+      end
+      H_PPS_ID: begin
+        if (!over_128) begin
+          current = H_FETCH;
+        end
+      end
+      default: current = E_FAIL;
+    endcase
+
+    // The slice header sections after the parameter-set fetch share their exits.
+    case (element)
+      H_FETCH: begin
+        if (pword[0] && pword[6] && !pword[8] && sword[0]) begin
+          current = separate_planes ? H_COLOUR : H_FRAME_NUM;
+        end
+      end
+      H_COLOUR: current = H_FRAME_NUM;
+      H_FRAME_NUM, H_FIELD, H_BOTTOM, H_IDR_ID, H_POC_LSB, H_POC_BOTTOM, H_POC_DELTA0,
+      H_POC_DELTA1, H_REDUNDANT, H_DIRECT, H_OVERRIDE, H_NUM_L0, H_NUM_L1, H_MOD_FLAG0,
+      H_MOD_IDC0, H_MOD_ARG0, H_MOD_FLAG1, H_MOD_IDC1, H_MOD_ARG1, W_LUMA_DENOM,
+      W_CHROMA_DENOM, W_LUMA_FLAG, W_LUMA_WEIGHT, W_LUMA_OFFSET, W_CHROMA_FLAG,
+      W_CHROMA_WEIGHT, W_CHROMA_OFFSET, M_NO_OUTPUT, M_LONG_TERM, M_ADAPTIVE, M_OP, M_DIFF,
+      M_LT_NUM, M_LT_IDX, M_MAX_IDX, H_CABAC_INIT, H_QP_DELTA, H_SP_SWITCH, H_QS_DELTA,
+      H_DEBLOCK_IDC, H_ALPHA, H_BETA, H_ALIGN: begin
+        current = slice_next(element);
+      end
+      default: ;
+    endcase
+
+    // loop counters of the weight table
+    if (current == W_LUMA_FLAG) begin
+      if (element == W_LUMA_DENOM || element == W_CHROMA_DENOM) begin
+        list_step[0] = 1'b0;
+        count_step   = {2'd0, refs_l0} - 8'd1;
+      end else if (count != 8'd0) begin
+        count_step = count - 8'd1;
+      end else begin
+        list_step[0] = 1'b1;
+        count_step   = {2'd0, refs_l1} - 8'd1;
+      end
+    end
+    if (current == W_CHROMA_WEIGHT) begin
+      list_step[1] = (element == W_CHROMA_OFFSET);
+    end
+  end
+
+  // slice header exits, one level below the fetch
+  function automatic logic [6:0] slice_next(input logic [6:0] from);
+    logic [6:0] after_field;
+    logic [6:0] after_idr;
+    logic [6:0] after_poc;
+    logic [6:0] after_redundant;
+    logic [6:0] after_override;
+    logic [6:0] after_mod;
+    logic [6:0] after_weights;
+    logic [6:0] after_marking;
+    logic [6:0] after_qs;
+    logic [6:0] end_entry;
+    logic [6:0] result;
+
+    after_qs        = deblocking_present ? H_DEBLOCK_IDC : H_ALIGN;
+    after_marking   = !type_i ? H_CABAC_INIT : H_QP_DELTA;
+    after_weights   = ref_idc ? (idr ? M_NO_OUTPUT : M_ADAPTIVE) : after_marking;
+    after_mod       = ((weighted_pred & type_p) | ((weighted_bipred == 2'd1) & type_b))
+                    ? W_LUMA_DENOM : after_weights;
+    after_override  = !type_i ? H_MOD_FLAG0 : after_mod;
+    after_redundant = type_b ? H_DIRECT : (type_p ? H_OVERRIDE : after_override);
+    after_poc       = redundant_present ? H_REDUNDANT : after_redundant;
+    after_idr       = (poc_type == 2'd0) ? H_POC_LSB
+                    : ((poc_type == 2'd1) & !poc_always_zero) ? H_POC_DELTA0 : after_poc;
+    after_field     = idr ? H_IDR_ID : after_idr;
+    end_entry       = (count != 8'd0 || (!list[0] && type_b)) ? W_LUMA_FLAG : after_weights;
+
+    result = E_FAIL;
+    case (from)
+      H_FRAME_NUM:  result = !frame_mbs_only ? H_FIELD : after_field;
+      H_FIELD:      result = value[0] ? H_BOTTOM : after_field;
+      H_BOTTOM:     result = after_field;
+      H_IDR_ID:     result = after_idr;
+      H_POC_LSB:    result = (bottom_present & !field_pic) ? H_POC_BOTTOM : after_poc;
+      H_POC_BOTTOM: result = after_poc;
+      H_POC_DELTA0: result = (bottom_present & !field_pic) ? H_POC_DELTA1 : after_poc;
+      H_POC_DELTA1: result = after_poc;
+      H_REDUNDANT:  result = after_redundant;
+      H_DIRECT:     result = H_OVERRIDE;
+      H_OVERRIDE:   result = value[0] ? H_NUM_L0 : after_override;
+      H_NUM_L0: begin
+        if (!over_32) begin
+          result = type_b ? H_NUM_L1 : after_override;
+        end
+      end
+      H_NUM_L1: begin
+        if (!over_32) begin
+          result = after_override;
+        end
+      end
+      H_MOD_FLAG0:  result = value[0] ? H_MOD_IDC0 : (type_b ? H_MOD_FLAG1 : after_mod);
+      H_MOD_IDC0: begin
+        if (value_small && value_low >= 4'd1 && value_low <= 4'd3) begin
+          result = H_MOD_ARG0;
+        end else if (value_small && value_low == 4'd4) begin
+          result = type_b ? H_MOD_FLAG1 : after_mod;
+        end
+      end
+      H_MOD_ARG0:   result = H_MOD_IDC0;
+      H_MOD_FLAG1:  result = value[0] ? H_MOD_IDC1 : after_mod;
+      H_MOD_IDC1: begin
+        if (value_small && value_low >= 4'd1 && value_low <= 4'd3) begin
+          result = H_MOD_ARG1;
+        end else if (value_small && value_low == 4'd4) begin
+          result = after_mod;
+        end
+      end
+      H_MOD_ARG1:      result = H_MOD_IDC1;
+      W_LUMA_DENOM:    result = chroma_array ? W_CHROMA_DENOM : W_LUMA_FLAG;
+      W_CHROMA_DENOM:  result = W_LUMA_FLAG;
+      W_LUMA_FLAG:     result = value[0] ? W_LUMA_WEIGHT : (chroma_array ? W_CHROMA_FLAG : end_entry);
+      W_LUMA_WEIGHT:   result = W_LUMA_OFFSET;
+      W_LUMA_OFFSET:   result = chroma_array ? W_CHROMA_FLAG : end_entry;
+      W_CHROMA_FLAG:   result = value[0] ? W_CHROMA_WEIGHT : end_entry;
+      W_CHROMA_WEIGHT: result = W_CHROMA_OFFSET;
+      W_CHROMA_OFFSET: result = !list[1] ? W_CHROMA_WEIGHT : end_entry;
+      M_NO_OUTPUT:     result = M_LONG_TERM;
+      M_LONG_TERM:     result = after_marking;
+      M_ADAPTIVE:      result = value[0] ? M_OP : after_marking;
+      M_OP: begin
+        if (value_small) begin
+          case (value_low)
+            4'd1:       result = after_marking;
+            4'd2, 4'd4: result = M_DIFF;
+            4'd3:       result = M_LT_NUM;
+            4'd5:       result = M_MAX_IDX;
+            4'd6:       result = M_OP;
+            4'd7:       result = M_LT_IDX;
+            default:    result = E_FAIL;
+          endcase
+        end
+      end
+      M_DIFF:        result = (list == 4'd4) ? M_LT_IDX : M_OP;
+      M_LT_NUM:      result = M_OP;
+      M_LT_IDX:      result = M_OP;
+      M_MAX_IDX:     result = M_OP;
+      H_CABAC_INIT:  result = H_QP_DELTA;
+      H_QP_DELTA:    result = (slice_type == TYPE_SP) ? H_SP_SWITCH
+                            : (slice_type == TYPE_SI) ? H_QS_DELTA : after_qs;
+      H_SP_SWITCH:   result = H_QS_DELTA;
+      H_QS_DELTA:    result = after_qs;
+      H_DEBLOCK_IDC: result = value_two ? H_ALIGN : H_ALPHA;
+      H_ALPHA:       result = H_BETA;
+      H_BETA:        result = H_ALIGN;
+      H_ALIGN:       result = value[0] ? E_DONE : E_FAIL;
+      default:       result = E_FAIL;
+    endcase
+    return result;
+  endfunction
+
+  // The three variable-width elements are told apart by the element before them, so
+  // their width is known from registers alone.
+  logic [4:0] variable_width;
+  logic       variable_align;
+
+  always_comb begin
+    variable_align = 1'b0;
+    case (element)
+      H_FETCH, H_COLOUR:                         variable_width = {1'b0, frame_num_minus4} + 5'd4;
+      H_FRAME_NUM, H_FIELD, H_BOTTOM, H_IDR_ID: variable_width = {1'b0, poc_lsb_minus4} + 5'd4;
+      default: begin
+        variable_width = {2'd0, fill[2:0]};
+        variable_align = 1'b1;
+      end
+    endcase
+  end
+
+  // coding of the current element
+  logic [1:0] code;
+  logic [4:0] width;
+  logic       width_one;
+  logic       width_two;
+  logic       width_eight;
+  logic       width_variable;
+
+  always_comb begin
+    code  = CODE_GOLOMB;
+    width = 5'd0;
+    width_one      = 1'b0;
+    width_two      = 1'b0;
+    width_eight    = 1'b0;
+    width_variable = 1'b0;
+    case (current)
+      E_DONE, E_FAIL, H_FETCH: code = CODE_NONE;
+      E_HEADER, S_PROFILE, S_CONSTRAINT, S_LEVEL: begin
+        code        = CODE_FIXED;
+        width       = 5'd8;
+        width_eight = 1'b1;
+      end
+      S_SEPARATE, S_BYPASS, S_MATRIX, S_LIST, S_DELTA_ZERO, S_GAPS, S_FRAME_MBS, P_ENTROPY,
+      P_BOTTOM, P_WP, P_DEBLOCK, P_CONSTRAINED, P_REDUNDANT, H_FIELD, H_BOTTOM, H_DIRECT,
+      H_OVERRIDE, H_MOD_FLAG0, H_MOD_FLAG1, W_LUMA_FLAG, W_CHROMA_FLAG, M_NO_OUTPUT,
+      M_LONG_TERM, M_ADAPTIVE, H_SP_SWITCH: begin
+        code      = CODE_FIXED;
+        width     = 5'd1;
+        width_one = 1'b1;
+      end
+      P_WBI, H_COLOUR: begin
+        code      = CODE_FIXED;
+        width     = 5'd2;
+        width_two = 1'b1;
+      end
+      H_FRAME_NUM, H_POC_LSB, H_ALIGN: begin
+        code           = CODE_FIXED;
+        width          = variable_width;
+        width_variable = 1'b1;
+      end
+      default: ;
+    endcase
+  end
+
+  // element decode: leading zeros, length, value
+  logic [31:0] top;
+  logic [4:0]  zeros;
+  logic        double_delta;
+  logic [7:0]  delta_base;
+  logic [4:0]  length;
+  logic [15:0] golomb;
+  logic [15:0] fixed_value;
+  logic        too_long;
+
+  assign top = window[39:8];
+
+  // balanced leading-zero count over the top 16 bits
+  function automatic logic [4:0] leading_zeros(input logic [15:0] bits);
+    logic [7:0] any1;
+    logic [7:0] cnt1;
+    logic [3:0] any2;
+    logic [1:0] cnt2 [4];
+    logic [1:0] any3;
+    logic [2:0] cnt3 [2];
+    logic [3:0] cnt4;
+    for (int i = 0; i < 8; i++) begin
+      any1[i] = bits[2*i+1] | bits[2*i];
+      cnt1[i] = !bits[2*i+1];
+    end
+    for (int i = 0; i < 4; i++) begin
+      any2[i] = any1[2*i+1] | any1[2*i];
+      cnt2[i] = any1[2*i+1] ? {1'b0, cnt1[2*i+1]} : {1'b1, cnt1[2*i]};
+    end
+    for (int i = 0; i < 2; i++) begin
+      any3[i] = any2[2*i+1] | any2[2*i];
+      cnt3[i] = any2[2*i+1] ? {1'b0, cnt2[2*i+1]} : {1'b1, cnt2[2*i]};
+    end
+    cnt4 = any3[1] ? {1'b0, cnt3[1]} : {1'b1, cnt3[0]};
+    return (any3[1] | any3[0]) ? {1'b0, cnt4} : 5'd16;
+  endfunction
+
+  assign zeros        = leading_zeros(top[31:16]);
+  assign delta_base   = (element == S_LIST) ? 8'd0 : count;
+  assign double_delta = (current == S_DELTA) & top[31] & top[30]
+                      & ({1'b0, delta_base} + 9'd2 <= {2'd0, list_size});
+  assign too_long     = (code == CODE_GOLOMB) & zeros[4];
+
+  always_comb begin
+    case (code)
+      CODE_FIXED:  length = width;
+      CODE_GOLOMB: length = double_delta ? 5'd2 : {zeros[3:0], 1'b1};
+      default:     length = 5'd0;
+    endcase
+  end
+
+  // codeNum + 1 for Exp-Golomb codes, raw bits for fixed ones
+  assign golomb       = 16'(top >> {~zeros[3:0], 1'b1});
+  assign fixed_value  = top[31:16] >> (5'd16 - variable_width);
+
+  // delta_scale: nextScale and the end-of-list test
+  // last_scale is the scale before the delta held in value, so the sum is formed from
+  // registers and only the compare with the new code is behind the leading-zero count.
+  logic [7:0] scale_now;
+  logic [7:0] scale_negative;
+  logic [7:0] scale_step;
+  logic       scale_zero;
+
+  assign scale_step     = value[8:1];
+  assign scale_now      = (element == S_LIST) ? 8'd8
+                        : value[0] ? last_scale - scale_step : last_scale + scale_step;
+  assign scale_negative = 8'd0 - scale_now;
+  assign scale_zero     = (golomb[15:9] == 7'd0)
+                        & (golomb[8:1] == (golomb[0] ? scale_now : scale_negative));
+
+  // alignment bits up to the byte boundary must be ones
+  logic       align_ok;
+  assign align_ok = ((top[31:24] | (8'hff >> fill[2:0])) == 8'hff);
+
+  // bit position in the RBSP
+  logic [9:0] position;
+  assign position = {loaded, 3'b000} - {4'd0, fill};
+
+  // FIFO head and class switch
+  logic same_bank;
+  logic running;
+  logic bits_ready;
+  logic room;
+  logic starting;
+  logic stray;
+  logic feeding;
+  logic inserting;
+  logic broken;
+  logic step;
+  logic overrun;
+  logic finishing;
+  logic needs_fifo;
+  logic switching;
+  logic port_free;
+  logic store_issue;
+
+  assign running    = run & (mode == MODE_RUN);
+  assign same_bank  = head_valid & (head_bank == bank);
+  assign bits_ready = fill[5] | ended;
+  assign room       = !(fill[5] & (fill[3:0] != 4'd0));
+  assign starting   = running & same_bank & !active & head_first;
+  assign stray      = running & same_bank & !active & !head_first;
+  assign feeding    = running & same_bank & active & !ended & !head_first & (stopped | room);
+  assign inserting  = feeding & !stopped & !head_empty;
+  assign broken     = running & same_bank & active & !ended & head_first;
+  assign take       = starting | stray | feeding;
+
+  // Near the end of a NAL unit whose end is not known yet, an element is taken one cycle
+  // after its length was found to fit the loaded bits, to keep the compare off the loop.
+  logic fits;
+  assign step       = running & active & !stopped
+                    & ((code == CODE_NONE) ? ((current != H_FETCH) | fetched) : (bits_ready | fits));
+  assign overrun    = step & ended & (code != CODE_NONE) & ({1'b0, length} > fill);
+
+  // A parameter set is stored once its fields are decoded, without waiting for the end
+  // of its NAL unit, so a slice in the next packet finds it.
+  assign finishing  = running & active & stopped & (ended | (bank == 2'd0)) & (fetch == FETCH_IDLE);
+  assign port_free  = !ctx_req | ctx_gnt;
+  assign store_issue = finishing & (bank == 2'd0) & !cut & !failed & (is_sps | is_pps)
+                     & port_free;
+
+  // Switch only when the class cannot go on from its own bits. A parameter set that has
+  // stopped is finishing and must not be saved.
+  logic fit_now;
+  logic progress;
+  assign fit_now    = (code != CODE_NONE) & !too_long & ({1'b0, length} <= fill);
+  assign progress   = !stopped & ((code == CODE_NONE) | bits_ready | fit_now);
+  assign needs_fifo = !active | (!ended & !progress & !(stopped & (bank == 2'd0)));
+  assign switching  = running & head_valid & (head_bank != bank) & needs_fifo
+                    & (fetch == FETCH_IDLE) & !ctx_req;
+
+  // state update
+  logic [39:0] window_fed;
+  logic [31:0] restore_word;
+  logic [5:0]  fill_fed;
+
+  assign window_fed = inserting ? (window | ({head_data, 32'd0} >> fill)) : window;
+  assign fill_fed   = fill + (inserting ? 6'd8 : 6'd0);
+
+  // Each width class has its own shifted window, fill and value, formed from registers and
+  // the leading-zero count. The element choice only drives the one-hot pick at the end,
+  // which keeps the sequencer and the barrel shifter in parallel.
+  logic        pick_none;
+  logic        pick_one;
+  logic        pick_two;
+  logic        pick_eight;
+  logic        pick_variable;
+  logic        pick_golomb;
+  logic [39:0] window_variable;
+  logic [39:0] window_golomb;
+  logic [39:0] window_shifted;
+  logic [5:0]  fill_shifted;
+  logic [15:0] value_shifted;
+
+  assign pick_one      = step & width_one;
+  assign pick_two      = step & (width_two | double_delta);
+  assign pick_eight    = step & width_eight;
+  assign pick_variable = step & width_variable;
+  assign pick_golomb   = step & (code == CODE_GOLOMB) & !double_delta;
+  assign pick_none     = !(pick_one | pick_two | pick_eight | pick_variable | pick_golomb);
+
+  assign window_variable = window_fed << variable_width;
+  assign window_golomb   = window_fed << {zeros[3:0], 1'b1};
+
+  assign window_shifted = ({40{pick_none}}     & window_fed)
+                        | ({40{pick_one}}      & {window_fed[38:0], 1'b0})
+                        | ({40{pick_two}}      & {window_fed[37:0], 2'b00})
+                        | ({40{pick_eight}}    & {window_fed[31:0], 8'd0})
+                        | ({40{pick_variable}} & window_variable)
+                        | ({40{pick_golomb}}   & window_golomb);
+
+  assign fill_shifted = ({6{pick_none}}     & fill_fed)
+                      | ({6{pick_one}}      & (fill_fed - 6'd1))
+                      | ({6{pick_two}}      & (fill_fed - 6'd2))
+                      | ({6{pick_eight}}    & (fill_fed - 6'd8))
+                      | ({6{pick_variable}} & (fill_fed - {1'b0, variable_width}))
+                      | ({6{pick_golomb}}   & (fill_fed - {1'b0, zeros[3:0], 1'b1}));
+
+  assign value_shifted = ({16{pick_one}}      & {15'd0, top[31]})
+                       | ({16{pick_two & !double_delta}} & {14'd0, top[31:30]})
+                       | ({16{pick_eight}}    & {8'd0, top[31:24]})
+                       | ({16{pick_variable}} & (variable_align ? {15'd0, align_ok} : fixed_value))
+                       | ({16{pick_golomb | double_delta}} & golomb);
+
+  always_comb begin
+    window_next     = window;
+    fill_next       = fill;
+    loaded_next     = loaded;
+    ended_next      = ended;
+    element_next    = element;
+    value_next      = value;
+    value_zeros_next = value_zeros;
+    count_next      = count;
+    list_next       = list;
+    last_scale_next = last_scale;
+    scale_end_next  = scale_end;
+    failed_next     = failed;
+    stopped_next    = stopped;
+    cut_next        = cut;
+    is_sps_next     = is_sps;
+    is_pps_next     = is_pps;
+    high_next       = high;
+    ps_id_next      = ps_id;
+    pword_next      = pword;
+    sword_next      = sword;
+    slice_type_next = slice_type;
+    field_pic_next  = field_pic;
+    ref_idc_next    = ref_idc;
+    idr_next        = idr;
+    refs_l0_next    = refs_l0;
+    refs_l1_next    = refs_l1;
+    mb_end_next     = mb_end;
+    hdr_pos_next    = hdr_pos;
+    fetched_next    = fetched;
+    image_restored  = image;
+    unused_image    = '0;
+    restore_word    = ctx_rdata;
+
+    // window refill and element step
+    if (running) begin
+      window_next = window_shifted;
+      fill_next   = fill_shifted;
+      loaded_next = loaded + {6'd0, inserting};
+    end
+
+    if (feeding && (head_last || head_empty)) begin
+      ended_next = 1'b1;
+    end
+    if (feeding && head_empty && head_data[0]) begin
+      cut_next     = 1'b1;
+      failed_next  = 1'b1;
+      stopped_next = 1'b1;
+    end
+    if (broken) begin
+      ended_next   = 1'b1;
+      failed_next  = 1'b1;
+      stopped_next = 1'b1;
+    end
+
+    if (step) begin
+      element_next     = current;
+      value_next       = value_shifted;
+      value_zeros_next = zeros[3:0];
+      count_next   = count_step;
+      list_next    = list_step;
+      if (current == S_DELTA) begin
+        count_next = delta_base + (double_delta ? 8'd2 : 8'd1);
+        last_scale_next = scale_now;
+        scale_end_next  = scale_zero & !double_delta;
+      end
+      if (current == H_ALIGN) begin
+        hdr_pos_next = position;
+      end
+      if (current == E_DONE) begin
+        stopped_next = 1'b1;
+      end
+      if (current == E_FAIL || too_long || overrun) begin
+        failed_next  = 1'b1;
+        stopped_next = 1'b1;
+      end
+    end
+
+    // field capture from the element decoded before
+    if (running && active) begin
+      case (element)
+        E_HEADER: begin
+          is_sps_next  = (bank == 2'd0) & (value[4:0] == 5'd7);
+          is_pps_next  = (bank == 2'd0) & (value[4:0] == 5'd8);
+          ref_idc_next = (value[6:5] != 2'd0);
+          idr_next     = (value[4:0] == 5'd5);
+        end
+        S_PROFILE: begin
+          high_next  = profile_high(value[7:0]);
+          sword_next = 16'h0002;
+        end
+        S_ID:          ps_id_next        = value[6:0] - 7'd1;
+        S_CHROMA:      sword_next[2:1]   = value[1:0] - 2'd1;
+        S_SEPARATE:    sword_next[3]     = value[0];
+        S_FRAME_NUM:   sword_next[7:4]   = value[3:0] - 4'd1;
+        S_POC_TYPE:    sword_next[9:8]   = value[1:0] - 2'd1;
+        S_POC_LSB:     sword_next[13:10] = value[3:0] - 4'd1;
+        S_DELTA_ZERO:  sword_next[14]    = value[0];
+        S_FRAME_MBS:   sword_next[15]    = value[0];
+        P_ID: begin
+          ps_id_next = value[6:0] - 7'd1;
+          pword_next = 26'd0;
+        end
+        P_SPS_ID:      pword_next[5:1]   = value[4:0] - 5'd1;
+        P_ENTROPY:     pword_next[6]     = value[0];
+        P_BOTTOM:      pword_next[7]     = value[0];
+        P_GROUPS:      pword_next[8]     = !value_one;
+        P_L0:          pword_next[14:9]  = value[5:0];
+        P_L1:          pword_next[20:15] = value[5:0];
+        P_WP:          pword_next[21]    = value[0];
+        P_WBI:         pword_next[23:22] = value[1:0];
+        P_DEBLOCK:     pword_next[24]    = value[0];
+        P_REDUNDANT:   pword_next[25]    = value[0];
+        H_FIRST_MB:    mb_end_next       = position;
+        H_TYPE:        slice_type_next   = slice_kind(value[3:0]);
+        H_PPS_ID:      ps_id_next        = value[6:0] - 7'd1;
+        H_FETCH: begin
+          refs_l0_next = pword[14:9];
+          refs_l1_next = pword[20:15];
+        end
+        H_FIELD:       field_pic_next    = value[0];
+        H_NUM_L0:      refs_l0_next      = value[5:0];
+        H_NUM_L1:      refs_l1_next      = value[5:0];
+        M_OP:          list_next         = value[3:0];
+        default: ;
+      endcase
+    end
+
+    // new NAL unit
+    if (starting) begin
+      window_next  = {head_data, 32'd0};
+      fill_next    = head_empty ? 6'd0 : 6'd8;
+      loaded_next  = head_empty ? 7'd0 : 7'd1;
+      ended_next   = head_last | head_empty;
+      element_next = E_START;
+      failed_next  = head_empty;
+      stopped_next = head_empty;
+      cut_next     = head_empty;
+      is_sps_next  = 1'b0;
+      is_pps_next  = 1'b0;
+      fetched_next   = 1'b0;
+      field_pic_next = 1'b0;
+      mb_end_next    = 10'd0;
+      hdr_pos_next   = 10'd0;
+    end
+
+    // parameter-set words arrive whatever run is
+    if (running && fetch == FETCH_PPS && !pps_known) begin
+      pword_next   = 26'd0;
+      sword_next   = 16'd0;
+      fetched_next = 1'b1;
+    end
+    if (ctx_rvalid && fetch == FETCH_PPS_WAIT) begin
+      pword_next = ctx_rdata[25:0];
+      if (ctx_rdata[8] || !sps_known) begin
+        sword_next   = 16'd0;
+        fetched_next = 1'b1;
+      end
+    end
+    if (ctx_rvalid && fetch == FETCH_SPS_WAIT) begin
+      sword_next   = ctx_rdata[15:0];
+      fetched_next = 1'b1;
+    end
+
+    // saved image words arrive whatever run is
+    if (ctx_rvalid && mode == MODE_RESTORE) begin
+      image_restored[32*return_index +: 32] = restore_word;
+      {window_next, fill_next, loaded_next, ended_next, element_next, value_next,
+       value_zeros_next, count_next, list_next, last_scale_next, scale_end_next, failed_next,
+       stopped_next, cut_next, is_sps_next, is_pps_next, high_next, ps_id_next, pword_next,
+       sword_next, slice_type_next, field_pic_next, ref_idc_next, idr_next, refs_l0_next,
+       refs_l1_next, mb_end_next, hdr_pos_next, fetched_next, unused_image} = image_restored;
+    end
+  end
+
+  // High-profile ids that carry chroma_format_idc and the scaling matrices
+  function automatic logic profile_high(input logic [7:0] profile);
+    case (profile)
+      8'd100, 8'd110, 8'd122, 8'd244, 8'd44, 8'd83, 8'd86, 8'd118, 8'd128, 8'd138, 8'd139,
+      8'd134, 8'd135: return 1'b1;
+      default:        return 1'b0;
+    endcase
+  endfunction
+
+  // slice_type + 1 to the type after the modulo 5
+  function automatic logic [2:0] slice_kind(input logic [3:0] code_plus_one);
+    case (code_plus_one)
+      4'd1, 4'd6:  return TYPE_P;
+      4'd2, 4'd7:  return TYPE_B;
+      4'd3, 4'd8:  return TYPE_I;
+      4'd4, 4'd9:  return TYPE_SP;
+      default:     return TYPE_SI;
+    endcase
+  endfunction
+
+  // The decoder state has no reset: every field is written at the start of a NAL unit or
+  // before it is first read, and the control registers below gate its use.
+  always_ff @(posedge clk) begin
+    window     <= window_next;
+    fill       <= fill_next;
+    loaded     <= loaded_next;
+    ended      <= ended_next;
+    element    <= element_next;
+    value      <= value_next;
+    value_zeros <= value_zeros_next;
+    count      <= count_next;
+    list       <= list_next;
+    last_scale <= last_scale_next;
+    scale_end  <= scale_end_next;
+    failed     <= failed_next;
+    stopped    <= stopped_next;
+    cut        <= cut_next;
+    is_sps     <= is_sps_next;
+    is_pps     <= is_pps_next;
+    high       <= high_next;
+    ps_id      <= ps_id_next;
+    pword      <= pword_next;
+    sword      <= sword_next;
+    slice_type <= slice_type_next;
+    field_pic  <= field_pic_next;
+    ref_idc    <= ref_idc_next;
+    idr        <= idr_next;
+    refs_l0    <= refs_l0_next;
+    refs_l1    <= refs_l1_next;
+    mb_end     <= mb_end_next;
+    hdr_pos    <= hdr_pos_next;
+    fetched    <= fetched_next;
+  end
+
+  // control: class switch, save and restore, fetch, store
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank         <= 2'd0;
+      bank_new     <= 2'd0;
+      active       <= 1'b0;
+      saved        <= 3'd0;
+      mode         <= MODE_RUN;
+      issue_index  <= 3'd0;
+      return_index <= 3'd0;
+      pps_stored   <= 128'd0;
+      sps_stored   <= 32'd0;
+      fetch        <= FETCH_IDLE;
+      ctx_req      <= 1'b0;
+      ctx_we       <= 1'b0;
+      ctx_addr     <= 8'd0;
+      ctx_wdata    <= 32'd0;
+    end else begin
+      if (run) begin
+        if (ctx_gnt) begin
+          ctx_req <= 1'b0;
+        end
+
+        // NAL start and finish
+        if (starting) begin
+          active <= 1'b1;
+        end
+        if (finishing && (bank != 2'd0 || cut || failed || !(is_sps || is_pps) || store_issue)) begin
+          active <= 1'b0;
+        end
+        if (store_issue) begin
+          ctx_req   <= 1'b1;
+          ctx_we    <= 1'b1;
+          ctx_addr  <= is_sps ? {2'b10, ps_id[4:0], 1'b0} : {1'b0, ps_id};
+          ctx_wdata <= is_sps ? {16'd0, sword[15:1], 1'b1} : {6'd0, pword[25:1], 1'b1};
+          if (is_sps) begin
+            sps_stored[ps_id[4:0]] <= 1'b1;
+          end else begin
+            pps_stored[ps_id] <= 1'b1;
+          end
+        end
+
+        // parameter sets of a slice
+        if (fetch == FETCH_IDLE && running && active && !stopped && element == H_PPS_ID
+            && !fetched && !over_128) begin
+          fetch <= FETCH_PPS;
+        end
+        if (fetch == FETCH_PPS && mode == MODE_RUN && !pps_known) begin
+          fetch <= FETCH_IDLE;
+        end else if (fetch == FETCH_PPS && port_free) begin
+          ctx_req  <= 1'b1;
+          ctx_we   <= 1'b0;
+          ctx_addr <= {1'b0, ps_id};
+          fetch    <= FETCH_PPS_WAIT;
+        end
+        if (fetch == FETCH_SPS && port_free) begin
+          ctx_req  <= 1'b1;
+          ctx_we   <= 1'b0;
+          ctx_addr <= {2'b10, pword[5:1], 1'b0};
+          fetch    <= FETCH_SPS_WAIT;
+        end
+
+        // class switch
+        if (switching) begin
+          bank_new <= head_bank;
+          if (active) begin
+            mode        <= MODE_SAVE;
+            issue_index <= 3'd0;
+          end else if (saved[head_bank]) begin
+            bank         <= head_bank;
+            mode         <= MODE_RESTORE;
+            issue_index  <= 3'd0;
+            return_index <= 3'd0;
+          end else begin
+            bank <= head_bank;
+          end
+        end
+
+        // save the image, one word per grant
+        if (mode == MODE_SAVE && port_free) begin
+          if (issue_index != IMAGE_WORDS[2:0]) begin
+            ctx_req     <= 1'b1;
+            ctx_we      <= 1'b1;
+            ctx_addr    <= CTX_SAVE_BASE + {3'd0, bank, 3'd0} + {5'd0, issue_index};
+            ctx_wdata   <= image[32*issue_index +: 32];
+            issue_index <= issue_index + 3'd1;
+          end else begin
+            saved[bank] <= 1'b1;
+            bank        <= bank_new;
+            issue_index <= 3'd0;
+            return_index <= 3'd0;
+            if (saved[bank_new]) begin
+              mode <= MODE_RESTORE;
+            end else begin
+              mode   <= MODE_RUN;
+              active <= 1'b0;
+            end
+          end
+        end
+
+        // read the image back
+        if (mode == MODE_RESTORE && port_free && issue_index != IMAGE_WORDS[2:0]) begin
+          ctx_req     <= 1'b1;
+          ctx_we      <= 1'b0;
+          ctx_addr    <= CTX_SAVE_BASE + {3'd0, bank, 3'd0} + {5'd0, issue_index};
+          issue_index <= issue_index + 3'd1;
+        end
+      end
+
+      // read data arrives whatever run is
+      if (ctx_rvalid) begin
+        if (fetch == FETCH_PPS_WAIT) begin
+          fetch <= (!ctx_rdata[8] && sps_known) ? FETCH_SPS : FETCH_IDLE;
+        end
+        if (fetch == FETCH_SPS_WAIT) begin
+          fetch <= FETCH_IDLE;
+        end
+        if (mode == MODE_RESTORE) begin
+          return_index <= return_index + 3'd1;
+          if (return_index == IMAGE_WORDS[2:0] - 3'd1) begin
+            mode        <= MODE_RUN;
+            active      <= 1'b1;
+            saved[bank] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  // results and events
+  logic slice_done;
+  logic ignored;
+
+  assign slice_done = finishing & (bank != 2'd0);
+  assign ignored    = finishing & (bank == 2'd0) & !cut & failed & (is_sps | is_pps);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fits <= 1'b0;
+    end else if (run) begin
+      fits <= running & active & !stopped & !step & fit_now;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_valid  <= 1'b0;
+      hdr_half   <= 1'b0;
+      hdr_ok     <= 1'b0;
+      hdr_mb_end <= 10'd0;
+      hdr_end    <= 10'd0;
+    end else if (run) begin
+      hdr_valid <= slice_done;
+      if (slice_done) begin
+        hdr_half   <= (bank == 2'd2);
+        hdr_ok     <= !failed & !cut;
+        hdr_mb_end <= mb_end;
+        hdr_end    <= hdr_pos;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_ps_ignored <= 1'b0;
+    end else begin
+      ev_ps_ignored <= ignored & run;
+    end
+  end
+
+  // A NAL unit in decode counts as activity even while it waits for bytes, because its
+  // zero-length steps (end, failure, fetched parameter sets) need clock edges of their own.
+  assign busy = (mode != MODE_RUN) | ctx_req | (fetch != FETCH_IDLE) | hdr_valid
+              | ev_ps_ignored | (active & !stopped)
+              | (active & stopped & (ended | (bank == 2'd0)));
+
+endmodule

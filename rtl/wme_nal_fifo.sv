@@ -1,0 +1,186 @@
+// Decoder FIFO with admission
+
+module wme_nal_fifo
+  import wme_pkg::*;
+(
+  input  logic       clk,
+  input  logic       rst_n,
+  input  logic       run,
+
+  input  logic       in_valid,
+  input  logic [7:0] in_data,
+  input  logic [1:0] in_bank,
+  input  logic       in_first,
+  input  logic       in_last,
+  input  logic       in_empty,
+
+  input  logic       take,
+  output logic       head_valid,
+  output logic [7:0] head_data,
+  output logic [1:0] head_bank,
+  output logic       head_first,
+  output logic       head_last,
+  output logic       head_empty,
+
+  output logic       ev_overflow,
+  output logic       busy
+);
+
+  localparam int DEPTH = 128;
+  localparam int WIDTH = 13;
+
+  // entry {data, bank, first, last, empty}; an empty entry carries the cut flag in data bit 0
+  logic [WIDTH-1:0] memory [DEPTH];
+  logic [6:0]       write_pointer;
+  logic [6:0]       read_pointer;
+  logic [7:0]       stored;
+  logic             full;
+
+  // admission state per bank
+  logic       admitted [3];
+  logic       closed   [3];
+  logic [6:0] count    [3];
+  logic [6:0] limit    [3];
+  logic       mark     [3];
+  logic       mark_first [3];
+  logic       mark_cut [3];
+
+  logic       now_admitted;
+  logic       now_closed;
+  logic [6:0] now_count;
+  logic [6:0] now_limit;
+  logic       wanted;
+  logic       blocked;
+  logic       push_data;
+  logic       overflow;
+  logic       lost_marker;
+  logic       push_mark;
+  logic [1:0] mark_bank;
+  logic       push;
+  logic [WIDTH-1:0] push_entry;
+  logic       load_head;
+
+  assign full = (stored + {7'd0, head_valid}) == 8'd128;
+
+  // admission of the entry from the byte layer
+  always_comb begin
+    now_admitted = admitted[in_bank];
+    now_closed   = closed[in_bank];
+    now_count    = count[in_bank];
+    now_limit    = limit[in_bank];
+    if (in_first) begin
+      now_closed = 1'b0;
+      now_count  = 7'd0;
+      if (in_bank == 2'd0) begin
+        now_admitted = (in_data[4:0] == 5'd7) | (in_data[4:0] == 5'd8);
+        now_limit    = (in_data[4:0] == 5'd7) ? 7'd95 : 7'd31;
+      end else begin
+        now_admitted = (in_data[4:0] == 5'd1) | (in_data[4:0] == 5'd5);
+        now_limit    = 7'd63;
+      end
+    end
+    wanted      = in_valid & now_admitted & !now_closed;
+    blocked     = full | mark[in_bank];
+    push_data   = wanted & !blocked;
+    overflow    = wanted & blocked & !in_empty;
+    lost_marker = wanted & full & !mark[in_bank];
+  end
+
+  // pending end markers go out when the port is free
+  always_comb begin
+    push_mark = 1'b0;
+    mark_bank = 2'd0;
+    if (!push_data && !full) begin
+      if (mark[0]) begin
+        push_mark = 1'b1;
+        mark_bank = 2'd0;
+      end else if (mark[1]) begin
+        push_mark = 1'b1;
+        mark_bank = 2'd1;
+      end else if (mark[2]) begin
+        push_mark = 1'b1;
+        mark_bank = 2'd2;
+      end
+    end
+    push = push_data | push_mark;
+    if (push_data) begin
+      push_entry = {in_data, in_bank, in_first, in_last | (now_count == now_limit), in_empty};
+    end else begin
+      push_entry = {7'd0, mark_cut[mark_bank], mark_bank, mark_first[mark_bank], 1'b1, 1'b1};
+    end
+  end
+
+  assign load_head = (!head_valid | take) & (stored != 8'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 3; i++) begin
+        admitted[i]   <= 1'b0;
+        closed[i]     <= 1'b0;
+        count[i]      <= 7'd0;
+        limit[i]      <= 7'd0;
+        mark[i]       <= 1'b0;
+        mark_first[i] <= 1'b0;
+        mark_cut[i]   <= 1'b0;
+      end
+      write_pointer <= 7'd0;
+      read_pointer  <= 7'd0;
+      stored        <= 8'd0;
+      head_valid    <= 1'b0;
+    end else if (run) begin
+      if (in_valid) begin
+        admitted[in_bank] <= now_admitted;
+        limit[in_bank]    <= now_limit;
+        closed[in_bank]   <= now_closed;
+        count[in_bank]    <= now_count;
+        if (push_data) begin
+          count[in_bank]  <= now_count + 7'd1;
+          closed[in_bank] <= in_last | (now_count == now_limit);
+        end
+        if (wanted && blocked) begin
+          closed[in_bank] <= 1'b1;
+        end
+        if (lost_marker) begin
+          mark[in_bank]       <= 1'b1;
+          mark_first[in_bank] <= in_first;
+          mark_cut[in_bank]   <= !in_empty;
+        end
+      end
+      if (push_mark) begin
+        mark[mark_bank] <= 1'b0;
+      end
+      if (push) begin
+        write_pointer <= write_pointer + 7'd1;
+      end
+      if (load_head) begin
+        read_pointer <= read_pointer + 7'd1;
+      end
+      stored <= stored + {7'd0, push} - {7'd0, load_head};
+      if (load_head) begin
+        head_valid <= 1'b1;
+      end else if (take) begin
+        head_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (run && push) begin
+      memory[write_pointer] <= push_entry;
+    end
+    if (run && load_head) begin
+      {head_data, head_bank, head_first, head_last, head_empty} <= memory[read_pointer];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_overflow <= 1'b0;
+    end else begin
+      ev_overflow <= overflow & run;
+    end
+  end
+
+  assign busy = head_valid | (stored != 8'd0) | mark[0] | mark[1] | mark[2] | ev_overflow;
+
+endmodule
