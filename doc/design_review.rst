@@ -54,7 +54,7 @@ S2      A packet boundary inside an SPS leaves the       high      The NAL layer
 S3      A 40-byte delay is too short to count the        high      The first SPLICE packet carries only the splice   ``splice``
         emulation prevention of a long slice header                fields and is dropped, and the slice starts in
                                                                    the second packet of the run
-S4      Back-to-back ring writes arrive faster than the  medium    Frames addressed to the hub start at least 10     ``ring``
+S4      Back-to-back ring writes arrive faster than the  medium    Frames addressed to the hub start at least 12     ``ring``
         four-phase handshake completes with wire delay             ring_clk cycles apart, and a frame that arrives
                                                                    earlier is not acted on
 S5      An SPS of one-bit scaling-list codes is denser   high      Two one-bit codes are decoded in one cycle, and   ``params``

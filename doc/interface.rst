@@ -104,9 +104,11 @@ Reads are posted, so you get the word of a read in the next read frame
 addressed to the hub, for example a read of the same address or of the ID
 register. Requests cross to the main domain one at a time and in order, so a
 read after a write to the same address returns the new value. Frames
-addressed to the hub must start at least 10 ``ring_clk`` cycles apart, which
-covers the round trip of the handshake with wire delay and one extra
-synchronizer cycle each way. A frame that arrives while the previous request
+addressed to the hub must start at least 12 ``ring_clk`` cycles apart, which
+covers the round trip of the handshake, a write's return to zero before the
+next request, wire delay and one extra synchronizer cycle each way. After a
+main reset ends, the node takes no request for about 7 ``ring_clk`` cycles
+while it confirms that the main domain is up. A frame that arrives while the previous request
 is still in flight is forwarded but not acted on.
 
 Registers
