@@ -108,7 +108,9 @@ addressed to the hub must start at least 12 ``ring_clk`` cycles apart, which
 covers the round trip of the handshake, a write's return to zero before the
 next request, wire delay and one extra synchronizer cycle each way. After a
 main reset ends, the node takes no request for about 7 ``ring_clk`` cycles
-while it confirms that the main domain is up. A frame that arrives while the previous request
+while it confirms that the main domain is up, so start the first frame to the
+hub at least 10 ``ring_clk`` cycles after ``rst_n`` rises. An earlier frame is
+forwarded and not acted on. A frame that arrives while the previous request
 is still in flight is forwarded but not acted on.
 
 Registers
@@ -190,5 +192,6 @@ Both               Everything is cleared
 Each reset is released through a two-flop synchronizer in its own domain, so
 the logic leaves reset two or three cycles after the pin rises. The first
 transfer is accepted in the cycle after ``ts_in_ready`` or ``mark_ready``
-rises, and the first ring frame may start in the cycle after the ring reset
-is released.
+rises. The ring node leaves reset on the second ``ring_clk`` rising edge after
+``ring_rst_n`` rises, and the first frame may start in the cycle after that
+edge.

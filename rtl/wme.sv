@@ -3,7 +3,7 @@
 module wme
   import wme_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

@@ -161,8 +161,9 @@ module wme_lane
     end
   end
 
-  // lane clock gate
-  assign lane_enable = ingress_active | busy_parser | busy_nal | busy_selector | busy_buffer
+  // Keep the lane clock running while the lane is in reset, so that every gated
+  // register sees the reset with a clock edge whatever its power-up state.
+  assign lane_enable = !rst_n | ingress_active | busy_parser | busy_nal | busy_selector | busy_buffer
                      | busy_rewriter | busy_repack | busy_context;
 
   wme_clock_gate u_clock_gate (

@@ -202,6 +202,9 @@ module wme_selector
   logic [1:0]  result_wait;
   logic [1:0]  invalid_due;
   logic [1:0]  invalid_new;
+  logic [1:0]  early_bad;
+  logic [1:0]  counted_bad;
+  logic [1:0]  counted_result;
   logic [1:0]  result_in;
   logic [1:0]  result_fine;
   logic [1:0]  result_lost;
@@ -264,13 +267,18 @@ module wme_selector
   assign result_fine     = have & ~bad & complete & {hdr_ok, hdr_ok};
   assign result_lost     = result_wait & (restart_half | {2{run_begin | run_second}});
 
+  // Only a variant that is too long or unsupported counts as invalid. An absent
+  // or incomplete one does not, and an early one counts only as early.
+  assign counted_bad    = have & ~early_bad & (bad | (hdr_got & ~hdr_good));
+  assign counted_result = have & ~early_bad & (bad | {~hdr_ok, ~hdr_ok});
+
   always_comb begin
     invalid_new = 2'b00;
     if (decide) begin
-      invalid_new = (~fine & ~waiting) | (waiting & result_in & ~result_fine);
+      invalid_new = (counted_bad & ~waiting) | (waiting & result_in & counted_result);
     end
     invalid_new = invalid_new | result_lost
-                | (result_wait & ~result_lost & result_in & ~result_fine);
+                | (result_wait & ~result_lost & result_in & counted_result);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -405,13 +413,14 @@ module wme_selector
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      have     <= 2'b00;
-      bad      <= 2'b00;
-      complete <= 2'b00;
-      dropping <= 2'b00;
-      hdr_got  <= 2'b00;
-      hdr_good <= 2'b00;
-      gap      <= 2'b00;
+      have      <= 2'b00;
+      bad       <= 2'b00;
+      complete  <= 2'b00;
+      dropping  <= 2'b00;
+      early_bad <= 2'b00;
+      hdr_got   <= 2'b00;
+      hdr_good  <= 2'b00;
+      gap       <= 2'b00;
       for (int h = 0; h < 2; h++) begin
         mb_end[h]     <= 10'd0;
         header_end[h] <= 10'd0;
@@ -451,16 +460,18 @@ module wme_selector
 
       // RBSP bytes and ends
       if (rbsp_valid & early_hit) begin
-        dropping[half] <= 1'b1;
-        bad[half]      <= 1'b1;
+        dropping[half]  <= 1'b1;
+        bad[half]       <= 1'b1;
+        early_bad[half] <= 1'b1;
         if (rbsp_first) begin
           have[half]     <= 1'b1;
           complete[half] <= 1'b0;
           hdr_got[half]  <= 1'b0;
         end
       end else if (restart) begin
-        have[half]     <= 1'b1;
-        bad[half]      <= 1'b0;
+        have[half]      <= 1'b1;
+        bad[half]       <= 1'b0;
+        early_bad[half] <= 1'b0;
         dropping[half] <= 1'b0;
         complete[half] <= 1'b0;
         hdr_got[half]  <= 1'b0;

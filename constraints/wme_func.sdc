@@ -1,0 +1,4 @@
+# Cambrils-WME functional mode
+
+set mode func
+source [file join [file dirname [info script]] wme.sdc]
