@@ -1,0 +1,116 @@
+# Cambrils-WME build
+
+LANES       ?= 4
+NUM_THREADS ?= 8
+PYTHON      ?= python3
+PYTHON_EXE  ?= /opt/eda/bin/python3
+
+ifeq ($(LANES),4)
+BUILD ?= build
+else
+BUILD ?= build/lanes$(LANES)
+endif
+
+# PDK views
+PDK_ROOT  ?= /opt/pdk
+HD_DIR    := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
+SRAM_DIR  := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAMS     := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+LIB_SLOW  := $(HD_DIR)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+LIB_FAST  := $(HD_DIR)/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib
+LIB_TYP   := $(HD_DIR)/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+TECH_LEF  := $(HD_DIR)/techlef/sky130_fd_sc_hd__nom.tlef
+CELL_LEF  := $(HD_DIR)/lef/sky130_fd_sc_hd.lef
+PDK_SRAM_LEFS := $(foreach m,$(SRAMS),$(SRAM_DIR)/lef/$(m).lef)
+PDK_SRAM_LIBS := $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_TT_1p8V_25C.lib)
+
+# run-time copies of the SRAM views
+VIEWS     := build/views
+SRAM_LEFS := $(foreach m,$(SRAMS),$(VIEWS)/$(m).lef)
+SRAM_LIBS := $(foreach m,$(SRAMS),$(VIEWS)/$(m)_TT_1p8V_25C.lib)
+
+# sources and constraints
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SDC_FUNC  ?= constraints/wme_func.sdc
+SDC_SHIFT ?= constraints/wme_shift.sdc
+SDC_FILES := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc)
+
+# flow settings
+ABC_DELAY_PS ?= 8000
+UTILIZATION  ?= 0.45
+ASPECT       ?= 1.5
+
+export LANES NUM_THREADS PDK_ROOT LIB_SLOW LIB_FAST LIB_TYP TECH_LEF CELL_LEF
+export SRAM_LEFS SRAM_LIBS RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS UTILIZATION ASPECT
+
+SYNTH_DIR     := $(BUILD)/synth
+FLOORPLAN_DIR := $(BUILD)/floorplan
+SCAN_DIR      := $(BUILD)/scan
+PLACE_DIR     := $(BUILD)/place
+export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR
+
+SHELL       := bash
+.SHELLFLAGS := -o pipefail -c
+
+STAMP    := $(PYTHON) scripts/stage_inputs.py
+OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|scan|place):|ERROR|Error' || true; }
+TOOLS    := $(shell yosys -V | head -1) $(shell openroad -version 2>/dev/null | head -1)
+
+.PHONY: all views synth floorplan scan place clean FORCE
+all: place
+
+views: $(VIEWS)/views.done
+synth: $(SYNTH_DIR)/wme.v
+floorplan: $(FLOORPLAN_DIR)/wme.odb
+scan: $(SCAN_DIR)/wme.odb
+place: $(PLACE_DIR)/wme.odb
+
+# Each stamp is rewritten only when the hash of its inputs changes, so a stage
+# reruns on a change of content and not of file time.
+$(VIEWS)/inputs.sha: FORCE
+	@$(STAMP) $@ $(foreach f,flow/views.py $(PDK_SRAM_LEFS) $(PDK_SRAM_LIBS),--file $(f))
+
+$(VIEWS)/views.done: $(VIEWS)/inputs.sha
+	$(PYTHON) flow/views.py --out $(VIEWS) $(foreach f,$(PDK_SRAM_LEFS),--lef $(f)) $(foreach f,$(PDK_SRAM_LIBS),--lib $(f))
+	touch $@
+
+$(SYNTH_DIR)/inputs.sha: $(VIEWS)/views.done FORCE
+	@$(STAMP) $@ $(foreach f,flow/synth.tcl $(RTL_FILES) $(LIB_SLOW) $(SRAM_LIBS),--file $(f)) \
+	  --set LANES=$(LANES) --set ABC_DELAY_PS=$(ABC_DELAY_PS) --set "TOOLS=$(TOOLS)"
+
+$(SYNTH_DIR)/wme.v: $(SYNTH_DIR)/inputs.sha $(VIEWS)/views.done
+	mkdir -p $(SYNTH_DIR)
+	yosys -c flow/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log | $(PROGRESS)
+
+$(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/wme.v FORCE
+	@$(STAMP) $@ $(foreach f,flow/floorplan.tcl flow/settings.tcl $(SYNTH_DIR)/wme.v $(SRAM_LEFS),--file $(f)) \
+	  --set UTILIZATION=$(UTILIZATION) --set ASPECT=$(ASPECT) --set "TOOLS=$(TOOLS)"
+
+$(FLOORPLAN_DIR)/wme.odb: $(FLOORPLAN_DIR)/inputs.sha
+	mkdir -p $(FLOORPLAN_DIR)
+	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOORPLAN_DIR)/floorplan.log | $(PROGRESS)
+
+$(SCAN_DIR)/inputs.sha: $(FLOORPLAN_DIR)/wme.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/scan.tcl flow/settings.tcl $(FLOORPLAN_DIR)/wme.odb,--file $(f)) --set "TOOLS=$(TOOLS)"
+
+$(SCAN_DIR)/wme.odb: $(SCAN_DIR)/inputs.sha
+	mkdir -p $(SCAN_DIR)
+	$(OPENROAD) flow/scan.tcl 2>&1 | tee $(SCAN_DIR)/scan.log | $(PROGRESS)
+
+$(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/wme.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/place.tcl flow/settings.tcl $(SCAN_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+
+$(PLACE_DIR)/wme.odb: $(PLACE_DIR)/inputs.sha
+	mkdir -p $(PLACE_DIR)
+	$(OPENROAD) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log | $(PROGRESS)
+	sed -n '/GRT-0096/,/GRT-0014/p' $(PLACE_DIR)/place.log > $(PLACE_DIR)/congestion.rpt
+	$(PYTHON_EXE) flow/layout_image.py --def $(PLACE_DIR)/picture.def --out $(PLACE_DIR)/wme.png \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f))
+	rm -f $(PLACE_DIR)/picture.def
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR)
+
+FORCE:

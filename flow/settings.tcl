@@ -1,0 +1,69 @@
+# Flow settings shared by the OpenROAD stages
+
+set_thread_count $::env(NUM_THREADS)
+
+# technology, cells and macros
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+
+# Corners. The SRAMs have a typical view only, so it serves every corner and
+# the SDC derates it.
+define_corners ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80
+read_liberty -corner ss_100C_1v60 $::env(LIB_SLOW)
+read_liberty -corner ff_n40C_1v95 $::env(LIB_FAST)
+read_liberty -corner tt_025C_1v80 $::env(LIB_TYP)
+foreach lib $::env(SRAM_LIBS) {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80} {
+    read_liberty -corner $corner $lib
+  }
+}
+
+# cells kept out of logic repair
+set flow_dont_use {
+  *lpflow* *probe* *sparecell* *clkbuf* *clkinv* *clkdly* *dlygate* *dlymetal*
+  *einv* *ebuf* *dlx* *dlr* *edf* *sed* *dfbb* *dfxbp* *dfrbp* *dfsbp* *fa_* *fah*
+}
+
+# Wire parasitics from the platform's correlation for sky130hd.
+proc set_flow_rc {} {
+  set_layer_rc -layer li1  -capacitance 1.499e-04   -resistance 7.176e-02
+  set_layer_rc -layer met1 -capacitance 1.72375e-04 -resistance 8.929e-04
+  set_layer_rc -layer met2 -capacitance 1.36233e-04 -resistance 8.929e-04
+  set_layer_rc -layer met3 -capacitance 2.14962e-04 -resistance 1.567e-04
+  set_layer_rc -layer met4 -capacitance 1.48128e-04 -resistance 1.567e-04
+  set_layer_rc -layer met5 -capacitance 1.54087e-04 -resistance 1.781e-05
+  set_layer_rc -via mcon -resistance 9.249146e-3
+  set_layer_rc -via via  -resistance 4.5e-3
+  set_layer_rc -via via2 -resistance 3.368786e-3
+  set_layer_rc -via via3 -resistance 0.376635e-3
+  set_layer_rc -via via4 -resistance 0.00580e-3
+  set_wire_rc -signal -layer met2
+  set_wire_rc -clock -layer met3
+}
+
+# Signals and clocks stay on met1 to met4, and met5 is left to the grid.
+proc set_flow_layers {} {
+  set_routing_layers -signal met1-met4 -clock met1-met4
+}
+
+# lane index of an instance or port name, or -1 for the hub
+proc lane_of {name} {
+  if {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
+    return $lane
+  }
+  return -1
+}
+
+# scan twin of a flop master, or an empty string for any other cell
+proc scan_twin {master_name} {
+  if {[regexp {^sky130_fd_sc_hd__(df[a-z]+_\d+)$} $master_name -> flop]} {
+    return sky130_fd_sc_hd__s$flop
+  }
+  if {[regexp {^sky130_fd_sc_hd__(edf[a-z]+_\d+)$} $master_name -> flop]} {
+    return sky130_fd_sc_hd__s$flop
+  }
+  return ""
+}
