@@ -1,11 +1,11 @@
 # Cambrils-WME build
 
-LANES       ?= 4
+LANES       ?= 3
 NUM_THREADS ?= 8
 PYTHON      ?= python3
 PYTHON_EXE  ?= /opt/eda/bin/python3
 
-ifeq ($(LANES),4)
+ifeq ($(LANES),3)
 BUILD ?= build
 else
 BUILD ?= build/lanes$(LANES)

@@ -102,15 +102,18 @@ set context_height [um [[$context_ram(0) getMaster] getHeight]]
 set top_pitch  6.9
 set top_offset 0.8
 set buffer_height [um [[$slice_buffer(0) getMaster] getHeight]]
-set core_x0 [expr {ceil(10.0 / $site_width) * $site_width}]
 set core_y0 [expr {ceil(10.0 / $row_height) * $row_height}]
 while {abs(fmod($core_y0 + $buffer_height - $top_offset + 0.05, $top_pitch) - 0.05) > 0.1} {
   set core_y0 [expr {$core_y0 + $row_height}]
 }
-set core_x1 [expr {$core_x0 + $core_width}]
 set core_y1 [expr {$core_y0 + $core_height}]
-set die_width  [expr {$core_x1 + $core_x0}]
+
+# The outline, not only the core, is the 3:2 rectangle, so the west and east
+# margins follow from the die width.
 set die_height [expr {$core_y1 + $core_y0}]
+set die_width  [expr {round($aspect * $die_height * 100.0) / 100.0}]
+set core_x0 [expr {floor(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
+set core_x1 [expr {$core_x0 + $core_width}]
 note [format "floorplan: die %.2f x %.2f um, core at (%.2f %.2f)" $die_width $die_height $core_x0 $core_y0]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \

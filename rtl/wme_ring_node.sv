@@ -56,7 +56,12 @@ module wme_ring_node (
     .q    (acknowledge_sync)
   );
 
-  wme_sync u_main_up_sync (
+  // Start from "main up" after a ring reset, so that a frame in the first cycle
+  // after a ring reset alone is served. When the main domain is in reset too,
+  // the request that this may raise ends not ready two cycles later.
+  wme_sync #(
+    .RESET_VALUE(1'b1)
+  ) u_main_up_sync (
     .clk  (ring_clk),
     .rst_n(ring_rst_n),
     .d    (main_up),

@@ -1,7 +1,8 @@
 // Two-flop synchronizer
 
 module wme_sync #(
-  parameter int WIDTH = 1
+  parameter int               WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +14,8 @@ module wme_sync #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      q      <= '0;
+      stage1 <= RESET_VALUE;
+      q      <= RESET_VALUE;
     end else begin
       stage1 <= d;
       q      <= stage1;

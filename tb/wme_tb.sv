@@ -1326,6 +1326,7 @@ module wme_tb;
     send_mark_words(~{mark_words[5], mark_words[4], mark_words[3], mark_words[2]}, 2, 3);
     wait_main_active(20);
     wait_mark_sent();
+    repeat (10) @(negedge ring_clk);
     play_case(r3_case, 1'b0, 2);
     report_lanes("resets");
   endtask
