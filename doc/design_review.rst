@@ -58,8 +58,8 @@ S4      Back-to-back ring writes arrive faster than the  medium    Frames addres
         four-phase handshake completes with wire delay             ring_clk cycles apart, and a frame that arrives
                                                                    earlier is not acted on
 S5      An SPS of one-bit scaling-list codes is denser   high      Two one-bit codes are decoded in one cycle, and   ``params``
-        than the plan's worst case                                 the bound is derived from alternating one-bit and
-                                                                   three-bit codes
+        than the plan's worst case                                 the bound is derived from alternating one-bit
+                                                                   and three-bit codes
 ======  ===============================================  ========  ================================================  ============================
 
 Two budget corrections came with the first review and are in the

@@ -87,6 +87,9 @@ optimize_mirroring
 detailed_placement
 check_placement -verbose
 
+# connect the supplies of every cell that repair added
+global_connect
+
 write_db $out_dir/wme.odb
 write_def $out_dir/wme.def
 

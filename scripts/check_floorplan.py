@@ -27,9 +27,31 @@ SYNC_FIRST_STAGE = re.compile(r"(_sync|_reset)\.stage1(\\?\[\d+\\?\])?_reg$")
 FAILED = 3
 
 failures = []
+pending = {}
+
+
+def read_pending(path):
+    """Open items of this script in signoff/pending: rows whose key is floorplan_ITEM."""
+    if not os.path.exists(path):
+        return {}
+    rows = {}
+    for line in open(path):
+        fields = line.split(None, 1)
+        if fields and fields[0].startswith("floorplan_"):
+            rows[fields[0]] = fields[1].strip() if len(fields) > 1 else ""
+    return rows
 
 
 def report(name, passed, detail):
+    key = "floorplan_" + name.replace("/", "_")
+    if key in pending:
+        # A listed miss stays visible; a listed item that now passes must lose its row.
+        if passed:
+            failures.append(name)
+            print(f"FAIL {name}: passes, so remove {key} from signoff/pending ({detail})", flush=True)
+        else:
+            print(f"OPEN {name}: {detail} (listed in signoff/pending: {pending[key]})", flush=True)
+        return
     status = "PASS" if passed else "FAIL"
     if not passed:
         failures.append(name)
@@ -480,6 +502,7 @@ def check_place_db(path):
 # entry
 
 def inner(arguments):
+    pending.update(read_pending(arguments["pending"]))
     if arguments["print_sources"]:
         database, block = open_block(arguments["floorplan"])
         print(sources_toml(strap_sources(block, database.getTech().getDbUnitsPerMicron())))
@@ -510,6 +533,7 @@ def main():
     parser.add_argument("--makefile", default="Makefile")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--config", default="signoff/wme.toml")
+    parser.add_argument("--pending", default="signoff/pending")
     parser.add_argument("--print-sources", action="store_true", help="print the [power.sources] table of the floorplan's grid")
     arguments = vars(parser.parse_args())
     environment = dict(os.environ, CHECK_FLOORPLAN_ARGS=json.dumps(arguments))

@@ -1,0 +1,21 @@
+Runs
+====
+
+Each row is one run of the flow. A record of each run that decided
+something stands beside this table. Slack is at ss_100C_1v60 for setup and
+ff_n40C_1v95 for hold, with ideal clocks before the clock tree. Overflow is
+the global route estimate after placement. Area is the placed standard-cell
+area without taps.
+
+==============  =====  ======  =========  =========  =========  ========  =======  ==========
+Run             Lanes  Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Area (um2)
+==============  =====  ======  =========  =========  =========  ========  =======  ==========
+synth-lanes     3/4/5  synth   not timed  not timed  not timed  not run   not run  see record
+place-lanes4    4      place   -2.923     -102.576   0.051      0         not run  938,544
+place-lanes3    3      place   -3.265     -125.764   0.051      0         not run  711,868
+==============  =====  ======  =========  =========  =========  ========  =======  ==========
+
+Records:
+
+- synth-lanes.rst: first synthesis and the floorplan at 3, 4 and 5 lanes
+- place-lanes4.rst and place-lanes3.rst: first placements

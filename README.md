@@ -12,11 +12,44 @@ lane, placed flat.
 
 ## Status
 
-STATUS_PLACEHOLDER
+The design is **not signed off**. The RTL is complete at full size and
+passes every bench run; the flow reaches detailed placement. Clock tree,
+routing, GDS and a whole sign-off run are not done yet, and placed setup
+timing misses the first-pass target. RTL freeze has not been declared.
+
+Figures below come from commit FIGURE_COMMIT unless a row names another run;
+runs/ records each run.
+
+| Item | State |
+|---|---|
+| Specification, interface, review table | written (doc/) |
+| Reference model and test cases | model/, tests/cases/; the model's own decode check passes on every case |
+| RTL, all units, LANES = 3 | complete; every bench run passes |
+| Bench: `signoff run signoff/wme.toml --only lock,design,bench` | SIGNOFF PARTIAL with lock, design and bench passed |
+| Coverage | passed (90% of lines and branches) |
+| Mutants | open: see signoff/pending |
+| Flow through detailed placement | runs; placed WNS misses the 5% target (see runs/) |
+| Scan stitching, clock tree, routing, GDS | not done |
+| Whole sign-off run, idle power, IR drop, DRC, LVS | not run |
+| Fallback revision (ECO) | not started |
+
 
 ## Targets and results
 
-TARGETS_PLACEHOLDER
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | WNS PLACE_WNS ns after placement, ideal clocks | PLACE_RUN |
+| Hold at ff | WNS >= 0 | +0.051 ns after placement, before the clock tree | place-lanes3 |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | bench, workload run |
+| Cells | about 37,000 (limit 74,000, synthesis up to 1.5 times) | 59,643 at LANES = 3 | synth-lanes |
+| Outline | 3:2 at 45% starting utilization | 3:2 die, 44.8% with scan flops at the floorplan | synth-lanes |
+| Ring clock, scan shift | 20 MHz | constrained, not yet timed after placement | |
+| Uncertainty | 0.4 ns setup, 50 ps hold | in the SDC | |
+| Port budgets | TS in 4.7, TS out 6.0, mark 6.7, ring 20 ns | in the SDC; early sign-off passes | |
+| Signal layers | met1 to met4 | flow setting | |
+| Static IR drop | at most 3% per rail | not measured | |
+| Idle power | at most 15% of full load | not measured | |
+
 
 ## Using the repository
 
