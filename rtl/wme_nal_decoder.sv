@@ -208,6 +208,8 @@ module wme_nal_decoder
   logic [6:0]  ps_id_next;
   logic [25:0] pword_next;
   logic [15:0] sword_next;
+  logic [25:0] pword_kept;
+  logic [15:0] sword_kept;
   logic [2:0]  slice_type_next;
   logic        field_pic_next;
   logic        ref_idc_next;
@@ -249,36 +251,20 @@ module wme_nal_decoder
   logic [1:0] chroma_format;
   logic       separate_planes;
   logic [3:0] frame_num_minus4;
-  logic [1:0] poc_type;
   logic [3:0] poc_lsb_minus4;
-  logic       poc_always_zero;
   logic       frame_mbs_only;
   logic       chroma_array;
   logic       bottom_present;
-  logic       weighted_pred;
-  logic [1:0] weighted_bipred;
-  logic       deblocking_present;
-  logic       redundant_present;
   logic       type_b;
-  logic       type_p;
-  logic       type_i;
 
   assign chroma_format      = sword[2:1];
   assign separate_planes    = sword[3];
   assign frame_num_minus4   = sword[7:4];
-  assign poc_type           = sword[9:8];
   assign poc_lsb_minus4     = sword[13:10];
-  assign poc_always_zero    = sword[14];
   assign frame_mbs_only     = sword[15];
   assign chroma_array       = (chroma_format != 2'd0) & !separate_planes;
   assign bottom_present     = pword[7];
-  assign weighted_pred      = pword[21];
-  assign weighted_bipred    = pword[23:22];
-  assign deblocking_present = pword[24];
-  assign redundant_present  = pword[25];
   assign type_b             = (slice_type == TYPE_B);
-  assign type_p             = (slice_type == TYPE_P) | (slice_type == TYPE_SP);
-  assign type_i             = (slice_type == TYPE_I) | (slice_type == TYPE_SI);
 
   // value tests on the previous element
   logic       value_small;
@@ -307,169 +293,231 @@ module wme_nal_decoder
   assign over_256    = (value_zeros > 4'd8) | ((value_zeros == 4'd8) & (value[7:0] != 8'd0));
 
   // next element
-  logic [6:0] current;
+  logic [6:0]  current;
+  logic [19:0] choice;
+  logic        next_fetch;
+  logic        next_delta;
+  logic        next_align;
+  logic        next_done;
+  logic        next_fail;
+
+  assign current            = choice[6:0];
+  assign next_fetch         = choice[13];
+  assign next_delta         = choice[12];
+  assign next_align         = choice[11];
+  assign next_done          = choice[10];
+  assign next_fail          = choice[9];
+
+  // Each element carries its coding and the tests made on it, so that they are
+  // chosen beside the element and not decoded from it.
+  function automatic logic [19:0] entry_of(input logic [6:0] target);
+    logic [1:0] coding;
+    logic [3:0] size;
+    coding = CODE_GOLOMB;
+    size   = 4'b0000;
+    case (target)
+      E_DONE, E_FAIL, H_FETCH: coding = CODE_NONE;
+      E_HEADER, S_PROFILE, S_CONSTRAINT, S_LEVEL: begin
+        coding = CODE_FIXED;
+        size   = 4'b0010;
+      end
+      S_SEPARATE, S_BYPASS, S_MATRIX, S_LIST, S_DELTA_ZERO, S_GAPS, S_FRAME_MBS, P_ENTROPY,
+      P_BOTTOM, P_WP, P_DEBLOCK, P_CONSTRAINED, P_REDUNDANT, H_FIELD, H_BOTTOM, H_DIRECT,
+      H_OVERRIDE, H_MOD_FLAG0, H_MOD_FLAG1, W_LUMA_FLAG, W_CHROMA_FLAG, M_NO_OUTPUT,
+      M_LONG_TERM, M_ADAPTIVE, H_SP_SWITCH: begin
+        coding = CODE_FIXED;
+        size   = 4'b1000;
+      end
+      P_WBI, H_COLOUR: begin
+        coding = CODE_FIXED;
+        size   = 4'b0100;
+      end
+      H_FRAME_NUM, H_POC_LSB, H_ALIGN: begin
+        coding = CODE_FIXED;
+        size   = 4'b0001;
+      end
+      default: ;
+    endcase
+    return {coding, size, target == H_FETCH, target == S_DELTA, target == H_ALIGN,
+            target == E_DONE, target == E_FAIL, target == W_LUMA_FLAG,
+            target == W_CHROMA_WEIGHT, target};
+  endfunction
   logic [7:0] count_step;
+  logic       count_step_zero;
   logic [3:0] list_step;
   logic       last_list;
   logic [6:0] list_size;
+
+  // Flags of count are kept in flops beside it, so its wide compares stay off the
+  // sequencer. count_full is exact only while element is S_DELTA, where it is read.
+  logic       count_zero;
+  logic       count_full;
+  logic       count_one;
+  logic       count_zero_next;
+  logic       count_full_next;
+
+  assign count_one = (count == 8'd1);
 
   assign last_list = (list == ((chroma_format == 2'd3) ? 4'd11 : 4'd7));
   assign list_size = (list < 4'd6) ? 7'd16 : 7'd64;
 
   always_comb begin
-    current    = E_FAIL;
+    choice = entry_of(E_FAIL);
     count_step = count;
+    count_step_zero = count_zero;
     list_step  = list;
     case (element)
-      E_START: current = E_HEADER;
+      E_START: choice = entry_of(E_HEADER);
       E_HEADER: begin
         if (bank != 2'd0) begin
-          current = H_FIRST_MB;
+          choice = entry_of(H_FIRST_MB);
         end else if (value[4:0] == 5'd7) begin
-          current = S_PROFILE;
+          choice = entry_of(S_PROFILE);
         end else if (value[4:0] == 5'd8) begin
-          current = P_ID;
+          choice = entry_of(P_ID);
         end
       end
 
       // sequence parameter set
-      S_PROFILE:      current = S_CONSTRAINT;
-      S_CONSTRAINT:   current = S_LEVEL;
-      S_LEVEL:        current = S_ID;
+      S_PROFILE:      choice = entry_of(S_CONSTRAINT);
+      S_CONSTRAINT:   choice = entry_of(S_LEVEL);
+      S_LEVEL:        choice = entry_of(S_ID);
       S_ID: begin
         if (!over_32) begin
-          current = high ? S_CHROMA : S_FRAME_NUM;
+          choice = high ? entry_of(S_CHROMA) : entry_of(S_FRAME_NUM);
         end
       end
       S_CHROMA: begin
         if (!over_4) begin
-          current = (value_low == 4'd4) ? S_SEPARATE : S_DEPTH_LUMA;
+          choice = (value_low == 4'd4) ? entry_of(S_SEPARATE) : entry_of(S_DEPTH_LUMA);
         end
       end
-      S_SEPARATE:     current = S_DEPTH_LUMA;
-      S_DEPTH_LUMA:   current = S_DEPTH_CHROMA;
-      S_DEPTH_CHROMA: current = S_BYPASS;
-      S_BYPASS:       current = S_MATRIX;
+      S_SEPARATE:     choice = entry_of(S_DEPTH_LUMA);
+      S_DEPTH_LUMA:   choice = entry_of(S_DEPTH_CHROMA);
+      S_DEPTH_CHROMA: choice = entry_of(S_BYPASS);
+      S_BYPASS:       choice = entry_of(S_MATRIX);
       S_MATRIX: begin
         if (value[0]) begin
-          current   = S_LIST;
+          choice = entry_of(S_LIST);
           list_step = 4'd0;
         end else begin
-          current = S_FRAME_NUM;
+          choice = entry_of(S_FRAME_NUM);
         end
       end
       S_LIST, S_DELTA: begin
-        if (element == S_LIST ? value[0] : !(scale_end | (count == {1'b0, list_size}))) begin
-          current = S_DELTA;
+        if (element == S_LIST ? value[0] : !(scale_end | count_full)) begin
+          choice = entry_of(S_DELTA);
         end else if (last_list) begin
-          current = S_FRAME_NUM;
+          choice = entry_of(S_FRAME_NUM);
         end else begin
-          current   = S_LIST;
+          choice = entry_of(S_LIST);
           list_step = list + 4'd1;
         end
       end
       S_FRAME_NUM: begin
         if (!over_13) begin
-          current = S_POC_TYPE;
+          choice = entry_of(S_POC_TYPE);
         end
       end
       S_POC_TYPE: begin
         if (value_small && value_low == 4'd1) begin
-          current = S_POC_LSB;
+          choice = entry_of(S_POC_LSB);
         end else if (value_small && value_low == 4'd2) begin
-          current = S_DELTA_ZERO;
+          choice = entry_of(S_DELTA_ZERO);
         end else if (value_small && value_low == 4'd3) begin
-          current = S_MAX_REFS;
+          choice = entry_of(S_MAX_REFS);
         end
       end
       S_POC_LSB: begin
         if (!over_13) begin
-          current = S_MAX_REFS;
+          choice = entry_of(S_MAX_REFS);
         end
       end
-      S_DELTA_ZERO:    current = S_OFFSET_NONREF;
-      S_OFFSET_NONREF: current = S_OFFSET_FIELD;
-      S_OFFSET_FIELD:  current = S_CYCLE;
+      S_DELTA_ZERO:    choice = entry_of(S_OFFSET_NONREF);
+      S_OFFSET_NONREF: choice = entry_of(S_OFFSET_FIELD);
+      S_OFFSET_FIELD:  choice = entry_of(S_CYCLE);
       S_CYCLE: begin
         if (!over_256) begin
           if (value_one) begin
-            current = S_MAX_REFS;
+            choice = entry_of(S_MAX_REFS);
           end else begin
-            current    = S_OFFSET_REF;
+            choice = entry_of(S_OFFSET_REF);
             count_step = value[7:0] - 8'd2;
+            count_step_zero = (value[7:0] == 8'd2);
           end
         end
       end
       S_OFFSET_REF: begin
-        if (count == 8'd0) begin
-          current = S_MAX_REFS;
+        if (count_zero) begin
+          choice = entry_of(S_MAX_REFS);
         end else begin
-          current    = S_OFFSET_REF;
+          choice = entry_of(S_OFFSET_REF);
           count_step = count - 8'd1;
+          count_step_zero = count_one;
         end
       end
-      S_MAX_REFS:  current = S_GAPS;
-      S_GAPS:      current = S_WIDTH;
-      S_WIDTH:     current = S_HEIGHT;
-      S_HEIGHT:    current = S_FRAME_MBS;
-      S_FRAME_MBS: current = E_DONE;
+      S_MAX_REFS:  choice = entry_of(S_GAPS);
+      S_GAPS:      choice = entry_of(S_WIDTH);
+      S_WIDTH:     choice = entry_of(S_HEIGHT);
+      S_HEIGHT:    choice = entry_of(S_FRAME_MBS);
+      S_FRAME_MBS: choice = entry_of(E_DONE);
 
       // picture parameter set
       P_ID: begin
         if (!over_128) begin
-          current = P_SPS_ID;
+          choice = entry_of(P_SPS_ID);
         end
       end
       P_SPS_ID: begin
         if (!over_32) begin
-          current = P_ENTROPY;
+          choice = entry_of(P_ENTROPY);
         end
       end
-      P_ENTROPY: current = P_BOTTOM;
-      P_BOTTOM:  current = P_GROUPS;
-      P_GROUPS:  current = value_one ? P_L0 : E_DONE;
+      P_ENTROPY: choice = entry_of(P_BOTTOM);
+      P_BOTTOM:  choice = entry_of(P_GROUPS);
+      P_GROUPS:  choice = value_one ? entry_of(P_L0) : entry_of(E_DONE);
       P_L0: begin
         if (!over_32) begin
-          current = P_L1;
+          choice = entry_of(P_L1);
         end
       end
       P_L1: begin
         if (!over_32) begin
-          current = P_WP;
+          choice = entry_of(P_WP);
         end
       end
-      P_WP:          current = P_WBI;
-      P_WBI:         current = P_QP;
-      P_QP:          current = P_QS;
-      P_QS:          current = P_CHROMA_QP;
-      P_CHROMA_QP:   current = P_DEBLOCK;
-      P_DEBLOCK:     current = P_CONSTRAINED;
-      P_CONSTRAINED: current = P_REDUNDANT;
-      P_REDUNDANT:   current = E_DONE;
+      P_WP:          choice = entry_of(P_WBI);
+      P_WBI:         choice = entry_of(P_QP);
+      P_QP:          choice = entry_of(P_QS);
+      P_QS:          choice = entry_of(P_CHROMA_QP);
+      P_CHROMA_QP:   choice = entry_of(P_DEBLOCK);
+      P_DEBLOCK:     choice = entry_of(P_CONSTRAINED);
+      P_CONSTRAINED: choice = entry_of(P_REDUNDANT);
+      P_REDUNDANT:   choice = entry_of(E_DONE);
 
       // slice header
-      H_FIRST_MB: current = H_TYPE;
+      H_FIRST_MB: choice = entry_of(H_TYPE);
       H_TYPE: begin
         if (!over_10 && value_low != 4'd0) begin
-          current = H_PPS_ID;
+          choice = entry_of(H_PPS_ID);
         end
       end
       H_PPS_ID: begin
         if (!over_128) begin
-          current = H_FETCH;
+          choice = entry_of(H_FETCH);
         end
       end
-      default: current = E_FAIL;
+      default: choice = entry_of(E_FAIL);
     endcase
 
     // The slice header sections after the parameter-set fetch share their exits.
     case (element)
       H_FETCH: begin
         if (pword[0] && pword[6] && !pword[8] && sword[0]) begin
-          current = separate_planes ? H_COLOUR : H_FRAME_NUM;
+          choice = separate_planes ? entry_of(H_COLOUR) : entry_of(H_FRAME_NUM);
         end
       end
-      H_COLOUR: current = H_FRAME_NUM;
+      H_COLOUR: choice = entry_of(H_FRAME_NUM);
       H_FRAME_NUM, H_FIELD, H_BOTTOM, H_IDR_ID, H_POC_LSB, H_POC_BOTTOM, H_POC_DELTA0,
       H_POC_DELTA1, H_REDUNDANT, H_DIRECT, H_OVERRIDE, H_NUM_L0, H_NUM_L1, H_MOD_FLAG0,
       H_MOD_IDC0, H_MOD_ARG0, H_MOD_FLAG1, H_MOD_IDC1, H_MOD_ARG1, W_LUMA_DENOM,
@@ -477,71 +525,108 @@ module wme_nal_decoder
       W_CHROMA_WEIGHT, W_CHROMA_OFFSET, M_NO_OUTPUT, M_LONG_TERM, M_ADAPTIVE, M_OP, M_DIFF,
       M_LT_NUM, M_LT_IDX, M_MAX_IDX, H_CABAC_INIT, H_QP_DELTA, H_SP_SWITCH, H_QS_DELTA,
       H_DEBLOCK_IDC, H_ALPHA, H_BETA, H_ALIGN: begin
-        current = slice_next(element);
+        choice = slice_next(element);
       end
       default: ;
     endcase
 
     // loop counters of the weight table
-    if (current == W_LUMA_FLAG) begin
+    if (choice[8]) begin
       if (element == W_LUMA_DENOM || element == W_CHROMA_DENOM) begin
         list_step[0] = 1'b0;
         count_step   = {2'd0, refs_l0} - 8'd1;
-      end else if (count != 8'd0) begin
+        count_step_zero = (refs_l0 == 6'd1);
+      end else if (!count_zero) begin
         count_step = count - 8'd1;
+        count_step_zero = count_one;
       end else begin
         list_step[0] = 1'b1;
         count_step   = {2'd0, refs_l1} - 8'd1;
+        count_step_zero = (refs_l1 == 6'd1);
       end
     end
-    if (current == W_CHROMA_WEIGHT) begin
+    if (choice[7]) begin
       list_step[1] = (element == W_CHROMA_OFFSET);
     end
   end
 
+  // Section exits of the slice header depend on the parameter sets and the slice type
+  // alone, so they are formed from the next values of those fields and held in flops.
+  function automatic logic [179:0] slice_exits(input logic [25:21] pps_word,
+                                              input logic [2:0]   poc_word,
+                                              input logic [2:0]   kind,
+                                              input logic         reference,
+                                              input logic         instant);
+    logic        kind_b;
+    logic        kind_p;
+    logic        kind_i;
+    logic [19:0] after_field;
+    logic [19:0] after_idr;
+    logic [19:0] after_poc;
+    logic [19:0] after_redundant;
+    logic [19:0] after_override;
+    logic [19:0] after_mod;
+    logic [19:0] after_weights;
+    logic [19:0] after_marking;
+    logic [19:0] after_qs;
+
+    kind_b = (kind == TYPE_B);
+    kind_p = (kind == TYPE_P) | (kind == TYPE_SP);
+    kind_i = (kind == TYPE_I) | (kind == TYPE_SI);
+
+    after_qs        = pps_word[24] ? entry_of(H_DEBLOCK_IDC) : entry_of(H_ALIGN);
+    after_marking   = !kind_i ? entry_of(H_CABAC_INIT) : entry_of(H_QP_DELTA);
+    after_weights   = !reference ? after_marking
+                    : instant ? entry_of(M_NO_OUTPUT) : entry_of(M_ADAPTIVE);
+    after_mod       = ((pps_word[21] & kind_p) | ((pps_word[23:22] == 2'd1) & kind_b))
+                    ? entry_of(W_LUMA_DENOM) : after_weights;
+    after_override  = !kind_i ? entry_of(H_MOD_FLAG0) : after_mod;
+    after_redundant = kind_b ? entry_of(H_DIRECT)
+                    : kind_p ? entry_of(H_OVERRIDE) : after_override;
+    after_poc       = pps_word[25] ? entry_of(H_REDUNDANT) : after_redundant;
+    after_idr       = (poc_word[1:0] == 2'd0) ? entry_of(H_POC_LSB)
+                    : ((poc_word[1:0] == 2'd1) & !poc_word[2]) ? entry_of(H_POC_DELTA0) : after_poc;
+    after_field     = instant ? entry_of(H_IDR_ID) : after_idr;
+    return {after_field, after_idr, after_poc, after_redundant, after_override, after_mod,
+            after_weights, after_marking, after_qs};
+  endfunction
+
+  logic [179:0] exits;
+
   // slice header exits, one level below the fetch
-  function automatic logic [6:0] slice_next(input logic [6:0] from);
-    logic [6:0] after_field;
-    logic [6:0] after_idr;
-    logic [6:0] after_poc;
-    logic [6:0] after_redundant;
-    logic [6:0] after_override;
-    logic [6:0] after_mod;
-    logic [6:0] after_weights;
-    logic [6:0] after_marking;
-    logic [6:0] after_qs;
-    logic [6:0] end_entry;
-    logic [6:0] result;
+  function automatic logic [19:0] slice_next(input logic [6:0] from);
+    logic [19:0] after_field;
+    logic [19:0] after_idr;
+    logic [19:0] after_poc;
+    logic [19:0] after_redundant;
+    logic [19:0] after_override;
+    logic [19:0] after_mod;
+    logic [19:0] after_weights;
+    logic [19:0] after_marking;
+    logic [19:0] after_qs;
+    logic [19:0] end_entry;
+    logic [19:0] result;
 
-    after_qs        = deblocking_present ? H_DEBLOCK_IDC : H_ALIGN;
-    after_marking   = !type_i ? H_CABAC_INIT : H_QP_DELTA;
-    after_weights   = ref_idc ? (idr ? M_NO_OUTPUT : M_ADAPTIVE) : after_marking;
-    after_mod       = ((weighted_pred & type_p) | ((weighted_bipred == 2'd1) & type_b))
-                    ? W_LUMA_DENOM : after_weights;
-    after_override  = !type_i ? H_MOD_FLAG0 : after_mod;
-    after_redundant = type_b ? H_DIRECT : (type_p ? H_OVERRIDE : after_override);
-    after_poc       = redundant_present ? H_REDUNDANT : after_redundant;
-    after_idr       = (poc_type == 2'd0) ? H_POC_LSB
-                    : ((poc_type == 2'd1) & !poc_always_zero) ? H_POC_DELTA0 : after_poc;
-    after_field     = idr ? H_IDR_ID : after_idr;
-    end_entry       = (count != 8'd0 || (!list[0] && type_b)) ? W_LUMA_FLAG : after_weights;
+    {after_field, after_idr, after_poc, after_redundant, after_override, after_mod,
+     after_weights, after_marking, after_qs} = exits;
+    end_entry = (!count_zero || (!list[0] && type_b)) ? entry_of(W_LUMA_FLAG) : after_weights;
 
-    result = E_FAIL;
+    result = entry_of(E_FAIL);
     case (from)
-      H_FRAME_NUM:  result = !frame_mbs_only ? H_FIELD : after_field;
-      H_FIELD:      result = value[0] ? H_BOTTOM : after_field;
+      H_FRAME_NUM:  result = !frame_mbs_only ? entry_of(H_FIELD) : after_field;
+      H_FIELD:      result = value[0] ? entry_of(H_BOTTOM) : after_field;
       H_BOTTOM:     result = after_field;
       H_IDR_ID:     result = after_idr;
-      H_POC_LSB:    result = (bottom_present & !field_pic) ? H_POC_BOTTOM : after_poc;
+      H_POC_LSB:    result = (bottom_present & !field_pic) ? entry_of(H_POC_BOTTOM) : after_poc;
       H_POC_BOTTOM: result = after_poc;
-      H_POC_DELTA0: result = (bottom_present & !field_pic) ? H_POC_DELTA1 : after_poc;
+      H_POC_DELTA0: result = (bottom_present & !field_pic) ? entry_of(H_POC_DELTA1) : after_poc;
       H_POC_DELTA1: result = after_poc;
       H_REDUNDANT:  result = after_redundant;
-      H_DIRECT:     result = H_OVERRIDE;
-      H_OVERRIDE:   result = value[0] ? H_NUM_L0 : after_override;
+      H_DIRECT:     result = entry_of(H_OVERRIDE);
+      H_OVERRIDE:   result = value[0] ? entry_of(H_NUM_L0) : after_override;
       H_NUM_L0: begin
         if (!over_32) begin
-          result = type_b ? H_NUM_L1 : after_override;
+          result = type_b ? entry_of(H_NUM_L1) : after_override;
         end
       end
       H_NUM_L1: begin
@@ -549,62 +634,64 @@ module wme_nal_decoder
           result = after_override;
         end
       end
-      H_MOD_FLAG0:  result = value[0] ? H_MOD_IDC0 : (type_b ? H_MOD_FLAG1 : after_mod);
+      H_MOD_FLAG0:  result = value[0] ? entry_of(H_MOD_IDC0)
+                           : type_b ? entry_of(H_MOD_FLAG1) : after_mod;
       H_MOD_IDC0: begin
         if (value_small && value_low >= 4'd1 && value_low <= 4'd3) begin
-          result = H_MOD_ARG0;
+          result = entry_of(H_MOD_ARG0);
         end else if (value_small && value_low == 4'd4) begin
-          result = type_b ? H_MOD_FLAG1 : after_mod;
+          result = type_b ? entry_of(H_MOD_FLAG1) : after_mod;
         end
       end
-      H_MOD_ARG0:   result = H_MOD_IDC0;
-      H_MOD_FLAG1:  result = value[0] ? H_MOD_IDC1 : after_mod;
+      H_MOD_ARG0:   result = entry_of(H_MOD_IDC0);
+      H_MOD_FLAG1:  result = value[0] ? entry_of(H_MOD_IDC1) : after_mod;
       H_MOD_IDC1: begin
         if (value_small && value_low >= 4'd1 && value_low <= 4'd3) begin
-          result = H_MOD_ARG1;
+          result = entry_of(H_MOD_ARG1);
         end else if (value_small && value_low == 4'd4) begin
           result = after_mod;
         end
       end
-      H_MOD_ARG1:      result = H_MOD_IDC1;
-      W_LUMA_DENOM:    result = chroma_array ? W_CHROMA_DENOM : W_LUMA_FLAG;
-      W_CHROMA_DENOM:  result = W_LUMA_FLAG;
-      W_LUMA_FLAG:     result = value[0] ? W_LUMA_WEIGHT : (chroma_array ? W_CHROMA_FLAG : end_entry);
-      W_LUMA_WEIGHT:   result = W_LUMA_OFFSET;
-      W_LUMA_OFFSET:   result = chroma_array ? W_CHROMA_FLAG : end_entry;
-      W_CHROMA_FLAG:   result = value[0] ? W_CHROMA_WEIGHT : end_entry;
-      W_CHROMA_WEIGHT: result = W_CHROMA_OFFSET;
-      W_CHROMA_OFFSET: result = !list[1] ? W_CHROMA_WEIGHT : end_entry;
-      M_NO_OUTPUT:     result = M_LONG_TERM;
+      H_MOD_ARG1:      result = entry_of(H_MOD_IDC1);
+      W_LUMA_DENOM:    result = chroma_array ? entry_of(W_CHROMA_DENOM) : entry_of(W_LUMA_FLAG);
+      W_CHROMA_DENOM:  result = entry_of(W_LUMA_FLAG);
+      W_LUMA_FLAG:     result = value[0] ? entry_of(W_LUMA_WEIGHT)
+                              : chroma_array ? entry_of(W_CHROMA_FLAG) : end_entry;
+      W_LUMA_WEIGHT:   result = entry_of(W_LUMA_OFFSET);
+      W_LUMA_OFFSET:   result = chroma_array ? entry_of(W_CHROMA_FLAG) : end_entry;
+      W_CHROMA_FLAG:   result = value[0] ? entry_of(W_CHROMA_WEIGHT) : end_entry;
+      W_CHROMA_WEIGHT: result = entry_of(W_CHROMA_OFFSET);
+      W_CHROMA_OFFSET: result = !list[1] ? entry_of(W_CHROMA_WEIGHT) : end_entry;
+      M_NO_OUTPUT:     result = entry_of(M_LONG_TERM);
       M_LONG_TERM:     result = after_marking;
-      M_ADAPTIVE:      result = value[0] ? M_OP : after_marking;
+      M_ADAPTIVE:      result = value[0] ? entry_of(M_OP) : after_marking;
       M_OP: begin
         if (value_small) begin
           case (value_low)
             4'd1:       result = after_marking;
-            4'd2, 4'd4: result = M_DIFF;
-            4'd3:       result = M_LT_NUM;
-            4'd5:       result = M_MAX_IDX;
-            4'd6:       result = M_OP;
-            4'd7:       result = M_LT_IDX;
-            default:    result = E_FAIL;
+            4'd2, 4'd4: result = entry_of(M_DIFF);
+            4'd3:       result = entry_of(M_LT_NUM);
+            4'd5:       result = entry_of(M_MAX_IDX);
+            4'd6:       result = entry_of(M_OP);
+            4'd7:       result = entry_of(M_LT_IDX);
+            default:    result = entry_of(E_FAIL);
           endcase
         end
       end
-      M_DIFF:        result = (list == 4'd4) ? M_LT_IDX : M_OP;
-      M_LT_NUM:      result = M_OP;
-      M_LT_IDX:      result = M_OP;
-      M_MAX_IDX:     result = M_OP;
-      H_CABAC_INIT:  result = H_QP_DELTA;
-      H_QP_DELTA:    result = (slice_type == TYPE_SP) ? H_SP_SWITCH
-                            : (slice_type == TYPE_SI) ? H_QS_DELTA : after_qs;
-      H_SP_SWITCH:   result = H_QS_DELTA;
+      M_DIFF:        result = (list == 4'd4) ? entry_of(M_LT_IDX) : entry_of(M_OP);
+      M_LT_NUM:      result = entry_of(M_OP);
+      M_LT_IDX:      result = entry_of(M_OP);
+      M_MAX_IDX:     result = entry_of(M_OP);
+      H_CABAC_INIT:  result = entry_of(H_QP_DELTA);
+      H_QP_DELTA:    result = (slice_type == TYPE_SP) ? entry_of(H_SP_SWITCH)
+                            : (slice_type == TYPE_SI) ? entry_of(H_QS_DELTA) : after_qs;
+      H_SP_SWITCH:   result = entry_of(H_QS_DELTA);
       H_QS_DELTA:    result = after_qs;
-      H_DEBLOCK_IDC: result = value_two ? H_ALIGN : H_ALPHA;
-      H_ALPHA:       result = H_BETA;
-      H_BETA:        result = H_ALIGN;
-      H_ALIGN:       result = value[0] ? E_DONE : E_FAIL;
-      default:       result = E_FAIL;
+      H_DEBLOCK_IDC: result = value_two ? entry_of(H_ALIGN) : entry_of(H_ALPHA);
+      H_ALPHA:       result = entry_of(H_BETA);
+      H_BETA:        result = entry_of(H_ALIGN);
+      H_ALIGN:       result = value[0] ? entry_of(E_DONE) : entry_of(E_FAIL);
+      default:       result = entry_of(E_FAIL);
     endcase
     return result;
   endfunction
@@ -628,54 +715,22 @@ module wme_nal_decoder
 
   // coding of the current element
   logic [1:0] code;
-  logic [4:0] width;
   logic       width_one;
   logic       width_two;
   logic       width_eight;
   logic       width_variable;
 
-  always_comb begin
-    code  = CODE_GOLOMB;
-    width = 5'd0;
-    width_one      = 1'b0;
-    width_two      = 1'b0;
-    width_eight    = 1'b0;
-    width_variable = 1'b0;
-    case (current)
-      E_DONE, E_FAIL, H_FETCH: code = CODE_NONE;
-      E_HEADER, S_PROFILE, S_CONSTRAINT, S_LEVEL: begin
-        code        = CODE_FIXED;
-        width       = 5'd8;
-        width_eight = 1'b1;
-      end
-      S_SEPARATE, S_BYPASS, S_MATRIX, S_LIST, S_DELTA_ZERO, S_GAPS, S_FRAME_MBS, P_ENTROPY,
-      P_BOTTOM, P_WP, P_DEBLOCK, P_CONSTRAINED, P_REDUNDANT, H_FIELD, H_BOTTOM, H_DIRECT,
-      H_OVERRIDE, H_MOD_FLAG0, H_MOD_FLAG1, W_LUMA_FLAG, W_CHROMA_FLAG, M_NO_OUTPUT,
-      M_LONG_TERM, M_ADAPTIVE, H_SP_SWITCH: begin
-        code      = CODE_FIXED;
-        width     = 5'd1;
-        width_one = 1'b1;
-      end
-      P_WBI, H_COLOUR: begin
-        code      = CODE_FIXED;
-        width     = 5'd2;
-        width_two = 1'b1;
-      end
-      H_FRAME_NUM, H_POC_LSB, H_ALIGN: begin
-        code           = CODE_FIXED;
-        width          = variable_width;
-        width_variable = 1'b1;
-      end
-      default: ;
-    endcase
-  end
+  assign code           = choice[19:18];
+  assign width_one      = choice[17];
+  assign width_two      = choice[16];
+  assign width_eight    = choice[15];
+  assign width_variable = choice[14];
 
   // element decode: leading zeros, length, value
   logic [31:0] top;
   logic [4:0]  zeros;
   logic        double_delta;
   logic [7:0]  delta_base;
-  logic [4:0]  length;
   logic [15:0] golomb;
   logic [15:0] fixed_value;
   logic        too_long;
@@ -709,17 +764,20 @@ module wme_nal_decoder
 
   assign zeros        = leading_zeros(top[31:16]);
   assign delta_base   = (element == S_LIST) ? 8'd0 : count;
-  assign double_delta = (current == S_DELTA) & top[31] & top[30]
+  assign double_delta = next_delta & top[31] & top[30]
                       & ({1'b0, delta_base} + 9'd2 <= {2'd0, list_size});
   assign too_long     = (code == CODE_GOLOMB) & zeros[4];
 
-  always_comb begin
-    case (code)
-      CODE_FIXED:  length = width;
-      CODE_GOLOMB: length = double_delta ? 5'd2 : {zeros[3:0], 1'b1};
-      default:     length = 5'd0;
-    endcase
-  end
+  // count flags after a delta_scale step
+  logic delta_full_one;
+  logic delta_full_two;
+  logic delta_wrap_one;
+  logic delta_wrap_two;
+
+  assign delta_full_one = (element != S_LIST) & (count == ((list < 4'd6) ? 8'd15 : 8'd63));
+  assign delta_full_two = (element != S_LIST) & (count == ((list < 4'd6) ? 8'd14 : 8'd62));
+  assign delta_wrap_one = (element != S_LIST) & (count == 8'd255);
+  assign delta_wrap_two = (element != S_LIST) & (count == 8'd254);
 
   // codeNum + 1 for Exp-Golomb codes, raw bits for fixed ones
   assign golomb       = 16'(top >> {~zeros[3:0], 1'b1});
@@ -777,12 +835,47 @@ module wme_nal_decoder
   assign broken     = running & same_bank & active & !ended & head_first;
   assign take       = starting | stray | feeding;
 
+  logic parameters_cleared;
+
+  // An unknown PPS clears both parameter words in the cycle of the fetch. The clear
+  // is applied after the other updates, so the exits do not wait for the stored flag.
+  assign parameters_cleared = running & (fetch == FETCH_PPS) & !pps_known;
+  assign pword_next         = parameters_cleared ? 26'd0 : pword_kept;
+  assign sword_next         = parameters_cleared ? 16'd0 : sword_kept;
+
+  always_ff @(posedge clk) begin
+    if (parameters_cleared) begin
+      exits <= slice_exits(5'd0, 3'd0, slice_type_next, ref_idc_next, idr_next);
+    end else begin
+      exits <= slice_exits(pword_kept[25:21], {sword_kept[14], sword_kept[9:8]}, slice_type_next,
+                           ref_idc_next, idr_next);
+    end
+  end
+
+  // Compare the fill with each width class beside the element choice, which then
+  // only picks one of the results.
+  logic fit_length;
+  logic fill_one;
+  logic fill_two;
+  logic fill_eight;
+  logic fill_variable;
+  logic fill_golomb;
+
+  assign fill_one      = (fill != 6'd0);
+  assign fill_two      = (fill >= 6'd2);
+  assign fill_eight    = (fill >= 6'd8);
+  assign fill_variable = ({1'b0, variable_width} <= fill);
+  assign fill_golomb   = ({1'b0, zeros[3:0], 1'b1} <= fill);
+  assign fit_length    = (code == CODE_NONE) | (width_one & fill_one) | (width_two & fill_two)
+                       | (width_eight & fill_eight) | (width_variable & fill_variable)
+                       | ((code == CODE_GOLOMB) & (double_delta ? fill_two : fill_golomb));
+
   // Near the end of a NAL unit whose end is not known yet, an element is taken one cycle
   // after its length was found to fit the loaded bits, to keep the compare off the loop.
   logic fits;
   assign step       = running & active & !stopped
-                    & ((code == CODE_NONE) ? ((current != H_FETCH) | fetched) : (bits_ready | fits));
-  assign overrun    = step & ended & (code != CODE_NONE) & ({1'b0, length} > fill);
+                    & ((code == CODE_NONE) ? (!next_fetch | fetched) : (bits_ready | fits));
+  assign overrun    = step & ended & (code != CODE_NONE) & !fit_length;
 
   // A parameter set is stored once its fields are decoded, without waiting for the end
   // of its NAL unit, so a slice in the next packet finds it.
@@ -795,7 +888,7 @@ module wme_nal_decoder
   // stopped is finishing and must not be saved.
   logic fit_now;
   logic progress;
-  assign fit_now    = (code != CODE_NONE) & !too_long & ({1'b0, length} <= fill);
+  assign fit_now    = (code != CODE_NONE) & !too_long & fit_length;
   assign progress   = !stopped & ((code == CODE_NONE) | bits_ready | fit_now);
   assign needs_fifo = !active | (!ended & !progress & !(stopped & (bank == 2'd0)));
   assign switching  = running & head_valid & (head_bank != bank) & needs_fifo
@@ -873,8 +966,8 @@ module wme_nal_decoder
     is_pps_next     = is_pps;
     high_next       = high;
     ps_id_next      = ps_id;
-    pword_next      = pword;
-    sword_next      = sword;
+    pword_kept      = pword;
+    sword_kept      = sword;
     slice_type_next = slice_type;
     field_pic_next  = field_pic;
     ref_idc_next    = ref_idc;
@@ -887,6 +980,8 @@ module wme_nal_decoder
     image_restored  = image;
     unused_image    = '0;
     restore_word    = ctx_rdata;
+    count_zero_next = count_zero;
+    count_full_next = count_full;
 
     // window refill and element step
     if (running) begin
@@ -915,18 +1010,21 @@ module wme_nal_decoder
       value_zeros_next = zeros[3:0];
       count_next   = count_step;
       list_next    = list_step;
-      if (current == S_DELTA) begin
+      count_zero_next = count_step_zero;
+      count_full_next = double_delta ? delta_full_two : delta_full_one;
+      if (next_delta) begin
         count_next = delta_base + (double_delta ? 8'd2 : 8'd1);
+        count_zero_next = double_delta ? delta_wrap_two : delta_wrap_one;
         last_scale_next = scale_now;
         scale_end_next  = scale_zero & !double_delta;
       end
-      if (current == H_ALIGN) begin
+      if (next_align) begin
         hdr_pos_next = position;
       end
-      if (current == E_DONE) begin
+      if (next_done) begin
         stopped_next = 1'b1;
       end
-      if (current == E_FAIL || too_long || overrun) begin
+      if (next_fail || too_long || overrun) begin
         failed_next  = 1'b1;
         stopped_next = 1'b1;
       end
@@ -943,30 +1041,30 @@ module wme_nal_decoder
         end
         S_PROFILE: begin
           high_next  = profile_high(value[7:0]);
-          sword_next = 16'h0002;
+          sword_kept = 16'h0002;
         end
         S_ID:          ps_id_next        = value[6:0] - 7'd1;
-        S_CHROMA:      sword_next[2:1]   = value[1:0] - 2'd1;
-        S_SEPARATE:    sword_next[3]     = value[0];
-        S_FRAME_NUM:   sword_next[7:4]   = value[3:0] - 4'd1;
-        S_POC_TYPE:    sword_next[9:8]   = value[1:0] - 2'd1;
-        S_POC_LSB:     sword_next[13:10] = value[3:0] - 4'd1;
-        S_DELTA_ZERO:  sword_next[14]    = value[0];
-        S_FRAME_MBS:   sword_next[15]    = value[0];
+        S_CHROMA:      sword_kept[2:1]   = value[1:0] - 2'd1;
+        S_SEPARATE:    sword_kept[3]     = value[0];
+        S_FRAME_NUM:   sword_kept[7:4]   = value[3:0] - 4'd1;
+        S_POC_TYPE:    sword_kept[9:8]   = value[1:0] - 2'd1;
+        S_POC_LSB:     sword_kept[13:10] = value[3:0] - 4'd1;
+        S_DELTA_ZERO:  sword_kept[14]    = value[0];
+        S_FRAME_MBS:   sword_kept[15]    = value[0];
         P_ID: begin
           ps_id_next = value[6:0] - 7'd1;
-          pword_next = 26'd0;
+          pword_kept = 26'd0;
         end
-        P_SPS_ID:      pword_next[5:1]   = value[4:0] - 5'd1;
-        P_ENTROPY:     pword_next[6]     = value[0];
-        P_BOTTOM:      pword_next[7]     = value[0];
-        P_GROUPS:      pword_next[8]     = !value_one;
-        P_L0:          pword_next[14:9]  = value[5:0];
-        P_L1:          pword_next[20:15] = value[5:0];
-        P_WP:          pword_next[21]    = value[0];
-        P_WBI:         pword_next[23:22] = value[1:0];
-        P_DEBLOCK:     pword_next[24]    = value[0];
-        P_REDUNDANT:   pword_next[25]    = value[0];
+        P_SPS_ID:      pword_kept[5:1]   = value[4:0] - 5'd1;
+        P_ENTROPY:     pword_kept[6]     = value[0];
+        P_BOTTOM:      pword_kept[7]     = value[0];
+        P_GROUPS:      pword_kept[8]     = !value_one;
+        P_L0:          pword_kept[14:9]  = value[5:0];
+        P_L1:          pword_kept[20:15] = value[5:0];
+        P_WP:          pword_kept[21]    = value[0];
+        P_WBI:         pword_kept[23:22] = value[1:0];
+        P_DEBLOCK:     pword_kept[24]    = value[0];
+        P_REDUNDANT:   pword_kept[25]    = value[0];
         H_FIRST_MB:    mb_end_next       = position;
         H_TYPE:        slice_type_next   = slice_kind(value[3:0]);
         H_PPS_ID:      ps_id_next        = value[6:0] - 7'd1;
@@ -1001,20 +1099,18 @@ module wme_nal_decoder
     end
 
     // parameter-set words arrive whatever run is
-    if (running && fetch == FETCH_PPS && !pps_known) begin
-      pword_next   = 26'd0;
-      sword_next   = 16'd0;
+    if (parameters_cleared) begin
       fetched_next = 1'b1;
     end
     if (ctx_rvalid && fetch == FETCH_PPS_WAIT) begin
-      pword_next = ctx_rdata[25:0];
+      pword_kept = ctx_rdata[25:0];
       if (ctx_rdata[8] || !sps_known) begin
-        sword_next   = 16'd0;
+        sword_kept   = 16'd0;
         fetched_next = 1'b1;
       end
     end
     if (ctx_rvalid && fetch == FETCH_SPS_WAIT) begin
-      sword_next   = ctx_rdata[15:0];
+      sword_kept   = ctx_rdata[15:0];
       fetched_next = 1'b1;
     end
 
@@ -1023,9 +1119,11 @@ module wme_nal_decoder
       image_restored[32*return_index +: 32] = restore_word;
       {window_next, fill_next, loaded_next, ended_next, element_next, value_next,
        value_zeros_next, count_next, list_next, last_scale_next, scale_end_next, failed_next,
-       stopped_next, cut_next, is_sps_next, is_pps_next, high_next, ps_id_next, pword_next,
-       sword_next, slice_type_next, field_pic_next, ref_idc_next, idr_next, refs_l0_next,
+       stopped_next, cut_next, is_sps_next, is_pps_next, high_next, ps_id_next, pword_kept,
+       sword_kept, slice_type_next, field_pic_next, ref_idc_next, idr_next, refs_l0_next,
        refs_l1_next, mb_end_next, hdr_pos_next, fetched_next, unused_image} = image_restored;
+      count_zero_next = (count_next == 8'd0);
+      count_full_next = (count_next == ((list_next < 4'd6) ? 8'd16 : 8'd64));
     end
   end
 
@@ -1060,6 +1158,8 @@ module wme_nal_decoder
     value      <= value_next;
     value_zeros <= value_zeros_next;
     count      <= count_next;
+    count_zero <= count_zero_next;
+    count_full <= count_full_next;
     list       <= list_next;
     last_scale <= last_scale_next;
     scale_end  <= scale_end_next;
