@@ -1116,7 +1116,13 @@ module wme_nal_decoder
 
     // saved image words arrive whatever run is
     if (ctx_rvalid && mode == MODE_RESTORE) begin
-      image_restored[32*return_index +: 32] = restore_word;
+      // Write the word through constant slices: Yosys read a part-select
+      // indexed by return_index here differently from simulation.
+      for (int word = 0; word < IMAGE_WORDS; word++) begin
+        if (return_index == 3'(word)) begin
+          image_restored[32*word +: 32] = restore_word;
+        end
+      end
       {window_next, fill_next, loaded_next, ended_next, element_next, value_next,
        value_zeros_next, count_next, list_next, last_scale_next, scale_end_next, failed_next,
        stopped_next, cut_next, is_sps_next, is_pps_next, high_next, ps_id_next, pword_kept,

@@ -8,7 +8,7 @@ module wme_tb;
   localparam int LATENCY = 8;
   localparam int RING_LATENCY = 1;
   localparam int MAX_ENTRIES = 65536;
-  localparam int FRAME_SPACING = 10;
+  localparam int FRAME_SPACING = 12;
   localparam int PACKET_BYTES = 188;
   localparam int HISTORY = 8;
   localparam logic [4:0] HUB_NODE = 5'h01;
