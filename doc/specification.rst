@@ -248,9 +248,10 @@ the decoder takes 24 bytes, so 72 are waiting. The PPS adds up to 32, and the
 slice's 64 bytes arrive in the next packet while the decoder is still in the
 SPS, which brings the peak to about 120 entries. The FIFO has 128. A slice of
 B cannot follow the slice of A in the next packet as well, so the segment
-contract below requires at least two packets between the start of an SPS and
-the start of the second variant that follows it. The bench's header-dense
-run sends this case.
+contract below allows at most one SPS in a MAIN packet and requires at least
+two packets between the start of an SPS and the start of the second variant
+that follows it. The bench's params run sends
+the densest SPS with a PPS and a variant slice behind it.
 
 When the FIFO is full, the NAL unit being admitted loses its remaining bytes:
 an SPS or PPS is then ignored, and a slice is unsupported. Each such event is
@@ -266,7 +267,7 @@ most 1024 bytes after emulation-prevention bytes are removed. After both, it
 sends on the SPLICE PID a run of packets: the first carries the splice fields,
 and the run holds one more packet than the rewritten slice needs. The
 variants of segment k+1 start after the last SPLICE packet of segment k.
-SPS and PPS NAL units arrive on the MAIN PID.
+SPS and PPS NAL units arrive on the MAIN PID, at most one SPS in a packet.
 
 Storing the variants
 ~~~~~~~~~~~~~~~~~~~~

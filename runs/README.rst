@@ -13,9 +13,11 @@ Run             Lanes  Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC   
 synth-lanes     3/4/5  synth   not timed  not timed  not timed  not run   not run  see record
 place-lanes4    4      place   -2.923     -102.576   0.051      0         not run  938,544
 place-lanes3    3      place   -3.265     -125.764   0.051      0         not run  711,868
+place-decoder   3      place   +0.449     0.000      0.050      1         not run  720,561
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
 Records:
 
 - synth-lanes.rst: first synthesis and the floorplan at 3, 4 and 5 lanes
 - place-lanes4.rst and place-lanes3.rst: first placements
+- place-decoder.rst: placement after the element decoder was restructured
