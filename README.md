@@ -15,20 +15,21 @@ lane, placed flat.
 The design is **not signed off**. The RTL is complete at full size and
 passes every bench run; the flow reaches detailed placement. Clock tree,
 routing, GDS and a whole sign-off run are not done yet, and placed setup
-timing misses the first-pass target. RTL freeze has not been declared.
+timing is met only before the clock tree. RTL freeze has not been declared.
 
-Figures below come from commit FIGURE_COMMIT unless a row names another run;
-runs/ records each run.
+Placement figures come from the flow run on commit 12f18ec (runs/
+place-decoder.rst). Bench, coverage and mutant figures come from the sign-off
+run on commit e3e773d. runs/ records each run.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model and test cases | model/, tests/cases/; the model's own decode check passes on every case |
 | RTL, all units, LANES = 3 | complete; every bench run passes |
-| Bench: `signoff run signoff/wme.toml --only lock,design,bench` | SIGNOFF PARTIAL with lock, design and bench passed |
+| Bench: `signoff run signoff/wme.toml --only lock,design,bench` | lock, design and bench pass (11 runs) |
 | Coverage | passed (90% of lines and branches) |
-| Mutants | open: see signoff/pending |
-| Flow through detailed placement | runs; placed WNS misses the 5% target (see runs/) |
+| Mutants | open: 21 of 30 and 11 of 20 caught, against 85% and 70%; listed in signoff/pending |
+| Flow through detailed placement | runs in about 15 minutes on 8 threads; placed WNS +0.449 ns before the clock tree |
 | Scan stitching, clock tree, routing, GDS | not done |
 | Whole sign-off run, idle power, IR drop, DRC, LVS | not run |
 | Fallback revision (ECO) | not started |
@@ -38,7 +39,7 @@ runs/ records each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | WNS PLACE_WNS ns after placement, ideal clocks | PLACE_RUN |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.449 ns after placement, ideal clocks, no routing | place-decoder |
 | Hold at ff | WNS >= 0 | +0.051 ns after placement, before the clock tree | place-lanes3 |
 | Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | bench, workload run |
 | Cells | about 37,000 (limit 74,000, synthesis up to 1.5 times) | 59,643 at LANES = 3 | synth-lanes |
