@@ -26,7 +26,7 @@ run on commit e3e773d. runs/ records each run.
 | Specification, interface, review table | written (doc/) |
 | Reference model and test cases | model/, tests/cases/; the model's own decode check passes on every case |
 | RTL, all units, LANES = 3 | complete; every bench run passes |
-| Bench: `signoff run signoff/wme.toml --only lock,design,bench` | lock, design and bench pass (11 runs) |
+| Bench | lock, design and bench pass (11 runs, about 1.5 s of simulation) |
 | Coverage | passed (90% of lines and branches) |
 | Mutants | open: 21 of 30 and 11 of 20 caught, against 85% and 70%; listed in signoff/pending |
 | Flow through detailed placement | runs in about 15 minutes on 8 threads; placed WNS +0.449 ns before the clock tree |
@@ -40,10 +40,10 @@ run on commit e3e773d. runs/ records each run.
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.449 ns after placement, ideal clocks, no routing | place-decoder |
-| Hold at ff | WNS >= 0 | +0.051 ns after placement, before the clock tree | place-lanes3 |
+| Hold at ff | WNS >= 0 | +0.050 ns after placement, before the clock tree | place-decoder |
 | Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | bench, workload run |
-| Cells | about 37,000 (limit 74,000, synthesis up to 1.5 times) | 59,643 at LANES = 3 | synth-lanes |
-| Outline | 3:2 at 45% starting utilization | 3:2 die, 44.8% with scan flops at the floorplan | synth-lanes |
+| Cells | about 37,000 (limit 74,000, synthesis up to 1.5 times) | 60,004 at LANES = 3 after synthesis | place-decoder |
+| Outline | 3:2 at 45% starting utilization | 2700.96 x 1800.64 um die; 44.8% of cells (as scan twins), taps and macros over the core at the floorplan | place-decoder |
 | Ring clock, scan shift | 20 MHz | constrained, not yet timed after placement | |
 | Uncertainty | 0.4 ns setup, 50 ps hold | in the SDC | |
 | Port budgets | TS in 4.7, TS out 6.0, mark 6.7, ring 20 ns | in the SDC; early sign-off passes | |
@@ -61,7 +61,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `signoff run signoff/wme.toml --only lock,design,bench` | The test command: the locked limits, design.json and every bench run on the RTL |
+| `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants` | The test command: the locked limits, design.json, every bench run on the RTL, coverage and mutants |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages, each saved under `build/`, redone only when the content of its inputs changes |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
@@ -70,9 +70,22 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 `build/` is a link to a folder outside the checkout, made by hand
 (`ln -s /var/cache/wme/build build`), so a clean checkout starts empty.
 
+## Checks of the project's own
+
+| Script | What it holds | Seen to fail on |
+|---|---|---|
+| scripts/check_floorplan.py | Outline, utilization, pin sides, macro orientation and spacing, keep-outs, routing layers, scan chains, power sources | a database with ts_in_data[0] moved to the east edge; a mirrored context RAM |
+| scripts/check_place.tcl | No unmatched constraint, no unconstrained endpoint, legal macros and placement, every supply pin connected | an SDC with a name that matches nothing and an unconstrained endpoint |
+| model/check_model.py | Every inserted slice decoded back and compared with its variant | an output file with one slice byte changed |
+
+A miss of check_floorplan.py that is listed in signoff/pending (key
+`floorplan_ITEM`) prints as OPEN, and a listed item that passes fails until
+its row is removed.
+
 ## Documents
 
 - doc/specification.rst: the design, the segment contract, sizes and margins
 - doc/interface.rst: ports, registers, ring frames, resets and concurrency
 - doc/design_review.rst: the review table
+- doc/integration.rst: notes for chip integration
 - runs/: the table of runs and a record of each deciding run
