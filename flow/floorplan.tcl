@@ -259,18 +259,14 @@ foreach inst $macros {
 }
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $min_row
 
-# Pins of a lane stand in its band, beside the macro row where the row leaves
-# room at the edge and above or below it otherwise.
-proc band_span {lane edge} {
+# Pins of a lane stand in its band, the part of its slot that the macro rows
+# leave free, so that they face the side that the lane's macro pins face.
+proc band_span {lane} {
   set top    [expr {$::core_y1 - $lane * $::band_height}]
   set bottom [expr {$top - $::band_height}]
   set spans [list [list $bottom $top]]
   foreach inst $::macros {
     set box [$inst getBBox]
-    set room [expr {$edge eq "left" ? [um [$box xMin]] - $::core_x0 : $::core_x1 - [um [$box xMax]]}]
-    if {$room > 200.0} {
-      continue
-    }
     set low  [expr {[um [$box yMin]] - $::halo_y}]
     set high [expr {[um [$box yMax]] + $::halo_y}]
     set cut {}
@@ -337,10 +333,10 @@ foreach bterm [$block getBTerms] {
 }
 
 for {set lane 0} {$lane < $lanes} {incr lane} {
-  lassign [band_span $lane left] low high
+  lassign [band_span $lane] low high
   set_io_pin_constraint -pin_names $lane_west($lane) -region [format "left:%.2f-%.2f" $low $high]
   note [format "floorplan: lane %d west pins %3d at y %.1f to %.1f" $lane [llength $lane_west($lane)] $low $high]
-  lassign [band_span $lane right] low high
+  lassign [band_span $lane] low high
   set_io_pin_constraint -pin_names $lane_east($lane) -region [format "right:%.2f-%.2f" $low $high]
   note [format "floorplan: lane %d east pins %3d at y %.1f to %.1f" $lane [llength $lane_east($lane)] $low $high]
 }
