@@ -75,7 +75,8 @@
       "+test=idle +gaps=2 +seed=15",
       "+test=marks +stalls +seed=16",
       "+test=ring +seed=17",
-      "+test=resets +seed=18"
+      "+test=resets +seed=18",
+      "+test=corners +stalls +seed=20"
     ],
     "timescale": "1ns/1ps"
   },

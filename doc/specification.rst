@@ -214,7 +214,8 @@ PPS
     weighted_pred_flag, weighted_bipred_idc,
     deblocking_filter_control_present_flag and
     redundant_pic_cnt_present_flag, and stops after the last of these. A PPS
-    with an id above 127 is ignored and counted.
+    with an id above 127, or one that ends before its last needed field, is
+    ignored and counted.
 
 Slice header
     It reads the PPS and then the SPS that the slice names, decodes the whole
@@ -250,7 +251,7 @@ SPS, which brings the peak to about 120 entries. The FIFO has 128. A slice of
 B cannot follow the slice of A in the next packet as well, so the segment
 contract below allows at most one SPS in a MAIN packet and requires at least
 two packets between the start of an SPS and the start of the second variant
-that follows it. The bench's params run sends
+that follows it. The bench's corners run sends
 the densest SPS with a PPS and a variant slice behind it.
 
 When the FIFO is full, the NAL unit being admitted loses its remaining bytes:

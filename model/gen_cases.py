@@ -643,6 +643,164 @@ def case_marks(rng, mark):
     return lanes, [(0, mark), (at, second)], []
 
 
+def misaligned_slice(b, pps_id, size):
+    """Slice whose last cabac_alignment_one_bit is 0."""
+    for _ in range(200):
+        slice_ = b.slice(pps_id, size)
+        end = 8 + slice_.first_mb_length + len(slice_.header_bits)
+        if end % 8:
+            last = (end + 7) // 8 * 8 - 1
+            slice_.rbsp = list(slice_.rbsp)
+            slice_.rbsp[last // 8] &= ~(1 << (7 - last % 8)) & 0xFF
+            return slice_
+    raise RuntimeError("no slice header ends off a byte boundary")
+
+
+def orphan_slice(b, pps_id, orphan_id, size):
+    """Slice that names a PPS id that was never sent."""
+    pps = b.pps[pps_id]
+    fields = st.random_slice(b.rng, b.sps[pps["sps_id"]], pps, 1, 2, st.P_SLICE)
+    fields["pps_id"] = orphan_id
+    return st.Slice(b.sps[pps["sps_id"]], pps, fields, b.rng.randrange(0, 900), st.random_slice_data(b.rng, size))
+
+
+def long_pps(pps, extra):
+    """PPS NAL unit longer than the FIFO cap, with its needed fields in the first bytes."""
+    return st.write_pps(pps) + [0x5A] * extra
+
+
+def case_corners(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        counts = {"invalid": 0, "ignored": 0, "sync": 0, "gaps": 0}
+
+        # PPS over the FIFO cap, stored from its first bytes
+        capped = b.new_pps(30 + lane, 0)
+        b.main_source.start_pes([st.nal_unit(long_pps(capped, 40))], filler=False)
+        b.main(2)
+        b.segment(b.slice(30 + lane, 120), b.slice(0, 130), bit=0, between=1)
+        b.main(1)
+
+        # variants with a zero alignment bit or an unknown PPS, chosen and not chosen
+        for bit in (0, 1):
+            bad_half = "A" if bit == 0 else "B"
+            misaligned = misaligned_slice(b, 1, 110)
+            good = b.slice(0, 120)
+            halves = (misaligned, good) if bad_half == "A" else (good, misaligned)
+            b.segment(*halves, bit=bit, bad=(bad_half,))
+            b.main(1)
+            orphan = orphan_slice(b, 0, 60 + 7 * lane + bit, 130)
+            good = b.slice(1, 120)
+            halves = (orphan, good) if bad_half == "A" else (good, orphan)
+            b.segment(*halves, bit=bit, bad=(bad_half,))
+            b.main(1)
+            counts["invalid"] += 2
+
+        # a PPS cut before its last field is ignored, and a slice that names it is unsupported
+        # The bench plays the splice case first, so the context RAM still holds an older PPS 3.
+        cut_pps = st.random_pps(rng, 3, 0)
+        b.main_source.start_pes([st.nal_unit(st.write_pps(cut_pps)[:3])], filler=True)
+        b.main(2)
+        counts["ignored"] += 1
+        b.pps[3] = cut_pps
+        b.segment(b.slice(3, 120), b.slice(1, 110), bit=0, bad=("A",))
+        b.main(1)
+        b.segment(b.slice(0, 120), b.slice(3, 110), bit=1, bad=("B",))
+        b.main(1)
+        counts["invalid"] += 2
+
+        # variants that end inside their slice header
+        for size in (2, 3, 4, 5):
+            bit = size % 2
+            whole = b.slice(rng.randint(0, 1), 20)
+            tiny = st.Slice(whole.sps, whole.pps, whole.fields, whole.first_mb, whole.data)
+            tiny.rbsp = [byte if byte else 0x80 for byte in whole.rbsp[:size]]
+            halves = (tiny, b.slice(1, 120)) if bit == 0 else (b.slice(0, 120), tiny)
+            b.segment(*halves, bit=bit, bad=("B" if bit else "A",), interleave=size > 3)
+            b.main(1)
+            counts["invalid"] += 1
+
+        # short packets and lost MAIN packets, a different number on each lane
+        for _ in range(2 + lane % 3):
+            b.null(1)
+            b.packets[-1].data = b.packets[-1].data[:90 + rng.randint(0, 60)]
+            b.main(1)
+            counts["sync"] += 1
+        for _ in range(4 - lane % 3):
+            b.main_source.packet()
+            b.main(1)
+            counts["gaps"] += 1
+
+        # runs too short for the slice, each followed by an early variant
+        for _ in range(2):
+            slice_a = b.slice(0, 420)
+            slice_b = b.slice(1, 430)
+            address = rng.randrange(0, 3000)
+            needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+            cut = b.segment(slice_a, slice_b, bit=rng.randint(0, 1), address=address, run_slots=needs - 1)
+            b.main(1)
+            b.segment(b.slice(0, 120), b.slice(1, 130), bit=int(cut["used"] == "B"), bad=(cut["used"],))
+            b.main(1)
+        counts["truncated"] = 2
+        counts["early"] = 2
+
+        # interleaved variants whose PES headers end in the next packet of their class
+        for _ in range(2):
+            b.segment(b.slice(0, 300), b.slice(1, 320), interleave=True, first_payload=rng.randint(2, 7))
+            b.main(1)
+            b.segment(b.slice(1, 200), b.slice(0, 210), between=1, first_payload=rng.randint(9, 15))
+            b.main(1)
+
+        # PES headers and slice headers cut by a MAIN packet between the first two packets of their variant
+        for split in (19, 20, 21, 1, 2, 3, 4, 5, 6, 7, 10, 12):
+            bit = split % 2
+            slice_a = b.slice(rng.randint(0, 1), 200)
+            slice_b = b.slice(rng.randint(0, 1), 210)
+            segment = b.next_segment(bit)
+            address = rng.randrange(0, 5000)
+            for klass, slice_ in (("A", slice_a), ("B", slice_b)):
+                packets = b.variant(klass, slice_, first_payload=split)
+                b.packets.append(packets[0])
+                b.main(1)
+                b.packets += packets[1:]
+                if klass == "A":
+                    counter_a = packets[-1].data[3] & 15
+                else:
+                    counter_b = packets[-1].data[3] & 15
+            needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+            b.packets += b.run_packets(segment, address, counter_a, counter_b, needs + 1)
+            b.expect.append({"segment": segment, "address": address, "chosen": "B" if bit else "A",
+                             "used": "B" if bit else "A", "slice": slice_b if bit else slice_a, "run": True,
+                             "slots": needs})
+            b.main(1)
+
+        # SPS of the FIFO bound, longer than the cap, then a PPS and a slice behind it
+        densest = st.random_sps(rng, 7, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
+        pps = b.new_pps(20, 0)
+        b.parameter_sets([("sps", densest), ("pps", pps)], filler=False)
+        b.segment(b.slice(20, 120), b.slice(20, 110), bit=lane % 2, between=1)
+        b.main(1)
+        counts["ignored"] += 1
+
+        # a PPS that names the ignored SPS, so its slices are unsupported
+        b.sps[7] = densest
+        orphaned = b.new_pps(21, 7)
+        b.parameter_sets([("pps", orphaned)])
+        b.segment(b.slice(21, 100), b.slice(0, 100), bit=0, bad=("A",))
+        b.main(1)
+        counts["invalid"] += 1
+
+        # end on an SPS that is ignored after its last byte has entered the FIFO
+        b.parameter_sets([("sps", st.random_sps(rng, 11, profile=244, explicit_lists=True, dense=True,
+                                                chroma_format_idc=3))], filler=False)
+        counts["ignored"] += 1
+        b.counts = counts
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 CASES = [
     ("workload", case_workload),
     ("splice", case_splice),
@@ -651,6 +809,7 @@ CASES = [
     ("violations", case_violations),
     ("idle", case_idle),
     ("marks", case_marks),
+    ("corners", case_corners),
 ]
 
 

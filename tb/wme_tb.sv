@@ -116,6 +116,7 @@ module wme_tb;
   int    out_word [LANES*MAX_ENTRIES];
   longint accept_cycle [LANES*MAX_ENTRIES];
   bit    hot_slot [LANES*MAX_ENTRIES];
+  bit    edge_slot [LANES*MAX_ENTRIES];
   int    in_count [LANES];
   int    in_next [LANES];
   int    out_count [LANES];
@@ -373,6 +374,10 @@ module wme_tb;
             stall_left[lane] = random_below(4);
             next_out_ready[lane] = 1'b0;
           end
+        end else if (head < out_count[lane] && edge_slot[base + (out_word[base + head] >> 16)]
+                     && random_below(3) == 0) begin
+          stall_left[lane] = random_below(3);
+          next_out_ready[lane] = 1'b0;
         end else if (random_below(8) == 0) begin
           stall_left[lane] = random_below(6);
           next_out_ready[lane] = 1'b0;
@@ -905,8 +910,16 @@ module wme_tb;
     for (int lane = 0; lane < LANES; lane++) begin
       base = lane * MAX_ENTRIES;
       lane_splice_packets = 0;
-      for (int i = 0; i < MAX_ENTRIES; i++)
+      for (int i = 0; i < MAX_ENTRIES; i++) begin
         hot_slot[base + i] = 1'b0;
+        edge_slot[base + i] = 1'b0;
+      end
+
+      // stall often while a packet's context comes back from the context RAM
+      for (int i = 0; i < in_count[lane]; i++)
+        if (in_word[base + i][8])
+          for (int k = i - 10; k < i + 5; k++)
+            if (k >= 0 && k < MAX_ENTRIES) edge_slot[base + k] = 1'b1;
       packet_start = -1;
       for (int i = 0; i + 2 < in_count[lane]; i++) begin
         if (!in_word[base + i][8])
@@ -1373,8 +1386,10 @@ module wme_tb;
       last_accept_ns[lane] = 0.0;
       held_cycles[lane] = 0;
       held_hot_cycles[lane] = 0;
-      for (int i = 0; i < MAX_ENTRIES; i++)
+      for (int i = 0; i < MAX_ENTRIES; i++) begin
         hot_slot[lane * MAX_ENTRIES + i] = 1'b0;
+        edge_slot[lane * MAX_ENTRIES + i] = 1'b0;
+      end
       gen_gap_request[lane] = 1'b0;
       gen_gaps_sent[lane] = 0;
       gen_packets[lane] = 0;
@@ -1440,6 +1455,17 @@ module wme_tb;
       end
       "splice", "gaps", "params", "violations", "idle", "marks":
         play_case(test_name, 1'b1, 0);
+      "corners": begin
+        // Fill the context RAM first, so that a PPS stored flag that survived the main reset would
+        // find an old PPS there.
+        play_case("splice", 1'b1, 0);
+        main_reset_assert();
+        wait_cycles(12);
+        main_reset_release();
+        wait_main_active(20);
+        repeat (10) @(negedge ring_clk);
+        play_case("corners", 1'b0, 0);
+      end
       "ring":
         test_ring();
       "resets":
