@@ -14,6 +14,7 @@ synth-lanes     3/4/5  synth   not timed  not timed  not timed  not run   not ru
 place-lanes4    4      place   -2.923     -102.576   0.051      0         not run  938,544
 place-lanes3    3      place   -3.265     -125.764   0.051      0         not run  711,868
 place-decoder   3      place   +0.449     0.000      0.050      1         not run  720,561
+place-pins      3      place   +0.828     0.000      0.051      0         not run  723,204
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
 Records:
@@ -21,3 +22,4 @@ Records:
 - synth-lanes.rst: first synthesis and the floorplan at 3, 4 and 5 lanes
 - place-lanes4.rst and place-lanes3.rst: first placements
 - place-decoder.rst: placement after the element decoder was restructured
+- place-pins.rst: placement with each lane's pins in its band, and the checks of the placed design

@@ -17,19 +17,19 @@ passes every bench run; the flow reaches detailed placement. Clock tree,
 routing, GDS and a whole sign-off run are not done yet, and placed setup
 timing is met only before the clock tree. RTL freeze has not been declared.
 
-Placement figures come from the flow run on commit 12f18ec (runs/
-place-decoder.rst). Bench, coverage and mutant figures come from the sign-off
-run on commit e3e773d. runs/ records each run.
+Placement figures come from the flow run on the RTL of commit 47956ac
+(runs/place-pins.rst). Bench, coverage and mutant figures come from the
+sign-off runs on the same RTL and bench. runs/ records each run.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/) |
 | Reference model and test cases | model/, tests/cases/; the model's own decode check passes on every case |
 | RTL, all units, LANES = 3 | complete; every bench run passes |
-| Bench | lock, design and bench pass (11 runs, about 1.5 s of simulation) |
+| Bench | lock, design and bench pass (12 runs, about 2.7 s of simulation) |
 | Coverage | passed (90% of lines and branches) |
-| Mutants | open: 21 of 30 and 11 of 20 caught, against 85% and 70%; listed in signoff/pending |
-| Flow through detailed placement | runs in about 15 minutes on 8 threads; placed WNS +0.449 ns before the clock tree |
+| Mutants | passed: 26 of 30 caught over all modules and 14 of 20 in control logic, exactly at the bars |
+| Flow through detailed placement | runs in about 15 minutes on 8 threads; placed WNS +0.828 ns before the clock tree; the floorplan and placed-design checks pass |
 | Scan stitching, clock tree, routing, GDS | not done |
 | Whole sign-off run, idle power, IR drop, DRC, LVS | not run |
 | Fallback revision (ECO) | not started |
@@ -39,11 +39,11 @@ run on commit e3e773d. runs/ records each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.449 ns after placement, ideal clocks, no routing | place-decoder |
-| Hold at ff | WNS >= 0 | +0.050 ns after placement, before the clock tree | place-decoder |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.828 ns after placement, ideal clocks, no routing | place-pins |
+| Hold at ff | WNS >= 0 | +0.051 ns after placement, before the clock tree | place-pins |
 | Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | bench, workload run |
-| Cells | about 37,000 (limit 74,000, synthesis up to 1.5 times) | 60,004 at LANES = 3 after synthesis | place-decoder |
-| Outline | 3:2 at 45% starting utilization | 2700.96 x 1800.64 um die; 44.8% of cells (as scan twins), taps and macros over the core at the floorplan | place-decoder |
+| Cells | about 37,000 (limit 74,000, synthesis up to 1.5 times) | 60,101 at LANES = 3 after synthesis | place-pins |
+| Outline | 3:2 at 45% starting utilization | 2700.96 x 1800.64 um die; 44.8% of cells (as scan twins), taps and macros over the core at the floorplan | place-pins |
 | Ring clock, scan shift | 20 MHz | constrained, not yet timed after placement | |
 | Uncertainty | 0.4 ns setup, 50 ps hold | in the SDC | |
 | Port budgets | TS in 4.7, TS out 6.0, mark 6.7, ring 20 ns | in the SDC; early sign-off passes | |
