@@ -33,7 +33,7 @@ R8      The last SPLICE slot's stuffing depends on       high      The selector 
         emulation-prevention bytes that are not known              prevention as it writes, a short pass at the
         yet when that byte leaves                                  splice counts the rewritten header's, and the
                                                                    slice starts in the second SPLICE packet (S3)
-R9      A High-profile SPS with explicit scaling lists   high      The specification derives the bound, the FIFO     ``workload``, ``params``
+R9      A High-profile SPS with explicit scaling lists   high      The specification derives the bound, the FIFO     ``workload``, ``corners``
         puts the decoder far behind the byte path                  holds 128 entries, scaling-list codes of one bit
                                                                    are taken two a cycle, SPS and PPS decoding
                                                                    stops after the last needed field
@@ -48,7 +48,7 @@ R12     Back-to-back packets of different PIDs need the  low       The TS parser
 S1      With a delay counted in accepted bytes, the      high      The lane pipeline moves every cycle and carries   ``idle``
         last bytes before a pause never leave and the              empty slots, so a packet leaves completely, and
         lane clock never stops                                     stored variants are not activity
-S2      A packet boundary inside an SPS leaves the       high      The NAL layer and the decoder keep their state    ``params``
+S2      A packet boundary inside an SPS leaves the       high      The NAL layer and the decoder keep their state    ``params``, ``corners``
         decoder on the old class while the next                    for each class, and the FIFO entries carry their
         packet's bytes are decoded                                 class
 S3      A 40-byte delay is too short to count the        high      The first SPLICE packet carries only the splice   ``splice``
@@ -57,7 +57,7 @@ S3      A 40-byte delay is too short to count the        high      The first SPL
 S4      Back-to-back ring writes arrive faster than the  medium    Frames addressed to the hub start at least 12     ``ring``
         four-phase handshake completes with wire delay             ring_clk cycles apart, and a frame that arrives
                                                                    earlier is not acted on
-S5      An SPS of one-bit scaling-list codes is denser   high      Two one-bit codes are decoded in one cycle, and   ``params``
+S5      An SPS of one-bit scaling-list codes is denser   high      Two one-bit codes are decoded in one cycle, and   ``corners``
         than the plan's worst case                                 the bound is derived from alternating one-bit
                                                                    and three-bit codes
 ======  ===============================================  ========  ================================================  ============================
