@@ -47,17 +47,21 @@ SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
 SCAN_DIR      := $(BUILD)/scan
 PLACE_DIR     := $(BUILD)/place
-export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR
+STITCH_DIR    := $(BUILD)/stitch
+CTS_DIR       := $(BUILD)/cts
+ROUTE_DIR     := $(BUILD)/route
+FINAL_DIR     := $(BUILD)/final
+export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR STITCH_DIR CTS_DIR ROUTE_DIR FINAL_DIR
 
 SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
 
 STAMP    := $(PYTHON) scripts/stage_inputs.py
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|scan|place):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|scan|place|stitch|cts|route|stream):|ERROR|Error' || true; }
 TOOLS    := $(shell yosys -V | head -1) $(shell openroad -version 2>/dev/null | head -1)
 
-.PHONY: all views synth floorplan scan place clean FORCE
+.PHONY: all views synth floorplan scan place stitch cts route clean FORCE
 all: place
 
 views: $(VIEWS)/views.done
@@ -65,6 +69,9 @@ synth: $(SYNTH_DIR)/wme.v
 floorplan: $(FLOORPLAN_DIR)/wme.odb
 scan: $(SCAN_DIR)/wme.odb
 place: $(PLACE_DIR)/wme.odb
+stitch: $(STITCH_DIR)/wme.odb
+cts: $(CTS_DIR)/wme.odb
+route: $(FINAL_DIR)/wme.gds
 
 # Each stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and not of file time.
@@ -110,7 +117,41 @@ $(PLACE_DIR)/wme.odb: $(PLACE_DIR)/inputs.sha
 	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f))
 	rm -f $(PLACE_DIR)/picture.def
 
+$(STITCH_DIR)/inputs.sha: $(PLACE_DIR)/wme.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/stitch.tcl flow/settings.tcl $(PLACE_DIR)/wme.odb,--file $(f)) --set "TOOLS=$(TOOLS)"
+
+$(STITCH_DIR)/wme.odb: $(STITCH_DIR)/inputs.sha
+	mkdir -p $(STITCH_DIR)
+	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(STITCH_DIR)/stitch.log | $(PROGRESS)
+
+$(CTS_DIR)/inputs.sha: $(STITCH_DIR)/wme.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/cts.tcl flow/settings.tcl $(STITCH_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+
+$(CTS_DIR)/wme.odb: $(CTS_DIR)/inputs.sha
+	mkdir -p $(CTS_DIR)
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(CTS_DIR)/cts.log | $(PROGRESS)
+
+# PDK layer map and technology for streaming
+KLAYOUT_TECH := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.lyt
+KLAYOUT_MAP  := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
+CELL_GDS     := $(HD_DIR)/gds/sky130_fd_sc_hd.gds
+SRAM_GDS     := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
+
+$(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/wme.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/route.tcl flow/stream.py flow/settings.tcl $(CTS_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+
+$(FINAL_DIR)/wme.odb: $(ROUTE_DIR)/inputs.sha
+	mkdir -p $(ROUTE_DIR) $(FINAL_DIR)
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(ROUTE_DIR)/route.log | $(PROGRESS)
+
+$(FINAL_DIR)/wme.gds: $(FINAL_DIR)/wme.odb
+	$(PYTHON_EXE) flow/stream.py --def $(FINAL_DIR)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) \
+	  2>&1 | tee $(FINAL_DIR)/stream.log | $(PROGRESS)
+
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
 
 FORCE:

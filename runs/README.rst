@@ -15,6 +15,7 @@ place-lanes4    4      place   -2.923     -102.576   0.051      0         not ru
 place-lanes3    3      place   -3.265     -125.764   0.051      0         not run  711,868
 place-decoder   3      place   +0.449     0.000      0.050      1         not run  720,561
 place-pins      3      place   +0.828     0.000      0.051      0         not run  723,204
+cts-route       3      grt     +0.577     0.000      0.051      19        not run  see record
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
 Records:
@@ -23,3 +24,4 @@ Records:
 - place-lanes4.rst and place-lanes3.rst: first placements
 - place-decoder.rst: placement after the element decoder was restructured
 - place-pins.rst: placement with each lane's pins in its band, and the checks of the placed design
+- cts-route.rst: scan stitching, the clock tree, and global routing that left overflow at the SRAM pin edges

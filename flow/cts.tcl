@@ -1,0 +1,260 @@
+# Clock tree of wme
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir $::env(CTS_DIR)
+read_db $::env(STITCH_DIR)/wme.odb
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
+
+set_flow_rc
+read_sdc $::env(SDC_FUNC)
+
+# Move each lane clock gate to the centre of its sinks, so that it roots the
+# lane's tree and its branches to the SRAMs stay short.
+foreach inst [$block getInsts] {
+  set gated [$inst findITerm GCLK]
+  if {$gated eq "NULL"} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set sinks 0
+  foreach iterm [[$gated getNet] getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      set box [[$iterm getInst] getBBox]
+      set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+      incr sinks
+    }
+  }
+  if {$sinks == 0} {
+    continue
+  }
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {int($sum_x / $sinks)}]
+  set y [expr {int($sum_y / $sinks)}]
+  $inst setLocation $x $y
+  puts [format "cts: %s moved %.0f um to the centre of %d sinks" [$inst getName] \
+    [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $sinks]
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Arrival of each register's clock pin at each corner, midway between early
+# and late, from the same measure that sets the port budgets.
+proc clock_arrivals {clock} {
+  set arrivals {}
+  lassign [::clock_arrival::measure $clock] name pins means
+  dict for {pin times} $pins {
+    dict set arrivals [get_full_name [$pin instance]] $times
+  }
+  return [list $arrivals $means]
+}
+
+# registers on the budgeted port paths of clk
+set clock_ports {clk ring_clk rst_n ring_rst_n scan_en}
+set port_inputs {}
+foreach port [all_inputs] {
+  set name [get_full_name $port]
+  if {$name ni $clock_ports && ![string match scan_in* $name]} {
+    lappend port_inputs $port
+  }
+}
+set port_outputs [get_ports -filter "direction == output" {ts_* mark_* ring_out_*}]
+set port_registers {}
+set port_set [dict create]
+foreach path_end [find_timing_paths -from $port_inputs -group_path_count 10000 -endpoint_path_count 1] {
+  set inst [[get_property $path_end endpoint] instance]
+  dict set port_set [get_full_name $inst] [sta::sta_to_db_inst $inst]
+}
+foreach path_end [find_timing_paths -to $port_outputs -group_path_count 10000 -endpoint_path_count 1] {
+  set start [get_property $path_end startpoint]
+  if {![$start is_top_level_port]} {
+    dict set port_set [get_full_name [$start instance]] [sta::sta_to_db_inst [$start instance]]
+  }
+}
+set port_registers [lsort [dict keys $port_set]]
+puts "cts: [llength $port_registers] registers on port paths"
+
+# Report insertion delay, skew and the port registers' spread against the
+# mean arrival of the clock's registers at every corner.
+proc report_tree {label} {
+  foreach clock {clk ring_clk} {
+    lassign [clock_arrivals $clock] arrivals means
+    foreach corner $::corners {
+      set times {}
+      set spread 0.0
+      set worst ""
+      dict for {register corner_times} $arrivals {
+        set time [dict get $corner_times $corner]
+        lappend times $time
+        if {[dict exists $::port_set $register]} {
+          set off [expr {$time - [dict get $means $corner]}]
+          if {abs($off) > abs($spread)} {
+            set spread $off
+            set worst $register
+          }
+        }
+      }
+      puts [format "cts: %-8s %-8s %-13s insertion mean %.3f min %.3f max %.3f ns, skew %.3f ns, port registers %+.3f ns (%s)" \
+        $label $clock $corner [expr {[dict get $means $corner] * 1e9}] \
+        [expr {[tcl::mathfunc::min {*}$times] * 1e9}] [expr {[tcl::mathfunc::max {*}$times] * 1e9}] \
+        [expr {([tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]) * 1e9}] [expr {$spread * 1e9}] $worst]
+    }
+  }
+}
+
+# Build both trees without dummy loads and clkbuf_4. With them, the upper
+# levels of a lane tree drove about 20 buffers each at 1.1 ns of slew.
+clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+  -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
+  -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
+  -repair_clock_nets -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_tree built
+
+# Delay the lane clock gates, one buffer at a time, until the ungated port
+# registers are no later against the mean than the gated ones are early. The
+# ungated branch otherwise arrives late by the gate and its subtree.
+set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
+set gates {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    lappend gates $inst
+  }
+}
+set step 0.15e-9
+set previous_late ""
+for {set round 1} {$round <= 8} {incr round} {
+  lassign [clock_arrivals clk] arrivals means
+  set mean [dict get $means ss_100C_1v60]
+  set late 0.0
+  set early 0.0
+  foreach register $port_registers {
+    if {![dict exists $arrivals $register]} {
+      continue
+    }
+    set off [expr {[dict get $arrivals $register ss_100C_1v60] - $mean}]
+    set late  [expr {max($late, $off)}]
+    set early [expr {max($early, -$off)}]
+  }
+  puts [format "cts: round %d, port registers from %+.3f to %+.3f ns at ss_100C_1v60" $round [expr {-$early * 1e9}] [expr {$late * 1e9}]]
+  if {$previous_late ne ""} {
+    set step [expr {$previous_late - $late}]
+  }
+  set previous_late $late
+  if {$late - $early < $step} {
+    break
+  }
+  foreach gate $gates {
+    set lane [lane_of [$gate getName]]
+    set clock_pin [$gate findITerm CLK]
+    set buffer [odb::dbInst_create $block $delay_master "lane${lane}_gate_delay$round"]
+    set net [odb::dbNet_create $block "lane${lane}_gate_clock$round"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$gate getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  estimate_parasitics -placement
+}
+
+# Delay each port register that is still early by more than a quarter of a
+# nanosecond with a buffer of its own in front of its clock pin.
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [clock_arrivals clk] arrivals means
+  set mean [dict get $means ss_100C_1v60]
+  set delayed 0
+  foreach register $port_registers {
+    if {![dict exists $arrivals $register]} {
+      continue
+    }
+    if {[dict get $arrivals $register ss_100C_1v60] - $mean > -0.25e-9} {
+      continue
+    }
+    set inst [dict get $port_set $register]
+    set clock_pin [$inst findITerm CLK]
+    set buffer [odb::dbInst_create $block $delay_master "port_clock_delay[incr delayed]_$round"]
+    set net [odb::dbNet_create $block "port_clock${delayed}_$round"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $net
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+  }
+  puts "cts: round $round, delayed the clock of $delayed early port registers"
+  if {$delayed == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+report_tree balanced
+
+# Count port budgets from the built tree.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+estimate_parasitics -placement
+
+# Free scan_en, so that the shift paths from flop to flop get hold repair too.
+unset_case_analysis [get_ports scan_en]
+set_dont_use $flow_dont_use
+
+# Repair runs on one thread, as in placement.
+set_thread_count 1
+repair_design
+puts "cts: repaired slew, capacitance and fanout"
+repair_timing -setup -setup_margin 0.0 -repair_tns 100
+puts [format "cts: setup repaired, worst slack %.3f ns at ss_100C_1v60" [sta::worst_slack -max -corner ss_100C_1v60]]
+
+# Hold gets a margin of 50 ps for the change from estimated to extracted
+# parasitics. The delay cells are freed for this step only.
+unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+repair_timing -hold -hold_margin 0.05 -max_buffer_percent 20
+set_dont_use $flow_dont_use
+
+# Repair slew again with a margin. Long nets to the SRAM data inputs passed
+# the repair above and still read 0.8 ns against 0.75 in the report.
+repair_design -slew_margin 15 -cap_margin 10
+puts [format "cts: hold repaired, worst slack %.3f ns at ff_n40C_1v95" [sta::worst_slack -min -corner ff_n40C_1v95]]
+set_thread_count $::env(NUM_THREADS)
+
+# legalise
+detailed_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+global_connect
+
+write_db $out_dir/wme.odb
+write_def $out_dir/wme.def
+set_case_analysis 0 [get_ports scan_en]
+
+# final figures with the functional constraints
+estimate_parasitics -placement
+report_tree final
+report_clock_skew -setup -corner ss_100C_1v60 > $out_dir/skew.rpt
+report_clock_skew -hold -corner ff_n40C_1v95 >> $out_dir/skew.rpt
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} \
+  -digits 3 -corner ss_100C_1v60 > $out_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
+  > $out_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+foreach corner $corners {
+  puts [format "cts: %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+
+# scan shift paths
+unset_case_analysis [get_ports scan_en]
+puts [format "cts: with scan_en free, hold WNS %.3f ns at ff_n40C_1v95" [sta::worst_slack -min -corner ff_n40C_1v95]]

@@ -1,0 +1,107 @@
+# Routing of wme
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set route_dir $::env(ROUTE_DIR)
+set out_dir   $::env(FINAL_DIR)
+read_db $::env(CTS_DIR)/wme.odb
+set block [ord::get_db_block]
+set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
+
+set_flow_rc
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_dont_use $flow_dont_use
+
+proc report_slack {label} {
+  foreach corner $::corners {
+    puts [format "%s: %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Global route on met1 to met4. With the placement's adjustments (0.45, 0.35,
+# 0.1, 0.1) overflow stayed through 50 extra rounds. Global routing stops
+# with an error while any overflow is left, so detailed routing never starts
+# on a congested design.
+set_flow_layers
+set_global_routing_layer_adjustment met1 0.3
+set_global_routing_layer_adjustment met2 0.3
+set_global_routing_layer_adjustment met3 0.05
+set_global_routing_layer_adjustment met4 0.05
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion.rpt -verbose
+puts "route: global route done without overflow"
+
+# timing on the global routes
+estimate_parasitics -global_routing
+report_slack global
+
+# Protect the long nets with diodes. The router's first passes then run again
+# on the changed nets only.
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement -verbose
+global_connect
+estimate_parasitics -global_routing
+report_slack antenna
+
+# Repair what the global routes show, only where they miss.
+set setup_slack [sta::worst_slack -max -corner ss_100C_1v60]
+set hold_slack  [sta::worst_slack -min -corner ff_n40C_1v95]
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+  set_thread_count 1
+  global_route -start_incremental
+  if {$hold_slack < 0.0} {
+    unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+    set_dont_use $flow_dont_use
+  }
+  if {$setup_slack < 0.0} {
+    repair_timing -setup -repair_tns 100
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+  set_thread_count $::env(NUM_THREADS)
+  global_connect
+  estimate_parasitics -global_routing
+  report_slack repaired
+}
+
+# Stop here when timing is far from met, because detailed routing takes most
+# of the run and changes little.
+set setup_slack [sta::worst_slack -max -corner ss_100C_1v60]
+set hold_slack  [sta::worst_slack -min -corner ff_n40C_1v95]
+write_db $route_dir/global.odb
+write_guides $route_dir/wme.guide
+if {$setup_slack < -0.3 || $hold_slack < -0.1} {
+  error [format "route: setup %.3f ns, hold %.3f ns at global route, too far to route in detail" $setup_slack $hold_slack]
+}
+
+# detailed route
+set_thread_count $::env(NUM_THREADS)
+detailed_route -output_drc $route_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+  -save_guide_updates -verbose 1
+puts "route: detailed route done"
+
+# antenna check on the final wires
+check_antennas -report_file $route_dir/antenna.rpt
+puts "route: antenna check written to $route_dir/antenna.rpt"
+
+# fill the rows
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+write_db $out_dir/wme.odb
+write_def $out_dir/wme.def
+write_verilog $out_dir/wme.v
+
+# timing on the routed design
+estimate_parasitics -global_routing
+report_slack route
+report_checks -path_delay max -group_path_count 20 -sort_by_slack -digits 3 -corner ss_100C_1v60 \
+  > $out_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 20 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
+  > $out_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
