@@ -13,9 +13,10 @@ lane, placed flat.
 ## Status
 
 The design is **not signed off**. The RTL is complete at full size and
-passes every bench run; the flow reaches detailed placement. Clock tree,
-routing, GDS and a whole sign-off run are not done yet, and placed setup
-timing is met only before the clock tree. RTL freeze has not been declared.
+passes every bench run, and the mutant and coverage checks pass. The flow
+reaches detailed placement with setup met at the slow corner before the
+clock tree. Routing, GDS and a whole sign-off run are not done yet. RTL
+freeze has not been declared.
 
 Placement figures come from the flow run on the RTL of commit 47956ac
 (runs/place-pins.rst). Bench, coverage and mutant figures come from the
@@ -30,7 +31,7 @@ sign-off runs on the same RTL and bench. runs/ records each run.
 | Coverage | passed (90% of lines and branches) |
 | Mutants | passed: 26 of 30 caught over all modules and 14 of 20 in control logic, exactly at the bars |
 | Flow through detailed placement | runs in about 15 minutes on 8 threads; placed WNS +0.828 ns before the clock tree; the floorplan and placed-design checks pass |
-| Scan stitching, clock tree, routing, GDS | not done |
+| Scan stitching, clock tree, routing, GDS | `make stitch` and `make cts` ran on an earlier placement (runs/cts-route.rst); global routing leaves 19 overflows at the SRAM pin edges, so no detailed routing or GDS yet |
 | Whole sign-off run, idle power, IR drop, DRC, LVS | not run |
 | Fallback revision (ECO) | not started |
 
@@ -62,7 +63,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | Command | What it does |
 |---|---|
 | `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants` | The test command: the locked limits, design.json, every bench run on the RTL, coverage and mutants |
-| `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages, each saved under `build/`, redone only when the content of its inputs changes |
+| `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
+| `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS (routing not yet closed) |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
 | `bash .ci/run` | What CI runs on every landing |
