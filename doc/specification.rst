@@ -9,8 +9,10 @@ stream on to the recording DMA. A small hub holds the 128-bit session mark
 and the register ring node. The block is built in sky130 with the
 sky130_fd_sc_hd library and runs at 75 MHz.
 
-The ports, registers, ring frames and the behaviour at each reset are given
-in the interface description. This document describes what happens inside a
+The block is built with three lanes, the count whose synthesized size
+(about 60,000 cells) comes nearest the planned 37,000; four lanes gave about
+79,000. The ports, registers, ring frames and the behaviour at each reset are
+given in the interface description. This document describes what happens inside a
 lane and why, and derives the main sizes and margins.
 
 Names and sizes
@@ -19,7 +21,7 @@ Names and sizes
 =========================  ====================================================
 Item                       Value
 =========================  ====================================================
-Top module                 ``wme``, parameter ``LANES`` (3 to 5, default 4)
+Top module                 ``wme``, parameter ``LANES`` (3 to 5, default 3)
 Main clock and reset       ``clk`` (13.333 ns), ``rst_n`` (active low)
 Ring clock and reset       ``ring_clk`` (50 ns), ``ring_rst_n`` (active low)
 Modes                      ``func`` (scan_en at 0), ``shift`` (scan_en at 1)
