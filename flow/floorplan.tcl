@@ -96,14 +96,29 @@ set buffer_width  [um [[$slice_buffer(0) getMaster] getWidth]]
 set context_width [um [[$context_ram(0) getMaster] getWidth]]
 set context_height [um [[$context_ram(0) getMaster] getHeight]]
 
-# The core's south edge sits on the row grid where a slice buffer flush with
-# it has its top edge 0.8 um above a multiple of 6.9 um, where the SRAM pins
-# route.
-set top_pitch  6.9
-set top_offset 0.8
+# A macro's pin edge must lie on the 6.9 um global-routing grid or at most
+# 0.6 um below a grid line. An edge that reaches 0.4 to 1.1 um into a grid
+# cell left that cell almost no vertical capacity, and its pins overflowed.
+set top_pitch 6.9
+proc below_grid {top} {
+  set residue [expr {fmod($top, $::top_pitch)}]
+  return [expr {$residue < 0.05 ? 0.0 : $::top_pitch - $residue}]
+}
+
+# Put the core's south edge on the row grid where a slice buffer flush with it
+# has a good top edge, and a context RAM within four rows of it too. A gap
+# under 14 um loses its rows, so it takes no taps.
 set buffer_height [um [[$slice_buffer(0) getMaster] getHeight]]
+proc context_fits {y0} {
+  for {set step 0} {$step <= 4} {incr step} {
+    if {[below_grid [expr {$y0 + $step * $::row_height + $::context_height}]] <= 0.6} {
+      return 1
+    }
+  }
+  return 0
+}
 set core_y0 [expr {ceil(10.0 / $row_height) * $row_height}]
-while {abs(fmod($core_y0 + $buffer_height - $top_offset + 0.05, $top_pitch) - 0.05) > 0.1} {
+while {[below_grid [expr {$core_y0 + $buffer_height}]] > 0.6 || ![context_fits $core_y0]} {
   set core_y0 [expr {$core_y0 + $row_height}]
 }
 set core_y1 [expr {$core_y0 + $core_height}]
@@ -163,26 +178,28 @@ note [format "floorplan: a shared macro row needs %.1f um of %.1f um, %s" $share
   [expr {$shared ? "two lanes to a row" : "one lane to a row"}]]
 
 # Put a macro's bottom edge on the row grid near a target, with its top edge
-# on the 6.9 um rule where a row within 10 rows allows it.
+# on the routing grid, within 15 rows.
 proc macro_y {inst target {flush 0}} {
   set height [um [[$inst getMaster] getHeight]]
   set best ""
   set best_score 1e9
-  set first [expr {$flush ? 0 : -10}]
-  set last  [expr {$flush ? int($::halo_y / $::row_height) : 10}]
+  set first [expr {$flush ? 0 : -15}]
+  set last  [expr {$flush ? 4 : 15}]
   set base [expr {round(($target - $::core_y0) / $::row_height)}]
   for {set step $first} {$step <= $last} {incr step} {
     set y [expr {$::core_y0 + ($base + $step) * $::row_height}]
     if {$y < $::core_y0 || $y + $height > $::core_y1} {
       continue
     }
-    set residue [expr {fmod($y + $height - $::top_offset, $::top_pitch)}]
-    set miss [expr {min($residue, $::top_pitch - $residue)}]
-    set score [expr {($miss > 0.3 ? 100.0 : 0.0) + $miss + abs($step) * 0.01}]
+    set miss [below_grid [expr {$y + $height}]]
+    set score [expr {($miss > 0.6 ? 100.0 : 0.0) + $miss + abs($step) * 0.01}]
     if {$score < $best_score} {
       set best_score $score
       set best $y
     }
+  }
+  if {$best_score >= 100.0} {
+    error "floorplan: no row near [format %.1f $target] um puts [$inst getName]'s pin edge on the routing grid"
   }
   return $best
 }
