@@ -393,6 +393,54 @@ def source_of(net):
     return None
 
 
+def scan_loads(net, port_name):
+    """Flops whose scan input the net reaches through buffers alone, and whether it reaches the port."""
+    loads = []
+    reaches_out = False
+    pending_nets = [net]
+    seen = set()
+    while pending_nets:
+        current = pending_nets.pop()
+        if current is None or current.getName() in seen:
+            continue
+        seen.add(current.getName())
+        if any(bterm.getName() == port_name for bterm in current.getBTerms()):
+            reaches_out = True
+        for iterm in current.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            inst = iterm.getInst()
+            master = inst.getMaster().getName()
+            if FLOP_PATTERN.match(master) and iterm.getMTerm().getName() == "SCD":
+                loads.append(inst)
+            elif BUFFER_PATTERN.match(master) and not master.startswith(("sky130_fd_sc_hd__inv", "sky130_fd_sc_hd__clkinv")):
+                pending_nets.extend(out.getNet() for out in inst.getITerms() if out.isOutputSignal())
+    return loads, reaches_out
+
+
+def clock_domain(inst):
+    """Chain domain of a flop from its clock: a lane gate, the free clk, or ring_clk."""
+    clock = next((iterm for iterm in inst.getITerms() if iterm.getMTerm().getName() == "CLK"), None)
+    net = clock.getNet() if clock is not None else None
+    for _ in range(64):
+        if net is None:
+            return "unclocked"
+        for bterm in net.getBTerms():
+            if bterm.getName() == "ring_clk":
+                return "ring"
+            if bterm.getName() == "clk":
+                lane = lane_of(inst.getName())
+                return f"lane {lane}" if lane >= 0 else "hub"
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return "undriven clock"
+        cell = driver.getInst()
+        if cell.getMaster().findMTerm("GCLK") is not None:
+            return f"lane {lane_of(cell.getName())}"
+        net = next((iterm.getNet() for iterm in cell.getITerms() if iterm.isInputSignal()), None)
+    return "clock too deep"
+
+
 def trace_chains(block, lanes):
     flops = [inst for inst in block.getInsts() if FLOP_PATTERN.match(inst.getMaster().getName())]
     scan_inputs = {}
@@ -423,43 +471,23 @@ def trace_chains(block, lanes):
     for index in range(chains):
         net = scan_inputs[index].getNet()
         members = []
-        steps = 0
-        while net is not None and steps <= len(flops) + 10000:
-            steps += 1
-            if any(bterm.getName() == f"scan_out[{index}]" for bterm in net.getBTerms()) and members:
+        while net is not None:
+            loads, reaches_out = scan_loads(net, f"scan_out[{index}]")
+            if reaches_out and members and not loads:
                 break
-            following = None
-            for iterm in net.getITerms():
-                if not iterm.isInputSignal():
-                    continue
-                inst = iterm.getInst()
-                master = inst.getMaster().getName()
-                if FLOP_PATTERN.match(master) and iterm.getMTerm().getName() == "SCD":
-                    following = inst
-                    break
-                if BUFFER_PATTERN.match(master):
-                    following = inst
-            if following is None:
-                problems.append(f"chain {index} breaks after {len(members)} flops")
+            if len(loads) != 1:
+                problems.append(f"chain {index} has {len(loads)} next flops after {len(members)} flops"
+                                f" ({', '.join(inst.getName() for inst in loads[:3])})")
                 break
-            if FLOP_PATTERN.match(following.getMaster().getName()):
-                members.append(following)
-                if following.getName() in on_chain:
-                    problems.append(f"{following.getName()} is on chains {on_chain[following.getName()]} and {index}")
-                    break
-                on_chain[following.getName()] = index
+            following = loads[0]
+            members.append(following)
+            if following.getName() in on_chain:
+                problems.append(f"{following.getName()} is on chains {on_chain[following.getName()]} and {index}")
+                break
+            on_chain[following.getName()] = index
             net = next((iterm.getNet() for iterm in following.getITerms()
-                        if iterm.isOutputSignal() and iterm.getMTerm().getName() in ("Q", "X", "Y")), None)
-        domains = set()
-        for inst in members:
-            name = inst.getName()
-            lane = lane_of(name)
-            if lane >= 0:
-                domains.add(f"lane {lane}")
-            elif "u_ring_node" in name or "u_ring_reset" in name:
-                domains.add("ring")
-            else:
-                domains.add("hub")
+                        if iterm.isOutputSignal() and iterm.getMTerm().getName() == "Q"), None)
+        domains = set(clock_domain(inst) for inst in members)
         expected = f"lane {index // 2}" if index < 2 * lanes else ("hub" if index == 2 * lanes else "ring")
         if domains != {expected}:
             problems.append(f"chain {index} holds {sorted(domains)}, not {expected} alone")
@@ -496,6 +524,12 @@ def check_place_db(path):
     bands = check_pins(block, lanes)
     macros = check_macros(block, unit, bands)
     check_keepouts(block, macros)
+
+
+def check_chains_db(path):
+    database, block = open_block(path)
+    lanes = sum(1 for bterm in block.getBTerms() if split_bit(bterm.getName())[0] == "ts_in_valid")
+    print(f"  {path}: {lanes} lanes, {len(block.getInsts())} instances", flush=True)
     trace_chains(block, lanes)
 
 
@@ -511,6 +545,7 @@ def inner(arguments):
         ("floorplan", arguments["floorplan"], lambda path: check_floorplan_db(path, arguments["config"])),
         ("scan", arguments["scan"], check_utilization),
         ("place", arguments["place"], check_place_db),
+        ("stitch", arguments["stitch"], check_chains_db),
     )
     for label, path, runner in stages:
         if not os.path.exists(path):
@@ -530,6 +565,7 @@ def main():
     parser.add_argument("--floorplan", default="build/floorplan/wme.odb")
     parser.add_argument("--scan", default="build/scan/wme.odb")
     parser.add_argument("--place", default="build/place/wme.odb")
+    parser.add_argument("--stitch", default="build/stitch/wme.odb", help="database with stitched chains")
     parser.add_argument("--makefile", default="Makefile")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--config", default="signoff/wme.toml")
