@@ -39,6 +39,29 @@ foreach inst [$block getInsts] {
   puts [format "cts: %s moved %.0f um to the centre of %d sinks" [$inst getName] \
     [expr {(abs($x - $old_x) + abs($y - $old_y)) / double($dbu)}] $sinks]
 }
+
+# Buffer each clock pin. Without it the tree's root buffer stood at the
+# centre of the sinks, 600 um from the pin, and the port's driver gave it
+# 0.76 ns of slew against 0.75.
+set core [$block getCoreArea]
+foreach clock_port {clk ring_clk} {
+  set port_net [$block findNet $clock_port]
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] ${clock_port}_port_buffer]
+  set root_net [odb::dbNet_create $block ${clock_port}_port]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$port_buffer findITerm A] connect $port_net
+  [$port_buffer findITerm X] connect $root_net
+  set pin_box [[lindex [[$block findBTerm $clock_port] getBPins] 0] getBBox]
+  $port_buffer setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] \
+    [expr {[$core yMax] - 2 * [[$port_buffer getMaster] getHeight]}]
+  $port_buffer setPlacementStatus PLACED
+  puts "cts: ${clock_port}_port_buffer placed at the $clock_port pin"
+}
+
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 detailed_placement
 
@@ -112,6 +135,75 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
   -repair_clock_nets -dont_use_dummy_load
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Move the loads of a clock net that see more than 0.7 ns of slew to a copy
+# of their driver at their centre, fed from the driver's own input, so that
+# they keep their depth in the tree. A lane 2 branch buffer stood 500 um from
+# its 24 leaf buffers, which saw 0.85 ns against the limit of 0.75. Each round
+# can move the slow wire one level up, so the step repeats.
+set clone_count 0
+for {set round 1} {$round <= 3} {incr round} {
+  set cloned 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set slow_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin slew_max] > 0.7} {
+        lappend slow_loads $iterm
+      }
+    }
+    if {[llength $slow_loads] == 0 || $driver eq ""} {
+      continue
+    }
+    set master [[$driver getInst] getMaster]
+    set input [[$driver getInst] findITerm A]
+    if {![string match *clkbuf* [$master getName]] || $input eq "NULL"} {
+      puts "cts: [$net getName] has [llength $slow_loads] slow loads behind [[$driver getInst] getName], left as is"
+      continue
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $slow_loads {
+      lassign [[$iterm getInst] getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    incr clone_count
+    incr cloned
+    set clone [odb::dbInst_create $block $master "clock_clone_buffer$clone_count"]
+    set clone_net [odb::dbNet_create $block "clock_clone$clone_count"]
+    $clone_net setSigType CLOCK
+    foreach iterm $slow_loads {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    [$clone findITerm A] connect [$input getNet]
+    [$clone findITerm X] connect $clone_net
+    $clone setLocation [expr {int($sum_x / [llength $slow_loads])}] [expr {int($sum_y / [llength $slow_loads])}]
+    $clone setPlacementStatus PLACED
+    puts "cts: moved [llength $slow_loads] loads of [$net getName] to a copy of [[$driver getInst] getName] at their centre"
+  }
+  puts "cts: round $round, copied $cloned clock buffers for slow loads"
+  if {$cloned == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree built
