@@ -21,15 +21,15 @@ proc report_slack {label} {
   }
 }
 
-# Global route on met1 to met4. With the placement's adjustments (0.45, 0.35,
-# 0.1, 0.1) overflow stayed through 50 extra rounds. Global routing stops
-# with an error while any overflow is left, so detailed routing never starts
-# on a congested design.
+# Global route on met1 to met4. With 0.3, 0.3, 0.05 and 0.05 the global
+# routes put 1.5 m of wire on met1, and the first detailed-route passes left
+# 58,000 violations, 40,000 of them met1 shorts against the cells' pins and
+# rails. These adjustments move the long wires up to met3 and met4.
 set_flow_layers
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_global_routing_layer_adjustment met1 0.55
+set_global_routing_layer_adjustment met2 0.4
+set_global_routing_layer_adjustment met3 0.15
+set_global_routing_layer_adjustment met4 0.1
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion.rpt -verbose
 puts "route: global route done without overflow"
@@ -37,6 +37,35 @@ puts "route: global route done without overflow"
 # timing on the global routes
 estimate_parasitics -global_routing
 report_slack global
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  -corner ss_100C_1v60 > $route_dir/global_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
+  > $route_dir/global_hold_paths.rpt
+
+# Repair what the global routes show, only where they miss. Hold is taken
+# over every corner, because the tree's skew makes it miss at ss too.
+set setup_slack [sta::worst_slack -max -corner ss_100C_1v60]
+set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -min -corner $corner}]]
+if {$setup_slack < 0.0 || $hold_slack < 0.0} {
+  set_thread_count 1
+  if {$hold_slack < 0.0} {
+    unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+    set_dont_use $flow_dont_use
+  }
+  if {$setup_slack < 0.0} {
+    repair_timing -setup -repair_tns 100
+  }
+
+  # Legalise the new cells, then route again only the nets that they touch.
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+  set_thread_count $::env(NUM_THREADS)
+  global_connect
+  estimate_parasitics -global_routing
+  report_slack repaired
+}
 
 # Protect the long nets with diodes. The router's first passes then run again
 # on the changed nets only.
@@ -46,32 +75,10 @@ global_connect
 estimate_parasitics -global_routing
 report_slack antenna
 
-# Repair what the global routes show, only where they miss.
-set setup_slack [sta::worst_slack -max -corner ss_100C_1v60]
-set hold_slack  [sta::worst_slack -min -corner ff_n40C_1v95]
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  set_thread_count 1
-  global_route -start_incremental
-  if {$hold_slack < 0.0} {
-    unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
-    set_dont_use $flow_dont_use
-  }
-  if {$setup_slack < 0.0} {
-    repair_timing -setup -repair_tns 100
-  }
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
-  set_thread_count $::env(NUM_THREADS)
-  global_connect
-  estimate_parasitics -global_routing
-  report_slack repaired
-}
-
 # Stop here when timing is far from met, because detailed routing takes most
 # of the run and changes little.
 set setup_slack [sta::worst_slack -max -corner ss_100C_1v60]
-set hold_slack  [sta::worst_slack -min -corner ff_n40C_1v95]
+set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -min -corner $corner}]]
 write_db $route_dir/global.odb
 write_guides $route_dir/wme.guide
 if {$setup_slack < -0.3 || $hold_slack < -0.1} {
@@ -80,7 +87,7 @@ if {$setup_slack < -0.3 || $hold_slack < -0.1} {
 
 # detailed route
 set_thread_count $::env(NUM_THREADS)
-detailed_route -output_drc $route_dir/drc.rpt -bottom_routing_layer met1 -top_routing_layer met4 \
+detailed_route -output_drc $route_dir/drc.rpt \
   -save_guide_updates -verbose 1
 puts "route: detailed route done"
 
