@@ -51,7 +51,8 @@ STITCH_DIR    := $(BUILD)/stitch
 CTS_DIR       := $(BUILD)/cts
 ROUTE_DIR     := $(BUILD)/route
 FINAL_DIR     := $(BUILD)/final
-export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR STITCH_DIR CTS_DIR ROUTE_DIR FINAL_DIR
+ECO_DIR       := $(BUILD)/eco
+export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR STITCH_DIR CTS_DIR ROUTE_DIR FINAL_DIR ECO_DIR
 
 SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
@@ -61,7 +62,8 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 PROGRESS := { grep --line-buffered -E '^(synth|floorplan|scan|place|stitch|cts|route|stream):|ERROR|Error' || true; }
 TOOLS    := $(shell yosys -V | head -1) $(shell openroad -version 2>/dev/null | head -1)
 
-.PHONY: all views synth floorplan scan place stitch cts route clean FORCE
+.PHONY: all views synth floorplan scan place stitch cts route eco handoff checks signoff clean FORCE
+.PHONY: check-floorplan check-scan check-reset-x check-idle-power check-clock
 all: place
 
 views: $(VIEWS)/views.done
@@ -72,6 +74,7 @@ place: $(PLACE_DIR)/wme.odb
 stitch: $(STITCH_DIR)/wme.odb
 cts: $(CTS_DIR)/wme.odb
 route: $(FINAL_DIR)/wme.gds
+eco: $(ECO_DIR)/wme.gds
 
 # Each stamp is rewritten only when the hash of its inputs changes, so a stage
 # reruns on a change of content and not of file time.
@@ -150,8 +153,73 @@ $(FINAL_DIR)/wme.gds: $(FINAL_DIR)/wme.odb
 	$(PYTHON_EXE) flow/stream.py --def $(FINAL_DIR)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
 	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) \
 	  2>&1 | tee $(FINAL_DIR)/stream.log | $(PROGRESS)
+	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(FINAL_DIR)/wme.png
+
+# Timing and clock-slew ECO on the routed database, with extracted
+# parasitics, into a database and GDS of its own.
+$(ECO_DIR)/inputs.sha: $(FINAL_DIR)/wme.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/eco.tcl flow/clock_slew.tcl flow/settings.tcl $(FINAL_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+
+$(ECO_DIR)/wme.odb: $(ECO_DIR)/inputs.sha
+	mkdir -p $(ECO_DIR)
+	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log | $(PROGRESS)
+
+$(ECO_DIR)/wme.gds: $(ECO_DIR)/wme.odb
+	$(PYTHON_EXE) flow/stream.py --def $(ECO_DIR)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) \
+	  2>&1 | tee $(ECO_DIR)/stream.log | $(PROGRESS)
+	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO_DIR)/wme.png
+
+# Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for
+# each corner, each corner in an OpenROAD session of its own.
+HANDOFF_DIR := $(BUILD)/handoff
+CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+export HANDOFF_DIR
+
+handoff: $(HANDOFF_DIR)/handoff.done
+
+$(HANDOFF_DIR)/inputs.sha: $(FINAL_DIR)/wme.gds FORCE
+	@$(STAMP) $@ $(foreach f,flow/handoff.tcl $(FINAL_DIR)/wme.odb $(FINAL_DIR)/wme.gds $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+
+$(HANDOFF_DIR)/handoff.done: $(HANDOFF_DIR)/inputs.sha
+	mkdir -p $(HANDOFF_DIR)
+	for corner in $(CORNERS); do \
+	  CORNER=$$corner $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$$corner.log | $(PROGRESS) || exit 1; \
+	done
+	cp $(FINAL_DIR)/wme.gds $(HANDOFF_DIR)/wme.gds
+	touch $@
+
+# the project's own checks
+CHECKS := check-floorplan check-scan check-reset-x check-idle-power check-clock
+checks: $(CHECKS)
+
+check-floorplan:
+	$(PYTHON) scripts/check_floorplan.py --stitch $(STITCH_DIR)/wme.odb
+
+check-scan:
+	$(PYTHON) scripts/check_scan.py --netlist $(FINAL_DIR)/wme.v --out $(BUILD)/check_scan --stitch-log $(STITCH_DIR)/stitch.log
+
+check-reset-x:
+	$(PYTHON) scripts/check_reset_x.py --out $(BUILD)/reset_x
+
+check-idle-power:
+	$(PYTHON) scripts/check_idle_power.py --odb $(FINAL_DIR)/wme.odb --work $(BUILD)/power
+
+check-clock:
+	CLOCK_DB=$(FINAL_DIR)/wme.odb openroad -no_init -exit -threads 1 scripts/check_clock.tcl
+
+# Rebuild everything to GDS and the hand-off views, then run sign-off and
+# every check of the project's own, and fail at the end if any of them failed.
+signoff:
+	$(MAKE) route handoff
+	status=0; \
+	signoff run signoff/wme.toml || status=1; \
+	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
+	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR)
 
 FORCE:

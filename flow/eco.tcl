@@ -1,0 +1,141 @@
+# Timing ECO on the routed database of wme
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir $::env(ECO_DIR)
+read_db $::env(FINAL_DIR)/wme.odb
+set block [ord::get_db_block]
+set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
+
+set_flow_rc
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use $flow_dont_use
+
+proc report_slack {label} {
+  foreach corner $::corners {
+    puts [format "eco: %-8s %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+
+# Extract the wires at each corner's RC. Each extraction replaces the last,
+# so every corner is written out and then read back for its own corner.
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner model} {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$model.calibre
+  write_spef $out_dir/wme_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/wme_$corner.spef
+}
+report_slack routed
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  -corner ss_100C_1v60 > $out_dir/routed_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
+  > $out_dir/routed_hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/routed_electrical.rpt
+
+# note every cell's place and master, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Copy tree buffers whose loads see too much slew on the extracted wires.
+# Liberty allows a buffer input 0.75 ns, and sign-off a register's clock pin
+# 150 ps at tt, which is about 195 ps at ss, the worst corner.
+source [file join [file dirname [info script]] clock_slew.tcl]
+remove_fillers
+global_route -start_incremental
+set copies [copy_slow_clock_buffers 0.7 0.18 clock_eco]
+puts "eco: copied $copies clock buffers for slow loads"
+
+# repair on the extracted wires, with the delay cells freed for hold
+set_thread_count 1
+repair_design
+unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+set_dont_use $flow_dont_use
+repair_timing -setup -repair_tns 100
+set_thread_count $::env(NUM_THREADS)
+
+# Legalise new and resized cells only, with every other cell locked.
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
+    lassign [dict get $before [$inst getName]] x y master
+    if {$master eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Take the wires off every net whose pins were added, resized or moved.
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] x y master
+    if {$master eq [[$inst getMaster] getName] && [list {*}[$inst getLocation]] eq [list $x $y]} {
+      continue
+    }
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+
+# route the touched nets
+global_connect
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+
+# Protect the nets that still break the antenna rule on the final wires, and
+# route their changes.
+repair_antennas -iterations 3 -ratio_margin 10
+global_connect
+detailed_route -output_drc $out_dir/drc_antenna.rpt -verbose 1
+check_antennas -report_file $out_dir/antenna.rpt
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+check_placement -verbose
+global_connect
+
+write_db $out_dir/wme.odb
+write_def $out_dir/wme.def
+write_verilog $out_dir/wme.v
+
+# timing on the new wires
+foreach {corner model} {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$model.calibre
+  write_spef $out_dir/wme_$corner.spef
+}
+foreach corner $corners {
+  read_spef -corner $corner $out_dir/wme_$corner.spef
+}
+report_slack eco
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  -corner ss_100C_1v60 > $out_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
+  > $out_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt

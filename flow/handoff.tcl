@@ -1,0 +1,42 @@
+# Hand-off views of wme
+
+set_thread_count $::env(NUM_THREADS)
+set out_dir $::env(HANDOFF_DIR)
+set corner  $::env(CORNER)
+read_lef $::env(TECH_LEF)
+read_lef $::env(CELL_LEF)
+foreach lef $::env(SRAM_LEFS) {
+  read_lef $lef
+}
+read_db $::env(FINAL_DIR)/wme.odb
+
+# Load one corner only. With several loaded, a timing model gets the slow
+# corner's clock-to-output at the fast corner and hides hold at the chip level.
+set libs [dict create ss_100C_1v60 $::env(LIB_SLOW) ff_n40C_1v95 $::env(LIB_FAST) tt_025C_1v80 $::env(LIB_TYP)]
+define_corners $corner
+read_liberty -corner $corner [dict get $libs $corner]
+foreach lib $::env(SRAM_LIBS) {
+  read_liberty -corner $corner $lib
+}
+set rc_model [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
+set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_model.calibre
+
+# extract the wires
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+extract_parasitics -ext_model_file $rules
+write_spef $out_dir/wme_$corner.spef
+read_spef -corner $corner $out_dir/wme_$corner.spef
+
+# timing model for the chip level
+write_timing_model -corner $corner -library_name wme_$corner $out_dir/wme_$corner.lib
+puts "handoff: wrote the $corner timing model and parasitics"
+
+# views that do not depend on the corner
+if {$corner eq "tt_025C_1v80"} {
+  write_abstract_lef -bloat_occupied_layers $out_dir/wme.lef
+  write_verilog $out_dir/wme.v
+  write_sdc -no_timestamp $out_dir/wme.sdc
+  puts "handoff: wrote the abstract, the netlist and the constraints"
+}
