@@ -45,26 +45,27 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -cor
 # over every corner, because the tree's skew makes it miss at ss too.
 set setup_slack [sta::worst_slack -max -corner ss_100C_1v60]
 set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -min -corner $corner}]]
-if {$setup_slack < 0.0 || $hold_slack < 0.0} {
-  set_thread_count 1
-  if {$hold_slack < 0.0} {
-    unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-    repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
-    set_dont_use $flow_dont_use
-  }
-  if {$setup_slack < 0.0} {
-    repair_timing -setup -repair_tns 100
-  }
-
-  # Legalise the new cells, then route again only the nets that they touch.
-  global_route -start_incremental
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
-  set_thread_count $::env(NUM_THREADS)
-  global_connect
-  estimate_parasitics -global_routing
-  report_slack repaired
+# Repair slew and capacitance on the global routes too, since the routes
+# run longer than the placement's estimate.
+set_thread_count 1
+global_route -start_incremental
+repair_design
+if {$hold_slack < 0.0} {
+  unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+  set_dont_use $flow_dont_use
 }
+if {$setup_slack < 0.0} {
+  repair_timing -setup -repair_tns 100
+}
+
+# Legalise the new cells, then route again only the nets that they touch.
+detailed_placement
+global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+set_thread_count $::env(NUM_THREADS)
+global_connect
+estimate_parasitics -global_routing
+report_slack repaired
 
 # Protect the long nets with diodes. The router's first passes then run again
 # on the changed nets only.
