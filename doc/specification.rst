@@ -484,10 +484,41 @@ slice buffers, with at least 60 um between neighbouring macros. The macros of
 lanes 0 and 2 are mirrored (MX) so that their port-0 pins face north into
 their own lane's band, and those of lanes 1 and 3 stand in R0 with their pins
 facing south. Halos cover both pin edges, and the gaps between macros are
-blocked for cells but left open for routing. A shared row needs about
+blocked for cells but left open for routing. Each macro's pin edge lies on a
+line of the 6.9 um global-routing grid or at most 0.6 um below one, because
+an edge that reaches a short way into a routing cell leaves that cell almost
+no vertical tracks for the pins. A shared row needs about
 2.65 mm, which the four- and five-lane cores hold. With three lanes each lane
 has its own row, and with five lanes the fifth lane's row stands at the south
 edge. The hub sits at the centre of the north edge beside its pins.
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen. After the freeze an RTL change needs a reason from a
+report, a review or a failing test, and the commit that makes it records
+that reason. The outline below comes from the synthesized netlist of the
+frozen RTL at LANES = 3:
+
+=======================================  ===================
+Item                                     Value
+=======================================  ===================
+Standard cells, flops as scan twins      613,009 um2
+SRAM macros (three of each size)         1,425,753 um2
+Taps' share of the free rows (t)         1.64%
+Core area from the formula               4,648,229 um2
+Core, rounded up to rows and sites       2644.08 x 1762.56 um
+Die                                      2676.48 x 1784.32 um
+die_area_um2                             4,775,697
+=======================================  ===================
+
+The core's height is the square root of its area over 1.5, rounded up to
+whole rows of 2.72 um, and its width is 1.5 times that, rounded up to whole
+sites of 0.46 um. The core's south edge stands 10.88 um above the die's, the
+lowest row at which a slice buffer flush with it has its pin edge on the
+routing grid, and the north margin is the same. The die's width
+is 1.5 times its height, which leaves 16.10 um on the west and 16.30 um on
+the east.
 
 Power grid
 ----------

@@ -16,7 +16,14 @@ place-lanes3    3      place   -3.265     -125.764   0.051      0         not ru
 place-decoder   3      place   +0.449     0.000      0.050      1         not run  720,561
 place-pins      3      place   +0.828     0.000      0.051      0         not run  723,204
 cts-route       3      grt     +0.577     0.000      0.051      19        not run  see record
+route-grid      3      grt     not timed  not timed  not timed  0         not run  see record
+cts-clock-pins  3      cts     +0.571     0.000      -0.035     not run   not run  see record
+route-first     3      route   -0.554     -4.111     -0.0001    0         5        770,224
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
+
+The route-first row gives sign-off's figures on the extracted routed
+database (setup at ss, hold at ff), the router's overflow before detailed
+routing, and the count of the kit's DRC deck on its GDS.
 
 Records:
 
@@ -25,3 +32,7 @@ Records:
 - place-decoder.rst: placement after the element decoder was restructured
 - place-pins.rst: placement with each lane's pins in its band, and the checks of the placed design
 - cts-route.rst: scan stitching, the clock tree, and global routing that left overflow at the SRAM pin edges
+- route-grid.rst: SRAM pin edges put on the global-routing grid, which ended the overflow
+- cts-clock-pins.rst: clock tree with buffered clock pins and copied buffers for slow loads
+- route-first.rst: the first detailed route, GDS and the whole sign-off run
+- scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

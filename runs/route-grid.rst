@@ -26,7 +26,7 @@ down by less than a row, and with a shifted routing grid (``-grid_origin``):
 Pin edge against the 6.9 um grid                  Overflow  Time
 ================================================  ========  ===========
 0.40 to 1.08 um above a grid line (as placed)     22        3 min 47 s
-as placed, grid origin at y = 0.84, 1.0 or 4.0 um 22        about 4 min
+as placed, grid origin moved to 0.84, 1 or 4 um   22        about 4 min
 on a grid line                                    0         1 min 30 s
 3.0 um above a grid line                          1         3 min 18 s
 0.4 um below a grid line                          0         1 min 32 s

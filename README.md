@@ -8,50 +8,53 @@ spliced stream to the recording DMA at one byte per cycle. It is built in
 sky130 with the sky130_fd_sc_hd library at 75 MHz, with two SRAM macros a
 lane, placed flat.
 
-![placed layout](runs/place_lanes3.png)
+![routed layout](runs/route.png)
 
 ## Status
 
-The design is **not signed off**. The RTL is complete at full size and
-passes every bench run, and the mutant and coverage checks pass. The flow
-reaches detailed placement with setup met at the slow corner before the
-clock tree. Routing, GDS and a whole sign-off run are not done yet. RTL
-freeze has not been declared.
+The design is **not signed off**. The RTL is frozen (doc/specification.rst,
+RTL freeze). The block is routed to a GDS with no router violation, and the
+whole sign-off run on it passes 24 checks and fails five, each listed in
+signoff/pending with its figure: antenna (121 nets), drc (5 npc.2 markers),
+slack (setup -0.554 ns at ss on 22 endpoints, hold -0.0001 ns on one scan
+path), electrical (slew on long routes, which the route stage did not
+repair) and clocks (port registers 0.511 ns from the mean against 0.5, and 25
+clock pins over 150 ps at tt). The ECO stage (flow/eco.tcl, `make eco`) is
+written to repair these on the extracted routed database but has not run to
+its end, and the route stage's new slew repair has not run either.
 
-Placement figures come from the flow run on the RTL of commit 47956ac
-(runs/place-pins.rst). Bench, coverage and mutant figures come from the
-sign-off runs on the same RTL and bench. runs/ records each run.
+Layout figures come from `make route` with the scripts of commit ad344d0
+(runs/route-first.rst) and the whole `signoff run signoff/wme.toml` on that
+database (runs/signoff.csv). Bench, coverage and mutant figures come from
+the same run.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written (doc/) |
-| Reference model and test cases | model/, tests/cases/; the model's own decode check passes on every case |
-| RTL, all units, LANES = 3 | complete; every bench run passes |
-| Bench | lock, design and bench pass (12 runs, about 2.7 s of simulation) |
-| Coverage | passed (90% of lines and branches) |
-| Mutants | passed: 26 of 30 caught over all modules and 14 of 20 in control logic, exactly at the bars |
-| Flow through detailed placement | runs in about 15 minutes on 8 threads; placed WNS +0.828 ns before the clock tree; the floorplan and placed-design checks pass |
-| Scan stitching, clock tree, routing, GDS | `make stitch` and `make cts` ran on an earlier placement (runs/cts-route.rst); global routing leaves 19 overflows at the SRAM pin edges, so no detailed routing or GDS yet |
-| Whole sign-off run, idle power, IR drop, DRC, LVS | not run |
+| Specification, interface, review table | written (doc/); RTL freeze declared with the outline |
+| RTL, LANES = 3 | frozen; every bench run passes on RTL, the synthesized and the final netlist (gatesim) |
+| Coverage, mutants | pass; coverage runs in CI |
+| Scan | 12,065 flops on 8 chains, stitched by placement; the shift simulation passes on the routed netlist |
+| Clock tree | buffered clock pins, lane gates balanced against the free clock; port registers 0.511 ns from the mean at ss (limit 0.5) |
+| Routing, GDS | no overflow, no router violation, 4.19 m of wire on met1 to met4; 121 antenna nets left |
+| Whole sign-off run | SIGNOFF FAIL before the pending rows: antenna, drc, slack, clocks, electrical failed; everything else passed |
+| ECO stage, hand-off views | scripts and make targets written; not yet run to the end |
 | Fallback revision (ECO) | not started |
-
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.828 ns after placement, ideal clocks, no routing | place-pins |
-| Hold at ff | WNS >= 0 | +0.051 ns after placement, before the clock tree | place-pins |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | bench, workload run |
-| Cells | about 37,000 (limit 74,000, synthesis up to 1.5 times) | 60,101 at LANES = 3 after synthesis | place-pins |
-| Outline | 3:2 at 45% starting utilization | 2700.96 x 1800.64 um die; 44.8% of cells (as scan twins), taps and macros over the core at the floorplan | place-pins |
-| Ring clock, scan shift | 20 MHz | constrained, not yet timed after placement | |
-| Uncertainty | 0.4 ns setup, 50 ps hold | in the SDC | |
-| Port budgets | TS in 4.7, TS out 6.0, mark 6.7, ring 20 ns | in the SDC; early sign-off passes | |
-| Signal layers | met1 to met4 | flow setting | |
-| Static IR drop | at most 3% per rail | not measured | |
-| Idle power | at most 15% of full load | not measured | |
-
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | -0.554 ns, 22 endpoints (open) | route-first, sign-off |
+| Hold at ff | WNS >= 0 | -0.0001 ns on one scan path (open) | route-first, sign-off |
+| Ring clock, scan shift | 20 MHz | met in both modes | route-first, sign-off |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | sign-off, workload run |
+| Cells | about 37,000 (limit 74,000) | 60,095 after synthesis | sign-off size |
+| Outline | 3:2 at 45% starting utilization | 2676.48 x 1784.32 um, die_area_um2 4,775,697; 44.8% at the floorplan | route-grid |
+| Pin edges, layers | TS in west, out east, mark and ring north; signals met1 to met4 | pass (check_floorplan.py, sign-off routing) | route-first |
+| Static IR drop | at most 3% per rail | pass (sign-off ir) | route-first, sign-off |
+| Power, workload | recorded | 89.8 mW with SRAMs at 5 mW each | sign-off power |
+| Idle power | at most 15% of full load | 10.8% (7.57 of 70.21 mW, standard cells, tt) | idle-power |
+| DRC, LVS | clean | DRC 5 npc.2 markers (open); LVS passes | sign-off |
 
 ## Using the repository
 
@@ -64,7 +67,9 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 |---|---|
 | `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants` | The test command: the locked limits, design.json, every bench run on the RTL, coverage and mutants |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
-| `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS (routing not yet closed) |
+| `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
+| `make eco`, `make handoff` | Timing, slew and antenna ECO on the routed database; hand-off views (GDS, LEF, Liberty and SPEF by corner, netlist, SDC) |
+| `make checks`, `make signoff` | The project's own checks; everything from a clean checkout to GDS, then `signoff` and the checks |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
 | `bash .ci/run` | What CI runs on every landing |
@@ -76,8 +81,12 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 
 | Script | What it holds | Seen to fail on |
 |---|---|---|
-| scripts/check_floorplan.py | Outline, utilization, pin sides, macro orientation and spacing, keep-outs, routing layers, scan chains, power sources | a database with ts_in_data[0] moved to the east edge; a mirrored context RAM |
+| scripts/check_floorplan.py | Outline, utilization, pin sides, macro orientation and spacing, keep-outs, routing layers, scan chains traced by clock through buffers, power sources | a database with ts_in_data[0] moved to the east edge; a mirrored context RAM; a stitched database with one scan input disconnected |
 | scripts/check_place.tcl | No unmatched constraint, no unconstrained endpoint, legal macros and placement, every supply pin connected | an SDC with a name that matches nothing and an unconstrained endpoint |
+| scripts/check_scan.py | Every chain shifts a PRBS pattern twice through, at its traced length, on its own clock alone | netlists with one scan input tied low, and with a chain moved to the other clock |
+| scripts/check_reset_x.py | No control output unknown after reset in Icarus, with both resets and each alone | an RTL copy without the reset of ts_out_valid |
+| scripts/check_idle_power.py | Idle standard-cell power at most 15% of the workload's | full-load activity given as the idle window; a scope that annotates nothing |
+| scripts/check_clock.tcl | Insertion delay, skew and port-register spread of both clocks at every corner, one corner a session, and utilization | the placed database, which has no tree |
 | model/check_model.py | Every inserted slice decoded back and compared with its variant | an output file with one slice byte changed |
 
 A miss of check_floorplan.py that is listed in signoff/pending (key
