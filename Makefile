@@ -59,7 +59,7 @@ SHELL       := bash
 
 STAMP    := $(PYTHON) scripts/stage_inputs.py
 OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
-PROGRESS := { grep --line-buffered -E '^(synth|floorplan|scan|place|stitch|cts|route|stream):|ERROR|Error' || true; }
+PROGRESS := { grep --line-buffered -E '^(synth|floorplan|scan|place|stitch|cts|route|eco|handoff|stream):|ERROR|Error' || true; }
 TOOLS    := $(shell yosys -V | head -1) $(shell openroad -version 2>/dev/null | head -1)
 
 .PHONY: all views synth floorplan scan place stitch cts route eco handoff checks signoff clean FORCE
@@ -128,7 +128,7 @@ $(STITCH_DIR)/wme.odb: $(STITCH_DIR)/inputs.sha
 	$(OPENROAD) flow/stitch.tcl 2>&1 | tee $(STITCH_DIR)/stitch.log | $(PROGRESS)
 
 $(CTS_DIR)/inputs.sha: $(STITCH_DIR)/wme.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/cts.tcl flow/settings.tcl $(STITCH_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	@$(STAMP) $@ $(foreach f,flow/cts.tcl flow/clock_slew.tcl flow/settings.tcl $(STITCH_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
 
 $(CTS_DIR)/wme.odb: $(CTS_DIR)/inputs.sha

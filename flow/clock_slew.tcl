@@ -1,19 +1,20 @@
-# Clock slew repair by copying tree buffers
+# Clock slew repair: upsizing and splitting tree buffers
 
-# Move the loads of a clock net that see too much slew to a copy of their
-# driver at their centre, fed from the driver's own input, so that they keep
-# their depth in the tree. A register's clock pin is slow above sink_limit,
-# and any other load above buffer_limit. The slew is the worst over the
-# loaded corners. Returns the number of copies made.
-proc copy_slow_clock_buffers {buffer_limit sink_limit prefix} {
+# Upsize the driver of each clock net on which a register's clock pin sees
+# more than sink_limit of slew, or any other load more than buffer_limit, one
+# clkbuf size up, to clkbuf_16 at most. The slew is the worst over the loaded
+# corners. Returns the number of drivers upsized.
+proc upsize_slow_clock_drivers {buffer_limit sink_limit} {
   set block [ord::get_db_block]
-  set copies 0
+  set sizes {sky130_fd_sc_hd__clkbuf_1 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+  set upsized 0
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
     }
     set driver ""
-    set slow_loads {}
+    set slow 0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
@@ -25,42 +26,143 @@ proc copy_slow_clock_buffers {buffer_limit sink_limit prefix} {
       set limit [expr {[[$iterm getMTerm] getSigType] eq "CLOCK" ? $sink_limit : $buffer_limit}]
       set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
       if {$pin ne "" && [get_property $pin slew_max] > $limit} {
-        lappend slow_loads $iterm
+        incr slow
       }
     }
-    if {[llength $slow_loads] == 0 || $driver eq ""} {
+    if {$slow == 0 || $driver eq ""} {
       continue
     }
-    set master [[$driver getInst] getMaster]
-    set input [[$driver getInst] findITerm A]
-    if {![string match *clkbuf* [$master getName]] || $input eq "NULL"} {
-      puts "clock_slew: [$net getName] has [llength $slow_loads] slow loads behind [[$driver getInst] getName], left as is"
+    set inst [$driver getInst]
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size < 0 || $size == [llength $sizes] - 1} {
+      puts "clock_slew: [$net getName] has $slow slow loads behind [$inst getName] ([[$inst getMaster] getName]), left as is"
       continue
     }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $slow_loads {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+    $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+    puts "clock_slew: [$inst getName] upsized to [lindex $sizes [expr {$size + 1}]] for $slow slow loads"
+    incr upsized
+  }
+  return $upsized
+}
+
+# Split each clock net on which a load sees more than limit of slew: its
+# loads are halved across the longer side of their bounding box, the driver
+# moves to the centre of one half, and a copy of the driver, fed from the
+# driver's own input, drives the other half from its centre. Every load thus
+# keeps its depth in the tree. The slew is the worst over the loaded corners.
+# Returns the number of nets split.
+proc split_slow_clock_nets {limit prefix} {
+  set block [ord::get_db_block]
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set slow 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      lappend loads $iterm
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        incr slow
+      }
+    }
+    if {$slow == 0 || $driver eq "" || [llength $loads] < 2} {
+      continue
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {![string match *clkbuf* [[$inst getMaster] getName]] || $input eq "NULL"} {
+      puts "clock_slew: [$net getName] has $slow slow loads behind [$inst getName], left as is"
+      continue
+    }
+    # halve the loads across the longer side of their box
+    set points {}
+    foreach iterm $loads {
+      set box [[$iterm getInst] getBBox]
+      lappend points [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    set xs [lmap point $points {lindex $point 1}]
+    set ys [lmap point $points {lindex $point 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set points [lsort -integer -index $axis $points]
+    set half [expr {[llength $points] / 2}]
+    set groups [list [lrange $points 0 [expr {$half - 1}]] [lrange $points $half end]]
+    set centres {}
+    foreach group $groups {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $group {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      lappend centres [list [expr {int($sum_x / [llength $group])}] [expr {int($sum_y / [llength $group])}]]
     }
     set index 1
     while {[$block findInst "${prefix}_buffer$index"] ne "NULL"} {
       incr index
     }
-    set copy [odb::dbInst_create $block $master "${prefix}_buffer$index"]
+    set copy [odb::dbInst_create $block [$inst getMaster] "${prefix}_buffer$index"]
     set copy_net [odb::dbNet_create $block "${prefix}_net$index"]
     $copy_net setSigType CLOCK
-    foreach iterm $slow_loads {
+    foreach point [lindex $groups 1] {
+      set iterm [lindex $point 0]
       $iterm disconnect
       $iterm connect $copy_net
     }
     [$copy findITerm A] connect [$input getNet]
     [$copy findITerm X] connect $copy_net
-    $copy setLocation [expr {int($sum_x / [llength $slow_loads])}] [expr {int($sum_y / [llength $slow_loads])}]
+    $copy setLocation {*}[lindex $centres 1]
     $copy setPlacementStatus PLACED
-    puts "clock_slew: moved [llength $slow_loads] loads of [$net getName] to a copy of [[$driver getInst] getName]"
-    incr copies
+    $inst setLocation {*}[lindex $centres 0]
+    puts "clock_slew: split [$net getName] ([llength $loads] loads, $slow slow) with [$copy getName]"
+    incr split
   }
-  return $copies
+  return $split
+}
+
+# Delay buffers that the tree builder put on the clock path of an instance,
+# from the clock port down to its CLK pin, nearest the port first.
+proc clock_delay_buffers {inst} {
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    if {[string match delaybuf_* [$driver getName]]} {
+      set chain [linsert $chain 0 $driver]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $chain
+}
+
+# Take a buffer out of the clock tree: its loads move to its input net.
+proc remove_clock_buffer {buffer} {
+  set in_net [[$buffer findITerm A] getNet]
+  set out_net [[$buffer findITerm X] getNet]
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out_net
 }

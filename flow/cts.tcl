@@ -139,66 +139,18 @@ clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Move the loads of a clock net that see more than 0.7 ns of slew to a copy
-# of their driver at their centre, fed from the driver's own input, so that
-# they keep their depth in the tree. A lane 2 branch buffer stood 500 um from
-# its 24 leaf buffers, which saw 0.85 ns against the limit of 0.75. Each round
-# can move the slow wire one level up, so the step repeats.
-set clone_count 0
-for {set round 1} {$round <= 3} {incr round} {
-  set cloned 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set slow_loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-        continue
-      }
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-      if {$pin ne "" && [get_property $pin slew_max] > 0.7} {
-        lappend slow_loads $iterm
-      }
-    }
-    if {[llength $slow_loads] == 0 || $driver eq ""} {
-      continue
-    }
-    set master [[$driver getInst] getMaster]
-    set input [[$driver getInst] findITerm A]
-    if {![string match *clkbuf* [$master getName]] || $input eq "NULL"} {
-      puts "cts: [$net getName] has [llength $slow_loads] slow loads behind [[$driver getInst] getName], left as is"
-      continue
-    }
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $slow_loads {
-      lassign [[$iterm getInst] getLocation] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    incr clone_count
-    incr cloned
-    set clone [odb::dbInst_create $block $master "clock_clone_buffer$clone_count"]
-    set clone_net [odb::dbNet_create $block "clock_clone$clone_count"]
-    $clone_net setSigType CLOCK
-    foreach iterm $slow_loads {
-      $iterm disconnect
-      $iterm connect $clone_net
-    }
-    [$clone findITerm A] connect [$input getNet]
-    [$clone findITerm X] connect $clone_net
-    $clone setLocation [expr {int($sum_x / [llength $slow_loads])}] [expr {int($sum_y / [llength $slow_loads])}]
-    $clone setPlacementStatus PLACED
-    puts "cts: moved [llength $slow_loads] loads of [$net getName] to a copy of [[$driver getInst] getName] at their centre"
-  }
-  puts "cts: round $round, copied $cloned clock buffers for slow loads"
-  if {$cloned == 0} {
+source [file join [file dirname [info script]] clock_slew.tcl]
+
+# Drivers below clkbuf_16 whose register clock pins see more than 0.18 ns at
+# ss (about 0.12 ns at tt by the Liberty tables, against sign-off's 150 ps),
+# or whose other loads see more than 0.5 ns, go one size up. Splitting slow
+# nets here as well, at 0.18 ns, cut the loads over 0.2 ns from 751 to 7 but
+# raised the skew at ss from 1.6 to 2.3 ns, so the clock nets are split only
+# by the ECO stage, on extracted wires, where sign-off finds them slow.
+for {set round 1} {$round <= 2} {incr round} {
+  set upsized [upsize_slow_clock_drivers 0.5 0.18]
+  puts "cts: round $round, upsized $upsized clock buffers for slow loads"
+  if {$upsized == 0} {
     break
   }
   estimate_parasitics -placement
@@ -208,9 +160,49 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_tree built
 
-# Delay the lane clock gates, one buffer at a time, until the ungated port
-# registers are no later against the mean than the gated ones are early. The
-# ungated branch otherwise arrives late by the gate and its subtree.
+# The tree builder balances the ungated registers against the latest gated
+# sinks with a chain of delay buffers, so the ungated port registers, in the
+# hub, arrive at the top of the range: +0.742 ns from the mean at ss on the
+# built tree, against sign-off's window of 0.5 ns. Take one buffer a round
+# out of that chain while the latest ungated port register is more than
+# 0.25 ns after the mean and the earliest is no earlier than -0.25 ns.
+for {set round 1} {$round <= 6} {incr round} {
+  lassign [clock_arrivals clk] arrivals means
+  set mean [dict get $means ss_100C_1v60]
+  set late -1.0
+  set early 1.0
+  set latest ""
+  foreach register $port_registers {
+    if {![dict exists $arrivals $register] || [lane_of $register] >= 0} {
+      continue
+    }
+    set off [expr {[dict get $arrivals $register ss_100C_1v60] - $mean}]
+    if {$off > $late} {
+      set late $off
+      set latest $register
+    }
+    set early [expr {min($early, $off)}]
+  }
+  puts [format "cts: round %d, ungated port registers from %+.3f to %+.3f ns at ss_100C_1v60" $round \
+    [expr {$early * 1e9}] [expr {$late * 1e9}]]
+  if {$latest eq "" || $late < 0.25e-9 || $early < -0.25e-9} {
+    break
+  }
+  set chain [clock_delay_buffers [dict get $port_set $latest]]
+  if {[llength $chain] == 0} {
+    break
+  }
+  puts "cts: round $round, took [[lindex $chain end] getName] out of the clock path of $latest"
+  remove_clock_buffer [lindex $chain end]
+  estimate_parasitics -placement
+}
+
+# Delay the lane clock gates, one buffer at a time, to bring the latest port
+# register to at most 0.25 ns after the mean. Each round delays every lane
+# whose own port registers are at least 0.15 ns earlier than the latest one,
+# so that the latest group, a lane or the ungated registers, comes nearer the
+# mean. Delaying all lanes together left a lane 0 register at +0.566 ns on a
+# run, against sign-off's window of 0.5 ns.
 set delay_master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_2]
 set gates {}
 foreach inst [$block getInsts] {
@@ -218,31 +210,37 @@ foreach inst [$block getInsts] {
     lappend gates $inst
   }
 }
-set step 0.15e-9
 set previous_late ""
 for {set round 1} {$round <= 8} {incr round} {
   lassign [clock_arrivals clk] arrivals means
   set mean [dict get $means ss_100C_1v60]
-  set late 0.0
+  set late -1.0
   set early 0.0
+  set lane_late [dict create]
   foreach register $port_registers {
     if {![dict exists $arrivals $register]} {
       continue
     }
     set off [expr {[dict get $arrivals $register ss_100C_1v60] - $mean}]
+    set lane [lane_of $register]
+    if {![dict exists $lane_late $lane] || [dict get $lane_late $lane] < $off} {
+      dict set lane_late $lane $off
+    }
     set late  [expr {max($late, $off)}]
     set early [expr {max($early, -$off)}]
   }
   puts [format "cts: round %d, port registers from %+.3f to %+.3f ns at ss_100C_1v60" $round [expr {-$early * 1e9}] [expr {$late * 1e9}]]
-  if {$previous_late ne ""} {
-    set step [expr {$previous_late - $late}]
-  }
-  set previous_late $late
-  if {$late - $early < $step} {
+  if {$late < 0.25e-9 || ($previous_late ne "" && $previous_late - $late < 0.03e-9)} {
     break
   }
+  set previous_late $late
+  set delayed {}
   foreach gate $gates {
     set lane [lane_of [$gate getName]]
+    if {[dict exists $lane_late $lane] && [dict get $lane_late $lane] + 0.15e-9 > $late} {
+      continue
+    }
+    lappend delayed $lane
     set clock_pin [$gate findITerm CLK]
     set buffer [odb::dbInst_create $block $delay_master "lane${lane}_gate_delay$round"]
     set net [odb::dbNet_create $block "lane${lane}_gate_clock$round"]
@@ -254,12 +252,16 @@ for {set round 1} {$round <= 8} {incr round} {
     $buffer setLocation {*}[$gate getLocation]
     $buffer setPlacementStatus PLACED
   }
+  puts "cts: round $round, delayed the clock gates of lanes {$delayed}"
+  if {[llength $delayed] == 0} {
+    break
+  }
   estimate_parasitics -placement
 }
 
 # Delay each port register that is still early by more than a quarter of a
 # nanosecond with a buffer of its own in front of its clock pin.
-for {set round 1} {$round <= 3} {incr round} {
+for {set round 1} {$round <= 4} {incr round} {
   lassign [clock_arrivals clk] arrivals means
   set mean [dict get $means ss_100C_1v60]
   set delayed 0

@@ -13,6 +13,11 @@ read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
 
+# Free scan_en, as in the clock tree stage, so that hold repair covers the
+# shift paths from flop to flop too. The first routed database missed hold
+# by 0.0001 ns at ff_n40C_1v95 on one such path.
+unset_case_analysis [get_ports scan_en]
+
 proc report_slack {label} {
   foreach corner $::corners {
     puts [format "eco: %-8s %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
@@ -44,14 +49,19 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Copy tree buffers whose loads see too much slew on the extracted wires.
-# Liberty allows a buffer input 0.75 ns, and sign-off a register's clock pin
-# 150 ps at tt, which is about 195 ps at ss, the worst corner.
+# Split clock nets whose loads see too much slew on the extracted wires, as
+# the clock tree stage does on the placement estimate. Sign-off allows a
+# register's clock pin 150 ps at tt, which is about 0.2 ns at ss, the worst
+# corner; the limit here is 0.18 ns.
 source [file join [file dirname [info script]] clock_slew.tcl]
 remove_fillers
 global_route -start_incremental
-set copies [copy_slow_clock_buffers 0.7 0.18 clock_eco]
-puts "eco: copied $copies clock buffers for slow loads"
+set upsized [upsize_slow_clock_drivers 0.18 0.18]
+puts "eco: upsized $upsized clock buffers for slow loads"
+# One round only: the extracted parasitics of the untouched nets stay, and the
+# new nets are estimated by the repair below.
+set split [split_slow_clock_nets 0.18 clock_eco]
+puts "eco: split $split clock nets for slow loads"
 
 # repair on the extracted wires, with the delay cells freed for hold
 set_thread_count 1
@@ -62,11 +72,11 @@ set_dont_use $flow_dont_use
 repair_timing -setup -repair_tns 100
 set_thread_count $::env(NUM_THREADS)
 
-# Legalise new and resized cells only, with every other cell locked.
+# Legalise new, resized and moved cells only, with every other cell locked.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
     lassign [dict get $before [$inst getName]] x y master
-    if {$master eq [[$inst getMaster] getName]} {
+    if {$master eq [[$inst getMaster] getName] && [list {*}[$inst getLocation]] eq [list $x $y]} {
       $inst setPlacementStatus LOCKED
     }
   }

@@ -13,6 +13,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_dont_use $flow_dont_use
 
+# Free scan_en, as in the clock tree stage, so that hold repair covers the
+# shift paths from flop to flop too. The first routed database missed hold
+# by 0.0001 ns at ff_n40C_1v95 on one such path.
+unset_case_analysis [get_ports scan_en]
+
 proc report_slack {label} {
   foreach corner $::corners {
     puts [format "%s: %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
@@ -46,17 +51,20 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -cor
 set setup_slack [sta::worst_slack -max -corner ss_100C_1v60]
 set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -min -corner $corner}]]
 # Repair slew and capacitance on the global routes too, since the routes
-# run longer than the placement's estimate.
+# run longer than the placement's estimate. The margins allow for the step
+# from global-route estimates to extracted wires: on the first routed
+# database (runs/route-first.rst) setup fell from -0.063 ns at global route
+# to -0.554 ns extracted, and slews rose past the limit on 10,472 pins.
 set_thread_count 1
 global_route -start_incremental
-repair_design
-if {$hold_slack < 0.0} {
+repair_design -slew_margin 20 -cap_margin 10
+if {$hold_slack < 0.05} {
   unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-  repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
   set_dont_use $flow_dont_use
 }
-if {$setup_slack < 0.0} {
-  repair_timing -setup -repair_tns 100
+if {$setup_slack < 0.3} {
+  repair_timing -setup -setup_margin 0.3 -repair_tns 100
 }
 
 # Legalise the new cells, then route again only the nets that they touch.
@@ -90,6 +98,17 @@ set_thread_count $::env(NUM_THREADS)
 detailed_route -output_drc $route_dir/drc.rpt \
   -save_guide_updates -verbose 1
 puts "route: detailed route done"
+
+# Diodes on the final wires. The repair before detailed routing works on the
+# global routes, and the first routed database still had 121 nets over the
+# ratio. Each round reroutes the nets that get a diode.
+for {set round 1} {$round <= 3} {incr round} {
+  if {![repair_antennas -iterations 1 -ratio_margin 10]} {
+    break
+  }
+  detailed_route -output_drc $route_dir/drc_antenna$round.rpt -verbose 1
+  puts "route: antenna round $round routed"
+}
 
 # antenna check on the final wires
 check_antennas -report_file $route_dir/antenna.rpt
