@@ -43,10 +43,22 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -cor
   > $out_dir/routed_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/routed_electrical.rpt
 
-# note every cell's place and master, to find what the repair touches
+# note every cell's place and master, and every net's pins, to find what
+# the repair touches
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
 }
 
 # Split clock nets whose loads see too much slew on the extracted wires, as
@@ -108,6 +120,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# A net whose pins changed keeps wires to pins it no longer has, even where
+# no cell on it moved: a buffer put into it or taken out of it, or a clock
+# net split. The first run without this stopped in detailed routing with
+# DRT-1010 (non-orthogonal wires) on such nets.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    dict set touched $name $net
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -119,7 +144,35 @@ puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to 
 # route the touched nets
 global_connect
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+
+# Two runs of this stage stopped at the start of detailed routing with
+# DRT-1010 (non-orthogonal wire) on about a hundred nets that the edits had
+# not touched; the cause is not found. The router names them only in the
+# log, so they are read from there, their wires taken off, and the routing
+# run again. Any other error, or a log without DRT-1010, still stops here.
+if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
+  set stale [dict create]
+  set log [open $out_dir/eco.log]
+  foreach line [split [read $log] "\n"] {
+    if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
+      dict set stale $name 1
+    }
+  }
+  close $log
+  if {[dict size $stale] == 0} {
+    error $message
+  }
+  foreach name [dict keys $stale] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: DRT-1010 on [dict size $stale] nets, their wires taken off"
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $out_dir/congestion_stale.rpt
+  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
+}
 
 # Protect the nets that still break the antenna rule on the final wires, and
 # route their changes.

@@ -19,9 +19,11 @@ cts-route       3      grt     +0.577     0.000      0.051      19        not ru
 route-grid      3      grt     not timed  not timed  not timed  0         not run  see record
 cts-clock-pins  3      cts     +0.571     0.000      -0.035     not run   not run  see record
 route-first     3      route   -0.554     -4.111     -0.0001    0         5        770,224
+cts-port-centre 3      cts     +0.842     0.000      +0.035     not run   not run  see record
+route-centred   3      route   -0.062     -0.062     -0.050     0         7        797,914
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
-The route-first row gives sign-off's figures on the extracted routed
+The route-first and route-centred rows give sign-off's figures on the extracted routed
 database (setup at ss, hold at ff), the router's overflow before detailed
 routing, and the count of the kit's DRC deck on its GDS.
 
@@ -35,4 +37,6 @@ Records:
 - route-grid.rst: SRAM pin edges put on the global-routing grid, which ended the overflow
 - cts-clock-pins.rst: clock tree with buffered clock pins and copied buffers for slow loads
 - route-first.rst: the first detailed route, GDS and the whole sign-off run
+- cts-port-centre.rst: delay buffers taken out of the ungated clock branch to centre the port registers
+- route-centred.rst: the routed database of that tree, antenna repair on the final wires, and its whole sign-off run
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

@@ -50,8 +50,8 @@ Lane gates delayed lane by lane                 1.628       -0.137 to +0.637
 Delay buffers taken out (kept)                  1.628       -0.307 to +0.363
 ==============================================  ==========  ==================
 
-The second row's database is the one that was routed to the end for the
-sign-off run of route-eco.rst.
+The second row's database was routed on eight threads; that run stopped at
+the placement check after fill and wrote no database (route-centred.rst).
 
 Splitting cut the clock-net loads over 0.2 ns at ss from 751 to 7, but each
 split changes its branch's delay against the rest, and the skew rose to

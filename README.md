@@ -14,47 +14,49 @@ lane, placed flat.
 
 The design is **not signed off**. The RTL is frozen (doc/specification.rst,
 RTL freeze). The block is routed to a GDS with no router violation, and the
-whole sign-off run on it passes 24 checks and fails five, each listed in
-signoff/pending with its figure: antenna (121 nets), drc (5 npc.2 markers),
-slack (setup -0.554 ns at ss on 22 endpoints, hold -0.0001 ns on one scan
-path), electrical (slew on long routes, which the route stage did not
-repair) and clocks (port registers 0.511 ns from the mean against 0.5, and 25
-clock pins over 150 ps at tt). The ECO stage (flow/eco.tcl, `make eco`) is
-written to repair these on the extracted routed database but has not run to
-its end, and the route stage's new slew repair has not run either.
+whole sign-off run on it (SIGNOFF OPEN) passes 24 checks and fails five,
+each listed in signoff/pending with its figure: antenna (1 net), drc (7
+npc.2 markers, traced to and2_0 cells abutting o21ai cells), slack (setup
+-0.062 ns at ss on 1 endpoint, hold -0.050 ns at ff and -0.054 ns at tt on 4
+endpoints), electrical (931 slew pins at ss, 6 capacitance pins) and clocks
+(lane 0 port registers up to 0.928 ns from the mean at ss against 0.5, and
+23 clock pins over 150 ps at tt, up to 462 ps).
 
-Layout figures come from `make route` with the scripts of commit ad344d0
-(runs/route-first.rst) and the whole `signoff run signoff/wme.toml` on that
-database (runs/signoff.csv). Bench, coverage and mutant figures come from
-the same run.
+Layout figures come from `make route` with the flow scripts of commit
+6694479 (runs/route-centred.rst, which says how that run's stage ended and
+what route.tcl changed after it), and sign-off figures from the whole
+`signoff run signoff/wme.toml` on that database (runs/signoff.csv). Bench,
+coverage and mutant figures come from the same run.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/); RTL freeze declared with the outline |
 | RTL, LANES = 3 | frozen; every bench run passes on RTL, the synthesized and the final netlist (gatesim) |
 | Coverage, mutants | pass; coverage runs in CI |
-| Scan | 12,065 flops on 8 chains, stitched by placement; the shift simulation passes on the routed netlist |
-| Clock tree | buffered clock pins, lane gates balanced against the free clock; port registers 0.511 ns from the mean at ss (limit 0.5) |
-| Routing, GDS | no overflow, no router violation, 4.19 m of wire on met1 to met4; 121 antenna nets left |
-| Whole sign-off run | SIGNOFF FAIL before the pending rows: antenna, drc, slack, clocks, electrical failed; everything else passed |
-| ECO stage, hand-off views | scripts and make targets written; not yet run to the end |
+| Scan | 12,065 flops on 8 chains, stitched by placement; the shift simulation passed on the first routed netlist (runs/scan-shift.rst) and has not been run on this one |
+| Clock tree | buffered clock pins; delay buffers taken out of the ungated branch, which centred the port registers at +0.362 ns on placement parasitics; after routing, lane 0 is late (0.928 ns at ss), open |
+| Routing, GDS | no overflow, no router violation, 4.20 m of wire on met1 to met4; diodes repaired on the final wires; 1 antenna net left in sign-off's check |
+| Whole sign-off run | SIGNOFF OPEN: antenna, drc, slack, clocks, electrical failed and are pending; everything else passed |
+| ECO stage | run on this database; its first run stopped in detailed routing (DRT-1010, non-orthogonal wires on untouched nets); not completed |
+| Hand-off views | script and make target written; not run |
 | Fallback revision (ECO) | not started |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | -0.554 ns, 22 endpoints (open) | route-first, sign-off |
-| Hold at ff | WNS >= 0 | -0.0001 ns on one scan path (open) | route-first, sign-off |
-| Ring clock, scan shift | 20 MHz | met in both modes | route-first, sign-off |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | -0.062 ns, 1 endpoint (open) | route-centred, sign-off |
+| Hold at ff and tt | WNS >= 0 | -0.050 ns at ff, -0.054 ns at tt, 4 endpoints (open) | route-centred, sign-off |
+| Ring clock, scan shift | 20 MHz | met in both modes | route-centred, sign-off |
+| Port registers, clock window | within 0.5 ns of the mean | 0.928 ns at ss, 0.519 ns at tt (open) | route-centred, sign-off |
 | Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | sign-off, workload run |
 | Cells | about 37,000 (limit 74,000) | 60,095 after synthesis | sign-off size |
 | Outline | 3:2 at 45% starting utilization | 2676.48 x 1784.32 um, die_area_um2 4,775,697; 44.8% at the floorplan | route-grid |
 | Pin edges, layers | TS in west, out east, mark and ring north; signals met1 to met4 | pass (check_floorplan.py, sign-off routing) | route-first |
-| Static IR drop | at most 3% per rail | pass (sign-off ir) | route-first, sign-off |
-| Power, workload | recorded | 89.8 mW with SRAMs at 5 mW each | sign-off power |
-| Idle power | at most 15% of full load | 10.8% (7.57 of 70.21 mW, standard cells, tt) | idle-power |
-| DRC, LVS | clean | DRC 5 npc.2 markers (open); LVS passes | sign-off |
+| Static IR drop | at most 3% per rail | pass (sign-off ir) | route-centred, sign-off |
+| Power, workload | recorded | 89.9 mW with SRAMs at 5 mW each | route-centred, sign-off power |
+| Idle power | at most 15% of full load | 10.8% (7.57 of 70.21 mW, standard cells, tt) on the first routed database; not rerun | idle-power |
+| DRC, LVS | clean | DRC 7 npc.2 markers (open); LVS passes | route-centred, sign-off |
 
 ## Using the repository
 
