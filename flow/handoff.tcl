@@ -29,8 +29,8 @@ extract_parasitics -ext_model_file $rules
 write_spef $out_dir/wme_$corner.spef
 read_spef -corner $corner $out_dir/wme_$corner.spef
 
-# timing model for the chip level
-write_timing_model -corner $corner -library_name wme_$corner $out_dir/wme_$corner.lib
+# timing model for the chip level, of the one corner loaded
+write_timing_model -library_name wme_$corner $out_dir/wme_$corner.lib
 puts "handoff: wrote the $corner timing model and parasitics"
 
 # views that do not depend on the corner

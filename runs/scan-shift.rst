@@ -84,6 +84,17 @@ with the same lengths in 5 minutes 51 seconds::
   scan: chain 1  traced  1901 flops  36 buffers
   scan: PASS 8 of 8 chains shift, 12065 of 12065 scan flops on them, 0 failures
 
+On the routed netlist
+---------------------
+
+``make check-scan`` on the routed netlist of route-centred.rst
+(build/final/wme.v, with the stitch stage's log) passed every chain with
+the same lengths; the chains carry 8 to 38 buffers each::
+
+  scan: 417880 instances, 3 lanes, 8 chains
+  scan: chain 4  traced  1902 flops  38 buffers
+  scan: PASS 8 of 8 chains shift, 12065 of 12065 scan flops on them, 0 failures
+
 Failing inputs
 --------------
 
