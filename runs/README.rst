@@ -39,4 +39,6 @@ Records:
 - route-first.rst: the first detailed route, GDS and the whole sign-off run
 - cts-port-centre.rst: delay buffers taken out of the ungated clock branch to centre the port registers
 - route-centred.rst: the routed database of that tree, antenna repair on the final wires, and its whole sign-off run
+- eco-attempts.rst: three runs of the ECO stage on that database, none finished
+- handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

@@ -119,3 +119,31 @@ with insertion means of 4.993, 2.862 and 1.966 ns for ``clk`` at ss, tt and
 ff, skews of 1.484, 0.858 and 0.583 ns, and port offsets of +0.500, +0.313
 and +0.235 ns. The window lines above come from the earlier version of the
 script that held the window.
+
+On the routed database of route-centred.rst
+-------------------------------------------
+
+The same script on the routed database, with the parasitics that the
+hand-off views extracted for each corner (runs/handoff.rst)::
+
+   CLOCK_DB=build/final/wme.odb CLOCK_SPEF='build/handoff/wme_{corner}.spef' \
+     openroad -no_init -exit -threads 1 scripts/check_clock.tcl
+
+=========  =============  =====  ======  =======  ======  =======  =========  ===========
+Clock      Corner         Sinks  Min     Mean     Max     Skew     Port skew  Port offset
+                                 (ns)    (ns)     (ns)    (ns)     (ns)       (ns)
+=========  =============  =====  ======  =======  ======  =======  =========  ===========
+clk        ss_100C_1v60   11941  4.015   4.856    5.793   1.778    1.124      +0.602
+clk        tt_025C_1v80   11941  2.256   2.709    3.235   0.979    0.621      +0.342
+clk        ff_n40C_1v95   11941  1.493   1.781    2.106   0.613    0.354      +0.207
+ring_clk   ss_100C_1v60   130    1.527   1.594    1.726   0.199    0.170      +0.103
+ring_clk   tt_025C_1v80   130    0.866   0.907    0.995   0.129    0.110      +0.069
+ring_clk   ff_n40C_1v95   130    0.584   0.611    0.672   0.088    0.075      +0.047
+=========  =============  =====  ======  =======  ======  =======  =========  ===========
+
+The tree has 851 buffers and three lane gates on ``clk`` and 26 buffers on
+``ring_clk``. The worst ``clk`` port register here is lane 0's
+``u_repacketizer.head_start_reg`` at +0.602 ns at ss. This script's port
+registers (161 flops within three logic levels of the ports) are not the
+set that sign-off judges (173), and sign-off found 0.928 ns at ss on a lane 0
+RBSP FIFO register; the script prints the offset and does not hold it.

@@ -10,8 +10,8 @@ changed since that database was made). build/handoff then held:
 ======================================  ============  ==========================================
 File                                    Size (bytes)  What
 ======================================  ============  ==========================================
-wme_ss_100C_1v60.lib, _tt_, _ff_        105,569 each  timing model of the block, one a corner
-                                        or so
+wme_ss_100C_1v60.lib, _tt_, _ff_        105,522 to    timing model of the block, one a corner
+                                        105,569
 wme_ss_100C_1v60.spef, _tt_, _ff_       117 to 119 M  extracted parasitics, one a corner
 wme.lef                                 39,345        abstract, 2676.48 by 1784.32 um
 wme.v                                   27,757,209    routed netlist

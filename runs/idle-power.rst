@@ -148,3 +148,17 @@ registers that take SRAM data see a few more toggles at full load than the
 macros give. A bit that is high when a window opens and toggles later keeps
 one toggle too many. The idle window follows reset and configuration, so a
 lane that goes idle after traffic was not simulated.
+
+On the routed database of route-centred.rst
+-------------------------------------------
+
+``make check-idle-power`` on the routed database of route-centred.rst
+(build/final/wme.odb) passed::
+
+   idle_power: window      internal (mW)  switching (mW)  leakage (mW)  total (mW)
+   idle_power: full load          50.794          19.564        0.0003      70.359
+   idle_power: idle                5.424           2.012        0.0003       7.436
+   idle_power: parasitics extracted from the routing (OpenRCX, rules.openrcx.sky130A.nom.calibre)
+   idle_power: SRAM macros left out: 10.612 mW at full load, 0.082 mW idle
+   idle_power: idle / full load = 10.6% (limit 15%)
+   idle_power: PASS

@@ -37,8 +37,8 @@ coverage and mutant figures come from the same run.
 | Clock tree | buffered clock pins; delay buffers taken out of the ungated branch, which centred the port registers at +0.362 ns on placement parasitics; after routing, lane 0 is late (0.928 ns at ss), open |
 | Routing, GDS | no overflow, no router violation, 4.20 m of wire on met1 to met4; diodes repaired on the final wires; 1 antenna net left in sign-off's check |
 | Whole sign-off run | SIGNOFF OPEN: antenna, drc, slack, clocks, electrical failed and are pending; everything else passed |
-| ECO stage | run on this database; its first run stopped in detailed routing (DRT-1010, non-orthogonal wires on untouched nets); not completed |
-| Hand-off views | script and make target written; not run |
+| ECO stage | not completed: two runs on this database stopped at the start of detailed routing with DRT-1010 (non-orthogonal wires) on 80 nets that the script had not marked as touched, cause not found; a third run, which takes those wires off and routes again, was still in detailed routing when this was written (runs/eco-attempts.rst) |
+| Hand-off views | written for the routed database (runs/handoff.rst); not read back at chip level |
 | Fallback revision (ECO) | not started |
 
 ## Targets and results
@@ -55,7 +55,7 @@ coverage and mutant figures come from the same run.
 | Pin edges, layers | TS in west, out east, mark and ring north; signals met1 to met4 | pass (check_floorplan.py, sign-off routing) | route-first |
 | Static IR drop | at most 3% per rail | pass (sign-off ir) | route-centred, sign-off |
 | Power, workload | recorded | 89.9 mW with SRAMs at 5 mW each | route-centred, sign-off power |
-| Idle power | at most 15% of full load | 10.8% (7.57 of 70.21 mW, standard cells, tt) on the first routed database; not rerun | idle-power |
+| Idle power | at most 15% of full load | 10.6% (7.44 of 70.36 mW, standard cells, tt) | idle-power, on route-centred |
 | DRC, LVS | clean | DRC 7 npc.2 markers (open); LVS passes | route-centred, sign-off |
 
 ## Using the repository
