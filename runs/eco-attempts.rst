@@ -33,9 +33,9 @@ Run     Nets whose wires were taken off                End
 1       793: nets of added, resized or moved cells     DRT-1010 (non-orthogonal wire) on 102
                                                        wires at the start of detailed routing
 2       798: also nets whose pins changed              DRT-1010 on 97 wires, the same nets
-3       798, then the 80 nets that DRT-1010 named      detailed routing started again with
-                                                       91,407 violations after its first pass;
-                                                       not finished when this was written
+3       798, then the 80 nets that DRT-1010 named      detailed routing started again, with
+                                                       91,407 violations after its first pass and
+                                                       61,126 after its third; not finished
 ======  =============================================  ==========================================
 
 The nets named are ones the script did not mark, such as ``net4327``, a
@@ -50,3 +50,9 @@ before routing; which step is not found.
 The third run's first pass shows that taking the wires off and routing again
 costs nearly a full detailed route. The ECO stays open, and its results,
 when it completes, go to sign-off with the database at build/eco.
+
+The third run's incremental global route also wrote a congestion report to
+a file with an unreadable name in the checkout's root, which was deleted.
+It listed horizontal congestion on the clock net ``clk_port_regs`` (usage
+200 against a capacity of 48 to 80 in 6.9 um tiles near x = 750 um). The
+stage passes a report file to ``-end_incremental`` only; this is open too.
