@@ -62,7 +62,7 @@ foreach clock_port {clk ring_clk} {
   puts "cts: ${clock_port}_port_buffer placed at the $clock_port pin"
 }
 
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_flow_padding
 detailed_placement
 
 # Arrival of each register's clock pin at each corner, midway between early
@@ -131,10 +131,15 @@ proc report_tree {label} {
 
 # Build both trees without dummy loads and clkbuf_4. With them, the upper
 # levels of a lane tree drove about 20 buffers each at 1.1 ns of slew.
+# The tree builder's default obstruction-aware mode moved lane 0's level-4
+# buffers out of the SRAM outlines into the channels, up to 1.9 mm from the
+# leaf buffers that they drive (second routed database: 24 leaf buffers on
+# one net at 1.5 ns of slew at ss). Without it, the buffers stand at their
+# branch points and detailed placement moves those over a macro to its edge.
 clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 60 \
-  -repair_clock_nets -dont_use_dummy_load
+  -repair_clock_nets -dont_use_dummy_load -no_obstruction_aware
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

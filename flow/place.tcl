@@ -62,7 +62,7 @@ puts "place: buffered the nets of high fanout"
 
 # Global placement is not timing driven for now, because each of its repair
 # passes took over ten minutes at this size against two for the placement.
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_flow_padding
 set_thread_count $::env(NUM_THREADS)
 global_placement -density 0.55
 set_thread_count 1

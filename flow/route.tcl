@@ -34,7 +34,7 @@ set_global_routing_layer_adjustment met1 0.3
 set_global_routing_layer_adjustment met2 0.3
 set_global_routing_layer_adjustment met3 0.05
 set_global_routing_layer_adjustment met4 0.05
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_flow_padding
 global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion.rpt -verbose
 puts "route: global route done without overflow"
 
@@ -121,7 +121,7 @@ write_db $route_dir/routed.odb
 # padding guards the npc.2 rule, which the DRC deck judges on the GDS, so the
 # final check is for legality alone.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+set_flow_padding 0
 check_placement -verbose
 global_connect
 

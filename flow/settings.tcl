@@ -67,3 +67,14 @@ proc scan_twin {master_name} {
   }
   return ""
 }
+
+# Placement padding against the npc.2 rule, which the DRC deck judges on the
+# GDS: a conb_1 tie cell beside some cells breaks it, and on the second routed
+# database all seven npc.2 markers lay on the west edge of an and2_0 cell that
+# abutted another cell there. One site clears both. The route stage sets it to
+# 0 before its final legality check, since antenna diodes and fill go in after
+# the last legalisation.
+proc set_flow_padding {{sites 1}} {
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left $sites -right $sites
+  set_placement_padding -masters sky130_fd_sc_hd__and2_0 -left $sites
+}

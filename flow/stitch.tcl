@@ -243,7 +243,7 @@ for {set chain 0} {$chain <= $ring_chain} {incr chain} {
 puts "stitch: $total flops on [expr {$ring_chain + 1}] chains"
 
 # legalise the port buffers
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set_flow_padding
 detailed_placement
 check_placement -verbose
 global_connect
