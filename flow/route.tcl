@@ -55,12 +55,17 @@ set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -
 # from global-route estimates to extracted wires: on the first routed
 # database (runs/route-first.rst) setup fell from -0.063 ns at global route
 # to -0.554 ns extracted, and slews rose past the limit on 10,472 pins.
+# On the second routed database (runs/route-centred.rst), repaired with
+# margins of 20% slew and 0.05 ns hold, sign-off still found 982 pins over
+# the slew limit on 143 nets, most of them single long wires that this
+# repair had buffered (wire* and load_slew* buffers), and hold 0.050 ns short;
+# the margins are now 40% and 0.1 ns.
 set_thread_count 1
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 10
-if {$hold_slack < 0.05} {
+repair_design -slew_margin 40 -cap_margin 20
+if {$hold_slack < 0.1} {
   unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 5
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
   set_dont_use $flow_dont_use
 }
 if {$setup_slack < 0.3} {
