@@ -62,7 +62,7 @@ OPENROAD := openroad -no_init -exit -threads $(NUM_THREADS)
 PROGRESS := { grep --line-buffered -E '^(synth|floorplan|scan|place|stitch|cts|route|eco|handoff|stream):|ERROR|Error' || true; }
 TOOLS    := $(shell yosys -V | head -1) $(shell openroad -version 2>/dev/null | head -1)
 
-.PHONY: all views synth floorplan scan place stitch cts route eco handoff checks signoff clean FORCE
+.PHONY: all views synth floorplan scan place stitch cts route eco release handoff checks signoff clean FORCE
 .PHONY: check-floorplan check-scan check-reset-x check-idle-power check-clock
 all: place
 
@@ -157,19 +157,54 @@ $(FINAL_DIR)/wme.gds: $(FINAL_DIR)/wme.odb
 
 # Timing and clock-slew ECO on the routed database, with extracted
 # parasitics, into a database and GDS of its own.
+# eco_extract.tcl writes the routed wires' parasitics; eco.tcl edits on them
+# and saves edit.odb; eco_route.tcl routes it, and ends with
+# status 3 when the router stopped on nets that it then lists for the next
+# attempt (see eco_route.tcl). Any other failure, or a fifth such stop, ends
+# the stage.
+ECO_ATTEMPTS ?= 5
+
 $(ECO_DIR)/inputs.sha: $(FINAL_DIR)/wme.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/eco.tcl flow/clock_slew.tcl flow/settings.tcl $(FINAL_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/clock_slew.tcl flow/settings.tcl $(FINAL_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
 
 $(ECO_DIR)/wme.odb: $(ECO_DIR)/inputs.sha
 	mkdir -p $(ECO_DIR)
+	rm -f $(ECO_DIR)/stale_nets.txt $(ECO_DIR)/eco_route*.log
+	$(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO_DIR)/eco_extract.log | $(PROGRESS)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log | $(PROGRESS)
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  log=$(ECO_DIR)/eco_route$$attempt.log; \
+	  ECO_ROUTE_LOG=$$log $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$log | $(PROGRESS); status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "eco: the router still stopped after $(ECO_ATTEMPTS) attempts"; exit 1
 
 $(ECO_DIR)/wme.gds: $(ECO_DIR)/wme.odb
 	$(PYTHON_EXE) flow/stream.py --def $(ECO_DIR)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
 	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) \
 	  2>&1 | tee $(ECO_DIR)/stream.log | $(PROGRESS)
 	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO_DIR)/wme.png
+
+# The released database, GDS and netlist, which sign-off, the hand-off views
+# and the project's own checks read: the ECO stage's by default, or the route
+# stage's with RELEASE_FROM=$(FINAL_DIR).
+RELEASE_DIR  := $(BUILD)/release
+RELEASE_FROM ?= $(ECO_DIR)
+export RELEASE_DIR
+
+release: $(RELEASE_DIR)/wme.gds
+
+$(RELEASE_DIR)/inputs.sha: $(RELEASE_FROM)/wme.gds FORCE
+	@$(STAMP) $@ $(foreach f,$(RELEASE_FROM)/wme.odb $(RELEASE_FROM)/wme.gds $(RELEASE_FROM)/wme.v,--file $(f)) \
+	  --set RELEASE_FROM=$(RELEASE_FROM)
+
+$(RELEASE_DIR)/wme.gds: $(RELEASE_DIR)/inputs.sha
+	mkdir -p $(RELEASE_DIR)
+	cp $(foreach f,wme.odb wme.def wme.v wme.png,$(RELEASE_FROM)/$(f)) $(RELEASE_DIR)/
+	cp $(RELEASE_FROM)/wme.gds $@
+	echo "$(RELEASE_FROM)" > $(RELEASE_DIR)/source.txt
 
 # Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for
 # each corner, each corner in an OpenROAD session of its own.
@@ -179,8 +214,8 @@ export HANDOFF_DIR
 
 handoff: $(HANDOFF_DIR)/handoff.done
 
-$(HANDOFF_DIR)/inputs.sha: $(FINAL_DIR)/wme.gds FORCE
-	@$(STAMP) $@ $(foreach f,flow/handoff.tcl $(FINAL_DIR)/wme.odb $(FINAL_DIR)/wme.gds $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+$(HANDOFF_DIR)/inputs.sha: $(RELEASE_DIR)/wme.gds FORCE
+	@$(STAMP) $@ $(foreach f,flow/handoff.tcl $(RELEASE_DIR)/wme.odb $(RELEASE_DIR)/wme.gds $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
 
 $(HANDOFF_DIR)/handoff.done: $(HANDOFF_DIR)/inputs.sha
@@ -188,7 +223,7 @@ $(HANDOFF_DIR)/handoff.done: $(HANDOFF_DIR)/inputs.sha
 	for corner in $(CORNERS); do \
 	  CORNER=$$corner $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$$corner.log | $(PROGRESS) || exit 1; \
 	done
-	cp $(FINAL_DIR)/wme.gds $(HANDOFF_DIR)/wme.gds
+	cp $(RELEASE_DIR)/wme.gds $(HANDOFF_DIR)/wme.gds
 	touch $@
 
 # the project's own checks
@@ -199,27 +234,28 @@ check-floorplan:
 	$(PYTHON) scripts/check_floorplan.py --stitch $(STITCH_DIR)/wme.odb
 
 check-scan:
-	$(PYTHON) scripts/check_scan.py --netlist $(FINAL_DIR)/wme.v --out $(BUILD)/check_scan --stitch-log $(STITCH_DIR)/stitch.log
+	$(PYTHON) scripts/check_scan.py --netlist $(RELEASE_DIR)/wme.v --out $(BUILD)/check_scan --stitch-log $(STITCH_DIR)/stitch.log
 
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py --out $(BUILD)/reset_x
 
 check-idle-power:
-	$(PYTHON) scripts/check_idle_power.py --odb $(FINAL_DIR)/wme.odb --work $(BUILD)/power
+	$(PYTHON) scripts/check_idle_power.py --odb $(RELEASE_DIR)/wme.odb --work $(BUILD)/power
 
 check-clock:
-	CLOCK_DB=$(FINAL_DIR)/wme.odb openroad -no_init -exit -threads 1 scripts/check_clock.tcl
+	CLOCK_DB=$(RELEASE_DIR)/wme.odb openroad -no_init -exit -threads 1 scripts/check_clock.tcl
 
-# Rebuild everything to GDS and the hand-off views, then run sign-off and
-# every check of the project's own, and fail at the end if any of them failed.
+# Rebuild everything to the released GDS and the hand-off views, then run
+# sign-off and every check of the project's own, and fail at the end if any
+# of them failed.
 signoff:
-	$(MAKE) route handoff
+	$(MAKE) release handoff
 	status=0; \
 	signoff run signoff/wme.toml || status=1; \
 	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(RELEASE_DIR) $(HANDOFF_DIR)
 
 FORCE:

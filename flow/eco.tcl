@@ -1,4 +1,7 @@
-# Timing ECO on the routed database of wme
+# Timing ECO on the routed database of wme: the edits. The routing of the
+# touched nets is eco_route.tcl, in a session of its own, so that it can be
+# run again from the edited database when the router stops on nets that the
+# edits did not touch.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -26,13 +29,11 @@ proc report_slack {label} {
   }
 }
 
-# Extract the wires at each corner's RC. Each extraction replaces the last,
-# so every corner is written out and then read back for its own corner.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-foreach {corner model} {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$model.calibre
-  write_spef $out_dir/wme_$corner.spef
-}
+# Parasitics of the routed wires, extracted by eco_extract.tcl in a session
+# of its own. The extraction rewrites every net's wire as one connected path
+# with bends, and the detailed router reads some such paths back as
+# non-orthogonal wires: the first three runs of this stage, which extracted
+# here, stopped with DRT-1010 on 80 to 100 nets that they had not touched.
 foreach corner $corners {
   read_spef -corner $corner $out_dir/wme_$corner.spef
 }
@@ -141,64 +142,5 @@ dict for {name net} $touched {
 }
 puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
 
-# route the touched nets
 global_connect
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-
-# Two runs of this stage stopped at the start of detailed routing with
-# DRT-1010 (non-orthogonal wire) on about a hundred nets that the edits had
-# not touched; the cause is not found. The router names them only in the
-# log, so they are read from there, their wires taken off, and the routing
-# run again. Any other error, or a log without DRT-1010, still stops here.
-if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
-  set stale [dict create]
-  set log [open $out_dir/eco.log]
-  foreach line [split [read $log] "\n"] {
-    if {[regexp {DRT-1010\].* on net (\S+)$} $line -> name]} {
-      dict set stale $name 1
-    }
-  }
-  close $log
-  if {[dict size $stale] == 0} {
-    error $message
-  }
-  foreach name [dict keys $stale] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  puts "eco: DRT-1010 on [dict size $stale] nets, their wires taken off"
-  global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $out_dir/congestion_stale.rpt
-  detailed_route -output_drc $out_dir/drc.rpt -verbose 1
-}
-
-# Protect the nets that still break the antenna rule on the final wires, and
-# route their changes.
-repair_antennas -iterations 3 -ratio_margin 10
-global_connect
-detailed_route -output_drc $out_dir/drc_antenna.rpt -verbose 1
-check_antennas -report_file $out_dir/antenna.rpt
-filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
-check_placement -verbose
-global_connect
-
-write_db $out_dir/wme.odb
-write_def $out_dir/wme.def
-write_verilog $out_dir/wme.v
-
-# timing on the new wires
-foreach {corner model} {ss_100C_1v60 max ff_n40C_1v95 min tt_025C_1v80 nom} {
-  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$model.calibre
-  write_spef $out_dir/wme_$corner.spef
-}
-foreach corner $corners {
-  read_spef -corner $corner $out_dir/wme_$corner.spef
-}
-report_slack eco
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
-  -corner ss_100C_1v60 > $out_dir/setup_paths.rpt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
-  > $out_dir/hold_paths.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt
+write_db $out_dir/edit.odb

@@ -8,7 +8,7 @@ read_lef $::env(CELL_LEF)
 foreach lef $::env(SRAM_LEFS) {
   read_lef $lef
 }
-read_db $::env(FINAL_DIR)/wme.odb
+read_db $::env(RELEASE_DIR)/wme.odb
 
 # Load one corner only. With several loaded, a timing model gets the slow
 # corner's clock-to-output at the fast corner and hides hold at the chip level.

@@ -88,7 +88,7 @@ def file_hash(paths, extra):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--odb", default="build/final/wme.odb", help="placed or routed database")
+    parser.add_argument("--odb", default="build/release/wme.odb", help="placed or routed database")
     parser.add_argument("--netlist", help="netlist to simulate (default: written from the database)")
     parser.add_argument("--spef", help="parasitics to read instead of extracting or estimating them")
     parser.add_argument("--views", default="build/views", help="the flow's SRAM views")

@@ -251,7 +251,7 @@ def compare(samples, pattern, lag):
 
 def main():
     parser = argparse.ArgumentParser(description="Shift a pattern through every scan chain of a gate-level wme netlist.")
-    parser.add_argument("--netlist", default="build/final/wme.v")
+    parser.add_argument("--netlist", default="build/release/wme.v")
     parser.add_argument("--out", default="build/check_scan")
     parser.add_argument("--stitch-log", help="also compare chain lengths with this stitch log")
     parser.add_argument("--bench", default=BENCH)
