@@ -21,9 +21,23 @@ foreach lib $::env(SRAM_LIBS) {
 set rc_model [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_model.calibre
 
-# extract the wires
+# Functional constraints without the input driving cells: a timing model
+# counts a port's driving cell into every arc from it, the clock port's too,
+# so the chip level would read hold from this block some 25 ps better than
+# flat timing does. The chip level gives its own drivers.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FUNC)
+set mode func
+set sdc_file [open [file join [file dirname $::env(SDC_FUNC)] wme.sdc]]
+set sdc_text [read $sdc_file]
+close $sdc_file
+set drivers [regsub -all -line {^set_driving_cell .*$} $sdc_text "" sdc_text]
+if {$drivers == 0} {
+  error "handoff: no set_driving_cell line found in the constraints"
+}
+eval $sdc_text
+puts "handoff: functional constraints read without $drivers driving-cell lines"
+
+# extract the wires
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $rules
 write_spef $out_dir/wme_$corner.spef
