@@ -1,13 +1,15 @@
 # Routing of the timing ECO of wme, from the database that eco.tcl edited.
 #
-# The router can stop on nets that the edits did not touch: on the second
-# routed database it stopped at the start of detailed routing with DRT-1010
-# (a non-orthogonal wire) on about a hundred reset nets, and a detailed route
-# of the unedited database stopped with DRT-1231 (a pin without an access
-# point) on a reset pin. Each such net is written to stale_nets.txt and the
-# stage ends with an error; the next attempt starts again from the edited
+# The router can stop on nets that the edits did not touch. A detailed route
+# of the unedited second routed database, in a session of its own, stopped
+# with DRT-1231 (a pin without an access point) on a register's RESET_B pin,
+# and this stage's routing stopped so on two more such pins, each on a reset
+# net that kept its wires. The wires of every reset net are therefore taken
+# off ahead of routing. Any other net that the router names (DRT-1231, or
+# DRT-1010 for a non-orthogonal wire) is written to stale_nets.txt and the
+# stage ends with status 3; the next attempt starts again from the edited
 # database, takes the wires off every net in that list as well, and routes
-# again. A failure that names no net stops the stage for good.
+# again. A failure that names no new net stops the stage for good.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -38,6 +40,20 @@ if {[file exists $stale_file]} {
   close $f
 }
 
+# Take the wires off every asynchronous reset net as well. Each DRT-1231 seen
+# so far was on the RESET_B pin of a register (an sdfrtp_1, whose RESET_B is a
+# met1 pin) on a reset net that kept its wires, and did not recur once that
+# net's wires were taken off; each such stop costs a whole attempt.
+foreach inst [$block getInsts] {
+  foreach pin_name {RESET_B SET_B} {
+    set iterm [$inst findITerm $pin_name]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      lappend stale [[$iterm getNet] getName]
+    }
+  }
+}
+set stale [lsort -unique $stale]
+
 global_route -start_incremental
 set taken 0
 foreach name $stale {
@@ -50,7 +66,7 @@ foreach name $stale {
     incr taken
   }
 }
-puts "eco: wires taken off $taken of [llength $stale] nets on which the router stopped before"
+puts "eco: wires taken off $taken of [llength $stale] reset nets and nets on which the router stopped before"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
