@@ -62,19 +62,13 @@ foreach net [$block getNets] {
   }
 }
 
-# Split clock nets whose loads see too much slew on the extracted wires, as
-# the clock tree stage does on the placement estimate. Sign-off allows a
-# register's clock pin 150 ps at tt, which is about 0.2 ns at ss, the worst
-# corner; the limit here is 0.18 ns.
-source [file join [file dirname [info script]] clock_slew.tcl]
+# The clock tree is left as built. A run of this stage on the second routed
+# database split 84 clock nets whose loads saw more than 0.18 ns at ss, and
+# its detailed routing then ended with 124 shorts, every one between a
+# rerouted clock net and an SRAM or the lane clock root, which 64 passes did
+# not clear. Signal repair alone touches no clock net.
 remove_fillers
 global_route -start_incremental
-set upsized [upsize_slow_clock_drivers 0.18 0.18]
-puts "eco: upsized $upsized clock buffers for slow loads"
-# One round only: the extracted parasitics of the untouched nets stay, and the
-# new nets are estimated by the repair below.
-set split [split_slow_clock_nets 0.18 clock_eco]
-puts "eco: split $split clock nets for slow loads"
 
 # repair on the extracted wires, with the delay cells freed for hold
 set_thread_count 1

@@ -67,6 +67,29 @@ foreach name $stale {
   }
 }
 puts "eco: wires taken off $taken of [llength $stale] reset nets and nets on which the router stopped before"
+
+# The global router's incremental mode reroutes the nets that change while
+# it runs, and the nets that eco.tcl edited changed in another session. Each
+# net without wires, and with two pins or more, is therefore marked as
+# changed by taking its first pin off and putting it back. (A check of four
+# clock nets of the second routed database's ECO found their guides clear of
+# the SRAMs with and without the marks, so the marks are a precaution, not
+# the proven cure of any failure.)
+set marked 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  set iterms [$net getITerms]
+  if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
+    continue
+  }
+  set iterm [lindex $iterms 0]
+  $iterm disconnect
+  $iterm connect $net
+  incr marked
+}
+puts "eco: $marked nets without wires marked for global routing"
 global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
 
 if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
