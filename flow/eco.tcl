@@ -70,9 +70,139 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# Long wires. On the third routed database the extracted wires left 68 pins
+# on 14 nets over the slew limit at ss, each net 500 to 1,260 um across and
+# driven by a buf_8 to buf_16 that the global-route repair had put in;
+# repair_design, which has no estimate of new wires here (EST-0027), only
+# resized one driver. Each such signal net now gets a buf_8 halfway between
+# its driver and the centre of its slow loads, which it then drives. This
+# comes ahead of the timing repair: done after it, the faster nets left one
+# hold path 0.005 ns short at ff.
+proc slow_load_pins {corner} {
+  set report_file [file join $::out_dir slew_$corner.rpt]
+  report_check_types -max_slew -violators -corner $corner > $report_file
+  set f [open $report_file]
+  set pins {}
+  foreach line [split [read $f] "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      close $f
+      error "eco: unparsed line in $report_file: $line"
+    }
+  }
+  close $f
+  return [lsort -unique $pins]
+}
+# A pin by its reported name. A pattern takes brackets as a set, so the
+# instance part is tried with its brackets escaped, and the pin part, which
+# may be a bus bit, both as it is and escaped.
+proc find_pin {name} {
+  set cut [string last / $name]
+  set inst_part [string range $name 0 [expr {$cut - 1}]]
+  set pin_part [string range $name [expr {$cut + 1}] end]
+  if {![string match {*\\\[*} $inst_part]} {
+    set inst_part [string map {[ \\[ ] \\]} $inst_part]
+  }
+  foreach candidate [list $inst_part/$pin_part $inst_part/[string map {[ \\[ ] \\]} $pin_part]] {
+    set pin [get_pins -quiet $candidate]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  error "eco: pin $name not found"
+}
+set slow_nets [dict create]
+foreach pin_name [slow_load_pins ss_100C_1v60] {
+  set pin [find_pin $pin_name]
+  if {[get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  dict lappend slow_nets [$net getName] $pin_name
+}
+set dbu [$block getDbUnitsPerMicron]
+set count 0
+dict for {net_name pin_names} $slow_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    puts "eco: $net_name has no driving cell, left as it is"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin_name $pin_names {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [find_pin $pin_name]]]
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [$driver getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $sum_x / [llength $pin_names]) / 2.0 / $dbu}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $sum_y / [llength $pin_names]) / 2.0 / $dbu}]
+  incr count
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net_name -load_pins [lmap pin_name $pin_names {find_pin $pin_name}] \
+    -location [list $x $y] -buffer_name eco_slew_buffer$count -net_name eco_slew_net$count
+  puts [format "eco: %s, %d slow loads, buffered at (%.0f, %.0f) um" $net_name [llength $pin_names] $x $y]
+}
+puts "eco: $count long signal nets buffered for slew"
+
+# Drivers over their capacitance limit, such as an SRAM data output that
+# sign-off found at 27.66 fF against 27.56 on the third routed database, get
+# a buf_4 beside the pin, which then drives every load of the net.
+set report_file [file join $out_dir capacitance_ss_100C_1v60.rpt]
+report_check_types -max_capacitance -violators -corner ss_100C_1v60 > $report_file
+set f [open $report_file]
+set heavy {}
+foreach line [split [read $f] "\n"] {
+  if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> pin_name]} {
+    lappend heavy $pin_name
+  } elseif {[string match *VIOLATED* $line]} {
+    close $f
+    error "eco: unparsed line in $report_file: $line"
+  }
+}
+close $f
+set count 0
+foreach pin_name [lsort -unique $heavy] {
+  set pin [find_pin $pin_name]
+  if {[get_property $pin direction] ne "output"} {
+    continue
+  }
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  if {[$net getSigType] eq "CLOCK"} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set loads [lmap load [$net getITerms] {
+    if {[$load isOutputSignal]} { continue }
+    find_pin [[$load getInst] getName]/[[$load getMTerm] getName]
+  }]
+  incr count
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] -load_pins $loads \
+    -location [list $x $y] -buffer_name eco_cap_buffer$count -net_name eco_cap_net$count
+  puts [format "eco: %s over its capacitance limit, buffered at (%.0f, %.0f) um" $pin_name $x $y]
+}
+puts "eco: $count drivers buffered for capacitance"
+
 # repair on the extracted wires, with the delay cells freed for hold
 set_thread_count 1
-repair_design
+# The capacitance margin covers the step from this extraction to sign-off's,
+# which read an SRAM data output 0.1 fF over its limit where this one read it
+# under.
+repair_design -cap_margin 5
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 set_dont_use $flow_dont_use
