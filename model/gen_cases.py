@@ -801,6 +801,44 @@ def case_corners(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def heavy_pps(b, pps_id):
+    """PPS with weighted prediction on, so that P and B slice headers carry weight tables."""
+    pps = b.new_pps(pps_id, 0)
+    pps.update(weighted_pred=1, weighted_bipred_idc=1, num_ref_idx_l0_default=3, num_ref_idx_l1_default=2)
+    return pps
+
+
+def heavy_slice(b, pps_id, size):
+    """Slice with the longest header that fits, to hold the decoder for many cycles."""
+    best = None
+    for _ in range(40):
+        slice_ = b.slice(pps_id, size, nal_type=1, kind=st.B_SLICE, weights=True, reorder=True, marking=True)
+        if best is None or slice_.header_bytes() > best.header_bytes():
+            best = slice_
+    return best
+
+
+def case_backlog(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=1)
+        b.parameter_sets([("pps", heavy_pps(b, 5))])
+        b.main(1)
+
+        # A dense SPS ahead of both variants keeps the decoder busy into the first SPLICE packet,
+        # so the results of A, the selected half, arrive after the splice fields. B's results
+        # come later still, too close to the second SPLICE packet for a slice to be built.
+        for _ in range(2):
+            densest = st.random_sps(rng, 7, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
+            b.parameter_sets([("sps", densest)], filler=False)
+            b.segment(heavy_slice(b, 5, 20), heavy_slice(b, 5, 24), bit=0)
+            b.main(2)
+        b.counts = {"ignored": 2}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 CASES = [
     ("workload", case_workload),
     ("splice", case_splice),
@@ -810,6 +848,7 @@ CASES = [
     ("idle", case_idle),
     ("marks", case_marks),
     ("corners", case_corners),
+    ("backlog", case_backlog),
 ]
 
 

@@ -1453,7 +1453,18 @@ module wme_tb;
         play_case("workload", 1'b1, 0);
         report_workload();
       end
-      "splice", "gaps", "params", "violations", "idle", "marks":
+      "splice": begin
+        play_case("splice", 1'b1, 0);
+        // The decoder still works on the selected half when the splice fields arrive, so the
+        // selection and the rewriter must wait for its results and still use this run's address.
+        main_reset_assert();
+        wait_cycles(12);
+        main_reset_release();
+        wait_main_active(20);
+        repeat (10) @(negedge ring_clk);
+        play_case("backlog", 1'b0, 0);
+      end
+      "gaps", "params", "violations", "idle", "marks":
         play_case(test_name, 1'b1, 0);
       "corners": begin
         // Fill the context RAM first, so that a PPS stored flag that survived the main reset would
