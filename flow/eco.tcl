@@ -70,14 +70,21 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
+# repair on the extracted wires, with the delay cells freed for hold
+set_thread_count 1
+repair_design
+unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+set_dont_use $flow_dont_use
+repair_timing -setup -repair_tns 100
+set_thread_count $::env(NUM_THREADS)
+
 # Long wires. On the third routed database the extracted wires left 68 pins
 # on 14 nets over the slew limit at ss, each net 500 to 1,260 um across and
 # driven by a buf_8 to buf_16 that the global-route repair had put in;
 # repair_design, which has no estimate of new wires here (EST-0027), only
 # resized one driver. Each such signal net now gets a buf_8 halfway between
-# its driver and the centre of its slow loads, which it then drives. This
-# comes ahead of the timing repair: done after it, the faster nets left one
-# hold path 0.005 ns short at ff.
+# its driver and the centre of its slow loads, which it then drives.
 proc slow_load_pins {corner} {
   set report_file [file join $::out_dir slew_$corner.rpt]
   report_check_types -max_slew -violators -corner $corner > $report_file
@@ -196,18 +203,6 @@ foreach pin_name [lsort -unique $heavy] {
   puts [format "eco: %s over its capacitance limit, buffered at (%.0f, %.0f) um" $pin_name $x $y]
 }
 puts "eco: $count drivers buffered for capacitance"
-
-# repair on the extracted wires, with the delay cells freed for hold
-set_thread_count 1
-# The capacitance margin covers the step from this extraction to sign-off's,
-# which read an SRAM data output 0.1 fF over its limit where this one read it
-# under.
-repair_design -cap_margin 5
-unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
-set_dont_use $flow_dont_use
-repair_timing -setup -repair_tns 100
-set_thread_count $::env(NUM_THREADS)
 
 # Legalise new, resized and moved cells only, with every other cell locked.
 foreach inst [$block getInsts] {

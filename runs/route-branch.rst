@@ -17,7 +17,7 @@ Stage times
 
 From the stage logs' times: synthesis to stitching about 13 minutes, the
 clock tree 4 minutes, routing 2 hours 36 minutes (global route and repair
-about 20 minutes, detailed routing and three antenna rounds the rest),
+under half an hour, detailed routing and three antenna rounds the rest),
 streaming 1 minute.
 
 Global route
