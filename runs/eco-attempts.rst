@@ -1,58 +1,98 @@
 ECO on the routed database
 ==========================
 
-flow/eco.tcl on the routed database of route-centred.rst, on eight threads,
-started by hand with the environment that ``make eco`` gives (the route
-stage's inputs had changed since that database was made, so make would have
-routed again first). None of the three runs has written a database.
+The ECO stage repairs the routed database on extracted parasitics and routes
+only what it changed. Its first runs, on the second build, never finished.
+This record gives the causes found, the changes they led to, and the runs on
+the third build, one of which is the released database.
 
-What each run did before detailed routing
------------------------------------------
+Why the early runs stopped
+--------------------------
 
-The three runs are the same up to the routing of the touched nets. OpenRCX
-extraction at the three corners reproduced sign-off's slack within 4 ps at
-ss:
+Three runs on the second build's database stopped at the start of detailed
+routing with DRT-1010 (a non-orthogonal wire) on 80 to 100 nets that the
+edits had not touched, such as ``net4327``, a buffered reset net.
+
+OpenRCX's extraction, which those runs made in the ECO session itself,
+rewrites every net's wire in memory as one connected path with bends, and
+the detailed router reads some such paths back as diagonal segments. The
+wire decoder (odb's ``dbWireDecoder``, in a scratch script) counted 2,162,887
+wire points on the routed database and 948,263 on such a run's edited one,
+with the same wire length, and the path of ``net4328`` there held the bend
+that DRT-1010 named. Extraction now runs in a session of its own
+(eco_extract.tcl), and the edited database kept 2,122,353 points with no
+diagonal segment.
+
+The router then stopped with DRT-1231 (a pin without an access point) on a
+register's RESET_B pin, a met1 pin of sdfrtp_1, once an attempt, on reset
+nets that kept their wires. A detailed route of the unedited database in a
+fresh session stopped on the first of these pins too. With that net's wires
+taken off, the next attempt passed it. eco_route.tcl now takes the wires off
+every reset net (157 on the second build, 212 on the third) and retries, up
+to five times, on any net the router names.
+
+The second build's run that finished routing split 84 clock nets for slew.
+After 64 passes it still had 124 shorts, each between a rerouted clock net
+and an SRAM or the lane clock root. The stage now leaves the clock tree as
+built.
+
+Runs on the third build
+=======================
+
+The route stage's extracted figures, as this stage reads them, matched
+sign-off's within 2 ps (setup +0.066 ns at ss, hold +0.026 ns at ff):
 
 .. code-block:: text
 
-   eco: routed   ss_100C_1v60  setup WNS -0.058 TNS -0.058, hold WNS 0.061 TNS 0.000 ns
-   eco: routed   ff_n40C_1v95  setup WNS 4.811 TNS 0.000, hold WNS -0.049 TNS -0.118 ns
-   eco: routed   tt_025C_1v80  setup WNS 4.052 TNS 0.000, hold WNS -0.049 TNS -0.101 ns
+   eco: routed   ss_100C_1v60  setup WNS 0.066 TNS 0.000, hold WNS 0.321 TNS 0.000 ns
+   eco: routed   ff_n40C_1v95  setup WNS 4.833 TNS 0.000, hold WNS 0.026 TNS 0.000 ns
 
-Sign-off read setup -0.062 ns at ss and hold -0.050 ns at ff. The stage then
-split 84 clock nets whose loads saw more than 0.18 ns at ss, repaired slew,
-hold and setup, and legalized the new and changed cells with every other
-cell locked: 455 cells were added, resized or moved.
+repair_design found 15 slew and 1 capacitance violations on the extracted
+wires and resized one cell. Without an estimate for new wires (EST-0027) it
+put in no buffer. So the stage now buffers each net with loads over the slew
+limit at ss itself, with a buf_8 halfway between the driver and the slow
+loads.
 
-Where each run stopped
-----------------------
+==========  ==========================================  ==================================================
+Run         Edits                                       Result
+==========  ==========================================  ==================================================
+a           15 long nets buffered after the timing      routed clean in 10 passes, then 6 after the
+            repair; 81 cells added, resized or moved,   antenna round; extracted: no slew or capacitance
+            152 nets and 212 reset nets rerouted        pin over, setup +0.046 ns, hold -0.005 ns at ff
+                                                        on one path (see below); released
+clock       as a, and a clkbuf_8 at 13 clock nets'      9 shorts left after 64 passes, rebuffered SRAM
+            slow registers                              input nets against the lane 2 slice RAM; dropped
+b           buffering ahead of the timing repair,       9 violations after 60 passes when stopped (not
+            5% capacitance margin; 16 cells changed     read); dropped
+==========  ==========================================  ==================================================
 
-======  =============================================  ==========================================
-Run     Nets whose wires were taken off                End
-======  =============================================  ==========================================
-1       793: nets of added, resized or moved cells     DRT-1010 (non-orthogonal wire) on 102
-                                                       wires at the start of detailed routing
-2       798: also nets whose pins changed              DRT-1010 on 97 wires, the same nets
-3       798, then the 80 nets that DRT-1010 named      detailed routing started again, with
-                                                       91,407 violations after its first pass and
-                                                       61,126 after its third; not finished
-======  =============================================  ==========================================
+Run a is held at build/eco_try_a (build/eco was rewritten by run b) and is
+what ``make release RELEASE_FROM=build/eco_try_a`` copied for sign-off.
+flow/eco.tcl at commit 23540b3 is its script again; ``make eco`` with it
+has not been rerun since.
 
-The nets named are ones the script did not mark, such as ``net4327``, a
-buffered reset net with 38 RESET_B loads, none of whose cells moved. Their
-wires have segments that are neither horizontal nor vertical, 0.34 um high,
-for example from (46.23, 1453.33) to (47.15, 1453.67) on met2. The routed
-database was read by sign-off's extraction, LVS and routing checks without
-complaint, and the route stage's own detailed routing after its last diodes
-ended clean, so the bad segments are thought to come from a step of the ECO
-before routing; which step is not found.
+Run a's hold miss at ff:
 
-The third run's first pass shows that taking the wires off and routing again
-costs nearly a full detailed route. The ECO stays open, and its results,
-when it completes, go to sign-off with the database at build/eco.
+.. code-block:: text
 
-The third run's incremental global route also wrote a congestion report to
-a file with an unreadable name in the checkout's root, which was deleted.
-It listed horizontal congestion on the clock net ``clk_port_regs`` (usage
-200 against a capacity of 48 to 80 in 6.9 um tiles near x = 750 um). The
-stage passes a report file to ``-end_incremental`` only; this is open too.
+   Startpoint: g_lane[2].u_lane.u_selector.mark_index[2]_reg
+   Endpoint:   u_hub.u_mark.g_lookup[2].index[2]_reg
+     1.527   clock network delay (propagated)
+     0.302   mark_index[2]_reg/Q (sdfrtp_4)
+     0.070   load_slew6337/X (buf_8)
+     0.075   _93033_/X (mux2_1)
+     1.983   clock network delay at the capture register
+    -0.005   slack (VIOLATED)
+
+The hold repair ran before the buffering and passed every endpoint, so a
+buffered net made this path faster. The clock variant's shorts suggest that
+rebuffered SRAM input nets are hard for the router, whatever the buffer's
+place. This is not proven.
+
+Not done
+--------
+
+The register clock-pin slew at tt (25 pins, sign-off's clocks check) is not
+repaired, since the clock variant did not route clean. Neither is the SRAM
+data output that sign-off reads 0.1 fF over its limit, since this stage's
+extraction reads it under.
