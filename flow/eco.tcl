@@ -204,6 +204,14 @@ foreach pin_name [lsort -unique $heavy] {
 }
 puts "eco: $count drivers buffered for capacitance"
 
+# Repair hold again: the buffered nets are faster, and on one run they left
+# a hold path 0.005 ns short at ff after the repair above.
+set_thread_count 1
+unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+set_dont_use $flow_dont_use
+set_thread_count $::env(NUM_THREADS)
+
 # Legalise new, resized and moved cells only, with every other cell locked.
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {

@@ -123,9 +123,29 @@ puts "eco: detailed route done"
 
 # Protect the nets that still break the antenna rule on the final wires, and
 # route their changes.
-repair_antennas -iterations 3 -ratio_margin 10
+# The diodes move neighbouring cells, whose nets lose their wires. Inside an
+# incremental global route they get guides again; without it, a run left 88
+# such nets unrouted and the router reported no violation.
+global_route -start_incremental
+repair_antennas -iterations 1 -ratio_margin 10
 global_connect
+global_route -end_incremental -congestion_report_file $out_dir/congestion_antenna.rpt
 detailed_route -output_drc $out_dir/drc_antenna.rpt -verbose 1
+
+# Stop on any net that is still without wires.
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "eco: [llength $open_nets] nets without wires after routing, for example [lrange $open_nets 0 4]"
+}
+puts "eco: every net with two pins or more has wires"
 check_antennas -report_file $out_dir/antenna.rpt
 set_flow_padding 0
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
