@@ -188,10 +188,10 @@ $(ECO_DIR)/wme.gds: $(ECO_DIR)/wme.odb
 	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO_DIR)/wme.png
 
 # The released database, GDS and netlist, which sign-off, the hand-off views
-# and the project's own checks read: the ECO stage's by default, or the route
-# stage's with RELEASE_FROM=$(FINAL_DIR).
+# and the project's own checks read: the route stage's by default, or the ECO
+# stage's with RELEASE_FROM=$(ECO_DIR) once that stage leaves no net open.
 RELEASE_DIR  := $(BUILD)/release
-RELEASE_FROM ?= $(ECO_DIR)
+RELEASE_FROM ?= $(FINAL_DIR)
 export RELEASE_DIR
 
 release: $(RELEASE_DIR)/wme.gds

@@ -21,9 +21,11 @@ cts-clock-pins  3      cts     +0.571     0.000      -0.035     not run   not ru
 route-first     3      route   -0.554     -4.111     -0.0001    0         5        770,224
 cts-port-centre 3      cts     +0.842     0.000      +0.035     not run   not run  see record
 route-centred   3      route   -0.062     -0.062     -0.050     0         7        797,914
+cts-branch      3      cts     +0.961     0.000      +0.050     not run   not run  see record
+route-branch    3      route   +0.064     0.000      +0.025     0         0        852,300
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
-The route-first and route-centred rows give sign-off's figures on the extracted routed
+The route-first, route-centred and route-branch rows give sign-off's figures on the extracted routed
 database (setup at ss, hold at ff), the router's overflow before detailed
 routing, and the count of the kit's DRC deck on its GDS.
 
@@ -39,6 +41,8 @@ Records:
 - route-first.rst: the first detailed route, GDS and the whole sign-off run
 - cts-port-centre.rst: delay buffers taken out of the ungated clock branch to centre the port registers
 - route-centred.rst: the routed database of that tree, antenna repair on the final wires, and its whole sign-off run
-- eco-attempts.rst: three runs of the ECO stage on that database, none finished
+- cts-branch-points.rst: the clock tree built without the obstruction-aware mode
+- route-branch.rst: the third build, from an empty folder to GDS, and sign-off on its route stage's database
+- eco-attempts.rst: why the ECO stage's first runs stopped, and its runs on the third build
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

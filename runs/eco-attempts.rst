@@ -4,7 +4,7 @@ ECO on the routed database
 The ECO stage repairs the routed database on extracted parasitics and routes
 only what it changed. Its first runs, on the second build, never finished.
 This record gives the causes found, the changes they led to, and the runs on
-the third build, one of which is the released database.
+the third build, none of which is released.
 
 Why the early runs stopped
 --------------------------
@@ -56,20 +56,36 @@ loads.
 ==========  ==========================================  ==================================================
 Run         Edits                                       Result
 ==========  ==========================================  ==================================================
-a           15 long nets buffered after the timing      routed clean in 10 passes, then 6 after the
-            repair; 81 cells added, resized or moved,   antenna round; extracted: no slew or capacitance
-            152 nets and 212 reset nets rerouted        pin over, setup +0.046 ns, hold -0.005 ns at ff
-                                                        on one path (see below); released
+a           15 long nets buffered after the timing      router clean in 10 passes, then 6 after the
+            repair; 81 cells added, resized or moved,   antenna round; extracted here: no slew or
+            152 nets and 212 reset nets rerouted        capacitance pin over, setup +0.046 ns, hold
+                                                        -0.005 ns at ff on one path. Sign-off (stopped
+                                                        after 15 groups): 88 nets without parasitics,
+                                                        hold -0.0045 ns, 1 SRAM output 0.12 fF over
 clock       as a, and a clkbuf_8 at 13 clock nets'      9 shorts left after 64 passes, rebuffered SRAM
             slow registers                              input nets against the lane 2 slice RAM; dropped
 b           buffering ahead of the timing repair,       9 violations after 60 passes when stopped (not
             5% capacitance margin; 16 cells changed     read); dropped
+c           as a, with the antenna round inside an      the same routing passes as a; the stage's new
+            incremental global route and a second       check then stopped it: the same 88 nets without
+            hold repair (it found no violation)         wires
 ==========  ==========================================  ==================================================
 
-Run a is held at build/eco_try_a (build/eco was rewritten by run b) and is
-what ``make release RELEASE_FROM=build/eco_try_a`` copied for sign-off.
-flow/eco.tcl at commit 23540b3 is its script again; ``make eco`` with it
-has not been rerun since.
+The 88 open nets are short two-pin nets, such as ``_02449_`` (4.8 um on the
+routed database), of cells that the stage's legalisation moved by a row or
+two although every unchanged cell was locked (for example ``_85604_``,
+o21ai_0, moved from y = 1743.52 to 1738.08 um). Their wires were taken off
+with the other touched nets, they were marked for the incremental global
+route like the 276 nets that did get routed, and the detailed router then
+left them without wires and counted no violation. Why the cells moved, and
+why the incremental global route gave these nets no guides, is not found. A
+guess not yet tried is that nets within one global-routing tile get no guide
+in incremental mode.
+
+So no ECO database is released: the release is the route stage's database
+(``RELEASE_FROM`` now defaults to it), and runs a and c are held at
+build/eco_try_a and build/eco. flow/eco.tcl and eco_route.tcl at the commit
+of this record are run c's scripts.
 
 Run a's hold miss at ff:
 
