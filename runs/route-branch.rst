@@ -112,3 +112,23 @@ a buf_8 to buf_16 that the global-route repair put in (wire* and load_slew*).
 The 25 slow clock pins belong to a few registers on each of 13 clock nets,
 upper-level or ring-clock leaf nets whose driver stands 500 to 760 um away
 (scripts/report_clock_geometry.tcl). The ECO stage takes both on.
+
+Sign-off of record
+------------------
+
+The same database, released by ``make release`` at commit b7850ed, with the
+hand-off views written from it, went through ``signoff run
+signoff/wme.toml -j 12 --record`` with the pending rows of commit df90717
+and the bench of commit 1db11b2. It wrote runs/signoff.csv:
+
+.. code-block:: text
+
+   SIGNOFF OPEN wme (not signed off): 27 passed; open: clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 1696 s
+   PASS  lvs          11 of 11 items passed, 941 s
+   PASS  mutants      2 of 2 items passed, 589 s
+
+The electrical and clocks figures are those above. The project's own checks
+passed on the release: ``make check-scan`` (8 of 8 chains, 12,065 flops),
+``make check-idle-power`` (10.5%) and ``make check-clock`` (placement
+parasitics; skew 0.783 ns at ss, port registers +0.238 ns).

@@ -13,50 +13,66 @@ lane, placed flat.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (doc/specification.rst,
-RTL freeze). The block is routed to a GDS with no router violation, and the
-whole sign-off run on it (SIGNOFF OPEN) passes 24 checks and fails five,
-each listed in signoff/pending with its figure: antenna (1 net), drc (7
-npc.2 markers, traced to and2_0 cells abutting o21ai cells), slack (setup
--0.062 ns at ss on 1 endpoint, hold -0.050 ns at ff and -0.054 ns at tt on 4
-endpoints), electrical (931 slew pins at ss, 6 capacitance pins) and clocks
-(lane 0 port registers up to 0.928 ns from the mean at ss against 0.5, and
-23 clock pins over 150 ps at tt, up to 462 ps).
-
-Layout figures come from `make route` with the flow scripts of commit
-6694479 (runs/route-centred.rst, which says how that run's stage ended and
-what route.tcl changed after it), and sign-off figures from the whole
-`signoff run signoff/wme.toml` on that database (runs/signoff.csv). Bench,
-coverage and mutant figures come from the same run.
+RTL freeze). The figures below come from the third build: `make signoff`
+from an empty build folder at commit 766b657 ran synthesis through routing
+(runs/route-branch.rst), and the whole sign-off run is on the route stage's
+database as released by `make release` at commit b7850ed
+(runs/signoff.csv). It reads `SIGNOFF OPEN wme (not signed off): 27 passed;
+open: clocks, electrical`, and both open items are in signoff/pending:
+71 slew pins at ss on 14 long nets and one SRAM output 0.10 fF over its
+capacitance limit, and 25 register clock pins over 150 ps at tt.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/); RTL freeze declared with the outline |
 | RTL, LANES = 3 | frozen; every bench run passes on RTL, the synthesized and the final netlist (gatesim) |
-| Coverage, mutants | pass; coverage runs in CI |
-| Scan | 12,065 flops on 8 chains, stitched by placement; the shift simulation passes on the routed netlist (runs/scan-shift.rst) |
-| Clock tree | buffered clock pins; delay buffers taken out of the ungated branch, which centred the port registers at +0.362 ns on placement parasitics; after routing, lane 0 is late (0.928 ns at ss), open |
-| Routing, GDS | no overflow, no router violation, 4.20 m of wire on met1 to met4; diodes repaired on the final wires; 1 antenna net left in sign-off's check |
-| Whole sign-off run | SIGNOFF OPEN: antenna, drc, slack, clocks, electrical failed and are pending; everything else passed |
-| ECO stage | not completed: two runs on this database stopped at the start of detailed routing with DRT-1010 (non-orthogonal wires) on 80 nets that the script had not marked as touched, cause not found; a third run, which takes those wires off and routes again, was still in detailed routing when this was written (runs/eco-attempts.rst) |
-| Hand-off views | written for the routed database (runs/handoff.rst); not read back at chip level |
-| Fallback revision (ECO) | not started |
+| Coverage, mutants | pass; coverage runs in CI. Of ten mutants that survived, one is now killed by a bench case; five are judged unobservable at the ports and four have no test (see Known weaknesses) |
+| Scan | 12,065 flops on 8 chains, stitched by placement; the shift simulation passes all 8 chains on the released netlist of the third build (`make check-scan`) |
+| Clock tree | built at its branch points (runs/cts-branch-points.rst): skew 0.791 ns at ss on placement parasitics, port registers within the sign-off window after routing; 25 register clock pins over 150 ps at tt, open |
+| Routing, GDS | no overflow, no router violation, diodes on the final wires, DRC and antenna clean in sign-off on the route stage's database |
+| ECO stage | open: it buffers the long signal nets on extracted wires and routes them clean, but leaves 88 short nets of moved cells without wires, which its own check now catches (runs/eco-attempts.rst); nothing from it is released |
+| Whole sign-off run | see the line above and signoff/pending |
+| Hand-off views | written from the released database, without the input driving cells in the timing models; not read back at chip level |
+| Fallback revision | not started |
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | -0.062 ns, 1 endpoint (open) | route-centred, sign-off |
-| Hold at ff and tt | WNS >= 0 | -0.050 ns at ff, -0.054 ns at tt, 4 endpoints (open) | route-centred, sign-off |
-| Ring clock, scan shift | 20 MHz | met in both modes | route-centred, sign-off |
-| Port registers, clock window | within 0.5 ns of the mean | 0.928 ns at ss, 0.519 ns at tt (open) | route-centred, sign-off |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.064 ns | route-branch, sign-off |
+| Hold at ff and tt | WNS >= 0 | +0.025 ns at ff (worst corner) | route-branch, sign-off |
+| Ring clock, scan shift | 20 MHz | met in both modes | route-branch, sign-off |
+| Port registers, clock window | within 0.5 ns of the mean | pass | route-branch, sign-off |
+| Clock-pin slew | at most 150 ps | 25 of 12,065 register clock pins over at tt, up to 413.67 ps (open) | route-branch, sign-off |
+| Slew and capacitance | Liberty and SDC limits | 71 pins over the slew limit at ss on 14 long nets (worst 1.807 ns), 19 at tt, 8 at ff; 1 SRAM data output at 27.66 fF against 27.56 (open) | route-branch, sign-off |
 | Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | sign-off, workload run |
 | Cells | about 37,000 (limit 74,000) | 60,095 after synthesis | sign-off size |
 | Outline | 3:2 at 45% starting utilization | 2676.48 x 1784.32 um, die_area_um2 4,775,697; 44.8% at the floorplan | route-grid |
 | Pin edges, layers | TS in west, out east, mark and ring north; signals met1 to met4 | pass (check_floorplan.py, sign-off routing) | route-first |
-| Static IR drop | at most 3% per rail | pass (sign-off ir) | route-centred, sign-off |
-| Power, workload | recorded | 89.9 mW with SRAMs at 5 mW each | route-centred, sign-off power |
-| Idle power | at most 15% of full load | 10.6% (7.44 of 70.36 mW, standard cells, tt) | idle-power, on route-centred |
-| DRC, LVS | clean | DRC 7 npc.2 markers (open); LVS passes | route-centred, sign-off |
+| Static IR drop | at most 3% per rail | 0.28% on VPWR and on VGND (pass) | route-branch, sign-off |
+| Power, workload | recorded | 89.6 mW with SRAMs at 5 mW each | route-branch, sign-off power |
+| Idle power | at most 15% of full load | 10.5% (7.36 of 70.03 mW, standard cells, tt) | `make check-idle-power` on the release |
+| DRC, LVS | clean | DRC clean, LVS passes | route-branch, sign-off |
+
+## Known weaknesses
+
+- Bench case found by probing: when the B half is selected and its decoder
+  results arrive 14 cycles before byte 0 of the second SPLICE packet, which
+  the specification allows, the RTL sent the inserted packet about 188
+  cycles late and with wrong bytes (1,886 byte errors on lane 1). The
+  committed backlog case selects A, so no bench run covers that window, and
+  the RTL has not been changed.
+- Surviving mutants without a killing test: 26 (a PPS fetch still running
+  when a slice is cut), 29 (results arriving after byte 0 of the second
+  SPLICE packet), 97 (a MAIN PPS split across two packets with a variant
+  packet between them) and 98 (nal_parser busy held at 1, probably only the
+  lane clock gate held open; not analysed). Judged unobservable at the ports
+  by reasoning, not by proof: 23 (SRAM chip select held active), 92
+  (rewriter last_byte before slice_ready), 96 (ring node position after
+  byte 5), 103 (segment counter saturation, 65,536 segments) and 110 (the
+  settle counter's hold arm).
+- The ECO stage's runs depend on the router: one variant routed clean, two
+  others with extra edits did not (runs/eco-attempts.rst).
 
 ## Using the repository
 
@@ -70,8 +86,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants` | The test command: the locked limits, design.json, every bench run on the RTL, coverage and mutants |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
-| `make eco`, `make handoff` | Timing, slew and antenna ECO on the routed database; hand-off views (GDS, LEF, Liberty and SPEF by corner, netlist, SDC) |
-| `make checks`, `make signoff` | The project's own checks; everything from a clean checkout to GDS, then `signoff` and the checks |
+| `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database (open, see Status); the released database, GDS and netlist in `build/release`, from the route stage unless `RELEASE_FROM=build/eco`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC) |
+| `make checks`, `make signoff` | The project's own checks on the release; everything from a clean checkout to the release and the hand-off views, then `signoff` and the checks |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
 | `bash .ci/run` | What CI runs on every landing |
@@ -89,6 +105,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | scripts/check_reset_x.py | No control output unknown after reset in Icarus, with both resets and each alone | an RTL copy without the reset of ts_out_valid |
 | scripts/check_idle_power.py | Idle standard-cell power at most 15% of the workload's | full-load activity given as the idle window; a scope that annotates nothing |
 | scripts/check_clock.tcl | Insertion delay, skew and port-register spread of both clocks at every corner, one corner a session, and utilization | the placed database, which has no tree |
+| scripts/report_clock_geometry.tcl | A report, not a check: each clock net's driver distance to its farthest load and to the centre of its loads | (a report; it stops without a database or clock nets) |
 | model/check_model.py | Every inserted slice decoded back and compared with its variant | an output file with one slice byte changed |
 
 A miss of check_floorplan.py that is listed in signoff/pending (key
