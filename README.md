@@ -14,7 +14,8 @@ lane, placed flat.
 
 The design is **not signed off**. The RTL is frozen (doc/specification.rst,
 RTL freeze). The figures below come from the third build: `make signoff`
-from an empty build folder at commit 766b657 ran synthesis through routing
+from an empty build folder, with the flow scripts of commit 766b657, ran
+synthesis through routing
 (runs/route-branch.rst), and the whole sign-off run is on the route stage's
 database as released by `make release` at commit b7850ed
 (runs/signoff.csv). It reads `SIGNOFF OPEN wme (not signed off): 27 passed;
