@@ -1,6 +1,7 @@
 # Routing of wme
 
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] long_nets.tcl]
 
 set route_dir $::env(ROUTE_DIR)
 set out_dir   $::env(FINAL_DIR)
@@ -59,10 +60,12 @@ set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -
 # margins of 20% slew and 0.05 ns hold, sign-off still found 982 pins over
 # the slew limit on 143 nets, most of them single long wires that this
 # repair had buffered (wire* and load_slew* buffers), and hold 0.050 ns short;
-# the margins are now 40% and 0.1 ns.
+# the margins are now 40% and 0.1 ns. On the third, an SRAM data output
+# read 27.66 fF extracted against its 27.56 fF, so the capacitance margin
+# is 40% as well.
 set_thread_count 1
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 40
 if {$hold_slack < 0.1} {
   unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
@@ -75,10 +78,33 @@ if {$setup_slack < 0.3} {
 # Legalise the new cells, then route again only the nets that they touch.
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
-set_thread_count $::env(NUM_THREADS)
 global_connect
 estimate_parasitics -global_routing
 report_slack repaired
+
+# Long nets that the repair above left slow. It buffers along each net's
+# Steiner tree, which crosses the SRAMs, while the global route goes round
+# them: on the third routed database 14 nets, 617 to 931 um across, ran
+# 1.9 to 2.9 mm of wire, and read 0.65 to 1.17 ns at ss on their global
+# routes after this repair, 0.89 to 1.81 ns extracted, against 0.75. Every
+# signal load still over 0.45 ns (the repair's 40% margin) gets a buf_8
+# halfway between its net's driver and the centre of the slow loads, and
+# the new nets are routed again, for at most three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set slow_nets [slow_signal_loads 0.45]
+  puts "route: round $round, [dict size $slow_nets] signal nets with loads over 0.45 ns on the global routes"
+  if {[dict size $slow_nets] == 0} {
+    break
+  }
+  global_route -start_incremental
+  buffer_long_nets $slow_nets route_slew$round
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $route_dir/congestion_long$round.rpt
+  global_connect
+  estimate_parasitics -global_routing
+}
+report_slack long_nets
+set_thread_count $::env(NUM_THREADS)
 
 # Protect the long nets with diodes. The router's first passes then run again
 # on the changed nets only.
