@@ -839,6 +839,26 @@ def case_backlog(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def case_deadline(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=1)
+        b.parameter_sets([("pps", heavy_pps(b, 5))])
+        b.main(1)
+
+        # The ignored SPS holds the decoder until after the splice fields, and B, the selected half,
+        # waits behind A's long header. B's results then reach the selector 15 to 21 cycles ahead of
+        # byte 0 of the second SPLICE packet, which is still in time for the slice to be inserted.
+        densest = st.random_sps(rng, 7, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
+        b.parameter_sets([("sps", densest)], filler=False)
+        b.segment(heavy_slice(b, 5, 20 + 40 * (lane % 3)), heavy_slice(b, 5, 24), bit=1)
+        b.main(2)
+        b.counts = {"ignored": 1}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 CASES = [
     ("workload", case_workload),
     ("splice", case_splice),
@@ -849,6 +869,7 @@ CASES = [
     ("marks", case_marks),
     ("corners", case_corners),
     ("backlog", case_backlog),
+    ("deadline", case_deadline),
 ]
 
 
