@@ -89,17 +89,20 @@ report_slack repaired
 # routes after this repair, 0.89 to 1.81 ns extracted, against 0.75. Every
 # signal load still over 0.45 ns (the repair's 40% margin) gets a buf_8
 # halfway between its net's driver and the centre of the slow loads, and
-# the new nets are routed again, for at most three rounds.
+# the design is routed again, for at most three rounds. The buffers go in
+# on placement parasitics: inside an incremental global route each one
+# reroutes the dirty nets, and a first run put in 424 of 627 in 25 minutes,
+# ever slower.
 for {set round 1} {$round <= 3} {incr round} {
   set slow_nets [slow_signal_loads 0.45]
   puts "route: round $round, [dict size $slow_nets] signal nets with loads over 0.45 ns on the global routes"
   if {[dict size $slow_nets] == 0} {
     break
   }
-  global_route -start_incremental
+  estimate_parasitics -placement
   buffer_long_nets $slow_nets route_slew$round
   detailed_placement
-  global_route -end_incremental -congestion_report_file $route_dir/congestion_long$round.rpt
+  global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion_long$round.rpt
   global_connect
   estimate_parasitics -global_routing
 }
