@@ -142,7 +142,7 @@ CELL_GDS     := $(HD_DIR)/gds/sky130_fd_sc_hd.gds
 SRAM_GDS     := $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
 $(ROUTE_DIR)/inputs.sha: $(CTS_DIR)/wme.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/route.tcl flow/long_nets.tcl flow/stream.py flow/settings.tcl $(CTS_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	@$(STAMP) $@ $(foreach f,flow/route.tcl flow/stream.py flow/settings.tcl $(CTS_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
 
 $(FINAL_DIR)/wme.odb: $(ROUTE_DIR)/inputs.sha

@@ -1,7 +1,6 @@
 # Routing of wme
 
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] long_nets.tcl]
 
 set route_dir $::env(ROUTE_DIR)
 set out_dir   $::env(FINAL_DIR)
@@ -78,36 +77,10 @@ if {$setup_slack < 0.3} {
 # Legalise the new cells, then route again only the nets that they touch.
 detailed_placement
 global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+set_thread_count $::env(NUM_THREADS)
 global_connect
 estimate_parasitics -global_routing
 report_slack repaired
-
-# Long nets that the repair above left slow. It buffers along each net's
-# Steiner tree, which crosses the SRAMs, while the global route goes round
-# them: on the third routed database 14 nets, 617 to 931 um across, ran
-# 1.9 to 2.9 mm of wire, and read 0.65 to 1.17 ns at ss on their global
-# routes after this repair, 0.89 to 1.81 ns extracted, against 0.75. Every
-# signal load still over 0.45 ns (the repair's 40% margin) gets a buf_8
-# halfway between its net's driver and the centre of the slow loads, and
-# the design is routed again, for at most three rounds. The buffers go in
-# on placement parasitics: inside an incremental global route each one
-# reroutes the dirty nets, and a first run put in 424 of 627 in 25 minutes,
-# ever slower.
-for {set round 1} {$round <= 3} {incr round} {
-  set slow_nets [slow_signal_loads 0.45]
-  puts "route: round $round, [dict size $slow_nets] signal nets with loads over 0.45 ns on the global routes"
-  if {[dict size $slow_nets] == 0} {
-    break
-  }
-  estimate_parasitics -placement
-  buffer_long_nets $slow_nets route_slew$round
-  detailed_placement
-  global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion_long$round.rpt
-  global_connect
-  estimate_parasitics -global_routing
-}
-report_slack long_nets
-set_thread_count $::env(NUM_THREADS)
 
 # Protect the long nets with diodes. The router's first passes then run again
 # on the changed nets only.
