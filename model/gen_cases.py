@@ -859,6 +859,66 @@ def case_deadline(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def delimiter_variant(b, klass, slice_, trailed):
+    """Variant PES whose slice NAL unit is followed by an access unit delimiter, or that holds
+    the delimiter alone."""
+    b.pts = (b.pts + 3003) % (1 << 33)
+    es = ([0, 0, 0, 1] + slice_.nal() if trailed else []) + [0, 0, 1, 0x09, 0xF0]
+    pes = st.pes_header(len(es), pts=b.pts) + es
+    return st.pes_packets(b.counters, b.pids[klass], pes, klass, note="variant")
+
+
+def spanning_pps(rng, mark, trailed):
+    """A PPS cut after its first RBSP byte by the end of its MAIN packet, with a variant packet
+    that holds an access unit delimiter between its two packets. With trailed set, the delimiter
+    follows the selected slice in its PES. Otherwise it stands alone in the other half's PES."""
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        klass = "B" if lane % 2 else "A"
+        split = b.new_pps(40 + lane, 0)
+        b.main_source.start_pes([st.nal_unit(st.write_pps(split))], filler=True)
+        b.packets.append(b.main_source.packet(pcr=False, payload=26))
+        chosen = klass if trailed else ("A" if klass == "B" else "B")
+        segment = b.next_segment(int(chosen == "B"))
+        address = rng.randrange(0, 5000)
+        slices = {"A": b.slice(0, 100), "B": b.slice(1, 110)}
+        packets = {}
+        for half in ("A", "B"):
+            if half == klass:
+                packets[half] = delimiter_variant(b, half, slices[half], trailed)
+            else:
+                packets[half] = b.variant(half, slices[half])
+        b.packets += packets[klass]
+        b.main(1)
+        b.packets += packets["B" if klass == "A" else "A"]
+        b.main(1)
+        needs = b.needed(slices[chosen], address)
+        if trailed:
+            needs = max(b.needed(slices["A"], address), b.needed(slices["B"], address))
+        b.packets += b.run_packets(segment, address, packets["A"][-1].data[3] & 15,
+                                   packets["B"][-1].data[3] & 15, needs + 1)
+        b.expect.append({"segment": segment, "address": address, "chosen": chosen, "used": chosen,
+                         "slice": slices[chosen], "run": True, "slots": needs})
+        b.main(1)
+        if not trailed:
+            b.counts = {"invalid": 1}
+
+        # both variants of the next segment name that PPS
+        b.segment(b.slice(40 + lane, 120), b.slice(40 + lane, 130), between=1)
+        b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def case_spans(rng, mark):
+    return spanning_pps(rng, mark, False)
+
+
+def case_trailer(rng, mark):
+    return spanning_pps(rng, mark, True)
+
 CASES = [
     ("workload", case_workload),
     ("splice", case_splice),
@@ -870,6 +930,8 @@ CASES = [
     ("corners", case_corners),
     ("backlog", case_backlog),
     ("deadline", case_deadline),
+    ("spans", case_spans),
+    ("trailer", case_trailer),
 ]
 
 

@@ -1464,7 +1464,18 @@ module wme_tb;
         repeat (10) @(negedge ring_clk);
         play_case("backlog", 1'b0, 0);
       end
-      "gaps", "params", "violations", "idle", "marks":
+      "params": begin
+        play_case("params", 1'b1, 0);
+        // The variant NAL unit between the two packets of a spanning PPS is not admitted to the
+        // decoder, and the PPS must still be stored whole.
+        main_reset_assert();
+        wait_cycles(12);
+        main_reset_release();
+        wait_main_active(20);
+        repeat (10) @(negedge ring_clk);
+        play_case("spans", 1'b0, 0);
+      end
+      "gaps", "violations", "idle", "marks":
         play_case(test_name, 1'b1, 0);
       "corners": begin
         // Fill the context RAM first, so that a PPS stored flag that survived the main reset would
