@@ -63,15 +63,16 @@ capacitance limit, and 25 register clock pins over 150 ps at tt.
   cycles late and with wrong bytes (1,886 byte errors on lane 1). The
   committed backlog case selects A, so no bench run covers that window, and
   the RTL has not been changed.
-- Surviving mutants without a killing test: 26 (a PPS fetch still running
-  when a slice is cut), 29 (results arriving after byte 0 of the second
-  SPLICE packet), 97 (a MAIN PPS split across two packets with a variant
-  packet between them) and 98 (nal_parser busy held at 1, probably only the
-  lane clock gate held open; not analysed). Judged unobservable at the ports
-  by reasoning, not by proof: 23 (SRAM chip select held active), 92
-  (rewriter last_byte before slice_ready), 96 (ring node position after
-  byte 5), 103 (segment counter saturation, 65,536 segments) and 110 (the
-  settle counter's hold arm).
+- Surviving mutants without a killing test: 26 (a slice cut by a full FIFO
+  while its PPS fetch is still running) and 29 (results arriving after byte 0
+  of the second SPLICE packet). The reference model has no FIFO or decoder
+  timing, so neither can be written as a generated case. Mutant 98
+  (nal_parser busy held at 1) only keeps lane 1's clock gate open, which no
+  port or register shows, and only the idle power measurement would see it.
+  Judged unobservable at the ports by reasoning, not by proof: 23 (SRAM chip
+  select held active), 92 (rewriter last_byte before slice_ready), 96 (ring
+  node position after byte 5), 103 (segment counter saturation, 65,536
+  segments) and 110 (the settle counter's hold arm).
 - The ECO stage's runs depend on the router: one variant routed clean, two
   others with extra edits did not (runs/eco-attempts.rst).
 
