@@ -57,12 +57,26 @@ capacitance limit, and 25 register clock pins over 150 ps at tt.
 
 ## Known weaknesses
 
-- Bench case found by probing: when the B half is selected and its decoder
-  results arrive 14 cycles before byte 0 of the second SPLICE packet, which
-  the specification allows, the RTL sent the inserted packet about 188
-  cycles late and with wrong bytes (1,886 byte errors on lane 1). The
-  committed backlog case selects A, so no bench run covers that window, and
-  the RTL has not been changed.
+- Two RTL defects, each shown by a generated case that fails on the RTL.
+  Neither case is among the bench runs of design.json, because CI runs
+  those and a failing run cannot land, so each stands in signoff/pending
+  (keys `case_deadline` and `case_trailer`) until the RTL is fixed. Run
+  either through the resets test of the bench as sign-off builds it, with
+  `+test=resets +r3_case=NAME +seed=18`.
+  - deadline: B is selected and its decoder results arrive 15 to 21 cycles
+    before byte 0 of the second SPLICE packet, which the specification
+    allows. The selector and the repacketizer both need the slice at that
+    byte, but the rewriter takes about 80 cycles from the results (one
+    cycle a header byte in its length pass), so the segment is dropped as
+    late and every later byte of the lane leaves 188 cycles late (1,134
+    byte errors). The review table's answer to this was a repacketizer lag
+    of about 40 bytes, which the RTL does not have.
+  - trailer: an access unit delimiter follows the selected slice inside its
+    own PES. The specification stores only the first NAL unit after a
+    variant's PES start, but the selector restarts the half on every NAL
+    start, and the delimiter, which never reaches the decoder, waits for
+    results until the segment is dropped as late (2,829 byte errors;
+    SEGMENTS reads 0x00010001 instead of 0x00000002).
 - Surviving mutants without a killing test: 26 (a slice cut by a full FIFO
   while its PPS fetch is still running) and 29 (results arriving after byte 0
   of the second SPLICE packet). The reference model has no FIFO or decoder
