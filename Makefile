@@ -165,7 +165,7 @@ $(FINAL_DIR)/wme.gds: $(FINAL_DIR)/wme.odb
 ECO_ATTEMPTS ?= 5
 
 $(ECO_DIR)/inputs.sha: $(FINAL_DIR)/wme.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/long_nets.tcl flow/settings.tcl $(FINAL_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl $(FINAL_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
 
 $(ECO_DIR)/wme.odb: $(ECO_DIR)/inputs.sha

@@ -160,20 +160,9 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   estimate_parasitics -placement
 }
-
-# Register clock pins still over 0.18 ns at ss behind a clkbuf_16 get a
-# buffer of their own. On the third routed database 25 register clock pins
-# read 195 to 414 ps at tt against sign-off's 150 ps; each was one of a few
-# registers on an upper-level or ring clock net 500 to 760 um long, and the
-# same 25, with two lane clock gates, were the only sinks over 0.18 ns at ss
-# on this stage's placement parasitics.
-set sink_buffers [buffer_slow_clock_sinks 0.18 100 clock_sink]
-puts "cts: $sink_buffers clock buffers put in for slow register clock pins"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-lassign [slow_clock_sinks 0.18] slow_sinks worst_sink
-puts [format "cts: %d register clock pins over 0.18 ns at ss, worst %.3f ns" $slow_sinks $worst_sink]
 report_tree built
 
 # The tree builder balances the ungated registers against the latest gated
@@ -352,8 +341,6 @@ set_case_analysis 0 [get_ports scan_en]
 # final figures with the functional constraints
 estimate_parasitics -placement
 report_tree final
-lassign [slow_clock_sinks 0.18] slow_sinks worst_sink
-puts [format "cts: final, %d register clock pins over 0.18 ns at ss, worst %.3f ns" $slow_sinks $worst_sink]
 report_clock_skew -setup -corner ss_100C_1v60 > $out_dir/skew.rpt
 report_clock_skew -hold -corner ff_n40C_1v95 >> $out_dir/skew.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} \

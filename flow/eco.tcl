@@ -4,7 +4,6 @@
 # edits did not touch.
 
 source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] long_nets.tcl]
 
 set out_dir $::env(ECO_DIR)
 read_db $::env(FINAL_DIR)/wme.odb
@@ -102,6 +101,24 @@ proc slow_load_pins {corner} {
   close $f
   return [lsort -unique $pins]
 }
+# A pin by its reported name. A pattern takes brackets as a set, so the
+# instance part is tried with its brackets escaped, and the pin part, which
+# may be a bus bit, both as it is and escaped.
+proc find_pin {name} {
+  set cut [string last / $name]
+  set inst_part [string range $name 0 [expr {$cut - 1}]]
+  set pin_part [string range $name [expr {$cut + 1}] end]
+  if {![string match {*\\\[*} $inst_part]} {
+    set inst_part [string map {[ \\[ ] \\]} $inst_part]
+  }
+  foreach candidate [list $inst_part/$pin_part $inst_part/[string map {[ \\[ ] \\]} $pin_part]] {
+    set pin [get_pins -quiet $candidate]
+    if {[llength $pin] == 1} {
+      return $pin
+    }
+  }
+  error "eco: pin $name not found"
+}
 set slow_nets [dict create]
 foreach pin_name [slow_load_pins ss_100C_1v60] {
   set pin [find_pin $pin_name]
@@ -112,11 +129,39 @@ foreach pin_name [slow_load_pins ss_100C_1v60] {
   if {[$net getSigType] eq "CLOCK"} {
     continue
   }
-  dict lappend slow_nets [$net getName] $pin
+  dict lappend slow_nets [$net getName] $pin_name
 }
-set count [buffer_long_nets $slow_nets eco_slew]
-puts "eco: $count long signal nets buffered for slew"
 set dbu [$block getDbUnitsPerMicron]
+set count 0
+dict for {net_name pin_names} $slow_nets {
+  set net [$block findNet $net_name]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq ""} {
+    puts "eco: $net_name has no driving cell, left as it is"
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach pin_name $pin_names {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects [find_pin $pin_name]]]
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set box [$driver getBBox]
+  set x [expr {(([$box xMin] + [$box xMax]) / 2.0 + $sum_x / [llength $pin_names]) / 2.0 / $dbu}]
+  set y [expr {(([$box yMin] + [$box yMax]) / 2.0 + $sum_y / [llength $pin_names]) / 2.0 / $dbu}]
+  incr count
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net $net_name -load_pins [lmap pin_name $pin_names {find_pin $pin_name}] \
+    -location [list $x $y] -buffer_name eco_slew_buffer$count -net_name eco_slew_net$count
+  puts [format "eco: %s, %d slow loads, buffered at (%.0f, %.0f) um" $net_name [llength $pin_names] $x $y]
+}
+puts "eco: $count long signal nets buffered for slew"
 
 # Drivers over their capacitance limit, such as an SRAM data output that
 # sign-off found at 27.66 fF against 27.56 on the third routed database, get

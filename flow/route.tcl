@@ -59,12 +59,10 @@ set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -
 # margins of 20% slew and 0.05 ns hold, sign-off still found 982 pins over
 # the slew limit on 143 nets, most of them single long wires that this
 # repair had buffered (wire* and load_slew* buffers), and hold 0.050 ns short;
-# the margins are now 40% and 0.1 ns. On the third, an SRAM data output
-# read 27.66 fF extracted against its 27.56 fF, so the capacitance margin
-# is 40% as well.
+# the margins are now 40% and 0.1 ns.
 set_thread_count 1
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 40
+repair_design -slew_margin 40 -cap_margin 20
 if {$hold_slack < 0.1} {
   unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5

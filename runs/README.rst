@@ -23,9 +23,11 @@ cts-port-centre 3      cts     +0.842     0.000      +0.035     not run   not ru
 route-centred   3      route   -0.062     -0.062     -0.050     0         7        797,914
 cts-branch      3      cts     +0.961     0.000      +0.050     not run   not run  see record
 route-branch    3      route   +0.064     0.000      +0.025     0         0        852,300
+cts-sinks       3      cts     +0.961     0.000      +0.050     not run   not run  see record
+route-sinks     3      route   -0.064     -0.075     -0.128     0         0        852,265
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
-The route-first, route-centred and route-branch rows give sign-off's figures on the extracted routed
+The route-first, route-centred, route-branch and route-sinks rows give sign-off's figures on the extracted routed
 database (setup at ss, hold at ff), the router's overflow before detailed
 routing, and the count of the kit's DRC deck on its GDS.
 
@@ -43,6 +45,7 @@ Records:
 - route-centred.rst: the routed database of that tree, antenna repair on the final wires, and its whole sign-off run
 - cts-branch-points.rst: the clock tree built without the obstruction-aware mode
 - route-branch.rst: the third build, from an empty folder to GDS, and sign-off on its route stage's database
+- cts-sinks.rst: the fourth build (rows cts-sinks and route-sinks), with the slow register clock pins buffered at the tree, and sign-off on its route stage's database; its flow changes were taken back out
 - eco-attempts.rst: why the ECO stage's first runs stopped, and its runs on the third build
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

@@ -82,6 +82,32 @@ why the incremental global route gave these nets no guides, is not found. A
 guess not yet tried is that nets within one global-routing tile get no guide
 in incremental mode.
 
+The guess was then checked on run c's edited database, in a session that
+repeats eco_route.tcl up to the end of its incremental global route: of the
+364 nets without wires, 88 were left without any guide, as many as run c
+left unrouted, and the ten of them printed each had their pins within
+about 12 um, one or two global-routing tiles of 6.9 um. Guides made by hand for them, over the tiles of their pins,
+were tried next (patch not committed):
+
+======================  =====================  ====================================
+Guides by hand          First pass violations  End
+======================  =====================  ====================================
+none (run c)            6,286                  0 after 10 passes, 88 nets unrouted
+li1, met1 and met2      8,828                  2 after 60 passes, stopped by hand
+li1 only                13,831                 272 to 562 from pass 7 to 27, stopped
+======================  =====================  ====================================
+
+Both hand-guided runs gave the router far more to clear than run c and did
+not converge, so the guides are not in the scripts.
+
+A last run left out the general repair and the second hold repair, so that
+no cell is resized and none moves: it put in the 15 long-net buffers alone
+(15 cells, 30 nets to route again, 242 with the reset nets). The detailed
+router ended its passes with 11 shorts, every one between net9685 or
+net10688 and the lane 2 slice buffer's SRAM on met1 or met2, and the
+antenna round's routing was still at 19 violations after 61 passes when it
+was stopped.
+
 So no ECO database is released: the release is the route stage's database
 (``RELEASE_FROM`` now defaults to it), and runs a and c are held at
 build/eco_try_a and build/eco. flow/eco.tcl and eco_route.tcl at the commit
