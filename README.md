@@ -13,25 +13,31 @@ lane, placed flat.
 ## Status
 
 The design is **not signed off**. The RTL is frozen (doc/specification.rst,
-RTL freeze). The figures below come from the third build: `make signoff`
-from an empty build folder, with the flow scripts of commit 766b657, ran
-synthesis through routing
-(runs/route-branch.rst), and the whole sign-off run is on the route stage's
-database as released by `make release` at commit b7850ed
-(runs/signoff.csv). It reads `SIGNOFF OPEN wme (not signed off): 27 passed;
-open: clocks, electrical`, and both open items are in signoff/pending:
+RTL freeze). The release is the third build's route stage database. `make
+signoff` ran synthesis through routing from an empty build folder with the
+flow scripts of commit 766b657, whose stages up to routing are unchanged here
+(runs/route-branch.rst), and `make release` copied that database to the
+release folder. The whole sign-off run on it at commit a6de788 reads
+`SIGNOFF OPEN wme (not signed off): 27 passed; open: clocks, electrical` (runs/signoff.csv). Both open items are in signoff/pending:
 71 slew pins at ss on 14 long nets and one SRAM output 0.10 fF over its
-capacitance limit, and 25 register clock pins over 150 ps at tt.
+capacitance limit, and 25 register clock pins over 150 ps at tt. Two
+generated cases that fail on the RTL are listed there as well (see Known
+weaknesses).
+
+A fourth build gave the slow register clock pins buffers of their own at
+the clock tree (runs/cts-sinks.rst). No clock pin was then over 150 ps,
+but the port window, setup, hold and the antenna check failed, so those
+flow changes were taken back out.
 
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/); RTL freeze declared with the outline |
-| RTL, LANES = 3 | frozen; every bench run passes on RTL, the synthesized and the final netlist (gatesim) |
-| Coverage, mutants | pass; coverage runs in CI. Of ten mutants that survived, one is now killed by a bench case; five are judged unobservable at the ports and four have no test (see Known weaknesses) |
+| RTL, LANES = 3 | frozen; every bench run passes on RTL, the synthesized and the final netlist (gatesim); two generated cases outside the bench runs fail on the RTL (deadline and trailer, open) |
+| Coverage, mutants | pass; coverage runs in CI. Of ten mutants that survived, two are now killed by bench cases (the backlog and spans cases); five are judged unobservable at the ports, mutant 98 shows at no port, and two have no test (see Known weaknesses) |
 | Scan | 12,065 flops on 8 chains, stitched by placement; the shift simulation passes all 8 chains on the released netlist of the third build (`make check-scan`) |
-| Clock tree | built at its branch points (runs/cts-branch-points.rst): skew 0.791 ns at ss on placement parasitics, port registers within the sign-off window after routing; 25 register clock pins over 150 ps at tt, open |
+| Clock tree | built at its branch points (runs/cts-branch-points.rst): skew 0.791 ns at ss on placement parasitics, port registers within the sign-off window after routing; 25 register clock pins over 150 ps at tt, open. Buffering those pins at the tree cleared them but broke the port window (runs/cts-sinks.rst) |
 | Routing, GDS | no overflow, no router violation, diodes on the final wires, DRC and antenna clean in sign-off on the route stage's database |
-| ECO stage | open: it buffers the long signal nets on extracted wires and routes them clean, but leaves 88 short nets of moved cells without wires, which its own check now catches (runs/eco-attempts.rst); nothing from it is released |
+| ECO stage | open: it buffers the long signal nets on extracted wires and routes them clean, but leaves 88 short nets of moved cells without wires, which its own check now catches. The incremental global route gives those nets no guide; guides made by hand and a run without the general repair did not route clean (runs/eco-attempts.rst). Nothing from it is released |
 | Whole sign-off run | see the line above and signoff/pending |
 | Hand-off views | written from the released database, without the input driving cells in the timing models; not read back at chip level |
 | Fallback revision | not started |
@@ -87,8 +93,13 @@ capacitance limit, and 25 register clock pins over 150 ps at tt.
   select held active), 92 (rewriter last_byte before slice_ready), 96 (ring
   node position after byte 5), 103 (segment counter saturation, 65,536
   segments) and 110 (the settle counter's hold arm).
-- The ECO stage's runs depend on the router: one variant routed clean, two
-  others with extra edits did not (runs/eco-attempts.rst).
+- The ECO stage's runs depend on the router. One variant routed clean but
+  left 88 short nets without wires, and every other variant ended with
+  shorts or did not converge (runs/eco-attempts.rst).
+- The clock stage balances the port registers on placement parasitics with
+  no margin for routing. The hub's port registers came out 0.25 ns later
+  than that estimate on the third build and 0.57 ns later on the fourth
+  (runs/cts-sinks.rst).
 
 ## Using the repository
 
