@@ -37,11 +37,9 @@ SDC_FILES := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc)
 
 # flow settings
 ABC_DELAY_PS ?= 8000
-UTILIZATION  ?= 0.45
-ASPECT       ?= 1.5
 
 export LANES NUM_THREADS PDK_ROOT LIB_SLOW LIB_FAST LIB_TYP TECH_LEF CELL_LEF
-export SRAM_LEFS SRAM_LIBS RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS UTILIZATION ASPECT
+export SRAM_LEFS SRAM_LIBS RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS
 
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -94,8 +92,7 @@ $(SYNTH_DIR)/wme.v: $(SYNTH_DIR)/inputs.sha $(VIEWS)/views.done
 	yosys -c flow/synth.tcl 2>&1 | tee $(SYNTH_DIR)/synth.log | $(PROGRESS)
 
 $(FLOORPLAN_DIR)/inputs.sha: $(SYNTH_DIR)/wme.v FORCE
-	@$(STAMP) $@ $(foreach f,flow/floorplan.tcl flow/settings.tcl $(SYNTH_DIR)/wme.v $(SRAM_LEFS),--file $(f)) \
-	  --set UTILIZATION=$(UTILIZATION) --set ASPECT=$(ASPECT) --set "TOOLS=$(TOOLS)"
+	@$(STAMP) $@ $(foreach f,flow/floorplan.tcl flow/settings.tcl $(SYNTH_DIR)/wme.v $(SRAM_LEFS),--file $(f)) --set "TOOLS=$(TOOLS)"
 
 $(FLOORPLAN_DIR)/wme.odb: $(FLOORPLAN_DIR)/inputs.sha
 	mkdir -p $(FLOORPLAN_DIR)

@@ -166,3 +166,103 @@ proc remove_clock_buffer {buffer} {
   odb::dbInst_destroy $buffer
   odb::dbNet_destroy $out_net
 }
+
+# Give the register clock pins that see more than limit of slew a buffer of
+# their own near them. The slow pins of a net are grouped into clusters of
+# at most radius (um, Manhattan) from the cluster's first pin, and each
+# cluster gets a clkbuf_4 at its centre, fed from the net. The tree's long
+# wire then drives buffer inputs, which have the general slew limit, and no
+# register clock pin. Clock gates are left on their nets, so that each lane
+# keeps one gate at its root. Returns the number of buffers put in.
+proc buffer_slow_clock_sinks {limit radius prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_4]
+  set added 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set slow {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        continue
+      }
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin ne "" && [get_property $pin slew_max] > $limit} {
+        set box [$inst getBBox]
+        lappend slow [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+    if {[llength $slow] == 0} {
+      continue
+    }
+    # greedy clusters, west to east
+    set clusters {}
+    foreach point [lsort -integer -index 1 $slow] {
+      lassign $point iterm x y
+      set placed 0
+      for {set i 0} {$i < [llength $clusters]} {incr i} {
+        lassign [lindex [lindex $clusters $i] 0] seed seed_x seed_y
+        if {abs($x - $seed_x) + abs($y - $seed_y) <= $radius * $dbu} {
+          lset clusters $i [concat [lindex $clusters $i] [list $point]]
+          set placed 1
+          break
+        }
+      }
+      if {!$placed} {
+        lappend clusters [list $point]
+      }
+    }
+    foreach cluster $clusters {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach point $cluster {
+        set sum_x [expr {$sum_x + [lindex $point 1]}]
+        set sum_y [expr {$sum_y + [lindex $point 2]}]
+      }
+      set index 1
+      while {[$block findInst "${prefix}_buffer$index"] ne "NULL"} {
+        incr index
+      }
+      set buffer [odb::dbInst_create $block $master "${prefix}_buffer$index"]
+      set buffer_net [odb::dbNet_create $block "${prefix}_net$index"]
+      $buffer_net setSigType CLOCK
+      foreach point $cluster {
+        set iterm [lindex $point 0]
+        $iterm disconnect
+        $iterm connect $buffer_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $buffer_net
+      $buffer setLocation [expr {int($sum_x / [llength $cluster])}] [expr {int($sum_y / [llength $cluster])}]
+      $buffer setPlacementStatus PLACED
+      puts "clock_slew: [$buffer getName] drives [llength $cluster] slow register clock pins of [$net getName]"
+      incr added
+    }
+  }
+  return $added
+}
+
+# Number of register clock pins, clock gates left out, that see more than
+# limit of slew, and the worst slew among them.
+proc slow_clock_sinks {limit} {
+  set count 0
+  set worst 0.0
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[$inst findITerm GCLK] ne "NULL"} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set worst [expr {max($worst, $slew)}]
+    if {$slew > $limit} {
+      incr count
+    }
+  }
+  return [list $count $worst]
+}

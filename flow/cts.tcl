@@ -160,9 +160,20 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   estimate_parasitics -placement
 }
+
+# Register clock pins still over 0.18 ns at ss behind a clkbuf_16 get a
+# buffer of their own. On the third routed database 25 register clock pins
+# read 195 to 414 ps at tt against sign-off's 150 ps; each was one of a few
+# registers on an upper-level or ring clock net 500 to 760 um long, and the
+# same 25, with two lane clock gates, were the only sinks over 0.18 ns at ss
+# on this stage's placement parasitics.
+set sink_buffers [buffer_slow_clock_sinks 0.18 100 clock_sink]
+puts "cts: $sink_buffers clock buffers put in for slow register clock pins"
 detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+lassign [slow_clock_sinks 0.18] slow_sinks worst_sink
+puts [format "cts: %d register clock pins over 0.18 ns at ss, worst %.3f ns" $slow_sinks $worst_sink]
 report_tree built
 
 # The tree builder balances the ungated registers against the latest gated
@@ -299,6 +310,100 @@ detailed_placement
 estimate_parasitics -placement
 report_tree balanced
 
+# Offsets of the clk port registers from the mean, the latest and earliest
+# over every corner, with their registers.
+proc port_offsets {} {
+  lassign [clock_arrivals clk] arrivals means
+  set late -1.0
+  set early 1.0
+  set latest ""
+  set earliest ""
+  foreach register $::port_registers {
+    if {![dict exists $arrivals $register]} {
+      continue
+    }
+    foreach corner $::corners {
+      set off [expr {[dict get $arrivals $register $corner] - [dict get $means $corner]}]
+      if {$off > $late} {
+        set late $off
+        set latest $register
+      }
+      if {$off < $early} {
+        set early $off
+        set earliest $register
+      }
+    }
+  }
+  return [list $late $latest $early $earliest]
+}
+
+# Balance the port registers again on global routes. The routed clock nets
+# run on met1 and met2 for the most part, which the placement estimate does
+# not see: on the third build the hub's port registers read +0.222 ns at ss
+# here, +0.450 ns on global routes and +0.473 ns at sign-off, whose window is
+# 0.5 ns. On the fourth build they read +0.136, +0.268 and +0.703 ns, because
+# the detailed routes of the ungated tree's upper nets ran up to three times
+# their global routes (clknet_2_3_0_clk_port_regs: 1,724 um for a half
+# perimeter of 600, and 0.361 pF against 0.157). The window on global routes
+# is therefore held to -0.3 to +0.15 ns, which leaves 0.35 ns for that late
+# drift. Each round takes one buffer out of the ungated chain while the
+# latest register is ungated and late, and delays every port register more
+# than 0.3 ns early, then routes again.
+set_flow_layers
+set_flow_route_adjustments
+set_flow_padding
+for {set round 1} {$round <= 5} {incr round} {
+  global_route -congestion_iterations 30 -allow_congestion -resistance_aware
+  estimate_parasitics -global_routing
+  lassign [port_offsets] late latest early earliest
+  puts [format "cts: global round %d, port registers from %+.3f (%s) to %+.3f ns (%s) over the corners" \
+    $round [expr {$early * 1e9}] $earliest [expr {$late * 1e9}] $latest]
+  if {$late <= 0.15e-9 && $early >= -0.3e-9} {
+    break
+  }
+  set changed 0
+  if {$late > 0.15e-9 && [lane_of $latest] < 0 && $early > -0.15e-9} {
+    set chain [clock_delay_buffers [dict get $port_set $latest]]
+    if {[llength $chain] > 0} {
+      puts "cts: global round $round, took [[lindex $chain end] getName] out of the clock path of $latest"
+      remove_clock_buffer [lindex $chain end]
+      incr changed
+    }
+  }
+  if {$early < -0.3e-9} {
+    lassign [clock_arrivals clk] arrivals means
+    foreach register $port_registers {
+      if {![dict exists $arrivals $register]} {
+        continue
+      }
+      set off 1.0
+      foreach corner $corners {
+        set off [expr {min($off, [dict get $arrivals $register $corner] - [dict get $means $corner])}]
+      }
+      if {$off >= -0.3e-9} {
+        continue
+      }
+      set inst [dict get $port_set $register]
+      set clock_pin [$inst findITerm CLK]
+      set buffer [odb::dbInst_create $block $delay_master "port_clock_delay[incr changed]_g$round"]
+      set net [odb::dbNet_create $block "port_clock${changed}_g$round"]
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect [$clock_pin getNet]
+      $clock_pin disconnect
+      $clock_pin connect $net
+      [$buffer findITerm X] connect $net
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "cts: global round $round, $changed changes to the tree"
+  if {$changed == 0} {
+    break
+  }
+  detailed_placement
+}
+report_tree global
+
 # Count port budgets from the built tree.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
@@ -341,6 +446,8 @@ set_case_analysis 0 [get_ports scan_en]
 # final figures with the functional constraints
 estimate_parasitics -placement
 report_tree final
+lassign [slow_clock_sinks 0.18] slow_sinks worst_sink
+puts [format "cts: final, %d register clock pins over 0.18 ns at ss, worst %.3f ns" $slow_sinks $worst_sink]
 report_clock_skew -setup -corner ss_100C_1v60 > $out_dir/skew.rpt
 report_clock_skew -hold -corner ff_n40C_1v95 >> $out_dir/skew.rpt
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew cap input_pins fanout} \

@@ -41,10 +41,22 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
-# Size the core for the target utilization of cells, taps and macros. Taps
-# stand every 28 um in each row, so they take a fixed share of the free rows.
-set utilization $::env(UTILIZATION)
-set aspect      $::env(ASPECT)
+# The outline was fixed at RTL freeze (3:2, 45% starting utilization of the
+# frozen netlist), so the die and core are figures, not derived from the
+# netlist's area. The core's south edge puts the slice buffers' pin edges on
+# the routing grid (see below), and the west and east margins are equal.
+if {$lanes != 3} {
+  error "floorplan: the frozen outline is for LANES=3, not $lanes"
+}
+set die_width   2676.48
+set die_height  1784.32
+set core_x0     16.10
+set core_y0     10.88
+set core_width  2644.08
+set core_height 1762.56
+set core_x1 [expr {$core_x0 + $core_width}]
+set core_y1 [expr {$core_y0 + $core_height}]
+
 foreach lib [$db getLibs] {
   if {[set site [$lib findSite unithd]] ne "NULL"} {
     break
@@ -54,19 +66,14 @@ set site_width  [um [$site getWidth]]
 set row_height  [um [$site getHeight]]
 set tap_master  [$db findMaster sky130_fd_sc_hd__tapvpwrvgnd_1]
 set tap_distance 14
-set tap_share [expr {[um [$tap_master getWidth]] * $row_height / (2.0 * $tap_distance * $row_height)}]
-set core_area [expr {($scan_area + $macro_area * (1.0 - $tap_share)) / ($utilization - $tap_share)}]
-set core_height [expr {ceil(sqrt($core_area / $aspect) / $row_height) * $row_height}]
-set core_width  [expr {ceil($aspect * $core_height / $site_width) * $site_width}]
+set core_area [expr {$core_width * $core_height}]
 
 note "floorplan: LANES=$lanes"
 note [format "floorplan: cells %.0f um2 (%.0f um2 with %d flops as scan twins), macros %.0f um2" \
   $cell_area $scan_area $flops $macro_area]
-note [format "floorplan: taps take %.2f%% of the free rows" [expr {100.0 * $tap_share}]]
-note [format "floorplan: core = (%.0f + %.0f x (1 - %.4f)) / (%.2f - %.4f) = %.0f um2" \
-  $scan_area $macro_area $tap_share $utilization $tap_share $core_area]
-note [format "floorplan: core %.2f x %.2f um at %.2f:1, %.3f mm2" \
-  $core_width $core_height [expr {$core_width / $core_height}] [expr {$core_width * $core_height / 1e6}]]
+note [format "floorplan: core %.2f x %.2f um at %.2f:1, %.3f mm2, %.1f%% utilization with scan twins" \
+  $core_width $core_height [expr {$core_width / $core_height}] [expr {$core_area / 1e6}] \
+  [expr {100.0 * ($scan_area + $macro_area) / $core_area}]]
 
 # find the SRAMs of each lane
 array set slice_buffer {}
@@ -105,9 +112,8 @@ proc below_grid {top} {
   return [expr {$residue < 0.05 ? 0.0 : $::top_pitch - $residue}]
 }
 
-# Put the core's south edge on the row grid where a slice buffer flush with it
-# has a good top edge, and a context RAM within four rows of it too. A gap
-# under 14 um loses its rows, so it takes no taps.
+# A slice buffer flush with the south edge needs its top edge on the grid,
+# and a context RAM within four rows of it too.
 set buffer_height [um [[$slice_buffer(0) getMaster] getHeight]]
 proc context_fits {y0} {
   for {set step 0} {$step <= 4} {incr step} {
@@ -117,18 +123,9 @@ proc context_fits {y0} {
   }
   return 0
 }
-set core_y0 [expr {ceil(10.0 / $row_height) * $row_height}]
-while {[below_grid [expr {$core_y0 + $buffer_height}]] > 0.6 || ![context_fits $core_y0]} {
-  set core_y0 [expr {$core_y0 + $row_height}]
+if {[below_grid [expr {$core_y0 + $buffer_height}]] > 0.6 || ![context_fits $core_y0]} {
+  error "floorplan: the core's south edge at $core_y0 um puts no macro pin edge on the routing grid"
 }
-set core_y1 [expr {$core_y0 + $core_height}]
-
-# The outline, not only the core, is the 3:2 rectangle, so the west and east
-# margins follow from the die width.
-set die_height [expr {$core_y1 + $core_y0}]
-set die_width  [expr {round($aspect * $die_height * 100.0) / 100.0}]
-set core_x0 [expr {floor(($die_width - $core_width) / 2.0 / $site_width) * $site_width}]
-set core_x1 [expr {$core_x0 + $core_width}]
 note [format "floorplan: die %.2f x %.2f um, core at (%.2f %.2f)" $die_width $die_height $core_x0 $core_y0]
 
 initialize_floorplan -die_area "0 0 $die_width $die_height" \

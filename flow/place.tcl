@@ -49,6 +49,39 @@ foreach west $macros {
   }
 }
 
+# Keep the hub in a region at the north centre, between lane 0's macros and
+# the core's top edge, under its mark, ring and clock pins. Left free, the
+# placer spread it from x 420 to 990 um and y 1130 to 1770 um, so its
+# registers of both clocks hung on long upper-level clock nets.
+set hub_cells {}
+set hub_area 0.0
+foreach inst [$block getInsts] {
+  if {[string match u_hub.* [$inst getName]]} {
+    lappend hub_cells $inst
+    set master [$inst getMaster]
+    set hub_area [expr {$hub_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+set core [$block getCoreArea]
+set macro_top 0.0
+foreach inst $macros {
+  set macro_top [expr {max($macro_top, [um [[$inst getBBox] yMax]])}]
+}
+set hub_y1 [um [$core yMax]]
+set hub_y0 [expr {$macro_top + $halo_y}]
+set hub_width [expr {$hub_area / 0.5 / ($hub_y1 - $hub_y0)}]
+set centre [expr {([um [$core xMin]] + [um [$core xMax]]) / 2.0}]
+set hub_x0 [expr {$centre - $hub_width / 2.0}]
+set hub_x1 [expr {$centre + $hub_width / 2.0}]
+set hub_region [odb::dbRegion_create $block hub]
+odb::dbBox_create $hub_region [expr {round($hub_x0 * $dbu)}] [expr {round($hub_y0 * $dbu)}] \
+  [expr {round($hub_x1 * $dbu)}] [expr {round($hub_y1 * $dbu)}]
+foreach inst $hub_cells {
+  $hub_region addInst $inst
+}
+puts [format "place: hub region %.1f %.1f %.1f %.1f for %d cells of %.0f um2" \
+  $hub_x0 $hub_y0 $hub_x1 $hub_y1 [llength $hub_cells] $hub_area]
+
 # Repair runs on one thread. With several, each incremental delay update
 # inside repair waited on its threads, which made repair more than ten times
 # slower on this machine.
@@ -60,25 +93,48 @@ set_thread_count 1
 repair_design -pre_placement -buffer_gain 4.0
 puts "place: buffered the nets of high fanout"
 
-# Global placement is not timing driven for now, because each of its repair
-# passes took over ten minutes at this size against two for the placement.
+# Timing-driven global placement. Since the element decoder was
+# restructured it costs about nine minutes on four threads (16 against 7 for
+# the stage) and gives +1.446 ns of setup at ss after repair against +0.896,
+# with 4% less cell area.
 set_flow_padding
 set_thread_count $::env(NUM_THREADS)
-global_placement -density 0.55
+global_placement -density 0.55 -timing_driven
 set_thread_count 1
 puts "place: global placement done"
 
-# buffer the ports and repair slew, capacitance and fanout
+# Give each SRAM data output a buffer beside the macro, so that the macro
+# drives one short wire. On the third routed database a context RAM output
+# that drove its loads directly read 27.66 fF against its limit of 27.56.
+set sram_buffers 0
+foreach inst $macros {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![regexp {^dout} [[$iterm getMTerm] getName]] || [llength [$net getITerms]] < 2} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set index [incr sram_buffers]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+      -location [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]] \
+      -buffer_name sram_out_buffer$index -net_name sram_out$index
+  }
+}
+puts "place: $sram_buffers SRAM data outputs buffered beside their macros"
+
+# Buffer the ports and repair slew, capacitance and fanout. Wires are held
+# to 700 um, the longest that meets the 0.75 ns slew limit at ss once routed
+# (see the specification, Physical design).
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length 700
 puts "place: repaired slew, capacitance and fanout"
 
 # Free scan_en and repair again, so that its tree to every scan flop is
 # buffered and shift paths are timed here. The functional SDC holds it at 0,
 # which hides it from repair, and the repair above is faster without it.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -max_wire_length 700
 puts "place: repaired the scan enable"
 
 # legalise
@@ -138,7 +194,7 @@ set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.1
 set_global_routing_layer_adjustment met4 0.1
-global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -verbose
+global_route -congestion_report_file $out_dir/congestion.rpt -allow_congestion -resistance_aware -verbose
 write_guides $out_dir/wme.guide
 
 # Write a copy of the placement without taps for the layout picture, since

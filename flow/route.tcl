@@ -26,16 +26,13 @@ proc report_slack {label} {
   }
 }
 
-# Global route on met1 to met4. With 0.55, 0.4, 0.15 and 0.1, or with 0.45,
-# 0.35, 0.1 and 0.1, the overflow was still not gone after 60 extra rounds,
-# so the adjustments stay low and detailed routing works off the met1 load.
+# Global route on met1 to met4. The resistance-aware mode moves long nets to
+# met3 and met4: on the third build's clock database it took the setup TNS
+# at ss before repair from -5.680 to -4.106 ns.
 set_flow_layers
-set_global_routing_layer_adjustment met1 0.3
-set_global_routing_layer_adjustment met2 0.3
-set_global_routing_layer_adjustment met3 0.05
-set_global_routing_layer_adjustment met4 0.05
+set_flow_route_adjustments
 set_flow_padding
-global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion.rpt -verbose
+global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion.rpt -resistance_aware -verbose
 puts "route: global route done without overflow"
 
 # timing on the global routes
@@ -62,7 +59,7 @@ set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -
 # the margins are now 40% and 0.1 ns.
 set_thread_count 1
 global_route -start_incremental
-repair_design -slew_margin 40 -cap_margin 20
+repair_design -max_wire_length 700 -slew_margin 40 -cap_margin 20
 if {$hold_slack < 0.1} {
   unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
@@ -87,6 +84,24 @@ check_placement -verbose
 global_connect
 estimate_parasitics -global_routing
 report_slack antenna
+
+# Repair hold again on the rerouted nets. On the fourth build hold on the
+# global routes fell from +0.089 ns after the repair above to -0.090 ns at
+# ff after the diodes, and sign-off read -0.128 ns.
+set hold_slack [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -min -corner $corner}]]
+if {$hold_slack < 0.1} {
+  set_thread_count 1
+  global_route -start_incremental
+  unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
+  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
+  set_dont_use $flow_dont_use
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $route_dir/congestion_hold.rpt
+  set_thread_count $::env(NUM_THREADS)
+  global_connect
+  estimate_parasitics -global_routing
+  report_slack hold
+}
 
 # Stop here when timing is far from met, because detailed routing takes most
 # of the run and changes little.

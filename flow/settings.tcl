@@ -49,6 +49,17 @@ proc set_flow_layers {} {
   set_routing_layers -signal met1-met4 -clock met1-met4
 }
 
+# Global-route capacity of the route stage. With 0.55, 0.4, 0.15 and 0.1, or
+# with 0.45, 0.35, 0.1 and 0.1, the overflow was still not gone after 60
+# extra rounds, so the adjustments stay low and detailed routing works off
+# the met1 load.
+proc set_flow_route_adjustments {} {
+  set_global_routing_layer_adjustment met1 0.3
+  set_global_routing_layer_adjustment met2 0.3
+  set_global_routing_layer_adjustment met3 0.05
+  set_global_routing_layer_adjustment met4 0.05
+}
+
 # lane index of an instance or port name, or -1 for the hub
 proc lane_of {name} {
   if {[regexp {g_lane\\?\[(\d+)\\?\]} $name -> lane]} {
