@@ -268,8 +268,11 @@ slice (NAL type 1 or 5, CABAC), each as one complete NAL unit in its own PES
 packet with a non-zero PES_packet_length, on the PIDs of A and B. Each is at
 most 1024 bytes after emulation-prevention bytes are removed. After both, it
 sends on the SPLICE PID a run of packets: the first carries the splice fields,
-and the run holds one more packet than the rewritten slice needs. The
-variants of segment k+1 start after the last SPLICE packet of segment k.
+and the run holds one more packet than the rewritten slice needs. The slice
+data of each variant begins with at most eight zero bytes. The decoder results
+of the selected variant must reach the selector by the latest result time
+given below. The variants of segment k+1 start after the last SPLICE packet
+of segment k.
 SPS and PPS NAL units arrive on the MAIN PID, at most one SPS in a packet.
 
 Storing the variants
@@ -289,11 +292,12 @@ bytes, so writes need at most one port cycle in four. For each half it keeps:
 - whether the half is complete and valid.
 
 A variant's half is restarted by the start of its PES packet, and only the
-first NAL unit after that start is stored. A variant is complete at the end of
-its NAL unit. The gap flag is cleared at the variant's PES start, so a gap on
-that first packet belongs to the segment before. The byte limits (the FIFO
-caps and the 1024-byte limit) count RBSP bytes including the NAL header byte,
-after trailing zeros are dropped.
+first NAL unit after that start is stored. Every later NAL unit of that PES
+packet is ignored whole, and decoder results for it are discarded. A variant
+is complete at the end of its NAL unit. The gap flag is cleared at the
+variant's PES start, so a gap on that first packet belongs to the segment
+before. The byte limits (the FIFO caps and the 1024-byte limit) count RBSP
+bytes including the NAL header byte, after trailing zeros are dropped.
 
 At every selection both halves are used up, whether the segment was spliced
 or dropped, so a stale variant is never spliced in a later segment.
@@ -307,10 +311,17 @@ from that of the last packet stored for the half, so that a lost last packet
 is charged to its own segment. It asks the hub for bit (segment number mod
 128) of the session mark. A bit of 0 selects A and a bit of 1 selects B.
 
-The selected half's decoder results may arrive until byte 0 of the second
-SPLICE packet. When they are still missing then, the segment is dropped and
-counted as late. A first SPLICE packet with fewer than five payload bytes is
-dropped and starts no run.
+The selected half's decoder results start the rewriter, and the rewriter must
+have the output length when byte 0 of the second SPLICE packet reaches the
+selector, four cycles after the lane accepts that byte. Results that arrive no
+later than the latest result time, derived below, are always spliced. Results
+that arrive later, but before that byte reaches the selector, are spliced when
+the rewriter has the length by then. Otherwise no slice is inserted and every
+SPLICE packet of the run is dropped, and the segment, already counted as
+spliced at its selection, is also counted as late. When the results are still
+missing as that byte reaches the selector, the segment is dropped and counted
+as dropped and late. A first SPLICE packet with fewer than five payload bytes
+is dropped and starts no run.
 
 In the base revision the segment is spliced when the selected half is valid,
 complete, supported and without a gap. Otherwise no slice is inserted, every
@@ -341,14 +352,53 @@ Output length
 
 The output length in bytes is 4 (prefix and NAL header byte), plus the new
 RBSP length after the header byte, plus the emulation-prevention bytes that
-the new RBSP needs. The rewriter finds it before the second SPLICE packet
-starts. Its pass reads the new header and the original bytes from the start
-of the RBSP up to the first non-zero slice-data byte, where the zero counts of
-the two streams become equal, and counts the emulation-prevention bytes of
-the new stream up to that point. The stored count of the whole original RBSP,
-less the original stream's count up to the same point, gives the rest. The
-buffer has no writes during a SPLICE run, so the pass may read a word every
-cycle.
+the new RBSP needs. When the results arrive by the latest result time, the
+rewriter finds it before the second SPLICE packet reaches the selector. Its
+pass reads the new header and the original bytes from the start of the RBSP up
+to the first non-zero slice-data byte, where the zero counts of the two
+streams become equal, and counts the emulation-prevention bytes of the new
+stream up to that point. The stored count of the whole original RBSP, less the
+original stream's count up to the same point, gives the rest. The buffer has
+no writes during a SPLICE run, so the pass may read a word every cycle. The
+rewriter then restarts its reader for the output pass and offers the slice to
+the repacketizer once that pass has reached the new header.
+
+Latest result time
+~~~~~~~~~~~~~~~~~~
+
+The rewriter starts two cycles after the selected half's results reach the
+selector, and its steps take a fixed number of cycles that depends on three
+figures of the slice. W is the byte of the original RBSP at which the
+rewriter starts to copy the old header bits after first_mb_in_slice, H is the
+number of bytes of the new RBSP after the NAL header byte up to the end of the
+new header, and Z is the number of zero bytes at the start of the slice data.
+
+==========================================================  ==================
+Rewriter step                                               Cycles
+==========================================================  ==================
+Slice layout                                                5
+Length pass, NAL header byte and skip to the old header     W + 2
+Length pass, new header                                     H
+Length pass, slice data up to its first non-zero byte       Z + 1
+End of the length pass                                      2
+Output length                                               3
+Output pass, reader restart up to the new header            W + 6
+Total, from the start to the slice offered                  19 + 2W + H + Z
+==========================================================  ==================
+
+The decoder takes Exp-Golomb codes of at most 31 bits, so the old
+first_mb_in_slice ends by bit 39, and the 16-bit slice address gives a new
+code of at most 33 bits. A supported header ends by bit 512, because it must
+end within the first 64 RBSP bytes. The largest 2W + H within these limits is
+72 (W = 4 and H = 64, for an old first_mb_in_slice ending at bit 33, a header
+ending at bit 505 and a 33-bit new code). With at most eight zero bytes at the
+start of the slice data, the slice is offered at most 2 + 19 + 72 + 8 = 101
+cycles after the results. Byte 0 of the second SPLICE packet reaches the
+selector four cycles after the lane accepts it, so the latest result time is
+97 cycles before the lane accepts that byte. Cycles here are cycles in which
+the lane core runs. The bench's deadline case gives the results 98 cycles
+before that byte on slices with H of 54 and 55, and there the slice is offered
+16 to 19 cycles before the byte is accepted, exactly as the table gives.
 
 Repacketizing
 -------------
@@ -405,8 +455,13 @@ Continuity gap in the selected variant       The segment is dropped (base revisi
 Continuity gap on MAIN                       Counted, and kept in the output numbering
 PID changed over the ring mid-stream         Takes effect at the next packet. A variant in
                                              progress on the old PID is invalid
-Decoder results missing at the second        The segment is dropped and counted as late
-SPLICE packet
+Decoder results after the latest result      Spliced if the rewriter has the output length when
+time                                         byte 0 of the second SPLICE packet reaches the
+                                             selector, otherwise counted as spliced and late
+                                             with no slice inserted. Results still missing
+                                             then drop the segment, counted as late
+More than eight zero bytes at the start of   The latest result time is one cycle earlier for
+the slice data                               each further zero byte
 FIFO full                                    As described under the FIFO bound
 ===========================================  ====================================================
 

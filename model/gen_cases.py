@@ -848,10 +848,14 @@ def case_deadline(rng, mark):
         b.main(1)
 
         # The ignored SPS holds the decoder until after the splice fields, and B, the selected half,
-        # waits behind A's long header. B's results then reach the selector 15 to 21 cycles ahead of
-        # byte 0 of the second SPLICE packet, which is still in time for the slice to be inserted.
+        # waits behind A's long header. The SPS is cut so that B's results reach the selector 98
+        # cycles before byte 0 of the second SPLICE packet is accepted, one cycle ahead of the
+        # latest result time. The cut was found on the RTL of lanes 0 to 2, because the model has
+        # no decoder timing, and a byte of it is worth about four cycles.
         densest = st.random_sps(rng, 7, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
-        b.parameter_sets([("sps", densest)], filler=False)
+        sps_bytes = 57 if lane % 3 == 1 else 58
+        b.main_source.start_pes([st.nal_unit(st.write_sps(densest)[:sps_bytes])], filler=False)
+        b.main(1)
         b.segment(heavy_slice(b, 5, 20 + 40 * (lane % 3)), heavy_slice(b, 5, 24), bit=1)
         b.main(2)
         b.counts = {"ignored": 1}

@@ -85,6 +85,9 @@ module wme_selector
   logic [23:0] packer    [2];
   logic [3:0]  last_cc   [2];
   logic [1:0]  gap;
+  logic [1:0]  fresh;
+  logic [1:0]  ignoring;
+  logic [1:0]  expect_result;
 
   logic        reading;
   logic        ready_seen;
@@ -96,6 +99,10 @@ module wme_selector
 
   logic        take;
   logic        half;
+  logic        nal_first;
+  logic        ignored;
+  logic        slice_type;
+  logic        result_take;
   logic        early_hit;
   logic        early_event;
   logic        restart;
@@ -114,17 +121,26 @@ module wme_selector
   assign take = run & (rbsp_valid | rbsp_end);
   assign half = rbsp_half;
 
+  // A NAL unit after the first one of its variant PES packet is ignored whole. The PES start
+  // is taken at byte 4 of the packet, after the previous PES's last bytes have left the NAL
+  // parser and well before the first NAL header byte of the new PES can reach the selector.
+  assign nal_first   = rbsp_valid & rbsp_first;
+  assign ignored     = nal_first ? !fresh[half] : ignoring[half];
+  assign slice_type  = (rbsp_data[4:0] == 5'd1) | (rbsp_data[4:0] == 5'd5);
+  assign result_take = hdr_valid & expect_result[hdr_half];
+
   // Bytes for the half that the rewriter reads are dropped, and the new variant
   // of that half is invalid.
   assign reading_now = reading & !(ready_seen & !slice_ready);
-  assign early_hit   = rbsp_valid & reading_now & (rw_half == half) & (rbsp_first | !dropping[half]);
+  assign early_hit   = rbsp_valid & !ignored & reading_now & (rw_half == half)
+                     & (rbsp_first | !dropping[half]);
   assign early_event = run & early_hit;
 
-  assign restart  = rbsp_valid & rbsp_first & !early_hit;
-  assign store    = rbsp_valid & !early_hit
+  assign restart  = nal_first & !ignored & !early_hit;
+  assign store    = rbsp_valid & !ignored & !early_hit
                   & (rbsp_first | (!dropping[half] & have[half] & !bad[half]
                                    & (length[half] != RBSP_LIMIT)));
-  assign overflow = rbsp_valid & !rbsp_first & !early_hit & !dropping[half] & have[half]
+  assign overflow = rbsp_valid & !rbsp_first & !ignored & !early_hit & !dropping[half] & have[half]
                   & (length[half] == RBSP_LIMIT);
 
   assign length_now  = rbsp_first ? 11'd0 : length[half];
@@ -143,7 +159,7 @@ module wme_selector
   end
 
   // pack four bytes a word, pad the last one with zeros
-  assign finish    = rbsp_end & !early_hit
+  assign finish    = rbsp_end & !ignored & !early_hit
                    & (restart | (have[half] & !bad[half] & !dropping[half]));
   assign emit_full = store & (byte_slot == 2'd3);
   assign emit_part = finish & (store ? (length_next[1:0] != 2'd0) : (length[half][1:0] != 2'd0));
@@ -262,8 +278,8 @@ module wme_selector
   // selection, so that its variant is not counted invalid only for being slow.
   assign restart_half[0] = restart & !half;
   assign restart_half[1] = restart & half;
-  assign result_in[0]    = hdr_valid & !hdr_half;
-  assign result_in[1]    = hdr_valid & hdr_half;
+  assign result_in[0]    = result_take & !hdr_half;
+  assign result_in[1]    = result_take & hdr_half;
   assign result_fine     = have & ~bad & complete & {hdr_ok, hdr_ok};
   assign result_lost     = result_wait & (restart_half | {2{run_begin | run_second}});
 
@@ -421,6 +437,9 @@ module wme_selector
       hdr_got   <= 2'b00;
       hdr_good  <= 2'b00;
       gap       <= 2'b00;
+      fresh     <= 2'b00;
+      ignoring  <= 2'b00;
+      expect_result <= 2'b00;
       for (int h = 0; h < 2; h++) begin
         mb_end[h]     <= 10'd0;
         header_end[h] <= 10'd0;
@@ -431,8 +450,9 @@ module wme_selector
         last_cc[h]    <= 4'd0;
       end
     end else if (run) begin
-      // decoder results for the latest slice of a half
-      if (hdr_valid) begin
+      // decoder results for the stored slice of a half
+      if (result_take) begin
+        expect_result[hdr_half] <= 1'b0;
         hdr_got[hdr_half]    <= 1'b1;
         hdr_good[hdr_half]   <= hdr_ok;
         mb_end[hdr_half]     <= hdr_mb_end;
@@ -443,6 +463,18 @@ module wme_selector
       if (pkt_valid & (pkt_pos == 8'd4) & ((pkt_class == CLASS_A) | (pkt_class == CLASS_B))) begin
         last_cc[pkt_class[0]] <= pkt_cc;
         gap[pkt_class[0]]     <= !pkt_pusi & (gap[pkt_class[0]] | pkt_gap);
+        if (pkt_pusi) begin
+          fresh[pkt_class[0]] <= 1'b1;
+        end
+      end
+
+      // first NAL unit of a variant PES
+      if (nal_first) begin
+        fresh[half]    <= 1'b0;
+        ignoring[half] <= !fresh[half];
+        if (fresh[half]) begin
+          expect_result[half] <= slice_type;
+        end
       end
 
       // a selection uses up both halves
@@ -492,7 +524,7 @@ module wme_selector
         bad[half] <= 1'b1;
       end
 
-      if (rbsp_end) begin
+      if (rbsp_end & !ignored) begin
         if (finish) begin
           complete[half] <= 1'b1;
         end else begin

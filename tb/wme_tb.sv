@@ -90,7 +90,6 @@ module wme_tb;
   // run options
   string test_name;
   string case_dir;
-  string r3_case;
   real   period_ns;
   real   ring_period_ns;
   int    seed;
@@ -1321,7 +1320,7 @@ module wme_tb;
     stop_directed_traffic();
     report_lanes("resets");
 
-    $display("[%0t] resets: main reset between mark words 1 and 2, then case %s", $realtime, r3_case);
+    $display("[%0t] resets: main reset between mark words 1 and 2, then case splice", $realtime);
     ring_reset_assert();
     main_reset_assert();
     wait_cycles(8);
@@ -1329,7 +1328,7 @@ module wme_tb;
     main_reset_release();
     wait_main_active(20);
     wait_ring_live();
-    load_case(r3_case);
+    load_case("splice");
     if (mark_total > 0)
       send_mark_words(~{mark_words[5], mark_words[4], mark_words[3], mark_words[2]}, 0, 1);
     wait_mark_sent();
@@ -1340,7 +1339,7 @@ module wme_tb;
     wait_main_active(20);
     wait_mark_sent();
     repeat (10) @(negedge ring_clk);
-    play_case(r3_case, 1'b0, 2);
+    play_case("splice", 1'b0, 2);
     report_lanes("resets");
   endtask
 
@@ -1421,7 +1420,6 @@ module wme_tb;
     ring_period_ns = 50.0;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", case_dir)) case_dir = "tests/cases";
-    if (!$value$plusargs("r3_case=%s", r3_case)) r3_case = "splice";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     if (!$value$plusargs("gaps=%d", gap_mode)) gap_mode = 0;
     if (!$value$plusargs("revision=%d", revision)) revision = 0;
@@ -1463,6 +1461,14 @@ module wme_tb;
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("backlog", 1'b0, 0);
+        // The selected half's results arrive one cycle ahead of the latest result time, after the
+        // splice fields, and the slice must still be inserted.
+        main_reset_assert();
+        wait_cycles(12);
+        main_reset_release();
+        wait_main_active(20);
+        repeat (10) @(negedge ring_clk);
+        play_case("deadline", 1'b0, 0);
       end
       "params": begin
         play_case("params", 1'b1, 0);
@@ -1474,6 +1480,13 @@ module wme_tb;
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("spans", 1'b0, 0);
+        // An access unit delimiter after the selected slice in its own PES is ignored whole.
+        main_reset_assert();
+        wait_cycles(12);
+        main_reset_release();
+        wait_main_active(20);
+        repeat (10) @(negedge ring_clk);
+        play_case("trailer", 1'b0, 0);
       end
       "gaps", "violations", "idle", "marks":
         play_case(test_name, 1'b1, 0);

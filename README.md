@@ -63,26 +63,22 @@ flow changes were taken back out.
 
 ## Known weaknesses
 
-- Two RTL defects, each shown by a generated case that fails on the RTL.
-  Neither case is among the bench runs of design.json, because CI runs
-  those and a failing run cannot land, so each stands in signoff/pending
-  (keys `case_deadline` and `case_trailer`) until the RTL is fixed. Run
-  either through the resets test of the bench as sign-off builds it, with
-  `+test=resets +r3_case=NAME +seed=18`.
-  - deadline: B is selected and its decoder results arrive 15 to 21 cycles
-    before byte 0 of the second SPLICE packet, which the specification
-    allows. The selector and the repacketizer both need the slice at that
-    byte, but the rewriter takes about 80 cycles from the results (one
-    cycle a header byte in its length pass), so the segment is dropped as
-    late and every later byte of the lane leaves 188 cycles late (1,134
-    byte errors). The review table's answer to this was a repacketizer lag
-    of about 40 bytes, which the RTL does not have.
-  - trailer: an access unit delimiter follows the selected slice inside its
-    own PES. The specification stores only the first NAL unit after a
-    variant's PES start, but the selector restarts the half on every NAL
-    start, and the delimiter, which never reaches the decoder, waits for
-    results until the segment is dropped as late (2,829 byte errors;
-    SEGMENTS reads 0x00010001 instead of 0x00000002).
+- The selected variant's decoder results must reach the selector 97 cycles
+  before the lane accepts byte 0 of the second SPLICE packet, not at that
+  byte, because the rewriter takes up to 101 cycles from the results to the
+  output length (specification, Latest result time). The segment contract
+  now says so and limits the zero bytes at the start of slice data to eight.
+  Later results are spliced only when the rewriter is done by that byte, and
+  otherwise the segment is counted as spliced and late with no slice
+  inserted. The splice test's deadline case gives the results 98 cycles
+  ahead of that byte.
+- The selector takes a variant's PES start at byte 4 of its first packet and
+  ignores every NAL unit after the first one of that PES (the params test's
+  trailer case). A variant PES with a PES_packet_length of 0, which the
+  contract forbids, ends only at the next PES start, so a NAL unit of one or
+  two bytes at its end reaches the selector after that point and would be
+  stored in place of the next variant. This follows from the RTL and has not
+  been simulated.
 - Surviving mutants without a killing test: 26 (a slice cut by a full FIFO
   while its PPS fetch is still running) and 29 (results arriving after byte 0
   of the second SPLICE packet). The reference model has no FIFO or decoder
