@@ -203,8 +203,9 @@ $(RELEASE_DIR)/wme.gds: $(RELEASE_DIR)/inputs.sha
 	cp $(RELEASE_FROM)/wme.gds $@
 	echo "$(RELEASE_FROM)" > $(RELEASE_DIR)/source.txt
 
-# Hand-off views: GDS, abstract LEF, netlist, SDC, and Liberty and SPEF for
-# each corner, each corner in an OpenROAD session of its own.
+# Hand-off views: GDS, abstract LEF, netlist, SDC for each mode, and Liberty
+# and SPEF for each corner, each corner and mode in an OpenROAD session of its
+# own. check_handoff.py then reads every view back.
 HANDOFF_DIR := $(BUILD)/handoff
 CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 export HANDOFF_DIR
@@ -212,15 +213,18 @@ export HANDOFF_DIR
 handoff: $(HANDOFF_DIR)/handoff.done
 
 $(HANDOFF_DIR)/inputs.sha: $(RELEASE_DIR)/wme.gds FORCE
-	@$(STAMP) $@ $(foreach f,flow/handoff.tcl $(RELEASE_DIR)/wme.odb $(RELEASE_DIR)/wme.gds $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
-	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+	@$(STAMP) $@ $(foreach f,flow/handoff.tcl scripts/check_handoff.py $(RELEASE_DIR)/wme.odb $(RELEASE_DIR)/wme.gds $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "CORNERS=$(CORNERS)" --set "TOOLS=$(TOOLS)"
 
 $(HANDOFF_DIR)/handoff.done: $(HANDOFF_DIR)/inputs.sha
 	mkdir -p $(HANDOFF_DIR)
+	rm -f $(HANDOFF_DIR)/handoff.done $(HANDOFF_DIR)/wme*
 	for corner in $(CORNERS); do \
-	  CORNER=$$corner $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$$corner.log | $(PROGRESS) || exit 1; \
+	  MODE=func CORNER=$$corner $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$$corner.log | $(PROGRESS) || exit 1; \
 	done
+	MODE=shift CORNER=tt_025C_1v80 $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_shift.log | $(PROGRESS)
 	cp $(RELEASE_DIR)/wme.gds $(HANDOFF_DIR)/wme.gds
+	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --release $(RELEASE_DIR) --lanes $(LANES) --corners "$(CORNERS)"
 	touch $@
 
 # the project's own checks
@@ -256,3 +260,6 @@ clean:
 	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(RELEASE_DIR) $(HANDOFF_DIR)
 
 FORCE:
+
+# fallback revision
+include eco/fallback.mk

@@ -21,12 +21,15 @@ foreach lib $::env(SRAM_LIBS) {
 set rc_model [dict get {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min} $corner]
 set rules $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rc_model.calibre
 
-# Functional constraints without the input driving cells: a timing model
+# Constraints of one mode without the input driving cells: a timing model
 # counts a port's driving cell into every arc from it, the clock port's too,
 # so the chip level would read hold from this block some 25 ps better than
 # flat timing does. The chip level gives its own drivers.
+set mode $::env(MODE)
+if {$mode ni {func shift}} {
+  error "handoff: MODE must be func or shift, not $mode"
+}
 set ::clock_tree_built 1
-set mode func
 set sdc_file [open [file join [file dirname $::env(SDC_FUNC)] wme.sdc]]
 set sdc_text [read $sdc_file]
 close $sdc_file
@@ -35,7 +38,14 @@ if {$drivers == 0} {
   error "handoff: no set_driving_cell line found in the constraints"
 }
 eval $sdc_text
-puts "handoff: functional constraints read without $drivers driving-cell lines"
+puts "handoff: $mode constraints read without $drivers driving-cell lines"
+
+# constraints alone in shift mode
+if {$mode eq "shift"} {
+  write_sdc -no_timestamp $out_dir/wme_shift.sdc
+  puts "handoff: wrote the shift constraints"
+  exit
+}
 
 # extract the wires
 set_propagated_clock [all_clocks]
@@ -51,6 +61,6 @@ puts "handoff: wrote the $corner timing model and parasitics"
 if {$corner eq "tt_025C_1v80"} {
   write_abstract_lef -bloat_occupied_layers $out_dir/wme.lef
   write_verilog $out_dir/wme.v
-  write_sdc -no_timestamp $out_dir/wme.sdc
-  puts "handoff: wrote the abstract, the netlist and the constraints"
+  write_sdc -no_timestamp $out_dir/wme_func.sdc
+  puts "handoff: wrote the abstract, the netlist and the functional constraints"
 }
