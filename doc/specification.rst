@@ -528,7 +528,9 @@ scan twin and with the share of the rows that the taps take:
    A_\mathrm{core} = \frac{A_\mathrm{cells} + A_\mathrm{macros} (1 - t)}{0.45 - t}
 
 where ``t`` is the taps' share of the free rows. The outline is fixed at RTL
-freeze from this figure and then kept.
+freeze from this figure and then kept: the floorplan takes the die and core
+of the RTL freeze table below as fixed figures, whatever the later netlist's
+area, and reports the utilization that results.
 
 Each lane is a horizontal band that runs from its TS input pins on the west
 edge to its output pins on the east edge. The macros stand in two rows, one
@@ -586,6 +588,38 @@ ring, and these points are the power sources at sign-off. The static drop is
 at most 3% on each rail at the workload's power with 5 mW for each active
 SRAM.
 
+Long wires
+----------
+
+Every pin must see at most 0.75 ns of slew at the slow corner. A long net
+fails this through its own wire resistance, which a stronger driver does not
+cure. At the far end of a wire of length ``L`` the slew is about the
+driver's own output slew into the wire's capacitance plus the line's term
+
+.. math::
+
+   s_\mathrm{wire} \approx 0.9\, r\, c\, L^2
+
+with ``r`` and ``c`` the resistance and capacitance per micrometre. On met1
+and met2 at their minimum width ``r`` is 0.893 ohm/um (0.125 ohm a square
+over 0.14 um), and the sign-off extraction of the third build gave the slow
+long nets about 0.177 fF/um. For a buf_8, whose slew at ss is 0.14 ns into
+50 fF and 0.58 ns into 232 fF, the sum reaches 0.75 ns at about 1,150 um of
+routed wire (0.58 ns of driver slew and 0.19 ns of line). On met3 and met4
+(0.157 ohm/um) the line term at that length is only 0.03 ns.
+
+Repair judges a net by its estimated Steiner length, and the routed wire of
+the 1,646 nets over 400 um on the third build ran a median of 1.21 and a
+90th percentile of 1.62 times their half-perimeter. The flow therefore gives
+repair a limit of 700 um (1,150 um over 1.62) at placement and again on the
+global routes, and the global router moves long nets to met3 and met4 by its
+resistance-aware mode.
+
+The 14 nets that sign-off found over the limit on the third build were all
+inside their own lanes (lanes 0 to 2), each a repair buffer driving loads
+600 to 930 um away through 1.9 to 2.9 mm of routed wire, most of it on met1
+and met2. None was a lane-to-hub net.
+
 Clock tree
 ----------
 
@@ -596,6 +630,20 @@ behind the lane gates, while the ingress, mark and hub registers are on the
 free-running clock. Sign-off holds every port register within 0.5 ns of the
 mean arrival of all ``clk`` sinks, so the tree balances gated and ungated
 sinks to one latency.
+
+The hub's cells are placed in a region at the north centre, between lane 0's
+macros and the core's top edge, so that the hub's registers of both clocks
+sit together under their pins. A register clock pin must see at most 150 ps
+of slew at the typical corner, which is about 0.18 ns at ss by the Liberty
+tables, so any register clock pin still over 0.18 ns on the tree's estimate
+gets a clkbuf_4 of its own beside it.
+
+The placement estimate of the clock wires is optimistic, because the routed
+clock nets run mostly on met1 and met2. The tree is therefore balanced a
+second time on global routes, with the port registers held between -0.3 and
++0.15 ns of the mean at every corner. The asymmetric window leaves 0.35 ns
+for the detailed routes of the free-running tree's upper nets, which came
+out up to 0.44 ns later than their global routes on the fourth build.
 
 Timing budget
 -------------
