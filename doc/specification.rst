@@ -615,10 +615,11 @@ repair a limit of 700 um (1,150 um over 1.62) at placement and again on the
 global routes, and the global router moves long nets to met3 and met4 by its
 resistance-aware mode.
 
-The 14 nets that sign-off found over the limit on the third build were all
-inside their own lanes (lanes 0 to 2), each a repair buffer driving loads
-600 to 930 um away through 1.9 to 2.9 mm of routed wire, most of it on met1
-and met2. None was a lane-to-hub net.
+Of the nets that sign-off found over the limit on the third build, all but
+two lay inside one lane, each a repair buffer driving loads 500 to 1,260 um
+away through 1.2 to 2.9 mm of routed wire, most of it on met1 and met2. The
+other two fed hub registers spread over lane 0's band, which the hub region
+now keeps together at the north centre.
 
 Clock tree
 ----------
