@@ -337,6 +337,50 @@ proc port_offsets {} {
   return [list $late $latest $early $earliest]
 }
 
+# Whether a register's clock comes through a lane clock gate.
+proc behind_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    if {[$driver findITerm GCLK] ne "NULL"} {
+      return 1
+    }
+    if {[$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+# Earliest offset from the mean over the corners of the port registers behind
+# a lane's clock gate, or of the ungated ones for lane -1.
+proc group_earliest {lane} {
+  lassign [clock_arrivals clk] arrivals means
+  set early 1.0
+  foreach register $::port_registers {
+    if {![dict exists $arrivals $register]} {
+      continue
+    }
+    set inst [dict get $::port_set $register]
+    if {[behind_gate $inst] ? [lane_of $register] != $lane : $lane != -1} {
+      continue
+    }
+    foreach corner $::corners {
+      set early [expr {min($early, [dict get $arrivals $register $corner] - [dict get $means $corner])}]
+    }
+  }
+  return $early
+}
+
 # Balance the port registers again on global routes. The routed clock nets
 # run on met1 and met2 for the most part, which the placement estimate does
 # not see: on the third build the hub's port registers read +0.222 ns at ss
@@ -346,9 +390,12 @@ proc port_offsets {} {
 # their global routes (clknet_2_3_0_clk_port_regs: 1,724 um for a half
 # perimeter of 600, and 0.361 pF against 0.157). The window on global routes
 # is therefore held to -0.3 to +0.15 ns, which leaves 0.35 ns for that late
-# drift. Each round takes one buffer out of the ungated chain while the
-# latest register is ungated and late, and delays every port register more
-# than 0.3 ns early, then routes again.
+# drift. Each round takes one delay buffer out of the clock path of the
+# latest register's group while it is late (the ungated chain for the hub,
+# the lane's gate delay for a lane), and delays every port register more
+# than 0.3 ns early, then routes again. On the fifth build's first tree the
+# placement rounds had delayed lane 0's gate, and its repacketizer run_reg
+# read +0.395 ns on global routes.
 set_flow_layers
 set_flow_route_adjustments
 set_flow_padding
@@ -362,8 +409,15 @@ for {set round 1} {$round <= 5} {incr round} {
     break
   }
   set changed 0
-  if {$late > 0.15e-9 && [lane_of $latest] < 0 && $early > -0.15e-9} {
-    set chain [clock_delay_buffers [dict get $port_set $latest]]
+  set late_lane [expr {[behind_gate [dict get $port_set $latest]] ? [lane_of $latest] : -1}]
+  if {$late > 0.15e-9 && [group_earliest $late_lane] > -0.1e-9} {
+    if {$late_lane < 0} {
+      set chain [clock_delay_buffers [dict get $port_set $latest]]
+    } else {
+      set chain [lsort [lmap inst [$block getInsts] {
+        expr {[string match lane${late_lane}_gate_delay* [$inst getName]] ? $inst : [continue]}
+      }]]
+    }
     if {[llength $chain] > 0} {
       puts "cts: global round $round, took [[lindex $chain end] getName] out of the clock path of $latest"
       remove_clock_buffer [lindex $chain end]
