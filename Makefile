@@ -153,12 +153,12 @@ $(FINAL_DIR)/wme.gds: $(FINAL_DIR)/wme.odb
 	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(FINAL_DIR)/wme.png
 
 # Timing and clock-slew ECO on the routed database, with extracted
-# parasitics, into a database and GDS of its own.
-# eco_extract.tcl writes the routed wires' parasitics; eco.tcl edits on them
-# and saves edit.odb; eco_route.tcl routes it, and ends with
-# status 3 when the router stopped on nets that it then lists for the next
-# attempt (see eco_route.tcl). Any other failure, or a fifth such stop, ends
-# the stage.
+# parasitics, into a database and GDS of its own. eco_extract.tcl writes the
+# parasitics of the routed wires. eco.tcl repairs on them, legalises the new
+# and resized cells, routes their nets globally and saves edit.odb.
+# eco_route.tcl routes that in detail, and ends with status 3 when the router
+# stopped on nets that it then lists for the next attempt. Any other failure,
+# or a fifth such stop, ends the stage.
 ECO_ATTEMPTS ?= 5
 
 $(ECO_DIR)/inputs.sha: $(FINAL_DIR)/wme.odb FORCE

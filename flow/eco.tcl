@@ -1,7 +1,4 @@
-# Timing ECO on the routed database of wme: the edits. The routing of the
-# touched nets is eco_route.tcl, in a session of its own, so that it can be
-# run again from the edited database when the router stops on nets that the
-# edits did not touch.
+# Timing ECO of wme
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -11,14 +8,14 @@ set block [ord::get_db_block]
 set corners {ss_100C_1v60 ff_n40C_1v95 tt_025C_1v80}
 
 set_flow_rc
+set_flow_layers
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 set_dont_use $flow_dont_use
 
 # Free scan_en, as in the clock tree stage, so that hold repair covers the
-# shift paths from flop to flop too. The first routed database missed hold
-# by 0.0001 ns at ff_n40C_1v95 on one such path.
+# shift paths from flop to flop too.
 unset_case_analysis [get_ports scan_en]
 
 proc report_slack {label} {
@@ -29,11 +26,9 @@ proc report_slack {label} {
   }
 }
 
-# Parasitics of the routed wires, extracted by eco_extract.tcl in a session
-# of its own. The extraction rewrites every net's wire as one connected path
-# with bends, and the detailed router reads some such paths back as
-# non-orthogonal wires: the first three runs of this stage, which extracted
-# here, stopped with DRT-1010 on 80 to 100 nets that they had not touched.
+# Read the parasitics that eco_extract.tcl wrote. Extraction in this session
+# would rewrite the wires in a form that the detailed router misreads
+# (DRT-1010 on untouched nets).
 foreach corner $corners {
   read_spef -corner $corner $out_dir/wme_$corner.spef
 }
@@ -44,8 +39,10 @@ report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -cor
   > $out_dir/routed_hold_paths.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/routed_electrical.rpt
 
-# note every cell's place and master, and every net's pins, to find what
-# the repair touches
+# take the fillers out
+remove_fillers
+
+# note every cell's place and master, and every net's pins
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {
     string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
@@ -62,15 +59,29 @@ foreach net [$block getNets] {
   }
 }
 
-# The clock tree is left as built. A run of this stage on the second routed
-# database split 84 clock nets whose loads saw more than 0.18 ns at ss, and
-# its detailed routing then ended with 124 shorts, every one between a
-# rerouted clock net and an SRAM or the lane clock root, which 64 passes did
-# not clear. Signal repair alone touches no clock net.
-remove_fillers
+# Lock every placed cell before any edit. insert_buffer legalises the whole
+# design when it buffers a single load, and on the third routed database
+# that moved 65 unchanged cells by a row or so. Their 88 nets lost their
+# global routes, and the detailed router left them without wires. The
+# fillers must be gone by then: with them locked too, no new buffer found a
+# site.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+puts "eco: [llength $locked] placed cells locked"
+
+# pad the tie cells and open the incremental global route
+set_flow_padding
 global_route -start_incremental
 
-# repair on the extracted wires, with the delay cells freed for hold
+# Repair on the extracted wires, with the delay cells freed for hold. The
+# clock tree is left as built: a run on the second routed database split 84
+# clock nets for slew, and 64 router passes did not clear the shorts between
+# them and the SRAMs.
 set_thread_count 1
 repair_design
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
@@ -79,12 +90,9 @@ set_dont_use $flow_dont_use
 repair_timing -setup -repair_tns 100
 set_thread_count $::env(NUM_THREADS)
 
-# Long wires. On the third routed database the extracted wires left 68 pins
-# on 14 nets over the slew limit at ss, each net 500 to 1,260 um across and
-# driven by a buf_8 to buf_16 that the global-route repair had put in;
-# repair_design, which has no estimate of new wires here (EST-0027), only
-# resized one driver. Each such signal net now gets a buf_8 halfway between
-# its driver and the centre of its slow loads, which it then drives.
+# Long wires. repair_design has no estimate for new wires here (EST-0027)
+# and only resizes, so each signal net with loads over the slew limit at ss
+# gets a buf_8 halfway between its driver and the centre of its slow loads.
 proc slow_load_pins {corner} {
   set report_file [file join $::out_dir slew_$corner.rpt]
   report_check_types -max_slew -violators -corner $corner > $report_file
@@ -101,9 +109,8 @@ proc slow_load_pins {corner} {
   close $f
   return [lsort -unique $pins]
 }
-# A pin by its reported name. A pattern takes brackets as a set, so the
-# instance part is tried with its brackets escaped, and the pin part, which
-# may be a bus bit, both as it is and escaped.
+# A pattern takes brackets as a set, so the instance part is tried with its
+# brackets escaped, and the pin part, which may be a bus bit, both ways.
 proc find_pin {name} {
   set cut [string last / $name]
   set inst_part [string range $name 0 [expr {$cut - 1}]]
@@ -163,9 +170,8 @@ dict for {net_name pin_names} $slow_nets {
 }
 puts "eco: $count long signal nets buffered for slew"
 
-# Drivers over their capacitance limit, such as an SRAM data output that
-# sign-off found at 27.66 fF against 27.56 on the third routed database, get
-# a buf_4 beside the pin, which then drives every load of the net.
+# Drivers over their capacitance limit get a buf_4 beside the pin, which
+# then drives every load of the net.
 set report_file [file join $out_dir capacitance_ss_100C_1v60.rpt]
 report_check_types -max_capacitance -violators -corner ss_100C_1v60 > $report_file
 set f [open $report_file]
@@ -204,27 +210,46 @@ foreach pin_name [lsort -unique $heavy] {
 }
 puts "eco: $count drivers buffered for capacitance"
 
-# Repair hold again: the buffered nets are faster, and on one run they left
-# a hold path 0.005 ns short at ff after the repair above.
+# Repair hold again, since the buffered nets are faster. On one run they
+# left a hold path 0.005 ns short at ff after the first repair.
 set_thread_count 1
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
 repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
 set_dont_use $flow_dont_use
 set_thread_count $::env(NUM_THREADS)
 
-# Legalise new, resized and moved cells only, with every other cell locked.
+# count the changes
+set added 0
+set resized 0
+set moved 0
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && ![[$inst getMaster] isBlock] && [$inst getPlacementStatus] ne "FIRM"} {
-    lassign [dict get $before [$inst getName]] x y master
-    if {$master eq [[$inst getMaster] getName] && [list {*}[$inst getLocation]] eq [list $x $y]} {
-      $inst setPlacementStatus LOCKED
-    }
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $before $name] x y master
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[list {*}[$inst getLocation]] ne [list $x $y]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+puts "eco: after the repair $added cells added, $resized resized, $moved moved, $removed removed"
+
+# Legalise with only the new and resized cells free.
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
   }
 }
 set_flow_padding
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
     $inst setPlacementStatus PLACED
   }
 }
@@ -249,9 +274,7 @@ foreach inst [$block getInsts] {
   }
 }
 # A net whose pins changed keeps wires to pins it no longer has, even where
-# no cell on it moved: a buffer put into it or taken out of it, or a clock
-# net split. The first run without this stopped in detailed routing with
-# DRT-1010 (non-orthogonal wires) on such nets.
+# no cell on it moved (a buffer put into it or taken out of it).
 foreach net [$block getNets] {
   if {[$net isSpecial] || [dict exists $touched [$net getName]]} {
     continue
@@ -267,7 +290,33 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: $changed cells added, resized or moved, [dict size $touched] nets to route again"
+puts "eco: $changed cells added, resized or moved after legalisation, [dict size $touched] nets to route again"
+
+# Route the touched nets globally in the session that changed them, since
+# the incremental global route follows only the changes made while it is
+# open.
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# Stop on a net without wires that has no guide, which the detailed router
+# would leave open without counting a violation.
+set unguided {}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "eco: [llength $unguided] of $unrouted nets without wires have no guide, for example [lrange $unguided 0 4]"
+}
+puts "eco: each of the $unrouted nets without wires has a guide"
 
 global_connect
 write_db $out_dir/edit.odb

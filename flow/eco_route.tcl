@@ -1,15 +1,4 @@
-# Routing of the timing ECO of wme, from the database that eco.tcl edited.
-#
-# The router can stop on nets that the edits did not touch. A detailed route
-# of the unedited second routed database, in a session of its own, stopped
-# with DRT-1231 (a pin without an access point) on a register's RESET_B pin,
-# and this stage's routing stopped so on two more such pins, each on a reset
-# net that kept its wires. The wires of every reset net are therefore taken
-# off ahead of routing. Any other net that the router names (DRT-1231, or
-# DRT-1010 for a non-orthogonal wire) is written to stale_nets.txt and the
-# stage ends with status 3; the next attempt starts again from the edited
-# database, takes the wires off every net in that list as well, and routes
-# again. A failure that names no new net stops the stage for good.
+# Routing of the timing ECO of wme
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -33,6 +22,18 @@ proc report_slack {label} {
   }
 }
 
+# Count the router's markers in its report, and stop on any.
+proc check_drc {report_file} {
+  set f [open $report_file]
+  set markers [regexp -all -line {^\s*violation type:} [read $f]]
+  close $f
+  if {$markers > 0} {
+    error "eco: $markers violations left by the detailed router, listed in $report_file"
+  }
+  puts "eco: no violation left by the detailed router"
+}
+
+# nets on which the router stopped in earlier attempts
 set stale {}
 if {[file exists $stale_file]} {
   set f [open $stale_file]
@@ -40,10 +41,10 @@ if {[file exists $stale_file]} {
   close $f
 }
 
-# Take the wires off every asynchronous reset net as well. Each DRT-1231 seen
-# so far was on the RESET_B pin of a register (an sdfrtp_1, whose RESET_B is a
-# met1 pin) on a reset net that kept its wires, and did not recur once that
-# net's wires were taken off; each such stop costs a whole attempt.
+# Take the wires off every asynchronous reset net too. Each DRT-1231 (a pin
+# without an access point) seen so far was on a RESET_B pin of an sdfrtp_1,
+# a met1 pin, on a reset net that kept its wires. The nets keep their
+# global-route guides.
 foreach inst [$block getInsts] {
   foreach pin_name {RESET_B SET_B} {
     set iterm [$inst findITerm $pin_name]
@@ -53,8 +54,6 @@ foreach inst [$block getInsts] {
   }
 }
 set stale [lsort -unique $stale]
-
-global_route -start_incremental
 set taken 0
 foreach name $stale {
   set net [$block findNet $name]
@@ -68,32 +67,11 @@ foreach name $stale {
 }
 puts "eco: wires taken off $taken of [llength $stale] reset nets and nets on which the router stopped before"
 
-# The global router's incremental mode reroutes the nets that change while
-# it runs, and the nets that eco.tcl edited changed in another session. Each
-# net without wires, and with two pins or more, is therefore marked as
-# changed by taking its first pin off and putting it back. (A check of four
-# clock nets of the second routed database's ECO found their guides clear of
-# the SRAMs with and without the marks, so the marks are a precaution, not
-# the proven cure of any failure.)
-set marked 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
-  }
-  set iterms [$net getITerms]
-  if {[llength $iterms] + [llength [$net getBTerms]] < 2 || [llength $iterms] == 0} {
-    continue
-  }
-  set iterm [lindex $iterms 0]
-  $iterm disconnect
-  $iterm connect $net
-  incr marked
-}
-puts "eco: $marked nets without wires marked for global routing"
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-
+# Route in detail. When the router stops on a net that the edits did not
+# touch (DRT-1231, or DRT-1010 for a non-orthogonal wire), the net goes into
+# stale_nets.txt and the stage ends with status 3, so that make starts a new
+# attempt from the edited database.
 if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
-  # Read the nets that the router named from this attempt's log.
   set named [dict create]
   set f [open $log_file]
   foreach line [split [read $f] "\n"] {
@@ -120,17 +98,33 @@ if {[catch {detailed_route -output_drc $out_dir/drc.rpt -verbose 1} message]} {
   exit 3
 }
 puts "eco: detailed route done"
+set drc_file $out_dir/drc.rpt
 
-# Protect the nets that still break the antenna rule on the final wires, and
-# route their changes.
-# The diodes move neighbouring cells, whose nets lose their wires. Inside an
-# incremental global route they get guides again; without it, a run left 88
-# such nets unrouted and the router reported no violation.
-global_route -start_incremental
-repair_antennas -iterations 1 -ratio_margin 10
-global_connect
-global_route -end_incremental -congestion_report_file $out_dir/congestion_antenna.rpt
-detailed_route -output_drc $out_dir/drc_antenna.rpt -verbose 1
+# Put diodes on the new wires and route them, up to three rounds. Every
+# other cell is locked, so that the diodes' legalisation moves no neighbour
+# and leaves no net without wires or guide.
+set_flow_padding
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -iterations 1 -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_route -output_drc $out_dir/drc_antenna$round.rpt -verbose 1
+  set drc_file $out_dir/drc_antenna$round.rpt
+  puts "eco: antenna round $round routed"
+}
+check_drc $drc_file
 
 # Stop on any net that is still without wires.
 set open_nets {}
@@ -146,9 +140,18 @@ if {[llength $open_nets] > 0} {
   error "eco: [llength $open_nets] nets without wires after routing, for example [lrange $open_nets 0 4]"
 }
 puts "eco: every net with two pins or more has wires"
-check_antennas -report_file $out_dir/antenna.rpt
-set_flow_padding 0
+
+# antenna check on the final wires
+set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
+if {$antenna_nets != 0} {
+  error "eco: $antenna_nets nets break the antenna rule, listed in $out_dir/antenna.rpt"
+}
+puts "eco: antenna check clean"
+
+# Fill the rows. A diode can stand inside a tie cell's padding, so the final
+# check is for legality alone, as in the route stage.
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set_flow_padding 0
 check_placement -verbose
 global_connect
 
