@@ -43,6 +43,7 @@ class LaneBuilder:
         self.pps = {}
         self.expect = []
         self.counts = {}
+        self.late = {}
         self.segment_number = rng.randrange(0, 50000)
         self.pts = rng.randrange(1 << 32)
 
@@ -190,6 +191,27 @@ class LaneBuilder:
         if send_run:
             self.expect.append(entry)
         return entry
+
+
+# The model has no decoder FIFO and no decoder timing. A case that times its stimulus on the RTL
+# names the segments whose selected half has no results when byte 0 of the second SPLICE packet
+# reaches the selector, and the specification fixes their outcome. No slice is inserted, the
+# segment counts as dropped and late, and the half's valid bit in STATUS reads 0. The half is
+# never judged, so it is not counted as invalid. When a full FIFO cut it, one FIFO overflow counts.
+class TimedLane(wm.Lane):
+    def __init__(self, registers, marks, revision, late):
+        super().__init__(registers, marks, revision)
+        self.late = late
+
+    def select(self, begin, fields, index):
+        segment = (fields[0] << 8) | fields[1]
+        if segment in self.late:
+            chosen = wm.VARIANT_B if self.mark_bit(segment, index) else wm.VARIANT_A
+            self.halves[chosen].results = None
+            self.counts["late"] += 1
+            if self.late[segment]:
+                self.counts["overflows"] += 1
+        super().select(begin, fields, index)
 
 
 def build_stream(builder):
@@ -863,6 +885,103 @@ def case_deadline(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def dense_sps(b, sps_id, length=None):
+    """MAIN packet with a 4:4:4 SPS of dense scaling lists, cut to length bytes if given. The decoder
+    takes up to 96 bytes of it, most at four cycles a byte, and then ignores it."""
+    densest = st.random_sps(b.rng, sps_id, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
+    rbsp = st.write_sps(densest)
+    b.main_source.start_pes([st.nal_unit(rbsp[:length] if length else rbsp)], filler=False)
+    b.main(1)
+
+
+def case_late(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=1)
+        b.parameter_sets([("pps", heavy_pps(b, 5))])
+        b.main(1)
+
+        # An ignored SPS ahead of A and a shorter one ahead of B, the selected half, hold the
+        # decoder, so that B's results reach the selector 55 to 67 cycles after byte 0 of the
+        # second SPLICE packet does. The FIFO holds at most 100 entries. Both figures were
+        # measured on the RTL of lanes 0 to 2.
+        segment = b.next_segment(1)
+        address = rng.randrange(0, 5000)
+        slice_a = heavy_slice(b, 5, 20)
+        slice_b = heavy_slice(b, 5, 24)
+        dense_sps(b, 7)
+        packets_a = b.variant("A", slice_a)
+        b.packets += packets_a
+        dense_sps(b, 8, 60)
+        packets_b = b.variant("B", slice_b)
+        b.packets += packets_b
+        needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+        b.packets += b.run_packets(segment, address, packets_a[-1].data[3] & 15, packets_b[-1].data[3] & 15,
+                                   needs + 1)
+        b.expect.append({"segment": segment, "address": address, "chosen": "B", "used": None, "slice": None,
+                         "run": True, "slots": needs})
+        b.late[segment] = False
+        b.main(2)
+        b.counts = {"ignored": 2, "late": 1}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def header_slice(b, pps_id, nal_length, first_mb, slice_type):
+    """Slice with a fixed first_mb_in_slice and slice_type whose NAL unit is nal_length bytes."""
+    for _ in range(200):
+        base = sized_slice(b, pps_id, nal_length, kind=st.I_SLICE, first_mb=first_mb)
+        base.fields["slice_type"] = slice_type
+        candidate = st.Slice(base.sps, base.pps, base.fields, base.first_mb, base.data)
+        if len(candidate.nal()) == nal_length:
+            return candidate
+    raise RuntimeError("no header slice")
+
+
+def case_overflow(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=1)
+        b.parameter_sets([("pps", heavy_pps(b, 5)), ("pps", b.new_pps(100, 0))])
+        b.main(1)
+        segment = b.next_segment(0)
+        address = rng.randrange(0, 5000)
+        slice_b = heavy_slice(b, 5, 24)
+        packets_b = b.variant("B", slice_b)
+        b.packets += packets_b
+
+        # An SPS, a short second SPS and three PPS fill the FIFO as A, the selected half, arrives.
+        # A's bytes enter only up to just past its pic_parameter_set_id, and the decoder meets the
+        # cut while it fetches the PPS and SPS that A names. It gives A's results when the fetch
+        # ends, 3 to 8 cycles after byte 0 of the second SPLICE packet reaches the selector, and
+        # would give them 1 to 4 cycles before that byte if it did not wait for the fetch. The
+        # second SPS's length and the last PPS's size were found on the RTL of lanes 0 to 2. A
+        # byte of the SPS moves the results by about four cycles and one of the PPS by about one,
+        # and both move the cut.
+        second_sps, last_pps = ((30, 1), (31, 1), (30, 2), (30, 1), (30, 1))[lane]
+        dense_sps(b, 7)
+        nals = [st.nal_unit(st.write_sps(st.random_sps(rng, 8, profile=244, explicit_lists=True, dense=True,
+                                                        chroma_format_idc=3))[:second_sps])]
+        nals += [st.nal_unit(long_pps(b.new_pps(60 + k, 0), pad)) for k, pad in enumerate((28, 28, last_pps))]
+        b.main_source.start_pes(nals, filler=False)
+        b.main(1)
+        slice_a = header_slice(b, 100, st.PAYLOAD_SIZE - 18, 65000, 7)
+        packets_a = b.variant("A", slice_a)
+        b.packets += packets_a
+        needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+        b.packets += b.run_packets(segment, address, packets_a[-1].data[3] & 15, packets_b[-1].data[3] & 15,
+                                   needs + 1)
+        b.expect.append({"segment": segment, "address": address, "chosen": "A", "used": None, "slice": None,
+                         "run": True, "slots": needs})
+        b.late[segment] = True
+        b.main(2)
+        b.counts = {"ignored": 2, "late": 1, "overflows": 1}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 def delimiter_variant(b, klass, slice_, trailed):
     """Variant PES whose slice NAL unit is followed by an access unit delimiter, or that holds
     the delimiter alone."""
@@ -934,6 +1053,8 @@ CASES = [
     ("corners", case_corners),
     ("backlog", case_backlog),
     ("deadline", case_deadline),
+    ("late", case_late),
+    ("overflow", case_overflow),
     ("spans", case_spans),
     ("trailer", case_trailer),
 ]
@@ -956,6 +1077,10 @@ def build_case(name, revision=0):
     cfg += extra
     streams = [build_stream(b) for b in lanes]
     chip = wm.Chip(LANES, cfg, [(at, mark_words(value)) for at, value in marks], revision)
+    for builder in lanes:
+        if builder.late:
+            chip.lanes[builder.lane] = TimedLane(chip.lane_registers[builder.lane], chip.marks, revision,
+                                                 builder.late)
     outputs = chip.run(streams)
     return {"name": name, "lanes": lanes, "cfg": cfg, "marks": marks, "streams": streams,
             "outputs": outputs, "chip": chip, "registers": chip.registers()}

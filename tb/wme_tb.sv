@@ -1469,6 +1469,22 @@ module wme_tb;
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("deadline", 1'b0, 0);
+        // The selected half's results reach the selector after byte 0 of the second SPLICE packet,
+        // so no slice is inserted and the segment counts as dropped and late.
+        main_reset_assert();
+        wait_cycles(12);
+        main_reset_release();
+        wait_main_active(20);
+        repeat (10) @(negedge ring_clk);
+        play_case("late", 1'b0, 0);
+        // A full FIFO cuts the selected slice while the decoder fetches its PPS and SPS. Its results
+        // wait for the fetch and reach the selector just after byte 0 of the second SPLICE packet.
+        main_reset_assert();
+        wait_cycles(12);
+        main_reset_release();
+        wait_main_active(20);
+        repeat (10) @(negedge ring_clk);
+        play_case("overflow", 1'b0, 0);
       end
       "params": begin
         play_case("params", 1'b1, 0);

@@ -79,16 +79,20 @@ flow changes were taken back out.
   two bytes at its end reaches the selector after that point and would be
   stored in place of the next variant. This follows from the RTL and has not
   been simulated.
-- Surviving mutants without a killing test: 26 (a slice cut by a full FIFO
-  while its PPS fetch is still running) and 29 (results arriving after byte 0
-  of the second SPLICE packet). The reference model has no FIFO or decoder
-  timing, so neither can be written as a generated case. Mutant 98
-  (nal_parser busy held at 1) only keeps lane 1's clock gate open, which no
-  port or register shows, and only the idle power measurement would see it.
-  Judged unobservable at the ports by reasoning, not by proof: 23 (SRAM chip
-  select held active), 92 (rewriter last_byte before slice_ready), 96 (ring
-  node position after byte 5), 103 (segment counter saturation, 65,536
-  segments) and 110 (the settle counter's hold arm).
+- Six mutants survive. Mutant 98 (nal_parser busy held at 1) only keeps
+  lane 1's clock gate open, which no port or register shows, and only the
+  idle power measurement would see it. Judged unobservable at the ports by
+  reasoning, not by proof: 23 (SRAM chip select held active), 92 (rewriter
+  last_byte before slice_ready), 96 (ring node position after byte 5), 103
+  (segment counter saturation, 65,536 segments) and 110 (the settle
+  counter's hold arm). Mutants 26 (a slice cut by a full FIFO while its PPS
+  fetch is still running) and 29 (results arriving after byte 0 of the
+  second SPLICE packet) are killed by the splice test's overflow and late
+  cases. The reference model has no FIFO or decoder timing, so those cases
+  were timed on the RTL, and the generator gives the outcome that the
+  specification fixes (Selection, FIFO bound). The overflow case has two to
+  four cycles of margin in lane 0, so a change in the decoder's timing needs
+  it measured again.
 - The ECO stage's runs depend on the router. One variant routed clean but
   left 88 short nets without wires, and every other variant ended with
   shorts or did not converge (runs/eco-attempts.rst).
