@@ -57,9 +57,14 @@ set hold_slack  [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -
 # the slew limit on 143 nets, most of them single long wires that this
 # repair had buffered (wire* and load_slew* buffers), and hold 0.050 ns short;
 # the margins are now 40% and 0.1 ns.
+# The 700 um wire limit of the placement repair is not given here. Inside
+# the incremental global route each net that it buffers is routed again at
+# once, and on the fifth build the repair with the limit had not ended its
+# first pass after an hour, against about 25 minutes without it on the
+# fourth build.
 set_thread_count 1
 global_route -start_incremental
-repair_design -max_wire_length 700 -slew_margin 40 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 20
 if {$hold_slack < 0.1} {
   unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
   repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
