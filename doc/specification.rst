@@ -320,7 +320,9 @@ the rewriter has the length by then. Otherwise no slice is inserted and every
 SPLICE packet of the run is dropped, and the segment, already counted as
 spliced at its selection, is also counted as late. When the results are still
 missing as that byte reaches the selector, the segment is dropped and counted
-as dropped and late. A first SPLICE packet with fewer than five payload bytes
+as dropped and late. The selected half then reads as not valid in STATUS but is
+not counted as an invalid variant, even when a full FIFO had cut it. A first
+SPLICE packet with fewer than five payload bytes
 is dropped and starts no run.
 
 In the base revision the segment is spliced when the selected half is valid,
