@@ -11,6 +11,7 @@ import sys
 TARGET_UTILIZATION = 0.45
 UTILIZATION_TOLERANCE = 0.01
 TARGET_ASPECT = 1.5
+FROZEN_DIE = (2676.48, 1784.32)
 ASPECT_TOLERANCE = 0.01
 MACRO_SPACING_UM = 60.0
 SIGNAL_LAYERS = ("met1", "met2", "met3", "met4")
@@ -72,13 +73,13 @@ def split_bit(name):
 
 # flow settings
 
-def read_settings(makefile, settings):
+def read_settings(floorplan, settings):
     values = {}
-    if os.path.exists(makefile):
-        for line in open(makefile):
-            match = re.match(r"^(UTILIZATION|ASPECT)\s*\??=\s*(\S+)", line)
+    if os.path.exists(floorplan):
+        for line in open(floorplan):
+            match = re.match(r"^set\s+(die_width|die_height)\s+(\S+)", line)
             if match:
-                values[match.group(1)] = match.group(2)
+                values[match.group(1)] = float(match.group(2))
     layers = None
     if os.path.exists(settings):
         for line in open(settings):
@@ -88,14 +89,13 @@ def read_settings(makefile, settings):
     return values, layers
 
 
-def check_settings(makefile, settings):
-    values, layers = read_settings(makefile, settings)
-    utilization = values.get("UTILIZATION")
-    passed = utilization is not None and abs(float(utilization) - TARGET_UTILIZATION) < 1e-6
-    report("settings/utilization", passed, f"UTILIZATION in {makefile} is {utilization}, target {TARGET_UTILIZATION}")
-    aspect = values.get("ASPECT")
-    passed = aspect is not None and abs(float(aspect) - TARGET_ASPECT) < 1e-6
-    report("settings/aspect", passed, f"ASPECT in {makefile} is {aspect}, target {TARGET_ASPECT} (3:2)")
+def check_settings(floorplan, settings):
+    values, layers = read_settings(floorplan, settings)
+    width = values.get("die_width")
+    height = values.get("die_height")
+    passed = width == FROZEN_DIE[0] and height == FROZEN_DIE[1]
+    report("settings/outline", passed,
+           f"{floorplan} sets the die to {width} x {height} um, frozen at {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um")
     expected = "met1-met4"
     passed = layers == (expected, expected)
     report("settings/layers", passed, f"set_routing_layers in {settings} gives signal and clock {layers}, target {expected}")
@@ -553,7 +553,7 @@ def inner(arguments):
             continue
         print(f"reading {path}", flush=True)
         runner(path)
-    check_settings(arguments["makefile"], arguments["settings"])
+    check_settings(arguments["floorplan_script"], arguments["settings"])
     print(f"{len(failures)} checks failed" if failures else "every check passed", flush=True)
     return FAILED if failures else 0
 
@@ -566,7 +566,7 @@ def main():
     parser.add_argument("--scan", default="build/scan/wme.odb")
     parser.add_argument("--place", default="build/place/wme.odb")
     parser.add_argument("--stitch", default="build/stitch/wme.odb", help="database with stitched chains")
-    parser.add_argument("--makefile", default="Makefile")
+    parser.add_argument("--floorplan-script", default="flow/floorplan.tcl")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--config", default="signoff/wme.toml")
     parser.add_argument("--pending", default="signoff/pending")
