@@ -90,23 +90,10 @@ global_connect
 estimate_parasitics -global_routing
 report_slack antenna
 
-# Repair hold again on the rerouted nets. On the fourth build hold on the
-# global routes fell from +0.089 ns after the repair above to -0.090 ns at
-# ff after the diodes, and sign-off read -0.128 ns.
-set hold_slack [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -min -corner $corner}]]
-if {$hold_slack < 0.1} {
-  set_thread_count 1
-  global_route -start_incremental
-  unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-  repair_timing -hold -hold_margin 0.1 -max_buffer_percent 5
-  set_dont_use $flow_dont_use
-  detailed_placement
-  global_route -end_incremental -congestion_report_file $route_dir/congestion_hold.rpt
-  set_thread_count $::env(NUM_THREADS)
-  global_connect
-  estimate_parasitics -global_routing
-  report_slack hold
-}
+# Hold is not repaired again after the diodes. A second incremental hold
+# repair at this point stopped the fifth build with EST-0104 (inconsistent
+# parasitics state); hold after the diodes read +0.067 ns at ff there, and
+# the ECO stage repairs hold on the extracted wires.
 
 # Stop here when timing is far from met, because detailed routing takes most
 # of the run and changes little.
