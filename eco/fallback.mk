@@ -31,3 +31,73 @@ $(FALLBACK_DIR)/design.json: $(FALLBACK_PATCH) $(FALLBACK_BASE) design.json eco/
 fallback-cases: $(FALLBACK_DIR)/design.json
 	$(PYTHON) $(FALLBACK_SRC)/model/gen_cases.py --revision 1 --out tests/cases/fallback
 	$(PYTHON) $(FALLBACK_SRC)/model/check_model.py --revision 1 --cases tests/cases/fallback
+
+# Synthesis of the patched RTL with the base flow's script and settings
+FALLBACK_SYNTH := $(FALLBACK_DIR)/synth
+FALLBACK_RTL   := $(addprefix $(FALLBACK_SRC)/,$(RTL_FILES))
+
+.PHONY: fallback-synth
+fallback-synth: $(FALLBACK_SYNTH)/wme.v
+
+$(FALLBACK_SYNTH)/inputs.sha: $(FALLBACK_DIR)/design.json FORCE
+	@$(STAMP) $@ $(foreach f,flow/synth.tcl $(FALLBACK_RTL) $(LIB_SLOW) $(SRAM_LIBS),--file $(f)) \
+	  --set LANES=$(LANES) --set ABC_DELAY_PS=$(ABC_DELAY_PS) --set "TOOLS=$(TOOLS)"
+
+$(FALLBACK_SYNTH)/wme.v: $(FALLBACK_SYNTH)/inputs.sha
+	mkdir -p $(FALLBACK_SYNTH)
+	SYNTH_DIR=$(FALLBACK_SYNTH) RTL_FILES="$(FALLBACK_RTL)" yosys -c flow/synth.tcl 2>&1 \
+	  | tee $(FALLBACK_SYNTH)/synth.log | $(PROGRESS)
+
+# ECO on the base's routed database. fallback_eco.tcl runs eco/cones.py,
+# which finds the registers whose fan-in changed and writes the edits, and
+# then applies them and routes the touched nets globally. fallback_route.tcl
+# routes in detail, and ends with status 3 when the router stopped on nets
+# that it lists for the next attempt.
+FALLBACK_START      ?= $(RELEASE_DIR)/wme.odb
+FALLBACK_BASE_SYNTH ?= $(SYNTH_DIR)/wme.v
+FALLBACK_ECO        := $(FALLBACK_DIR)/eco
+FALLBACK_RELEASE    := $(FALLBACK_DIR)/release
+FALLBACK_ATTEMPTS   ?= 5
+FALLBACK_PROGRESS   := { grep --line-buffered -E '^(fallback|cones|stream|eco count):|ERROR|Error' || true; }
+FALLBACK_LEFS       := $(foreach f,$(CELL_LEF) $(SRAM_LEFS),--lef $(f))
+export PYTHON FALLBACK_START FALLBACK_BASE_SYNTH FALLBACK_SYNTH
+export FALLBACK_ECO_DIR := $(FALLBACK_ECO)
+export FALLBACK_RELEASE_DIR := $(FALLBACK_RELEASE)
+
+.PHONY: fallback
+fallback: $(FALLBACK_RELEASE)/frozen_except.toml
+
+$(FALLBACK_ECO)/inputs.sha: $(FALLBACK_SYNTH)/wme.v FORCE
+	@$(STAMP) $@ $(foreach f,flow/fallback_eco.tcl flow/fallback_route.tcl flow/settings.tcl eco/cones.py \
+	  $(FALLBACK_START) $(FALLBACK_BASE_SYNTH) $(FALLBACK_SYNTH)/wme.v $(SDC_FILES),--file $(f)) --set "TOOLS=$(TOOLS)"
+
+$(FALLBACK_ECO)/edit.odb: $(FALLBACK_ECO)/inputs.sha
+	mkdir -p $(FALLBACK_ECO)
+	rm -f $(FALLBACK_ECO)/stale_nets.txt $(FALLBACK_ECO)/route*.log
+	$(OPENROAD) flow/fallback_eco.tcl 2>&1 | tee $(FALLBACK_ECO)/eco.log | $(FALLBACK_PROGRESS)
+
+$(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_ECO)/edit.odb
+	mkdir -p $(FALLBACK_RELEASE)
+	for attempt in $$(seq 1 $(FALLBACK_ATTEMPTS)); do \
+	  log=$(FALLBACK_ECO)/route$$attempt.log; \
+	  FALLBACK_ROUTE_LOG=$$log $(OPENROAD) flow/fallback_route.tcl 2>&1 | tee $$log | $(FALLBACK_PROGRESS); status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "fallback: the router still stopped after $(FALLBACK_ATTEMPTS) attempts"; exit 1
+
+$(FALLBACK_RELEASE)/wme.gds: $(FALLBACK_RELEASE)/wme.odb
+	$(PYTHON_EXE) flow/stream.py --def $(FALLBACK_RELEASE)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) \
+	  2>&1 | tee $(FALLBACK_RELEASE)/stream.log | $(FALLBACK_PROGRESS)
+	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(FALLBACK_RELEASE)/wme.png
+
+# Compare the released netlist with the patched one, count the changed
+# instances against the base and write them as the [frozen] except list.
+$(FALLBACK_RELEASE)/frozen_except.toml: $(FALLBACK_RELEASE)/wme.gds
+	$(PYTHON) eco/cones.py --base $(FALLBACK_BASE_SYNTH) --patched $(FALLBACK_SYNTH)/wme.v --start none \
+	  --liberty $(LIB_SLOW) $(FALLBACK_LEFS) --work $(FALLBACK_RELEASE)/check --check $(FALLBACK_RELEASE)/wme.v \
+	  2>&1 | tee $(FALLBACK_RELEASE)/check.log
+	$(PYTHON) scripts/eco_count.py --base $(FALLBACK_START) --eco $(FALLBACK_RELEASE)/wme.odb --except $@.new \
+	  2>&1 | tee $(FALLBACK_RELEASE)/eco_count.log
+	mv $@.new $@

@@ -1,0 +1,214 @@
+# Fallback ECO edits of wme
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir $::env(FALLBACK_ECO_DIR)
+read_db $::env(FALLBACK_START)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# take the fillers out
+remove_fillers
+
+# write the cells and ports for eco/cones.py
+set dump [open $out_dir/start.txt w]
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] isSpecial]} {
+    continue
+  }
+  puts $dump "port [$bterm getName] [$bterm getIoType] [[$bterm getNet] getName]"
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_WELLTAP"} {
+    continue
+  }
+  set line [list cell [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getPlacementStatus]]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend line [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  puts $dump [join $line " "]
+}
+close $dump
+puts "fallback: wrote the start database's cells to $out_dir/start.txt"
+
+# find the changed cones and prove the edits
+set lefs {}
+foreach lef [list $::env(CELL_LEF) {*}$::env(SRAM_LEFS)] {
+  lappend lefs --lef $lef
+}
+exec $::env(PYTHON) eco/cones.py --base $::env(FALLBACK_BASE_SYNTH) --patched $::env(FALLBACK_SYNTH)/wme.v \
+  --start $out_dir/start.txt --liberty $::env(LIB_SLOW) {*}$lefs --work $out_dir --edits $out_dir/edits.txt \
+  >@ stdout 2>@ stderr
+
+# note every cell's place and master, and every net's pins
+proc net_pins {net} {
+  return [lsort [lmap iterm [$net getITerms] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set pins_before [$net getName] [net_pins $net]
+  }
+}
+
+# Take out the swept cells and free the rewired pins ahead of the
+# incremental global route. A run that destroyed them inside it stopped
+# with a segmentation fault in the global router's end_incremental. Those
+# nets keep their guides, which cover the pins that they keep.
+set edits [open $out_dir/edits.txt]
+set lines [split [string trim [read $edits]] "\n"]
+close $edits
+set removed 0
+foreach line $lines {
+  lassign [split $line " "] kind name pin
+  if {$kind eq "remove"} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "fallback: no cell $name to remove"
+    }
+    odb::dbInst_destroy $inst
+    incr removed
+  } elseif {$kind eq "connect"} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+      [$inst findITerm $pin] disconnect
+    }
+  }
+}
+set empty 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    incr empty
+  }
+}
+puts "fallback: $removed cells removed, and $empty nets left without pins"
+
+# Lock every placed cell before the edits, so that legalisation moves only
+# the new cells.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+puts "fallback: [llength $locked] placed cells locked"
+
+set_flow_padding
+global_route -start_incremental
+
+# add the new cells and nets, and connect them
+set db [ord::get_db]
+set counts [dict create net 0 cell 0 connect 0]
+foreach line $lines {
+  set words [split $line " "]
+  switch [lindex $words 0] {
+    net {
+      odb::dbNet_create $block [lindex $words 1]
+      dict incr counts net
+    }
+    cell {
+      lassign $words - name master_name x y
+      set master [$db findMaster $master_name]
+      if {$master eq "NULL"} {
+        error "fallback: no master $master_name"
+      }
+      set inst [odb::dbInst_create $block $master $name]
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      dict incr counts cell
+    }
+    connect {
+      lassign $words - name pin net_name
+      set inst [$block findInst $name]
+      set net [$block findNet $net_name]
+      if {$inst eq "NULL" || $net eq "NULL"} {
+        error "fallback: cannot connect $name/$pin to $net_name"
+      }
+      [$inst findITerm $pin] connect $net
+      dict incr counts connect
+    }
+    remove {
+      # taken out above
+    }
+    default {
+      error "fallback: unknown edit $line"
+    }
+  }
+}
+puts "fallback: [dict get $counts net] nets and [dict get $counts cell] cells added, [dict get $counts connect] pins connected"
+
+# legalise the new cells, with every other cell locked
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# count the cells that moved, which must be the new ones only
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [list {*}[$inst getLocation]] ne [lrange [dict get $before $name] 0 1]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "fallback: legalisation moved $moved cells of the start database"
+}
+
+# Take the wires off every net whose pins changed or that is new.
+set touched 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr touched
+}
+puts "fallback: $touched nets to route"
+
+global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+
+# Stop on a net without wires that has no guide, which the detailed router
+# would leave open without counting a violation.
+set unguided {}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "fallback: [llength $unguided] of $unrouted nets without wires have no guide, for example [lrange $unguided 0 4]"
+}
+puts "fallback: each of the $unrouted nets without wires has a guide"
+
+global_connect
+write_db $out_dir/edit.odb
+write_verilog $out_dir/edit.v

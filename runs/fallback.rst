@@ -1,0 +1,142 @@
+Fallback ECO
+============
+
+The fallback revision is built as an ECO on the base's routed database
+(``make fallback``, rules in eco/fallback.mk). Its stages are the patched
+synthesis, eco/cones.py and flow/fallback_eco.tcl for the edits,
+flow/fallback_route.tcl for the routing, and the count and check of the
+release. This record covers their first runs. None of them ran on the fifth
+build's routed database, which did not exist yet, so no fallback database is
+released.
+
+Runs
+----
+
+==========  ====================================  ==========================  ==================================
+Run         Base                                  Stages                      Result
+==========  ====================================  ==========================  ==================================
+synth       fifth build's RTL, patched            synthesis                   60,345 cells (base 60,196)
+dry         fifth build's clock tree database     cones.py alone              proved, 1,015 cells added, 990 swept
+rehearsal   fourth build's routed database, with  synthesis, edits, routing   see below
+            the fourth build's RTL patched
+==========  ====================================  ==========================  ==================================
+
+The rehearsal used the fourth build because its routed database and
+synthesized netlist come from one RTL (commit 34527c9), which the patch
+applies to. It ran with the environment of make by hand, since make would
+have copied the current RTL.
+
+Finding the changed registers
+-----------------------------
+
+The patched and base netlists differ in structure almost everywhere, because
+ABC maps the flat design as a whole. A comparison of cone shapes found
+10,023 of about 29,000 endpoints different. eco/cones.py therefore compares
+functions. It gives every register output and input port the same random
+values in both netlists, with the bias varied from block to block, and
+compares every register, clock gate and SRAM input and every output port.
+
+On the fifth build's netlists 288 endpoints differ on 282 registers and
+macros. Three registers are new (``ev_fallback_reg`` in each selector), none
+is gone, and 15 flops that synthesis left unnamed are paired by master and
+clock. Most changes are in the selectors: ``status`` (66 endpoints),
+``rw_address`` (38), ``rw_rbsp_len`` (28), ``rw_hdr_end`` (26), ``rw_mb_end``
+(24) and ``rw_ep_total`` (21), then the hub's event registers.
+
+Random patterns alone missed changes. The first edits passed a comparison on
+4,096 fresh patterns, and ABC's ``cec`` then refuted them on ``phase``,
+``invalid_due``, ``rw_address``, ``status``, ``rw_ep_total``, ``rw_half`` and
+each lane's clock-gate enable, one endpoint per run. Biased patterns, 16,384
+of them, now find most of these at once, and the stage ends only when ABC
+proves every endpoint of the edited netlist equal to the patched netlist.
+A refuted endpoint brings in its whole name family (all lanes and bits). As
+a check of the check, ABC proves the fourth build's routed netlist equal to
+its base synthesis at all 29,001 endpoints, and finds the patched netlist
+different from it.
+
+The cone copy
+-------------
+
+Each changed endpoint gets the patched netlist's cone, with three kinds of
+reuse. Register outputs and ports are taken from the net or one of its buffer
+copies nearest the endpoint. A net whose cone has the same shape as a base
+net is taken from the base cell of that name. A net whose value equals one
+in the endpoint's old cone is taken from there, unless ABC has refuted that
+endpoint family once. A first version that reused any net of equal value,
+and took register outputs from nets of equal value that were no buffers,
+differed at 97 endpoints.
+
+==================================  =========  ========  =====  ==========
+Version                             Added      Swept     Total  Proved
+==================================  =========  ========  =====  ==========
+shapes and buffer copies only       1,065      1,225     2,290  yes
+with old-cone values (rehearsal)    992        1,175     2,167  yes
+with old-cone values (dry, fifth)   1,015      990       2,005  yes
+==================================  =========  ========  =====  ==========
+
+The first version is over the limit of 2,259 (3% of the fourth build's
+75,301). The totals above leave out the diodes that routing adds, which
+eco_count.py counts.
+
+New flops take the scan twin of their master. Each joins the clock leaf,
+scan enable net and chain of the nearest flop on the same clock, between
+that flop and the next one, which is never a synchronizer stage. The new
+cells start at the mean place of the cells on their nets and are legalised
+with every other cell LOCKED.
+
+Edits and routing on the fourth build
+-------------------------------------
+
+The rehearsal applied an earlier, unproved set of edits (982 cells added,
+901 swept), so its routed result tests the scripts, not the netlist.
+
+The first edit session destroyed the swept cells and empty nets inside the
+incremental global route and stopped with a segmentation fault:
+
+.. code-block:: text
+
+   fallback: 2042 nets to route
+   Signal 11 received
+    2# grt::GlobalRouter::updateDirtyRoutes(bool) in /usr/local/bin/openroad.bin
+    3# grt::GlobalRouter::endIncremental(bool) in /usr/local/bin/openroad.bin
+
+The swept cells now go, and the rewired pins are freed, before
+``global_route -start_incremental``. The second session finished, but
+``-end_incremental`` took about 40 minutes on two threads, and afterwards
+9,100 nets had no wires, against the 2,042 whose pins changed. The global
+router had rerouted other nets, clock nets among them (GRT-0273, NDR
+disabled on ``ring_clk_port`` and ``clknet_1_0_0_g_lane[0]...``). Every one
+of the 9,100 had a guide. Legalisation moved no start cell, and the largest
+move of a new cell was 194 um.
+
+The proved edits of the rehearsal were then applied to the fourth build's
+routed database in a session without global routing, with the edit commands
+of flow/fallback_eco.tcl, and the written netlist was checked the way the
+stage checks its release:
+
+.. code-block:: text
+
+   fallback: 992 nets and 992 cells added, 3944 pins connected
+   cones: check: ABC proves every one of the 29010 endpoints equal
+   cones: PASS applied.v is proved equal to synth/wme.v at every endpoint
+
+The same check fails on the unproved edits (``rw_address[13]_reg`` D differs
+first), and passes on the fourth build's routed netlist against its own
+synthesis.
+
+The detailed route of the rehearsal (flow/fallback_route.tcl, two threads,
+with the wires of 78 more reset nets taken off) was at 10% of its first
+iteration with 0 violations after 17 minutes, and had not finished when this
+record was written.
+
+Not done
+--------
+
+- The stage has not run on the fifth build's routed database, and
+  ``make fallback`` as a whole has not run. No fallback GDS, sign-off run,
+  eco_count.py figure or [frozen] except list exists.
+- The gate-level bench and sign-off's equiv were not run. The proof is ABC's
+  combinational check, register by register, with scan_en held low.
+- Timing of the new cells is not repaired. Their masters are synthesis's.
+- Why the incremental global route rerouted 7,000 untouched nets is not
+  found.
