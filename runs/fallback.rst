@@ -126,13 +126,14 @@ synthesis.
 
 The detailed route of the rehearsal (flow/fallback_route.tcl, two threads,
 with the wires of 78 more reset nets taken off) was at 10% of its first
-iteration with 0 violations after 17 minutes, and had not finished when this
-record was written.
+iteration with 0 violations after 17 minutes. It was stopped there, unfinished,
+to free the machine, so it gives no violation count.
 
 Not done
 --------
 
-- The stage has not run on the fifth build's routed database, and
+- The stage has not run on a routed database of the current RTL (the fifth
+  build's route stage stopped before detailed routing, runs/route-hub.rst), and
   ``make fallback`` as a whole has not run. No fallback GDS, sign-off run,
   eco_count.py figure or [frozen] except list exists.
 - The gate-level bench and sign-off's equiv were not run. The proof is ABC's
