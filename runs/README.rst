@@ -25,6 +25,9 @@ cts-branch      3      cts     +0.961     0.000      +0.050     not run   not ru
 route-branch    3      route   +0.064     0.000      +0.025     0         0        852,300
 cts-sinks       3      cts     +0.961     0.000      +0.050     not run   not run  see record
 route-sinks     3      route   -0.064     -0.075     -0.128     0         0        852,265
+place-hub       3      place   +1.064     0.000      +0.049     0         not run  710,119
+cts-hub         3      cts     +0.700     0.000      +0.050     not run   not run  see record
+route-hub       3      grt     +0.178     0.000      +0.067     0         not run  see record
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
 The route-first, route-centred, route-branch and route-sinks rows give sign-off's figures on the extracted routed
@@ -46,6 +49,8 @@ Records:
 - cts-branch-points.rst: the clock tree built without the obstruction-aware mode
 - route-branch.rst: the third build, from an empty folder to GDS, and sign-off on its route stage's database
 - cts-sinks.rst: the fourth build (rows cts-sinks and route-sinks), with the slow register clock pins buffered at the tree, and sign-off on its route stage's database; its flow changes were taken back out
-- eco-attempts.rst: why the ECO stage's first runs stopped, and its runs on the third build
+- route-hub.rst: the fifth build (rows place-hub, cts-hub and route-hub), with the hub region, timing-driven placement and the tree balanced on global routes; its route stage stopped before detailed routing
+- eco-attempts.rst: why the ECO stage's first runs stopped, its runs on the third build, and the round that routes clean
+- fallback.rst: the fallback revision's ECO stage and its first runs
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

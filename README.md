@@ -12,37 +12,51 @@ lane, placed flat.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen (doc/specification.rst,
-RTL freeze). The release is the third build's route stage database. `make
-signoff` ran synthesis through routing from an empty build folder with the
-flow scripts of commit 766b657, whose stages up to routing are unchanged here
-(runs/route-branch.rst), and `make release` copied that database to the
-release folder. The whole sign-off run on it at commit a6de788 reads
-`SIGNOFF OPEN wme (not signed off): 27 passed; open: clocks, electrical` (runs/signoff.csv). Both open items are in signoff/pending:
-71 slew pins at ss on 14 long nets and one SRAM output 0.10 fF over its
-capacitance limit, and 25 register clock pins over 150 ps at tt. Two
-generated cases that fail on the RTL are listed there as well (see Known
-weaknesses).
+The design is **not signed off**, and release 1.0 is not declared. The
+released database is still the third build's route-stage database, and it
+was built from the RTL before commit 36cbb01, which changed the selector
+(see below). Sign-off on it at commit a6de788 read `SIGNOFF OPEN wme (not
+signed off): 27 passed; open: clocks, electrical` (runs/signoff.csv,
+runs/route-branch.rst). Those figures are of that older RTL. No whole
+sign-off run was made at this commit, and one on that database would not
+match the current RTL.
 
-A fourth build gave the slow register clock pins buffers of their own at
-the clock tree (runs/cts-sinks.rst). No clock pin was then over 150 ps,
-but the port window, setup, hold and the antenna check failed, so those
-flow changes were taken back out.
+Since then the RTL took two fixes after freeze, each for a generated case
+that failed on it. The selector now stores only the first NAL unit of a
+variant's PES (trailer case), and the segment contract gives the latest
+result time that the rewriter can serve, 97 cycles before byte 0 of the
+second SPLICE packet (deadline case, specification, Latest result time).
+Every bench run passes on the RTL, mutants 26 and 29 are now killed, and
+the fallback revision's bench passes on its patched sources.
+
+A fifth build with the new RTL and the flow changes for the open items (a
+hub region at the north centre, timing-driven placement, a 700 um wire
+limit in the placement repair, buffers at the SRAM outputs and at slow
+clock pins, and the tree balanced a second time on global routes) ran
+through global routing with no overflow and +0.178 ns setup and +0.067 ns
+hold after the diodes. Its route stage then stopped in a second hold repair
+with a tool error before detailed routing, so it has no routed database
+(runs/route-hub.rst). That repair is taken out, and the route stage as
+committed has not run since.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written (doc/); RTL freeze declared with the outline |
-| RTL, LANES = 3 | frozen; every bench run passes on RTL, the synthesized and the final netlist (gatesim); two generated cases outside the bench runs fail on the RTL (deadline and trailer, open) |
-| Coverage, mutants | pass; coverage runs in CI. Of ten mutants that survived, two are now killed by bench cases (the backlog and spans cases); five are judged unobservable at the ports, mutant 98 shows at no port, and two have no test (see Known weaknesses) |
-| Scan | 12,065 flops on 8 chains, stitched by placement; the shift simulation passes all 8 chains on the released netlist of the third build (`make check-scan`) |
-| Clock tree | built at its branch points (runs/cts-branch-points.rst): skew 0.791 ns at ss on placement parasitics, port registers within the sign-off window after routing; 25 register clock pins over 150 ps at tt, open. Buffering those pins at the tree cleared them but broke the port window (runs/cts-sinks.rst) |
-| Routing, GDS | no overflow, no router violation, diodes on the final wires, DRC and antenna clean in sign-off on the route stage's database |
-| ECO stage | open: it buffers the long signal nets on extracted wires and routes them clean, but leaves 88 short nets of moved cells without wires, which its own check now catches. The incremental global route gives those nets no guide; guides made by hand and a run without the general repair did not route clean (runs/eco-attempts.rst). Nothing from it is released |
-| Whole sign-off run | see the line above and signoff/pending |
-| Hand-off views | written from the released database, without the input driving cells in the timing models; not read back at chip level |
-| Fallback revision | not started |
+| Specification, interface, review table | written (doc/); RTL freeze declared with the outline; two changes after freeze, each with its case |
+| RTL, LANES = 3 | every bench run passes on RTL (sign-off's bench, 16 of 16, CI run on a clean clone of commit 0fae51c's parent); the netlists of the current RTL have not been simulated at gate level |
+| Coverage, mutants | pass; coverage 98.7% of lines and 95.8% of branches; six mutants survive, each judged unobservable at the ports (see Known weaknesses) |
+| Scan | 12,083 flops on 8 chains on the fifth build's stitched database (check_floorplan.py); the shift simulation last passed on the third build's released netlist |
+| Clock tree | fifth build: 0 register clock pins over 0.18 ns at ss on placement parasitics, port registers -0.203 to +0.268 ns on global routes (runs/route-hub.rst); not yet routed |
+| Routing, GDS | released: the third build's; fifth build stopped before detailed routing |
+| ECO stage | a round on the third build's route database routes clean: 0 router violations, no open net, antenna clean, 68 slew pins to 0 (runs/eco-attempts.rst); not yet run on a database of the current RTL |
+| Whole sign-off run | not run at this commit; see above and signoff/pending |
+| Hand-off views | `make handoff` writes and checks them (11 of 11 on the third build's release, runs/handoff.rst); not read back at chip level |
+| Fallback revision | patch, specification (doc/fallback.rst), cases and bench pass on the patched RTL; the ECO stage's edits are proved equal to the patched netlist on a rehearsal, but it has not routed a database (runs/fallback.rst) |
 
 ## Targets and results
+
+Unless a row names the fifth build, each figure is of the third build's
+released database (RTL before commit 36cbb01) in the sign-off run at commit
+a6de788, as the Run column gives.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,8 +67,8 @@ flow changes were taken back out.
 | Clock-pin slew | at most 150 ps | 25 of 12,065 register clock pins over at tt, up to 413.67 ps (open) | route-branch, sign-off |
 | Slew and capacitance | Liberty and SDC limits | 71 pins over the slew limit at ss on 14 long nets (worst 1.807 ns), 19 at tt, 8 at ff; 1 SRAM data output at 27.66 fF against 27.56 (open) | route-branch, sign-off |
 | Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | sign-off, workload run |
-| Cells | about 37,000 (limit 74,000) | 60,095 after synthesis | sign-off size |
-| Outline | 3:2 at 45% starting utilization | 2676.48 x 1784.32 um, die_area_um2 4,775,697; 44.8% at the floorplan | route-grid |
+| Cells | about 37,000 (limit 74,000) | 60,095 after synthesis; 60,196 on the fifth build's RTL (synthesis log, not sign-off) | sign-off size; route-hub |
+| Outline | 3:2 at 45% starting utilization; die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, die_area_um2 4,775,697, taken as fixed figures by the floorplan; 44.9% at the fifth build's floorplan | route-hub |
 | Pin edges, layers | TS in west, out east, mark and ring north; signals met1 to met4 | pass (check_floorplan.py, sign-off routing) | route-first |
 | Static IR drop | at most 3% per rail | 0.28% on VPWR and on VGND (pass) | route-branch, sign-off |
 | Power, workload | recorded | 89.6 mW with SRAMs at 5 mW each | route-branch, sign-off power |
@@ -93,13 +107,21 @@ flow changes were taken back out.
   specification fixes (Selection, FIFO bound). The overflow case has two to
   four cycles of margin in lane 0, so a change in the decoder's timing needs
   it measured again.
-- The ECO stage's runs depend on the router. One variant routed clean but
-  left 88 short nets without wires, and every other variant ended with
-  shorts or did not converge (runs/eco-attempts.rst).
-- The clock stage balances the port registers on placement parasitics with
-  no margin for routing. The hub's port registers came out 0.25 ns later
-  than that estimate on the third build and 0.57 ns later on the fourth
-  (runs/cts-sinks.rst).
+- The ECO stage routes a change clean on the third build's database, but
+  that round was small (15 buffers, one resize, 5 diodes), and the stage
+  has not run on a database of the current RTL (runs/eco-attempts.rst).
+- The port registers' arrivals on detailed routes drifted up to 0.44 ns
+  later than on global routes on the fourth build, for a cause not found
+  (the detailed routes of two upper nets of the ungated tree ran three
+  times their global routes). The clock stage now leaves 0.35 ns of the
+  window for it (runs/route-hub.rst); whether that holds is not known until
+  a routed run.
+- The global-route repair takes about 80 minutes on one thread, and with
+  the 700 um wire limit it did not end its first pass in an hour, so the
+  limit is applied at placement only.
+- The fallback ECO's incremental global route rerouted about 7,000 nets
+  that the edit did not touch on its rehearsal, for a cause not found
+  (runs/fallback.rst).
 
 ## Using the repository
 
@@ -113,7 +135,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants` | The test command: the locked limits, design.json, every bench run on the RTL, coverage and mutants |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
-| `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database (open, see Status); the released database, GDS and netlist in `build/release`, from the route stage unless `RELEASE_FROM=build/eco`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC) |
+| `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the route stage unless `RELEASE_FROM=build/eco`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
+| `make fallback-src`, `make fallback` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (not yet run on a routed database of the current RTL) |
 | `make checks`, `make signoff` | The project's own checks on the release; everything from a clean checkout to the release and the hand-off views, then `signoff` and the checks |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
@@ -134,6 +157,9 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | scripts/check_clock.tcl | Insertion delay, skew and port-register spread of both clocks at every corner, one corner a session, and utilization | the placed database, which has no tree |
 | scripts/report_clock_geometry.tcl | A report, not a check: each clock net's driver distance to its farthest load and to the centre of its loads | (a report; it stops without a database or clock nets) |
 | model/check_model.py | Every inserted slice decoded back and compared with its variant | an output file with one slice byte changed |
+| scripts/check_handoff.py | Every hand-off view present and whole: Liberty arcs per port and corner, LEF size, SPEF net counts, SDC clocks and case values | truncated views, a swapped corner, a driving-cell line, a wrong LEF size |
+| scripts/eco_count.py | An ECO database changes at most 3% of the base's instances (added, removed, resized, moved) | a copy with 2,895 moved cells (3.86%) |
+| eco/cones.py | The fallback ECO's edits are proved equal to the patched netlist, register by register, before they are written | an unproved edit set (rw_address[13]) |
 
 A miss of check_floorplan.py that is listed in signoff/pending (key
 `floorplan_ITEM`) prints as OPEN, and a listed item that passes fails until
@@ -145,4 +171,5 @@ its row is removed.
 - doc/interface.rst: ports, registers, ring frames, resets and concurrency
 - doc/design_review.rst: the review table
 - doc/integration.rst: notes for chip integration
+- doc/fallback.rst: the fallback revision, where it differs from the base
 - runs/: the table of runs and a record of each deciding run
