@@ -97,6 +97,10 @@ Timing-driven placement was taken.
 Placement and clock tree
 ------------------------
 
+runs/place_hub.png is the placement picture of this build (build/place/wme.png,
+taps left out). The hub's cells fill its region at the top centre under
+the pins.
+
 Placement: 70,143 cells, 710,119 um2, 46.9% utilization with taps and
 macros, setup +1.064 ns at ss, no overflow on the congestion estimate
 (4.517 m of wire). 192 SRAM data outputs got a buf_4 beside the macro.
