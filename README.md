@@ -42,7 +42,7 @@ committed has not run since.
 | Item | State |
 |---|---|
 | Specification, interface, review table | written (doc/); RTL freeze declared with the outline; two changes after freeze, each with its case |
-| RTL, LANES = 3 | every bench run passes on RTL (sign-off's bench, 16 of 16, CI run on a clean clone of commit 0fae51c's parent); the netlists of the current RTL have not been simulated at gate level |
+| RTL, LANES = 3 | every bench run passes on RTL (sign-off's bench, 16 of 16, local CI run on a clean clone of commit 5066b32); the netlists of the current RTL have not been simulated at gate level |
 | Coverage, mutants | pass; coverage 98.7% of lines and 95.8% of branches; six mutants survive, each judged unobservable at the ports (see Known weaknesses) |
 | Scan | 12,083 flops on 8 chains on the fifth build's stitched database (check_floorplan.py); the shift simulation last passed on the third build's released netlist |
 | Clock tree | fifth build: 0 register clock pins over 0.18 ns at ss on placement parasitics, port registers -0.203 to +0.268 ns on global routes (runs/route-hub.rst); not yet routed |
