@@ -216,16 +216,24 @@ $(HANDOFF_DIR)/inputs.sha: $(RELEASE_DIR)/wme.gds FORCE
 	@$(STAMP) $@ $(foreach f,flow/handoff.tcl scripts/check_handoff.py $(RELEASE_DIR)/wme.odb $(RELEASE_DIR)/wme.gds $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "CORNERS=$(CORNERS)" --set "TOOLS=$(TOOLS)"
 
-$(HANDOFF_DIR)/handoff.done: $(HANDOFF_DIR)/inputs.sha
-	mkdir -p $(HANDOFF_DIR)
-	rm -f $(HANDOFF_DIR)/handoff.done $(HANDOFF_DIR)/wme*
+# $(call write_handoff,RELEASE,VIEWS): every view of the database in RELEASE,
+# one OpenROAD session a corner, written to VIEWS and read back.
+define write_handoff
+	mkdir -p $(2)
+	rm -f $(2)/handoff.done $(2)/wme*
 	for corner in $(CORNERS); do \
-	  MODE=func CORNER=$$corner $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_$$corner.log | $(PROGRESS) || exit 1; \
+	  RELEASE_DIR=$(1) HANDOFF_DIR=$(2) MODE=func CORNER=$$corner $(OPENROAD) flow/handoff.tcl 2>&1 \
+	    | tee $(2)/handoff_$$corner.log | $(PROGRESS) || exit 1; \
 	done
-	MODE=shift CORNER=tt_025C_1v80 $(OPENROAD) flow/handoff.tcl 2>&1 | tee $(HANDOFF_DIR)/handoff_shift.log | $(PROGRESS)
-	cp $(RELEASE_DIR)/wme.gds $(HANDOFF_DIR)/wme.gds
-	$(PYTHON) scripts/check_handoff.py --views $(HANDOFF_DIR) --release $(RELEASE_DIR) --lanes $(LANES) --corners "$(CORNERS)"
-	touch $@
+	RELEASE_DIR=$(1) HANDOFF_DIR=$(2) MODE=shift CORNER=tt_025C_1v80 $(OPENROAD) flow/handoff.tcl 2>&1 \
+	  | tee $(2)/handoff_shift.log | $(PROGRESS)
+	cp $(1)/wme.gds $(2)/wme.gds
+	$(PYTHON) scripts/check_handoff.py --views $(2) --release $(1) --lanes $(LANES) --corners "$(CORNERS)"
+	touch $(2)/handoff.done
+endef
+
+$(HANDOFF_DIR)/handoff.done: $(HANDOFF_DIR)/inputs.sha
+	$(call write_handoff,$(RELEASE_DIR),$(HANDOFF_DIR))
 
 # the project's own checks
 CHECKS := check-floorplan check-scan check-reset-x check-idle-power check-clock
@@ -246,14 +254,17 @@ check-idle-power:
 check-clock:
 	CLOCK_DB=$(RELEASE_DIR)/wme.odb openroad -no_init -exit -threads 1 scripts/check_clock.tcl
 
-# Rebuild everything to the released GDS and the hand-off views, then run
-# sign-off and every check of the project's own, and fail at the end if any
-# of them failed.
+# Rebuild both revisions to their released GDS and hand-off views, the
+# fallback ECO included, then run sign-off and every check of the project's
+# own on each, and fail at the end if any of them failed.
 signoff:
 	$(MAKE) release handoff
 	status=0; \
+	$(MAKE) fallback fallback-handoff || status=1; \
 	signoff run signoff/wme.toml || status=1; \
 	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
+	signoff run signoff/wme_fallback.toml || status=1; \
+	for check in $(FALLBACK_CHECKS); do $(MAKE) $$check || status=1; done; \
 	exit $$status
 
 clean:

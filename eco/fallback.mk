@@ -93,11 +93,44 @@ $(FALLBACK_RELEASE)/wme.gds: $(FALLBACK_RELEASE)/wme.odb
 	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(FALLBACK_RELEASE)/wme.png
 
 # Compare the released netlist with the patched one, count the changed
-# instances against the base and write them as the [frozen] except list.
+# instances against the base and write them as the [frozen] except list,
+# which must equal the committed copy that signoff/wme_fallback.toml includes.
+FALLBACK_EXCEPT := signoff/wme_fallback_except.toml
+
 $(FALLBACK_RELEASE)/frozen_except.toml: $(FALLBACK_RELEASE)/wme.gds
 	$(PYTHON) eco/cones.py --base $(FALLBACK_BASE_SYNTH) --patched $(FALLBACK_SYNTH)/wme.v --start none \
 	  --liberty $(LIB_SLOW) $(FALLBACK_LEFS) --work $(FALLBACK_RELEASE)/check --check $(FALLBACK_RELEASE)/wme.v \
 	  2>&1 | tee $(FALLBACK_RELEASE)/check.log
 	$(PYTHON) scripts/eco_count.py --base $(FALLBACK_START) --eco $(FALLBACK_RELEASE)/wme.odb --except $@.new \
 	  2>&1 | tee $(FALLBACK_RELEASE)/eco_count.log
+	@cmp -s $@.new $(FALLBACK_EXCEPT) || { diff $(FALLBACK_EXCEPT) $@.new | head -20; \
+	  echo "fallback: FAIL $(FALLBACK_EXCEPT) differs from the list that this ECO wrote, $@.new"; exit 1; }
 	mv $@.new $@
+
+# Hand-off views of the fallback revision, written and checked as the base's
+FALLBACK_HANDOFF := $(FALLBACK_DIR)/handoff
+
+.PHONY: fallback-handoff
+fallback-handoff: $(FALLBACK_HANDOFF)/handoff.done
+
+$(FALLBACK_HANDOFF)/handoff.done: $(FALLBACK_RELEASE)/frozen_except.toml flow/handoff.tcl scripts/check_handoff.py $(SDC_FILES)
+	$(call write_handoff,$(FALLBACK_RELEASE),$(FALLBACK_HANDOFF))
+
+# The project's own checks on the fallback revision. Its chains are the base's
+# stitched chains, each longer by the new flops that eco/cones.py joined to it.
+FALLBACK_CHECKS := fallback-check-scan fallback-check-reset-x fallback-check-idle-power fallback-check-clock
+.PHONY: fallback-checks $(FALLBACK_CHECKS)
+fallback-checks: $(FALLBACK_CHECKS)
+
+fallback-check-scan:
+	$(PYTHON) scripts/check_scan.py --netlist $(FALLBACK_RELEASE)/wme.v --out $(FALLBACK_DIR)/check_scan \
+	  --stitch-log $(STITCH_DIR)/stitch.log --joined $(FALLBACK_ECO)/joined.txt
+
+fallback-check-reset-x:
+	$(PYTHON) scripts/check_reset_x.py --source-root $(FALLBACK_SRC) --out $(FALLBACK_DIR)/reset_x
+
+fallback-check-idle-power:
+	$(PYTHON) scripts/check_idle_power.py --odb $(FALLBACK_RELEASE)/wme.odb --work $(FALLBACK_DIR)/power
+
+fallback-check-clock:
+	CLOCK_DB=$(FALLBACK_RELEASE)/wme.odb openroad -no_init -exit -threads 1 scripts/check_clock.tcl

@@ -104,6 +104,10 @@ foreach inst [$block getInsts] {
 }
 puts "fallback: [llength $locked] placed cells locked"
 
+# the route stage's layers, capacity and wire model for the incremental global route
+set_flow_rc
+set_flow_layers
+set_flow_route_adjustments
 set_flow_padding
 global_route -start_incremental
 

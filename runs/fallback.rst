@@ -140,4 +140,11 @@ Not done
   combinational check, register by register, with scan_en held low.
 - Timing of the new cells is not repaired. Their masters are synthesis's.
 - Why the incremental global route rerouted 7,000 untouched nets is not
-  found.
+  found. The edit session had set no routing layers, capacity or wire model
+  before ``global_route -start_incremental``. A second run of the rehearsal's
+  edits with the route stage's layers, layer adjustments and wire model set
+  (as flow/fallback_eco.tcl now does) gave the same figures: 2,042 nets whose
+  pins changed, 9,100 nets without wires afterwards, each with a guide, the
+  same GRT-0273 warnings on five clock nets, and 45 minutes on two threads.
+  So the missing settings were not the cause. The warnings say that the
+  global router met congestion and ripped up nets around it.

@@ -134,6 +134,29 @@ def trace_chain(chain, instances, drivers):
             return flops, buffers, inversions, f"passes through {cell} {name}"
 
 
+def read_joined(path):
+    """Flops that an ECO added, each with the flop ahead of it on its chain."""
+    if not os.path.exists(path):
+        stop(f"no list of joined flops {path}")
+    pairs = []
+    for number, line in enumerate(open(path), 1):
+        line = line.strip()
+        if not line or line.startswith("#"):
+            continue
+        words = line.split()
+        if len(words) != 2:
+            stop(f"{path}:{number}: unparsed line: {line}")
+        pairs.append(tuple(words))
+    if not pairs:
+        stop(f"{path}: no joined flop")
+    return pairs
+
+
+def plain_name(name):
+    """An instance name without the escapes of Verilog or of the database."""
+    return name.lstrip("\\").replace("\\", "")
+
+
 def read_stitch_log(path):
     if not os.path.exists(path):
         stop(f"no stitch log {path}")
@@ -254,6 +277,8 @@ def main():
     parser.add_argument("--netlist", default="build/release/wme.v")
     parser.add_argument("--out", default="build/check_scan")
     parser.add_argument("--stitch-log", help="also compare chain lengths with this stitch log")
+    parser.add_argument("--joined", help="flops that an ECO added to the chains, each with the flop ahead of it "
+                        "(eco/cones.py); each adds one to its chain's length in the stitch log")
     parser.add_argument("--bench", default=BENCH)
     parser.add_argument("--pdk-root", default=os.environ.get("PDK_ROOT", "/opt/pdk"))
     parser.add_argument("--timeout", type=int, default=SIM_TIMEOUT_S)
@@ -303,6 +328,20 @@ def main():
     print(f"scan: {len(owner)} of {len(scan_flops)} scan flops reached from scan_out", flush=True)
 
     stitched = read_stitch_log(arguments.stitch_log) if arguments.stitch_log else {}
+    if arguments.joined:
+        if not stitched:
+            stop("--joined needs --stitch-log")
+        chain_of = {plain_name(name): chain for name, chain in owner.items()}
+        for new, ahead in read_joined(arguments.joined):
+            chain = chain_of.get(plain_name(ahead))
+            if chain is None:
+                fail(f"joined flop {new}: the flop ahead of it, {ahead}, is on no traced chain")
+                continue
+            if chain_of.get(plain_name(new)) != chain:
+                fail(f"joined flop {new}: on chain {chain_of.get(plain_name(new))}, not on chain {chain} with {ahead}")
+                continue
+            stitched[chain] = stitched.get(chain, 0) + 1
+            print(f"scan: {new} joins chain {chain} after {ahead}", flush=True)
     for chain, length in sorted(stitched.items()):
         if traced.get(chain) != length:
             fail(f"chain {chain}: stitch log gives {length} flops, trace gives {traced.get(chain)}")
