@@ -35,11 +35,12 @@ SDC_FUNC  ?= constraints/wme_func.sdc
 SDC_SHIFT ?= constraints/wme_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc)
 
-# flow settings
+# flow settings; PLACE_TIMING_DRIVEN=0 places without timing (CI)
 ABC_DELAY_PS ?= 8000
+PLACE_TIMING_DRIVEN ?= 1
 
 export LANES NUM_THREADS PDK_ROOT LIB_SLOW LIB_FAST LIB_TYP TECH_LEF CELL_LEF
-export SRAM_LEFS SRAM_LIBS RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS
+export SRAM_LEFS SRAM_LIBS RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS PLACE_TIMING_DRIVEN
 
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -107,7 +108,7 @@ $(SCAN_DIR)/wme.odb: $(SCAN_DIR)/inputs.sha
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/wme.odb FORCE
 	@$(STAMP) $@ $(foreach f,flow/place.tcl flow/settings.tcl $(SCAN_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
-	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" $(if $(filter 0,$(PLACE_TIMING_DRIVEN)),--set PLACE_TIMING_DRIVEN=0)
 
 $(PLACE_DIR)/wme.odb: $(PLACE_DIR)/inputs.sha
 	mkdir -p $(PLACE_DIR)

@@ -96,10 +96,16 @@ puts "place: buffered the nets of high fanout"
 # Timing-driven global placement. Since the element decoder was
 # restructured it costs about nine minutes on four threads (16 against 7 for
 # the stage) and gives +1.446 ns of setup at ss after repair against +0.896,
-# with 4% less cell area.
+# with 4% less cell area. CI, which checks the constraints and the placement
+# but not timing closure, sets PLACE_TIMING_DRIVEN=0 to save that time.
 set_flow_padding
 set_thread_count $::env(NUM_THREADS)
-global_placement -density 0.55 -timing_driven
+if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN) eq "0"} {
+  puts "place: global placement without timing, as PLACE_TIMING_DRIVEN=0 asks"
+  global_placement -density 0.55
+} else {
+  global_placement -density 0.55 -timing_driven
+}
 set_thread_count 1
 puts "place: global placement done"
 
