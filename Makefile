@@ -186,10 +186,11 @@ $(ECO_DIR)/wme.gds: $(ECO_DIR)/wme.odb
 	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO_DIR)/wme.png
 
 # The released database, GDS and netlist, which sign-off, the hand-off views
-# and the project's own checks read: the route stage's by default, or the ECO
-# stage's with RELEASE_FROM=$(ECO_DIR) once that stage leaves no net open.
+# and the project's own checks read: the ECO stage's, which repairs what the
+# extracted route-stage database still misses, or the route stage's with
+# RELEASE_FROM=$(FINAL_DIR).
 RELEASE_DIR  := $(BUILD)/release
-RELEASE_FROM ?= $(FINAL_DIR)
+RELEASE_FROM ?= $(ECO_DIR)
 export RELEASE_DIR
 
 release: $(RELEASE_DIR)/wme.gds

@@ -7,11 +7,13 @@ the chip's core ring, and time it with the timing models of its hand-off.
 The ports and registers are specified in the interface description and the
 behaviour in the specification.
 
-The figures on this page are those of the third build, which is the release
-today (run route-branch). Each section names the run that made its figures,
-and a later build replaces them there. The release is not signed off, and
-its open items are listed in the Status section of the README. None of them
-concerns the outline, the pins or the power grid.
+The release is now the fifth build's ECO database, which sign-off passed
+(run eco-hub, commit e7b784a). Unless a figure below names the fifth build,
+it is still the third build's (run route-branch) and has not been measured
+again; the fifth build gives setup +0.024 ns at ss, hold +0.032 ns at ff,
+88.76 mW on the workload at tt, and 0.280% IR drop on VPWR and 0.271% on
+VGND. Its hand-off views and the idle-power and scan checks have not been
+run. The outline, pins and power grid are the same.
 
 Outline and layers
 ------------------

@@ -28,9 +28,11 @@ route-sinks     3      route   -0.064     -0.075     -0.128     0         0     
 place-hub       3      place   +1.064     0.000      +0.049     0         not run  710,119
 cts-hub         3      cts     +0.700     0.000      +0.050     not run   not run  see record
 route-hub       3      grt     +0.178     0.000      +0.067     0         not run  see record
+route-hub       3      route   +0.023     0.000      +0.031     0         0        792,653
+eco-hub         3      eco     +0.024     0.000      +0.032     0         0        792,670
 ==============  =====  ======  =========  =========  =========  ========  =======  ==========
 
-The route-first, route-centred, route-branch and route-sinks rows give sign-off's figures on the extracted routed
+The route-first, route-centred, route-branch, route-sinks, second route-hub and eco-hub rows give sign-off's figures on the extracted routed
 database (setup at ss, hold at ff), the router's overflow before detailed
 routing, and the count of the kit's DRC deck on its GDS.
 
@@ -49,7 +51,7 @@ Records:
 - cts-branch-points.rst: the clock tree built without the obstruction-aware mode
 - route-branch.rst: the third build, from an empty folder to GDS, and sign-off on its route stage's database
 - cts-sinks.rst: the fourth build (rows cts-sinks and route-sinks), with the slow register clock pins buffered at the tree, and sign-off on its route stage's database; its flow changes were taken back out
-- route-hub.rst: the fifth build (rows place-hub, cts-hub and route-hub), with the hub region, timing-driven placement and the tree balanced on global routes; its route stage stopped before detailed routing
+- route-hub.rst: the fifth build (rows place-hub, cts-hub, route-hub and eco-hub), with the hub region, timing-driven placement and the tree balanced on global routes, its route stage, the ECO round and the sign-off of the release (SIGNOFF PASS, runs/signoff-hub.txt)
 - eco-attempts.rst: why the ECO stage's first runs stopped, its runs on the third build, and the round that routes clean
 - fallback.rst: the fallback revision's ECO stage and its first runs
 - handoff.rst: the hand-off views of that database

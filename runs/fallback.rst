@@ -129,6 +129,29 @@ with the wires of 78 more reset nets taken off) was at 10% of its first
 iteration with 0 violations after 17 minutes. It was stopped there, unfinished,
 to free the machine, so it gives no violation count.
 
+First run on the released base
+------------------------------
+
+``make fallback NUM_THREADS=11`` on the fifth build's release (commit
+e7b784a). The edits were proved: after five attempts, ABC proved all 29,064
+endpoints equal to the patched netlist, with 1,016 cells added for 298
+changed endpoints, 1,184 start cells swept and 292 pins rewired, and each
+lane's ``ev_fallback_reg`` joined a clock leaf and a chain of its lane. The
+edit session then removed 1,184 cells, added 1,016 cells and nets, and had
+2,240 nets to route. Its incremental global route ran for about 1 h 40 min
+on one thread, warned GRT-0273 on clock nets as on the rehearsal, and
+stopped:
+
+.. code-block:: text
+
+   [ERROR GRT-0183] Net net26186: heap underflow during 3D maze routing.
+   Error: fallback_eco.tcl, 193 GRT-0183
+
+No fallback database was saved, so there is no fallback GDS, eco_count.py
+figure, except list, hand-off or sign-off. Edits and swept cells together
+are 2,200 instances before any diode, against a 3% limit of about 2,268 of
+the base's instances, so the ECO is close to its bound.
+
 Not done
 --------
 

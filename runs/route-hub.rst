@@ -157,21 +157,108 @@ The fourth start ran the committed route.tcl of commit 6f1fbd2:
 
 The global route had no overflow. The stage then stopped in the new second
 hold repair after the diodes, as it opened the incremental global route, and
-saved nothing. That repair is taken out again (commit 915fc1e). Detailed
-routing, the routed database and sign-off of this build were not reached, so
-the release stays the third build's route-stage database.
+saved nothing. That repair is taken out again (commit 915fc1e).
 
-Against the third build at the same point, the global-route setup before
-repair is worse (-0.851 against -0.659 ns), the repair found more slew
-violations at the 40% margin (10,366 against 9,516), and setup and hold after
-the diodes are about the same (+0.178 and +0.067 ns against +0.170 and
-+0.064). The 700 um limit at placement and the resistance-aware global route
-did not lower the count of slow nets on the global routes. Whether they cut
-the long nets that sign-off finds is not known until a routed run.
+Fifth start: detailed routing
+-----------------------------
+
+``make route NUM_THREADS=12`` at commit 5066b32 restarted the stage from the
+saved clock-tree database. Its global route and repair gave the same figures
+as the fourth start, line for line (the repair took about 105 minutes this
+time, with other runs on the machine). Detailed routing then converged in 15
+iterations (69,104, 45,490, 42,888, 10,978, 3,295 violations ... 15, 0).
+The repair before detailed routing had put in 3,014 diodes; on the routed
+wires, the three antenna rounds found 82, 3 and 1 nets over the ratio, put in
+141, 3 and 1 diodes, and each rerouted clean (0 violations), and the final
+antenna check found 0 nets. The stage took 3 h 17 min from its start to the GDS.
+
+The stage's own last timing lines use global-route parasitics, not
+extraction, and read too well:
+
+.. code-block:: text
+
+   route: ss_100C_1v60  setup WNS 0.418 TNS 0.000, hold WNS 0.066 TNS 0.000 ns
+   route: ff_n40C_1v95  setup WNS 4.958 TNS 0.000, hold WNS -0.046 TNS -0.140 ns
+
+Sign-off on the route stage's database (``signoff run signoff/wme.toml -j 8
+--record``, commit e7b784a, released by hand from build/final):
+
+.. code-block:: text
+
+   OPEN  electrical   17 of 19 items passed
+         fail slew/func/ss_100C_1v60: 9 pins over; worst _81500_/A1 0.8035 ns (at most 0.75)
+   FAIL  clocks       16 of 17 items passed
+         fail pending/*: nothing fails under the pending row wme:clocks: remove the row
+   figures: setup_slack_ns=0.022984 hold_slack_ns=0.031428 power_mw=88.753 cell_area_um2=7.9265e+05
+   SIGNOFF FAIL wme (not signed off): 27 passed; failed: clocks; open: electrical
+
+Every clock-pin slew and the port-register window passed, so the clocks row
+was stale. Of the 71 slew pins of the third build, 9 were left, on two nets:
+one at 0.80 ns (``_81500_``, ``_81499_``, a repair buffer and two diodes) and
+the context RAM read data ``g_lane[0]...ram_rdata[22]`` with four loads at
+0.750 ns. DRC, LVS, antenna, IR drop and every other check passed. Setup at ss
+(+0.023 ns, ``u_decoder.element[0]_reg`` to ``window[36]_reg`` in lane 1) is
+0.395 ns worse than the stage's own global-route estimate.
+
+ECO round and release
+---------------------
+
+``make eco NUM_THREADS=4`` on that database took 22.6 minutes (extraction
+1.5, edits 2.5, routing 18). On its own extraction the routed database read
+setup +0.023 ns at ss and hold +0.032 ns at ff, within 1 ps of sign-off. The
+round resized one cell (the 0.80 ns net), put one buf_8 on the RAM read-data
+net, rerouted 4 nets and the 253 reset nets, and ended with 0 router
+violations, no open net, a clean antenna check and no slew, capacitance or
+fanout violator at any corner. After it: setup +0.024 ns at ss, hold +0.032
+ns at ff.
+
+This database is the release (``make release``, which now takes the ECO
+stage's database by default).
+
+Sign-off of the release
+-----------------------
+
+``signoff run signoff/wme.toml -j 4 --record`` on the release, at commit
+e7b784a with both pending rows taken out (runs/signoff-hub.txt holds its
+summary lines, runs/signoff.csv its figures):
+
+.. code-block:: text
+
+   SIGNOFF PASS wme: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Worst paths at sign-off's corners (functional mode; shift is the same for
+hold and has 6.49 ns or more of setup):
+
+=============  ==========  ==============================================================================
+Check, corner  Slack (ns)  Path
+=============  ==========  ==============================================================================
+setup, ss      +0.024      lane 1 ``u_decoder.element[0]_reg`` to ``u_decoder.window[36]_reg``
+setup, tt      +4.535      lane 2 slice RAM ``dout0[5]`` to ``u_slice_buffer.rd_data[5]_reg``
+setup, ff      +5.005      the same
+hold, ss       +0.228      ``u_regs.g_lane[1].pid_b[12]_reg`` to lane 1 ``link_pid_b[12]_reg``
+hold, tt       +0.095      ``u_mark.lane_mark_ack[1]_reg`` to lane 1 ``link_mark_ack_reg``
+hold, ff       +0.032      the same
+=============  ==========  ==============================================================================
+
+Clocks: register clock-pin slew at tt at most 124.23 ps (limit 150), 0 of
+12,083 pins over; clk port registers within 0.341 / 0.182 / 0.120 ns of the
+mean at ss / tt / ff (limit 0.5), ring_clk within 0.542 / 0.313 / 0.197 ns
+(limit 1.5). Electrical: 0 pins over at any corner; worst slew 0.554 ns at
+ss on a slice RAM address pin. IR drop 0.280% on VPWR and 0.271% on VGND.
+Power 88.76 mW on the workload at tt. Cell area 792,670 um2, wire 3.537 m.
+
+The margin is thin: +0.024 ns of setup at ss and +0.032 ns of hold at ff.
+The ECO round had no setup or hold margin to repair to, since both were
+positive on its extraction.
 
 Not checked
 -----------
 
-- Detailed routing, antenna rounds, GDS and sign-off of this build.
-- The clock-pin slew and the port window after detailed routing.
-- The route stage as committed now (915fc1e) has not been run.
+- The project's own checks (``make checks``: scan shift, reset X, idle
+  power, clock figures) and the hand-off views were not run on this release.
+  check_clock.tcl ran on the route stage's database (placement parasitics):
+  clk skew 0.845 / 0.474 / 0.318 ns at ss / tt / ff.
+- ``make signoff`` from a clean checkout was not run; the stages ran one by
+  one from the saved clock-tree database, with the place stamp refreshed by
+  hand after a change to place.tcl that leaves the default placement as it
+  was (commit e7b784a).

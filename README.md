@@ -12,68 +12,49 @@ lane, placed flat.
 
 ## Status
 
-The design is **not signed off**, and release 1.0 is not declared. The
-released database is still the third build's route-stage database, and it
-was built from the RTL before commit 36cbb01, which changed the selector
-(see below). Sign-off on it at commit a6de788 read `SIGNOFF OPEN wme (not
-signed off): 27 passed; open: clocks, electrical` (runs/signoff.csv,
-runs/route-branch.rst). Those figures are of that older RTL. No whole
-sign-off run was made at this commit, and one on that database would not
-match the current RTL.
+The base revision is **signed off**: sign-off of the fifth build's release
+(the ECO stage's database) read `SIGNOFF PASS wme: 29 passed` at commit
+e7b784a, with signoff/pending empty (runs/signoff-hub.txt,
+runs/route-hub.rst). Its margins are thin: setup +0.024 ns at ss and hold
++0.032 ns at ff. Release 1.0 is **not** declared, because the fallback
+revision has no database: its ECO proved its edits but stopped in the
+incremental global route with GRT-0183 (runs/fallback.rst). The project's
+own checks and the hand-off views were not run on this release, and
+`make signoff` has not been run from a clean checkout.
 
-Since then the RTL took two fixes after freeze, each for a generated case
-that failed on it. The selector now stores only the first NAL unit of a
-variant's PES (trailer case), and the segment contract gives the latest
-result time that the rewriter can serve, 97 cycles before byte 0 of the
-second SPLICE packet (deadline case, specification, Latest result time).
-Every bench run passes on the RTL, mutants 26 and 29 are now killed, and
-the fallback revision's bench passes on its patched sources.
-
-A fifth build with the new RTL and the flow changes for the open items (a
-hub region at the north centre, timing-driven placement, a 700 um wire
-limit in the placement repair, buffers at the SRAM outputs and at slow
-clock pins, and the tree balanced a second time on global routes) ran
-through global routing with no overflow and +0.178 ns setup and +0.067 ns
-hold after the diodes. Its route stage then stopped in a second hold repair
-with a tool error before detailed routing, so it has no routed database
-(runs/route-hub.rst). That repair is taken out, and the route stage as
-committed has not run since.
+The figures below come from the sign-off run on the release (build/eco of
+the fifth build, RTL of commit 36cbb01, flow of commit 5066b32 with the ECO
+stage of dc7b80c), at commit e7b784a, unless a row names another run.
 
 | Item | State |
 |---|---|
-| Specification, interface, review table | written (doc/); RTL freeze declared with the outline; two changes after freeze, each with its case |
-| RTL, LANES = 3 | every bench run passes on RTL (sign-off's bench, 16 of 16, local CI run on a clean clone of commit 5066b32); the netlists of the current RTL have not been simulated at gate level |
-| Coverage, mutants | pass; coverage 98.7% of lines and 95.8% of branches; six mutants survive, each judged unobservable at the ports (see Known weaknesses) |
-| Scan | 12,083 flops on 8 chains on the fifth build's stitched database (check_floorplan.py); the shift simulation last passed on the third build's released netlist |
-| Clock tree | fifth build: 0 register clock pins over 0.18 ns at ss on placement parasitics, port registers -0.203 to +0.268 ns on global routes (runs/route-hub.rst); not yet routed |
-| Routing, GDS | released: the third build's; fifth build stopped before detailed routing |
-| ECO stage | a round on the third build's route database routes clean: 0 router violations, no open net, antenna clean, 68 slew pins to 0 (runs/eco-attempts.rst); not yet run on a database of the current RTL |
-| Whole sign-off run | not run at this commit; see above and signoff/pending |
-| Hand-off views | `make handoff` writes and checks them (11 of 11 on the third build's release, runs/handoff.rst); not read back at chip level |
-| Fallback revision | patch, specification (doc/fallback.rst), cases and bench pass on the patched RTL; the ECO stage's edits are proved equal to the patched netlist on a rehearsal, but it has not routed a database (runs/fallback.rst) |
+| RTL, LANES = 3 | every bench run passes on RTL and on both netlists (sign-off bench 16 of 16, gatesim 24 of 24) |
+| Coverage, mutants | pass; six mutants survive (see Known weaknesses); the fallback's patched RTL also passes both (run by hand with --only coverage,mutants) |
+| Scan | 12,083 flops on 8 chains (stitch stage); the shift check has not run on this release |
+| Clock tree | pass: clock-pin slew at most 124.23 ps at tt; port registers within 0.341 ns of the mean at ss |
+| Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
+| ECO stage | a round on this build's routed database routes clean (1 buffer, 1 resize, 0 router violations) and made the release |
+| Hand-off views | `make handoff` writes both revisions' views; not run on this release |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; the ECO's edits are proved equal on the release, but its global route stopped with GRT-0183, so it has no database |
 
 ## Targets and results
 
-Unless a row names the fifth build, each figure is of the third build's
-released database (RTL before commit 36cbb01) in the sign-off run at commit
-a6de788, as the Run column gives.
-
-| Target | Specification | Measured | Run |
+| Target | Specification | Base revision | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.064 ns | route-branch, sign-off |
-| Hold at ff and tt | WNS >= 0 | +0.025 ns at ff (worst corner) | route-branch, sign-off |
-| Ring clock, scan shift | 20 MHz | met in both modes | route-branch, sign-off |
-| Port registers, clock window | within 0.5 ns of the mean | pass | route-branch, sign-off |
-| Clock-pin slew | at most 150 ps | 25 of 12,065 register clock pins over at tt, up to 413.67 ps (open) | route-branch, sign-off |
-| Slew and capacitance | Liberty and SDC limits | 71 pins over the slew limit at ss on 14 long nets (worst 1.807 ns), 19 at tt, 8 at ff; 1 SRAM data output at 27.66 fF against 27.56 (open) | route-branch, sign-off |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | sign-off, workload run |
-| Cells | about 37,000 (limit 74,000) | 60,095 after synthesis; 60,196 on the fifth build's RTL (synthesis log, not sign-off) | sign-off size; route-hub |
-| Outline | 3:2 at 45% starting utilization; die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, die_area_um2 4,775,697, taken as fixed figures by the floorplan; 44.9% at the fifth build's floorplan | route-hub |
-| Pin edges, layers | TS in west, out east, mark and ring north; signals met1 to met4 | pass (check_floorplan.py, sign-off routing) | route-first |
-| Static IR drop | at most 3% per rail | 0.28% on VPWR and on VGND (pass) | route-branch, sign-off |
-| Power, workload | recorded | 89.6 mW with SRAMs at 5 mW each | route-branch, sign-off power |
-| Idle power | at most 15% of full load | 10.5% (7.36 of 70.03 mW, standard cells, tt) | `make check-idle-power` on the release |
-| DRC, LVS | clean | DRC clean, LVS passes | route-branch, sign-off |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.024 ns | eco-hub, sign-off, e7b784a |
+| Hold at every corner | WNS >= 0 | +0.032 ns at ff (worst) | eco-hub, sign-off, e7b784a |
+| Ring clock, scan shift | 20 MHz | met in both modes | eco-hub, sign-off, e7b784a |
+| Port registers, clock window | within 0.5 ns of the mean | 0.341 ns at ss | eco-hub, sign-off, e7b784a |
+| Clock-pin slew | at most 150 ps | 124.23 ps at tt, 0 pins over | eco-hub, sign-off, e7b784a |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | eco-hub, sign-off, e7b784a |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | eco-hub, sign-off, e7b784a |
+| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis | eco-hub, sign-off size, e7b784a |
+| Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | eco-hub, sign-off, e7b784a |
+| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND | eco-hub, sign-off, e7b784a |
+| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each | eco-hub, sign-off, e7b784a |
+| Idle power | at most 15% of full load | not measured on this release (10.5% on the third build) | `make check-idle-power`, not run |
+| DRC, LVS, antenna | clean | pass | eco-hub, sign-off, e7b784a |
+| Fallback revision, every target | as the base | no database (GRT-0183 in its ECO) | runs/fallback.rst |
 
 ## Known weaknesses
 
@@ -107,21 +88,24 @@ a6de788, as the Run column gives.
   specification fixes (Selection, FIFO bound). The overflow case has two to
   four cycles of margin in lane 0, so a change in the decoder's timing needs
   it measured again.
-- The ECO stage routes a change clean on the third build's database, but
-  that round was small (15 buffers, one resize, 5 diodes), and the stage
-  has not run on a database of the current RTL (runs/eco-attempts.rst).
-- The port registers' arrivals on detailed routes drifted up to 0.44 ns
-  later than on global routes on the fourth build, for a cause not found
-  (the detailed routes of two upper nets of the ungated tree ran three
-  times their global routes). The clock stage now leaves 0.35 ns of the
-  window for it (runs/route-hub.rst); whether that holds is not known until
-  a routed run.
-- The global-route repair takes about 80 minutes on one thread, and with
+- The base's timing margin is thin (+0.024 ns setup at ss, +0.032 ns hold
+  at ff), which leaves little for the fallback's edits on the frozen tree.
+- The route stage's own last timing uses global-route parasitics and read
+  +0.418 ns of setup where sign-off read +0.023; the ECO stage's extraction
+  agrees with sign-off within 1 ps.
+- The ECO stage's rounds so far were small (15 buffers on the third build,
+  1 buffer and 1 resize on the fifth).
+- The global-route repair takes 80 to 105 minutes on one thread, and with
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
-- The fallback ECO's incremental global route rerouted about 7,000 nets
-  that the edit did not touch on its rehearsal, for a cause not found
-  (runs/fallback.rst).
+- The fallback ECO's incremental global route reroutes far more nets than
+  its edits touch (about 7,000 more on its rehearsal), for a cause not
+  found; setting the route stage's layers and capacity did not change it.
+  On the release it ran 1 h 40 min and stopped with GRT-0183 (heap
+  underflow on net26186). Its edits are 2,200 instances before diodes,
+  close to the 3% bound (runs/fallback.rst).
+- CI now places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
+  minutes; its time with that setting has not been measured.
 
 ## Using the repository
 
@@ -135,9 +119,9 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants` | The test command: the locked limits, design.json, every bench run on the RTL, coverage and mutants |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
-| `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the route stage unless `RELEASE_FROM=build/eco`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
-| `make fallback-src`, `make fallback` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (not yet run on a routed database of the current RTL) |
-| `make checks`, `make signoff` | The project's own checks on the release; everything from a clean checkout to the release and the hand-off views, then `signoff` and the checks |
+| `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
+| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (stopped with GRT-0183 on its first run); its hand-off views and the project's checks on it |
+| `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases and hand-off views, then `signoff` and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
 | `bash .ci/run` | What CI runs on every landing |
@@ -151,7 +135,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 |---|---|---|
 | scripts/check_floorplan.py | Outline, utilization, pin sides, macro orientation and spacing, keep-outs, routing layers, scan chains traced by clock through buffers, power sources | a database with ts_in_data[0] moved to the east edge; a mirrored context RAM; a stitched database with one scan input disconnected |
 | scripts/check_place.tcl | No unmatched constraint, no unconstrained endpoint, legal macros and placement, every supply pin connected | an SDC with a name that matches nothing and an unconstrained endpoint |
-| scripts/check_scan.py | Every chain shifts a PRBS pattern twice through, at its traced length, on its own clock alone | netlists with one scan input tied low, and with a chain moved to the other clock |
+| scripts/check_scan.py | Every chain shifts a PRBS pattern twice through, at its traced length, on its own clock alone; with --joined, each chain at its stitched length plus the flops that an ECO joined to it | netlists with one scan input tied low, and with a chain moved to the other clock; a joined list that names a flop after itself |
 | scripts/check_reset_x.py | No control output unknown after reset in Icarus, with both resets and each alone | an RTL copy without the reset of ts_out_valid |
 | scripts/check_idle_power.py | Idle standard-cell power at most 15% of the workload's | full-load activity given as the idle window; a scope that annotates nothing |
 | scripts/check_clock.tcl | Insertion delay, skew and port-register spread of both clocks at every corner, one corner a session, and utilization | the placed database, which has no tree |
