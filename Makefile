@@ -162,9 +162,14 @@ $(FINAL_DIR)/wme.gds: $(FINAL_DIR)/wme.odb
 # or a fifth such stop, ends the stage.
 ECO_ATTEMPTS ?= 5
 
+ECO_SETUP_MARGIN ?=
+ECO_HOLD_MARGIN  ?=
+export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
+
 $(ECO_DIR)/inputs.sha: $(FINAL_DIR)/wme.odb FORCE
 	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl $(FINAL_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
-	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
+	  $(if $(ECO_SETUP_MARGIN),--set ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_HOLD_MARGIN),--set ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
 $(ECO_DIR)/wme.odb: $(ECO_DIR)/inputs.sha
 	mkdir -p $(ECO_DIR)

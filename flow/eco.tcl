@@ -82,12 +82,24 @@ global_route -start_incremental
 # clock tree is left as built: a run on the second routed database split 84
 # clock nets for slew, and 64 router passes did not clear the shorts between
 # them and the SRAMs.
+# ECO_SETUP_MARGIN and ECO_HOLD_MARGIN (ns) set the slack that the repair
+# aims at, so that the base keeps some for the fallback revision, whose new
+# cells are not repaired.
+proc env_or {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+set setup_margin [env_or ECO_SETUP_MARGIN 0.0]
+set hold_margin  [env_or ECO_HOLD_MARGIN 0.02]
+puts "eco: repair to setup margin $setup_margin ns, hold margin $hold_margin ns"
 set_thread_count 1
 repair_design
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $flow_dont_use
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 set_thread_count $::env(NUM_THREADS)
 
 # Long wires. repair_design has no estimate for new wires here (EST-0027)
@@ -214,7 +226,7 @@ puts "eco: $count drivers buffered for capacitance"
 # left a hold path 0.005 ns short at ff after the first repair.
 set_thread_count 1
 unset_dont_use [get_lib_cells {*/sky130_fd_sc_hd__dlygate4sd3_1 */sky130_fd_sc_hd__dlygate4sd1_1}]
-repair_timing -hold -hold_margin 0.02 -max_buffer_percent 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 set_dont_use $flow_dont_use
 set_thread_count $::env(NUM_THREADS)
 

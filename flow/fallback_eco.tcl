@@ -190,7 +190,16 @@ foreach net [$block getNets] {
 }
 puts "fallback: $touched nets to route"
 
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
+# Route the touched nets globally with at most ten rounds against
+# congestion, and leave what overflow remains to the detailed router. With
+# the global router's default of 50 rounds and no overflow allowed, the
+# session on the fifth build's release rerouted thousands of untouched nets
+# (GRT-0273 on clock nets), ran 1 h 40 min and stopped with GRT-0183. On the
+# same build's clock database, with the same edits and a full global route
+# in the session, ten rounds took 91 s and changed the guides of 2,043 nets
+# of the 2,232 touched, and the default had not ended after 11 minutes.
+global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
+  -congestion_report_file $out_dir/congestion.rpt
 
 # Stop on a net without wires that has no guide, which the detailed router
 # would leave open without counting a violation.
