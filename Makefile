@@ -162,8 +162,11 @@ $(FINAL_DIR)/wme.gds: $(FINAL_DIR)/wme.odb
 # or a fifth such stop, ends the stage.
 ECO_ATTEMPTS ?= 5
 
-ECO_SETUP_MARGIN ?=
-ECO_HOLD_MARGIN  ?=
+# Slack that the ECO aims at (ns). On the rebuilt fifth build, 0.1 and 0.06
+# cost 5 buffers and 3 resized cells and took the release from +0.024 to
+# +0.103 ns of setup at ss and from +0.032 to +0.062 ns of hold at ff.
+ECO_SETUP_MARGIN ?= 0.1
+ECO_HOLD_MARGIN  ?= 0.06
 export ECO_SETUP_MARGIN ECO_HOLD_MARGIN
 
 $(ECO_DIR)/inputs.sha: $(FINAL_DIR)/wme.odb FORCE

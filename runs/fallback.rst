@@ -152,6 +152,46 @@ figure, except list, hand-off or sign-off. Edits and swept cells together
 are 2,200 instances before any diode, against a 3% limit of about 2,268 of
 the base's instances, so the ECO is close to its bound.
 
+Congestion rounds of the incremental global route
+-------------------------------------------------
+
+The fifth build was rebuilt from an empty folder on a new machine (commit
+3d552f3, ``make route NUM_THREADS=12``). Its placement, clock tree and
+global-route repair gave the fifth build's figures line for line. The edit
+session was run by hand on two of its databases, with
+flow/fallback_eco.tcl's commands and the global route's settings varied
+(scripts and logs outside the repository; eco/cones.py proved its edits in
+each run):
+
+===================================  ==========  ======================  ============  ===============================
+Database, settings                   Touched     Time of end_incremental  Nets with      Result
+                                     nets                                 new guides
+===================================  ==========  ======================  ============  ===============================
+clock database, full global route    2,232       over 70 min (stopped)   not reached    GRT-0273 on seven clock nets,
+in the session, default rounds (50)                                                     the same rip-up as on the release
+the same, 3 rounds, overflow         2,232       98 s                    2,043          ended with congestion (GRT-0115)
+allowed
+the same, 10 rounds, overflow        2,232       91 s                    2,043          ended with congestion (GRT-0115)
+allowed
+route stage's global.odb (guides,    2,240       1 s                     2,045          no overflow; the router saw
+no wires), 10 rounds, overflow                                                          only the touched nets' demand
+allowed                                                                                 (2.4% of the capacity)
+===================================  ==========  ======================  ============  ===============================
+
+With the default 50 rounds and no overflow allowed, the global router
+keeps ripping up nets around the new cells, clock nets among them, which is
+what rerouted thousands of untouched nets on the rehearsal and ran into
+GRT-0183 on the release. With ten rounds and the rest of the overflow left
+to the detailed router, only the touched nets got new guides. The edit
+session now routes that way (commit 1e16192). The run on global.odb shows
+that a session without wires takes no usage from the other nets' guides, so
+only the clock-database runs measure the congestion. The rip-up on the
+release shows that the router met congestion there, so those runs are the
+nearer test.
+
+On global.odb, eco/cones.py added 1,016 cells and swept 1,183, as on the
+release (1,016 and 1,184).
+
 Not done
 --------
 
