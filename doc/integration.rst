@@ -7,13 +7,13 @@ the chip's core ring, and time it with the timing models of its hand-off.
 The ports and registers are specified in the interface description and the
 behaviour in the specification.
 
-The release is now the fifth build's ECO database, which sign-off passed
-(run eco-hub, commit e7b784a). Unless a figure below names the fifth build,
-it is still the third build's (run route-branch) and has not been measured
-again; the fifth build gives setup +0.024 ns at ss, hold +0.032 ns at ff,
-88.76 mW on the workload at tt, and 0.280% IR drop on VPWR and 0.271% on
-VGND. Its hand-off views and the idle-power and scan checks have not been
-run. The outline, pins and power grid are the same.
+The release is the fifth build's database after its ECO round with 0.1 ns
+setup and 0.06 ns hold margins, rebuilt from a clean checkout (run
+eco-margin, commit f0dd16b), which sign-off passed: setup +0.103 ns at ss,
+hold +0.062 ns at ff, 88.76 mW on the workload at tt, and 0.280% IR drop on
+VPWR and 0.271% on VGND. Its hand-off views, scan shift check and idle-power
+check were run on it. A figure below that names the third build has not been
+measured again; the outline, pins and power grid are the same.
 
 Outline and layers
 ------------------
@@ -147,20 +147,20 @@ lane clock gates are then open. In the functional mode ``scan_en`` must be
 =====  ============  ============  ============  =====
 Chain  Clock         ``scan_in``   ``scan_out``  Flops
 =====  ============  ============  ============  =====
-0      ``clk``       west          east          1,902
-1      ``clk``       west          east          1,901
-2      ``clk``       west          east          1,902
-3      ``clk``       west          east          1,901
-4      ``clk``       west          east          1,902
-5      ``clk``       west          east          1,901
+0      ``clk``       west          east          1,905
+1      ``clk``       west          east          1,904
+2      ``clk``       west          east          1,905
+3      ``clk``       west          east          1,904
+4      ``clk``       west          east          1,905
+5      ``clk``       west          east          1,904
 6      ``clk``       north         north         526
 7      ``ring_clk``  north         north         130
 =====  ============  ============  ============  =====
 
 Chains 2n and 2n+1 hold lane n, chain 6 the hub's ``clk`` flops and chain 7
-the ring node. The lengths come from the stitch stage of the third build. The
+the ring node. The lengths come from the stitch stage of the fifth build. The
 project's scan shift check passed all eight chains at these lengths on the
-released netlist (``make check-scan``, recorded with route-branch), shifting
+released netlist (``make check-scan``, run eco-margin), shifting
 the ``ring_clk`` chain with ``ring_clk`` alone and then the ``clk`` chains
 with ``clk`` alone. It covers shift only. No capture cycle and no test
 patterns have been run. Because ``scan_en`` is held by case analysis in both
@@ -173,7 +173,7 @@ Timing views
 ``make handoff`` writes the views of the released database into
 ``build/handoff`` and reads each one back before the stage ends. The run
 record Hand-off views gives what that check holds and how it was run on the
-third build.
+third build and on the release (run eco-margin, 11 of 11 views).
 
 ==========================  ====================================================================
 File                        Contents
@@ -209,17 +209,17 @@ Power
 =========================================  ================================  ============
 Figure                                     Value                             Run
 =========================================  ================================  ============
-Workload, whole block, tt                  89.6 mW, of which the SRAMs take  Sign-off
-                                           37.5 mW (estimate)
-Standard cells, all lanes at full load     70.03 mW                          Idle check
-Standard cells, lanes idle                 7.36 mW, 10.5% of full load       Idle check
+Workload, whole block, tt                  88.76 mW, SRAMs at 5 mW each      Sign-off
+                                           when active (estimate)
+Standard cells, all lanes at full load     68.78 mW                          Idle check
+Standard cells, lanes idle                 7.79 mW, 11.3% of full load       Idle check
                                            (limit 15%)
 SRAMs, lanes idle                          0.08 mW (estimate)                Idle check
 Static IR drop, worst rail                 0.28% of the supply               Sign-off
 =========================================  ================================  ============
 
-Both runs are on the third build's release (route-branch). Sign-off is its
-sign-off of record, and the idle check is ``make check-idle-power``. All
+Both runs are on the release (run eco-margin, commit f0dd16b). Sign-off is
+its sign-off of record, and the idle check is ``make check-idle-power``. All
 figures are at tt_025C_1v80. The SRAM figures are estimates, because their
 Liberty is for the typical corner only and sign-off takes 5 mW for each
 active SRAM. The workload figure is the mean over the workload run of the
@@ -251,7 +251,7 @@ Lane STATUS bit 0              Reads 0                              Sticky fallb
                                                                     bit to clear it
 Build                          The flow from the RTL                An ECO on the routed database of the
                                                                     base revision
-Figures on this page           Measured on the third build          Not measured yet
+Figures on this page           Run eco-margin                       Not measured yet
 =============================  ===================================  =====================================
 
 The ECO changes the selection term that steers the slice buffer's writes and

@@ -7,32 +7,33 @@ ff_n40C_1v95 for hold, with ideal clocks before the clock tree. Overflow is
 the global route estimate after placement. Area is the placed standard-cell
 area without taps.
 
-==============  =====  ======  =========  =========  =========  ========  =======  ==========
-Run             Lanes  Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Area (um2)
-==============  =====  ======  =========  =========  =========  ========  =======  ==========
-synth-lanes     3/4/5  synth   not timed  not timed  not timed  not run   not run  see record
-place-lanes4    4      place   -2.923     -102.576   0.051      0         not run  938,544
-place-lanes3    3      place   -3.265     -125.764   0.051      0         not run  711,868
-place-decoder   3      place   +0.449     0.000      0.050      1         not run  720,561
-place-pins      3      place   +0.828     0.000      0.051      0         not run  723,204
-cts-route       3      grt     +0.577     0.000      0.051      19        not run  see record
-route-grid      3      grt     not timed  not timed  not timed  0         not run  see record
-cts-clock-pins  3      cts     +0.571     0.000      -0.035     not run   not run  see record
-route-first     3      route   -0.554     -4.111     -0.0001    0         5        770,224
-cts-port-centre 3      cts     +0.842     0.000      +0.035     not run   not run  see record
-route-centred   3      route   -0.062     -0.062     -0.050     0         7        797,914
-cts-branch      3      cts     +0.961     0.000      +0.050     not run   not run  see record
-route-branch    3      route   +0.064     0.000      +0.025     0         0        852,300
-cts-sinks       3      cts     +0.961     0.000      +0.050     not run   not run  see record
-route-sinks     3      route   -0.064     -0.075     -0.128     0         0        852,265
-place-hub       3      place   +1.064     0.000      +0.049     0         not run  710,119
-cts-hub         3      cts     +0.700     0.000      +0.050     not run   not run  see record
-route-hub       3      grt     +0.178     0.000      +0.067     0         not run  see record
-route-hub       3      route   +0.023     0.000      +0.031     0         0        792,653
-eco-hub         3      eco     +0.024     0.000      +0.032     0         0        792,670
-==============  =====  ======  =========  =========  =========  ========  =======  ==========
+===============  =====  ======  =========  =========  =========  ========  =======  ==========
+Run              Lanes  Stage   WNS (ns)   TNS (ns)   Hold (ns)  Overflow  DRC      Area (um2)
+===============  =====  ======  =========  =========  =========  ========  =======  ==========
+synth-lanes      3/4/5  synth   not timed  not timed  not timed  not run   not run  see record
+place-lanes4     4      place   -2.923     -102.576   0.051      0         not run  938,544
+place-lanes3     3      place   -3.265     -125.764   0.051      0         not run  711,868
+place-decoder    3      place   +0.449     0.000      0.050      1         not run  720,561
+place-pins       3      place   +0.828     0.000      0.051      0         not run  723,204
+cts-route        3      grt     +0.577     0.000      0.051      19        not run  see record
+route-grid       3      grt     not timed  not timed  not timed  0         not run  see record
+cts-clock-pins   3      cts     +0.571     0.000      -0.035     not run   not run  see record
+route-first      3      route   -0.554     -4.111     -0.0001    0         5        770,224
+cts-port-centre  3      cts     +0.842     0.000      +0.035     not run   not run  see record
+route-centred    3      route   -0.062     -0.062     -0.050     0         7        797,914
+cts-branch       3      cts     +0.961     0.000      +0.050     not run   not run  see record
+route-branch     3      route   +0.064     0.000      +0.025     0         0        852,300
+cts-sinks        3      cts     +0.961     0.000      +0.050     not run   not run  see record
+route-sinks      3      route   -0.064     -0.075     -0.128     0         0        852,265
+place-hub        3      place   +1.064     0.000      +0.049     0         not run  710,119
+cts-hub          3      cts     +0.700     0.000      +0.050     not run   not run  see record
+route-hub        3      grt     +0.178     0.000      +0.067     0         not run  see record
+route-hub        3      route   +0.023     0.000      +0.031     0         0        792,653
+eco-hub          3      eco     +0.024     0.000      +0.032     0         0        792,670
+eco-margin       3      eco     +0.103     0.000      +0.062     0         0        792,715
+===============  =====  ======  =========  =========  =========  ========  =======  ==========
 
-The route-first, route-centred, route-branch, route-sinks, second route-hub and eco-hub rows give sign-off's figures on the extracted routed
+The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub and eco-margin rows give sign-off's figures on the extracted routed
 database (setup at ss, hold at ff), the router's overflow before detailed
 routing, and the count of the kit's DRC deck on its GDS.
 
@@ -51,7 +52,7 @@ Records:
 - cts-branch-points.rst: the clock tree built without the obstruction-aware mode
 - route-branch.rst: the third build, from an empty folder to GDS, and sign-off on its route stage's database
 - cts-sinks.rst: the fourth build (rows cts-sinks and route-sinks), with the slow register clock pins buffered at the tree, and sign-off on its route stage's database; its flow changes were taken back out
-- route-hub.rst: the fifth build (rows place-hub, cts-hub, route-hub and eco-hub), with the hub region, timing-driven placement and the tree balanced on global routes, its route stage, the ECO round and the sign-off of the release (SIGNOFF PASS, runs/signoff-hub.txt)
+- route-hub.rst: the fifth build (rows place-hub, cts-hub, route-hub and eco-hub), with the hub region, timing-driven placement and the tree balanced on global routes, its route stage, the ECO round and the sign-off of the release (SIGNOFF PASS, runs/signoff-hub.txt); then (row eco-margin) its rebuild from a clean checkout on a new machine, the ECO round with 0.1 ns setup and 0.06 ns hold margins, and the sign-off of that release (SIGNOFF PASS, runs/signoff-margin.txt) with the project's checks and hand-off
 - eco-attempts.rst: why the ECO stage's first runs stopped, its runs on the third build, and the round that routes clean
 - fallback.rst: the fallback revision's ECO stage and its first runs
 - handoff.rst: the hand-off views of that database

@@ -147,3 +147,24 @@ The tree has 851 buffers and three lane gates on ``clk`` and 26 buffers on
 registers (161 flops within three logic levels of the ports) are not the
 set that sign-off judges (173), and sign-off found 0.928 ns at ss on a lane 0
 RBSP FIFO register; the script prints the offset and does not hold it.
+
+Release with margins (rebuilt fifth build)
+------------------------------------------
+
+``make check-clock`` in a clean checkout of commit f0dd16b, on the release
+of the margin ECO round (placement parasitics from the flow's wire RC, not
+the extraction; sign-off's extracted figures are in runs/route-hub.rst):
+
+========  ========  =====  =======  ========  =======  ========  ==========  ===========
+Clock     Corner    Sinks  Min ns   Mean ns   Max ns   Skew ns   Port skew   Port offset
+========  ========  =====  =======  ========  =======  ========  ==========  ===========
+clk       ss        11959  4.305    4.763     5.149    0.845     0.408       -0.232
+clk       tt        11959  2.479    2.735     2.954    0.474     0.228       -0.128
+clk       ff        11959  1.714    1.883     2.032    0.318     0.152       -0.087
+ring_clk  ss        130    1.484    1.621     2.162    0.678     0.678       +0.541
+ring_clk  tt        130    0.859    0.942     1.252    0.393     0.393       +0.310
+ring_clk  ff        130    0.598    0.658     0.863    0.265     0.265       +0.205
+========  ========  =====  =======  ========  =======  ========  ==========  ===========
+
+Cells, taps and macros fill 48.70% of the core (standard cells 792,715
+um2). ``clock: PASS, 0 failed``.

@@ -163,20 +163,20 @@ flow/fallback_eco.tcl's commands and the global route's settings varied
 (scripts and logs outside the repository; eco/cones.py proved its edits in
 each run):
 
-===================================  ==========  ======================  ============  ===============================
-Database, settings                   Touched     Time of end_incremental  Nets with      Result
-                                     nets                                 new guides
-===================================  ==========  ======================  ============  ===============================
-clock database, full global route    2,232       over 70 min (stopped)   not reached    GRT-0273 on seven clock nets,
-in the session, default rounds (50)                                                     the same rip-up as on the release
-the same, 3 rounds, overflow         2,232       98 s                    2,043          ended with congestion (GRT-0115)
+===================================  =======  ======================  ============  =================================
+Database, settings                   Touched  end_incremental         New           Result
+                                     nets                             guides
+===================================  =======  ======================  ============  =================================
+clock database, full global route    2,232    over 70 min (stopped)   not reached   GRT-0273 on seven clock nets,
+in the session, default rounds (50)                                                 the same rip-up as on the release
+the same, 3 rounds, overflow         2,232    98 s                    2,043         ended with congestion (GRT-0115)
 allowed
-the same, 10 rounds, overflow        2,232       91 s                    2,043          ended with congestion (GRT-0115)
+the same, 10 rounds, overflow        2,232    91 s                    2,043         ended with congestion (GRT-0115)
 allowed
-route stage's global.odb (guides,    2,240       1 s                     2,045          no overflow; the router saw
-no wires), 10 rounds, overflow                                                          only the touched nets' demand
-allowed                                                                                 (2.4% of the capacity)
-===================================  ==========  ======================  ============  ===============================
+route stage's global.odb (guides,    2,240    1 s                     2,045         no overflow; the router saw
+no wires), 10 rounds, overflow                                                      only the touched nets' demand
+allowed                                                                             (2.4% of the capacity)
+===================================  =======  ======================  ============  =================================
 
 With the default 50 rounds and no overflow allowed, the global router
 keeps ripping up nets around the new cells, clock nets among them, which is

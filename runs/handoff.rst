@@ -229,3 +229,28 @@ What was not done: the timing models have not been read back into a
 chip-level timing run, and the abstract has not been compared with the
 GDS. The constraints still hold the ``set_driving_cell`` of the ports, which
 the timing model counts into its arcs.
+
+Release with margins (rebuilt fifth build)
+------------------------------------------
+
+``make handoff NUM_THREADS=2`` in a clean checkout of commit f0dd16b, on the
+release of the margin ECO round (runs/route-hub.rst), wrote every view and
+read it back:
+
+.. code-block:: text
+
+   handoff_check: PASS wme.gds: 152,012,014 bytes, equal to the released GDS
+   handoff_check: PASS wme.lef: macro wme 2676.48 x 1784.32 um, 140 signal pins
+   handoff_check: PASS wme.v: module wme, 140 port bits
+   handoff_check: PASS wme_func.sdc: clk 13.333 ns, ring_clk 50 ns, scan_en 0, 135 ports with delays
+   handoff_check: PASS wme_shift.sdc: clk 50 ns, ring_clk 50 ns, scan_en 1, 135 ports with delays
+   handoff_check: PASS wme_ss_100C_1v60.lib: cell wme, 140 signal pins, 225 timing arcs, 100 C 1.60 V
+   handoff_check: PASS wme_tt_025C_1v80.lib: cell wme, 140 signal pins, 225 timing arcs, 25 C 1.80 V
+   handoff_check: PASS wme_ff_n40C_1v95.lib: cell wme, 140 signal pins, 225 timing arcs, -40 C 1.95 V
+   handoff_check: PASS wme_ss_100C_1v60.spef: 72741 nets
+   handoff_check: PASS wme_tt_025C_1v80.spef: 72741 nets
+   handoff_check: PASS wme_ff_n40C_1v95.spef: 72741 nets
+   handoff_check: PASS 11 of 11 views
+
+The check reads each view back for its structure and figures; the Liberty
+arcs were not compared with a timing run on the netlist and SPEF.

@@ -162,3 +162,17 @@ On the routed database of route-centred.rst
    idle_power: SRAM macros left out: 10.612 mW at full load, 0.082 mW idle
    idle_power: idle / full load = 10.6% (limit 15%)
    idle_power: PASS
+
+Release with margins (rebuilt fifth build)
+------------------------------------------
+
+``make check-idle-power`` in a clean checkout of commit f0dd16b, on the
+release of the margin ECO round (runs/route-hub.rst):
+
+.. code-block:: text
+
+   idle_power: window      internal (mW)  switching (mW)  leakage (mW)  total (mW)
+   idle_power: idle                5.750           2.039        0.0003       7.789
+   idle_power: SRAM macros left out: 10.612 mW at full load, 0.082 mW idle
+   idle_power: idle / full load = 11.3% (limit 15%)
+   idle_power: PASS

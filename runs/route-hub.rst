@@ -66,15 +66,15 @@ Trials on the third build's databases
 Global route of the third build's clock database, four ways, on the
 flow's parasitic estimate (experiments run by hand, not by make):
 
-==================================  ==========  ===========  ===========  ==============  ================
-Variant                             Wire (m)    Setup TNS    Port regs    Clock pins over  Slew violators
-                                                at ss (ns)   at ss (ns)   0.18 ns          before repair
-==================================  ==========  ===========  ===========  ==============  ================
-as built (clocks met1 to met4)      5.641       -5.680       +0.450       46               4,964
-clocks on met3 and met4             5.565       -5.245       +0.349       66               4,744
-clocks on met3 and met4, resistance 5.559       -4.268       +0.338       66               4,736
-resistance-aware                    5.633       -4.106       +0.392       46               4,927
-==================================  ==========  ===========  ===========  ==============  ================
+===================================  ==========  ===========  ===========  ===============  ================
+Variant                              Wire (m)    Setup TNS    Port regs    Clock pins over  Slew violators
+                                                 at ss (ns)   at ss (ns)   0.18 ns          before repair
+===================================  ==========  ===========  ===========  ===============  ================
+as built (clocks met1 to met4)       5.641       -5.680       +0.450       46               4,964
+clocks on met3 and met4              5.565       -5.245       +0.349       66               4,744
+clocks on met3 and met4, resistance  5.559       -4.268       +0.338       66               4,736
+resistance-aware                     5.633       -4.106       +0.392       46               4,927
+===================================  ==========  ===========  ===========  ===============  ================
 
 The resistance-aware mode was taken; clocks stay on met1 to met4, since
 moving them raised the count of slow clock pins.
@@ -251,14 +251,85 @@ The margin is thin: +0.024 ns of setup at ss and +0.032 ns of hold at ff.
 The ECO round had no setup or hold margin to repair to, since both were
 positive on its extraction.
 
+Rebuild from an empty folder, and the margin round
+--------------------------------------------------
+
+The machine was replaced, and the build was made again from a clean
+checkout of commit 3d552f3 into an empty build folder: ``make cts
+NUM_THREADS=12`` and ``make route NUM_THREADS=12``. Placement (70,143 cells,
+710,119 um2, setup +1.064 ns), the clock tree's global rounds (port
+registers from -0.203 to +0.268 ns in the last), the global-route repair
+(10,366 slew violations, 9,686 resized, 1,103 buffers) and the route
+stage's last lines (setup +0.418 ns at ss, hold -0.046 ns at ff on
+global-route parasitics) equalled the fifth build's line for line. The
+route stage took 2 h 48 min from its start to the GDS, with the machine
+otherwise lightly loaded (the global-route repair 90 minutes on one thread).
+
+Two ECO rounds then ran side by side on the route stage's database, at six
+threads each (commit 1e16192, which makes the margins settable):
+
+===========================  =================  =====================  ======================
+Figure                       No margin          Setup 0.1, hold 0.06   Fifth build
+===========================  =================  =====================  ======================
+Cells added / resized        1 / 1              5 / 3                  1 / 1
+Nets rerouted (and reset)    4 (+253)           17 (+253)              4 (+253)
+Router violations            0                  0                      0
+Setup at ss, own extraction  +0.024 ns          +0.103 ns              +0.024 ns
+Hold at ff, own extraction   +0.032 ns          +0.062 ns              +0.032 ns
+Stage time                   16 min             16 min                 22.6 min at 4 threads
+===========================  =================  =====================  ======================
+
+The round without margins gave the fifth build's release again. The margin
+round's setup repair resized two cells (+0.023 to +0.107 ns on its own
+estimate) and its hold repair put in four delay buffers. It became the ECO stage's default (commit f0dd16b) and the
+release.
+
+Sign-off of the release with margins
+------------------------------------
+
+``signoff run signoff/wme.toml -j 4 --record`` on that release, in the
+clean checkout at commit f0dd16b (runs/signoff-margin.txt):
+
+.. code-block:: text
+
+   SIGNOFF PASS wme: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+The checkout stood outside the project's folder, so the lock check found no
+lock to compare; ``signoff run signoff/wme.toml --only lock`` in the
+project's folder passed, 2 of 2 items.
+
+=============  ==========  ==============================================================================
+Check, corner  Slack (ns)  Path
+=============  ==========  ==============================================================================
+setup, ss      +0.103      lane 1 ``u_decoder.element[0]_reg`` to ``u_decoder.window[36]_reg``
+setup, tt      +4.535      lane 2 slice RAM ``dout0[5]`` to ``u_slice_buffer.rd_data[5]_reg``
+setup, ff      +5.005      the same
+hold, ss       +0.228      ``u_regs.g_lane[1].pid_b[12]_reg`` to lane 1 ``link_pid_b[12]_reg``
+hold, tt       +0.098      the same
+hold, ff       +0.062      lane 1 ``u_ingress.head_data[5]_reg`` to ``u_decoder.sps_stored[17]_reg`` SCD
+=============  ==========  ==============================================================================
+
+Clocks: register clock-pin slew at tt at most 124.23 ps (limit 150), 0 of
+12,083 pins over; clk port registers within 0.341 / 0.182 / 0.120 ns of the
+mean at ss / tt / ff (limit 0.5), ring_clk within 0.542 / 0.313 / 0.197 ns.
+Electrical: 0 pins over at any corner; worst slew 0.554 ns at ss on a slice
+RAM address pin. IR drop 0.280% on VPWR and 0.271% on VGND. Power 88.76 mW
+on the workload at tt. Cell area 792,715 um2, wire 3.537 m. The worst hold
+path at ff is a scan-data input (SCD), so it is a shift path timed with
+scan_en free.
+
+The project's checks on this release, in the same checkout: ``make
+check-floorplan``, ``check-reset-x``, ``check-scan`` (8 of 8 chains shift,
+12,083 flops), ``check-clock`` and ``check-idle-power`` (idle 11.3% of full
+load, limit 15%) passed, and ``make handoff`` wrote and read back 11 of 11
+views (runs/handoff.rst).
+
 Not checked
 -----------
 
-- The project's own checks (``make checks``: scan shift, reset X, idle
-  power, clock figures) and the hand-off views were not run on this release.
-  check_clock.tcl ran on the route stage's database (placement parasitics):
-  clk skew 0.845 / 0.474 / 0.318 ns at ss / tt / ff.
-- ``make signoff`` from a clean checkout was not run; the stages ran one by
-  one from the saved clock-tree database, with the place stamp refreshed by
-  hand after a change to place.tcl that leaves the default placement as it
-  was (commit e7b784a).
+- On the fifth build's first release (no margins) the project's checks and
+  the hand-off views were not run; they ran on the release with margins
+  (above).
+- ``make signoff`` as one command was not run: its stages, the base's
+  sign-off, checks and hand-off ran one by one in the clean checkout, and
+  its fallback part does not pass yet (runs/fallback.rst).

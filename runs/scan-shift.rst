@@ -160,3 +160,21 @@ flop outputs, on a clock-tree netlist of an earlier placement, gave the same
 response bit for bit, so the delay is a guard against event order rather
 than a fix for a race that was seen. The routed netlist has not been
 checked, because it did not exist yet.
+
+Release with margins (rebuilt fifth build)
+------------------------------------------
+
+``make check-scan`` in a clean checkout of commit f0dd16b, on the released
+netlist of the margin ECO round (runs/route-hub.rst):
+
+.. code-block:: text
+
+   PASS chain 0  clk       length  1905  traced 1905  3875 bits back in order
+   PASS chain 1  clk       length  1904  traced 1904  3876 bits back in order
+   PASS chain 2  clk       length  1905  traced 1905  3875 bits back in order
+   PASS chain 3  clk       length  1904  traced 1904  3876 bits back in order
+   PASS chain 4  clk       length  1905  traced 1905  3875 bits back in order
+   PASS chain 5  clk       length  1904  traced 1904  3876 bits back in order
+   PASS chain 6  clk       length   526  traced 526  5254 bits back in order
+   PASS chain 7  ring_clk  length   130  traced 130  325 bits back in order
+   scan: PASS 8 of 8 chains shift, 12083 of 12083 scan flops on them, 0 failures

@@ -12,49 +12,57 @@ lane, placed flat.
 
 ## Status
 
-The base revision is **signed off**: sign-off of the fifth build's release
-(the ECO stage's database) read `SIGNOFF PASS wme: 29 passed` at commit
-e7b784a, with signoff/pending empty (runs/signoff-hub.txt,
-runs/route-hub.rst). Its margins are thin: setup +0.024 ns at ss and hold
-+0.032 ns at ff. Release 1.0 is **not** declared, because the fallback
-revision has no database: its ECO proved its edits but stopped in the
-incremental global route with GRT-0183 (runs/fallback.rst). The project's
-own checks and the hand-off views were not run on this release, and
-`make signoff` has not been run from a clean checkout.
+The base revision is **signed off**, with margin. It was rebuilt from a
+clean checkout on a new machine, and its release (the ECO stage's
+database, repaired to 0.1 ns setup and 0.06 ns hold margins) read
+`SIGNOFF PASS wme: 28 passed` at commit f0dd16b (runs/signoff-margin.txt,
+runs/route-hub.rst). Setup is +0.103 ns at ss and hold +0.062 ns at ff. The
+lock check had no lock beside that checkout, and passed in the project's
+folder. The project's checks (floorplan, scan shift, reset X, clock, idle
+power) and the hand-off views passed on this release.
 
-The figures below come from the sign-off run on the release (build/eco of
-the fifth build, RTL of commit 36cbb01, flow of commit 5066b32 with the ECO
-stage of dc7b80c), at commit e7b784a, unless a row names another run.
+Release 1.0 is **not** declared, because the fallback revision is not
+signed off. Its ECO now gets through the global route: it is capped at ten
+congestion rounds, in place of the run that stopped with GRT-0183
+(runs/fallback.rst). Its detailed route, sign-off and hand-off have not
+finished. `make signoff` as one command has not been run. Its base stages,
+sign-off, checks and hand-off ran one by one in the clean checkout, and its
+fallback part does not pass yet.
+
+The figures below come from the sign-off run on the release (run
+eco-margin: the fifth build rebuilt at commit 3d552f3, ECO stage of commit
+f0dd16b), at commit f0dd16b, unless a row names another run.
 
 | Item | State |
 |---|---|
 | RTL, LANES = 3 | every bench run passes on RTL and on both netlists (sign-off bench 16 of 16, gatesim 24 of 24) |
 | Coverage, mutants | pass; six mutants survive (see Known weaknesses); the fallback's patched RTL also passes both (run by hand with --only coverage,mutants) |
-| Scan | 12,083 flops on 8 chains (stitch stage); the shift check has not run on this release |
+| Scan | 12,083 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
 | Clock tree | pass: clock-pin slew at most 124.23 ps at tt; port registers within 0.341 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
-| ECO stage | a round on this build's routed database routes clean (1 buffer, 1 resize, 0 router violations) and made the release |
-| Hand-off views | `make handoff` writes both revisions' views; not run on this release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; the ECO's edits are proved equal on the release, but its global route stopped with GRT-0183, so it has no database |
+| ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
+| Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed globally on this release; detailed routing, sign-off and hand-off not finished |
 
 ## Targets and results
 
 | Target | Specification | Base revision | Run |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.024 ns | eco-hub, sign-off, e7b784a |
-| Hold at every corner | WNS >= 0 | +0.032 ns at ff (worst) | eco-hub, sign-off, e7b784a |
-| Ring clock, scan shift | 20 MHz | met in both modes | eco-hub, sign-off, e7b784a |
-| Port registers, clock window | within 0.5 ns of the mean | 0.341 ns at ss | eco-hub, sign-off, e7b784a |
-| Clock-pin slew | at most 150 ps | 124.23 ps at tt, 0 pins over | eco-hub, sign-off, e7b784a |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | eco-hub, sign-off, e7b784a |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | eco-hub, sign-off, e7b784a |
-| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis | eco-hub, sign-off size, e7b784a |
-| Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | eco-hub, sign-off, e7b784a |
-| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND | eco-hub, sign-off, e7b784a |
-| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each | eco-hub, sign-off, e7b784a |
-| Idle power | at most 15% of full load | not measured on this release (10.5% on the third build) | `make check-idle-power`, not run |
-| DRC, LVS, antenna | clean | pass | eco-hub, sign-off, e7b784a |
-| Fallback revision, every target | as the base | no database (GRT-0183 in its ECO) | runs/fallback.rst |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.103 ns | eco-margin, sign-off, f0dd16b |
+| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst) | eco-margin, sign-off, f0dd16b |
+| Ring clock, scan shift | 20 MHz | met in both modes | eco-margin, sign-off, f0dd16b |
+| Port registers, clock window | within 0.5 ns of the mean | 0.341 ns at ss | eco-margin, sign-off, f0dd16b |
+| Clock-pin slew | at most 150 ps | 124.23 ps at tt, 0 pins over | eco-margin, sign-off, f0dd16b |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | eco-margin, sign-off, f0dd16b |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | eco-margin, sign-off, f0dd16b |
+| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis | eco-margin, sign-off size, f0dd16b |
+| Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | eco-margin, sign-off, f0dd16b |
+| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND | eco-margin, sign-off, f0dd16b |
+| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each | eco-margin, sign-off, f0dd16b |
+| Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | eco-margin, `make check-idle-power`, f0dd16b |
+| Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | eco-margin, `make check-scan`, f0dd16b |
+| DRC, LVS, antenna | clean | pass | eco-margin, sign-off, f0dd16b |
+| Fallback revision, every target | as the base | not measured (its ECO's routing not finished) | runs/fallback.rst |
 
 ## Known weaknesses
 
@@ -88,24 +96,27 @@ stage of dc7b80c), at commit e7b784a, unless a row names another run.
   specification fixes (Selection, FIFO bound). The overflow case has two to
   four cycles of margin in lane 0, so a change in the decoder's timing needs
   it measured again.
-- The base's timing margin is thin (+0.024 ns setup at ss, +0.032 ns hold
-  at ff), which leaves little for the fallback's edits on the frozen tree.
+- The base's margin, +0.103 ns setup at ss and +0.062 ns hold at ff, comes
+  from the ECO round, not from the route stage, whose database reads +0.023
+  and +0.031 ns at sign-off. The fallback's new cells are not repaired for
+  timing, so they must fit in that margin.
 - The route stage's own last timing uses global-route parasitics and read
   +0.418 ns of setup where sign-off read +0.023; the ECO stage's extraction
   agrees with sign-off within 1 ps.
 - The ECO stage's rounds so far were small (15 buffers on the third build,
-  1 buffer and 1 resize on the fifth).
+  5 cells added and 3 resized on the fifth).
 - The global-route repair takes 80 to 105 minutes on one thread, and with
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
-- The fallback ECO's incremental global route reroutes far more nets than
-  its edits touch (about 7,000 more on its rehearsal), for a cause not
-  found; setting the route stage's layers and capacity did not change it.
-  On the release it ran 1 h 40 min and stopped with GRT-0183 (heap
-  underflow on net26186). Its edits are 2,200 instances before diodes,
-  close to the 3% bound (runs/fallback.rst).
-- CI now places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
-  minutes; its time with that setting has not been measured.
+- The fallback ECO's incremental global route, with the router's default
+  50 congestion rounds, reroutes thousands of nets that its edits do not
+  touch, and on the release it ran 1 h 40 min and stopped with GRT-0183.
+  Capped at ten rounds with overflow allowed, it routes only the touched
+  nets, but leaves overflow to the detailed router. Its edits are 2,200
+  instances before diodes, close to the 3% bound (runs/fallback.rst).
+- CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
+  minutes; with that setting it took 1,481 s on its last landing, against
+  an aim of 20 minutes.
 
 ## Using the repository
 
@@ -120,7 +131,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
 | `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
-| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (stopped with GRT-0183 on its first run); its hand-off views and the project's checks on it |
+| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (global route capped at ten congestion rounds); its hand-off views and the project's checks on it |
 | `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases and hand-off views, then `signoff` and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
