@@ -48,16 +48,16 @@ ss gets a clkbuf_4 of its own near it (clock gates stay on their nets).
 Slow pins of one net within 100 um of each other share a buffer. The
 balancing rounds that follow see the new buffers.
 
-=======================================  ====================  ====================
-Clock stage, placement parasitics        third build           fourth build
-=======================================  ====================  ====================
-Buffers for slow clock pins              none                  17
-Register clock pins over 0.18 ns at ss   25                    0 (worst 0.159 ns)
-clk skew, ss / tt / ff                   0.791 / 0.453 / 0.302 0.683 / 0.405 / 0.276
-clk port registers from the mean, ss     -0.195 to +0.222 ns   -0.108 to +0.136 ns
-ring_clk skew, ss                        0.135 ns              0.543 ns
-Setup / hold after repair                +0.961 / +0.050 ns    +0.961 / +0.050 ns
-=======================================  ====================  ====================
+======================================  =====================  =====================
+Clock stage, placement parasitics       third build            fourth build
+======================================  =====================  =====================
+Buffers for slow clock pins             none                   17
+Register clock pins over 0.18 ns at ss  25                     0 (worst 0.159 ns)
+clk skew, ss / tt / ff                  0.791 / 0.453 / 0.302  0.683 / 0.405 / 0.276
+clk port registers from the mean, ss    -0.195 to +0.222 ns    -0.108 to +0.136 ns
+ring_clk skew, ss                       0.135 ns               0.543 ns
+Setup / hold after repair               +0.961 / +0.050 ns     +0.961 / +0.050 ns
+======================================  =====================  =====================
 
 The ring clock's skew grew because its seven slowest registers now sit one
 clkbuf_4 later; its port window is 1.5 ns. The balancing took three delay

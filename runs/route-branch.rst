@@ -1,5 +1,5 @@
 Third build: routed with the tree at its branch points
-=====================================================
+======================================================
 
 ``make signoff`` on eight threads from an empty build folder, with the flow
 scripts of commit 766b657 (the padding of f038270, the tree of

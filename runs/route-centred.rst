@@ -40,13 +40,13 @@ No overflow:
    met4            379066         45404           11.98%             0 /  0 /  0
    Total          2245682        583224           25.97%             0 /  0 /  0
 
-=================================  =================  ==================
-Step (global-route parasitics)     Setup WNS, ss (ns)  Hold WNS, ff (ns)
-=================================  =================  ==================
-Global route                       -0.711             -0.108
-After repair                       +0.274             -0.054
-After diodes                       +0.278             -0.051
-=================================  =================  ==================
+==============================  ==================  =================
+Step (global-route parasitics)  Setup WNS, ss (ns)  Hold WNS, ff (ns)
+==============================  ==================  =================
+Global route                    -0.711              -0.108
+After repair                    +0.274              -0.054
+After diodes                    +0.278              -0.051
+==============================  ==================  =================
 
 The repair with margins (slew 20%, capacitance 10%) found 3,632 slew and 55
 capacitance violations, resized 2,977 cells and put in 1,168 buffers. Hold
