@@ -192,22 +192,63 @@ nearer test.
 On global.odb, eco/cones.py added 1,016 cells and swept 1,183, as on the
 release (1,016 and 1,184).
 
+Run on the release with margins
+-------------------------------
+
+``make fallback NUM_THREADS=8`` in a clean checkout of commit f0dd16b, on
+the release of the margin ECO round (runs/route-hub.rst), with the global
+route capped at ten rounds:
+
+- eco/cones.py, 7 minutes: after five attempts ABC proved all 29,064
+  endpoints equal to the patched netlist, with 1,016 cells added for 298
+  changed endpoints, 1,184 start cells swept and 292 pins rewired, as on the
+  first release.
+- Edit session: legalisation moved no start cell (largest move of a new
+  cell 207 um). ``global_route -end_incremental`` took about 8 minutes,
+  rerouted 2,047 nets and ended with congestion, and every one of the 2,240
+  nets without wires had a guide:
+
+  .. code-block:: text
+
+     Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+     met1            458542         26174            5.71%             4 /  1 / 1671
+     met2            416273         35657            8.57%             2 /  5 / 1617
+     met3            446799         24256            5.43%             8 /  1 / 1335
+     met4            354452         21094            5.95%             2 /  4 / 472
+     Total          1676066        107181            6.39%            16 / 11 / 5095
+
+- The same edit session by hand with 30 rounds gave the same overflow and
+  wire length (950,316 um), new guides on 2,047 nets, and took 646 s, so
+  more rounds do not clear it.
+- Detailed routing (flow/fallback_route.tcl, eight threads, the 2,240 nets
+  and 253 reset nets without wires) converged slowly: 25,577, 13,169,
+  11,842, 8,491, 6,979, 6,217, 5,578, 5,358 and 4,690 violations after its
+  first nine iterations, about six minutes each; the tenth had run 12
+  minutes without ending. It was stopped there, so the revision has
+  no routed database, GDS, eco_count.py figure, except list, sign-off or
+  hand-off yet.
+
+The overflow and the slow detailed route point at the places of the new
+cells: they start at the mean place of the cells on their nets and are
+legalised around locked neighbours, into the full rows beside the
+selectors. The global router reported 950,316 um of wire for its 2,047
+nets here, against 430,794 um on global.odb, where it saw no other nets'
+usage; whether that figure counts only the rerouted nets was not checked.
+Where the overflow lies was not mapped.
+
 Not done
 --------
 
-- The stage has not run on a routed database of the current RTL (the fifth
-  build's route stage stopped before detailed routing, runs/route-hub.rst), and
-  ``make fallback`` as a whole has not run. No fallback GDS, sign-off run,
-  eco_count.py figure or [frozen] except list exists.
-- The gate-level bench and sign-off's equiv were not run. The proof is ABC's
-  combinational check, register by register, with scan_en held low.
+- ``make fallback`` has not run to its end: no fallback GDS, sign-off run,
+  eco_count.py figure or [frozen] except list exists
+  (signoff/wme_fallback_except.toml is still the placeholder).
+- The gate-level bench and sign-off's equiv were not run on a fallback
+  netlist. The proof is ABC's combinational check, register by register,
+  with scan_en held low.
 - Timing of the new cells is not repaired. Their masters are synthesis's.
-- Why the incremental global route rerouted 7,000 untouched nets is not
-  found. The edit session had set no routing layers, capacity or wire model
-  before ``global_route -start_incremental``. A second run of the rehearsal's
-  edits with the route stage's layers, layer adjustments and wire model set
-  (as flow/fallback_eco.tcl now does) gave the same figures: 2,042 nets whose
-  pins changed, 9,100 nets without wires afterwards, each with a guide, the
-  same GRT-0273 warnings on five clock nets, and 45 minutes on two threads.
-  So the missing settings were not the cause. The warnings say that the
-  global router met congestion and ripped up nets around it.
+- The edits are 2,200 instances before diodes, against a 3% bound of about
+  2,268 of the base's instances, so the diodes that routing adds may take
+  the count over it.
+- Where the global route's overflow lies, and whether new cells placed
+  with room (for example spread over free sites near their nets before
+  legalisation) would remove it, is not tested.

@@ -23,11 +23,13 @@ power) and the hand-off views passed on this release.
 
 Release 1.0 is **not** declared, because the fallback revision is not
 signed off. Its ECO now gets through the global route: it is capped at ten
-congestion rounds, in place of the run that stopped with GRT-0183
-(runs/fallback.rst). Its detailed route, sign-off and hand-off have not
-finished. `make signoff` as one command has not been run. Its base stages,
-sign-off, checks and hand-off ran one by one in the clean checkout, and its
-fallback part does not pass yet.
+congestion rounds, in place of the run that stopped with GRT-0183, but
+leaves an overflow of 5,095. Its detailed route converged slowly (4,690
+violations after nine iterations) and was stopped unfinished
+(runs/fallback.rst), so it has no routed database, sign-off or hand-off.
+`make signoff` as one command has not been run. Its base stages, sign-off,
+checks and hand-off ran one by one in the clean checkout, and its fallback
+part does not pass yet.
 
 The figures below come from the sign-off run on the release (run
 eco-margin: the fifth build rebuilt at commit 3d552f3, ECO stage of commit
@@ -42,7 +44,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed globally on this release; detailed routing, sign-off and hand-off not finished |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed globally on this release; its detailed route was stopped unconverged (4,690 violations after nine iterations), so no database, sign-off or hand-off |
 
 ## Targets and results
 
@@ -62,7 +64,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | eco-margin, `make check-idle-power`, f0dd16b |
 | Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | eco-margin, `make check-scan`, f0dd16b |
 | DRC, LVS, antenna | clean | pass | eco-margin, sign-off, f0dd16b |
-| Fallback revision, every target | as the base | not measured (its ECO's routing not finished) | runs/fallback.rst |
+| Fallback revision, every target | as the base | not measured (its ECO's detailed route not finished) | runs/fallback.rst |
 
 ## Known weaknesses
 
