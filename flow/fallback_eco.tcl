@@ -104,13 +104,6 @@ foreach inst [$block getInsts] {
 }
 puts "fallback: [llength $locked] placed cells locked"
 
-# the route stage's layers, capacity and wire model for the incremental global route
-set_flow_rc
-set_flow_layers
-set_flow_route_adjustments
-set_flow_padding
-global_route -start_incremental
-
 # add the new cells and nets, and connect them
 set db [ord::get_db]
 set counts [dict create net 0 cell 0 connect 0]
@@ -173,33 +166,49 @@ if {$moved > 0} {
   error "fallback: legalisation moved $moved cells of the start database"
 }
 
-# Take the wires off every net whose pins changed or that is new.
+# Route every signal and clock net again, globally and then in detail, on
+# the placement of the base with the new cells legalised beside it. The
+# first version routed only the touched nets, incrementally. On the release
+# with margins that left 5,095 overflow on 2,047 nets after ten congestion
+# rounds (30 rounds gave the same), and the detailed router, with every
+# other wire held as it was, went from 25,577 to 4,690 violations over nine
+# iterations of about 6 minutes each and was stopped unconverged. A full
+# global route may detour untouched nets round the new cells, and the
+# route stage's full route of the base converged at the same capacity.
+# Placement, masters and the clock tree's cells stay as in the base; the
+# wires of every net change.
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} {
     continue
   }
   set name [$net getName]
-  if {[dict exists $pins_before $name] && [dict get $pins_before $name] eq [net_pins $net]} {
-    continue
+  if {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]} {
+    incr touched
   }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  incr touched
 }
-puts "fallback: $touched nets to route"
+set destroyed 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    $net clearGuides
+  }
+}
+puts "fallback: $touched nets with changed pins, wires taken off all $destroyed routed nets"
 
-# Route the touched nets globally with at most ten rounds against
-# congestion, and leave what overflow remains to the detailed router. With
-# the global router's default of 50 rounds and no overflow allowed, the
-# session on the fifth build's release rerouted thousands of untouched nets
-# (GRT-0273 on clock nets), ran 1 h 40 min and stopped with GRT-0183. On the
-# same build's clock database, with the same edits and a full global route
-# in the session, ten rounds took 91 s and changed the guides of 2,043 nets
-# of the 2,232 touched, and the default had not ended after 11 minutes.
-global_route -end_incremental -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $out_dir/congestion.rpt
+# The route stage's layers, capacity, wire model and global route. It stops
+# with an error if overflow remains after 30 congestion rounds.
+set_flow_rc
+set_flow_layers
+set_flow_route_adjustments
+set_flow_padding
+global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion.rpt -resistance_aware -verbose
+puts "fallback: global route done without overflow"
 
 # Stop on a net without wires that has no guide, which the detailed router
 # would leave open without counting a violation.
