@@ -50,41 +50,74 @@ $(FALLBACK_SYNTH)/wme.v: $(FALLBACK_SYNTH)/inputs.sha
 
 # ECO on the base's routed database. fallback_eco.tcl runs eco/cones.py,
 # which finds the registers whose fan-in changed and writes the edits, and
-# then applies them and routes the touched nets globally. fallback_route.tcl
-# routes in detail, and ends with status 3 when the router stopped on nets
-# that it lists for the next attempt.
+# then applies them, spreads and legalises the new cells with every other
+# cell locked, and saves placed.odb; fallback_global.tcl routes every net
+# again globally into edit.odb. fallback_route.tcl routes in detail
+# into $(FALLBACK_DIR)/routed, and ends with status 3 when the router stopped
+# on nets that it lists for the next attempt. The base's timing ECO scripts
+# then repair the routed fallback on its extracted wires, with the same
+# margins, into $(FALLBACK_DIR)/release.
 FALLBACK_START      ?= $(RELEASE_DIR)/wme.odb
 FALLBACK_BASE_SYNTH ?= $(SYNTH_DIR)/wme.v
 FALLBACK_ECO        := $(FALLBACK_DIR)/eco
+FALLBACK_ROUTED     := $(FALLBACK_DIR)/routed
 FALLBACK_RELEASE    := $(FALLBACK_DIR)/release
 FALLBACK_ATTEMPTS   ?= 5
-FALLBACK_PROGRESS   := { grep --line-buffered -E '^(fallback|cones|stream|eco count):|ERROR|Error' || true; }
+# Global-route overflow (tiles) that the detailed router is left to clear.
+# The full route of the fallback on the release with margins left 2.
+FALLBACK_GR_OVERFLOW ?= 10
+FALLBACK_PROGRESS   := { grep --line-buffered -E '^(fallback|cones|stream|eco count|eco):|ERROR|Error' || true; }
 FALLBACK_LEFS       := $(foreach f,$(CELL_LEF) $(SRAM_LEFS),--lef $(f))
 export PYTHON FALLBACK_START FALLBACK_BASE_SYNTH FALLBACK_SYNTH
 export FALLBACK_ECO_DIR := $(FALLBACK_ECO)
-export FALLBACK_RELEASE_DIR := $(FALLBACK_RELEASE)
 
 .PHONY: fallback
 fallback: $(FALLBACK_RELEASE)/frozen_except.toml
 
 $(FALLBACK_ECO)/inputs.sha: $(FALLBACK_SYNTH)/wme.v FORCE
-	@$(STAMP) $@ $(foreach f,flow/fallback_eco.tcl flow/fallback_route.tcl flow/settings.tcl eco/cones.py \
+	@$(STAMP) $@ $(foreach f,flow/fallback_eco.tcl flow/fallback_global.tcl flow/fallback_route.tcl flow/settings.tcl eco/cones.py \
 	  $(FALLBACK_START) $(FALLBACK_BASE_SYNTH) $(FALLBACK_SYNTH)/wme.v $(SDC_FILES),--file $(f)) --set "TOOLS=$(TOOLS)"
 
 $(FALLBACK_ECO)/edit.odb: $(FALLBACK_ECO)/inputs.sha
 	mkdir -p $(FALLBACK_ECO)
 	rm -f $(FALLBACK_ECO)/stale_nets.txt $(FALLBACK_ECO)/route*.log
 	$(OPENROAD) flow/fallback_eco.tcl 2>&1 | tee $(FALLBACK_ECO)/eco.log | $(FALLBACK_PROGRESS)
+	$(OPENROAD) flow/fallback_global.tcl 2>&1 | tee $(FALLBACK_ECO)/global.log | $(FALLBACK_PROGRESS)
+	@$(PYTHON) scripts/grt_overflow.py --log $(FALLBACK_ECO)/global.log --bound $(FALLBACK_GR_OVERFLOW)
 
-$(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_ECO)/edit.odb
-	mkdir -p $(FALLBACK_RELEASE)
+# fallback_route.tcl writes to FALLBACK_RELEASE_DIR, here the routed folder
+$(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ECO)/edit.odb
+	mkdir -p $(FALLBACK_ROUTED)
 	for attempt in $$(seq 1 $(FALLBACK_ATTEMPTS)); do \
 	  log=$(FALLBACK_ECO)/route$$attempt.log; \
-	  FALLBACK_ROUTE_LOG=$$log $(OPENROAD) flow/fallback_route.tcl 2>&1 | tee $$log | $(FALLBACK_PROGRESS); status=$$?; \
+	  FALLBACK_RELEASE_DIR=$(FALLBACK_ROUTED) FALLBACK_ROUTE_LOG=$$log $(OPENROAD) flow/fallback_route.tcl 2>&1 \
+	    | tee $$log | $(FALLBACK_PROGRESS); status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done; \
 	echo "fallback: the router still stopped after $(FALLBACK_ATTEMPTS) attempts"; exit 1
+
+# Timing ECO of the routed fallback, by the base's ECO scripts
+$(FALLBACK_RELEASE)/inputs.sha: $(FALLBACK_ROUTED)/wme.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
+	  $(if $(ECO_SETUP_MARGIN),--set ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_HOLD_MARGIN),--set ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
+$(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_RELEASE)/inputs.sha
+	mkdir -p $(FALLBACK_RELEASE)
+	rm -f $(FALLBACK_RELEASE)/stale_nets.txt $(FALLBACK_RELEASE)/eco_route*.log
+	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) $(OPENROAD) flow/eco_extract.tcl 2>&1 \
+	  | tee $(FALLBACK_RELEASE)/eco_extract.log | $(FALLBACK_PROGRESS)
+	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) $(OPENROAD) flow/eco.tcl 2>&1 \
+	  | tee $(FALLBACK_RELEASE)/eco.log | $(FALLBACK_PROGRESS)
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  log=$(FALLBACK_RELEASE)/eco_route$$attempt.log; \
+	  FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) ECO_ROUTE_LOG=$$log $(OPENROAD) flow/eco_route.tcl 2>&1 \
+	    | tee $$log | $(FALLBACK_PROGRESS); status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "fallback: the timing ECO's router still stopped after $(ECO_ATTEMPTS) attempts"; exit 1
 
 $(FALLBACK_RELEASE)/wme.gds: $(FALLBACK_RELEASE)/wme.odb
 	$(PYTHON_EXE) flow/stream.py --def $(FALLBACK_RELEASE)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \

@@ -145,6 +145,116 @@ foreach line $lines {
 }
 puts "fallback: [dict get $counts net] nets and [dict get $counts cell] cells added, [dict get $counts connect] pins connected"
 
+# Spread the new cells before legalisation. eco/cones.py puts each at the
+# mean place of the cells on its nets, which heaps up to 80 of them in a
+# bin ten rows (27.2 um) square beside a selector: 1.20 of the bin's area
+# with the base cells, where the base's bins hold 0.53 at the median, 0.66
+# at the 90th percentile and 0.84 at most. Legalisation then packs them
+# into the nearest free sites, and with every net routed again the global
+# router still had overflow after 45 rounds on the release with margins.
+# Each new cell now goes to the bin nearest to its place in which it fits
+# below 0.65 of the rows' area. Bins under a soft blockage (the channels
+# between macros) take none.
+proc spread_new_cells {block new_insts share} {
+  set dbu [$block getDbUnitsPerMicron]
+  set row_height [[lindex [$block getRows] 0] getSite]
+  set row_height [$row_height getHeight]
+  set size [expr {10 * $row_height}]
+  set die [$block getDieArea]
+  set columns [expr {[$die xMax] / $size + 1}]
+  set rows [expr {[$die yMax] / $size + 1}]
+  set capacity [dict create]
+  set used [dict create]
+  # rows' area in each bin
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2 / $size}]
+    for {set x [expr {[$box xMin] / $size}]} {$x <= ([$box xMax] - 1) / $size} {incr x} {
+      set left [expr {max([$box xMin], $x * $size)}]
+      set right [expr {min([$box xMax], ($x + 1) * $size)}]
+      dict incr capacity "$x $y" [expr {($right - $left) * ([$box yMax] - [$box yMin])}]
+    }
+  }
+  # cells of the base, and soft blockages as full
+  set is_new [dict create]
+  foreach inst $new_insts {
+    dict set is_new [$inst getName] 1
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $is_new [$inst getName]]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} {
+      lappend boxes [$blockage getBBox]
+    }
+  }
+  foreach box $boxes {
+    for {set x [expr {[$box xMin] / $size}]} {$x <= ([$box xMax] - 1) / $size} {incr x} {
+      for {set y [expr {[$box yMin] / $size}]} {$y <= ([$box yMax] - 1) / $size} {incr y} {
+        set dx [expr {min([$box xMax], ($x + 1) * $size) - max([$box xMin], $x * $size)}]
+        set dy [expr {min([$box yMax], ($y + 1) * $size) - max([$box yMin], $y * $size)}]
+        if {$dx > 0 && $dy > 0} {
+          dict incr used "$x $y" [expr {$dx * $dy}]
+        }
+      }
+    }
+  }
+  set moved 0
+  set farthest 0.0
+  foreach inst $new_insts {
+    set box [$inst getBBox]
+    set area [expr {([$box xMax] - [$box xMin]) * ([$box yMax] - [$box yMin])}]
+    lassign [$inst getLocation] cx cy
+    set bx [expr {$cx / $size}]
+    set by [expr {$cy / $size}]
+    set best ""
+    for {set ring 0} {$ring <= 20 && $best eq ""} {incr ring} {
+      set best_distance ""
+      for {set x [expr {$bx - $ring}]} {$x <= $bx + $ring} {incr x} {
+        for {set y [expr {$by - $ring}]} {$y <= $by + $ring} {incr y} {
+          if {max(abs($x - $bx), abs($y - $by)) != $ring || ![dict exists $capacity "$x $y"]} {
+            continue
+          }
+          set have [dict get $capacity "$x $y"]
+          set taken [expr {[dict exists $used "$x $y"] ? [dict get $used "$x $y"] : 0}]
+          if {$taken + $area > $share * $have} {
+            continue
+          }
+          set distance [expr {abs(($x + 0.5) * $size - $cx) + abs(($y + 0.5) * $size - $cy)}]
+          if {$best_distance eq "" || $distance < $best_distance} {
+            set best "$x $y"
+            set best_distance $distance
+          }
+        }
+      }
+    }
+    if {$best eq ""} {
+      error "fallback: no bin within 20 of $inst's place takes [[$inst getMaster] getName]"
+    }
+    dict incr used $best $area
+    lassign $best x y
+    if {$x != $bx || $y != $by} {
+      set nx [expr {max($x * $size, min($cx, ($x + 1) * $size - ([$box xMax] - [$box xMin])))}]
+      set ny [expr {max($y * $size, min($cy, ($y + 1) * $size - ([$box yMax] - [$box yMin])))}]
+      set farthest [expr {max($farthest, (abs($nx - $cx) + abs($ny - $cy)) / double($dbu))}]
+      $inst setLocation $nx $ny
+      incr moved
+    }
+  }
+  puts [format "fallback: %d of %d new cells spread to a bin below %.2f of its rows' area, the farthest %.1f um" \
+    $moved [llength $new_insts] $share $farthest]
+}
+set new_insts {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+spread_new_cells $block $new_insts 0.65
+
 # legalise the new cells, with every other cell locked
 detailed_placement
 foreach name $locked {
@@ -201,36 +311,6 @@ foreach net [$block getNets] {
 }
 puts "fallback: $touched nets with changed pins, wires taken off all $destroyed routed nets"
 
-# The route stage's layers, capacity, wire model and global route. It stops
-# with an error if overflow remains after 30 congestion rounds.
-set_flow_rc
-set_flow_layers
-set_flow_route_adjustments
-set_flow_padding
-global_route -congestion_iterations 30 -congestion_report_file $out_dir/congestion.rpt -resistance_aware -verbose
-puts "fallback: global route done without overflow"
-
-# Stop on a net without wires that has no guide, which the detailed router
-# would leave open without counting a violation.
-set unguided {}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
-    continue
-  }
-  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
-    continue
-  }
-  incr unrouted
-  if {[llength [$net getGuides]] == 0} {
-    lappend unguided [$net getName]
-  }
-}
-if {[llength $unguided] > 0} {
-  error "fallback: [llength $unguided] of $unrouted nets without wires have no guide, for example [lrange $unguided 0 4]"
-}
-puts "fallback: each of the $unrouted nets without wires has a guide"
-
 global_connect
-write_db $out_dir/edit.odb
-write_verilog $out_dir/edit.v
+write_db $out_dir/placed.odb
+puts "fallback: wrote $out_dir/placed.odb"

@@ -1,0 +1,61 @@
+# Global route of the fallback ECO of wme
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir $::env(FALLBACK_ECO_DIR)
+read_db $out_dir/placed.odb
+set block [ord::get_db_block]
+
+# The route stage's constraints, layers, wire model and global route. The
+# SDC names the clock nets, which the global router routes first with their
+# non-default rules, and gives the resistance-aware mode its critical nets.
+# A first run without it found no clock nets.
+set_flow_rc
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_flow_layers
+set_flow_padding
+
+# Capacity. A full global route of the base release, unchanged, met the
+# route stage's adjustments after 9 congestion rounds (2 min). With the
+# fallback's cells it did not: the new nets add about 300,000 um of wire
+# (6%), the overflow lay mostly round the selector of lane 0 below the
+# north edge, and after 30 rounds the router took the non-default rule off
+# one clock net after another, each followed by 30 more rounds. That run
+# had not ended after 35 minutes, and one with -allow_congestion went the
+# same way. With met1 and met2 at 0.2 it ended after 30 rounds with 2
+# tiles over on met3, in 6 minutes. Those are left to the detailed router;
+# the make recipe reads the final overflow from the log and stops over its
+# bound.
+set_flow_route_adjustments
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
+global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out_dir/congestion.rpt \
+  -resistance_aware -verbose
+puts "fallback: global route done"
+
+# Stop on a net without wires that has no guide, which the detailed router
+# would leave open without counting a violation.
+set unguided {}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    continue
+  }
+  incr unrouted
+  if {[llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+if {[llength $unguided] > 0} {
+  error "fallback: [llength $unguided] of $unrouted nets without wires have no guide, for example [lrange $unguided 0 4]"
+}
+puts "fallback: each of the $unrouted nets without wires has a guide"
+
+global_connect
+write_db $out_dir/edit.odb
+write_verilog $out_dir/edit.v
