@@ -187,6 +187,14 @@ ECO takes fillers out and puts them back around each edit and taps never
 change, while diodes, buffers and macros count. The third build's routed
 database holds 75,079 such instances, which allows 2,252.
 
+The ECO keeps the base's placement, masters and clock tree. Its new cells
+are spread over the nearest rows that have room and legalised with every
+other cell locked. Every net is then routed again, globally and in detail,
+since a route of the touched nets alone overflowed round the selectors.
+The base's timing ECO stage then repairs the routed revision with the same
+margins. Wires, diodes and fill therefore differ from the base everywhere,
+while placement differs only by the added and removed cells.
+
 The ``[frozen]`` table starts at the released base database and keeps ports,
 clock tree, placement, pins, pin order and outline. Its except list is empty
 until the ECO exists. The ECO stage fills it with ``scripts/eco_count.py

@@ -54,7 +54,8 @@ $(FALLBACK_SYNTH)/wme.v: $(FALLBACK_SYNTH)/inputs.sha
 # cell locked, and saves placed.odb; fallback_global.tcl routes every net
 # again globally into edit.odb. fallback_route.tcl routes in detail
 # into $(FALLBACK_DIR)/routed, and ends with status 3 when the router stopped
-# on nets that it lists for the next attempt. The base's timing ECO scripts
+# on nets that it lists for the next attempt; fallback_finish.tcl adds the
+# diodes and fill. The base's timing ECO scripts
 # then repair the routed fallback on its extracted wires, with the same
 # margins, into $(FALLBACK_DIR)/release.
 FALLBACK_START      ?= $(RELEASE_DIR)/wme.odb
@@ -75,7 +76,7 @@ export FALLBACK_ECO_DIR := $(FALLBACK_ECO)
 fallback: $(FALLBACK_RELEASE)/frozen_except.toml
 
 $(FALLBACK_ECO)/inputs.sha: $(FALLBACK_SYNTH)/wme.v FORCE
-	@$(STAMP) $@ $(foreach f,flow/fallback_eco.tcl flow/fallback_global.tcl flow/fallback_route.tcl flow/settings.tcl eco/cones.py \
+	@$(STAMP) $@ $(foreach f,flow/fallback_eco.tcl flow/fallback_global.tcl flow/settings.tcl eco/cones.py \
 	  $(FALLBACK_START) $(FALLBACK_BASE_SYNTH) $(FALLBACK_SYNTH)/wme.v $(SDC_FILES),--file $(f)) --set "TOOLS=$(TOOLS)"
 
 $(FALLBACK_ECO)/edit.odb: $(FALLBACK_ECO)/inputs.sha
@@ -85,9 +86,15 @@ $(FALLBACK_ECO)/edit.odb: $(FALLBACK_ECO)/inputs.sha
 	$(OPENROAD) flow/fallback_global.tcl 2>&1 | tee $(FALLBACK_ECO)/global.log | $(FALLBACK_PROGRESS)
 	@$(PYTHON) scripts/grt_overflow.py --log $(FALLBACK_ECO)/global.log --bound $(FALLBACK_GR_OVERFLOW)
 
-# fallback_route.tcl writes to FALLBACK_RELEASE_DIR, here the routed folder
-$(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ECO)/edit.odb
-	mkdir -p $(FALLBACK_ROUTED)
+# fallback_route.tcl routes in detail and saves detailed.odb, and
+# fallback_finish.tcl puts in the diodes, checks and fills, each a stage with
+# its own inputs, so that a failure after the detailed route restarts from
+# detailed.odb. Both write to FALLBACK_RELEASE_DIR, here the routed folder.
+$(FALLBACK_ROUTED)/detailed.sha: $(FALLBACK_ECO)/edit.odb FORCE
+	@mkdir -p $(FALLBACK_ROUTED)
+	@$(STAMP) $@ $(foreach f,flow/fallback_route.tcl flow/settings.tcl $(FALLBACK_ECO)/edit.odb,--file $(f)) --set "TOOLS=$(TOOLS)"
+
+$(FALLBACK_ROUTED)/detailed.odb: $(FALLBACK_ROUTED)/detailed.sha
 	for attempt in $$(seq 1 $(FALLBACK_ATTEMPTS)); do \
 	  log=$(FALLBACK_ECO)/route$$attempt.log; \
 	  FALLBACK_RELEASE_DIR=$(FALLBACK_ROUTED) FALLBACK_ROUTE_LOG=$$log $(OPENROAD) flow/fallback_route.tcl 2>&1 \
@@ -96,6 +103,13 @@ $(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ECO)/edit.odb
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done; \
 	echo "fallback: the router still stopped after $(FALLBACK_ATTEMPTS) attempts"; exit 1
+
+$(FALLBACK_ROUTED)/finish.sha: $(FALLBACK_ROUTED)/detailed.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/fallback_finish.tcl flow/settings.tcl $(FALLBACK_ROUTED)/detailed.odb $(SDC_FUNC),--file $(f)) --set "TOOLS=$(TOOLS)"
+
+$(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ROUTED)/finish.sha
+	FALLBACK_RELEASE_DIR=$(FALLBACK_ROUTED) $(OPENROAD) flow/fallback_finish.tcl 2>&1 \
+	  | tee $(FALLBACK_ROUTED)/finish.log | $(FALLBACK_PROGRESS)
 
 # Timing ECO of the routed fallback, by the base's ECO scripts
 $(FALLBACK_RELEASE)/inputs.sha: $(FALLBACK_ROUTED)/wme.odb FORCE

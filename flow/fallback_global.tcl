@@ -23,8 +23,8 @@ set_flow_padding
 # (6%), the overflow lay mostly round the selector of lane 0 below the
 # north edge, and after 30 rounds the router took the non-default rule off
 # one clock net after another, each followed by 30 more rounds. That run
-# had not ended after 35 minutes, and one with -allow_congestion went the
-# same way. With met1 and met2 at 0.2 it ended after 30 rounds with 2
+# had not ended after 24 minutes (one without the SDC, after 50), and one
+# with -allow_congestion went the same way. With met1 and met2 at 0.2 it ended after 30 rounds with 2
 # tiles over on met3, in 6 minutes. Those are left to the detailed router;
 # the make recipe reads the final overflow from the log and stops over its
 # bound.

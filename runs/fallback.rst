@@ -236,19 +236,117 @@ nets here, against 430,794 um on global.odb, where it saw no other nets'
 usage; whether that figure counts only the rerouted nets was not checked.
 Where the overflow lies was not mapped.
 
+Full reroute on the release with margins
+----------------------------------------
+
+Commits 9e25d1f and 180b0da change the ECO's routing, after the incremental
+route above did not converge. The edits (eco/cones.py) are the same.
+
+Where the new cells were. eco/cones.py puts each new cell at the mean place
+of the cells on its nets. Counted in bins ten rows (27.2 um) square, those
+places put up to 80 new cells in one bin: 1.20 of the bin's area together
+with the base's cells, where the base's own bins hold 0.53 at the median,
+0.66 at the 90th percentile and 0.84 at most. Legalisation then packed
+them into the nearest free sites, up to 207 um away. flow/fallback_eco.tcl
+now first moves each new cell to the nearest bin in which it stays below
+0.65 of the rows' area (bins under the soft blockages between macros take
+none): 704 of the 1,016 moved, the farthest by 231 um, and legalisation
+then moved cells 32 um at most (5,810 um in all, against 17,874 um), with
+a lower total HPWL (3,139,749 against 3,143,936 um).
+
+Every net is routed again. The ECO now takes the wires and guides off all
+71,721 routed nets and routes them all, globally (flow/fallback_global.tcl,
+a stage of its own from placed.odb) and in detail; placement, masters and
+the clock tree's cells stay the base's. Global-route trials, each from the
+same placed database by hand, one thread:
+
+.. table::
+
+   =========================  ==================================  ==============================================
+   Trial                      Settings                            Result
+   =========================  ==================================  ==============================================
+   control                    base release unchanged, all wires   0 overflow after 9 extra rounds, 2 min 6 s,
+                              off, route stage's settings         4,926,406 um
+   fb1                        fallback, cells not spread, no SDC  found 0 clock nets; non-default rules taken
+                                                                  off clock nets one by one, each after 30
+                                                                  rounds; stopped after 139 rounds (50 min)
+   fb2                        fallback, spread, with SDC          same loop (3 rules off); stopped after 24 min
+   fb2, 3 rounds              as fb2, -allow_congestion           1,285 overflow, 858 of the 1,194 tiles at
+                                                                  capacity 0 crossed by 15 long nets
+   fb2b                       as fb2, -allow_congestion, 30       entered the same loop; stopped
+   fb2a                       as fb2, met1 and met2 at 0.2        2 overflow on met3, 30 rounds, 5,226,356 um
+   =========================  ==================================  ==============================================
+
+The fallback's nets add about 300,000 um (6%) of global wire: 2,038 nets
+touch a new cell, with a total HPWL of 348,969 um, 650 of them over 200 um
+(a status bit from lane 0's selector to the register block runs 775 um).
+The overflow lay round lane 0's selector below the north edge (x 700 to
+1,200 um, y 1,400 to 1,800 um) and east of lane 1's slice buffer. The
+stage now uses fb2a's settings with -allow_congestion, and
+scripts/grt_overflow.py reads the final congestion report from the log and
+stops the stage above 10 tiles (FALLBACK_GR_OVERFLOW). In the make run the
+global route took 3 min 38 s and again left 2 tiles.
+
+scripts/grt_overflow.py was run on bad inputs: fb2's 3-round log (1,285,
+fails over the bound), fb2b's log, which has no final report (fails), a
+missing log (fails), and fb2a's log with its total row edited to ``x2``
+(fails as unparsed). fb2a's log passes.
+
+Detailed route of every net, and the diodes
+-------------------------------------------
+
+``make fallback NUM_THREADS=14`` at commit 180b0da, in a clean checkout
+whose build folder held the release with margins: cones.py (7 min, the same
+1,016 cells added, 1,184 swept, all 29,064 endpoints proved), the edits and
+spread (as above), the global route (3 min 38 s, 2 tiles over) and the
+detailed route of all 72,737 nets. Excerpt: runs/fallback-route-crash.txt.
+
+- The detailed route converged: 90,134 violations after the first
+  iteration (the route stage's full route of the base: 69,104), 2,501
+  after the ninth (base: 267), 18 from the 28th to the 31st, and 0 after
+  the 47th. It took 2 h 35 min on 14 threads, against about an hour for
+  the base on 12. Wire length 3,831,267 um, 8% over the base's 3,537,000.
+- check_antennas then found 370 nets (425 pins) over the rule, and the
+  first repair_antennas round stopped the session with a segmentation
+  fault in ``grt::RepairAntennas::setDiodeLoc`` (``odb::dbInst::getBBox``).
+  The stage wrote its database only at its end, so the route was lost.
+- A control on the base release, with every cell locked as in that round
+  and ``repair_antennas -ratio_margin 70`` to make violations (1,734),
+  inserted 5,192 diodes without a fault, so the locking alone does not
+  cause it. The cause was not found.
+
+Changes after that run (not yet run):
+
+- flow/fallback_route.tcl now saves ``detailed.odb`` right after the
+  detailed route, and the diodes, checks and fill are a stage of their own
+  (flow/fallback_finish.tcl) with its own inputs, so that a failure there
+  restarts from the routed database.
+
+What the run shows about the approach:
+
+- 421 antenna violations need about as many diodes. The edits already
+  count 2,200 instances (1,016 added, 1,184 removed) against a bound of
+  about 2,268 (3% of the base), and scripts/eco_count.py counts added,
+  removed, resized and moved instances, so a full reroute would take the
+  count over it, while the requirements' own measure, instances added or
+  moved, would stay near 1,450 (1.9%).
+- Rerouting every net costs 2 h 35 min of detailed routing. Rerouting only
+  the nets in the bins round the new cells, and keeping the base's wires
+  elsewhere, would cut both the time and the new antenna violations; it is
+  the next attempt, not yet written.
+
 Not done
 --------
 
-- ``make fallback`` has not run to its end: no fallback GDS, sign-off run,
-  eco_count.py figure or [frozen] except list exists
+- ``make fallback`` has not run to its end: no fallback database, GDS,
+  sign-off run, eco_count.py figure or [frozen] except list exists
   (signoff/wme_fallback_except.toml is still the placeholder).
 - The gate-level bench and sign-off's equiv were not run on a fallback
   netlist. The proof is ABC's combinational check, register by register,
   with scan_en held low.
-- Timing of the new cells is not repaired. Their masters are synthesis's.
-- The edits are 2,200 instances before diodes, against a 3% bound of about
-  2,268 of the base's instances, so the diodes that routing adds may take
-  the count over it.
-- Where the global route's overflow lies, and whether new cells placed
-  with room (for example spread over free sites near their nets before
-  legalisation) would remove it, is not tested.
+- The timing ECO of the routed fallback (the base's eco_extract.tcl,
+  eco.tcl and eco_route.tcl into build/fallback/release) is written in
+  eco/fallback.mk but has not run.
+- The instance count is at risk: 2,200 before diodes against about 2,268,
+  and a full reroute needs about 421 diodes.
+- The cause of the segmentation fault in repair_antennas is not known.

@@ -1,0 +1,98 @@
+# Diodes, checks and fill of the fallback ECO of wme
+
+source [file join [file dirname [info script]] settings.tcl]
+
+set out_dir $::env(FALLBACK_RELEASE_DIR)
+read_db $out_dir/detailed.odb
+set block [ord::get_db_block]
+set_flow_rc
+set_flow_layers
+set drc_file $out_dir/drc.rpt
+
+# Put diodes on the new wires and route them, up to three rounds, with
+# every other cell locked so that no neighbour moves.
+set_flow_padding
+for {set round 1} {$round <= 3} {incr round} {
+  if {[check_antennas] == 0} {
+    break
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  repair_antennas -iterations 1 -ratio_margin 10
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  global_connect
+  detailed_route -output_drc $out_dir/drc_antenna$round.rpt -verbose 1
+  set drc_file $out_dir/drc_antenna$round.rpt
+  puts "fallback: antenna round $round routed"
+}
+
+# count the router's markers, and stop on any
+set f [open $drc_file]
+set markers [regexp -all -line {^\s*violation type:} [read $f]]
+close $f
+if {$markers > 0} {
+  error "fallback: $markers violations left by the detailed router, listed in $drc_file"
+}
+puts "fallback: no violation left by the detailed router"
+
+# stop on any net that is still without wires
+set open_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] ne "NULL"} {
+    continue
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+    lappend open_nets [$net getName]
+  }
+}
+if {[llength $open_nets] > 0} {
+  error "fallback: [llength $open_nets] nets without wires after routing, for example [lrange $open_nets 0 4]"
+}
+puts "fallback: every net with two pins or more has wires"
+
+# antenna check on the final wires
+set antenna_nets [check_antennas -report_file $out_dir/antenna.rpt]
+if {$antenna_nets != 0} {
+  error "fallback: $antenna_nets nets break the antenna rule, listed in $out_dir/antenna.rpt"
+}
+puts "fallback: antenna check clean"
+
+# Fill the rows. A diode can stand inside a tie cell's padding, so the final
+# check is for legality alone.
+filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
+set_flow_padding 0
+check_placement -verbose
+global_connect
+
+write_db $out_dir/wme.odb
+write_def $out_dir/wme.def
+write_verilog $out_dir/wme.v
+puts "fallback: wrote $out_dir/wme.odb, wme.def and wme.v"
+
+# timing on the new wires, slow corner for setup and fast for hold
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+foreach {corner model} {ss_100C_1v60 max ff_n40C_1v95 min} {
+  extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$model.calibre
+  write_spef $out_dir/wme_$corner.spef
+  read_spef -corner $corner $out_dir/wme_$corner.spef
+}
+foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+  puts [format "fallback: %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $corner \
+    [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+    [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+}
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  -corner ss_100C_1v60 > $out_dir/setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
+  > $out_dir/hold_paths.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical.rpt

@@ -22,14 +22,18 @@ folder. The project's checks (floorplan, scan shift, reset X, clock, idle
 power) and the hand-off views passed on this release.
 
 Release 1.0 is **not** declared, because the fallback revision is not
-signed off. Its ECO now gets through the global route: it is capped at ten
-congestion rounds, in place of the run that stopped with GRT-0183, but
-leaves an overflow of 5,095. Its detailed route converged slowly (4,690
-violations after nine iterations) and was stopped unfinished
-(runs/fallback.rst), so it has no routed database, sign-off or hand-off.
-`make signoff` as one command has not been run. Its base stages, sign-off,
-checks and hand-off ran one by one in the clean checkout, and its fallback
-part does not pass yet.
+signed off. Its ECO now spreads its new cells and routes every net again
+(commit 180b0da). In `make fallback` on the release the global route left
+2 tiles of overflow, and the detailed route converged to 0 violations in
+2 h 35 min. The antenna repair that follows then stopped the session with
+a segmentation fault, before any database was written, so the revision
+still has no routed database, sign-off or hand-off (runs/fallback.rst,
+runs/fallback-route-crash.txt). The stage now saves the routed database
+before the diodes; that version has not run. A full reroute also needs
+about 421 diodes, which would take the instance count over the ECO's 3%
+bound. `make signoff` as one command has not been run: its base stages,
+sign-off, checks and hand-off ran one by one in the clean checkout, and its
+fallback part does not pass yet.
 
 The figures below come from the sign-off run on the release (run
 eco-margin: the fifth build rebuilt at commit 3d552f3, ECO stage of commit
@@ -44,7 +48,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed globally on this release; its detailed route was stopped unconverged (4,690 violations after nine iterations), so no database, sign-off or hand-off |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal, spread and routed in detail on this release (0 violations, make fallback at 180b0da), but the antenna repair stopped with a segmentation fault before a database was saved, so no database, sign-off or hand-off |
 
 ## Targets and results
 
@@ -64,7 +68,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | eco-margin, `make check-idle-power`, f0dd16b |
 | Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | eco-margin, `make check-scan`, f0dd16b |
 | DRC, LVS, antenna | clean | pass | eco-margin, sign-off, f0dd16b |
-| Fallback revision, every target | as the base | not measured (its ECO's detailed route not finished) | runs/fallback.rst |
+| Fallback revision, every target | as the base | not measured (no routed fallback database yet) | runs/fallback.rst |
 
 ## Known weaknesses
 
@@ -110,12 +114,14 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 - The global-route repair takes 80 to 105 minutes on one thread, and with
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
-- The fallback ECO's incremental global route, with the router's default
-  50 congestion rounds, reroutes thousands of nets that its edits do not
-  touch, and on the release it ran 1 h 40 min and stopped with GRT-0183.
-  Capped at ten rounds with overflow allowed, it routes only the touched
-  nets, but leaves overflow to the detailed router. Its edits are 2,200
-  instances before diodes, close to the 3% bound (runs/fallback.rst).
+- The fallback ECO's incremental route of the touched nets left 5,095
+  global-route overflow and did not converge in detail. It now routes every
+  net again, which converged but took 2 h 35 min in detail, lost its route
+  to a segmentation fault in repair_antennas (cause unknown), and needs
+  about 421 diodes. The edits alone are 2,200 instances (1,016 added, 1,184
+  removed) against a 3% bound of about 2,268, so a full reroute would miss
+  the bound; rerouting only the nets round the new cells is the next
+  attempt (runs/fallback.rst).
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
   minutes; with that setting it took 1,481 s on its last landing, against
   an aim of 20 minutes.
@@ -133,7 +139,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
 | `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
-| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (global route capped at ten congestion rounds); its hand-off views and the project's checks on it |
+| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (new cells spread, every net routed again, then the base's timing ECO); its hand-off views and the project's checks on it |
 | `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases and hand-off views, then `signoff` and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
