@@ -114,6 +114,7 @@ class Library:
     def __init__(self, liberty, lefs):
         self.outputs = defaultdict(set)
         self.inputs = defaultdict(set)
+        self.widths = {}
         for path in lefs:
             macro = pin = None
             for line in open(path):
@@ -122,8 +123,12 @@ class Library:
                     continue
                 if words[0] == "MACRO":
                     macro = words[1]
+                elif words[0] == "SIZE" and macro and pin is None:
+                    self.widths[macro] = float(words[1])
                 elif words[0] == "PIN":
                     pin = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == macro:
+                    macro = pin = None
                 elif words[0] == "DIRECTION" and macro and pin:
                     if words[1].startswith("OUTPUT"):
                         self.outputs[macro].add(pin)
@@ -642,6 +647,55 @@ def apply_edits(patch, places, removed):
     return edited, dead
 
 
+def reuse_swept(patch, places, dead, radius):
+    """Pair new combinational cells with swept cells of their function nearby.
+
+    A swept cell of the same master, or of the same function and at least
+    the new cell's width, that lies within radius (database units, Manhattan)
+    of the new cell's place takes the new cell's pins where it stands: the
+    base keeps one cell in place where the edit would remove one and add
+    another. Nearest pairs first, the same master before a resize.
+    Returns {new cell: (swept cell, master)}.
+    """
+    start = patch.start
+    library = patch.library
+
+    def family(master):
+        return master.rsplit("_", 1)[0]
+
+    def pins(master):
+        return (frozenset(library.inputs.get(master, ())), frozenset(library.outputs.get(master, ())))
+
+    swept = defaultdict(list)
+    for name in dead:
+        master = start.cells[name][0]
+        if library.is_sequential(master) or master.startswith("sky130_fd_sc_hd__diode") or name not in start.places:
+            continue
+        swept[family(master)].append(name)
+    pairs = []
+    for name, entry in patch.new_cells.items():
+        master = entry["master"]
+        for other in swept.get(family(master), ()):
+            other_master = start.cells[other][0]
+            if other_master != master:
+                if pins(other_master) != pins(master):
+                    continue
+                if library.widths.get(master, 1e9) > library.widths.get(other_master, 0.0):
+                    continue
+            gap = distance(places[name], start.places[other])
+            if gap <= radius:
+                pairs.append((gap, other_master != master, name, other))
+    pairs.sort()
+    taken = set()
+    reused = {}
+    for gap, resized, name, other in pairs:
+        if name in reused or other in taken:
+            continue
+        reused[name] = (other, patch.new_cells[name]["master"])
+        taken.add(other)
+    return reused
+
+
 def compare(gold, gate, library, width, label, salt):
     """Endpoints of gate whose values differ from gold's on patterns of their own."""
     held = {"scan_en"}
@@ -775,6 +829,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for reports and the equivalence runs")
     parser.add_argument("--width", type=int, default=16384, help="random patterns a net")
     parser.add_argument("--check", help="netlist to prove against the patched netlist, in place of an edit")
+    parser.add_argument("--reuse-radius", type=float, default=100.0,
+                        help="largest distance in um from a new cell's place to a swept cell that takes its pins (0: none)")
     args = parser.parse_args()
 
     library = Library(args.liberty, args.lef)
@@ -878,11 +934,23 @@ def main():
     else:
         raise SystemExit("cones: FAIL endpoints still differ after twelve attempts")
 
+    # Swept cells near a new cell of their function take its pins in place.
+    # The edited netlist differs from the proved one only in those cells'
+    # names; the database after the edits is proved again (--check).
+    reused = reuse_swept(patch, places, dead, int(args.reuse_radius * 1000))
+    resized = sum(1 for name, (other, master) in reused.items() if start.cells[other][0] != master)
+    say("%d swept cells take the pins of a new cell within %.0f um, %d of them resized; %d cells added and %d swept remain"
+        % (len(reused), args.reuse_radius, resized, len(patch.new_cells) + len(patch.new_registers) - len(reused),
+           len(dead) - len(reused)))
+    taken = {other for other, _ in reused.values()}
+
     # cone sizes
     report = os.path.join(args.work, "cones.rpt")
     with open(report, "w") as handle:
         handle.write("changed endpoints %d\nnew registers %d\nnew cells %d\nswept cells %d\nrewired pins %d\n"
-                     % (len(changed), len(patch.new_registers), len(patch.new_cells), len(dead), len(patch.rewired)))
+                     "reused swept cells %d\nreused and resized %d\n"
+                     % (len(changed), len(patch.new_registers), len(patch.new_cells), len(dead), len(patch.rewired),
+                        len(reused), resized))
         masters = defaultdict(int)
         for entry in patch.new_cells.values():
             masters[entry["master"]] += 1
@@ -890,18 +958,27 @@ def main():
             handle.write("new %-32s %5d\n" % (master, count))
         for name in sorted(dead):
             handle.write("swept %s %s\n" % (name, start.cells[name][0]))
+        for name, (other, master) in sorted(reused.items()):
+            handle.write("reuse %s %s as %s %s, %.1f um from its place\n"
+                         % (other, start.cells[other][0], name, master,
+                            distance(places[name], start.places[other]) / 1000.0))
     say("report in %s" % report)
 
     # edits in the database's names
     def db(name):
+        if name in reused:
+            name = reused[name][0]
         return start.db_names.get(name, db_form(name))
     with open(args.edits, "w") as handle:
         for net in sorted(patch.new_nets):
             handle.write("net %s\n" % db(net))
         for name, entry in sorted(list(patch.new_cells.items()) + list(patch.new_registers.items())):
+            if name in reused:
+                handle.write("reuse %s %s\n" % (db(name), reused[name][1]))
+                continue
             x, y = places[name]
             handle.write("cell %s %s %d %d\n" % (db(name), entry["master"], x, y))
-        for name in sorted(dead):
+        for name in sorted(dead - taken):
             handle.write("remove %s\n" % db(name))
         for name, entry in sorted(list(patch.new_cells.items()) + list(patch.new_registers.items())):
             for pin, net in sorted(entry["pins"].items()):

@@ -77,6 +77,18 @@ foreach line $lines {
     }
     odb::dbInst_destroy $inst
     incr removed
+  } elseif {$kind eq "reuse"} {
+    # a swept cell that takes a new cell's pins where it stands
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "fallback: no cell $name to reuse"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        $iterm disconnect
+      }
+    }
   } elseif {$kind eq "connect"} {
     set inst [$block findInst $name]
     if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
@@ -106,7 +118,7 @@ puts "fallback: [llength $locked] placed cells locked"
 
 # add the new cells and nets, and connect them
 set db [ord::get_db]
-set counts [dict create net 0 cell 0 connect 0]
+set counts [dict create net 0 cell 0 connect 0 reuse 0 resize 0]
 foreach line $lines {
   set words [split $line " "]
   switch [lindex $words 0] {
@@ -135,6 +147,18 @@ foreach line $lines {
       [$inst findITerm $pin] connect $net
       dict incr counts connect
     }
+    reuse {
+      lassign $words - name master_name
+      set inst [$block findInst $name]
+      if {[[$inst getMaster] getName] ne $master_name} {
+        set master [$db findMaster $master_name]
+        if {$master eq "NULL" || ![$inst swapMaster $master]} {
+          error "fallback: cannot make $name a $master_name"
+        }
+        dict incr counts resize
+      }
+      dict incr counts reuse
+    }
     remove {
       # taken out above
     }
@@ -143,7 +167,7 @@ foreach line $lines {
     }
   }
 }
-puts "fallback: [dict get $counts net] nets and [dict get $counts cell] cells added, [dict get $counts connect] pins connected"
+puts "fallback: [dict get $counts net] nets and [dict get $counts cell] cells added, [dict get $counts reuse] swept cells reused in place ([dict get $counts resize] resized), [dict get $counts connect] pins connected"
 
 # Spread the new cells before legalisation. eco/cones.py puts each at the
 # mean place of the cells on its nets, which heaps up to 80 of them in a
