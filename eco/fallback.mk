@@ -105,15 +105,17 @@ $(FALLBACK_ROUTED)/detailed.odb: $(FALLBACK_ROUTED)/detailed.sha
 	echo "fallback: the router still stopped after $(FALLBACK_ATTEMPTS) attempts"; exit 1
 
 $(FALLBACK_ROUTED)/finish.sha: $(FALLBACK_ROUTED)/detailed.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/fallback_finish.tcl flow/settings.tcl $(FALLBACK_ROUTED)/detailed.odb $(SDC_FUNC),--file $(f)) --set "TOOLS=$(TOOLS)"
+	@$(STAMP) $@ $(foreach f,flow/fallback_finish.tcl flow/diode_names.tcl flow/settings.tcl $(FALLBACK_ROUTED)/detailed.odb $(SDC_FUNC),--file $(f)) --set "TOOLS=$(TOOLS)"
 
 $(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ROUTED)/finish.sha
 	FALLBACK_RELEASE_DIR=$(FALLBACK_ROUTED) $(OPENROAD) flow/fallback_finish.tcl 2>&1 \
 	  | tee $(FALLBACK_ROUTED)/finish.log | $(FALLBACK_PROGRESS)
 
-# Timing ECO of the routed fallback, by the base's ECO scripts
+# Timing ECO of the routed fallback, by the base's ECO scripts. Its route
+# runs flow/eco_route.tcl through flow/fallback_eco_route.tcl, which holds
+# the swept diodes' names while repair_antennas runs (flow/diode_names.tcl).
 $(FALLBACK_RELEASE)/inputs.sha: $(FALLBACK_ROUTED)/wme.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/fallback_eco_route.tcl flow/diode_names.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
 	  $(if $(ECO_SETUP_MARGIN),--set ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_HOLD_MARGIN),--set ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
 
@@ -126,7 +128,7 @@ $(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_RELEASE)/inputs.sha
 	  | tee $(FALLBACK_RELEASE)/eco.log | $(FALLBACK_PROGRESS)
 	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  log=$(FALLBACK_RELEASE)/eco_route$$attempt.log; \
-	  FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) ECO_ROUTE_LOG=$$log $(OPENROAD) flow/eco_route.tcl 2>&1 \
+	  FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) ECO_ROUTE_LOG=$$log $(OPENROAD) flow/fallback_eco_route.tcl 2>&1 \
 	    | tee $$log | $(FALLBACK_PROGRESS); status=$$?; \
 	  if [ $$status -eq 0 ]; then exit 0; fi; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \

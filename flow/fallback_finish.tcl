@@ -1,6 +1,8 @@
 # Diodes, checks and fill of the fallback ECO of wme
 
 source [file join [file dirname [info script]] settings.tcl]
+# the swept diodes' names, held while repair_antennas runs
+source [file join [file dirname [info script]] diode_names.tcl]
 
 set out_dir $::env(FALLBACK_RELEASE_DIR)
 read_db $out_dir/detailed.odb
