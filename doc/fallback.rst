@@ -187,7 +187,12 @@ ECO takes fillers out and puts them back around each edit and taps never
 change, while diodes, buffers and macros count. The third build's routed
 database holds 75,079 such instances, which allows 2,252.
 
-The ECO keeps the base's placement, masters and clock tree. Its new cells
+The ECO keeps the base's placement, masters and clock tree. A cell that
+the change leaves without a load is swept, unless a new cell of its function
+is to go within 100 um of it: the swept cell then takes the new cell's pins
+where it stands, resized to the new cell's drive where that is no wider
+(``eco/cones.py --reuse-radius``). Such a cell is neither added, removed nor
+moved. The other new cells
 are spread over the nearest rows that have room and legalised with every
 other cell locked. Every net is then routed again, globally and in detail,
 since a route of the touched nets alone overflowed round the selectors.

@@ -32,7 +32,10 @@ def read(path, what):
         if master.getType() in LEFT_OUT:
             left_out += 1
             continue
-        places[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient())
+        pins = tuple(sorted((iterm.getMTerm().getName(), iterm.getNet().getName())
+                            for iterm in inst.getITerms()
+                            if iterm.getNet() is not None and not iterm.getNet().isSpecial()))
+        places[inst.getName()] = (master.getName(), inst.getLocation(), inst.getOrient(), pins)
     print("eco count: %d instances, %d fillers and taps left out" % (len(places), left_out))
     return places
 
@@ -57,16 +60,21 @@ def main():
         return 2
 
     # An instance counts once, as resized when its master changed and as moved otherwise.
+    # One that kept its master and place but not its nets is rewired, which
+    # is reported and not counted: it is neither added nor moved.
     added = sorted(set(eco) - set(base))
     removed = sorted(set(base) - set(eco))
     resized = []
     moved = []
+    rewired = []
     for name in sorted(set(base) & set(eco)):
         before, after = base[name], eco[name]
         if before[0] != after[0]:
             resized.append(name)
         elif before[1] != after[1] or before[2] != after[2]:
             moved.append(name)
+        elif before[3] != after[3]:
+            rewired.append(name)
 
     total = len(added) + len(removed) + len(resized) + len(moved)
     limit = args.limit_pct / 100.0 * len(base)
@@ -74,6 +82,7 @@ def main():
     print("eco count: %-8s %7d" % ("removed", len(removed)))
     print("eco count: %-8s %7d" % ("resized", len(resized)))
     print("eco count: %-8s %7d" % ("moved", len(moved)))
+    print("eco count: %-8s %7d (same master and place, other nets; not counted)" % ("rewired", len(rewired)))
     print("eco count: %-8s %7d of %d base instances (%.2f%%, limit %.1f%% or %d)"
           % ("total", total, len(base), 100.0 * total / len(base), args.limit_pct, int(limit)))
 
