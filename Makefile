@@ -264,17 +264,23 @@ check-idle-power:
 check-clock:
 	CLOCK_DB=$(RELEASE_DIR)/wme.odb openroad -no_init -exit -threads 1 scripts/check_clock.tcl
 
-# Rebuild both revisions to their released GDS and hand-off views, the
-# fallback ECO included, then run sign-off and every check of the project's
-# own on each, and fail at the end if any of them failed.
+# Rebuild both revisions to their released databases, the fallback ECO
+# included, then run sign-off on each, write the hand-off views and run every
+# check of the project's own, and fail at the end if any of them failed. The
+# two sign-off runs (SIGNOFF_JOBS cores each) go side by side with the views
+# and checks, which need neither, each with its log in the build folder.
+SIGNOFF_JOBS ?= 6
 signoff:
-	$(MAKE) release handoff
+	$(MAKE) release
 	status=0; \
-	$(MAKE) fallback fallback-handoff || status=1; \
-	signoff run signoff/wme.toml || status=1; \
-	for check in $(CHECKS); do $(MAKE) $$check || status=1; done; \
-	signoff run signoff/wme_fallback.toml || status=1; \
-	for check in $(FALLBACK_CHECKS); do $(MAKE) $$check || status=1; done; \
+	$(MAKE) fallback || status=1; \
+	signoff run signoff/wme.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_wme.log 2>&1 & base=$$!; \
+	signoff run signoff/wme_fallback.toml -j $(SIGNOFF_JOBS) > $(BUILD)/signoff_wme_fallback.log 2>&1 & fallback=$$!; \
+	$(MAKE) handoff fallback-handoff || status=1; \
+	for check in $(CHECKS) $(FALLBACK_CHECKS); do $(MAKE) $$check || status=1; done; \
+	wait $$base || status=1; \
+	wait $$fallback || status=1; \
+	for name in wme wme_fallback; do echo "$$name:"; grep -E '^(FAIL|SIGNOFF)' $(BUILD)/signoff_$$name.log; done; \
 	exit $$status
 
 clean:
