@@ -12,7 +12,12 @@ set_flow_layers
 set drc_file $out_dir/drc.rpt
 
 # Put diodes on the new wires and route them, up to three rounds, with
-# every other cell locked so that no neighbour moves.
+# every other cell locked so that no neighbour moves. Each diode counts
+# against the ECO's 3% of instances, so the repair aims at the rule itself
+# (margin 0), where the route stage keeps 10%: on the base release, with a
+# 40% margin to make violations, 196 nets over took 314 diodes, and on the
+# fallback's global route the repair inserted 719 diodes at margin 0 (302
+# nets over after its jumpers) and 862 at margin 10 (326 nets).
 set_flow_padding
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas] == 0} {
@@ -25,7 +30,7 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend locked $inst
     }
   }
-  repair_antennas -iterations 1 -ratio_margin 10
+  repair_antennas -iterations 1 -ratio_margin 0
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
