@@ -647,14 +647,18 @@ def apply_edits(patch, places, removed):
     return edited, dead
 
 
-def reuse_swept(patch, places, dead, radius):
-    """Pair new combinational cells with swept cells of their function nearby.
+def reuse_swept(patch, places, dead, radius, any_radius=0):
+    """Pair new combinational cells with swept cells nearby.
 
     A swept cell of the same master, or of the same function and at least
     the new cell's width, that lies within radius (database units, Manhattan)
     of the new cell's place takes the new cell's pins where it stands: the
     base keeps one cell in place where the edit would remove one and add
-    another. Nearest pairs first, the same master before a resize.
+    another. Nearest pairs first, the same master before a resize. Then a
+    swept cell of any function that is at least as wide and within
+    any_radius takes a new cell that is still unpaired, with the new cell's
+    master, in its place: one resized instance where the edit would add one
+    and remove one.
     Returns {new cell: (swept cell, master)}.
     """
     start = patch.start
@@ -689,6 +693,24 @@ def reuse_swept(patch, places, dead, radius):
     taken = set()
     reused = {}
     for gap, resized, name, other in pairs:
+        if name in reused or other in taken:
+            continue
+        reused[name] = (other, patch.new_cells[name]["master"])
+        taken.add(other)
+    pairs = []
+    for name, entry in patch.new_cells.items():
+        if name in reused:
+            continue
+        width = library.widths.get(entry["master"], 1e9)
+        for cells in swept.values():
+            for other in cells:
+                if other in taken or width > library.widths.get(start.cells[other][0], 0.0):
+                    continue
+                gap = distance(places[name], start.places[other])
+                if gap <= any_radius:
+                    pairs.append((gap, name, other))
+    pairs.sort()
+    for gap, name, other in pairs:
         if name in reused or other in taken:
             continue
         reused[name] = (other, patch.new_cells[name]["master"])
@@ -830,7 +852,9 @@ def main():
     parser.add_argument("--width", type=int, default=16384, help="random patterns a net")
     parser.add_argument("--check", help="netlist to prove against the patched netlist, in place of an edit")
     parser.add_argument("--reuse-radius", type=float, default=100.0,
-                        help="largest distance in um from a new cell's place to a swept cell that takes its pins (0: none)")
+                        help="largest distance in um from a new cell's place to a swept cell of its function that takes its pins (0: none)")
+    parser.add_argument("--reuse-any-radius", type=float, default=200.0,
+                        help="the same for a swept cell of any function that is at least as wide, after those (0: none)")
     args = parser.parse_args()
 
     library = Library(args.liberty, args.lef)
@@ -937,10 +961,11 @@ def main():
     # Swept cells near a new cell of their function take its pins in place.
     # The edited netlist differs from the proved one only in those cells'
     # names; the database after the edits is proved again (--check).
-    reused = reuse_swept(patch, places, dead, int(args.reuse_radius * 1000))
+    reused = reuse_swept(patch, places, dead, int(args.reuse_radius * 1000), int(args.reuse_any_radius * 1000))
     resized = sum(1 for name, (other, master) in reused.items() if start.cells[other][0] != master)
-    say("%d swept cells take the pins of a new cell within %.0f um, %d of them resized; %d cells added and %d swept remain"
-        % (len(reused), args.reuse_radius, resized, len(patch.new_cells) + len(patch.new_registers) - len(reused),
+    say("%d swept cells take the pins of a new cell within %.0f um (%.0f um for another function), %d of them resized; "
+        "%d cells added and %d swept remain"
+        % (len(reused), args.reuse_radius, args.reuse_any_radius, resized, len(patch.new_cells) + len(patch.new_registers) - len(reused),
            len(dead) - len(reused)))
     taken = {other for other, _ in reused.values()}
 

@@ -68,6 +68,7 @@ set edits [open $out_dir/edits.txt]
 set lines [split [string trim [read $edits]] "\n"]
 close $edits
 set removed 0
+set reusing [dict create]
 foreach line $lines {
   lassign [split $line " "] kind name pin
   if {$kind eq "remove"} {
@@ -89,9 +90,11 @@ foreach line $lines {
         $iterm disconnect
       }
     }
+    dict set reusing $name 1
   } elseif {$kind eq "connect"} {
+    # a reused cell is free already, and may get another master's pins
     set inst [$block findInst $name]
-    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] ne "NULL"} {
+    if {$inst ne "NULL" && ![dict exists $reusing $name] && [[$inst findITerm $pin] getNet] ne "NULL"} {
       [$inst findITerm $pin] disconnect
     }
   }
@@ -152,8 +155,21 @@ foreach line $lines {
       set inst [$block findInst $name]
       if {[[$inst getMaster] getName] ne $master_name} {
         set master [$db findMaster $master_name]
-        if {$master eq "NULL" || ![$inst swapMaster $master]} {
-          error "fallback: cannot make $name a $master_name"
+        if {$master eq "NULL"} {
+          error "fallback: no master $master_name"
+        }
+        if {![$inst swapMaster $master]} {
+          # another function, with other pins: the same name and place
+          # with the new master (eco/cones.py takes only a swept cell at
+          # least as wide)
+          set location [$inst getLocation]
+          set orient [$inst getOrient]
+          set status [$inst getPlacementStatus]
+          odb::dbInst_destroy $inst
+          set inst [odb::dbInst_create $block $master $name]
+          $inst setOrient $orient
+          $inst setLocation {*}$location
+          $inst setPlacementStatus $status
         }
         dict incr counts resize
       }

@@ -35,6 +35,13 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
   -resistance_aware -verbose
 puts "fallback: global route done"
 
+# Jumpers on the guides of nets over the antenna rule. A jumper adds no
+# instance, where each diode counts against the ECO's 3%. On this global
+# route, jumpers on 153 nets took the nets over the rule (10% margin) from
+# 466 to 326; the diodes that the rest need come after the detailed route.
+repair_antennas -jumper_only -ratio_margin 0
+puts "fallback: antenna jumpers done"
+
 # Stop on a net without wires that has no guide, which the detailed router
 # would leave open without counting a violation.
 set unguided {}
