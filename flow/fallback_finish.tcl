@@ -18,6 +18,31 @@ set drc_file $out_dir/drc.rpt
 # 40% margin to make violations, 196 nets over took 314 diodes, and on the
 # fallback's global route the repair inserted 719 diodes at margin 0 (302
 # nets over after its jumpers) and 862 at margin 10 (326 nets).
+#
+# Before each round's detailed route the asynchronous reset nets lose their
+# wires and keep their guides, as in the base's ECO route: with its wires
+# kept, the first round on the full reroute stopped with DRT-1231 (no access
+# point) on the RESET_B pin of an sdfrtp_1, as the base's ECO rounds had.
+proc strip_reset_wires {block} {
+  set names [dict create]
+  foreach inst [$block getInsts] {
+    foreach pin_name {RESET_B SET_B} {
+      set iterm [$inst findITerm $pin_name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        dict set names [[$iterm getNet] getName] 1
+      }
+    }
+  }
+  set taken 0
+  foreach name [dict keys $names] {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr taken
+    }
+  }
+  puts "fallback: wires taken off $taken of [dict size $names] reset nets"
+}
 set_flow_padding
 for {set round 1} {$round <= 3} {incr round} {
   if {[check_antennas] == 0} {
@@ -35,6 +60,7 @@ for {set round 1} {$round <= 3} {incr round} {
     $inst setPlacementStatus PLACED
   }
   global_connect
+  strip_reset_wires $block
   detailed_route -output_drc $out_dir/drc_antenna$round.rpt -verbose 1
   set drc_file $out_dir/drc_antenna$round.rpt
   puts "fallback: antenna round $round routed"

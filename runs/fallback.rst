@@ -335,6 +335,68 @@ What the run shows about the approach:
   elsewhere, would cut both the time and the new antenna violations; it is
   the next attempt, not yet written.
 
+Freed cells, diode names and the first saved route
+--------------------------------------------------
+
+``make fallback NUM_THREADS=13`` in a clean checkout at commit 63a1410, on
+the release with margins, with the antenna stage of commits 011258d to
+fb26f02 (run A).
+
+Freed cells. eco/cones.py found and proved the same edits as before (1,016
+cells for 298 endpoints, 1,184 swept, 292 pins rewired, all 29,064
+endpoints proved after five attempts). A swept cell of the new cell's
+master, or of its function and at least its width, within 100 um of the
+new cell's place now takes the new cell's pins where it stands: 349 did,
+66 of them resized. On the edited database scripts/eco_count.py counted 667
+added, 835 removed, 66 resized and 0 moved, 1,568 instances (2.07% of
+75,625), with 575 rewired instances that keep master and place reported
+apart. The spread moved 490 of the 667 new cells, the farthest 231 um.
+
+Route. The global route ended with 1 tile over (5,243,234 um). The detailed
+route of all 72,737 nets converged in 30 passes (90,639, 64,872, 63,054,
+21,078, 9,130, ... 38, 10, 5, 5, 0 violations) in 1 h 53 min on 13
+threads, 3,837,605 um, and saved detailed.odb.
+
+The fault in repair_antennas. It could be had in minutes on the global
+route of the placed fallback (edit.odb of the run at 180b0da, two threads,
+every cell locked, ``repair_antennas -ratio_margin 70``): 2,861 nets over,
+then the fault in setDiodeLoc. Trials, each from that database:
+
+====================================================  =========================================
+Trial                                                 Result
+====================================================  =========================================
+as above                                              segmentation fault
+168 unplaced cells in the free instance slots first   segmentation fault
+unplaced placeholders named like the 164 swept         no fault; 7,471 diodes inserted
+diodes (ANTENNA_n below the highest, ANTENNA_3159)
+placeholders, ``-ratio_margin 10``                    466 nets over, jumpers on 153, 326 left,
+                                                      862 diodes
+placeholders, ``-ratio_margin 0``                     412 nets over, jumpers on 120, 302 left,
+                                                      719 diodes
+base release, every cell locked, margin 40 (control)  196 nets over after the detailed route,
+                                                      314 diodes, no jumper
+====================================================  =========================================
+
+The base holds ANTENNA_1 to ANTENNA_3159 and the ECO sweeps 164 of them.
+The repair names its diodes from a count of the diodes present, so the
+first name it picks is taken, the new diode gets no instance, and the next
+call on it faults. flow/diode_names.tcl now wraps repair_antennas with such
+placeholders and takes them out after each call; fallback_finish.tcl and
+the fallback's timing-ECO route (flow/fallback_eco_route.tcl) source it.
+This is inferred from the trials, not read from the tool's source. The
+repair now aims at the rule (margin 0), since every diode counts against
+the 3%.
+
+Diodes on run A. flow/fallback_finish.tcl on detailed.odb: 379 nets (447
+pins) over the rule, 164 placeholders, 696 diodes and no fault. That puts
+the count at 2,264 of the 2,268 that 3% allows before any later round or
+timing repair. The detailed route after the diodes then stopped with
+DRT-1231 (no access point) on the RESET_B pin of
+``u_hub.u_regs.g_lane[0].segments[22]_reg``, an sdfrtp_1 on a reset net that
+kept its wires, as the base's ECO rounds had (eco-attempts.rst). The
+finish stage now takes the reset nets' wires off before each round, as the
+base's ECO route does.
+
 Not done
 --------
 
