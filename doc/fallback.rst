@@ -188,14 +188,18 @@ change, while diodes, buffers and macros count. The third build's routed
 database holds 75,079 such instances, which allows 2,252.
 
 The ECO keeps the base's placement, masters and clock tree. A cell that
-the change leaves without a load is swept, unless a new cell of its function
-is to go within 100 um of it: the swept cell then takes the new cell's pins
-where it stands, resized to the new cell's drive where that is no wider
-(``eco/cones.py --reuse-radius``). Such a cell is neither added, removed nor
-moved. The other new cells
+the change leaves without a load is swept, unless a new cell is to go near
+it: a swept cell of the new cell's function within 100 um takes the new
+cell's pins where it stands, resized to the new cell's drive where that is
+no wider (``eco/cones.py --reuse-radius``), and is neither added, removed
+nor moved. Then a swept cell of any function that is at least as wide,
+within 200 um, takes a new cell that is still unpaired, with the new cell's
+master, and counts as resized (``--reuse-any-radius``). The other new cells
 are spread over the nearest rows that have room and legalised with every
 other cell locked. Every net is then routed again, globally and in detail,
 since a route of the touched nets alone overflowed round the selectors.
+Nets over the antenna rule get jumpers on their global routes, which add no
+instance, and diodes after the detailed route, which count.
 The base's timing ECO stage then repairs the routed revision with the same
 margins. Wires, diodes and fill therefore differ from the base everywhere,
 while placement differs only by the added and removed cells.

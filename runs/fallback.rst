@@ -397,18 +397,74 @@ kept its wires, as the base's ECO rounds had (eco-attempts.rst). The
 finish stage now takes the reset nets' wires off before each round, as the
 base's ECO route does.
 
+Run A's diodes, round by round. The finish stage at commit fb26f02 with
+flow/fallback_finish.tcl of commit 2c6950d, on run A's detailed.odb, by
+make with the detailed route marked as made (``make -o
+build/fallback/routed/detailed.odb fallback NUM_THREADS=4``, in a second
+checkout whose build folder held run A's database and linked the base's
+stages): round 1 put 696 diodes on 379 nets, took the wires off the 254
+reset nets, and its detailed route converged to 0 violations in 37 passes
+(11,725 after the first; one violation stayed from the 23rd to the 36th).
+Round 2 found 13 nets over the rule and put 13 diodes on them. Run A's
+count is then 1,568 + 709 = 2,277, over the 2,268 that 3% allows before any
+timing repair, so run A cannot be the release; its stage was left running
+only to test the finish stage.
+
+Any-function reuse and jumpers (run B)
+--------------------------------------
+
+Commit 26e0389 adds a second pairing: a swept cell of any function, at
+least as wide and within 200 um, takes a new cell that is still unpaired,
+with the new cell's master, where it stands; flow/fallback_eco.tcl
+re-creates it with the same name and place where swapMaster cannot map the
+pins. The global-route stage then puts jumpers on the guides of nets over
+the antenna rule (``repair_antennas -jumper_only -ratio_margin 0``), which
+add no instance.
+
+A trial of the edit and global-route stages on two threads (scripts of that
+commit, run by hand into a separate folder) first stopped in the edit
+session: a connect line of a reused cell asked the old master for a pin of
+the new one. The session now leaves a reused cell's pins alone in its first
+pass. Then:
+
+==========================  ===================  ===================
+Figure                      run A (63a1410)      run B (26e0389)
+==========================  ===================  ===================
+swept cells reused          349 (66 resized)     746 (366 resized)
+cells added                 667                  270
+cells removed               835                  438
+counted before diodes       1,568                1,074
+new cells spread            490, up to 231 um    228, up to 286 um
+global-route overflow       1 tile               0
+global wire                 5,243,234 um         5,218,690 um
+nets over the rule at       not run              428, then 311 after
+global route (margin 0)                          jumpers on 127 nets
+==========================  ===================  ===================
+
+``make fallback NUM_THREADS=11``, started at commit 26e0389 in the clean
+checkout (which moved to commit 2c6950d, with the finish stage's reset-net
+change, while the route ran), then ran the same stages (cones.py proved its edits, all 29,064 endpoints)
+and routed every net in detail: 96,105 violations after the first pass
+(run A: 90,639), 698 after the eleventh (run A: 612).
+
 Not done
 --------
 
-- ``make fallback`` has not run to its end: no fallback database, GDS,
-  sign-off run, eco_count.py figure or [frozen] except list exists
-  (signoff/wme_fallback_except.toml is still the placeholder).
+- No fallback release exists yet: run B's detailed route is the latest
+  routed fallback database (state at the end of this record's session in
+  the README). Its diodes, timing ECO, GDS, eco_count.py figure and
+  [frozen] except list, its sign-off run, hand-off views and the project's
+  checks have not run (signoff/wme_fallback_except.toml is still the
+  placeholder).
 - The gate-level bench and sign-off's equiv were not run on a fallback
   netlist. The proof is ABC's combinational check, register by register,
   with scan_en held low.
-- The timing ECO of the routed fallback (the base's eco_extract.tcl,
-  eco.tcl and eco_route.tcl into build/fallback/release) is written in
-  eco/fallback.mk but has not run.
-- The instance count is at risk: 2,200 before diodes against about 2,268,
-  and a full reroute needs about 421 diodes.
-- The cause of the segmentation fault in repair_antennas is not known.
+- The timing ECO of a routed fallback (the base's eco_extract.tcl and
+  eco.tcl, and eco_route.tcl through fallback_eco_route.tcl) has not run.
+- Run A's count, 2,277 after two diode rounds, is over the bound. Run B's is
+  1,074 before diodes; its diodes are not known yet.
+- The diode-name cause of the fault rests on the trials above, not on the
+  tool's source.
+- Each diode round of the finish stage takes the wires off all 254 reset
+  nets and routes them again; on run A the first round routed for 69 minutes on
+  four threads.

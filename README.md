@@ -21,19 +21,28 @@ lock check had no lock beside that checkout, and passed in the project's
 folder. The project's checks (floorplan, scan shift, reset X, clock, idle
 power) and the hand-off views passed on this release.
 
-Release 1.0 is **not** declared, because the fallback revision is not
-signed off. Its ECO now spreads its new cells and routes every net again
-(commit 180b0da). In `make fallback` on the release the global route left
-2 tiles of overflow, and the detailed route converged to 0 violations in
-2 h 35 min. The antenna repair that follows then stopped the session with
-a segmentation fault, before any database was written, so the revision
-still has no routed database, sign-off or hand-off (runs/fallback.rst,
-runs/fallback-route-crash.txt). The stage now saves the routed database
-before the diodes; that version has not run. A full reroute also needs
-about 421 diodes, which would take the instance count over the ECO's 3%
-bound. `make signoff` as one command has not been run: its base stages,
-sign-off, checks and hand-off ran one by one in the clean checkout, and its
-fallback part does not pass yet.
+Release 1.0 is **not** declared, because the fallback revision has no
+released database yet, so it has no sign-off, hand-off or checks. Its ECO
+(runs/fallback.rst) now:
+
+- reuses swept cells in place: a swept cell near a new cell takes the new
+  cell's pins where it stands, so the edits count 1,074 instances (270
+  added, 438 removed, 366 resized) against a 3% bound of 2,268, where they
+  counted 2,200 (commits 63a1410 and 26e0389);
+- no longer faults in the antenna repair. The repair names its diodes from
+  a count, and the ECO sweeps 164 of the base's diodes, so the first new
+  name was taken; placeholders now hold those names (commit 011258d);
+- puts jumpers on nets over the antenna rule at global route, which add no
+  instance, and takes the reset nets' wires off before each diode round, as
+  the base's ECO route does (commits 26e0389 and 2c6950d).
+
+A full reroute with the first reuse only (run A) was routed and got its
+diodes: 709 of them took its count to 2,277, over the bound, so it cannot
+be the release. Run B, with both reuses and the jumpers, is the release
+candidate; see the Fallback row for how far it got. `make signoff` as one
+command has not been run: its base stages, sign-off, checks and hand-off
+ran one by one in the clean checkout, and its fallback part cannot pass
+yet.
 
 The figures below come from the sign-off run on the release (run
 eco-margin: the fifth build rebuilt at commit 3d552f3, ECO stage of commit
@@ -48,7 +57,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal, spread and routed in detail on this release (0 violations, make fallback at 180b0da), but the antenna repair stopped with a segmentation fault before a database was saved, so no database, sign-off or hand-off |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run B (commit 26e0389) counts 1,074 instances before diodes and was still routing in detail (304 violations after 13 passes); no released database, sign-off or hand-off yet |
 
 ## Targets and results
 
@@ -104,8 +113,8 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
   it measured again.
 - The base's margin, +0.103 ns setup at ss and +0.062 ns hold at ff, comes
   from the ECO round, not from the route stage, whose database reads +0.023
-  and +0.031 ns at sign-off. The fallback's new cells are not repaired for
-  timing, so they must fit in that margin.
+  and +0.031 ns at sign-off. The fallback is repaired by the same ECO round
+  after its route, which has not run yet.
 - The route stage's own last timing uses global-route parasitics and read
   +0.418 ns of setup where sign-off read +0.023; the ECO stage's extraction
   agrees with sign-off within 1 ps.
@@ -114,14 +123,14 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 - The global-route repair takes 80 to 105 minutes on one thread, and with
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
-- The fallback ECO's incremental route of the touched nets left 5,095
-  global-route overflow and did not converge in detail. It now routes every
-  net again, which converged but took 2 h 35 min in detail, lost its route
-  to a segmentation fault in repair_antennas (cause unknown), and needs
-  about 421 diodes. The edits alone are 2,200 instances (1,016 added, 1,184
-  removed) against a 3% bound of about 2,268, so a full reroute would miss
-  the bound; rerouting only the nets round the new cells is the next
-  attempt (runs/fallback.rst).
+- The fallback ECO routes every net again (the route of the touched nets
+  alone did not converge). Its detailed route takes about 1 h 55 min on 13
+  threads, and each diode round of its finish stage routes all 254 reset
+  nets again (69 minutes on four threads for run A's first round). Its
+  diode-name fix rests on trials, not on the tool's source. Run A's count
+  (2,277) is over the 3% bound; run B's diodes are not known yet.
+- The fallback's timing ECO, its gate-level bench and sign-off's equiv on
+  a fallback netlist have not run.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
   minutes; with that setting it took 1,481 s on its last landing, against
   an aim of 20 minutes.
@@ -139,8 +148,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
 | `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
-| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (new cells spread, every net routed again, then the base's timing ECO); its hand-off views and the project's checks on it |
-| `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases and hand-off views, then `signoff` and the checks on each |
+| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, every net routed again with jumpers and diodes, then the base's timing ECO); its hand-off views and the project's checks on it |
+| `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases, then `signoff` on each side by side (SIGNOFF_JOBS cores each) with the hand-off views and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
 | `bash .ci/run` | What CI runs on every landing |
@@ -161,7 +170,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | scripts/report_clock_geometry.tcl | A report, not a check: each clock net's driver distance to its farthest load and to the centre of its loads | (a report; it stops without a database or clock nets) |
 | model/check_model.py | Every inserted slice decoded back and compared with its variant | an output file with one slice byte changed |
 | scripts/check_handoff.py | Every hand-off view present and whole: Liberty arcs per port and corner, LEF size, SPEF net counts, SDC clocks and case values | truncated views, a swapped corner, a driving-cell line, a wrong LEF size |
-| scripts/eco_count.py | An ECO database changes at most 3% of the base's instances (added, removed, resized, moved) | a copy with 2,895 moved cells (3.86%) |
+| scripts/eco_count.py | An ECO database changes at most 3% of the base's instances (added, removed, resized, moved); rewired instances, with master and place kept, are reported and not counted | a copy with 2,895 moved cells (3.86%) |
 | eco/cones.py | The fallback ECO's edits are proved equal to the patched netlist, register by register, before they are written | an unproved edit set (rw_address[13]) |
 
 A miss of check_floorplan.py that is listed in signoff/pending (key
