@@ -441,6 +441,16 @@ nets over the rule at       not run              428, then 311 after
 global route (margin 0)                          jumpers on 127 nets
 ==========================  ===================  ===================
 
+Where run B's edits went, on its placed database against the release
+(runs/fallback-b-edits.png, drawn by scripts/eco_map.py: red added, amber
+resized, green rewired in place, black removed, grey the base's cells,
+blue the SRAMs; each edit is drawn at least 6 um square). The script
+counted 270 added, 438 removed, 366 resized, 0 moved and 672 rewired, as
+eco_count.py did. The edits lie along the three lanes' selector and slice
+buffer rows and the register block below the north edge.
+
+.. image:: fallback-b-edits.png
+
 ``make fallback NUM_THREADS=11``, started at commit 26e0389 in the clean
 checkout (which moved to commit 2c6950d, with the finish stage's reset-net
 change, while the route ran), then ran the same stages (cones.py proved its edits, all 29,064 endpoints)
