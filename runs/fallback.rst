@@ -446,8 +446,9 @@ Where run B's edits went, on its placed database against the release
 resized, green rewired in place, black removed, grey the base's cells,
 blue the SRAMs; each edit is drawn at least 6 um square). The script
 counted 270 added, 438 removed, 366 resized, 0 moved and 672 rewired, as
-eco_count.py did. The edits lie along the three lanes' selector and slice
-buffer rows and the register block below the north edge.
+eco_count.py did. The edits lie in three bands of rows: below the north
+edge and in the two channels between the rows of SRAMs. Which unit each
+band holds was not read from the database for this record.
 
 .. image:: fallback-b-edits.png
 
