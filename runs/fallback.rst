@@ -456,7 +456,14 @@ band holds was not read from the database for this record.
 checkout (which moved to commit 2c6950d, with the finish stage's reset-net
 change, while the route ran), then ran the same stages (cones.py proved its edits, all 29,064 endpoints)
 and routed every net in detail: 96,105 violations after the first pass
-(run A: 90,639), 698 after the eleventh (run A: 612).
+(run A: 90,639), 698 after the eleventh (run A: 612), and 0 after the
+28th, in 2 h 4 min on 11 threads, 3,826,623 um (run A: 3,837,605), saved
+as detailed.odb. The finish stage then found 404 nets (453 pins) over the
+rule, more than run A's 379 nets, so the jumpers of the global route did
+not carry through to fewer violations after the detailed route (the edits
+differ too, so the two runs are not a clean comparison). Its first round
+put 719 diodes on them, which brings run B's count to 1,074 + 719 = 1,793
+(2.37%), and took the wires off 253 reset nets.
 
 Not done
 --------
