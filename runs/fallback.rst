@@ -408,7 +408,11 @@ reset nets, and its detailed route converged to 0 violations in 37 passes
 Round 2 found 13 nets over the rule and put 13 diodes on them. Run A's
 count is then 1,568 + 709 = 2,277, over the 2,268 that 3% allows before any
 timing repair, so run A cannot be the release; its stage was left running
-only to test the finish stage.
+only to test the finish stage. Round 3 put 3 diodes on 3 nets (count
+2,280), and the stage ended clean: no marker, no net without wires, 0 nets
+over the antenna rule. Its own extraction read setup -20.499 ns (TNS
+-3,648.220) at ss and hold +0.056 ns at ff, before any timing repair, for
+the cause given under run B.
 
 Any-function reuse and jumpers (run B)
 --------------------------------------
@@ -465,22 +469,57 @@ differ too, so the two runs are not a clean comparison). Its first round
 put 719 diodes on them, which brings run B's count to 1,074 + 719 = 1,793
 (2.37%), and took the wires off 253 reset nets.
 
+The finish stage then ran to its end in 47 minutes on 11 threads: round 1
+routed to 0 violations in 17 passes, round 2 put 20 diodes on 14 nets and
+round 3 put 3 on 3 nets, each routed to 0. No marker was left, every net
+has wires, check_antennas found 0 nets over the rule, and the stage wrote
+build/fallback/routed/wme.odb. Run B's count before any timing repair is
+1,074 + 742 = 1,816 (2.40%, bound 2,268).
+
+Timing of the routed run B, from the finish stage's own extraction (not
+sign-off's), before the timing ECO:
+
+=============  ===================  ==================
+Corner         Setup WNS, TNS (ns)  Hold WNS (ns)
+=============  ===================  ==================
+ss_100C_1v60   -23.870, -4,590.789  +0.227
+ff_n40C_1v95   +2.605, 0.000        +0.066
+=============  ===================  ==================
+
+It also lists 4,125 pins over their slew limit and 303 over their
+capacitance limit. The worst path runs from lane 2's
+``segment_gap[1]_reg`` to ``rw_rbsp_len[3]_reg``, through nets of fanout
+10, 44 and 80 driven by a buf_1, an a21oi_1 and a nor2b_1 (slews of 2.3,
+10.3 and 9.9 ns). Those drivers are cells of the edits, new or reused in
+place (``place17882`` was a base buffer, now a nor2b_1), with the drive of
+the patched synthesis netlist, whose nets carry no buffers: the base's
+flow buffers and sizes its nets after synthesis, and the ECO copies the
+cones without doing so. The base's timing ECO (eco_extract.tcl, eco.tcl
+with repair_design and repair_timing) was running on it when this record
+was written; its buffers and resizes count against the 452 instances left
+under the bound. The cause calls for sizing and buffering of the edited
+nets in the edit stage, before the route, which the ECO does not do yet.
+
 Not done
 --------
 
-- No fallback release exists yet: run B's detailed route is the latest
-  routed fallback database (state at the end of this record's session in
-  the README). Its diodes, timing ECO, GDS, eco_count.py figure and
-  [frozen] except list, its sign-off run, hand-off views and the project's
-  checks have not run (signoff/wme_fallback_except.toml is still the
-  placeholder).
+- No fallback release exists yet: run B's routed database with its diodes
+  (build/fallback/routed/wme.odb) is the latest. It misses setup by
+  23.870 ns at ss before any timing repair. Its timing ECO, GDS,
+  eco_count.py figure and [frozen] except list, its sign-off run, hand-off
+  views and the project's checks have not run
+  (signoff/wme_fallback_except.toml is still the placeholder).
+- The edit stage copies the patched synthesis netlist's cones without
+  buffering or sizing them, so new and reused cells of drive 1 drive nets
+  of fanout up to 80.
 - The gate-level bench and sign-off's equiv were not run on a fallback
   netlist. The proof is ABC's combinational check, register by register,
   with scan_en held low.
 - The timing ECO of a routed fallback (the base's eco_extract.tcl and
-  eco.tcl, and eco_route.tcl through fallback_eco_route.tcl) has not run.
-- Run A's count, 2,277 after two diode rounds, is over the bound. Run B's is
-  1,074 before diodes; its diodes are not known yet.
+  eco.tcl, and eco_route.tcl through fallback_eco_route.tcl) has not run to
+  its end.
+- Run A's count, 2,277 after two diode rounds (2,280 after its third), is
+  over the bound. Run B's is 1,816 after its diodes.
 - The diode-name cause of the fault rests on the trials above, not on the
   tool's source.
 - Each diode round of the finish stage takes the wires off all 254 reset

@@ -37,9 +37,15 @@ released database yet, so it has no sign-off, hand-off or checks. Its ECO
   the base's ECO route does (commits 26e0389 and 2c6950d).
 
 A full reroute with the first reuse only (run A) was routed and got its
-diodes: 709 of them took its count to 2,277, over the bound, so it cannot
-be the release. Run B, with both reuses and the jumpers, is the release
-candidate; see the Fallback row for how far it got. `make signoff` as one
+diodes: 712 of them took its count to 2,280, over the bound, so it cannot
+be the release. Run B, with both reuses and the jumpers (`make fallback`
+from commit 26e0389), is routed clean with 742 diodes and antenna clean,
+and counts 1,816 instances (2.40%). Before any timing repair it misses
+setup by 23.870 ns at ss (the finish stage's own extraction). The edits
+copy the patched synthesis netlist's cones, whose nets carry no buffers,
+so cells of drive 1 drive nets of fanout up to 80. The base's timing ECO
+was running on it when this was written, and the edit stage does not
+size or buffer its nets yet. `make signoff` as one
 command has not been run: its base stages, sign-off, checks and hand-off
 ran one by one in the clean checkout, and its fallback part cannot pass
 yet.
@@ -57,7 +63,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run B (commit 26e0389) counts 1,074 instances before diodes and was still routing in detail (304 violations after 13 passes); no released database, sign-off or hand-off yet |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run B (commit 26e0389) is routed clean with its diodes (count 1,816, 2.40%) but misses setup by 23.870 ns at ss before timing repair; no released database, sign-off or hand-off yet |
 
 ## Targets and results
 
@@ -77,7 +83,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | eco-margin, `make check-idle-power`, f0dd16b |
 | Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | eco-margin, `make check-scan`, f0dd16b |
 | DRC, LVS, antenna | clean | pass | eco-margin, sign-off, f0dd16b |
-| Fallback revision, every target | as the base | not measured (no routed fallback database yet) | runs/fallback.rst |
+| Fallback revision, every target | as the base | not signed off; run B's routed database, before timing repair: setup -23.870 ns at ss, hold +0.066 ns at ff (finish stage's own extraction), antenna clean, 1,816 instances changed (2.40%, bound 3%) | run B, make fallback from 26e0389, runs/fallback.rst |
 
 ## Known weaknesses
 
@@ -128,7 +134,10 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
   threads, and each diode round of its finish stage routes all 254 reset
   nets again (69 minutes on four threads for run A's first round). Its
   diode-name fix rests on trials, not on the tool's source. Run A's count
-  (2,277) is over the 3% bound; run B's diodes are not known yet.
+  (2,280) is over the 3% bound; run B's is 1,816 before timing repair.
+- The fallback's edits are not sized or buffered: run B misses setup by
+  23.870 ns at ss after its route, on nets of fanout up to 80 driven by
+  cells of drive 1 (runs/fallback.rst).
 - The fallback's timing ECO, its gate-level bench and sign-off's equiv on
   a fallback netlist have not run.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
