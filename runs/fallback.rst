@@ -497,8 +497,16 @@ flow buffers and sizes its nets after synthesis, and the ECO copies the
 cones without doing so. The base's timing ECO (eco_extract.tcl, eco.tcl
 with repair_design and repair_timing) was running on it when this record
 was written; its buffers and resizes count against the 452 instances left
-under the bound. The cause calls for sizing and buffering of the edited
-nets in the edit stage, before the route, which the ECO does not do yet.
+under the bound. Its edit session (eco.tcl, 11 threads) read the same
+-23.870 ns on its own extraction, then repaired to the 0.1 ns setup and
+0.06 ns hold margins with 401 cells added and 904 resized (15 drivers
+buffered for capacitance, no hold violation), 1,305 instances and 2,462
+nets to route again. That takes the count to between 2,217 (if every
+resized cell were already counted) and 3,121 (if none were), and its
+timing after the repair was not reported before the session ended, so this
+round is not the answer either. The cause calls for sizing and buffering
+of the edited nets in the edit stage, before the route, with the count in
+view, which the ECO does not do yet.
 
 Not done
 --------

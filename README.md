@@ -44,8 +44,9 @@ and counts 1,816 instances (2.40%). Before any timing repair it misses
 setup by 23.870 ns at ss (the finish stage's own extraction). The edits
 copy the patched synthesis netlist's cones, whose nets carry no buffers,
 so cells of drive 1 drive nets of fanout up to 80. The base's timing ECO
-was running on it when this was written, and the edit stage does not
-size or buffer its nets yet. `make signoff` as one
+round on it added 401 cells and resized 904 before its route, which puts
+the count between 2,217 and 3,121; it did not finish. The edit stage must
+size and buffer its nets before the route, which it does not do yet. `make signoff` as one
 command has not been run: its base stages, sign-off, checks and hand-off
 ran one by one in the clean checkout, and its fallback part cannot pass
 yet.
