@@ -46,8 +46,9 @@ copy the patched synthesis netlist's cones, whose nets carry no buffers,
 so cells of drive 1 drive nets of fanout up to 80. The base's timing ECO
 round on it added 401 cells and resized 904 before its route, which puts
 the count between 2,217 and 3,121; it did not finish. The edit stage must
-size and buffer its nets before the route, which it does not do yet. `make signoff` as one
-command has not been run: its base stages, sign-off, checks and hand-off
+size and buffer its nets before the route, which it does not do yet.
+
+`make signoff` as one command has not been run: its base stages, sign-off, checks and hand-off
 ran one by one in the clean checkout, and its fallback part cannot pass
 yet.
 
