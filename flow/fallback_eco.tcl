@@ -68,6 +68,7 @@ set edits [open $out_dir/edits.txt]
 set lines [split [string trim [read $edits]] "\n"]
 close $edits
 set removed 0
+set spares 0
 set reusing [dict create]
 foreach line $lines {
   lassign [split $line " "] kind name pin
@@ -75,6 +76,18 @@ foreach line $lines {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       error "fallback: no cell $name to remove"
+    }
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      # A swept diode stays where it is, without a net, as a spare for the
+      # antenna repair after the detailed route (flow/fallback_finish.tcl),
+      # which takes the spares it has not used out again.
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          $iterm disconnect
+        }
+      }
+      incr spares
+      continue
     }
     odb::dbInst_destroy $inst
     incr removed
@@ -106,7 +119,7 @@ foreach net [$block getNets] {
     incr empty
   }
 }
-puts "fallback: $removed cells removed, and $empty nets left without pins"
+puts "fallback: $removed cells removed, $spares swept diodes kept as spares, and $empty nets left without pins"
 
 # Lock every placed cell before the edits, so that legalisation moves only
 # the new cells.
@@ -296,6 +309,7 @@ foreach inst [$block getInsts] {
 spread_new_cells $block $new_insts 0.65
 
 # legalise the new cells, with every other cell locked
+set_flow_padding
 detailed_placement
 foreach name $locked {
   set inst [$block findInst $name]
@@ -315,6 +329,121 @@ foreach inst [$block getInsts] {
 if {$moved > 0} {
   error "fallback: legalisation moved $moved cells of the start database"
 }
+
+# Size and buffer the edited nets. The cones come from the patched
+# synthesis netlist unsized and unbuffered, and run B routed them so: drive-1
+# cells on nets of fanout 10 to 80 and up to 0.34 pF, 4,125 slew and 303
+# capacitance misses at ss, and setup WNS -23.870 ns after the detailed
+# route. A timing ECO on that routed database resized 904 cells and added
+# 401, since every slow net had slowed the base's cells behind it too.
+# Here, on placement estimates and before any route, repair_design works on
+# the nets that touch a new or reused cell alone: every other signal net and
+# every clock net is dont_touch, so that base nets keep their drivers and
+# their wires. Base cells that drive an edited net may be resized. On run
+# B's placed database this found 458 slew and 11 capacitance misses,
+# inserted 326 buffers and resized 454 cells (127 of them base cells), and
+# setup at ss went from WNS -16.258 ns to +0.680 ns.
+set_flow_rc
+set_flow_layers
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FUNC)
+set_propagated_clock [all_clocks]
+set_dont_use $flow_dont_use
+proc report_slack {label} {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    puts [format "fallback: %-9s %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+estimate_parasitics -placement
+report_slack edited
+set edited [dict create]
+foreach line $lines {
+  lassign [split $line " "] kind name
+  if {$kind in {cell reuse}} {
+    dict set edited $name 1
+  }
+}
+set edited_nets [dict create]
+dict for {name -} $edited {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set edited_nets [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $edited_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+puts "fallback: repair on [dict size $edited_nets] edited nets, [llength $held] other nets dont_touch"
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_edited.rpt
+set_thread_count 1
+repair_design
+set_thread_count $::env(NUM_THREADS)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/electrical_repaired.rpt
+set buffers {}
+set resized_base 0
+set resized_edit 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    lappend buffers $inst
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    if {[dict exists $edited $name]} {
+      incr resized_edit
+    } else {
+      incr resized_base
+    }
+  }
+}
+puts "fallback: repair_design added [llength $buffers] buffers, resized $resized_edit new or reused cells and $resized_base base cells"
+
+# Legalise the buffers as the new cells: spread, then place with every cell
+# locked but the buffers and the cells whose master changed here.
+spread_new_cells $block $buffers 0.65
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
+      && [list {*}[$inst getLocation]] ne [lrange [dict get $before $name] 0 1]} {
+    incr moved
+  }
+}
+if {$moved > 0} {
+  error "fallback: the second legalisation moved $moved unchanged cells of the start database"
+}
+estimate_parasitics -placement
+report_slack repaired
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 3 \
+  -corner ss_100C_1v60 > $out_dir/placed_setup_paths.rpt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 3 -corner ff_n40C_1v95 \
+  > $out_dir/placed_hold_paths.rpt
 
 # Route every signal and clock net again, globally and then in detail, on
 # the placement of the base with the new cells legalised beside it. The

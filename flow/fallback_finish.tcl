@@ -11,7 +11,7 @@ set_flow_rc
 set_flow_layers
 set drc_file $out_dir/drc.rpt
 
-# Put diodes on the new wires and route them, up to three rounds, with
+# Put diodes on the new wires and route them, up to four rounds, with
 # every other cell locked so that no neighbour moves. Each diode counts
 # against the ECO's 3% of instances, so the repair aims at the rule itself
 # (margin 0), where the route stage keeps 10%: on the base release, with a
@@ -43,8 +43,65 @@ proc strip_reset_wires {block} {
   }
   puts "fallback: wires taken off $taken of [dict size $names] reset nets"
 }
+# The edit stage keeps the swept diodes in place without a net. After each
+# repair but the last, a new diode within SPARE_RADIUS of a spare is taken
+# out, and the spare joins its net: the instance then counts as rewired, not
+# as one added and one removed. On run B the 742 new diodes had 89 of the
+# 164 swept diodes within 20 um and 103 within 30 um (pairs taken nearest
+# first). The last round places its diodes beside the gates, and the spares
+# left then go.
+set spare_radius 30.0
+proc spare_diodes {block} {
+  set spares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [$inst getPlacementStatus] ne "NONE"
+        && [[$inst findITerm DIODE] getNet] eq "NULL"} {
+      lappend spares $inst
+    }
+  }
+  return $spares
+}
+proc use_spare_diodes {block names_before radius} {
+  set dbu [$block getDbUnitsPerMicron]
+  set spares [spare_diodes $block]
+  set new {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![dict exists $names_before [$inst getName]]} {
+      lappend new $inst
+    }
+  }
+  set pairs {}
+  foreach diode $new {
+    lassign [$diode getLocation] x y
+    foreach spare $spares {
+      lassign [$spare getLocation] sx sy
+      set distance [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
+      if {$distance <= $radius} {
+        lappend pairs [list $distance [$diode getName] [$spare getName]]
+      }
+    }
+  }
+  set taken [dict create]
+  set used 0
+  foreach pair [lsort -real -index 0 $pairs] {
+    lassign $pair distance diode_name spare_name
+    if {[dict exists $taken $diode_name] || [dict exists $taken $spare_name]} {
+      continue
+    }
+    dict set taken $diode_name 1
+    dict set taken $spare_name 1
+    set diode [$block findInst $diode_name]
+    set net [[$diode findITerm DIODE] getNet]
+    odb::dbInst_destroy $diode
+    [[$block findInst $spare_name] findITerm DIODE] connect $net
+    incr used
+  }
+  puts "fallback: $used of [llength $new] new diodes replaced by spares within $radius um ([llength $spares] spares)"
+}
+
 set_flow_padding
-for {set round 1} {$round <= 3} {incr round} {
+set rounds 4
+for {set round 1} {$round <= $rounds} {incr round} {
   if {[check_antennas] == 0} {
     break
   }
@@ -55,7 +112,14 @@ for {set round 1} {$round <= 3} {incr round} {
       lappend locked $inst
     }
   }
+  set names_before [dict create]
+  foreach inst [$block getInsts] {
+    dict set names_before [$inst getName] 1
+  }
   repair_antennas -iterations 1 -ratio_margin 0
+  if {$round < $rounds} {
+    use_spare_diodes $block $names_before $spare_radius
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
@@ -96,6 +160,13 @@ if {$antenna_nets != 0} {
   error "fallback: $antenna_nets nets break the antenna rule, listed in $out_dir/antenna.rpt"
 }
 puts "fallback: antenna check clean"
+
+# the spares that no net took go
+set spares [spare_diodes $block]
+foreach inst $spares {
+  odb::dbInst_destroy $inst
+}
+puts "fallback: [llength $spares] unused spare diodes taken out"
 
 # Fill the rows. A diode can stand inside a tie cell's padding, so the final
 # check is for legality alone.
