@@ -196,10 +196,19 @@ nor moved. Then a swept cell of any function that is at least as wide,
 within 200 um, takes a new cell that is still unpaired, with the new cell's
 master, and counts as resized (``--reuse-any-radius``). The other new cells
 are spread over the nearest rows that have room and legalised with every
-other cell locked. Every net is then routed again, globally and in detail,
+other cell locked. The cones come from the patched synthesis netlist, which
+is neither sized nor buffered, so ``repair_design`` then works on placement
+estimates on the nets that touch a new or reused cell, with every other
+signal net and every clock net held dont_touch; a base cell that drives
+such a net may be resized. Its buffers are spread and legalised in the same
+way. A swept diode is not removed but stays in place without a net, as a
+spare for the antenna repair. Every net is then routed again, globally and in detail,
 since a route of the touched nets alone overflowed round the selectors.
 Nets over the antenna rule get jumpers on their global routes, which add no
-instance, and diodes after the detailed route, which count.
+instance, and diodes after the detailed route, which count. In each
+antenna round but the last, a new diode within 30 um of a spare gives way
+to the spare, which joins its net and counts as rewired only; the spares
+that are left go before fill.
 The base's timing ECO stage then repairs the routed revision with the same
 margins. Wires, diodes and fill therefore differ from the base everywhere,
 while placement differs only by the added and removed cells.
