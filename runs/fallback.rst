@@ -508,28 +508,112 @@ round is not the answer either. The cause calls for sizing and buffering
 of the edited nets in the edit stage, before the route, with the count in
 view, which the ECO does not do yet.
 
+Repair before the route, and spare diodes (run C)
+-------------------------------------------------
+
+Commit fb18c84 makes the edit stage size and buffer what it copies. After
+the new cells are legalised, flow/fallback_eco.tcl reads the SDC, estimates
+the wires from the placement and runs ``repair_design`` with every signal
+net that touches no new or reused cell, and every clock net, dont_touch;
+a base cell that drives an edited net may still be resized. The buffers
+are spread and legalised as the new cells are, with every unchanged cell
+locked. The swept diodes stay in place without a net, as spares: in each
+antenna round of the finish stage but the last, a new diode within 30 um
+of a spare is taken out and the spare joins its net, which counts as
+rewired only; the spares left go before fill. The finish stage now has up
+to four rounds.
+
+A trial of the edit stage alone on run B's placed database, and one of the
+whole edit session (both run by hand into separate folders, four threads),
+gave the same figures as the make run below. A trial of the spare pairing
+on run B's detailed.odb, with 164 unconnected diodes put where run B's
+swept diodes stood, replaced 100 of the 719 new diodes of a first round.
+
+``make fallback NUM_THREADS=12`` in the clean checkout at commit fb18c84
+(run C):
+
+==============================  =================================================
+Step                            Result
+==============================  =================================================
+cones.py                        same edits as run B: 270 cells added, 746 swept
+                                cells reused (366 resized), 438 swept, of which
+                                164 diodes kept as spares; all 29,064 endpoints
+                                proved equal
+edit-stage repair               2,044 edited nets, 70,885 nets dont_touch; 326
+                                buffers, 327 new or reused cells and 127 base
+                                cells resized
+setup at ss, placement          WNS -16.247 ns before the repair, +0.467 ns after
+estimates                       (hold at ff -0.011 ns before and after)
+buffers spread                  181 of 326, up to 279.9 um
+count before the route          1,412 (1.87%)
+global route                    0 overflow, 5,275,312 um; jumpers 117 on 109
+                                nets, nets over the rule 377 then 276
+detailed route                  0 violations after 28 passes, 1 h 36 min on 12
+                                threads, 3,851,682 um
+finish (62 min)                 diodes 637, 12, 4 and 4 in four rounds; 82, 1
+                                and 2 of them replaced by spares; 79 spares
+                                taken out; antenna clean, no marker
+count after the finish          2,063 (2.73%): 1,168 added, 353 removed, 542
+                                resized, 0 moved, 664 rewired
+timing after the finish         setup WNS -1.314 ns (TNS -16.895) at ss, hold
+(own extraction)                +0.074 ns at ff
+==============================  =================================================
+
+The repair took the setup miss before timing repair from 23.870 ns (run B)
+to 1.314 ns, and the spares saved 85 diodes (170 counts). The route still
+leaves too much for a count of 205 under the bound. On run C's
+detailed.odb, extracted by hand (before its diodes), 1,935 pins on 554
+nets are over the slew limit at ss. Their drivers: 99 added cells, 167
+cells already resized, and 288 unchanged base cells. Of the 288 nets, 239
+are edited nets that are slow at their own driver, mostly selector
+registers of the base (``header_end``, ``mb_end``, ``segment``,
+``address``, ``length``; sdfrtp_1) whose Q nets now reach new loads 240 to
+600 um away (half-perimeter), since the new cells and buffers were spread
+up to 280 um from where cones.py put them. 26 are slow from their input
+and 23 are unedited nets. The buffers that repair_design put at placement
+were spread after it, and the estimate after the spread was not repaired
+again.
+
+Two timing repairs were tried by hand on that database, with its own
+extraction, to see what the timing ECO would cost:
+
+- ``repair_design`` alone: 10 buffers added and 504 cells resized, 278 of
+  them unchanged base cells; 264 slew pins left, setup WNS -0.171 ns.
+- A pass that first upsizes, one drive step a round, only drivers that
+  already count (added or resized), then the base's eco.tcl: 243 counted
+  drivers upsized in five rounds (1,935 slew pins down to 1,469), after
+  which repair_design still resized 279 cells and eco.tcl buffered 82 long
+  nets. Its incremental global route then stopped taking the non-default
+  rule off clock nets one after another (GRT-0273), and the trial was
+  stopped after 25 minutes. The count would be about 2,063 + 279 + 92, over
+  the bound. With the base cells dont_touch, repair_design stopped with
+  RSZ-3006 (no buffer before a dont_touch load), and repair_timing after it
+  ended the session with a segmentation fault.
+
 Not done
 --------
 
-- No fallback release exists yet: run B's routed database with its diodes
-  (build/fallback/routed/wme.odb) is the latest. It misses setup by
-  23.870 ns at ss before any timing repair. Its timing ECO, GDS,
-  eco_count.py figure and [frozen] except list, its sign-off run, hand-off
-  views and the project's checks have not run
-  (signoff/wme_fallback_except.toml is still the placeholder).
-- The edit stage copies the patched synthesis netlist's cones without
-  buffering or sizing them, so new and reused cells of drive 1 drive nets
-  of fanout up to 80.
+- No fallback release exists yet: run C's routed database with its diodes
+  (build/fallback/routed/wme.odb, count 2,063) is the latest. It misses
+  setup by 1.314 ns at ss before any timing repair, with 1,935 pins over
+  the slew limit before its diodes. Its timing ECO, GDS, [frozen] except
+  list, sign-off run, hand-off views and the project's checks have not run
+  to an end (signoff/wme_fallback_except.toml is still the placeholder).
+- The timing ECO of run C (the base's eco.tcl through make) added 84 cells
+  and resized 512, and its incremental global route of 1,593 nets was
+  still taking non-default rules off clock nets (GRT-0273) when this record
+  was written. Its count was not measured; it is expected over the bound,
+  since about 280 of the resized cells are unchanged base cells.
+- The edit stage spreads its buffers after repair_design and does not
+  repair again, and the spread takes new cells up to 280 um from their
+  registers. That is the main cause of the slew misses on base registers'
+  Q nets above.
+- An incremental route of the edited nets alone (a variant of
+  flow/fallback_eco.tcl that is not committed) was started on the same edits in a separate folder;
+  its incremental global route of 2,758 nets was in the same GRT-0273 loop
+  after 40 minutes.
 - The gate-level bench and sign-off's equiv were not run on a fallback
   netlist. The proof is ABC's combinational check, register by register,
   with scan_en held low.
-- The timing ECO of a routed fallback (the base's eco_extract.tcl and
-  eco.tcl, and eco_route.tcl through fallback_eco_route.tcl) has not run to
-  its end.
-- Run A's count, 2,277 after two diode rounds (2,280 after its third), is
-  over the bound. Run B's is 1,816 after its diodes.
-- The diode-name cause of the fault rests on the trials above, not on the
-  tool's source.
 - Each diode round of the finish stage takes the wires off all 254 reset
-  nets and routes them again; on run A the first round routed for 69 minutes on
-  four threads.
+  nets and routes them again (about 15 minutes a round on 12 threads).

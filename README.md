@@ -37,16 +37,19 @@ released database yet, so it has no sign-off, hand-off or checks. Its ECO
   the base's ECO route does (commits 26e0389 and 2c6950d).
 
 A full reroute with the first reuse only (run A) was routed and got its
-diodes: 712 of them took its count to 2,280, over the bound, so it cannot
-be the release. Run B, with both reuses and the jumpers (`make fallback`
-from commit 26e0389), is routed clean with 742 diodes and antenna clean,
-and counts 1,816 instances (2.40%). Before any timing repair it misses
-setup by 23.870 ns at ss (the finish stage's own extraction). The edits
-copy the patched synthesis netlist's cones, whose nets carry no buffers,
-so cells of drive 1 drive nets of fanout up to 80. The base's timing ECO
-round on it added 401 cells and resized 904 before its route, which puts
-the count between 2,217 and 3,121; it did not finish. The edit stage must
-size and buffer its nets before the route, which it does not do yet.
+diodes: 712 of them took its count to 2,280, over the bound. Run B, with
+both reuses and the jumpers (commit 26e0389), routed clean with 742 diodes
+(count 1,816) but missed setup by 23.870 ns at ss, since the copied cones
+carry no buffers. Run C (`make fallback` at commit fb18c84) sizes and
+buffers the edited nets before the route (326 buffers; setup at placement
+from -16.247 to +0.467 ns) and keeps the swept diodes as spares for the
+antenna repair (85 reused). It is routed clean and antenna clean, counts
+2,063 instances (2.73%), and misses setup by 1.314 ns at ss before timing
+repair, with 1,935 pins over the slew limit: the new cells and buffers were
+spread up to 280 um from the registers that drive them. A timing repair of
+it by hand resized about 280 unchanged base cells, which takes the count
+over the bound; the timing ECO round through make was still in its global
+route when these figures were written (runs/fallback.rst).
 
 `make signoff` as one command has not been run: its base stages, sign-off, checks and hand-off
 ran one by one in the clean checkout, and its fallback part cannot pass
@@ -65,7 +68,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run B (commit 26e0389) is routed clean with its diodes (count 1,816, 2.40%) but misses setup by 23.870 ns at ss before timing repair; no released database, sign-off or hand-off yet |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run C (commit fb18c84) is routed clean with its diodes (count 2,063, 2.73%) but misses setup by 1.314 ns at ss before timing repair; no released database, sign-off or hand-off yet |
 
 ## Targets and results
 
@@ -85,7 +88,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | eco-margin, `make check-idle-power`, f0dd16b |
 | Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | eco-margin, `make check-scan`, f0dd16b |
 | DRC, LVS, antenna | clean | pass | eco-margin, sign-off, f0dd16b |
-| Fallback revision, every target | as the base | not signed off; run B's routed database, before timing repair: setup -23.870 ns at ss, hold +0.066 ns at ff (finish stage's own extraction), antenna clean, 1,816 instances changed (2.40%, bound 3%) | run B, make fallback from 26e0389, runs/fallback.rst |
+| Fallback revision, every target | as the base | not signed off; run C's routed database, before timing repair: setup -1.314 ns at ss, hold +0.074 ns at ff (finish stage's own extraction), antenna clean, 2,063 instances changed (2.73%, bound 3%) | run C, make fallback from fb18c84, runs/fallback.rst |
 
 ## Known weaknesses
 
@@ -132,14 +135,18 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
 - The fallback ECO routes every net again (the route of the touched nets
-  alone did not converge). Its detailed route takes about 1 h 55 min on 13
-  threads, and each diode round of its finish stage routes all 254 reset
-  nets again (69 minutes on four threads for run A's first round). Its
-  diode-name fix rests on trials, not on the tool's source. Run A's count
-  (2,280) is over the 3% bound; run B's is 1,816 before timing repair.
-- The fallback's edits are not sized or buffered: run B misses setup by
-  23.870 ns at ss after its route, on nets of fanout up to 80 driven by
-  cells of drive 1 (runs/fallback.rst).
+  alone did not converge before the new cells were spread, and an
+  incremental global route of the edited nets after the spread was still
+  in GRT-0273 rounds after 40 minutes). Its detailed route takes about
+  1 h 36 min on 12 threads, and each diode round of its finish stage routes
+  all 254 reset nets again. Its diode-name fix rests on trials, not on the
+  tool's source.
+- The fallback's edit stage spreads its repair buffers after repair_design
+  and does not repair again, and new cells land up to 280 um from the base
+  registers that drive them: run C has 1,935 pins over the slew limit at ss
+  after its route, and a timing repair resizes about 280 unchanged base
+  cells, which with the 657 diodes takes the count over the 3% bound
+  (runs/fallback.rst).
 - The fallback's timing ECO, its gate-level bench and sign-off's equiv on
   a fallback netlist have not run.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
@@ -159,7 +166,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
 | `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
-| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, every net routed again with jumpers and diodes, then the base's timing ECO); its hand-off views and the project's checks on it |
+| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, edited nets sized and buffered, every net routed again with jumpers and diodes, swept diodes reused as spares, then the base's timing ECO); its hand-off views and the project's checks on it |
 | `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases, then `signoff` on each side by side (SIGNOFF_JOBS cores each) with the hand-off views and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
