@@ -205,10 +205,17 @@ way. A swept diode is not removed but stays in place without a net, as a
 spare for the antenna repair. Every net is then routed again, globally and in detail,
 since a route of the touched nets alone overflowed round the selectors.
 Nets over the antenna rule get jumpers on their global routes, which add no
-instance, and diodes after the detailed route, which count. In each
-antenna round but the last, a new diode within 30 um of a spare gives way
-to the spare, which joins its net and counts as rewired only; the spares
-that are left go before fill.
+instance, and diodes after the detailed route, which count. After the
+global route, ``repair_design`` works once more on the edited nets, on
+global-route parasitics, inside an incremental global route. Before the
+first antenna round every diode of the base leaves its net, with its wires
+kept, so that the repair sees what the new routes need. In each round but
+the last, a new diode within 50 um of an unused diode gives way to it:
+first to one of its own net's old diodes, which then stands as in the
+base, then to a swept diode, then to another net's, whose old net is
+routed again. Such a diode counts as rewired only. After the first round
+the unused diodes go back to their old nets, and the swept ones still
+unused go before fill.
 The base's timing ECO stage then repairs the routed revision with the same
 margins. Wires, diodes and fill therefore differ from the base everywhere,
 while placement differs only by the added and removed cells.

@@ -51,11 +51,13 @@ $(FALLBACK_SYNTH)/wme.v: $(FALLBACK_SYNTH)/inputs.sha
 # ECO on the base's routed database. fallback_eco.tcl runs eco/cones.py,
 # which finds the registers whose fan-in changed and writes the edits, and
 # then applies them, spreads and legalises the new cells with every other
-# cell locked, and saves placed.odb; fallback_global.tcl routes every net
-# again globally into edit.odb. fallback_route.tcl routes in detail
-# into $(FALLBACK_DIR)/routed, and ends with status 3 when the router stopped
-# on nets that it lists for the next attempt; fallback_finish.tcl adds the
-# diodes and fill. The base's timing ECO scripts
+# cell locked, sizes and buffers the edited nets, and saves placed.odb;
+# fallback_global.tcl routes every net again globally, repairs the edited
+# nets on its parasitics, and saves edit.odb. fallback_route.tcl routes in
+# detail into $(FALLBACK_DIR)/routed, and ends with status 3 when the router
+# stopped on nets that it lists for the next attempt; fallback_finish.tcl
+# adds the diodes, reusing the base's and the swept ones where it can, and
+# fill. The base's timing ECO scripts
 # then repair the routed fallback on its extracted wires, with the same
 # margins, into $(FALLBACK_DIR)/release.
 FALLBACK_START      ?= $(RELEASE_DIR)/wme.odb

@@ -43,14 +43,22 @@ proc strip_reset_wires {block} {
   }
   puts "fallback: wires taken off $taken of [dict size $names] reset nets"
 }
-# The edit stage keeps the swept diodes in place without a net. After each
-# repair but the last, a new diode within SPARE_RADIUS of a spare is taken
-# out, and the spare joins its net: the instance then counts as rewired, not
-# as one added and one removed. On run B the 742 new diodes had 89 of the
-# 164 swept diodes within 20 um and 103 within 30 um (pairs taken nearest
-# first). The last round places its diodes beside the gates, and the spares
-# left then go.
-set spare_radius 30.0
+# Diodes as a pool. The edit stage keeps the swept diodes in place without
+# a net, and here every other diode of the base leaves its net too, with
+# its wires kept, so that the repair sees which nets still need a diode on
+# the new routes. On run C's detailed route, with all 3,159 diodes off
+# their nets, 520 nets were over the rule and the repair put in 1,094
+# diodes, where with the base's diodes kept it put in 637: most of the
+# base's diodes protect wires that the reroute no longer has. After each
+# repair but the last, each new diode gives way to an unused diode within
+# SPARE_RADIUS, taken first from the net's own old diodes (which then stand
+# as in the base), then from the swept ones, then from another net's; pairs
+# go nearest first. A diode taken from another net leaves that net's wires
+# off, so that the router routes it again without the stub. After the first
+# round every unused diode goes back to its old net, and the swept diodes
+# still unused go before fill. On run C's detailed route, 50 um left 132 of
+# the 1,094 unmatched (358 to their own net's diode), and 30 um left 276.
+set spare_radius 50.0
 proc spare_diodes {block} {
   set spares {}
   foreach inst [$block getInsts] {
@@ -63,7 +71,13 @@ proc spare_diodes {block} {
 }
 proc use_spare_diodes {block names_before radius} {
   set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {int($radius * $dbu)}]
+  set grid [dict create]
   set spares [spare_diodes $block]
+  foreach spare $spares {
+    lassign [$spare getLocation] x y
+    dict lappend grid "[expr {$x / $bin}] [expr {$y / $bin}]" $spare
+  }
   set new {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && ![dict exists $names_before [$inst getName]]} {
@@ -72,19 +86,33 @@ proc use_spare_diodes {block names_before radius} {
   }
   set pairs {}
   foreach diode $new {
+    set net_name [[[$diode findITerm DIODE] getNet] getName]
     lassign [$diode getLocation] x y
-    foreach spare $spares {
-      lassign [$spare getLocation] sx sy
-      set distance [expr {(abs($x - $sx) + abs($y - $sy)) / double($dbu)}]
-      if {$distance <= $radius} {
-        lappend pairs [list $distance [$diode getName] [$spare getName]]
+    set bx [expr {$x / $bin}]
+    set by [expr {$y / $bin}]
+    for {set i [expr {$bx - 1}]} {$i <= $bx + 1} {incr i} {
+      for {set j [expr {$by - 1}]} {$j <= $by + 1} {incr j} {
+        if {![dict exists $grid "$i $j"]} {
+          continue
+        }
+        foreach spare [dict get $grid "$i $j"] {
+          lassign [$spare getLocation] sx sy
+          set distance [expr {abs($x - $sx) + abs($y - $sy)}]
+          if {$distance > $bin} {
+            continue
+          }
+          set old [dict get $::diode_net [$spare getName]]
+          set rank [expr {$old eq $net_name ? 0 : ($old eq "" ? 1 : 2)}]
+          lappend pairs [list $rank $distance [$diode getName] [$spare getName]]
+        }
       }
     }
   }
   set taken [dict create]
-  set used 0
-  foreach pair [lsort -real -index 0 $pairs] {
-    lassign $pair distance diode_name spare_name
+  set used [dict create 0 0 1 0 2 0]
+  set pairs [lsort -integer -index 0 [lsort -integer -index 1 $pairs]]
+  foreach pair $pairs {
+    lassign $pair rank distance diode_name spare_name
     if {[dict exists $taken $diode_name] || [dict exists $taken $spare_name]} {
       continue
     }
@@ -93,11 +121,51 @@ proc use_spare_diodes {block names_before radius} {
     set diode [$block findInst $diode_name]
     set net [[$diode findITerm DIODE] getNet]
     odb::dbInst_destroy $diode
+    if {$rank == 2} {
+      set old_net [$block findNet [dict get $::diode_net $spare_name]]
+      if {$old_net ne "NULL" && [$old_net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$old_net getWire]
+      }
+    }
     [[$block findInst $spare_name] findITerm DIODE] connect $net
-    incr used
+    dict set ::diode_net $spare_name [$net getName]
+    dict incr used $rank
   }
-  puts "fallback: $used of [llength $new] new diodes replaced by spares within $radius um ([llength $spares] spares)"
+  puts [format "fallback: %d of %d new diodes replaced within %.0f um: %d by their net's old diode, %d by a swept one, %d by another net's (%d unused diodes)" \
+    [expr {[dict get $used 0] + [dict get $used 1] + [dict get $used 2]}] [llength $new] $radius \
+    [dict get $used 0] [dict get $used 1] [dict get $used 2] [llength $spares]]
 }
+proc reconnect_unused_diodes {block} {
+  set back 0
+  foreach spare [spare_diodes $block] {
+    set name [$spare getName]
+    if {![dict exists $::diode_net $name] || [dict get $::diode_net $name] eq ""} {
+      continue
+    }
+    set net [$block findNet [dict get $::diode_net $name]]
+    if {$net ne "NULL"} {
+      [$spare findITerm DIODE] connect $net
+      incr back
+    }
+  }
+  puts "fallback: $back unused diodes back on their old nets"
+}
+
+# every diode leaves its net, and the swept ones have none
+set ::diode_net [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__diode_2"} {
+    continue
+  }
+  set iterm [$inst findITerm DIODE]
+  if {[$iterm getNet] ne "NULL"} {
+    dict set ::diode_net [$inst getName] [[$iterm getNet] getName]
+    $iterm disconnect
+  } else {
+    dict set ::diode_net [$inst getName] ""
+  }
+}
+puts "fallback: [dict size $::diode_net] diodes taken off their nets"
 
 set_flow_padding
 set rounds 4
@@ -119,6 +187,9 @@ for {set round 1} {$round <= $rounds} {incr round} {
   repair_antennas -iterations 1 -ratio_margin 0
   if {$round < $rounds} {
     use_spare_diodes $block $names_before $spare_radius
+  }
+  if {$round == 1} {
+    reconnect_unused_diodes $block
   }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -161,7 +232,8 @@ if {$antenna_nets != 0} {
 }
 puts "fallback: antenna check clean"
 
-# the spares that no net took go
+# the swept diodes that no net took go
+reconnect_unused_diodes $block
 set spares [spare_diodes $block]
 foreach inst $spares {
   odb::dbInst_destroy $inst

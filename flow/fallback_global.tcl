@@ -35,6 +35,83 @@ global_route -congestion_iterations 30 -allow_congestion -congestion_report_file
   -resistance_aware -verbose
 puts "fallback: global route done"
 
+# Repair the edited nets on global-route parasitics. The edit stage repairs
+# them on placement estimates, which run C's route outgrew: its global
+# route read 1,338 pins over the slew limit at ss (WNS -0.292 ns), and its
+# detailed route 1,935. Here repair_design works again on the nets that
+# touch a cell that is new or of another master than in the base, every
+# other net dont_touch, inside an incremental global route. A trial on run
+# C's placed database (by hand, four threads) added 150 buffers and resized
+# 307 cells, and left 161 slew pins and setup WNS +0.141 ns at ss on the
+# global route, with the count at 1,724 before diodes.
+proc report_global_timing {label} {
+  foreach corner {ss_100C_1v60 ff_n40C_1v95} {
+    puts [format "fallback: %-9s %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f ns" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+  puts "fallback: $label [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
+}
+estimate_parasitics -global_routing
+report_global_timing routed
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(FALLBACK_START)
+set base_block [[$base_db getChip] getBlock]
+set edited_nets [dict create]
+foreach inst [$block getInsts] {
+  set base_inst [$base_block findInst [$inst getName]]
+  if {$base_inst ne "NULL" && [[$base_inst getMaster] getName] eq [[$inst getMaster] getName]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set edited_nets [$net getName] 1
+    }
+  }
+}
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $edited_nets [$net getName]]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+global_route -start_incremental
+set_dont_use $flow_dont_use
+set_thread_count 1
+repair_design
+set_thread_count $::env(NUM_THREADS)
+foreach net $held {
+  $net setDoNotTouch 0
+}
+set locked {}
+set buffers 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr buffers
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "fallback: repair of [dict size $edited_nets] edited nets added $buffers buffers and resized $resized cells"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_global_timing repaired
+
 # Jumpers on the guides of nets over the antenna rule. A jumper adds no
 # instance, where each diode counts against the ECO's 3%. On this global
 # route, jumpers on 153 nets took the nets over the rule (10% margin) from

@@ -590,6 +590,61 @@ extraction, to see what the timing ECO would cost:
   RSZ-3006 (no buffer before a dont_touch load), and repair_timing after it
   ended the session with a segmentation fault.
 
+Repair at global route and a diode pool (trials)
+------------------------------------------------
+
+Both changes below were tried by hand on run C's databases, in separate
+folders on four threads, and judged at global route and at the first
+antenna repair; neither has been through a detailed route yet.
+
+Repair at global route. Copies of the edit and global-route stages with
+settings in the environment, stopped after the global route, which they
+followed with ``estimate_parasitics -global_routing``:
+
+=====  =====================================  ==========  ===========  ========
+Trial  Edit and global-route settings         Count       Slew pins    Setup
+                                              before      at ss,       WNS at ss,
+                                              diodes      global       global
+                                                          route        route (ns)
+=====  =====================================  ==========  ===========  ========
+x0     as run C                               1,412       1,338        -0.292
+x1     run C, then a second repair_design     1,572       616          +0.068
+       on the legalised places (margins 20%)
+x2     new cells spread below 0.80, buffers   1,576       588          +0.202
+       not spread, second repair (20%)
+x3     x0, then repair_design on the edited   1,724       161          +0.141
+       nets on global-route parasitics
+       (margin 0, incremental global route)
+x4     x2, then the same repair (margin 10%)  1,758       103          +0.202
+=====  =====================================  ==========  ===========  ========
+
+On placement estimates x0 had 2 slew pins left after its legalisation, so
+the estimate, not the spread alone, hides the misses; the global route's
+1,338 pins match the detailed route's 1,935 in kind. The incremental
+global route of x3 and x4 closed without the GRT-0273 rounds that an
+incremental route of 1,593 or 2,758 nets on a routed database ran into.
+flow/fallback_global.tcl now does what x3 did, and then puts its jumpers on.
+The committed stage, run by hand on x0's placed database, gave the same
+figures (150 buffers, 307 cells resized, 161 slew pins, setup WNS +0.141
+ns at ss and hold +0.041 ns at ff on the global route, count 1,724); its
+jumpers went on 105 nets (113 jumpers), leaving 258 nets over the rule on
+the global route, and every net without wires had a guide.
+
+A diode pool. On run C's detailed.odb, with every one of the 3,159 diodes
+taken off its net (wires kept), check_antennas found 520 nets over the rule
+and repair_antennas put in 1,094 diodes; with the base's diodes kept it had
+put in 637. Most of the base's diodes therefore protect wires that the
+full reroute no longer has. Pairing each new diode with an unused one
+within 50 um, first the net's own old diode, then a swept one, then
+another net's, took 964 of the 1,094: 358 to their own net's old diode,
+119 to swept ones and 487 to another net's (whose 487 old nets lose their
+wires to be routed again). 2,150 unused diodes went back to their old
+nets. eco_count.py on that database (before any route): 1,542 instances
+(726 added, 274 removed, 542 resized, 1,230 rewired), where run C counted
+2,063 after its four rounds; the 45 swept diodes still unused would add
+45 when they go. flow/fallback_finish.tcl now works so in its first round
+and pairs within 50 um in each round but the last.
+
 Not done
 --------
 
@@ -604,10 +659,11 @@ Not done
   still taking non-default rules off clock nets (GRT-0273) when this record
   was written. Its count was not measured; it is expected over the bound,
   since about 280 of the resized cells are unchanged base cells.
-- The edit stage spreads its buffers after repair_design and does not
-  repair again, and the spread takes new cells up to 280 um from their
-  registers. That is the main cause of the slew misses on base registers'
-  Q nets above.
+- The repair at global route and the diode pool above have been tried up
+  to the global route and the first antenna repair only. A make run with
+  both (the next full run, about 3 h 30 min on 12 threads) has not been
+  made; whether the pool's diodes 50 um from a gate clear the rule after
+  the detailed route, and how many rounds that takes, is not known.
 - An incremental route of the edited nets alone (a variant of
   flow/fallback_eco.tcl that is not committed) was started on the same edits in a separate folder;
   its incremental global route of 2,758 nets was in the same GRT-0273 loop

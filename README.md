@@ -48,8 +48,14 @@ antenna repair (85 reused). It is routed clean and antenna clean, counts
 repair, with 1,935 pins over the slew limit: the new cells and buffers were
 spread up to 280 um from the registers that drive them. A timing repair of
 it by hand resized about 280 unchanged base cells, which takes the count
-over the bound; the timing ECO round through make was still in its global
-route when these figures were written (runs/fallback.rst).
+over the bound; the timing ECO round through make was stopped in its
+global route. Two changes for the next run were tried by hand on run C's
+databases, up to the global route and the first antenna repair: a repair
+of the edited nets on global-route parasitics (1,338 slew pins at global
+route down to 161, setup +0.141 ns) and a diode pool, in which the base's
+diodes leave their nets and new diodes give way to unused ones within
+50 um (1,094 needed, 130 of them new, against run C's 572 new). The flow
+now has both (runs/fallback.rst); no make run with them has been made.
 
 `make signoff` as one command has not been run: its base stages, sign-off, checks and hand-off
 ran one by one in the clean checkout, and its fallback part cannot pass
@@ -141,12 +147,13 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
   1 h 36 min on 12 threads, and each diode round of its finish stage routes
   all 254 reset nets again. Its diode-name fix rests on trials, not on the
   tool's source.
-- The fallback's edit stage spreads its repair buffers after repair_design
-  and does not repair again, and new cells land up to 280 um from the base
-  registers that drive them: run C has 1,935 pins over the slew limit at ss
-  after its route, and a timing repair resizes about 280 unchanged base
-  cells, which with the 657 diodes takes the count over the 3% bound
-  (runs/fallback.rst).
+- The fallback's edit stage repairs on placement estimates, which its
+  route outgrows, and new cells land up to 280 um from the base registers
+  that drive them: run C has 1,935 pins over the slew limit at ss after its
+  route, and a timing repair resizes about 280 unchanged base cells, which
+  with its 572 new diodes takes the count over the 3% bound. The repair at
+  global route and the diode pool that answer this have been tried only up
+  to the global route and the first antenna repair (runs/fallback.rst).
 - The fallback's timing ECO, its gate-level bench and sign-off's equiv on
   a fallback netlist have not run.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
@@ -166,7 +173,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
 | `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
-| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, edited nets sized and buffered, every net routed again with jumpers and diodes, swept diodes reused as spares, then the base's timing ECO); its hand-off views and the project's checks on it |
+| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, edited nets sized and buffered, every net routed again and the edited nets repaired at global route, jumpers, diodes drawn first from the base's and the swept ones, then the base's timing ECO); its hand-off views and the project's checks on it |
 | `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases, then `signoff` on each side by side (SIGNOFF_JOBS cores each) with the hand-off views and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
