@@ -645,6 +645,12 @@ nets. eco_count.py on that database (before any route): 1,542 instances
 45 when they go. flow/fallback_finish.tcl now works so in its first round
 and pairs within 50 um in each round but the last.
 
+That database was then routed in detail as the finish stage's first round
+does (reset nets' wires off, 13 threads, by hand): 0 violations after 19
+passes in about 28 minutes, and check_antennas then found 34 nets over the
+rule, where run C's first round had left 10. The later rounds, which put
+their diodes beside the gates, were not run on it.
+
 Not done
 --------
 
@@ -662,8 +668,9 @@ Not done
 - The repair at global route and the diode pool above have been tried up
   to the global route and the first antenna repair only. A make run with
   both (the next full run, about 3 h 30 min on 12 threads) has not been
-  made; whether the pool's diodes 50 um from a gate clear the rule after
-  the detailed route, and how many rounds that takes, is not known.
+  made. After one detailed route of the pool's first round, 34 nets were
+  still over the antenna rule (run C: 10); how many diodes the later rounds
+  add is not known.
 - An incremental route of the edited nets alone (a variant of
   flow/fallback_eco.tcl that is not committed) was started on the same edits in a separate folder;
   its incremental global route of 2,758 nets was in the same GRT-0273 loop
