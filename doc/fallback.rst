@@ -216,8 +216,12 @@ base, then to a swept diode, then to another net's, whose old net is
 routed again. Such a diode counts as rewired only. After the first round
 the unused diodes go back to their old nets, and the swept ones still
 unused go before fill.
-The base's timing ECO stage then repairs the routed revision with the same
-margins. Wires, diodes and fill therefore differ from the base everywhere,
+The base's timing ECO stage then repairs the routed revision, aiming at
+0.03 ns of setup and of hold slack in place of the base's 0.1 and 0.06 ns.
+The fallback is the last revision, and each base cell that the repair
+resizes counts against the 3% bound: run C's timing repair at the base's
+margins resized about 280 unchanged base cells on paths that the reroute
+had taken under 0.1 ns. Wires, diodes and fill therefore differ from the base everywhere,
 while placement differs only by the added and removed cells.
 
 The ``[frozen]`` table starts at the released base database and keeps ports,

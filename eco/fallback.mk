@@ -116,17 +116,24 @@ $(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ROUTED)/finish.sha
 # Timing ECO of the routed fallback, by the base's ECO scripts. Its route
 # runs flow/eco_route.tcl through flow/fallback_eco_route.tcl, which holds
 # the swept diodes' names while repair_antennas runs (flow/diode_names.tcl).
+# The fallback is the last revision, so its repair aims at small margins:
+# the base's 0.1 and 0.06 ns would resize every base cell on a path that the
+# reroute took under them, and each counts against the 3% bound. Run C's
+# timing ECO at the base's margins resized about 280 unchanged base cells.
+FALLBACK_ECO_SETUP_MARGIN ?= 0.03
+FALLBACK_ECO_HOLD_MARGIN  ?= 0.03
 $(FALLBACK_RELEASE)/inputs.sha: $(FALLBACK_ROUTED)/wme.odb FORCE
 	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/fallback_eco_route.tcl flow/diode_names.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
-	  $(if $(ECO_SETUP_MARGIN),--set ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_HOLD_MARGIN),--set ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+	  --set ECO_SETUP_MARGIN=$(FALLBACK_ECO_SETUP_MARGIN) --set ECO_HOLD_MARGIN=$(FALLBACK_ECO_HOLD_MARGIN)
 
 $(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_RELEASE)/inputs.sha
 	mkdir -p $(FALLBACK_RELEASE)
 	rm -f $(FALLBACK_RELEASE)/stale_nets.txt $(FALLBACK_RELEASE)/eco_route*.log
 	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) $(OPENROAD) flow/eco_extract.tcl 2>&1 \
 	  | tee $(FALLBACK_RELEASE)/eco_extract.log | $(FALLBACK_PROGRESS)
-	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) $(OPENROAD) flow/eco.tcl 2>&1 \
+	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) \
+	  ECO_SETUP_MARGIN=$(FALLBACK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FALLBACK_ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl 2>&1 \
 	  | tee $(FALLBACK_RELEASE)/eco.log | $(FALLBACK_PROGRESS)
 	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  log=$(FALLBACK_RELEASE)/eco_route$$attempt.log; \
