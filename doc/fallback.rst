@@ -215,7 +215,9 @@ first to one of its own net's old diodes, which then stands as in the
 base, then to a swept diode, then to another net's, whose old net is
 routed again. Such a diode counts as rewired only. After the first round
 the unused diodes go back to their old nets, and the swept ones still
-unused go before fill.
+unused go before fill. A net still over the antenna rule after the fourth
+round is left to the timing ECO's route, which begins with the antenna
+check and fails on any net over the rule at its end.
 The base's timing ECO stage then repairs the routed revision, aiming at
 0.03 ns of setup and of hold slack in place of the base's 0.1 and 0.06 ns.
 The fallback is the last revision, and each base cell that the repair
