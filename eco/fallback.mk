@@ -113,7 +113,9 @@ $(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ROUTED)/finish.sha
 	FALLBACK_RELEASE_DIR=$(FALLBACK_ROUTED) $(OPENROAD) flow/fallback_finish.tcl 2>&1 \
 	  | tee $(FALLBACK_ROUTED)/finish.log | $(FALLBACK_PROGRESS)
 
-# Timing ECO of the routed fallback, by the base's ECO scripts. Its route
+# Timing ECO of the routed fallback, by the base's ECO scripts. Its repair
+# runs flow/eco.tcl through flow/fallback_eco_timing.tcl, which bounds the
+# congestion rounds of the closing incremental global route. Its route
 # runs flow/eco_route.tcl through flow/fallback_eco_route.tcl, which holds
 # the swept diodes' names while repair_antennas runs (flow/diode_names.tcl).
 # The fallback is the last revision, so its repair aims at small margins:
@@ -123,7 +125,7 @@ $(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ROUTED)/finish.sha
 FALLBACK_ECO_SETUP_MARGIN ?= 0.03
 FALLBACK_ECO_HOLD_MARGIN  ?= 0.03
 $(FALLBACK_RELEASE)/inputs.sha: $(FALLBACK_ROUTED)/wme.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/fallback_eco_route.tcl flow/diode_names.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/fallback_eco_timing.tcl flow/eco_route.tcl flow/fallback_eco_route.tcl flow/diode_names.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
 	  --set ECO_SETUP_MARGIN=$(FALLBACK_ECO_SETUP_MARGIN) --set ECO_HOLD_MARGIN=$(FALLBACK_ECO_HOLD_MARGIN)
 
@@ -133,7 +135,7 @@ $(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_RELEASE)/inputs.sha
 	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) $(OPENROAD) flow/eco_extract.tcl 2>&1 \
 	  | tee $(FALLBACK_RELEASE)/eco_extract.log | $(FALLBACK_PROGRESS)
 	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) \
-	  ECO_SETUP_MARGIN=$(FALLBACK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FALLBACK_ECO_HOLD_MARGIN) $(OPENROAD) flow/eco.tcl 2>&1 \
+	  ECO_SETUP_MARGIN=$(FALLBACK_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(FALLBACK_ECO_HOLD_MARGIN) $(OPENROAD) flow/fallback_eco_timing.tcl 2>&1 \
 	  | tee $(FALLBACK_RELEASE)/eco.log | $(FALLBACK_PROGRESS)
 	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
 	  log=$(FALLBACK_RELEASE)/eco_route$$attempt.log; \
