@@ -223,7 +223,9 @@ The base's timing ECO stage then repairs the routed revision, aiming at
 The fallback is the last revision, and each base cell that the repair
 resizes counts against the 3% bound: run C's timing repair at the base's
 margins resized about 280 unchanged base cells on paths that the reroute
-had taken under 0.1 ns. Wires, diodes and fill therefore differ from the base everywhere,
+had taken under 0.1 ns. Its closing incremental global route is held to
+five congestion rounds with overflow allowed (flow/fallback_eco_timing.tcl),
+and the detailed route that follows fails on any violation it leaves. Wires, diodes and fill therefore differ from the base everywhere,
 while placement differs only by the added and removed cells.
 
 The ``[frozen]`` table starts at the released base database and keeps ports,

@@ -651,30 +651,90 @@ passes in about 28 minutes, and check_antennas then found 34 nets over the
 rule, where run C's first round had left 10. The later rounds, which put
 their diodes beside the gates, were not run on it.
 
+Run D: make fallback with both, to the timing ECO's route
+----------------------------------------------------------
+
+``make fallback`` at commit 13a386a, in a clean checkout on 12 threads,
+with the build folder of the release (base stages unchanged). Its edits and
+global route repeated the trial x3 to the figure: 270 cells added, 746
+swept cells reused in place (366 resized), 274 removed and 164 swept diodes
+kept; 326 buffers at placement (setup at ss from -16.247 to +0.477 ns); on
+the global route 1,338 slew pins and setup -0.292 ns, and after its repair
+(150 buffers, 307 cells resized) 161 slew pins, setup +0.141 ns at ss and
+hold +0.041 ns at ff; 0 overflow. The detailed route reached 0 violations
+in 81 minutes.
+
+The finish stage took 60 minutes. Its rounds put in 1,038, 47, 7 and 2
+diodes. In the first round 924 of the 1,038 gave way to unused diodes
+within 50 um (357 to their own net's old diode, 97 to swept ones, 470 to
+another net's), and 2,168 unused diodes went back to their old nets; in
+the later rounds 1 of 54 did. After the fourth round one net
+(fallback_net450, the D input of lane 0's ``rw_rbsp_len[2]_reg``) was still
+over the antenna rule, and the stage stopped without saving its database.
+From commit 68244dc such nets are left to the timing ECO's route, which
+begins with the antenna check and fails on any net over the rule at its
+end; the rerun of the finish stage gave the same rounds and saved
+routed/wme.odb. Its own extraction: setup -0.835 ns (TNS -1.042) at ss,
+hold +0.033 ns at ff; 66 unused swept diodes went before fill.
+``scripts/eco_count.py`` on that database: 1,959 instances (2.59%, bound
+2,268), with 1,140 rewired and not counted.
+
+The two setup paths below zero at ss both end at a lane clock gate's GATE
+pin (lane 2 from ``u_selector.wr_pending_reg`` at -0.835 ns through a new
+or4 and eight wire buffers, and lane 0 at -0.206 ns); the next worst, a base
+path of lane 0's element decoder, had +0.057 ns. A clock gate's clock pin
+sits near the root of the tree, 1.196 ns from the clock source at ss where
+the selector's registers sit 4.621 ns from it, so paths into a gate's
+enable have 3.4 ns less than register paths.
+
+The timing ECO ran the base's flow/eco.tcl at 0.03 ns of setup and hold
+margin (commit 45b204a). repair_design resized 212 cells and added 2, and
+repair_timing resized 2 more: setup at ss from -0.835 to +0.057 ns on the
+extracted wires, with no hold path under the margin. 39 long nets got a
+slew buffer. In all 41 cells were added and 214 resized, 781 nets to route
+again. Its incremental global route then sat single-threaded for over ten
+minutes in its congestion rounds, taking non-default rules off clock nets
+(GRT-0273), as run C's had for half an hour; it was stopped. With five
+congestion rounds and overflow allowed (flow/fallback_eco_timing.tcl,
+commit d0491f3) it ended in about a minute with congestion (GRT-0115).
+The detailed route then ran its 64 passes and left 20 shorts; the first
+antenna round put in 89 and 6 diodes (repair_antennas at the base ECO's
+ratio margin of 10) and left 28 shorts. Every short is against lane 0's
+context RAM on met1 or met2, on three nets: ``u_fetch.inflight[0]``,
+net23721 and the slew buffer's net eco_slew_net3228090.
+
+The cause is in the guides. On the edited database, 52 guides of 13 of the
+781 nets lie on met1 to met3 wholly inside a macro (5 um in from its edge),
+where the SRAM's obstruction covers met1 to met4. A trial with 20 congestion
+rounds in place of 5 (by hand, scratch folder, the same repair) ended in
+about a minute too, with congestion and the same 52 guides on the same 13
+nets. The rounds are therefore not what leaves them: the global router
+counts the detailed wires of the full reroute as usage, finds no room in
+the channel east of lane 0's context RAM, where the selector and its new
+cells stand, and, with overflow allowed, crosses the macro. The base's ECO
+rounds route on a database whose channels the base's own route left with
+room, and never met this.
+
 Not done
 --------
 
-- No fallback release exists yet: run C's routed database with its diodes
-  (build/fallback/routed/wme.odb, count 2,063) is the latest. It misses
-  setup by 1.314 ns at ss before any timing repair, with 1,935 pins over
-  the slew limit before its diodes. Its timing ECO, GDS, [frozen] except
-  list, sign-off run, hand-off views and the project's checks have not run
-  to an end (signoff/wme_fallback_except.toml is still the placeholder).
-- The timing ECO of run C (the base's eco.tcl through make) added 84 cells
-  and resized 512, and its incremental global route of 1,593 nets was
-  still taking non-default rules off clock nets (GRT-0273) when this record
-  was written. Its count was not measured; it is expected over the bound,
-  since about 280 of the resized cells are unchanged base cells.
-- The repair at global route and the diode pool above have been tried up
-  to the global route and the first antenna repair only. A make run with
-  both (the next full run, about 3 h 30 min on 12 threads) has not been
-  made. After one detailed route of the pool's first round, 34 nets were
-  still over the antenna rule (run C: 10); how many diodes the later rounds
-  add is not known.
-- An incremental route of the edited nets alone (a variant of
-  flow/fallback_eco.tcl that is not committed) was started on the same edits in a separate folder;
-  its incremental global route of 2,758 nets was in the same GRT-0273 loop
-  after 40 minutes.
+- No fallback release exists yet. Run D's timing ECO (make, commit
+  d0491f3) is the latest; its route leaves shorts against lane 0's context
+  RAM, so its stage fails at the router's check, and its GDS, count,
+  [frozen] except list, sign-off run, hand-off views and the project's
+  checks have not run (signoff/wme_fallback_except.toml is still the
+  placeholder). Its count was not measured. 1,959 before it, plus at most
+  41 added and 214 resized, plus 95 diodes, can exceed the bound of 2,268,
+  depending on how many of the 214 were already counted.
+- Three changes follow from run D and have not been made or run: route the
+  timing ECO's nets with guides that keep off the macros (for example by
+  taking the wires off the crowded channel's nets as well, so that the
+  global router has room there, or by repairing before the detailed route
+  only); repair antennas in the timing ECO at the finish stage's ratio
+  margin of 0, since at the base ECO's margin of 10 its first round put in
+  89 diodes, where the finish stage's last round put in 2 (on which nets
+  was not examined); and count the ECO's resized
+  cells against the ones already changed before the route.
 - The gate-level bench and sign-off's equiv were not run on a fallback
   netlist. The proof is ABC's combinational check, register by register,
   with scan_en held low.

@@ -40,22 +40,28 @@ A full reroute with the first reuse only (run A) was routed and got its
 diodes: 712 of them took its count to 2,280, over the bound. Run B, with
 both reuses and the jumpers (commit 26e0389), routed clean with 742 diodes
 (count 1,816) but missed setup by 23.870 ns at ss, since the copied cones
-carry no buffers. Run C (`make fallback` at commit fb18c84) sizes and
-buffers the edited nets before the route (326 buffers; setup at placement
-from -16.247 to +0.467 ns) and keeps the swept diodes as spares for the
-antenna repair (85 reused). It is routed clean and antenna clean, counts
-2,063 instances (2.73%), and misses setup by 1.314 ns at ss before timing
-repair, with 1,935 pins over the slew limit: the new cells and buffers were
-spread up to 280 um from the registers that drive them. A timing repair of
-it by hand resized about 280 unchanged base cells, which takes the count
-over the bound; the timing ECO round through make was stopped in its
-global route. Two changes for the next run were tried by hand on run C's
-databases, up to the global route and the first antenna repair: a repair
-of the edited nets on global-route parasitics (1,338 slew pins at global
-route down to 161, setup +0.141 ns) and a diode pool, in which the base's
-diodes leave their nets and new diodes give way to unused ones within
-50 um (1,094 needed, 130 of them new, against run C's 572 new). The flow
-now has both (runs/fallback.rst); no make run with them has been made.
+carry no buffers. Run C (commit fb18c84) sized and buffered the edited nets
+before the route and kept the swept diodes as spares; it routed clean with
+count 2,063 but missed setup by 1.314 ns at ss with 1,935 slew pins.
+
+Run D (`make fallback` at commit 13a386a, in a clean checkout) adds the
+repair of the edited nets at global route and the diode pool. It routed
+clean in detail (0 violations), took 1,094 diodes in four rounds, 925 of
+them unused diodes within 50 um, and counts 1,959 instances (2.59%) before
+its timing repair, with setup at -0.835 ns at ss (two paths, both into a
+lane clock gate's enable) and hold at +0.033 ns at ff. Its timing ECO, at
+0.03 ns margins (commit 45b204a), brings setup to +0.057 ns on the
+extracted wires with 41 cells added and 214 resized, but its route leaves
+20 to 28 shorts against lane 0's context RAM: the incremental global route
+finds the channel east of that RAM full of the full reroute's wires and
+sends 13 nets' guides across the macro (runs/fallback.rst, Run D). So the
+fallback has no released database, and no sign-off, hand-off views or
+checks. Two stage fixes came from run D and are committed: the finish
+stage keeps its database when a net is still over the antenna rule, which
+the timing ECO's antenna rounds then repair (commit 68244dc), and the
+timing ECO's incremental global route is bounded to five congestion
+rounds, where the default 50 ran for over ten minutes a round (commit
+d0491f3).
 
 `make signoff` as one command has not been run: its base stages, sign-off, checks and hand-off
 ran one by one in the clean checkout, and its fallback part cannot pass
@@ -74,7 +80,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run C (commit fb18c84) is routed clean with its diodes (count 2,063, 2.73%) but misses setup by 1.314 ns at ss before timing repair; no released database, sign-off or hand-off yet |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run D (commits 13a386a to d0491f3) is routed clean with its diodes (count 1,959, 2.59%) and misses setup by 0.835 ns at ss before timing repair; its timing ECO's route leaves shorts, so there is no released database, sign-off or hand-off yet |
 
 ## Targets and results
 
@@ -94,7 +100,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | eco-margin, `make check-idle-power`, f0dd16b |
 | Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | eco-margin, `make check-scan`, f0dd16b |
 | DRC, LVS, antenna | clean | pass | eco-margin, sign-off, f0dd16b |
-| Fallback revision, every target | as the base | not signed off; run C's routed database, before timing repair: setup -1.314 ns at ss, hold +0.074 ns at ff (finish stage's own extraction), antenna clean, 2,063 instances changed (2.73%, bound 3%) | run C, make fallback from fb18c84, runs/fallback.rst |
+| Fallback revision, every target | as the base | not signed off, no release; run D's routed database, before timing repair: setup -0.835 ns at ss, hold +0.033 ns at ff (finish stage's own extraction), 0 router violations, one net over the antenna rule, 1,959 instances changed (2.59%, bound 3%); its timing ECO's route left shorts | run D, make fallback from 13a386a to d0491f3, runs/fallback.rst |
 
 ## Known weaknesses
 
@@ -130,8 +136,9 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
   it measured again.
 - The base's margin, +0.103 ns setup at ss and +0.062 ns hold at ff, comes
   from the ECO round, not from the route stage, whose database reads +0.023
-  and +0.031 ns at sign-off. The fallback is repaired by the same ECO round
-  after its route, which has not run yet.
+  and +0.031 ns at sign-off. The fallback is repaired by the same ECO
+  script after its route, at 0.03 ns margins; run D's repair reached
+  +0.057 ns of setup on its extracted wires, but its route did not close.
 - The route stage's own last timing uses global-route parasitics and read
   +0.418 ns of setup where sign-off read +0.023; the ECO stage's extraction
   agrees with sign-off within 1 ps.
@@ -143,19 +150,21 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 - The fallback ECO routes every net again (the route of the touched nets
   alone did not converge before the new cells were spread, and an
   incremental global route of the edited nets after the spread was still
-  in GRT-0273 rounds after 40 minutes). Its detailed route takes about
-  1 h 36 min on 12 threads, and each diode round of its finish stage routes
+  in GRT-0273 rounds after 40 minutes). Its detailed route took 81 minutes
+  on 12 threads in run D, and each diode round of its finish stage routes
   all 254 reset nets again. Its diode-name fix rests on trials, not on the
   tool's source.
-- The fallback's edit stage repairs on placement estimates, which its
-  route outgrows, and new cells land up to 280 um from the base registers
-  that drive them: run C has 1,935 pins over the slew limit at ss after its
-  route, and a timing repair resizes about 280 unchanged base cells, which
-  with its 572 new diodes takes the count over the 3% bound. The repair at
-  global route and the diode pool that answer this have been tried only up
-  to the global route and the first antenna repair (runs/fallback.rst).
-- The fallback's timing ECO, its gate-level bench and sign-off's equiv on
-  a fallback netlist have not run.
+- The fallback's timing ECO cannot yet route its changes on run D's
+  database: the incremental global route has no room in the channel east of
+  lane 0's context RAM, which the full reroute filled, and guides 13 nets
+  across the macro, whose obstruction covers met1 to met4; 20 to 28 shorts
+  remain. More congestion rounds (20 in place of 5, by hand) gave the same
+  guides. Its antenna rounds also run at the base ECO's ratio margin of 10, and
+  its first round put in 89 diodes, where the finish stage's last round at
+  a margin of 0 put in 2 (on which nets was not examined), so its count
+  may exceed the bound even once it routes.
+- The fallback's gate-level bench and sign-off's equiv on a fallback
+  netlist have not run.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
   minutes; with that setting it took 1,481 s on its last landing, against
   an aim of 20 minutes.
