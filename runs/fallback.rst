@@ -705,15 +705,32 @@ net23721 and the slew buffer's net eco_slew_net3228090.
 
 The cause is in the guides. On the edited database, 52 guides of 13 of the
 781 nets lie on met1 to met3 wholly inside a macro (5 um in from its edge),
-where the SRAM's obstruction covers met1 to met4. A trial with 20 congestion
-rounds in place of 5 (by hand, scratch folder, the same repair) ended in
-about a minute too, with congestion and the same 52 guides on the same 13
-nets. The rounds are therefore not what leaves them: the global router
-counts the detailed wires of the full reroute as usage, finds no room in
-the channel east of lane 0's context RAM, where the selector and its new
-cells stand, and, with overflow allowed, crosses the macro. The base's ECO
-rounds route on a database whose channels the base's own route left with
-room, and never met this.
+where the SRAM's obstruction covers met1 to met4; on the fallback's own
+global route before its detailed route (eco/edit.odb) no net had one. The
+slew buffer's net eco_slew_net3228090 has two pins 232 um apart, at
+(768, 1636) and (1000, 1640) um, in the strip between lane 0's context RAM
+(top edge at y = 1621.5 um) and the die's north edge, where the hub's
+region also lies. Its guide leaves that strip, runs south on met4 to
+y = 559 um, east between lane 1's and lane 2's context RAMs, north again on
+met2 at x = 1,149 um, and crosses lane 0's context RAM on met1 at y = 1539 um: a path of about
+3,200 um, which the detailed router cannot follow.
+
+Three trials by hand in scratch folders, each the same repair and judged at
+the global route by the same count of guides inside macros, left exactly
+the same 52 guides on the same 13 nets: 20 congestion rounds in place of
+5; the wires taken off all 1,336 signal nets with a pin in the channel east
+of lane 0's context RAM (x 1,080 to 1,400 um), each marked for rerouting by
+a load pin taken off and put back; and the same for all 6,164 signal nets
+with a pin in the strip north of lane 0's RAMs (x 600 to 1,400 um, y 1,580
+um to the edge). Every freed net had a guide afterwards, but whether the
+global router routed it again or kept its old guide, and so still counted
+it as usage, was not checked. More rounds therefore do not help, the
+freeing trials do not settle whether the full reroute's wires are the
+cause, and the cause is not found yet. The fallback's
+full global route (fallback_global.tcl) sets the route stage's layer
+adjustments and routes every net at once; the timing ECO's incremental
+route does neither, and comparing the two routers' capacity in that strip
+is the next step.
 
 Not done
 --------
@@ -727,10 +744,9 @@ Not done
   41 added and 214 resized, plus 95 diodes, can exceed the bound of 2,268,
   depending on how many of the 214 were already counted.
 - Three changes follow from run D and have not been made or run: route the
-  timing ECO's nets with guides that keep off the macros (for example by
-  taking the wires off the crowded channel's nets as well, so that the
-  global router has room there, or by repairing before the detailed route
-  only); repair antennas in the timing ECO at the finish stage's ratio
+  timing ECO's nets with guides that keep off the macros, once the cause
+  of the detours is found (compare the full and the incremental global
+  router's capacity in the strip north of lane 0's RAMs); repair antennas in the timing ECO at the finish stage's ratio
   margin of 0, since at the base ECO's margin of 10 its first round put in
   89 diodes, where the finish stage's last round put in 2 (on which nets
   was not examined); and count the ECO's resized

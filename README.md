@@ -52,9 +52,11 @@ its timing repair, with setup at -0.835 ns at ss (two paths, both into a
 lane clock gate's enable) and hold at +0.033 ns at ff. Its timing ECO, at
 0.03 ns margins (commit 45b204a), brings setup to +0.057 ns on the
 extracted wires with 41 cells added and 214 resized, but its route leaves
-20 to 28 shorts against lane 0's context RAM: the incremental global route
-finds the channel east of that RAM full of the full reroute's wires and
-sends 13 nets' guides across the macro (runs/fallback.rst, Run D). So the
+20 to 28 shorts against lane 0's context RAM: its incremental global
+route guides 13 nets on detours across the macro, one of them about
+3,200 um long for a net with pins 232 um apart in the strip north of that
+RAM. Freeing that strip's nets, or more congestion rounds, left the same
+guides, so the cause is not found yet (runs/fallback.rst, Run D). So the
 fallback has no released database, and no sign-off, hand-off views or
 checks. Two stage fixes came from run D and are committed: the finish
 stage keeps its database when a net is still over the antenna rule, which
@@ -155,11 +157,11 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
   all 254 reset nets again. Its diode-name fix rests on trials, not on the
   tool's source.
 - The fallback's timing ECO cannot yet route its changes on run D's
-  database: the incremental global route has no room in the channel east of
-  lane 0's context RAM, which the full reroute filled, and guides 13 nets
-  across the macro, whose obstruction covers met1 to met4; 20 to 28 shorts
-  remain. More congestion rounds (20 in place of 5, by hand) gave the same
-  guides. Its antenna rounds also run at the base ECO's ratio margin of 10, and
+  database: its incremental global route guides 13 nets on detours across
+  lane 0's context RAM, whose obstruction covers met1 to met4, and 20 to 28
+  shorts remain. More congestion rounds (20 in place of 5), and taking the
+  wires off 1,336 or 6,164 nearby nets, gave the same 52 guides, all by
+  hand at global route; the cause is not found. Its antenna rounds also run at the base ECO's ratio margin of 10, and
   its first round put in 89 diodes, where the finish stage's last round at
   a margin of 0 put in 2 (on which nets was not examined), so its count
   may exceed the bound even once it routes.
