@@ -1,16 +1,16 @@
 # Timing ECO of the routed fallback: the base's flow/eco.tcl, with a bound on
 # the congestion rounds of its closing incremental global route.
 #
-# The fallback routes every net again, so its routed database fills the
-# global-routing tiles to what the detailed router could fit, which is more
-# than the global router's reduced capacities allow. The incremental route of
-# the repair's 781 nets then spent over ten minutes single-threaded in its
-# first congestion rounds, taking non-default rules off clock nets
-# (GRT-0273), on the way to the default 50 rounds; run C's was stopped after
-# half an hour in them. Five rounds, and overflow allowed, leave the rest to
-# the detailed router, which routed the full reroute to zero violations.
-# The detailed route that follows (flow/fallback_eco_route.tcl) fails on any
-# violation it leaves.
+# On the fallback's routed database (run D), the incremental route of the
+# repair's 781 nets with the default settings (50 rounds, overflow not
+# allowed) was still running single-threaded after more than ten minutes,
+# taking non-default rules off clock nets (GRT-0273); run C's was stopped
+# after half an hour. With five rounds and overflow allowed it ended in
+# about a minute, and with 20 in about the same time, with the same guides.
+# The rest is left to the detailed route that follows
+# (flow/fallback_eco_route.tcl), which fails on any violation it leaves.
+# On run D that route left shorts against lane 0's context RAM, from guides
+# that cross the macro; their cause is not found.
 
 set fallback_grt_rounds 5
 rename global_route fallback_global_route_base

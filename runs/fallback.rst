@@ -692,9 +692,10 @@ margin (commit 45b204a). repair_design resized 212 cells and added 2, and
 repair_timing resized 2 more: setup at ss from -0.835 to +0.057 ns on the
 extracted wires, with no hold path under the margin. 39 long nets got a
 slew buffer. In all 41 cells were added and 214 resized, 781 nets to route
-again. Its incremental global route then sat single-threaded for over ten
-minutes in its congestion rounds, taking non-default rules off clock nets
-(GRT-0273), as run C's had for half an hour; it was stopped. With five
+again. Its incremental global route, at the default 50 congestion rounds
+with overflow not allowed, was still running single-threaded after more
+than ten minutes, taking non-default rules off clock nets (GRT-0273), as
+run C's had for half an hour; it was stopped. With five
 congestion rounds and overflow allowed (flow/fallback_eco_timing.tcl,
 commit d0491f3) it ended in about a minute with congestion (GRT-0115).
 The detailed route then ran its 64 passes and left 20 shorts; the first

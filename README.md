@@ -46,8 +46,9 @@ count 2,063 but missed setup by 1.314 ns at ss with 1,935 slew pins.
 
 Run D (`make fallback` at commit 13a386a, in a clean checkout) adds the
 repair of the edited nets at global route and the diode pool. It routed
-clean in detail (0 violations), took 1,094 diodes in four rounds, 925 of
-them unused diodes within 50 um, and counts 1,959 instances (2.59%) before
+clean in detail (0 violations); its antenna repair asked for 1,094 diodes
+in four rounds, of which 925 were met by unused diodes within 50 um; and it
+counts 1,959 instances (2.59%) before
 its timing repair, with setup at -0.835 ns at ss (two paths, both into a
 lane clock gate's enable) and hold at +0.033 ns at ff. Its timing ECO, at
 0.03 ns margins (commit 45b204a), brings setup to +0.057 ns on the
@@ -62,7 +63,8 @@ checks. Two stage fixes came from run D and are committed: the finish
 stage keeps its database when a net is still over the antenna rule, which
 the timing ECO's antenna rounds then repair (commit 68244dc), and the
 timing ECO's incremental global route is bounded to five congestion
-rounds, where the default 50 ran for over ten minutes a round (commit
+rounds with overflow allowed, which end in about a minute, where the
+default settings were still running after more than ten minutes (commit
 d0491f3).
 
 `make signoff` as one command has not been run: its base stages, sign-off, checks and hand-off
