@@ -115,7 +115,8 @@ $(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ROUTED)/finish.sha
 
 # Timing ECO of the routed fallback, by the base's ECO scripts. Its repair
 # runs flow/eco.tcl through flow/fallback_eco_timing.tcl, which bounds the
-# congestion rounds of the closing incremental global route. Its route
+# congestion rounds of the closing incremental global route and guides nets
+# that it took across a RAM in their pins' box (flow/fallback_guides.tcl). Its route
 # runs flow/eco_route.tcl through flow/fallback_eco_route.tcl, which holds
 # the swept diodes' names while repair_antennas runs (flow/diode_names.tcl).
 # The fallback is the last revision, so its repair aims at small margins:
@@ -125,7 +126,7 @@ $(FALLBACK_ROUTED)/wme.odb: $(FALLBACK_ROUTED)/finish.sha
 FALLBACK_ECO_SETUP_MARGIN ?= 0.03
 FALLBACK_ECO_HOLD_MARGIN  ?= 0.03
 $(FALLBACK_RELEASE)/inputs.sha: $(FALLBACK_ROUTED)/wme.odb FORCE
-	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/fallback_eco_timing.tcl flow/eco_route.tcl flow/fallback_eco_route.tcl flow/diode_names.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/fallback_eco_timing.tcl flow/fallback_guides.tcl flow/eco_route.tcl flow/fallback_eco_route.tcl flow/diode_names.tcl flow/settings.tcl $(FALLBACK_ROUTED)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
 	  --set ECO_SETUP_MARGIN=$(FALLBACK_ECO_SETUP_MARGIN) --set ECO_HOLD_MARGIN=$(FALLBACK_ECO_HOLD_MARGIN)
 

@@ -10,7 +10,8 @@
 # The rest is left to the detailed route that follows
 # (flow/fallback_eco_route.tcl), which fails on any violation it leaves.
 # On run D that route left shorts against lane 0's context RAM, from guides
-# that cross the macro; their cause is not found.
+# that cross the RAM; flow/fallback_guides.tcl gives their nets guides of
+# their own before the database is saved again.
 
 set fallback_grt_rounds 5
 rename global_route fallback_global_route_base
@@ -22,4 +23,8 @@ proc global_route {args} {
   fallback_global_route_base {*}$args
 }
 
+source [file join [file dirname [info script]] fallback_guides.tcl]
 source [file join [file dirname [info script]] eco.tcl]
+
+fallback_reguide $block
+write_db $out_dir/edit.odb
