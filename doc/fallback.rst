@@ -224,12 +224,24 @@ The fallback is the last revision, and each base cell that the repair
 resizes counts against the 3% bound: run C's timing repair at the base's
 margins resized about 280 unchanged base cells on paths that the reroute
 had taken under 0.1 ns. Its closing incremental global route is held to
-five congestion rounds with overflow allowed (flow/fallback_eco_timing.tcl),
-and the detailed route that follows fails on any violation it leaves. Wires, diodes and fill therefore differ from the base everywhere,
-while placement differs only by the added and removed cells.
+five congestion rounds with overflow allowed (flow/fallback_eco_timing.tcl).
+The full reroute leaves the strips round the selectors packed past the
+global router's capacities, so that route finds no room there and guides
+some nets across a RAM, where the detailed router cannot follow. Each net
+with a guide on met1 to met3 a tile or more inside a RAM gets a guide of
+its pins' bounding box, grown by one tile, on met1 to met4 instead
+(flow/fallback_guides.tcl). The detailed route that follows fails on any
+violation it leaves. Wires, diodes and fill therefore differ from the base everywhere,
+while placement differs by the added and removed cells and by base cells
+that the edits resized and legalisation placed elsewhere (326 in run E).
 
 The ``[frozen]`` table starts at the released base database and keeps ports,
-clock tree, placement, pins, pin order and outline. Its except list is empty
-until the ECO exists. The ECO stage fills it with ``scripts/eco_count.py
---eco DATABASE --except FILE``, which writes every added, removed, resized
-and moved instance as an except list for the table.
+clock tree, placement, pins, pin order and outline. The ECO stage writes its
+except list with ``scripts/eco_count.py --eco DATABASE --except FILE``: the
+base cells that the ECO removed or placed elsewhere, and the new cells on a
+clock net, which are new sinks of the frozen tree. Added cells elsewhere
+and cells resized in place change nothing that the table keeps, and
+sign-off fails on a listed name that matches no change. Diodes are left
+out, since sign-off's placement comparison did not count them on the first
+released fallback (run E). The 3% bound still counts every added, removed,
+resized and moved instance.

@@ -733,27 +733,103 @@ adjustments and routes every net at once; the timing ECO's incremental
 route does neither, and comparing the two routers' capacity in that strip
 is the next step.
 
+Run E: guides of their own across the RAMs, to a released database
+-----------------------------------------------------------------
+
+Three trials by hand on run D's routed database first, each the timing ECO
+of commit d0491f3 on four threads in a scratch folder, judged by the same
+count of guides inside a RAM:
+
+- The incremental route made verbose: it routed 315 of the 781 nets again,
+  with a demand of 16,324 of 1,780,544 resources (0.92%) and a total
+  overflow of 931 (at most 2 on a tile edge). An overflow that size at that
+  demand means that the tiles it crosses had no capacity left before these
+  nets came, that is, the router counted the wires already in them.
+- A full global route before the incremental route opens, with the
+  fallback global stage's capacities: it routed 0 nets, since every net
+  had wires, and left the same 52 guides.
+- The RAMs' capacity taken away on met1 to met4 by region adjustments: the
+  resources fell by only 100, and 69 guides on 15 nets lay inside a RAM.
+  The tiles inside the RAM had no capacity to begin with; with every path
+  through the strip over capacity as well, the router takes them as
+  readily.
+
+So the cause is the full reroute's packing: its detailed router filled the
+strip north of lane 0's RAMs past the global router's capacities, and the
+incremental route of the timing ECO has no room there. Commit 9ef1293
+(flow/fallback_guides.tcl, called from flow/fallback_eco_timing.tcl) gives
+each net without wires that has a guide on met1 to met3 a tile or more
+inside a RAM a guide of its own: its pins' tiles on li1 and met1, and its
+pins' bounding box grown by one tile on met1 to met4. On the same edits it
+guided 13 nets so; three of them have pins on two sides of lane 0's
+context RAM's north-west corner, and the router went round the corner.
+
+``make fallback`` at commit 9ef1293, in the clean checkout on 7 threads,
+resumed from run D's routed database at the timing ECO (a copy of the
+stage on 8 threads in a scratch folder gave the same figures):
+
+==========================================  ================================
+Step                                        Result
+==========================================  ================================
+timing repair (0.03 ns margins)             as run D: 41 added, 214 resized,
+                                            781 nets to route again
+guides of their own                         13 nets
+detailed route                              0 violations after 15 passes
+                                            (28 min)
+antenna round 1                             23 nets over the rule; 90
+                                            diodes (repair_antennas at the
+                                            base ECO's ratio margin of 10
+                                            found 72); 0 violations after 22
+                                            passes (42 min)
+antenna round 2                             6 nets, 19 diodes, 0 violations
+antenna round 3                             1 net, 3 diodes, 0 violations;
+                                            antenna check clean
+setup at ss (own extraction)                -0.654 ns, TNS -1.239 ns
+hold at ff                                  +0.045 ns
+slew, capacitance                           289 pins over the slew limit, 3
+                                            drivers over their capacitance
+proof                                       ABC proves the released netlist
+                                            equal to the patched one at all
+                                            29,064 endpoints
+count (scripts/eco_count.py)                2,230 (2.95%): 1,068 added, 340
+                                            removed, 822 resized, 0 moved;
+                                            bound 2,268
+==========================================  ================================
+
+The stage streamed GDS and wrote the picture (runs/fallback.png) and the
+[frozen] except list, committed as signoff/wme_fallback_except.toml at
+commit 18cba6f. Excerpts are in runs/fallback-e-route.txt.
+
+The reroute made the timing worse than the repair's estimate of +0.057 ns.
+The 289 slew pins lie on 79 nets, of which 67 are among the 781 nets
+that the timing ECO routed again; their pins' boxes are 100 to 514 um
+across. The worst path, at -0.654 ns, is in lane 1's selector, from
+``mark_value_reg`` to ``rw_ep_total[9]_reg``, and ends in an a21oi_2
+driving 0.160 pF (the flop and an antenna diode) with a slew of 2.99 ns.
+The next are lane 2's clock-gate enable (-0.328 ns), two of lane 2's
+``rw_address`` flops (-0.136 and -0.089 ns) and one of lane 0's decoder
+flops (-0.033 ns).
+
+A second timing ECO round was tried by hand on this database (the same
+stage scripts, scratch folder, six threads): its repair resized 63 cells
+for 83 slew pins, resized 3 and swapped pins on 3 for setup (+0.056 ns
+estimated), and buffered 27 long nets, 295 nets to route again. Before
+any diode its count was 2,280 (3.01%), over the bound of 2,268, so it was
+not routed. The 66 unused swept diodes that the finish stage removes count
+as removed; kept in place on a net, they would count as rewired only,
+which would leave room for such a round. That was not tried.
+
 Not done
 --------
 
-- No fallback release exists yet. Run D's timing ECO (make, commit
-  d0491f3) is the latest; its route leaves shorts against lane 0's context
-  RAM, so its stage fails at the router's check, and its GDS, count,
-  [frozen] except list, sign-off run, hand-off views and the project's
-  checks have not run (signoff/wme_fallback_except.toml is still the
-  placeholder). Its count was not measured. 1,959 before it, plus at most
-  41 added and 214 resized, plus 95 diodes, can exceed the bound of 2,268,
-  depending on how many of the 214 were already counted.
-- Three changes follow from run D and have not been made or run: route the
-  timing ECO's nets with guides that keep off the macros, once the cause
-  of the detours is found (compare the full and the incremental global
-  router's capacity in the strip north of lane 0's RAMs); repair antennas in the timing ECO at the finish stage's ratio
-  margin of 0, since at the base ECO's margin of 10 its first round put in
-  89 diodes, where the finish stage's last round put in 2 (on which nets
-  was not examined); and count the ECO's resized
-  cells against the ones already changed before the route.
+- The fallback's release (run E) is not signed off: setup -0.654 ns at ss
+  and 289 slew pins on its own extraction. Closing it needs another timing
+  round within the count (38 instances left), for example by keeping the
+  66 unused swept diodes on nets instead of removing them, and a route
+  that does not detour the repaired nets through the packed strips round
+  the selectors. Neither was tried.
 - The gate-level bench and sign-off's equiv were not run on a fallback
-  netlist. The proof is ABC's combinational check, register by register,
-  with scan_en held low.
+  netlist by the project's own scripts. The proof is ABC's combinational
+  check, register by register, with scan_en held low.
 - Each diode round of the finish stage takes the wires off all 254 reset
   nets and routes them again (about 15 minutes a round on 12 threads).
