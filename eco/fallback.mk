@@ -69,7 +69,7 @@ FALLBACK_ATTEMPTS   ?= 5
 # Global-route overflow (tiles) that the detailed router is left to clear.
 # The full route of the fallback on the release with margins left 2.
 FALLBACK_GR_OVERFLOW ?= 10
-FALLBACK_PROGRESS   := { grep --line-buffered -E '^(fallback|cones|stream|eco count|eco):|ERROR|Error' || true; }
+FALLBACK_PROGRESS   := { grep --line-buffered -E '^(fallback|cones|stream|eco count|eco|fill):|ERROR|Error' || true; }
 FALLBACK_LEFS       := $(foreach f,$(CELL_LEF) $(SRAM_LEFS),--lef $(f))
 export PYTHON FALLBACK_START FALLBACK_BASE_SYNTH FALLBACK_SYNTH
 export FALLBACK_ECO_DIR := $(FALLBACK_ECO)
@@ -130,7 +130,7 @@ $(FALLBACK_RELEASE)/inputs.sha: $(FALLBACK_ROUTED)/wme.odb FORCE
 	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
 	  --set ECO_SETUP_MARGIN=$(FALLBACK_ECO_SETUP_MARGIN) --set ECO_HOLD_MARGIN=$(FALLBACK_ECO_HOLD_MARGIN)
 
-$(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_RELEASE)/inputs.sha
+$(FALLBACK_RELEASE)/routed.odb: $(FALLBACK_RELEASE)/inputs.sha
 	mkdir -p $(FALLBACK_RELEASE)
 	rm -f $(FALLBACK_RELEASE)/stale_nets.txt $(FALLBACK_RELEASE)/eco_route*.log
 	FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) $(OPENROAD) flow/eco_extract.tcl 2>&1 \
@@ -142,10 +142,19 @@ $(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_RELEASE)/inputs.sha
 	  log=$(FALLBACK_RELEASE)/eco_route$$attempt.log; \
 	  FINAL_DIR=$(FALLBACK_ROUTED) ECO_DIR=$(FALLBACK_RELEASE) ECO_ROUTE_LOG=$$log $(OPENROAD) flow/fallback_eco_route.tcl 2>&1 \
 	    | tee $$log | $(FALLBACK_PROGRESS); status=$$?; \
-	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -eq 0 ]; then mv $(FALLBACK_RELEASE)/wme.odb $@; exit 0; fi; \
 	  if [ $$status -ne 3 ]; then exit $$status; fi; \
 	done; \
 	echo "fallback: the timing ECO's router still stopped after $(ECO_ATTEMPTS) attempts"; exit 1
+
+# Fill again in a session of its own (flow/fallback_fill.tcl): the route's
+# fill left rows open where the diode-name placeholders had stood.
+$(FALLBACK_RELEASE)/fill.sha: $(FALLBACK_RELEASE)/routed.odb FORCE
+	@$(STAMP) $@ $(foreach f,flow/fallback_fill.tcl flow/settings.tcl $(FALLBACK_RELEASE)/routed.odb,--file $(f)) --set "TOOLS=$(TOOLS)"
+
+$(FALLBACK_RELEASE)/wme.odb: $(FALLBACK_RELEASE)/fill.sha
+	ECO_DIR=$(FALLBACK_RELEASE) $(OPENROAD) flow/fallback_fill.tcl 2>&1 \
+	  | tee $(FALLBACK_RELEASE)/fill.log | $(FALLBACK_PROGRESS)
 
 $(FALLBACK_RELEASE)/wme.gds: $(FALLBACK_RELEASE)/wme.odb
 	$(PYTHON_EXE) flow/stream.py --def $(FALLBACK_RELEASE)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
