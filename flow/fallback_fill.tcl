@@ -12,9 +12,11 @@
 # them after they go. That reading fits the figure and was not traced in
 # the tool's source.
 #
-# This stage takes the fill out, fills again, and stops on any row that is
-# not covered from end to end. FILL_CHECK_ONLY=1 checks $ECO_DIR/wme.odb as
-# it stands and writes nothing.
+# This stage takes the fill out, fills again, ties the new fill's supply
+# pins, and stops on any row that is not covered from end to end and on any
+# supply pin without a net (the first version left the fill's pins open,
+# and sign-off's grid check found 1,217,364 of them). FILL_CHECK_ONLY=1
+# checks $ECO_DIR/wme.odb as it stands and writes nothing.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -94,10 +96,39 @@ proc check_rows_filled {block} {
   puts "fill: each of the $rows rows is covered from end to end"
 }
 
+# Every supply pin on a net; fails on any that is not.
+proc check_supply_pins {block} {
+  set open 0
+  set examples {}
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {[llength $examples] < 5} {
+          lappend examples [$inst getName]/[[$iterm getMTerm] getName]
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "fill: $open supply pins are on no net, for example [join $examples {, }]"
+  }
+  puts "fill: every supply pin is on a net"
+}
+
 if {$check_only} {
   read_db $out_dir/wme.odb
-  check_rows_filled [ord::get_db_block]
-  exit
+  set failed 0
+  foreach check {check_rows_filled check_supply_pins} {
+    if {[catch {$check [ord::get_db_block]} message]} {
+      puts $message
+      set failed 1
+    }
+  }
+  exit $failed
 }
 
 read_db $out_dir/routed.odb
@@ -105,6 +136,8 @@ set block [ord::get_db_block]
 remove_fillers
 filler_placement {sky130_fd_sc_hd__fill_8 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1}
 check_placement -verbose
+global_connect
 check_rows_filled $block
+check_supply_pins $block
 write_db $out_dir/wme.odb
 write_def $out_dir/wme.def
