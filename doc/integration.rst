@@ -251,7 +251,7 @@ Lane STATUS bit 0              Reads 0                              Sticky fallb
                                                                     bit to clear it
 Build                          The flow from the RTL                An ECO on the routed database of the
                                                                     base revision
-Figures on this page           Run eco-margin                       Not measured yet
+Figures on this page           Run eco-margin                       Run E, where the text names it
 =============================  ===================================  =====================================
 
 The ECO changes the selection term that steers the slice buffer's writes and
@@ -259,6 +259,14 @@ release, about 100 gates and a few flops across the lanes. The clock tree is
 frozen, and at most 3% of the instances are added or moved. New flops join
 existing clock leaves and scan chains, so the chains of the fallback
 revision can be a few flops longer than the table above. Its hand-off views
-come from the database of the ECO through the same stage. Until runs of that
-revision are recorded, none of its timing, power, IR-drop or scan figures is
-known, and the figures of the base revision do not stand for it.
+come from the database of the ECO through the same stage.
+
+The fallback's release (run E) is **not signed off**, and its views carry
+its misses: setup -0.655 ns at ss on 5 endpoints inside the lanes (no
+port path among them), 279 pins over the slew limit at ss, and 21
+register clock pins over 150 ps at tt. Its other figures: hold +0.043 ns
+at ff, port registers within 0.396 ns of the mean at ss, 89.08 mW at the
+workload at tt, idle power 11.3% of full load (7.84 of 69.19 mW), static IR
+drop 0.283% on VPWR and 0.272% on VGND, and 8 scan chains with 12,086
+flops in all (three more than the base). The README's targets table gives
+the run and commit of each.

@@ -12,64 +12,51 @@ lane, placed flat.
 
 ## Status
 
-The base revision is **signed off**, with margin. It was rebuilt from a
-clean checkout on a new machine, and its release (the ECO stage's
-database, repaired to 0.1 ns setup and 0.06 ns hold margins) read
-`SIGNOFF PASS wme: 28 passed` at commit f0dd16b (runs/signoff-margin.txt,
-runs/route-hub.rst). Setup is +0.103 ns at ss and hold +0.062 ns at ff. The
-lock check had no lock beside that checkout, and passed in the project's
-folder. The project's checks (floorplan, scan shift, reset X, clock, idle
-power) and the hand-off views passed on this release.
+The base revision is **signed off**, with margin. `make signoff` ran as
+one command in a clean checkout at commit 18cba6f (its build folder held
+both revisions' stages from earlier runs, which make kept since their
+inputs were unchanged) and read `SIGNOFF PASS wme: 29 passed` for the
+base, with the project's checks (floorplan, scan shift, reset X, clock,
+idle power) and the hand-off views passing on both revisions; it exited
+with an error because the fallback's sign-off failed. After the fallback
+fixes below, make rebuilt the fallback's release at commit dfc9396 from
+its fill stage on, and its hand-off views (11 of 11) and checks passed
+again there; `make signoff` as a whole was not run again. The base's figures are
+those of its release, first signed off at commit f0dd16b (run
+eco-margin, runs/signoff-margin.txt, runs/route-hub.rst): setup +0.103 ns
+at ss and hold +0.062 ns at ff. The lock check had no lock beside that
+checkout, and passed in the project's folder.
 
-Release 1.0 is **not** declared, because the fallback revision has no
-released database yet, so it has no sign-off, hand-off or checks. Its ECO
-(runs/fallback.rst) now:
+The fallback revision now has a released database, GDS, hand-off views
+and checks, but it is **not signed off**. Run E (`make fallback` at
+commits 9ef1293 to dfc9396, resumed from run D's routed database; see
+runs/fallback.rst) routed its timing ECO clean: nets that the incremental
+global route had guided across a RAM get a guide of their pins' box
+instead (13 nets), and the release is filled again in a session of its
+own. It changes 2,230 instances against the base (2.95%, bound 2,268),
+and ABC proves its netlist equal to the patched RTL's at all 29,064
+endpoints. Sign-off on it (`signoff run signoff/wme_fallback.toml --record` in the clean checkout at commit dfc9396, runs/signoff-fallback.txt) reads `SIGNOFF FAIL wme_fallback (not signed off): 25 passed; failed: drc, slack, clocks, electrical`:
 
-- reuses swept cells in place: a swept cell near a new cell takes the new
-  cell's pins where it stands, so the edits count 1,074 instances (270
-  added, 438 removed, 366 resized) against a 3% bound of 2,268, where they
-  counted 2,200 (commits 63a1410 and 26e0389);
-- no longer faults in the antenna repair. The repair names its diodes from
-  a count, and the ECO sweeps 164 of the base's diodes, so the first new
-  name was taken; placeholders now hold those names (commit 011258d);
-- puts jumpers on nets over the antenna rule at global route, which add no
-  instance, and takes the reset nets' wires off before each diode round, as
-  the base's ECO route does (commits 26e0389 and 2c6950d).
+- slack: setup -0.655 ns at ss on 5 of 24,428 endpoints (worst in lane 1's
+  selector, ending in an a21oi_2 that drives 0.160 pF), hold +0.043 ns;
+- electrical: 279 pins over the slew limit and 10 drivers over their
+  capacitance at ss, mostly on nets that the timing ECO routed again with
+  detours through the packed strips round the selectors;
+- clocks: 21 register clock pins over 150 ps at tt (worst 235.39 ps, the
+  new flop ev_fallback_reg of lane 0, which stands 466 um from the driver
+  of the clock leaf that it joined; that leaf has 21 sinks);
+- DRC: one npc.2 marker, at a swept cell that the edits reused in place
+  as an and2_0 against its left neighbour, where the flow pads that master
+  by a site.
 
-A full reroute with the first reuse only (run A) was routed and got its
-diodes: 712 of them took its count to 2,280, over the bound. Run B, with
-both reuses and the jumpers (commit 26e0389), routed clean with 742 diodes
-(count 1,816) but missed setup by 23.870 ns at ss, since the copied cones
-carry no buffers. Run C (commit fb18c84) sized and buffered the edited nets
-before the route and kept the swept diodes as spares; it routed clean with
-count 2,063 but missed setup by 1.314 ns at ss with 1,935 slew pins.
+Its frozen table (603 excepted instances), LVS, equivalence, gate-level
+simulation, bench, coverage, mutants, antenna, power and IR drop pass.
+Sign-off counts 2,209 changed instances, leaving diodes out. A second timing round, tried
+by hand, would take the count to 2,280 before any diode, over the bound.
 
-Run D (`make fallback` at commit 13a386a, in a clean checkout) adds the
-repair of the edited nets at global route and the diode pool. It routed
-clean in detail (0 violations); its antenna repair asked for 1,094 diodes
-in four rounds, of which 925 were met by unused diodes within 50 um; and it
-counts 1,959 instances (2.59%) before
-its timing repair, with setup at -0.835 ns at ss (two paths, both into a
-lane clock gate's enable) and hold at +0.033 ns at ff. Its timing ECO, at
-0.03 ns margins (commit 45b204a), brings setup to +0.057 ns on the
-extracted wires with 41 cells added and 214 resized, but its route leaves
-20 to 28 shorts against lane 0's context RAM: its incremental global
-route guides 13 nets on detours across the macro, one of them about
-3,200 um long for a net with pins 232 um apart in the strip north of that
-RAM. Freeing that strip's nets, or more congestion rounds, left the same
-guides, so the cause is not found yet (runs/fallback.rst, Run D). So the
-fallback has no released database, and no sign-off, hand-off views or
-checks. Two stage fixes came from run D and are committed: the finish
-stage keeps its database when a net is still over the antenna rule, which
-the timing ECO's antenna rounds then repair (commit 68244dc), and the
-timing ECO's incremental global route is bounded to five congestion
-rounds with overflow allowed, which end in about a minute, where the
-default settings were still running after more than ten minutes (commit
-d0491f3).
-
-`make signoff` as one command has not been run: its base stages, sign-off, checks and hand-off
-ran one by one in the clean checkout, and its fallback part cannot pass
-yet.
+Release 1.0 is **not** declared: the fallback's slack and electrical
+misses have had three attempts (runs C, D and E, and the second round),
+but its clock-pin and DRC misses have had none yet.
 
 The figures below come from the sign-off run on the release (run
 eco-margin: the fifth build rebuilt at commit 3d552f3, ECO stage of commit
@@ -78,33 +65,38 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Item | State |
 |---|---|
 | RTL, LANES = 3 | every bench run passes on RTL and on both netlists (sign-off bench 16 of 16, gatesim 24 of 24) |
-| Coverage, mutants | pass; six mutants survive (see Known weaknesses); the fallback's patched RTL also passes both (run by hand with --only coverage,mutants) |
+| Coverage, mutants | pass; six mutants survive (see Known weaknesses); the fallback's patched RTL also passes both (its sign-off run at dfc9396) |
 | Scan | 12,083 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
 | Clock tree | pass: clock-pin slew at most 124.23 ps at tt; port registers within 0.341 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL, and its synthesized netlist passes gatesim; its ECO's edits are proved equal and routed in detail on this release; run D (commits 13a386a to d0491f3) is routed clean with its diodes (count 1,959, 2.59%) and misses setup by 0.835 ns at ss before timing repair; its timing ECO's route leaves shorts, so there is no released database, sign-off or hand-off yet |
+| Fallback revision | patch, specification, cases and bench pass on the patched RTL and on its netlists; run E (commits 9ef1293 to dfc9396) is released: routed clean, count 2,230 (2.95%), proved equal to the patched RTL; sign-off fails on slack, electrical, clocks, and DRC (one npc.2 marker); its hand-off views, scan shift (12,086 flops), reset X, clock and idle power checks pass |
 
 ## Targets and results
 
-| Target | Specification | Base revision | Run |
+Base figures come from run eco-margin (sign-off at commit f0dd16b, and
+its project checks there); fallback figures from run E (sign-off of its
+release at commit dfc9396, runs/signoff-fallback.txt; its project checks
+from `make signoff` at commit 18cba6f, on the same cells and wires).
+
+| Target | Specification | Base revision | Fallback revision |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.103 ns | eco-margin, sign-off, f0dd16b |
-| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst) | eco-margin, sign-off, f0dd16b |
-| Ring clock, scan shift | 20 MHz | met in both modes | eco-margin, sign-off, f0dd16b |
-| Port registers, clock window | within 0.5 ns of the mean | 0.341 ns at ss | eco-margin, sign-off, f0dd16b |
-| Clock-pin slew | at most 150 ps | 124.23 ps at tt, 0 pins over | eco-margin, sign-off, f0dd16b |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | eco-margin, sign-off, f0dd16b |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | eco-margin, sign-off, f0dd16b |
-| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis | eco-margin, sign-off size, f0dd16b |
-| Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | eco-margin, sign-off, f0dd16b |
-| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND | eco-margin, sign-off, f0dd16b |
-| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each | eco-margin, sign-off, f0dd16b |
-| Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | eco-margin, `make check-idle-power`, f0dd16b |
-| Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | eco-margin, `make check-scan`, f0dd16b |
-| DRC, LVS, antenna | clean | pass | eco-margin, sign-off, f0dd16b |
-| Fallback revision, every target | as the base | not signed off, no release; run D's routed database, before timing repair: setup -0.835 ns at ss, hold +0.033 ns at ff (finish stage's own extraction), 0 router violations, one net over the antenna rule, 1,959 instances changed (2.59%, bound 3%); its timing ECO's route left shorts | run D, make fallback from 13a386a to d0491f3, runs/fallback.rst |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.103 ns | **-0.655 ns**, 5 of 24,428 endpoints |
+| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst) | +0.043 ns at ff (worst) |
+| Ring clock, scan shift | 20 MHz | met in both modes | met in both modes |
+| Port registers, clock window | within 0.5 ns of the mean | 0.341 ns at ss | 0.396 ns at ss |
+| Clock-pin slew | at most 150 ps | 124.23 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | **279 slew pins, 10 capacitance** at ss |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | 600.0 |
+| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis | 60,339 after synthesis |
+| Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same |
+| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND | 0.283% VPWR, 0.272% VGND |
+| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each | 89.08 mW at tt |
+| Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | 11.3% (7.84 of 69.19 mW) |
+| Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | 8 of 8 chains, 12,086 flops |
+| DRC, LVS, antenna | clean | pass | **DRC: 1 marker (npc.2)**; LVS pass; antenna clean |
+| ECO size | at most 3% of the base's instances | | 2,230 (2.95%), bound 2,268 |
 
 ## Known weaknesses
 
@@ -141,8 +133,9 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 - The base's margin, +0.103 ns setup at ss and +0.062 ns hold at ff, comes
   from the ECO round, not from the route stage, whose database reads +0.023
   and +0.031 ns at sign-off. The fallback is repaired by the same ECO
-  script after its route, at 0.03 ns margins; run D's repair reached
-  +0.057 ns of setup on its extracted wires, but its route did not close.
+  script after its route, at 0.03 ns margins; run E's repair reached
+  +0.057 ns of setup on its extracted wires, and the route of its 781 nets
+  took it to -0.655 ns.
 - The route stage's own last timing uses global-route parasitics and read
   +0.418 ns of setup where sign-off read +0.023; the ECO stage's extraction
   agrees with sign-off within 1 ps.
@@ -158,17 +151,28 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
   on 12 threads in run D, and each diode round of its finish stage routes
   all 254 reset nets again. Its diode-name fix rests on trials, not on the
   tool's source.
-- The fallback's timing ECO cannot yet route its changes on run D's
-  database: its incremental global route guides 13 nets on detours across
-  lane 0's context RAM, whose obstruction covers met1 to met4, and 20 to 28
-  shorts remain. More congestion rounds (20 in place of 5), and taking the
-  wires off 1,336 or 6,164 nearby nets, gave the same 52 guides, all by
-  hand at global route; the cause is not found. Its antenna rounds also run at the base ECO's ratio margin of 10, and
-  its first round put in 89 diodes, where the finish stage's last round at
-  a margin of 0 put in 2 (on which nets was not examined), so its count
-  may exceed the bound even once it routes.
-- The fallback's gate-level bench and sign-off's equiv on a fallback
-  netlist have not run.
+- The fallback's full reroute packs the strips round the selectors past
+  the global router's capacities, so its timing ECO's incremental global
+  route finds no room there: it guided 13 nets across lane 0's context RAM
+  (now given guides of their pins' box), and the detailed route of the
+  781 repaired nets detours enough that 67 of them end over the slew
+  limit. The cause is read from the router's overflow (931 at 0.9% of the
+  resources) and from trials; the router's handling of existing wires was
+  not read in its source.
+- The fallback's new flops joined clock leaves without a check of the
+  leaf's slew: 21 clock pins of those leaves are over 150 ps at tt. A
+  swept cell reused in place as an and2_0 stands against its left
+  neighbour, where the flow pads that master by a site, and DRC finds
+  npc.2 there. Both come from the edit stage and need a rerun of the
+  fallback from its edits (about four hours).
+- The fallback's fill ran in the session that placed its diodes and left
+  rows open where the diode-name placeholders had stood; the release now
+  fills again in a session of its own and checks every row. The
+  placeholders' part in it rests on the figure (911.72 um open, their
+  width), not on the tool's source.
+- The fallback's count has 38 instances left under the 3% bound, so a
+  second timing round does not fit (2,280 before diodes). The 66 unused
+  swept diodes that the finish stage removes count as removed.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
   minutes; with that setting it took 1,481 s on its last landing, against
   an aim of 20 minutes.
@@ -186,7 +190,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
 | `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
-| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, edited nets sized and buffered, every net routed again and the edited nets repaired at global route, jumpers, diodes drawn first from the base's and the swept ones, then the base's timing ECO); its hand-off views and the project's checks on it |
+| `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, edited nets sized and buffered, every net routed again and the edited nets repaired at global route, jumpers, diodes drawn first from the base's and the swept ones, then the base's timing ECO, with nets guided across a RAM given guides of their pins' box, and a fill in a session of its own); its hand-off views and the project's checks on it |
 | `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases, then `signoff` on each side by side (SIGNOFF_JOBS cores each) with the hand-off views and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
 | `python3 model/check_model.py` | Decodes the model's outputs and checks every inserted slice against its variant |
@@ -208,7 +212,8 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | scripts/report_clock_geometry.tcl | A report, not a check: each clock net's driver distance to its farthest load and to the centre of its loads | (a report; it stops without a database or clock nets) |
 | model/check_model.py | Every inserted slice decoded back and compared with its variant | an output file with one slice byte changed |
 | scripts/check_handoff.py | Every hand-off view present and whole: Liberty arcs per port and corner, LEF size, SPEF net counts, SDC clocks and case values | truncated views, a swapped corner, a driving-cell line, a wrong LEF size |
-| scripts/eco_count.py | An ECO database changes at most 3% of the base's instances (added, removed, resized, moved); rewired instances, with master and place kept, are reported and not counted | a copy with 2,895 moved cells (3.86%) |
+| scripts/eco_count.py | An ECO database changes at most 3% of the base's instances (added, removed, resized, moved); rewired instances, with master and place kept, are reported and not counted. Its except list names only what the [frozen] table keeps and the ECO changed (base cells removed or placed elsewhere, new cells on clock nets) | a copy with 2,895 moved cells (3.86%) |
+| flow/fallback_fill.tcl (check_rows_filled) | Every row of the fallback's release is covered from end to end by cells, taps and fill | run E's database before the fresh fill: 26 of 1,587 rows open, 911.72 um (FILL_CHECK_ONLY=1) |
 | eco/cones.py | The fallback ECO's edits are proved equal to the patched netlist, register by register, before they are written | an unproved edit set (rw_address[13]) |
 
 A miss of check_floorplan.py that is listed in signoff/pending (key
