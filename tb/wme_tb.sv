@@ -1506,6 +1506,14 @@ module wme_tb;
       end
       "gaps", "violations", "idle", "marks":
         play_case(test_name, 1'b1, 0);
+      "case": begin
+        // play one case of tests/cases by name, for work on a single case
+        string single;
+        if (!$value$plusargs("case=%s", single))
+          fail("test case needs +case=NAME");
+        else
+          play_case(single, 1'b1, 0);
+      end
       "corners": begin
         // Fill the context RAM first, so that a PPS stored flag that survived the main reset would
         // find an old PPS there.
