@@ -32,6 +32,19 @@ def expect(condition, message):
         raise Failure(message)
 
 
+def lane_configs(builder, packets, gaps):
+    """Configuration in force at each packet, with the packets whose header had an input gap."""
+    config = dict(builder.config)
+    writes = sorted(builder.writes, key=lambda write: write[0])
+    configs = []
+    for begin, _ in packets:
+        while writes and writes[0][0] <= begin:
+            _, offset, data = writes.pop(0)
+            config[offset] = data
+        configs.append((dict(config), any(gaps.get(begin + k) for k in (1, 2))))
+    return configs
+
+
 def input_packets(stream):
     starts = [k for k, (start, _) in enumerate(stream) if start]
     packets = []
@@ -41,8 +54,8 @@ def input_packets(stream):
     return packets
 
 
-def packet_class(config, data):
-    if len(data) < 3 or data[0] != 0x47 or not config[wm.LANE_CTRL] & 1:
+def packet_class(config, data, header_gap=False):
+    if len(data) < 3 or data[0] != 0x47 or not config[wm.LANE_CTRL] & 1 or header_gap:
         return "OTHER"
     pid = ((data[1] & 0x1F) << 8) | data[2]
     for name, offset in (("MAIN", wm.LANE_PID_MAIN), ("A", wm.LANE_PID_A), ("B", wm.LANE_PID_B),
@@ -90,8 +103,9 @@ def check_inserted_nal(nal, entry):
            % (len(data), len(slice_.data)))
 
 
-def check_lane(builder, config, stream, output):
+def check_lane(builder, stream, gaps, output):
     packets = input_packets(stream)
+    configs = lane_configs(builder, packets, gaps)
     owner = {}
     for number, (begin, data) in enumerate(packets):
         for k in range(len(data)):
@@ -107,19 +121,22 @@ def check_lane(builder, config, stream, output):
         expect(groups, "output begins without a packet start")
         groups[-1].append((slot, data))
 
-    run_starts = [begin for begin, data in packets
-                  if packet_class(config, data) == "SPLICE" and data[1] & 0x40]
+    # a first SPLICE packet with fewer than five payload bytes starts no run
+    run_starts = [begin for (begin, data), (config, header_gap) in zip(packets, configs)
+                  if packet_class(config, data, header_gap) == "SPLICE" and data[1] & 0x40
+                  and len(payload_of(data)) >= 5]
     runs = [{"begin": begin, "packets": []} for begin in run_starts]
     main_out = []
     for group in groups:
         number = owner.get(group[0][0])
         expect(number is not None, "output slot %d is not an input byte" % group[0][0])
         begin, data = packets[number]
+        config, header_gap = configs[number]
         expect([slot for slot, _ in group] == list(range(begin, begin + len(group))),
                "output packet at slot %d does not take the slots of one input packet" % begin)
         expect(len(group) == len(data), "output packet at slot %d has %d bytes, input %d" % (begin, len(group), len(data)))
         body = [value for _, value in group]
-        klass = packet_class(config, data)
+        klass = packet_class(config, data, header_gap)
         if klass == "OTHER":
             expect(body == data, "OTHER packet at slot %d changed" % begin)
         elif klass == "MAIN":
@@ -173,8 +190,8 @@ def check_lane(builder, config, stream, output):
     # MAIN continuity: gaps stay gaps, inserted packets close up
     input_gaps = 0
     previous = None
-    for begin, data in packets:
-        if packet_class(config, data) == "MAIN" and len(data) >= 4 and (data[3] >> 4) & 1:
+    for (begin, data), (config, header_gap) in zip(packets, configs):
+        if packet_class(config, data, header_gap) == "MAIN" and len(data) >= 4 and (data[3] >> 4) & 1:
             counter = data[3] & 15
             if previous is not None and counter != (previous + 1) % 16:
                 input_gaps += 1
@@ -247,15 +264,18 @@ def check_case(name, directory, revision):
     expect(cfg == [w for pair in case["cfg"] for w in pair], "cfg file differs from the generator")
     regs = read_words(prefix + ".regs.hex")
     registers = dict(zip(regs[0::2], regs[1::2]))
+    writes = read_words(prefix + ".writes.hex") if os.path.exists(prefix + ".writes.hex") else []
+    expect(writes == [w for write in case["writes"] for w in write], "writes file differs from the generator")
     for lane, builder in enumerate(case["lanes"]):
         words = read_words("%s.lane%d.in.hex" % (prefix, lane))
         stream = [((w >> 8) & 1, w & 0xFF) for w in words]
+        gaps = {k: w >> 12 for k, w in enumerate(words) if w >> 12}
         expect(stream == case["streams"][lane], "lane %d input file differs from the generator" % lane)
+        expect(gaps == case["gaps"][lane], "lane %d input gaps differ from the generator" % lane)
         words = read_words("%s.lane%d.out.hex" % (prefix, lane))
         output = [(w >> 16, (w >> 8) & 1, w & 0xFF) for w in words]
-        config = dict(builder.config)
         try:
-            spliced, dropped = check_lane(builder, config, stream, output)
+            spliced, dropped = check_lane(builder, stream, gaps, output)
         except Failure as failure:
             raise Failure("lane %d: %s" % (lane, failure))
         segments = registers[wm.lane_base(lane) + wm.LANE_SEGMENTS]

@@ -44,6 +44,7 @@ class LaneBuilder:
         self.expect = []
         self.counts = {}
         self.late = {}
+        self.writes = []
         self.segment_number = rng.randrange(0, 50000)
         self.pts = rng.randrange(1 << 32)
 
@@ -60,6 +61,10 @@ class LaneBuilder:
         for _ in range(count):
             data = st.ts_packet(0x1FFF, self.counters.next(0x1FFF), [0xFF] * st.PAYLOAD_SIZE)
             self.packets.append(st.Packet(data, "OTHER", "null"))
+
+    def write(self, offset, data):
+        """Register write over the ring before the next packet of this lane."""
+        self.writes.append((self.byte_count(), offset, data))
 
     def parameter_sets(self, sets, filler=True, first_payload=None):
         nals = []
@@ -129,9 +134,9 @@ class LaneBuilder:
         self.pts = (self.pts + 3003) % (1 << 33)
         return st.variant_packets(self.counters, self.pids[klass], klass, slice_, first_payload, pts=self.pts)
 
-    def run_packets(self, segment, address, counter_a, counter_b, count):
+    def run_packets(self, segment, address, counter_a, counter_b, count, payload=st.PAYLOAD_SIZE):
         return st.splice_run(self.rng, self.counters, self.pids["SPLICE"], segment, address,
-                             counter_a, counter_b, count)
+                             counter_a, counter_b, count, payload)
 
     def needed(self, slice_, address):
         return st.output_packets(len(slice_.rewritten(address)))
@@ -194,10 +199,12 @@ class LaneBuilder:
 
 
 # The model has no decoder FIFO and no decoder timing. A case that times its stimulus on the RTL
-# names the segments whose selected half has no results when byte 0 of the second SPLICE packet
-# reaches the selector, and the specification fixes their outcome. No slice is inserted, the
-# segment counts as dropped and late, and the half's valid bit in STATUS reads 0. The half is
-# never judged, so it is not counted as invalid. When a full FIFO cut it, one FIFO overflow counts.
+# names the segments whose selected half has its results after the latest result time, with the
+# outcome that the specification fixes. With "spliced" the results came before byte 0 of the second
+# SPLICE packet reached the selector but too late for the rewriter: the segment counts as spliced and
+# late, and no slice is inserted. With "dropped" or "overflow" they were still missing then: the
+# segment counts as dropped and late, and the half's valid bit in STATUS reads 0. That half is never
+# judged, so it is not counted as invalid. With "overflow" a full FIFO cut it, and one overflow counts.
 class TimedLane(wm.Lane):
     def __init__(self, registers, marks, revision, late):
         super().__init__(registers, marks, revision)
@@ -205,13 +212,17 @@ class TimedLane(wm.Lane):
 
     def select(self, begin, fields, index):
         segment = (fields[0] << 8) | fields[1]
-        if segment in self.late:
+        outcome = self.late.get(segment)
+        if outcome is not None:
+            self.counts["late"] += 1
+        if outcome in ("dropped", "overflow"):
             chosen = wm.VARIANT_B if self.mark_bit(segment, index) else wm.VARIANT_A
             self.halves[chosen].results = None
-            self.counts["late"] += 1
-            if self.late[segment]:
-                self.counts["overflows"] += 1
+        if outcome == "overflow":
+            self.counts["overflows"] += 1
         super().select(begin, fields, index)
+        if outcome == "spliced":
+            self.insertion = None
 
 
 def build_stream(builder):
@@ -848,39 +859,15 @@ def case_backlog(rng, mark):
         b.parameter_sets([("pps", heavy_pps(b, 5))])
         b.main(1)
 
-        # A dense SPS ahead of both variants keeps the decoder busy into the first SPLICE packet,
-        # so the results of A, the selected half, arrive after the splice fields. B's results
-        # come later still, too close to the second SPLICE packet for a slice to be built.
+        # A dense SPS ahead of both variants keeps the decoder busy into the first SPLICE packet, so
+        # the results of B, the selected half, arrive after the splice fields and the mark bit. On the
+        # RTL of lanes 0 to 2 they came 62 to 66 cycles after f + 9 and 103 to 107 before the latest.
         for _ in range(2):
             densest = st.random_sps(rng, 7, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
             b.parameter_sets([("sps", densest)], filler=False)
-            b.segment(heavy_slice(b, 5, 20), heavy_slice(b, 5, 24), bit=0)
+            b.segment(heavy_slice(b, 5, 20), heavy_slice(b, 5, 24), bit=1)
             b.main(2)
         b.counts = {"ignored": 2}
-        lanes.append(b)
-    return lanes, [(0, mark)], []
-
-
-def case_deadline(rng, mark):
-    lanes = []
-    for lane in range(LANES):
-        b = LaneBuilder(rng, lane, mark)
-        b.setup(pps_count=1)
-        b.parameter_sets([("pps", heavy_pps(b, 5))])
-        b.main(1)
-
-        # The ignored SPS holds the decoder until after the splice fields, and B, the selected half,
-        # waits behind A's long header. The SPS is cut so that B's results reach the selector 98
-        # cycles before byte 0 of the second SPLICE packet is accepted, one cycle ahead of the
-        # latest result time. The cut was found on the RTL of lanes 0 to 2, because the model has
-        # no decoder timing, and a byte of it is worth about four cycles.
-        densest = st.random_sps(rng, 7, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
-        sps_bytes = 57 if lane % 3 == 1 else 58
-        b.main_source.start_pes([st.nal_unit(st.write_sps(densest)[:sps_bytes])], filler=False)
-        b.main(1)
-        b.segment(heavy_slice(b, 5, 20 + 40 * (lane % 3)), heavy_slice(b, 5, 24), bit=1)
-        b.main(2)
-        b.counts = {"ignored": 1}
         lanes.append(b)
     return lanes, [(0, mark)], []
 
@@ -894,6 +881,68 @@ def dense_sps(b, sps_id, length=None):
     b.main(1)
 
 
+def timed_segment(b, sps_bytes, size_a, bit, field=0, outcome=None):
+    """Segment whose selected half waits in the decoder behind a dense SPS, a second one cut to
+    sps_bytes and A's long header. A byte of the cut SPS moves the results by about three cycles,
+    and one of A's slice data, up to the FIFO cap, by one. An adaptation field of field bytes puts the
+    splice fields at the end of the first SPLICE packet."""
+    dense_sps(b, 7)
+    dense_sps(b, 8, sps_bytes)
+    segment = b.next_segment(bit)
+    address = b.rng.randrange(0, 5000)
+    slice_a = heavy_slice(b, 5, size_a)
+    slice_b = heavy_slice(b, 5, 24)
+    packets_a = b.variant("A", slice_a)
+    packets_b = b.variant("B", slice_b)
+    b.packets += packets_a + packets_b
+    chosen, slice_ = ("B", slice_b) if bit else ("A", slice_a)
+    needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+    b.packets += b.run_packets(segment, address, last_counter(packets_a), last_counter(packets_b), needs + 1,
+                               payload=st.PAYLOAD_SIZE - field)
+    if outcome is None:
+        run_entry(b, segment, address, chosen, chosen, slice_, needs)
+    elif outcome == "spliced":
+        # counted as spliced, with none of its packets sent
+        b.expect.append({"segment": segment, "address": address, "chosen": chosen, "used": chosen,
+                         "slice": slice_, "run": True, "slots": 0, "truncated": True})
+    else:
+        run_entry(b, segment, address, chosen, None, None, needs)
+    if outcome is not None:
+        b.late[segment] = outcome
+    b.main(2)
+
+
+# SPS bytes and A's slice data for each lane, then the same with the adaptation field bytes
+DEADLINE_PLANS = ((69, 16, 70, 22, 175), (69, 20, 72, 22, 174), (69, 18, 69, 20, 175),
+                  (69, 16, 70, 22, 175), (69, 20, 72, 22, 174))
+
+
+def case_deadline(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=1)
+        b.parameter_sets([("pps", heavy_pps(b, 5))])
+        b.main(1)
+
+        # B, the selected half, waits behind the ignored SPS and A's long header, and its results
+        # reach the selector exactly at the latest result time, the cycle before byte 187 of the
+        # first SPLICE packet is accepted. In the second segment the fields end at packet byte
+        # 8 + field, after byte 178, so the latest result time is eight cycles after the fifth field
+        # byte. On the RTL of lanes 0 to 2 all six arrived with no cycle to spare, and one cycle later
+        # each segment counts as spliced and late. Lanes 3 and 4 reuse the plans untimed.
+        sps_bytes, size_a, late_sps_bytes, late_size_a, field = DEADLINE_PLANS[lane]
+        timed_segment(b, sps_bytes, size_a, 1)
+        timed_segment(b, late_sps_bytes, late_size_a, 1, field=field)
+        b.counts = {"ignored": 4}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+# SPS bytes and A's slice data for each lane
+LATE_PLANS = ((70, 16), (69, 20), (69, 12), (70, 16), (69, 20))
+
+
 def case_late(rng, mark):
     lanes = []
     for lane in range(LANES):
@@ -902,27 +951,12 @@ def case_late(rng, mark):
         b.parameter_sets([("pps", heavy_pps(b, 5))])
         b.main(1)
 
-        # An ignored SPS ahead of A and a shorter one ahead of B, the selected half, hold the
-        # decoder, so that B's results reach the selector 55 to 67 cycles after byte 0 of the
-        # second SPLICE packet does. The FIFO holds at most 100 entries. Both figures were
-        # measured on the RTL of lanes 0 to 2.
-        segment = b.next_segment(1)
-        address = rng.randrange(0, 5000)
-        slice_a = heavy_slice(b, 5, 20)
-        slice_b = heavy_slice(b, 5, 24)
-        dense_sps(b, 7)
-        packets_a = b.variant("A", slice_a)
-        b.packets += packets_a
-        dense_sps(b, 8, 60)
-        packets_b = b.variant("B", slice_b)
-        b.packets += packets_b
-        needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
-        b.packets += b.run_packets(segment, address, packets_a[-1].data[3] & 15, packets_b[-1].data[3] & 15,
-                                   needs + 1)
-        b.expect.append({"segment": segment, "address": address, "chosen": "B", "used": None, "slice": None,
-                         "run": True, "slots": needs})
-        b.late[segment] = False
-        b.main(2)
+        # B's results reach the selector one cycle after the latest result time, so nothing holds
+        # the second SPLICE packet, whose byte 0 reaches the selector before the rewriter can offer
+        # the slice. The segment counts as spliced and late, and no slice is inserted. On the RTL of
+        # lanes 0 to 2 the results came at the latest result time plus one, five cycles before that byte.
+        sps_bytes, size_a = LATE_PLANS[lane]
+        timed_segment(b, sps_bytes, size_a, 1, outcome="spliced")
         b.counts = {"ignored": 2, "late": 1}
         lanes.append(b)
     return lanes, [(0, mark)], []
@@ -939,6 +973,11 @@ def header_slice(b, pps_id, nal_length, first_mb, slice_type):
     raise RuntimeError("no header slice")
 
 
+# second SPS bytes for each lane, and the pad bytes of the long PPSs
+OVERFLOW_SPS = (30, 33, 29, 28, 28)
+OVERFLOW_PADS = (28, 28, 28, 1)
+
+
 def case_overflow(rng, mark):
     lanes = []
     for lane in range(LANES):
@@ -952,19 +991,15 @@ def case_overflow(rng, mark):
         packets_b = b.variant("B", slice_b)
         b.packets += packets_b
 
-        # An SPS, a short second SPS and three PPS fill the FIFO as A, the selected half, arrives.
-        # A's bytes enter only up to just past its pic_parameter_set_id, and the decoder meets the
-        # cut while it fetches the PPS and SPS that A names. It gives A's results when the fetch
-        # ends, 3 to 8 cycles after byte 0 of the second SPLICE packet reaches the selector, and
-        # would give them 1 to 4 cycles before that byte if it did not wait for the fetch. The
-        # second SPS's length and the last PPS's size were found on the RTL of lanes 0 to 2. A
-        # byte of the SPS moves the results by about four cycles and one of the PPS by about one,
-        # and both move the cut.
-        second_sps, last_pps = ((30, 1), (31, 1), (30, 2), (30, 1), (30, 1))[lane]
+        # An SPS, a short second SPS and four long PPSs fill the FIFO as A, the selected half,
+        # arrives. A's bytes enter only up to just past its pic_parameter_set_id, and the decoder
+        # meets the cut while it fetches the PPS and SPS that A names. It gives A's results when the
+        # fetch ends, after byte 0 of the second SPLICE packet has reached the selector. On the RTL of
+        # lanes 0 to 2 they came 3 to 5 cycles after that byte, and with a deeper FIFO, which cuts nothing, 39 to 46.
         dense_sps(b, 7)
         nals = [st.nal_unit(st.write_sps(st.random_sps(rng, 8, profile=244, explicit_lists=True, dense=True,
-                                                        chroma_format_idc=3))[:second_sps])]
-        nals += [st.nal_unit(long_pps(b.new_pps(60 + k, 0), pad)) for k, pad in enumerate((28, 28, last_pps))]
+                                                        chroma_format_idc=3))[:OVERFLOW_SPS[lane]])]
+        nals += [st.nal_unit(long_pps(b.new_pps(60 + k, 0), pad)) for k, pad in enumerate(OVERFLOW_PADS)]
         b.main_source.start_pes(nals, filler=False)
         b.main(1)
         slice_a = header_slice(b, 100, st.PAYLOAD_SIZE - 18, 65000, 7)
@@ -975,9 +1010,387 @@ def case_overflow(rng, mark):
                                    needs + 1)
         b.expect.append({"segment": segment, "address": address, "chosen": "A", "used": None, "slice": None,
                          "run": True, "slots": needs})
-        b.late[segment] = True
+        b.late[segment] = "overflow"
         b.main(2)
         b.counts = {"ignored": 2, "late": 1, "overflows": 1}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def rbsp_slice(b, pps_id, length, **options):
+    """Slice whose RBSP, NAL header byte included, is length bytes."""
+    base = b.slice(pps_id, 20, **options)
+    size = length - (len(base.rbsp) - len(base.data))
+    return st.Slice(base.sps, base.pps, base.fields, base.first_mb, st.random_slice_data(b.rng, size))
+
+
+def set_counter(packet, counter):
+    packet.data = list(packet.data)
+    packet.data[3] = (packet.data[3] & 0xF0) | (counter % 16)
+
+
+def last_counter(packets):
+    return packets[-1].data[3] & 15
+
+
+def run_entry(b, segment, address, chosen, used, slice_, slots):
+    b.expect.append({"segment": segment, "address": address, "chosen": chosen, "used": used, "slice": slice_,
+                     "run": True, "slots": slots})
+
+
+def case_adaptation(rng, mark):
+    # adaptation field bytes, its length byte included, ahead of the splice fields of each segment
+    plans = ((150, 0, 179), (170, 60), (178, 120), (179, 150), (120, 178))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        for number, field in enumerate(plans[lane]):
+            bit = (lane + number) % 2
+            segment = b.next_segment(bit)
+            address = rng.randrange(0, 5000)
+            slice_a = rbsp_slice(b, 0, 120)
+            slice_b = rbsp_slice(b, 1, 120)
+            packets_a = b.variant("A", slice_a)
+            packets_b = b.variant("B", slice_b)
+            b.packets += packets_a + packets_b
+
+            # results long before the run, so that only the place of the fields decides
+            b.main(5)
+            needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+            b.packets += b.run_packets(segment, address, last_counter(packets_a), last_counter(packets_b),
+                                       needs + 1, payload=st.PAYLOAD_SIZE - field)
+            run_entry(b, segment, address, "B" if bit else "A", "B" if bit else "A", slice_b if bit else slice_a,
+                      needs)
+            b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def zero_word_slice(b, pps_id, address, length=None, target=None):
+    """Slice that ends in five cabac_zero_words, with an RBSP of length bytes or a rewritten NAL unit of
+    target bytes."""
+    for _ in range(50):
+        base = b.slice(pps_id, 20)
+        overhead = len(base.rbsp) - len(base.data)
+        if length is not None:
+            data = st.random_slice_data(b.rng, length - overhead - 10) + [0] * 10
+            return st.Slice(base.sps, base.pps, base.fields, base.first_mb, data)
+        for size in range(max(1, target - overhead - 40), target):
+            data = st.random_slice_data(b.rng, size) + [0] * 10
+            candidate = st.Slice(base.sps, base.pps, base.fields, base.first_mb, data)
+            if len(candidate.rewritten(address)) == target:
+                return candidate
+    raise RuntimeError("no slice with zero words fits")
+
+
+def case_zerowords(rng, mark):
+    # selected half, then the RBSP length or the rewritten length with the final 03 of each segment
+    plans = ((("A", 200, None), ("B", None, 185)), (("B", None, 184), ("A", 200, None)),
+             (("A", None, 185), ("B", None, 368)), (("B", 200, None),), (("A", None, 368),))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        for chosen, length, target in plans[lane]:
+            address = rng.randrange(0, 5000)
+            zeros = zero_word_slice(b, 0, address, length, target)
+            other = b.slice(1, 100)
+            halves = (zeros, other) if chosen == "A" else (other, zeros)
+            b.segment(*halves, bit=int(chosen == "B"), address=address)
+            b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def long_header_slice(b, pps_id, size, first_mb):
+    """B slice whose header, NAL header byte included, is 36 to 44 bytes."""
+    for _ in range(400):
+        slice_ = b.slice(pps_id, size, nal_type=1, kind=st.B_SLICE, weights=True, reorder=True, marking=True,
+                         first_mb=first_mb)
+        if 36 <= slice_.header_bytes() <= 44:
+            return slice_
+    raise RuntimeError("no slice header of about 40 bytes")
+
+
+def busy_decoder(b):
+    """MAIN packet with a stored SPS of eight dense scaling lists, which holds the decoder for about
+    230 cycles."""
+    b.parameter_sets([("sps", b.new_sps(5, profile=100, explicit_lists=True, dense=True))], filler=False)
+
+
+def case_restart(rng, mark):
+    # restarted half, and what the first variant of that half meets: a decoder behind a stored SPS, a
+    # lane disabled in its middle, or the second variant arriving between its packets
+    plans = (("B", "behind"), ("B", "disabled"), ("B", "reordered"), ("A", "behind"), ("A", "reordered"))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        b.parameter_sets([("pps", heavy_pps(b, 5))])
+        klass, how = plans[lane]
+        other = "A" if klass == "B" else "B"
+        segment = b.next_segment(int(klass == "B"))
+        address = rng.randrange(0, 5000)
+
+        # the two variants of the restarted half have first_mb_in_slice codes of other lengths
+        second = b.slice(0, 110, first_mb=rng.randrange(2000, 8000))
+        if how == "behind":
+            # The decoder is still on the first variant's long header when the second variant starts.
+            busy_decoder(b)
+            first = long_header_slice(b, 5, 60, 0)
+            b.packets += b.variant(klass, first)
+            packets_second = b.variant(klass, second)
+            b.packets += packets_second
+        else:
+            # The first packet of the first variant carries less than 64 RBSP bytes, so its results come
+            # at the end of its NAL unit, which the second variant's PES start makes while the decoder
+            # is still on an SPS.
+            first = b.slice(1, 300, first_mb=0)
+            packets_first = b.variant(klass, first, first_payload=40)
+            packets_second = b.variant(klass, second)
+            b.packets.append(packets_first[0])
+            if how == "disabled":
+                b.write(wm.LANE_CTRL, 0)
+                b.packets += packets_first[1:]
+                b.write(wm.LANE_CTRL, 1)
+                busy_decoder(b)
+                b.packets += packets_second
+
+                # the first variant's last packets passed as OTHER, so its class sees a counter gap
+                b.counts = {"gaps": 1}
+            else:
+                # counters follow the order of arrival, so that only the PES layer sees the reordering
+                busy_decoder(b)
+                counter = packets_first[0].data[3] & 15
+                for k, packet in enumerate(packets_second + packets_first[1:]):
+                    set_counter(packet, counter + k + 1)
+                b.packets += packets_second + packets_first[1:]
+        third = b.slice(1, 110)
+        packets_other = b.variant(other, third)
+        b.packets += packets_other
+        b.main(1)
+        counters = {klass: b.counters.current(b.pids[klass]), other: last_counter(packets_other)}
+        needs = max(b.needed(second, address), b.needed(third, address))
+        b.packets += b.run_packets(segment, address, counters["A"], counters["B"], needs + 1)
+        run_entry(b, segment, address, klass, klass, second, needs)
+        b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def case_unstarted(rng, mark, revision=0):
+    # how the selected half lost its packets: all after a whole segment, on a PID that no packet has,
+    # or the PES start that was the first packet of its PID after reset
+    plans = (("all", "B"), ("unseen", "B"), ("first", "B"), ("all", "A"), ("first", "A"))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark, revision)
+        how, lost = plans[lane]
+        kept = "A" if lost == "B" else "B"
+        if how == "unseen":
+            b.config[wm.LANE_PID_B] = b.pids["B"] + 0x800
+        b.setup(pps_count=2)
+        if how == "all":
+            b.segment(b.slice(0, 100), b.slice(1, 100), bit=lane % 2)
+            b.main(1)
+        if how == "unseen":
+            b.segment(b.slice(0, 100), None, bit=0)
+            b.main(1)
+
+        # the selected half has no PES start since the last selection, and its counter in the fields
+        # is the last one that the lane saw of it, or 0 when it saw none
+        segment = b.next_segment(int(lost == "B"))
+        address = rng.randrange(0, 5000)
+        slice_kept = b.slice(0, 120)
+        packets_kept = b.variant(kept, slice_kept)
+        b.packets += packets_kept
+        counters = {kept: last_counter(packets_kept), lost: b.counters.current(b.pids[lost])}
+        if how == "first":
+            packets_lost = b.variant(lost, b.slice(1, 300))
+            b.packets += packets_lost[1:]
+            counters[lost] = last_counter(packets_lost)
+        b.main(1)
+        needs = b.needed(slice_kept, address)
+        b.packets += b.run_packets(segment, address, counters["A"], counters["B"], needs + 1)
+        used = kept if revision == 1 else None
+        run_entry(b, segment, address, lost, used, slice_kept if used else None, needs)
+        b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def offset_sps(b, sps_id):
+    """High SPS of 95 bytes with eight scaling lists of alternating one- and three-bit codes and 205
+    offset_for_ref_frame of 0, whose needed fields end within the decoder's 96 bytes."""
+    for _ in range(2000):
+        sps = st.random_sps(b.rng, sps_id, profile=100, explicit_lists=True, dense=True)
+        sps.update(pic_order_cnt_type=1, offset_for_ref_frame=[0] * 205, log2_max_frame_num_minus4=b.rng.randint(0, 2),
+                   offset_for_non_ref_pic=b.rng.randint(-1, 1), offset_for_top_to_bottom_field=b.rng.randint(-1, 1),
+                   max_num_ref_frames=b.rng.randint(1, 2), width_mbs_minus1=39, height_map_units_minus1=29,
+                   frame_mbs_only=1)
+        rbsp = st.write_sps(sps)
+        if len(rbsp) == 95:
+            wm.parse_sps(rbsp[:wm.SPS_CAP])
+            b.sps[sps_id] = sps
+            return sps
+    raise RuntimeError("no SPS of 95 bytes")
+
+
+def case_offsets(rng, mark):
+    # selected half, and whether the PPS behind the SPS has slice groups
+    plans = ((("A", False), ("B", True)), (("B", False),), (("A", True),), (("B", True),), (("A", False),))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        for chosen, groups in plans[lane]:
+            other = "A" if chosen == "B" else "B"
+            segment = b.next_segment(int(chosen == "B"))
+            address = rng.randrange(0, 5000)
+
+            # A PPS with slice groups is stored but no slice may name it, so the slices then name PPS 0.
+            sps = offset_sps(b, 3)
+            pps = b.new_pps(12 if groups else 11, 3)
+            if groups:
+                pps["slice_groups_minus1"] = 1
+            b.parameter_sets([("sps", sps), ("pps", pps)], filler=False)
+            slice_pps = 0 if groups else pps["pps_id"]
+
+            # the other variant in the next packet, the selected one two packets after the SPS
+            slices = {chosen: b.slice(slice_pps, 110), other: b.slice(slice_pps, 100)}
+            packets = {other: b.variant(other, slices[other])}
+            b.packets += packets[other]
+            packets[chosen] = b.variant(chosen, slices[chosen])
+            b.packets += packets[chosen]
+            b.main(3)
+            needs = max(b.needed(slices["A"], address), b.needed(slices["B"], address))
+            b.packets += b.run_packets(segment, address, last_counter(packets["A"]), last_counter(packets["B"]),
+                                       needs + 1)
+            run_entry(b, segment, address, chosen, chosen, slices[chosen], needs)
+            b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def case_pidwrite(rng, mark):
+    # class whose PID register is written, and the values written in one pause of the input
+    plans = (("MAIN", "same"), ("A", "same"), ("A", "away"), ("B", "same"), ("MAIN", "away"))
+    offsets = {"MAIN": wm.LANE_PID_MAIN, "A": wm.LANE_PID_A, "B": wm.LANE_PID_B}
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        klass, how = plans[lane]
+        offset = offsets[klass]
+        values = [b.config[offset]] if how == "same" else [b.config[offset] ^ 0x0800, b.config[offset]]
+        if klass == "MAIN":
+            # counters c+1 and c+2, the write, then c+9
+            b.main(2)
+            for value in values:
+                b.write(offset, value)
+            pid = b.pids["MAIN"]
+            b.counters.values[pid] = (b.counters.current(pid) + 6) % 16
+            b.main(1)
+        else:
+            # the write between two packets of the selected variant cuts it
+            other = "A" if klass == "B" else "B"
+            segment = b.next_segment(int(klass == "B"))
+            address = rng.randrange(0, 5000)
+            slices = {klass: b.slice(0, 450), other: b.slice(1, 120)}
+            packets = {klass: b.variant(klass, slices[klass]), other: b.variant(other, slices[other])}
+            b.packets.append(packets[klass][0])
+            for value in values:
+                b.write(offset, value)
+            b.packets += packets[klass][1:] + packets[other]
+            b.main(1)
+            needs = max(b.needed(slices["A"], address), b.needed(slices["B"], address))
+            b.packets += b.run_packets(segment, address, last_counter(packets["A"]), last_counter(packets["B"]),
+                                       needs + 1)
+            run_entry(b, segment, address, klass, None, None, needs)
+            b.main(1)
+
+        # a whole segment afterwards is spliced
+        b.segment(b.slice(0, 120), b.slice(1, 130), bit=int(klass == "B"))
+        b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def broken_header(b, klass, byte, cycles, unit_start=False):
+    """Packet of a class's PID with idle input cycles before header byte 1 or 2. Its counter is the
+    class's next one but is not used up, because the packet is OTHER."""
+    pid = b.pids[klass]
+    payload = [b.rng.randint(0, 255) for _ in range(st.PAYLOAD_SIZE)]
+    data = st.ts_packet(pid, (b.counters.current(pid) + 1) % 16, payload, unit_start=unit_start)
+    return st.Packet(data, "OTHER", "header gap", gaps={byte: cycles})
+
+
+def case_headergap(rng, mark):
+    # class, header byte and idle cycles before it, and PUSI of each broken packet
+    plans = ([("A", 2, k, False) for k in (1, 2, 3, 4)],
+             [("A", 2, k, False) for k in (5, 6, 7)] + [("A", 1, 2, False)],
+             [("A", 2, k, False) for k in (8, 9, 10)] + [("A", 1, 1, False)],
+             [("MAIN", 2, 3, False), ("SPLICE", 1, 4, True), ("B", 2, 6, True), ("A", 1, 10, True)],
+             [("B", 2, k, False) for k in range(1, 11)])
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        b.segment(b.slice(0, 100), b.slice(1, 100), bit=lane % 2)
+        b.main(1)
+        for klass, byte, cycles, unit_start in plans[lane]:
+            b.packets.append(broken_header(b, klass, byte, cycles, unit_start))
+            b.null(1)
+
+        # the classes' contexts are untouched, so the next segment has no counter gap
+        b.segment(b.slice(0, 100), b.slice(1, 100), bit=1 - lane % 2)
+        b.main(1)
+        b.counts = {"sync": len(plans[lane])}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def short_splice(b, payload_bytes):
+    """First SPLICE packet with fewer than five payload bytes, and a SPLICE packet without PUSI."""
+    pid = b.pids["SPLICE"]
+    first = st.ts_packet(pid, b.counters.next(pid), [0x12, 0x34, 0x00, 0x05][:payload_bytes], unit_start=True)
+    second = st.ts_packet(pid, b.counters.next(pid), [b.rng.randint(0, 255) for _ in range(st.PAYLOAD_SIZE)])
+    b.packets += [st.Packet(first, "SPLICE", "short splice fields"), st.Packet(second, "SPLICE", "splice slot")]
+
+
+def case_shortrun(rng, mark):
+    # payload bytes of the short first SPLICE packet, whether the next segment's variants wait ahead of
+    # it for a proper run, and the bits of the two segments
+    plans = ((4, True, 0, 1), (1, True, 1, 0), (4, False, 0, None), (1, False, 1, None), (1, True, 1, 1))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        payload_bytes, waiting, first_bit, second_bit = plans[lane]
+        b.segment(b.slice(0, 110), b.slice(1, 120), bit=first_bit)
+        b.main(1)
+        if not waiting:
+            short_splice(b, payload_bytes)
+            b.main(1)
+            lanes.append(b)
+            continue
+
+        # the short packet leaves both halves for the proper run that follows
+        segment = b.next_segment(second_bit)
+        address = rng.randrange(0, 5000)
+        slice_a = b.slice(0, 130)
+        slice_b = b.slice(1, 140)
+        packets_a = b.variant("A", slice_a)
+        packets_b = b.variant("B", slice_b)
+        b.packets += packets_a + packets_b
+        short_splice(b, payload_bytes)
+        b.main(1)
+        needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+        b.packets += b.run_packets(segment, address, last_counter(packets_a), last_counter(packets_b), needs + 1)
+        chosen = "B" if second_bit else "A"
+        run_entry(b, segment, address, chosen, chosen, slice_b if second_bit else slice_a, needs)
+        b.main(1)
         lanes.append(b)
     return lanes, [(0, mark)], []
 
@@ -1055,6 +1468,14 @@ CASES = [
     ("deadline", case_deadline),
     ("late", case_late),
     ("overflow", case_overflow),
+    ("adaptation", case_adaptation),
+    ("zerowords", case_zerowords),
+    ("shortrun", case_shortrun),
+    ("unstarted", case_unstarted),
+    ("restart", case_restart),
+    ("offsets", case_offsets),
+    ("headergap", case_headergap),
+    ("pidwrite", case_pidwrite),
     ("spans", case_spans),
     ("trailer", case_trailer),
 ]
@@ -1065,7 +1486,7 @@ def build_case(name, revision=0):
     rng = random.Random(seed)
     mark = rng.getrandbits(128)
     function = dict(CASES)[name]
-    if name == "gaps":
+    if name in ("gaps", "unstarted"):
         lanes, marks, extra = function(rng, mark, revision)
     else:
         lanes, marks, extra = function(rng, mark)
@@ -1076,14 +1497,16 @@ def build_case(name, revision=0):
             cfg.append((base + offset, builder.config[offset]))
     cfg += extra
     streams = [build_stream(b) for b in lanes]
+    gaps = [st.stream_gaps(b.packets) for b in lanes]
+    writes = [(slot, wm.lane_base(b.lane) + offset, data) for b in lanes for slot, offset, data in b.writes]
     chip = wm.Chip(LANES, cfg, [(at, mark_words(value)) for at, value in marks], revision)
     for builder in lanes:
         if builder.late:
             chip.lanes[builder.lane] = TimedLane(chip.lane_registers[builder.lane], chip.marks, revision,
                                                  builder.late)
-    outputs = chip.run(streams)
-    return {"name": name, "lanes": lanes, "cfg": cfg, "marks": marks, "streams": streams,
-            "outputs": outputs, "chip": chip, "registers": chip.registers()}
+    outputs = chip.run(streams, gaps, writes)
+    return {"name": name, "lanes": lanes, "cfg": cfg, "marks": marks, "streams": streams, "gaps": gaps,
+            "writes": writes, "outputs": outputs, "chip": chip, "registers": chip.registers()}
 
 
 def write_words(path, words, width):
@@ -1105,9 +1528,16 @@ def write_case(case, directory):
     for at, value in case["marks"]:
         mark_data += [at] + mark_words(value)
     write_words(prefix + ".mark.hex", mark_data, 8)
+    # ring writes between packets, each before the byte of its index in its lane's input
+    if case["writes"]:
+        write_words(prefix + ".writes.hex", [word for write in case["writes"] for word in write], 8)
+
+    # bits 15:12 of an input word hold the idle input cycles before that byte
     for lane in range(LANES):
+        gaps = case["gaps"][lane]
         write_words("%s.lane%d.in.hex" % (prefix, lane),
-                    [(start << 8) | data for start, data in case["streams"][lane]], 4)
+                    [gaps.get(k, 0) << 12 | (start << 8) | data for k, (start, data) in enumerate(case["streams"][lane])],
+                    4)
         write_words("%s.lane%d.out.hex" % (prefix, lane),
                     [(slot << 16) | (start << 8) | data for slot, start, data in case["outputs"][lane]], 8)
     checks = []

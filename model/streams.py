@@ -59,6 +59,10 @@ def escape(body):
             zeros = 0
         out.append(byte)
         zeros = zeros + 1 if byte == 0 else 0
+
+    # end an RBSP that ends in cabac_zero_words with 03, since a NAL unit never ends in 00
+    if out and out[-1] == 0:
+        out.append(3)
     return out
 
 
@@ -200,7 +204,13 @@ def write_pps(pps):
     writer.ue(pps["sps_id"])
     writer.flag(pps["entropy"])
     writer.flag(pps["bottom_field_pic_order"])
-    writer.ue(0)
+    groups = pps.get("slice_groups_minus1", 0)
+    writer.ue(groups)
+    if groups:
+        # slice_group_map_type 0, interleaved runs of one macroblock row each
+        writer.ue(0)
+        for _ in range(groups + 1):
+            writer.ue(pps.get("run_length_minus1", 119))
     writer.ue(pps["num_ref_idx_l0_default"])
     writer.ue(pps["num_ref_idx_l1_default"])
     writer.flag(pps["weighted_pred"])
@@ -461,10 +471,11 @@ def pes_header(length, stream_id=0xE0, pts=None):
 
 
 class Packet:
-    def __init__(self, data, klass, note=""):
+    def __init__(self, data, klass, note="", gaps=None):
         self.data = data
         self.klass = klass
         self.note = note
+        self.gaps = gaps or {}
 
 
 class Counters:
@@ -557,10 +568,11 @@ def variant_packets(counters, pid, klass, slice_, first_payload=None, pts=0):
     return pes_packets(counters, pid, pes, klass, first_payload, note="variant")
 
 
-def splice_run(rng, counters, pid, segment, address, counter_a, counter_b, count):
+def splice_run(rng, counters, pid, segment, address, counter_a, counter_b, count, payload=PAYLOAD_SIZE):
+    """SPLICE run of count packets; the first has `payload` bytes behind an adaptation field of stuffing."""
     fields = [segment >> 8, segment & 0xFF, address >> 8, address & 0xFF, (counter_a << 4) | counter_b, 0]
-    packets = [Packet(ts_packet(pid, counters.next(pid), fields + [0xFF] * (PAYLOAD_SIZE - 6), unit_start=True),
-                      "SPLICE", "splice fields")]
+    first = (fields + [0xFF] * (PAYLOAD_SIZE - 6))[:payload]
+    packets = [Packet(ts_packet(pid, counters.next(pid), first, unit_start=True), "SPLICE", "splice fields")]
     for _ in range(count - 1):
         filler = [rng.randint(0, 255) for _ in range(PAYLOAD_SIZE)]
         packets.append(Packet(ts_packet(pid, counters.next(pid), filler), "SPLICE", "splice slot"))
@@ -573,3 +585,14 @@ def stream_bytes(packets):
         for k, byte in enumerate(packet.data):
             out.append((1 if k == 0 else 0, byte))
     return out
+
+
+def stream_gaps(packets):
+    """Input cycles without a byte before each byte that has them, by byte index."""
+    gaps = {}
+    position = 0
+    for packet in packets:
+        for k, cycles in packet.gaps.items():
+            gaps[position + k] = cycles
+        position += len(packet.data)
+    return gaps

@@ -95,6 +95,10 @@ def insert_emulation_prevention(data):
             zeros = 0
         out.append(byte)
         zeros = zeros + 1 if byte == 0 else 0
+
+    # end with 03 after a final zero byte, as H.264 7.4.1 asks of an RBSP ending in cabac_zero_words
+    if out and out[-1] == 0:
+        out.append(3)
     return out
 
 
@@ -398,6 +402,8 @@ class NalLayer:
             unit = self.unit
             del unit.rbsp[len(unit.rbsp) - unit.pending_zeros:]
             unit.pending_zeros = 0
+            while len(unit.available) < len(unit.rbsp):
+                unit.available.append(index)
             unit.ended = True
             unit.end_index = index
             self.unit = None
@@ -427,7 +433,9 @@ class NalLayer:
                 self.unit = NalUnit(self.klass, index)
                 self.zeros = 0
             elif self.zeros >= 2 and byte == 3:
+                # zeros ahead of an emulation-prevention byte are RBSP data (cabac_zero_words), not trailing
                 self.zeros = 0
+                self.unit.pending_zeros = 0
             else:
                 self.append(byte, index)
                 self.zeros = self.zeros + 1 if byte == 0 else 0
@@ -496,6 +504,7 @@ class Half:
         self.overflow = False
         self.results = None
         self.gap = False
+        self.cut = False
 
     def restart(self, early):
         self.clear()
@@ -504,7 +513,7 @@ class Half:
         self.early = early
 
     def usable(self):
-        return (self.started and not self.early and self.unit is not None and self.complete
+        return (self.started and not self.early and not self.cut and self.unit is not None and self.complete
                 and not self.overflow and self.results is not None and self.results[2])
 
 
@@ -569,6 +578,23 @@ class Lane:
             LANE_ERRORS0: errors0,
             LANE_ERRORS1: errors1,
         }
+
+    def write(self, offset, data):
+        """Register write between two packets. A PID write makes its class start fresh, and a variant in
+        progress on that class is cut and can no longer be selected."""
+        if offset == LANE_CTRL:
+            self.ctrl = data & 1
+            return
+        klass = {LANE_PID_MAIN: MAIN, LANE_PID_A: VARIANT_A, LANE_PID_B: VARIANT_B, LANE_PID_SPLICE: SPLICE}[offset]
+        self.pids[klass] = data & 0x1FFF
+        self.continuity[klass] = None
+        if klass in self.pes:
+            self.pes[klass] = PesParser()
+        if klass in self.halves:
+            half = self.halves[klass]
+            if half.started and not half.complete:
+                half.cut = True
+                self.events.append(("cut", CLASS_NAMES[klass]))
 
     # parameter-set tables
 
@@ -649,7 +675,11 @@ class Lane:
 
     # packets
 
-    def run(self, stream):
+    def run(self, stream, gaps=None, writes=()):
+        """Run one lane's input. gaps gives the idle input cycles before a byte, by byte index, and
+        writes the register writes (byte index, offset, data) that land before the byte of that index."""
+        gaps = gaps or {}
+        pending = sorted(writes, key=lambda write: write[0])
         starts = [k for k, (start, _) in enumerate(stream) if start]
         if not starts:
             if stream:
@@ -658,25 +688,31 @@ class Lane:
         if starts[0] > 0:
             self.counts["sync"] += 1
         for number, begin in enumerate(starts):
+            while pending and pending[0][0] <= begin:
+                _, offset, data = pending.pop(0)
+                self.write(offset, data)
             end = starts[number + 1] if number + 1 < len(starts) else len(stream)
             length = end - begin
             if length < PACKET_SIZE and number + 1 < len(starts):
                 self.counts["sync"] += 1
             if length > PACKET_SIZE:
                 self.counts["sync"] += 1
-            self.packet(begin, [data for _, data in stream[begin:min(end, begin + PACKET_SIZE)]])
+            header_gap = any(gaps.get(begin + k) for k in (1, 2))
+            self.packet(begin, [data for _, data in stream[begin:min(end, begin + PACKET_SIZE)]], header_gap)
+        for _, offset, data in pending:
+            self.write(offset, data)
         return self.output
 
     def emit(self, begin, data):
         for k, byte in enumerate(data):
             self.output.append((begin + k, 1 if k == 0 else 0, byte))
 
-    def packet(self, begin, data):
+    def packet(self, begin, data, header_gap=False):
         length = len(data)
-        if data[0] != 0x47:
+        if data[0] != 0x47 or header_gap:
             self.counts["sync"] += 1
         klass = OTHER
-        if length >= 3 and data[0] == 0x47 and self.ctrl:
+        if length >= 3 and data[0] == 0x47 and self.ctrl and not header_gap:
             pid = ((data[1] & 0x1F) << 8) | data[2]
             for candidate in (MAIN, VARIANT_A, VARIANT_B, SPLICE):
                 if pid == self.pids[candidate]:
@@ -782,8 +818,9 @@ class Lane:
         segment = (fields[0] << 8) | fields[1]
         address = (fields[2] << 8) | fields[3]
         counters = {VARIANT_A: fields[4] >> 4, VARIANT_B: fields[4] & 0x0F}
+        # a half without a PES start since the last selection lost all of its packets
         for klass, half in self.halves.items():
-            if counters[klass] != half.last_cc:
+            if counters[klass] != half.last_cc or not half.started:
                 half.gap = True
         bit = self.mark_bit(segment, index)
         chosen = VARIANT_B if bit else VARIANT_A
@@ -846,8 +883,14 @@ class Chip:
         self.marks = [(at, mark_value(words)) for at, words in marks]
         self.lanes = [Lane(self.lane_registers[k], self.marks, revision) for k in range(lanes)]
 
-    def run(self, streams):
-        return [lane.run(stream) for lane, stream in zip(self.lanes, streams)]
+    def run(self, streams, gaps=None, writes=()):
+        """writes are (byte index, address, data), the index counted in the stream of the address's lane."""
+        outputs = []
+        for number, (lane, stream) in enumerate(zip(self.lanes, streams)):
+            own = [(slot, address - lane_base(number), data) for slot, address, data in writes
+                   if 0 <= address - lane_base(number) <= LANE_PID_SPLICE]
+            outputs.append(lane.run(stream, gaps[number] if gaps else None, own))
+        return outputs
 
     def registers(self):
         regs = {

@@ -11,6 +11,8 @@ module wme_tb;
   localparam int FRAME_SPACING = 12;
   localparam int PACKET_BYTES = 188;
   localparam int HISTORY = 8;
+  localparam int HOLD_LIMIT = 200;
+  localparam int MAX_WRITES = 64;
   localparam logic [4:0] HUB_NODE = 5'h01;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -138,6 +140,20 @@ module wme_tb;
   int          gen_gaps_sent [LANES];
   int          gen_packets [LANES];
 
+  // A SPLICE run may hold the input after the last byte of a packet while its selection or its slice
+  // is pending, up to HOLD_LIMIT cycles. hold_window marks the byte 0s where such a hold may come.
+  bit          hold_window [LANES*MAX_ENTRIES];
+  int          input_hold [LANES];
+  int          longest_input_hold [LANES];
+
+  // ring writes that a case places between two packets, and the input held for them
+  int          write_slot [MAX_WRITES];
+  int          write_address [MAX_WRITES];
+  int          write_data [MAX_WRITES];
+  int          write_total;
+  int          pause_slot [LANES];
+  int          forced_gap_slot [LANES];
+
   // per-lane history for the stall checks, indexed by cycle modulo HISTORY
   bit    hist_held [LANES][HISTORY];
   bit    hist_offered [LANES][HISTORY];
@@ -242,7 +258,17 @@ module wme_tb;
       return index + 1 < in_count[lane];
     if (index + 1 >= out_count[lane])
       return 1'b0;
+    // idle cycles that the case puts before the next byte leave an empty slot
+    if (in_word[base + (out_word[base + index + 1] >> 16)][15:12] != 4'd0)
+      return 1'b0;
     return (out_word[base + index + 1] >> 16) == (out_word[base + index] >> 16) + 1;
+  endfunction
+
+  // The next byte to offer is byte 0 of a packet that a SPLICE run may hold.
+  function automatic bit boundary_hold(int lane);
+    int index;
+    index = in_next[lane];
+    return !generated[lane] && index > 0 && index < in_count[lane] && hold_window[lane * MAX_ENTRIES + index];
   endfunction
 
   function automatic void generate_packet(int lane);
@@ -420,6 +446,11 @@ module wme_tb;
       hist_offered[lane][h] = 1'b0;
       if (stream_on && in_next[lane] < in_count[lane]) begin
         word = in_word[base + in_next[lane]];
+        // leave out the idle cycles that the case puts before this byte, also inside a header
+        if (word[15:12] != 4'd0 && forced_gap_slot[lane] != in_next[lane]) begin
+          gap_left[lane] = int'(word[15:12]);
+          forced_gap_slot[lane] = in_next[lane];
+        end
         // bytes 1 and 2 follow byte 0 without a gap, as the interface requires
         header_burst = !word[8] && ((in_next[lane] >= 1 && in_word[base + in_next[lane] - 1][8])
                        || (in_next[lane] >= 2 && in_word[base + in_next[lane] - 2][8] && !in_word[base + in_next[lane] - 1][8]));
@@ -442,6 +473,11 @@ module wme_tb;
           next_in_start[lane] = word[8];
           hist_offered[lane][h] = 1'b1;
         end
+      end
+      // hold the input for a ring write that the case places before this byte
+      if (stream_on && in_next[lane] == pause_slot[lane]) begin
+        next_in_valid[lane] = 1'b0;
+        hist_offered[lane][h] = 1'b0;
       end
       if (in_reset_window) begin
         // Keep a byte offered through the reset, so that the first cycle of ts_in_ready takes it.
@@ -471,8 +507,19 @@ module wme_tb;
       h1 = int'((cycle - 1) % HISTORY);
       h2 = int'((cycle - 2) % HISTORY);
       if (main_active && hist_active[lane][h1] && hist_active[lane][h2]) begin
-        if (ts_in_ready[lane] !== 1'b1 && !hist_held[lane][h2])
-          fail($sformatf("lane %0d: ts_in_ready low in cycle %0d without a held output two cycles before", lane, cycle));
+        if (ts_in_ready[lane] !== 1'b1 && !hist_held[lane][h2]) begin
+          input_hold[lane]++;
+          if (input_hold[lane] > longest_input_hold[lane])
+            longest_input_hold[lane] = input_hold[lane];
+          if (!boundary_hold(lane))
+            fail($sformatf("lane %0d: ts_in_ready low in cycle %0d without a held output two cycles before, and not at a packet boundary inside a SPLICE run",
+                           lane, cycle));
+          else if (input_hold[lane] == HOLD_LIMIT + 1)
+            fail($sformatf("lane %0d: ts_in_ready held low for more than %0d cycles before input byte %0d, cycle %0d",
+                           lane, HOLD_LIMIT, in_next[lane], cycle));
+        end
+        if (ts_in_ready[lane] === 1'b1)
+          input_hold[lane] = 0;
         if (hist_held[lane][h2] && hist_dense[lane][h2] && hist_offered[lane][h2] && hist_offered[lane][h1]
             && hist_ready[lane][h1] && hist_ready[lane][h])
           fail($sformatf("lane %0d: ts_in_ready still high two cycles after a held output in cycle %0d", lane, cycle - 2));
@@ -843,6 +890,9 @@ module wme_tb;
     int packet_start;
     bit first_of_run;
     int lane_splice_packets;
+    bit in_run;
+    int payload_start;
+    int write_lane;
 
     for (int lane = 0; lane < LANES; lane++) begin
       base = lane * MAX_ENTRIES;
@@ -943,6 +993,77 @@ module wme_tb;
       $display("[%0t] case %s lane %0d: %0d input bytes, %0d output bytes, %0d SPLICE packets",
                $realtime, name, lane, in_count[lane], out_count[lane], lane_splice_packets);
     end
+
+    // mark the byte 0s from the packet after each run's first SPLICE packet up to its second
+    for (int l = 0; l < LANES; l++) begin
+      base = l * MAX_ENTRIES;
+      in_run = 1'b0;
+      input_hold[l] = 0;
+      longest_input_hold[l] = 0;
+      for (int i = 0; i < MAX_ENTRIES; i++)
+        hold_window[base + i] = 1'b0;
+      for (int i = 0; i + 4 < in_count[l]; i++) begin
+        if (!in_word[base + i][8])
+          continue;
+        hold_window[base + i] = in_run;
+        pid = {in_word[base + i + 1][4:0], in_word[base + i + 2][7:0]};
+        if (!cfg_ctrl[l][0] || pid != int'(cfg_pid_splice[l]) || in_word[base + i + 1][15:12] != 4'd0
+            || in_word[base + i + 2][15:12] != 4'd0)
+          continue;
+        in_run = 1'b0;
+        payload_start = in_word[base + i + 3][5:4] == 2'b01 ? 4 : 5 + int'(in_word[base + i + 4][7:0]);
+        if (in_word[base + i + 1][6] && in_word[base + i + 3][4] && PACKET_BYTES - payload_start >= 5)
+          in_run = 1'b1;
+      end
+    end
+
+    // take the ring writes of the lanes that the bench has, and hold each lane before its first
+    load_file($sformatf("%s.writes.hex", name), count, 1'b0);
+    write_total = 0;
+    for (int i = 0; i + 2 < count && write_total < MAX_WRITES; i += 3) begin
+      if (file_buffer[i + 2] < 16 * (LANES + 1)) begin
+        write_slot[write_total] = file_buffer[i + 1];
+        write_address[write_total] = file_buffer[i + 2];
+        write_data[write_total] = file_buffer[i + 3];
+        write_total++;
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      pause_slot[l] = -1;
+      forced_gap_slot[l] = -1;
+    end
+    for (int k = write_total - 1; k >= 0; k--) begin
+      write_lane = write_address[k] / 16 - 1;
+      pause_slot[write_lane] = write_slot[k];
+    end
+  endtask
+
+  // Hold a lane before each of its ring writes until the write has reached the registers, so that
+  // it lands between the two packets that the case puts it between.
+  task automatic play_lane_writes(int lane);
+    int n;
+    for (int k = 0; k < write_total; k++) begin
+      if (write_address[k] / 16 - 1 != lane)
+        continue;
+      pause_slot[lane] = write_slot[k];
+      n = 0;
+      while (in_next[lane] < write_slot[k]) begin
+        @(negedge clk);
+        n++;
+        if (n > 8 * MAX_ENTRIES) begin
+          fail($sformatf("lane %0d: input never reached byte %0d for its ring write", lane, write_slot[k]));
+          pause_slot[lane] = -1;
+          return;
+        end
+      end
+      wait_cycles(2 * LATENCY);
+      $display("[%0t] lane %0d: ring write %02h = %08h before input byte %0d", $realtime, lane, write_address[k],
+               write_data[k], write_slot[k]);
+      ring_write(8'(write_address[k]), 32'(write_data[k]));
+      ring_wait_idle();
+      wait_cycles(2 * LATENCY);
+    end
+    pause_slot[lane] = -1;
   endtask
 
   task automatic wait_cycles(int n);
@@ -975,8 +1096,19 @@ module wme_tb;
 
   task automatic report_lanes(string phase);
     for (int lane = 0; lane < LANES; lane++)
-      $display("[%0t] %s lane %0d: %0d bytes in, %0d bytes out, %0d held output cycles (%0d near SPLICE slots)",
-               $realtime, phase, lane, in_next[lane], out_next[lane], held_cycles[lane], held_hot_cycles[lane]);
+      $display("[%0t] %s lane %0d: %0d bytes in, %0d bytes out, %0d held output cycles (%0d near SPLICE slots), input held up to %0d cycles in SPLICE runs",
+               $realtime, phase, lane, in_next[lane], out_next[lane], held_cycles[lane], held_hot_cycles[lane],
+               longest_input_hold[lane]);
+  endtask
+
+  // main reset alone between two cases of one test
+  task automatic play_case_after_reset(string name);
+    main_reset_assert();
+    wait_cycles(12);
+    main_reset_release();
+    wait_main_active(20);
+    repeat (10) @(negedge ring_clk);
+    play_case(name, 1'b0, 0);
   endtask
 
   task automatic play_case(string name, bit reset_first, int mark_dropped_extra);
@@ -1006,6 +1138,13 @@ module wme_tb;
     for (int lane = 0; lane < LANES; lane++)
       if (in_count[lane] > limit) limit = in_count[lane];
     limit = 4 * limit + 4000;
+    for (int lane = 0; lane < LANES; lane++) begin
+      automatic int held = lane;
+      if (pause_slot[held] >= 0)
+        fork
+          play_lane_writes(held);
+        join_none
+    end
     wait_drained(limit);
     if (mark_sent_next < mark_total)
       fail($sformatf("case %s: only %0d of %0d marks were sent", name, mark_sent_next, mark_total));
@@ -1367,6 +1506,7 @@ module wme_tb;
     ring_reads_checked = 0;
     regs_total = 0;
     cfg_total = 0;
+    write_total = 0;
     for (int k = 0; k < RING_LATENCY; k++) begin
       ring_pipe_live[k] = 1'b0;
       ring_pipe_byte[k] = '0;
@@ -1385,9 +1525,14 @@ module wme_tb;
       last_accept_ns[lane] = 0.0;
       held_cycles[lane] = 0;
       held_hot_cycles[lane] = 0;
+      pause_slot[lane] = -1;
+      forced_gap_slot[lane] = -1;
+      input_hold[lane] = 0;
+      longest_input_hold[lane] = 0;
       for (int i = 0; i < MAX_ENTRIES; i++) begin
         hot_slot[lane * MAX_ENTRIES + i] = 1'b0;
         edge_slot[lane * MAX_ENTRIES + i] = 1'b0;
+        hold_window[lane * MAX_ENTRIES + i] = 1'b0;
       end
       gen_gap_request[lane] = 1'b0;
       gen_gaps_sent[lane] = 0;
@@ -1461,16 +1606,17 @@ module wme_tb;
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("backlog", 1'b0, 0);
-        // The selected half's results arrive one cycle ahead of the latest result time, after the
-        // splice fields, and the slice must still be inserted.
+        // The selected half's results arrive exactly at the latest result time, with the splice
+        // fields at the start of the payload and again at the end of the packet, and the slice must
+        // still be inserted.
         main_reset_assert();
         wait_cycles(12);
         main_reset_release();
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("deadline", 1'b0, 0);
-        // The selected half's results reach the selector after byte 0 of the second SPLICE packet,
-        // so no slice is inserted and the segment counts as dropped and late.
+        // The selected half's results arrive one cycle after the latest result time, too late for
+        // the rewriter, so no slice is inserted and the segment counts as spliced and late.
         main_reset_assert();
         wait_cycles(12);
         main_reset_release();
@@ -1485,6 +1631,12 @@ module wme_tb;
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("overflow", 1'b0, 0);
+        // Splice fields behind adaptation fields of 0 to 179 bytes must still give spliced segments.
+        play_case_after_reset("adaptation");
+        // An inserted slice that ends in cabac_zero_words gets a final 03, counted in its length.
+        play_case_after_reset("zerowords");
+        // A first SPLICE packet with 4 or 1 payload bytes starts no run and leaves both halves.
+        play_case_after_reset("shortrun");
       end
       "params": begin
         play_case("params", 1'b1, 0);
@@ -1503,8 +1655,22 @@ module wme_tb;
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("trailer", 1'b0, 0);
+        // A restarted variant is rewritten with its own decoder results, not an earlier unit's.
+        play_case_after_reset("restart");
+        // An SPS with 205 one-bit offset_for_ref_frame codes must not overflow the decoder FIFO.
+        play_case_after_reset("offsets");
       end
-      "gaps", "violations", "idle", "marks":
+      "gaps": begin
+        play_case("gaps", 1'b1, 0);
+        // A selected half without a PES start since the last selection has a gap, whatever its counter.
+        play_case_after_reset("unstarted");
+      end
+      "idle": begin
+        play_case("idle", 1'b1, 0);
+        // A packet with an input gap inside its header passes whole as OTHER, counted as a sync error.
+        play_case_after_reset("headergap");
+      end
+      "violations", "marks":
         play_case(test_name, 1'b1, 0);
       "case": begin
         // play one case of tests/cases by name, for work on a single case
@@ -1525,8 +1691,11 @@ module wme_tb;
         repeat (10) @(negedge ring_clk);
         play_case("corners", 1'b0, 0);
       end
-      "ring":
+      "ring": begin
         test_ring();
+        // A PID write of any value starts its class fresh and cuts the variant in progress on it.
+        play_case_after_reset("pidwrite");
+      end
       "resets":
         test_resets();
       default:
