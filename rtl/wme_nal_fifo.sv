@@ -36,14 +36,15 @@ module wme_nal_fifo
   logic [7:0]       stored;
   logic             full;
 
-  // admission state per bank
+  // admission state per bank, with the end marker and the start markers still to be pushed
   logic       admitted [3];
   logic       closed   [3];
   logic [6:0] count    [3];
   logic [6:0] limit    [3];
   logic       mark     [3];
-  logic       mark_first [3];
   logic       mark_cut [3];
+  logic [7:0] starts   [3];
+  logic [2:0] pending;
 
   logic       now_admitted;
   logic       now_closed;
@@ -53,8 +54,12 @@ module wme_nal_fifo
   logic       blocked;
   logic       push_data;
   logic       overflow;
+  logic       lost_start;
   logic       lost_marker;
   logic       push_mark;
+  logic       push_start;
+  logic [2:0] start_add;
+  logic [2:0] start_sub;
   logic [1:0] mark_bank;
   logic       push;
   logic [WIDTH-1:0] push_entry;
@@ -80,33 +85,51 @@ module wme_nal_fifo
       end
     end
     wanted      = in_valid & now_admitted & !now_closed;
-    blocked     = full | mark[in_bank];
+    blocked     = full | pending[in_bank];
     push_data   = wanted & !blocked;
     overflow    = wanted & blocked & !in_empty;
-    lost_marker = wanted & full & !mark[in_bank];
+    lost_start  = wanted & blocked & in_first;
+    lost_marker = wanted & full & !pending[in_bank] & !in_first;
   end
 
-  // pending end markers go out when the port is free
+  // A NAL unit whose first byte is not admitted still reaches the decoder as an empty unit, so the
+  // decoder gives one result for every slice NAL unit. Markers wait behind the bank's end marker.
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      pending[b] = mark[b] | (starts[b] != 8'd0);
+    end
+  end
+
+  // pending markers go out when the port is free
   always_comb begin
     push_mark = 1'b0;
     mark_bank = 2'd0;
     if (!push_data && !full) begin
-      if (mark[0]) begin
+      if (pending[0]) begin
         push_mark = 1'b1;
         mark_bank = 2'd0;
-      end else if (mark[1]) begin
+      end else if (pending[1]) begin
         push_mark = 1'b1;
         mark_bank = 2'd1;
-      end else if (mark[2]) begin
+      end else if (pending[2]) begin
         push_mark = 1'b1;
         mark_bank = 2'd2;
       end
     end
-    push = push_data | push_mark;
+    push       = push_data | push_mark;
+    push_start = push_mark & !mark[mark_bank];
     if (push_data) begin
       push_entry = {in_data, in_bank, in_first, in_last | (now_count == now_limit), in_empty};
     end else begin
-      push_entry = {7'd0, mark_cut[mark_bank], mark_bank, mark_first[mark_bank], 1'b1, 1'b1};
+      push_entry = {7'd0, push_start | mark_cut[mark_bank], mark_bank, push_start, 1'b1, 1'b1};
+    end
+  end
+
+  // count lost starts in and pushed start markers out, holding at the top
+  always_comb begin
+    for (int b = 0; b < 3; b++) begin
+      start_add[b] = lost_start & (in_bank == 2'(b)) & (starts[b] != 8'hff);
+      start_sub[b] = push_start & (mark_bank == 2'(b));
     end
   end
 
@@ -120,8 +143,8 @@ module wme_nal_fifo
         count[i]      <= 7'd0;
         limit[i]      <= 7'd0;
         mark[i]       <= 1'b0;
-        mark_first[i] <= 1'b0;
         mark_cut[i]   <= 1'b0;
+        starts[i]     <= 8'd0;
       end
       write_pointer <= 7'd0;
       read_pointer  <= 7'd0;
@@ -141,13 +164,15 @@ module wme_nal_fifo
           closed[in_bank] <= 1'b1;
         end
         if (lost_marker) begin
-          mark[in_bank]       <= 1'b1;
-          mark_first[in_bank] <= in_first;
-          mark_cut[in_bank]   <= !in_empty;
+          mark[in_bank]     <= 1'b1;
+          mark_cut[in_bank] <= !in_empty;
         end
       end
       if (push_mark) begin
         mark[mark_bank] <= 1'b0;
+      end
+      for (int b = 0; b < 3; b++) begin
+        starts[b] <= starts[b] + {7'd0, start_add[b]} - {7'd0, start_sub[b]};
       end
       if (push) begin
         write_pointer <= write_pointer + 7'd1;
@@ -181,6 +206,6 @@ module wme_nal_fifo
     end
   end
 
-  assign busy = head_valid | (stored != 8'd0) | mark[0] | mark[1] | mark[2] | ev_overflow;
+  assign busy = head_valid | (stored != 8'd0) | (pending != 3'd0) | ev_overflow;
 
 endmodule

@@ -93,6 +93,7 @@ module wme_rewriter (
   logic [9:0]  original_ep;
   logic        escape_empty;
   logic [9:0]  new_ep;
+  logic        data_found;
   logic        take;
 
   // find the top set bit of the code value
@@ -179,12 +180,14 @@ module wme_rewriter (
     .in_data   (packer_data),
     .in_nal    (packer_nal),
     .in_tag    (packer_tag),
+    .in_end    (packer_finished),
     .in_ready  (packer_ready),
     .in_empty  (escape_empty),
     .out_data  (slice_data),
     .out_valid (slice_data_valid),
     .out_pop   (take),
-    .new_ep    (new_ep)
+    .new_ep    (new_ep),
+    .data_found(data_found)
   );
 
   // Both passes read from word 0. The length pass takes the words that the reader
@@ -291,8 +294,10 @@ module wme_rewriter (
         STATE_COUNT: begin
           base_len <= {4'd0, header_last} + {1'b0, data_count};
         end
+        // A length pass that found no slice-data byte other than 00 has counted the
+        // whole new RBSP with its final 03, and the stored total has nothing more.
         STATE_LEN1: begin
-          ep_rest <= {2'd0, rw_ep_total} - {2'd0, original_ep};
+          ep_rest <= data_found ? {2'd0, rw_ep_total} - {2'd0, original_ep} : 12'd0;
         end
         default: begin
         end

@@ -12,6 +12,7 @@ module wme_rewriter_escape (
   input  logic [7:0] in_data,
   input  logic       in_nal,
   input  logic       in_tag,
+  input  logic       in_end,
   output logic       in_ready,
   output logic       in_empty,
 
@@ -20,7 +21,8 @@ module wme_rewriter_escape (
   output logic       out_valid,
   input  logic       out_pop,
 
-  output logic [9:0] new_ep
+  output logic [9:0] new_ep,
+  output logic       data_found
 );
 
   logic [1:0] prefix;
@@ -40,6 +42,7 @@ module wme_rewriter_escape (
   logic       sink_ready;
   logic       escape;
   logic       in_prefix;
+  logic       closing;
 
   wme_rewriter_queue #(
     .WIDTH(10)
@@ -62,6 +65,10 @@ module wme_rewriter_escape (
   assign escape     = !byte_nal & (zeros == 2'd2) & (byte_data[7:2] == 6'd0);
   assign byte_pop   = run & !in_prefix & !done & byte_valid & sink_ready & !escape;
 
+  // An RBSP that ends in 00 gets a final 03, so the NAL unit never ends in a zero
+  // byte. The length pass counts it only when it has read the new RBSP to its end.
+  assign closing    = in_end & !byte_valid & !done & (zeros != 2'd0);
+
   // choose the next output byte
   always_comb begin
     queue_push = 1'b0;
@@ -72,6 +79,9 @@ module wme_rewriter_escape (
     end else if (byte_valid && sink_ready && !done) begin
       queue_push = 1'b1;
       queue_data = escape ? 8'h03 : byte_data;
+    end else if (closing) begin
+      queue_push = sink_ready;
+      queue_data = 8'h03;
     end
   end
 
@@ -107,7 +117,7 @@ module wme_rewriter_escape (
       end else if (queue_push) begin
         if (in_prefix) begin
           prefix <= prefix + 2'd1;
-        end else if (escape) begin
+        end else if (escape || closing) begin
           new_ep <= new_ep + 10'd1;
           zeros  <= 2'd0;
         end else if (byte_nal || byte_data != 8'h00) begin
@@ -117,13 +127,14 @@ module wme_rewriter_escape (
         end
 
         // stop counting after the first slice-data byte that is not zero
-        if (!in_prefix && !escape && byte_tag && counting) begin
+        if (!in_prefix && !closing && !escape && byte_tag && counting) begin
           done <= 1'b1;
         end
       end
     end
   end
 
-  assign in_empty = !byte_valid;
+  assign in_empty   = !byte_valid;
+  assign data_found = done;
 
 endmodule

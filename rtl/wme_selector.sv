@@ -87,7 +87,10 @@ module wme_selector
   logic [1:0]  gap;
   logic [1:0]  fresh;
   logic [1:0]  ignoring;
+  logic [1:0]  started;
   logic [1:0]  expect_result;
+  logic [8:0]  results_due  [2];
+  logic [8:0]  results_stale[2];
 
   logic        reading;
   logic        ready_seen;
@@ -102,6 +105,9 @@ module wme_selector
   logic        nal_first;
   logic        ignored;
   logic        slice_type;
+  logic        claim;
+  logic        slice_start;
+  logic [1:0]  result_here;
   logic        result_take;
   logic        early_hit;
   logic        early_event;
@@ -117,6 +123,9 @@ module wme_selector
   logic        emit_part;
   logic [1:0]  zero_next;
   logic        ep_add;
+  logic        count_byte;
+  logic        ends_zero;
+  logic        final_add;
 
   assign take = run & (rbsp_valid | rbsp_end);
   assign half = rbsp_half;
@@ -127,7 +136,14 @@ module wme_selector
   assign nal_first   = rbsp_valid & rbsp_first;
   assign ignored     = nal_first ? !fresh[half] : ignoring[half];
   assign slice_type  = (rbsp_data[4:0] == 5'd1) | (rbsp_data[4:0] == 5'd5);
-  assign result_take = hdr_valid & expect_result[hdr_half];
+  assign claim       = nal_first & fresh[half];
+  assign slice_start = nal_first & slice_type;
+
+  // The decoder gives one result for every slice NAL unit of a class, in the order of the units,
+  // and may still owe results for units before the stored one. Those are counted off first.
+  assign result_here[0] = hdr_valid & !hdr_half;
+  assign result_here[1] = hdr_valid & hdr_half;
+  assign result_take    = hdr_valid & expect_result[hdr_half] & (results_stale[hdr_half] == 9'd0);
 
   // Bytes for the half that the rewriter reads are dropped, and the new variant
   // of that half is invalid.
@@ -165,6 +181,8 @@ module wme_selector
   assign emit_part = finish & (store ? (length_next[1:0] != 2'd0) : (length[half][1:0] != 2'd0));
 
   // count emulation prevention by the insertion rule, after the header byte
+  assign count_byte = store & !rbsp_first;
+
   always_comb begin
     ep_add    = 1'b0;
     zero_next = 2'd0;
@@ -175,6 +193,10 @@ module wme_selector
       zero_next = (zero_run[half] == 2'd2) ? 2'd2 : zero_run[half] + 2'd1;
     end
   end
+
+  // An RBSP whose last byte is 00 needs a final 03 after it, counted at the end of the variant.
+  assign ends_zero = store ? (!rbsp_first & (zero_next != 2'd0)) : (zero_run[half] != 2'd0);
+  assign final_add = finish & ends_zero;
 
   logic        wr_pending;
   logic [8:0]  wr_addr;
@@ -354,8 +376,8 @@ module wme_selector
       if (fields_done) begin
         phase          <= PHASE_SELECT;
         mark_index     <= segment[6:0];
-        segment_gap[0] <= gap[0] | (pkt_data[7:4] != last_cc[0]);
-        segment_gap[1] <= gap[1] | (pkt_data[3:0] != last_cc[1]);
+        segment_gap[0] <= gap[0] | !started[0] | (pkt_data[7:4] != last_cc[0]);
+        segment_gap[1] <= gap[1] | !started[1] | (pkt_data[3:0] != last_cc[1]);
       end
 
       // settle results that came after the selection
@@ -439,8 +461,11 @@ module wme_selector
       gap       <= 2'b00;
       fresh     <= 2'b00;
       ignoring  <= 2'b00;
+      started   <= 2'b00;
       expect_result <= 2'b00;
       for (int h = 0; h < 2; h++) begin
+        results_due[h]   <= 9'd0;
+        results_stale[h] <= 9'd0;
         mb_end[h]     <= 10'd0;
         header_end[h] <= 10'd0;
         length[h]     <= 11'd0;
@@ -459,12 +484,28 @@ module wme_selector
         header_end[hdr_half] <= hdr_end;
       end
 
+      // count the results owed to slice NAL units, and those owed ahead of the stored one
+      for (int h = 0; h < 2; h++) begin
+        results_due[h] <= results_due[h] + {8'd0, slice_start & (half == 1'(h))} - {8'd0, result_here[h]};
+        if (claim & (half == 1'(h))) begin
+          results_stale[h] <= results_due[h] - {8'd0, result_here[h]};
+        end else if (result_here[h] & (results_stale[h] != 9'd0)) begin
+          results_stale[h] <= results_stale[h] - 9'd1;
+        end
+      end
+
+      // A selection uses up the PES starts that came before it.
+      if (decide | drop_late) begin
+        started <= 2'b00;
+      end
+
       // continuity of the variant packets
       if (pkt_valid & (pkt_pos == 8'd4) & ((pkt_class == CLASS_A) | (pkt_class == CLASS_B))) begin
         last_cc[pkt_class[0]] <= pkt_cc;
         gap[pkt_class[0]]     <= !pkt_pusi & (gap[pkt_class[0]] | pkt_gap);
         if (pkt_pusi) begin
-          fresh[pkt_class[0]] <= 1'b1;
+          fresh[pkt_class[0]]   <= 1'b1;
+          started[pkt_class[0]] <= 1'b1;
         end
       end
 
@@ -514,10 +555,13 @@ module wme_selector
       if (store) begin
         length[half] <= length_next;
         packer[half] <= packer_next;
-        if (!rbsp_first) begin
-          zero_run[half] <= zero_next;
-          ep_count[half] <= ep_count[half] + {9'd0, ep_add};
-        end
+      end
+
+      if (count_byte) begin
+        zero_run[half] <= zero_next;
+      end
+      if (count_byte | final_add) begin
+        ep_count[half] <= ep_count[half] + {9'd0, count_byte & ep_add} + {9'd0, final_add};
       end
 
       if (overflow) begin
