@@ -43,6 +43,7 @@ module wme
   logic [13*LANES-1:0]          cfg_pid_a;
   logic [13*LANES-1:0]          cfg_pid_b;
   logic [13*LANES-1:0]          cfg_pid_splice;
+  logic [4*LANES-1:0]           cfg_pid_write;
   logic [EVENTS*LANES-1:0]      lane_events;
   logic [STATUS_BITS*LANES-1:0] lane_status;
   logic [LANES-1:0]             lane_mark_req;
@@ -85,6 +86,7 @@ module wme
     .cfg_pid_a      (cfg_pid_a),
     .cfg_pid_b      (cfg_pid_b),
     .cfg_pid_splice (cfg_pid_splice),
+    .cfg_pid_write  (cfg_pid_write),
     .lane_events    (lane_events),
     .lane_status    (lane_status),
     .lane_mark_req  (lane_mark_req),
@@ -111,6 +113,7 @@ module wme
       .cfg_pid_a     (cfg_pid_a[13*lane +: 13]),
       .cfg_pid_b     (cfg_pid_b[13*lane +: 13]),
       .cfg_pid_splice(cfg_pid_splice[13*lane +: 13]),
+      .cfg_pid_write (cfg_pid_write[4*lane +: 4]),
       .events        (lane_events[EVENTS*lane +: EVENTS]),
       .status        (lane_status[STATUS_BITS*lane +: STATUS_BITS]),
       .mark_req      (lane_mark_req[lane]),

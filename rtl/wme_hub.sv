@@ -25,6 +25,7 @@ module wme_hub
   output logic [13*LANES-1:0]          cfg_pid_a,
   output logic [13*LANES-1:0]          cfg_pid_b,
   output logic [13*LANES-1:0]          cfg_pid_splice,
+  output logic [4*LANES-1:0]           cfg_pid_write,
   input  logic [EVENTS*LANES-1:0]      lane_events,
   input  logic [STATUS_BITS*LANES-1:0] lane_status,
   input  logic [LANES-1:0]             lane_mark_req,
@@ -104,6 +105,7 @@ module wme_hub
     .cfg_pid_a         (cfg_pid_a),
     .cfg_pid_b         (cfg_pid_b),
     .cfg_pid_splice    (cfg_pid_splice),
+    .cfg_pid_write     (cfg_pid_write),
     .lane_events       (lane_events),
     .lane_status       (lane_status)
   );

@@ -25,6 +25,7 @@ module wme_lane
   input  logic [12:0]            cfg_pid_a,
   input  logic [12:0]            cfg_pid_b,
   input  logic [12:0]            cfg_pid_splice,
+  input  logic [3:0]             cfg_pid_write,
 
   // status and events to the hub
   output logic [EVENTS-1:0]      events,
@@ -45,7 +46,9 @@ module wme_lane
   logic       in_valid;
   logic [7:0] in_data;
   logic       in_start;
+  logic       in_gap;
   logic       ingress_active;
+  logic       ingress_hold;
 
   // annotated packet stream
   logic       pkt_valid;
@@ -161,6 +164,18 @@ module wme_lane
     end
   end
 
+  // A PID write is a one-cycle pulse that may come while the lane clock is stopped, so it is
+  // taken on the free-running clock, and the parser's busy output opens the gate for it.
+  logic [3:0] link_pid_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_pid_write <= 4'd0;
+    end else begin
+      link_pid_write <= cfg_pid_write;
+    end
+  end
+
   // Keep the lane clock running while the lane is in reset, so that every gated
   // register sees the reset with a clock edge whatever its power-up state.
   assign lane_enable = !rst_n | ingress_active | busy_parser | busy_nal | busy_selector | busy_buffer
@@ -181,9 +196,11 @@ module wme_lane
     .ts_in_start(ts_in_start),
     .ts_in_ready(ts_in_ready),
     .run        (run),
+    .hold       (ingress_hold),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_start   (in_start),
+    .in_gap     (in_gap),
     .active     (ingress_active)
   );
 
@@ -194,11 +211,13 @@ module wme_lane
     .in_valid       (in_valid),
     .in_data        (in_data),
     .in_start       (in_start),
+    .in_gap         (in_gap),
     .cfg_enable     (link_enable),
     .cfg_pid_main   (link_pid_main),
     .cfg_pid_a      (link_pid_a),
     .cfg_pid_b      (link_pid_b),
     .cfg_pid_splice (link_pid_splice),
+    .pid_written    (link_pid_write),
     .ctx_req        (ctx_a_req),
     .ctx_we         (ctx_a_we),
     .ctx_addr       (ctx_a_addr),
@@ -323,6 +342,7 @@ module wme_lane
     .ev_early      (events_selector[4]),
     .ev_late       (events_selector[5]),
     .ev_fallback   (events_selector[6]),
+    .ingress_hold  (ingress_hold),
     .busy          (busy_selector)
   );
 

@@ -26,6 +26,7 @@ module wme_regs
   output logic [13*LANES-1:0]          cfg_pid_a,
   output logic [13*LANES-1:0]          cfg_pid_b,
   output logic [13*LANES-1:0]          cfg_pid_splice,
+  output logic [4*LANES-1:0]           cfg_pid_write,
 
   input  logic [EVENTS*LANES-1:0]      lane_events,
   input  logic [STATUS_BITS*LANES-1:0] lane_status
@@ -175,6 +176,7 @@ module wme_regs
     logic [12:0]              pid_a;
     logic [12:0]              pid_b;
     logic [12:0]              pid_splice;
+    logic [3:0]               pid_write;
     logic                     fallback;
     logic [31:0]              segments;
     logic [31:0]              errors0;
@@ -210,6 +212,21 @@ module wme_regs
         endcase
       end
     end
+
+    // Pulse every PID write to the lane beside the new value, so that the class's context
+    // is dropped even when the value is unchanged.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pid_write <= 4'd0;
+      end else begin
+        pid_write[0] <= write_block & (offset == OFS_PID_MAIN);
+        pid_write[1] <= write_block & (offset == OFS_PID_A);
+        pid_write[2] <= write_block & (offset == OFS_PID_B);
+        pid_write[3] <= write_block & (offset == OFS_PID_SPLICE);
+      end
+    end
+
+    assign cfg_pid_write[4*lane +: 4] = pid_write;
 
     assign cfg_enable[lane]              = enable;
     assign cfg_pid_main[13*lane +: 13]   = pid_main;

@@ -150,11 +150,14 @@ module wme_repacketizer
     end else if (run) begin
       if (new_packet) begin
         fill <= new_fill;
-        if (is_splice && pkt_pusi) begin
-          run_first <= 1'b1;
-        end
       end else if (pkt_valid && pkt_last) begin
         fill <= 1'b0;
+      end
+
+      // A slice is sized from its full length until its first packet, so a first SPLICE packet
+      // that starts no run leaves the count of the slice being sent alone.
+      if (!slice_ready) begin
+        run_first <= 1'b1;
       end
 
       // The last packet puts its stuffing ahead of the r bytes left, so they end

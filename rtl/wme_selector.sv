@@ -57,13 +57,13 @@ module wme_selector
   output logic        ev_early,
   output logic        ev_late,
   output logic        ev_fallback,
+  output logic        ingress_hold,
   output logic        busy
 );
 
   localparam logic [1:0] PHASE_IDLE   = 2'd0;
-  localparam logic [1:0] PHASE_FIELDS = 2'd1;
-  localparam logic [1:0] PHASE_SELECT = 2'd2;
-  localparam logic [1:0] PHASE_DONE   = 2'd3;
+  localparam logic [1:0] PHASE_SELECT = 2'd1;
+  localparam logic [1:0] PHASE_DONE   = 2'd2;
 
   localparam logic [10:0] RBSP_LIMIT = 11'd1024;
 
@@ -228,6 +228,9 @@ module wme_selector
   // ---------------------------------------------------------------------------
 
   logic [1:0]  phase;
+  logic        opening;
+  logic        payload_flag;
+  logic        few_fields;
   logic [2:0]  field_index;
   logic [15:0] segment;
   logic [15:0] address;
@@ -258,6 +261,8 @@ module wme_selector
   logic        abort_late;
   logic        drop_late;
   logic        decide;
+  logic        selecting;
+  logic        handed;
 
   logic [1:0]  fine;
   logic [1:0]  usable;
@@ -271,12 +276,18 @@ module wme_selector
   assign splice_byte = run & pkt_valid & (pkt_class == CLASS_SPLICE);
   assign run_begin   = splice_byte & pkt_start & pkt_pusi;
   assign run_second  = splice_byte & pkt_start & !pkt_pusi & !second_seen & (phase != PHASE_IDLE);
-  assign field_byte  = splice_byte & pkt_payload & (phase == PHASE_FIELDS);
+  assign field_byte  = splice_byte & pkt_payload & opening;
   assign fields_done = field_byte & (field_index == 3'd4);
 
-  assign undecided       = (phase == PHASE_FIELDS) | (phase == PHASE_SELECT);
-  assign abort_truncated = run_begin & reading_now & slice_ready;
-  assign abort_late      = (run_begin & reading_now & !slice_ready)
+  // A first SPLICE packet whose adaptation field leaves fewer than five payload bytes is known
+  // at byte 4, long before its last byte, so it never holds the next packet.
+  assign few_fields = splice_byte & (pkt_pos == 8'd4) & !pkt_payload & (!payload_flag | (pkt_data > 8'd178));
+
+  // A run starts at its fifth field byte, so a first SPLICE packet with fewer payload bytes leaves
+  // the run before it as it was. Only a run still undecided is closed at byte 0.
+  assign undecided       = phase == PHASE_SELECT;
+  assign abort_truncated = fields_done & reading_now & slice_ready;
+  assign abort_late      = (fields_done & reading_now & !slice_ready)
                          | (run_second & run_spliced & !slice_ready);
   assign drop_late       = (run_begin | run_second) & undecided;
 
@@ -303,7 +314,7 @@ module wme_selector
   assign result_in[0]    = result_take & !hdr_half;
   assign result_in[1]    = result_take & hdr_half;
   assign result_fine     = have & ~bad & complete & {hdr_ok, hdr_ok};
-  assign result_lost     = result_wait & (restart_half | {2{run_begin | run_second}});
+  assign result_lost     = result_wait & (restart_half | {2{fields_done | run_second}});
 
   // Only a variant that is too long or unsupported counts as invalid. An absent
   // or incomplete one does not, and an early one counts only as early.
@@ -322,6 +333,8 @@ module wme_selector
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       phase           <= PHASE_IDLE;
+      opening         <= 1'b0;
+      payload_flag    <= 1'b0;
       field_index     <= 3'd0;
       segment         <= 16'd0;
       address         <= 16'd0;
@@ -347,17 +360,28 @@ module wme_selector
       rw_abort        <= abort_truncated | abort_late;
       invalid_due     <= (invalid_due & (invalid_due - 2'd1)) | invalid_new;
 
-      // start a run, or close the decision at its second packet
+      // collect the fields within their own packet
       if (run_begin) begin
-        phase       <= PHASE_FIELDS;
+        opening     <= 1'b1;
         field_index <= 3'd0;
+      end else if (fields_done | few_fields | (pkt_valid & (pkt_start | pkt_last))) begin
+        opening <= 1'b0;
+      end
+      if (splice_byte & (pkt_pos == 8'd3)) begin
+        payload_flag <= pkt_data[4];
+      end
+
+      // start a run, or note its second packet
+      if (fields_done) begin
         second_seen <= 1'b0;
         run_spliced <= 1'b0;
       end else if (run_second) begin
         second_seen <= 1'b1;
-        if (undecided) begin
-          phase <= PHASE_DONE;
-        end
+      end
+
+      // close a run still undecided
+      if (drop_late) begin
+        phase <= PHASE_DONE;
       end
 
       // read the splice fields
@@ -602,12 +626,16 @@ module wme_selector
     end
   end
 
+  // Hold byte 0 of the next packet while the selection waits for the fields or the mark, or while
+  // the selected slice is with the rewriter, so that the slice is offered before the second SPLICE
+  // packet. A wait for decoder results alone is not held, because it has no bound.
+  assign selecting    = (phase == PHASE_SELECT) & (!mark_got | select_ready);
+  assign handed       = reading & !ready_seen & !slice_ready;
+  assign ingress_hold = opening | selecting | handed;
+
   assign busy = wr_pending | mark_req | mark_wait | (invalid_due != 2'b00) | rw_start | rw_abort
               | ((phase == PHASE_SELECT) & mark_got & select_ready)
               | ev_spliced | ev_dropped | ev_invalid | ev_truncated | ev_early | ev_late
               | ev_fallback;
-
-  logic unused_inputs;
-  assign unused_inputs = ^{pkt_last};
 
 endmodule

@@ -10,12 +10,14 @@ module wme_ts_parser
   input  logic        in_valid,
   input  logic [7:0]  in_data,
   input  logic        in_start,
+  input  logic        in_gap,
 
   input  logic        cfg_enable,
   input  logic [12:0] cfg_pid_main,
   input  logic [12:0] cfg_pid_a,
   input  logic [12:0] cfg_pid_b,
   input  logic [12:0] cfg_pid_splice,
+  input  logic [3:0]  pid_written,
 
   output logic        ctx_req,
   output logic        ctx_we,
@@ -101,7 +103,7 @@ module wme_ts_parser
 
   always_comb begin
     class_now = CLASS_OTHER;
-    if (cfg_enable & sync_ok) begin
+    if (cfg_enable & sync_ok & !in_gap) begin
       if (pid_now == cfg_pid_main) begin
         class_now = CLASS_MAIN;
       end else if (pid_now == cfg_pid_a) begin
@@ -286,6 +288,9 @@ module wme_ts_parser
   logic [2:0]  slot;
   logic [2:0]  next_class;
   logic [12:0] next_pid;
+  logic        next_fresh;
+  logic [3:0]  class_hit;
+  logic [3:0]  written;
   logic        slot_read;
   logic        slot_write;
   logic        read_word;
@@ -322,17 +327,36 @@ module wme_ts_parser
   logic [1:0]  word1_mode;
   logic [7:0]  word1_count;
 
+  assign class_hit[0] = class_now == CLASS_MAIN;
+  assign class_hit[1] = class_now == CLASS_A;
+  assign class_hit[2] = class_now == CLASS_B;
+  assign class_hit[3] = class_now == CLASS_SPLICE;
+
+  // Keep each PID write until a packet of its class is classified. The write and the new
+  // PID reach this stage in the same cycle, so a packet classified then takes the write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      written <= 4'd0;
+    end else if (decide) begin
+      written <= (written | pid_written) & ~class_hit;
+    end else begin
+      written <= written | pid_written;
+    end
+  end
+
   // The four slots are the four run cycles after the pop of byte 2.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot       <= 3'd0;
       next_class <= CLASS_OTHER;
       next_pid   <= 13'd0;
+      next_fresh <= 1'b0;
     end else if (run) begin
       if (decide) begin
         slot       <= 3'd1;
         next_class <= class_now;
         next_pid   <= pid_now;
+        next_fresh <= (class_hit & (written | pid_written)) != 4'd0;
       end else if (slot == 3'd4) begin
         slot <= 3'd0;
       end else if (slot != 3'd0) begin
@@ -410,12 +434,13 @@ module wme_ts_parser
   assign word1_mode  = word1_now ? ctx_rdata[9:8] : fetch_mode;
   assign word1_count = word1_now ? ctx_rdata[7:0] : fetch_count;
 
-  // keep the working context when the same PID follows
+  // keep the working context when the same PID follows and its register was not written
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       continue_work <= 1'b0;
     end else if (run & (slot == 3'd1)) begin
-      continue_work <= work_live & (work_class == next_class) & (work_pid == next_pid);
+      continue_work <= work_live & (work_class == next_class) & (work_pid == next_pid)
+                     & !next_fresh;
     end
   end
 
@@ -456,7 +481,7 @@ module wme_ts_parser
   logic        next_start;
 
   assign switch_now = s2_valid & s2_pos4 & (s2_class != CLASS_OTHER);
-  assign fetch_ok   = class_valid[read_index] & fetch_match
+  assign fetch_ok   = class_valid[read_index] & fetch_match & !next_fresh
                     & !(work_live & (work_class == next_class));
   assign base_ok    = continue_work | fetch_ok;
 
@@ -686,12 +711,13 @@ module wme_ts_parser
       if (run) begin
         sync_second <= pop & short_packet & bad_sync;
       end
-      ev_sync_err <= (pop & (short_packet | bad_sync | overrun)) | (run & sync_second);
+      ev_sync_err <= (pop & (short_packet | bad_sync | overrun)) | (decide & in_gap)
+                   | (run & sync_second);
       ev_cc_gap   <= run & switch_now & cc_gap;
     end
   end
 
   assign busy = s1_valid | s2_valid | pkt_valid | (slot != 3'd0) | tag1_valid | tag2_valid
-              | sync_second | ev_sync_err | ev_cc_gap;
+              | sync_second | ev_sync_err | ev_cc_gap | (pid_written != 4'd0);
 
 endmodule
