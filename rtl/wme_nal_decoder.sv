@@ -100,17 +100,17 @@ module wme_nal_decoder
   localparam logic [6:0] H_NUM_L0        = 7'd64;
   localparam logic [6:0] H_NUM_L1        = 7'd65;
   localparam logic [6:0] H_MOD_FLAG0     = 7'd66;
-  localparam logic [6:0] H_MOD_IDC0      = 7'd67;
-  localparam logic [6:0] H_MOD_ARG0      = 7'd68;
-  localparam logic [6:0] H_MOD_FLAG1     = 7'd69;
+  localparam logic [6:0] H_MOD_FLAG1     = 7'd67;
+  localparam logic [6:0] H_MOD_IDC0      = 7'd68;
+  localparam logic [6:0] H_MOD_ARG0      = 7'd69;
   localparam logic [6:0] H_MOD_IDC1      = 7'd70;
   localparam logic [6:0] H_MOD_ARG1      = 7'd71;
   localparam logic [6:0] W_LUMA_DENOM    = 7'd72;
   localparam logic [6:0] W_CHROMA_DENOM  = 7'd73;
   localparam logic [6:0] W_LUMA_FLAG     = 7'd74;
-  localparam logic [6:0] W_LUMA_WEIGHT   = 7'd75;
-  localparam logic [6:0] W_LUMA_OFFSET   = 7'd76;
-  localparam logic [6:0] W_CHROMA_FLAG   = 7'd77;
+  localparam logic [6:0] W_CHROMA_FLAG   = 7'd75;
+  localparam logic [6:0] W_LUMA_WEIGHT   = 7'd76;
+  localparam logic [6:0] W_LUMA_OFFSET   = 7'd77;
   localparam logic [6:0] W_CHROMA_WEIGHT = 7'd78;
   localparam logic [6:0] W_CHROMA_OFFSET = 7'd79;
   localparam logic [6:0] M_NO_OUTPUT     = 7'd80;
@@ -155,10 +155,10 @@ module wme_nal_decoder
   localparam logic [2:0] FETCH_SPS_WAIT = 3'd4;
 
   localparam int IMAGE_WORDS = 7;
-  localparam int IMAGE_PAD   = 28;
+  localparam int IMAGE_PAD   = 20;
 
   // decoder state of the current class, saved and restored as one image
-  logic [39:0] window;
+  logic [47:0] window;
   logic [5:0]  fill;
   logic [6:0]  loaded;
   logic        ended;
@@ -188,7 +188,7 @@ module wme_nal_decoder
   logic [9:0]  hdr_pos;
   logic        fetched;
 
-  logic [39:0] window_next;
+  logic [47:0] window_next;
   logic [5:0]  fill_next;
   logic [6:0]  loaded_next;
   logic        ended_next;
@@ -294,12 +294,18 @@ module wme_nal_decoder
 
   // next element
   logic [6:0]  current;
-  logic [19:0] choice;
+  logic [24:0] choice;
   logic        next_fetch;
   logic        next_delta;
   logic        next_align;
   logic        next_done;
   logic        next_fail;
+  logic        next_luma_flag;
+  logic        next_luma_offset;
+  logic        next_chroma_flag;
+  logic        next_chroma_offset;
+  logic        next_offset_ref;
+  logic        next_partnered;
 
   assign current            = choice[6:0];
   assign next_fetch         = choice[13];
@@ -307,10 +313,16 @@ module wme_nal_decoder
   assign next_align         = choice[11];
   assign next_done          = choice[10];
   assign next_fail          = choice[9];
+  assign next_luma_flag     = choice[8];
+  assign next_luma_offset   = choice[20];
+  assign next_chroma_flag   = choice[21];
+  assign next_chroma_offset = choice[22];
+  assign next_offset_ref    = choice[23];
+  assign next_partnered     = choice[24];
 
   // Each element carries its coding and the tests made on it, so that they are
   // chosen beside the element and not decoded from it.
-  function automatic logic [19:0] entry_of(input logic [6:0] target);
+  function automatic logic [24:0] entry_of(input logic [6:0] target);
     logic [1:0] coding;
     logic [3:0] size;
     coding = CODE_GOLOMB;
@@ -338,9 +350,17 @@ module wme_nal_decoder
       end
       default: ;
     endcase
-    return {coding, size, target == H_FETCH, target == S_DELTA, target == H_ALIGN,
-            target == E_DONE, target == E_FAIL, target == W_LUMA_FLAG,
+    return {target == H_MOD_IDC0 || target == H_MOD_ARG0 || target == H_MOD_IDC1
+              || target == H_MOD_ARG1 || target == W_LUMA_WEIGHT || target == W_CHROMA_WEIGHT,
+            target == S_OFFSET_REF, target == W_CHROMA_OFFSET, target == W_CHROMA_FLAG,
+            target == W_LUMA_OFFSET, coding, size, target == H_FETCH, target == S_DELTA,
+            target == H_ALIGN, target == E_DONE, target == E_FAIL, target == W_LUMA_FLAG,
             target == W_CHROMA_WEIGHT, target};
+  endfunction
+
+  // Section exits never name an element that pairs, so they are held without the pair bits.
+  function automatic logic [19:0] exit_of(input logic [6:0] target);
+    return 20'(entry_of(target));
   endfunction
   logic [7:0] count_step;
   logic       count_step_zero;
@@ -574,41 +594,50 @@ module wme_nal_decoder
     kind_p = (kind == TYPE_P) | (kind == TYPE_SP);
     kind_i = (kind == TYPE_I) | (kind == TYPE_SI);
 
-    after_qs        = pps_word[24] ? entry_of(H_DEBLOCK_IDC) : entry_of(H_ALIGN);
-    after_marking   = !kind_i ? entry_of(H_CABAC_INIT) : entry_of(H_QP_DELTA);
+    after_qs        = pps_word[24] ? exit_of(H_DEBLOCK_IDC) : exit_of(H_ALIGN);
+    after_marking   = !kind_i ? exit_of(H_CABAC_INIT) : exit_of(H_QP_DELTA);
     after_weights   = !reference ? after_marking
-                    : instant ? entry_of(M_NO_OUTPUT) : entry_of(M_ADAPTIVE);
+                    : instant ? exit_of(M_NO_OUTPUT) : exit_of(M_ADAPTIVE);
     after_mod       = ((pps_word[21] & kind_p) | ((pps_word[23:22] == 2'd1) & kind_b))
-                    ? entry_of(W_LUMA_DENOM) : after_weights;
-    after_override  = !kind_i ? entry_of(H_MOD_FLAG0) : after_mod;
-    after_redundant = kind_b ? entry_of(H_DIRECT)
-                    : kind_p ? entry_of(H_OVERRIDE) : after_override;
-    after_poc       = pps_word[25] ? entry_of(H_REDUNDANT) : after_redundant;
-    after_idr       = (poc_word[1:0] == 2'd0) ? entry_of(H_POC_LSB)
-                    : ((poc_word[1:0] == 2'd1) & !poc_word[2]) ? entry_of(H_POC_DELTA0) : after_poc;
-    after_field     = instant ? entry_of(H_IDR_ID) : after_idr;
+                    ? exit_of(W_LUMA_DENOM) : after_weights;
+    after_override  = !kind_i ? exit_of(H_MOD_FLAG0) : after_mod;
+    after_redundant = kind_b ? exit_of(H_DIRECT)
+                    : kind_p ? exit_of(H_OVERRIDE) : after_override;
+    after_poc       = pps_word[25] ? exit_of(H_REDUNDANT) : after_redundant;
+    after_idr       = (poc_word[1:0] == 2'd0) ? exit_of(H_POC_LSB)
+                    : ((poc_word[1:0] == 2'd1) & !poc_word[2]) ? exit_of(H_POC_DELTA0) : after_poc;
+    after_field     = instant ? exit_of(H_IDR_ID) : after_idr;
     return {after_field, after_idr, after_poc, after_redundant, after_override, after_mod,
             after_weights, after_marking, after_qs};
   endfunction
 
   logic [179:0] exits;
 
+  // widen the held exits to entries with clear pair bits
+  function automatic logic [224:0] exit_entries(input logic [179:0] held);
+    logic [224:0] entries;
+    for (int k = 0; k < 9; k++) begin
+      entries[25*k +: 25] = {5'd0, held[20*k +: 20]};
+    end
+    return entries;
+  endfunction
+
   // slice header exits, one level below the fetch
-  function automatic logic [19:0] slice_next(input logic [6:0] from);
-    logic [19:0] after_field;
-    logic [19:0] after_idr;
-    logic [19:0] after_poc;
-    logic [19:0] after_redundant;
-    logic [19:0] after_override;
-    logic [19:0] after_mod;
-    logic [19:0] after_weights;
-    logic [19:0] after_marking;
-    logic [19:0] after_qs;
-    logic [19:0] end_entry;
-    logic [19:0] result;
+  function automatic logic [24:0] slice_next(input logic [6:0] from);
+    logic [24:0] after_field;
+    logic [24:0] after_idr;
+    logic [24:0] after_poc;
+    logic [24:0] after_redundant;
+    logic [24:0] after_override;
+    logic [24:0] after_mod;
+    logic [24:0] after_weights;
+    logic [24:0] after_marking;
+    logic [24:0] after_qs;
+    logic [24:0] end_entry;
+    logic [24:0] result;
 
     {after_field, after_idr, after_poc, after_redundant, after_override, after_mod,
-     after_weights, after_marking, after_qs} = exits;
+     after_weights, after_marking, after_qs} = exit_entries(exits);
     end_entry = (!count_zero || (!list[0] && type_b)) ? entry_of(W_LUMA_FLAG) : after_weights;
 
     result = entry_of(E_FAIL);
@@ -735,7 +764,7 @@ module wme_nal_decoder
   logic [15:0] fixed_value;
   logic        too_long;
 
-  assign top = window[39:8];
+  assign top = window[47:16];
 
   // balanced leading-zero count over the top 16 bits
   function automatic logic [4:0] leading_zeros(input logic [15:0] bits);
@@ -824,10 +853,12 @@ module wme_nal_decoder
   logic port_free;
   logic store_issue;
 
+  // An element waits for 32 bits in the window. A byte is loaded while the fill is at most
+  // 40, so elements of up to 8 bits keep the fill at 32 or more and are taken one a cycle.
   assign running    = run & (mode == MODE_RUN);
   assign same_bank  = head_valid & (head_bank == bank);
   assign bits_ready = fill[5] | ended;
-  assign room       = !(fill[5] & (fill[3:0] != 4'd0));
+  assign room       = !(fill[5] & (fill[4] | (fill[3] & (fill[2:0] != 3'd0))));
   assign starting   = running & same_bank & !active & head_first;
   assign stray      = running & same_bank & !active & !head_first;
   assign feeding    = running & same_bank & active & !ended & !head_first & (stopped | room);
@@ -870,6 +901,74 @@ module wme_nal_decoder
                        | (width_eight & fill_eight) | (width_variable & fill_variable)
                        | ((code == CODE_GOLOMB) & (double_delta ? fill_two : fill_golomb));
 
+  // Two one-bit codes in a row are taken in one cycle in the offset_for_ref_frame loop, the
+  // list modification loops and the weight table. The second element follows from the first
+  // one's bit, so the pair is found from registers and the top two window bits alone. A bit
+  // past the fill reads as 0, so only a second bit that may be 0 needs the fill compare.
+  logic       entries_left;
+  logic       luma_from_denominator;
+  logic       luma_last;
+  logic       luma_second_list;
+  logic       entries_after_luma;
+  logic       offsets_left;
+  logic       pair_one;
+  logic       pair_zero;
+  logic       pair;
+
+  // weight-table entries after the current one, and after a luma flag's own count step
+  assign entries_left          = !count_zero | (!list[0] & type_b);
+  assign luma_from_denominator = (element == W_LUMA_DENOM) | (element == W_CHROMA_DENOM);
+  assign luma_last             = luma_from_denominator ? (refs_l0 == 6'd1)
+                               : count_zero ? (refs_l1 == 6'd1) : count_one;
+  assign luma_second_list      = !luma_from_denominator & (count_zero | list[0]);
+  assign entries_after_luma    = !luma_last | (!luma_second_list & type_b);
+  assign offsets_left          = (element == S_CYCLE) ? !value_two : !count_one;
+
+  assign pair_one  = (next_partnered & top[30])
+                   | (next_offset_ref & offsets_left & top[30])
+                   | (next_luma_flag & top[30])
+                   | (next_luma_offset & (chroma_array | entries_left) & fill_two)
+                   | (next_chroma_flag & top[30])
+                   | (next_chroma_offset & (list[1] ? entries_left & fill_two : top[30]));
+  assign pair_zero = (next_luma_flag & (chroma_array | entries_after_luma) & fill_two)
+                   | (next_chroma_flag & entries_left & fill_two);
+  assign pair      = top[31] ? pair_one : pair_zero;
+
+  // second element of a pair
+  logic       partner_luma_flag;
+  logic       partner_luma_weight;
+  logic       partner_chroma_flag;
+  logic       partner_chroma_weight;
+  logic [6:0] partner;
+
+  assign partner_luma_weight   = next_luma_flag & top[31];
+  assign partner_chroma_flag   = chroma_array & ((next_luma_flag & !top[31]) | next_luma_offset);
+  assign partner_chroma_weight = (next_chroma_flag & top[31]) | (next_chroma_offset & !list[1]);
+  assign partner_luma_flag     = (next_luma_flag | next_luma_offset | next_chroma_flag
+                                  | next_chroma_offset)
+                               & !partner_luma_weight & !partner_chroma_flag & !partner_chroma_weight;
+
+  // The list modification codes and the weights are numbered so that each one's partner
+  // differs from it in bit 0 alone.
+  always_comb begin
+    partner = {current[6:1], !current[0]};
+    if (next_offset_ref) begin
+      partner = S_OFFSET_REF;
+    end
+    if (partner_luma_flag) begin
+      partner = W_LUMA_FLAG;
+    end
+    if (partner_luma_weight) begin
+      partner = W_LUMA_WEIGHT;
+    end
+    if (partner_chroma_flag) begin
+      partner = W_CHROMA_FLAG;
+    end
+    if (partner_chroma_weight) begin
+      partner = W_CHROMA_WEIGHT;
+    end
+  end
+
   // Near the end of a NAL unit whose end is not known yet, an element is taken one cycle
   // after its length was found to fit the loaded bits, to keep the compare off the loop.
   logic fits;
@@ -895,11 +994,11 @@ module wme_nal_decoder
                     & (fetch == FETCH_IDLE) & !ctx_req;
 
   // state update
-  logic [39:0] window_fed;
+  logic [47:0] window_fed;
   logic [31:0] restore_word;
   logic [5:0]  fill_fed;
 
-  assign window_fed = inserting ? (window | ({head_data, 32'd0} >> fill)) : window;
+  assign window_fed = inserting ? (window | ({head_data, 40'd0} >> fill)) : window;
   assign fill_fed   = fill + (inserting ? 6'd8 : 6'd0);
 
   // Each width class has its own shifted window, fill and value, formed from registers and
@@ -911,28 +1010,28 @@ module wme_nal_decoder
   logic        pick_eight;
   logic        pick_variable;
   logic        pick_golomb;
-  logic [39:0] window_variable;
-  logic [39:0] window_golomb;
-  logic [39:0] window_shifted;
+  logic [47:0] window_variable;
+  logic [47:0] window_golomb;
+  logic [47:0] window_shifted;
   logic [5:0]  fill_shifted;
   logic [15:0] value_shifted;
 
-  assign pick_one      = step & width_one;
-  assign pick_two      = step & (width_two | double_delta);
+  assign pick_one      = step & width_one & !pair;
+  assign pick_two      = step & (width_two | double_delta | pair);
   assign pick_eight    = step & width_eight;
   assign pick_variable = step & width_variable;
-  assign pick_golomb   = step & (code == CODE_GOLOMB) & !double_delta;
+  assign pick_golomb   = step & (code == CODE_GOLOMB) & !double_delta & !pair;
   assign pick_none     = !(pick_one | pick_two | pick_eight | pick_variable | pick_golomb);
 
   assign window_variable = window_fed << variable_width;
   assign window_golomb   = window_fed << {zeros[3:0], 1'b1};
 
-  assign window_shifted = ({40{pick_none}}     & window_fed)
-                        | ({40{pick_one}}      & {window_fed[38:0], 1'b0})
-                        | ({40{pick_two}}      & {window_fed[37:0], 2'b00})
-                        | ({40{pick_eight}}    & {window_fed[31:0], 8'd0})
-                        | ({40{pick_variable}} & window_variable)
-                        | ({40{pick_golomb}}   & window_golomb);
+  assign window_shifted = ({48{pick_none}}     & window_fed)
+                        | ({48{pick_one}}      & {window_fed[46:0], 1'b0})
+                        | ({48{pick_two}}      & {window_fed[45:0], 2'b00})
+                        | ({48{pick_eight}}    & {window_fed[39:0], 8'd0})
+                        | ({48{pick_variable}} & window_variable)
+                        | ({48{pick_golomb}}   & window_golomb);
 
   assign fill_shifted = ({6{pick_none}}     & fill_fed)
                       | ({6{pick_one}}      & (fill_fed - 6'd1))
@@ -942,10 +1041,11 @@ module wme_nal_decoder
                       | ({6{pick_golomb}}   & (fill_fed - {1'b0, zeros[3:0], 1'b1}));
 
   assign value_shifted = ({16{pick_one}}      & {15'd0, top[31]})
-                       | ({16{pick_two & !double_delta}} & {14'd0, top[31:30]})
+                       | ({16{step & width_two}}  & {14'd0, top[31:30]})
                        | ({16{pick_eight}}    & {8'd0, top[31:24]})
                        | ({16{pick_variable}} & (variable_align ? {15'd0, align_ok} : fixed_value))
-                       | ({16{pick_golomb | double_delta}} & golomb);
+                       | ({16{pick_golomb | double_delta}} & golomb)
+                       | ({16{step & pair}}       & {15'd0, top[30]});
 
   always_comb begin
     window_next     = window;
@@ -1018,6 +1118,28 @@ module wme_nal_decoder
         last_scale_next = scale_now;
         scale_end_next  = scale_zero & !double_delta;
       end
+
+      // step the counters once more for the second element of a pair
+      if (pair) begin
+        element_next = partner;
+        if (next_offset_ref) begin
+          count_next      = count_step - 8'd1;
+          count_zero_next = (count_step == 8'd1);
+        end
+        if (partner_luma_flag && !count_step_zero) begin
+          count_next      = count_step - 8'd1;
+          count_zero_next = (count_step == 8'd1);
+        end
+        if (partner_luma_flag && count_step_zero) begin
+          list_next[0]    = 1'b1;
+          count_next      = {2'd0, refs_l1} - 8'd1;
+          count_zero_next = (refs_l1 == 6'd1);
+        end
+        if (partner_chroma_weight) begin
+          list_next[1] = next_chroma_offset;
+        end
+      end
+
       if (next_align) begin
         hdr_pos_next = position;
       end
@@ -1082,7 +1204,7 @@ module wme_nal_decoder
 
     // new NAL unit
     if (starting) begin
-      window_next  = {head_data, 32'd0};
+      window_next  = {head_data, 40'd0};
       fill_next    = head_empty ? 6'd0 : 6'd8;
       loaded_next  = head_empty ? 7'd0 : 7'd1;
       ended_next   = head_last | head_empty;

@@ -26,13 +26,14 @@ module wme_nal_fifo
   output logic       busy
 );
 
-  localparam int DEPTH = 128;
-  localparam int WIDTH = 13;
+  localparam int         DEPTH = 160;
+  localparam int         WIDTH = 13;
+  localparam logic [7:0] LAST  = 8'(DEPTH - 1);
 
   // entry {data, bank, first, last, empty}; an empty entry carries the cut flag in data bit 0
   logic [WIDTH-1:0] memory [DEPTH];
-  logic [6:0]       write_pointer;
-  logic [6:0]       read_pointer;
+  logic [7:0]       write_pointer;
+  logic [7:0]       read_pointer;
   logic [7:0]       stored;
   logic             full;
 
@@ -65,7 +66,7 @@ module wme_nal_fifo
   logic [WIDTH-1:0] push_entry;
   logic       load_head;
 
-  assign full = (stored + {7'd0, head_valid}) == 8'd128;
+  assign full = (stored + {7'd0, head_valid}) == 8'(DEPTH);
 
   // admission of the entry from the byte layer
   always_comb begin
@@ -146,8 +147,8 @@ module wme_nal_fifo
         mark_cut[i]   <= 1'b0;
         starts[i]     <= 8'd0;
       end
-      write_pointer <= 7'd0;
-      read_pointer  <= 7'd0;
+      write_pointer <= 8'd0;
+      read_pointer  <= 8'd0;
       stored        <= 8'd0;
       head_valid    <= 1'b0;
     end else if (run) begin
@@ -175,10 +176,10 @@ module wme_nal_fifo
         starts[b] <= starts[b] + {7'd0, start_add[b]} - {7'd0, start_sub[b]};
       end
       if (push) begin
-        write_pointer <= write_pointer + 7'd1;
+        write_pointer <= (write_pointer == LAST) ? 8'd0 : write_pointer + 8'd1;
       end
       if (load_head) begin
-        read_pointer <= read_pointer + 7'd1;
+        read_pointer <= (read_pointer == LAST) ? 8'd0 : read_pointer + 8'd1;
       end
       stored <= stored + {7'd0, push} - {7'd0, load_head};
       if (load_head) begin
