@@ -1,6 +1,6 @@
 --- a/model/check_model.py
 +++ b/model/check_model.py
-@@ -279,7 +279,7 @@
+@@ -299,7 +299,7 @@
      parser.add_argument("names", nargs="*")
      args = parser.parse_args()
      directory = args.cases or (gc.CASES_DIR if args.revision == 0 else os.path.join(gc.CASES_DIR, "fallback"))
@@ -11,7 +11,7 @@
      try:
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -136,8 +136,9 @@
+@@ -142,8 +142,9 @@
          return st.output_packets(len(slice_.rewritten(address)))
  
      def segment(self, slice_a, slice_b, bit=None, address=None, loss=None, between=0, bad=(), run_slots=None,
@@ -23,7 +23,7 @@
          bit = self.rng.randint(0, 1) if bit is None else bit
          segment = self.next_segment(bit, mark)
          address = self.rng.randrange(0, 4000) if address is None else address
-@@ -146,8 +147,7 @@
+@@ -152,8 +153,7 @@
          counter_a = packets_a[-1].data[3] & 0x0F if packets_a else self.counters.current(self.pids["A"])
          counter_b = packets_b[-1].data[3] & 0x0F if packets_b else self.counters.current(self.pids["B"])
          lost = {}
@@ -33,7 +33,7 @@
              group = packets_a if half == "A" else packets_b
              position = {"first": 0, "middle": len(group) // 2, "last": len(group) - 1}[where]
              assert where != "middle" or 0 < position < len(group) - 1
-@@ -169,7 +169,12 @@
+@@ -175,19 +175,31 @@
                   "B": self.needed(slice_b, address) if slice_b else 0}
          slots = max(needs.values()) if run_slots is None else run_slots
          if send_run:
@@ -47,24 +47,27 @@
  
          # expected outcome, from what was sent
          chosen = "B" if mark_bit(self.mark if mark is None else mark, segment) else "A"
-@@ -178,10 +183,15 @@
+         other = "A" if chosen == "B" else "B"
+         faulty = set(bad) | set(lost)
++        absent = set()
          for half, slice_ in (("A", slice_a), ("B", slice_b)):
              if slice_ is None:
                  faulty.add(half)
++                absent.add(half)
 +
-+        # A half sent on a PID that the lane does not take leaves its counter behind, which the
-+        # fallback revision sees as a gap.
++        # A half sent on a PID that the lane does not take leaves its counter behind, and a half not
++        # sent has no PES start since the last selection. The fallback revision sees both as a gap.
 +        unseen = {half for half, offset in (("A", wm.LANE_PID_A), ("B", wm.LANE_PID_B))
 +                  if self.config[offset] != self.pids[half]}
          used = None
          if chosen not in faulty:
              used = chosen
 -        elif self.revision == 1 and chosen in lost and other not in faulty:
-+        elif self.revision == 1 and chosen in set(lost) | unseen and other not in faulty:
++        elif self.revision == 1 and chosen in set(lost) | unseen | absent and other not in faulty:
              used = other
          entry = {"segment": segment, "address": address, "chosen": chosen, "used": used,
                   "slice": {"A": slice_a, "B": slice_b}.get(used), "run": send_run, "slots": slots}
-@@ -495,11 +505,11 @@
+@@ -522,11 +534,11 @@
      return lanes, [(0, mark)], []
  
  
@@ -78,7 +81,7 @@
      b.setup(pps_count=1)
      b.null(1)
      b.packets[-1].data = b.packets[-1].data[:100]
-@@ -519,7 +529,7 @@
+@@ -546,7 +558,7 @@
      lanes.append(b)
  
      # variant over 1024 bytes, CAVLC slice
@@ -87,7 +90,7 @@
      b.setup(pps_count=1)
      cavlc = b.new_pps(4, 0, entropy=0)
      b.parameter_sets([("pps", cavlc)])
-@@ -537,7 +547,7 @@
+@@ -564,7 +576,7 @@
      lanes.append(b)
  
      # SPLICE run too short, then variants of the next segment before its last SPLICE packet
@@ -96,7 +99,7 @@
      b.setup(pps_count=1)
      slice_a = b.slice(0, 500)
      slice_b = b.slice(0, 500)
-@@ -575,7 +585,7 @@
+@@ -602,7 +614,7 @@
      lanes.append(b)
  
      # PID_B register differs from the stream
@@ -105,7 +108,7 @@
      b.config[wm.LANE_PID_B] = 0x1F00
      b.setup(pps_count=1)
      b.segment(b.slice(0, 120), b.slice(0, 120), bit=0)
-@@ -585,7 +595,7 @@
+@@ -612,7 +624,7 @@
      lanes.append(b)
  
      # missing SPLICE run
@@ -114,7 +117,7 @@
      b.setup(pps_count=1)
      b.segment(b.slice(0, 150), b.slice(0, 150), bit=0, send_run=False)
      b.main(1)
-@@ -923,6 +933,81 @@
+@@ -1425,6 +1437,81 @@
  def case_trailer(rng, mark):
      return spanning_pps(rng, mark, True)
  
@@ -196,28 +199,28 @@
  CASES = [
      ("workload", case_workload),
      ("splice", case_splice),
-@@ -938,13 +1023,18 @@
-     ("trailer", case_trailer),
+@@ -1451,12 +1538,18 @@
  ]
  
+ 
 +# Cases whose outcome depends on the revision, and those that the fallback revision writes
-+REVISED_CASES = {"gaps", "violations", "fallback"}
-+FALLBACK_CASES = ["gaps", "violations", "fallback"]
++REVISED_CASES = {"gaps", "unstarted", "violations", "fallback"}
++FALLBACK_CASES = ["gaps", "unstarted", "violations", "fallback"]
 +FALLBACK_ONLY = [("fallback", case_fallback)]
 +
- 
++
  def build_case(name, revision=0):
      seed = sum(ord(c) * (k + 1) for k, c in enumerate(name))
      rng = random.Random(seed)
      mark = rng.getrandbits(128)
 -    function = dict(CASES)[name]
--    if name == "gaps":
+-    if name in ("gaps", "unstarted"):
 +    function = dict(CASES + FALLBACK_ONLY)[name]
 +    if name in REVISED_CASES:
          lanes, marks, extra = function(rng, mark, revision)
      else:
          lanes, marks, extra = function(rng, mark)
-@@ -1001,12 +1091,12 @@
+@@ -1526,12 +1619,12 @@
      parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
      parser.add_argument("--out", help="output folder (default tests/cases, or tests/cases/fallback)")
      parser.add_argument("--revision", type=int, default=0, choices=(0, 1), help="0 base, 1 fallback")
@@ -234,7 +237,7 @@
          write_case(case, args.out)
 --- a/rtl/wme_regs.sv
 +++ b/rtl/wme_regs.sv
-@@ -31,7 +31,7 @@
+@@ -32,7 +32,7 @@
    input  logic [STATUS_BITS*LANES-1:0] lane_status
  );
  
@@ -243,7 +246,7 @@
    localparam logic [23:0] ID_TAG        = 24'h574d45;
  
    localparam logic [7:0]  ADDR_ID       = 8'h00;
-@@ -217,14 +217,14 @@
+@@ -234,14 +234,14 @@
      assign cfg_pid_b[13*lane +: 13]      = pid_b;
      assign cfg_pid_splice[13*lane +: 13] = pid_splice;
  
@@ -263,7 +266,7 @@
  
 --- a/rtl/wme_selector.sv
 +++ b/rtl/wme_selector.sv
-@@ -241,10 +241,12 @@
+@@ -268,10 +268,12 @@
    logic [1:0]  usable;
    logic [1:0]  waiting;
    logic        choose_b;
@@ -276,7 +279,7 @@
  
    assign splice_byte = run & pkt_valid & (pkt_class == CLASS_SPLICE);
    assign run_begin   = splice_byte & pkt_start & pkt_pusi;
-@@ -266,11 +268,15 @@
+@@ -299,11 +301,15 @@
    assign waiting[1] = have[1] & !bad[1] & !hdr_got[1];
  
    // selection term
@@ -294,7 +297,7 @@
  
    assign decide = run & (phase == PHASE_SELECT) & mark_got & select_ready & !drop_late;
  
-@@ -373,7 +379,7 @@
+@@ -419,7 +425,7 @@
          result_wait <= waiting & ~result_in;
          phase       <= PHASE_DONE;
          run_spliced <= use_ok;
@@ -303,7 +306,7 @@
          if (use_ok) begin
            rw_half     <= use_half;
            rw_address  <= address;
-@@ -383,7 +389,7 @@
+@@ -429,7 +435,7 @@
            rw_hdr_end  <= header_end[use_half];
          end
        end else if (drop_late) begin
@@ -314,7 +317,7 @@
        // follow the slice until the rewriter lets it go
 --- a/tb/wme_tb.sv
 +++ b/tb/wme_tb.sv
-@@ -35,6 +35,9 @@
+@@ -37,6 +37,9 @@
    localparam int PEND_NONE = 0;
    localparam int PEND_KNOWN = 1;
    localparam int PEND_EITHER = 2;
@@ -324,7 +327,7 @@
  
    // ports
    logic                 clk;
-@@ -99,6 +102,7 @@
+@@ -101,6 +104,7 @@
    bit    exact_timing;
    int    trace_lane;
    bit    probe;
@@ -332,7 +335,7 @@
    longint trace_from;
    longint trace_to;
  
-@@ -171,6 +175,10 @@
+@@ -187,6 +191,10 @@
    bit          frame_has_b [256];
    logic [8:0]  frame_got [256][6];
    string       frame_label [256];
@@ -343,7 +346,7 @@
  
    // register model and posted read state
    logic [31:0] reg_model [256];
-@@ -189,6 +197,16 @@
+@@ -205,6 +213,16 @@
    int          regs_total;
    int          file_buffer [MAX_ENTRIES];
  
@@ -360,7 +363,7 @@
    // helpers
  
    function automatic int unsigned random32();
-@@ -224,10 +242,25 @@
+@@ -240,10 +258,25 @@
      forever #(period_ns / 2.0) clk = ~clk;
    end
  
@@ -387,7 +390,7 @@
    end
  
    // main domain: sample, decide and drive at the falling edge of clk
-@@ -423,7 +456,9 @@
+@@ -454,7 +487,9 @@
          // bytes 1 and 2 follow byte 0 without a gap, as the interface requires
          header_burst = !word[8] && ((in_next[lane] >= 1 && in_word[base + in_next[lane] - 1][8])
                         || (in_next[lane] >= 2 && in_word[base + in_next[lane] - 2][8] && !in_word[base + in_next[lane] - 1][8]));
@@ -398,7 +401,7 @@
            gap_left[lane]--;
          end else if (header_burst) begin
            next_in_valid[lane] = 1'b1;
-@@ -548,7 +583,12 @@
+@@ -595,7 +630,12 @@
          index = tag & 7;
          tag = tag >> 3;
          frame_got[tag][index] = got;
@@ -412,7 +415,7 @@
            match_a = 1'b1;
            match_b = frame_has_b[tag];
            for (int k = 0; k < 6; k++) begin
-@@ -626,6 +666,8 @@
+@@ -673,6 +713,8 @@
        frame_expect_b[tag][5] = {1'b0, alternative_data[7:0]};
      end
      frame_label[tag] = label;
@@ -421,7 +424,7 @@
      ring_pending_bytes++;
      for (int k = 0; k < 6; k++) begin
        ring_tx_byte.push_back({k == 0, bytes[k]});
-@@ -691,6 +733,7 @@
+@@ -738,6 +780,7 @@
      bit check_ready;
      logic [31:0] check_data;
      label = $sformatf("read %02h (returns %02h)", address, pend_addr);
@@ -429,7 +432,7 @@
      check_ready = pend_state != PEND_NONE;
      check_data = pend_state != PEND_NONE ? pend_value : 32'd0;
      if (!rst_n) begin
-@@ -711,6 +754,12 @@
+@@ -758,6 +801,12 @@
      ring_transfers++;
    endtask
  
@@ -442,7 +445,7 @@
    task automatic ring_read_model(logic [7:0] address);
      ring_read(address, reg_model[address]);
    endtask
-@@ -909,6 +958,8 @@
+@@ -959,6 +1008,8 @@
      for (int lane = 0; lane < LANES; lane++) begin
        base = lane * MAX_ENTRIES;
        lane_splice_packets = 0;
@@ -451,7 +454,7 @@
        for (int i = 0; i < MAX_ENTRIES; i++) begin
          hot_slot[base + i] = 1'b0;
          edge_slot[base + i] = 1'b0;
-@@ -928,6 +979,10 @@
+@@ -978,6 +1029,10 @@
            continue;
          lane_splice_packets++;
          first_of_run = in_word[base + i + 1][6];
@@ -462,7 +465,7 @@
          if (first_of_run) begin
            for (int k = i - 32; k < i + 2 * PACKET_BYTES + 16; k++)
              if (k >= 0 && k < MAX_ENTRIES) hot_slot[base + k] = 1'b1;
-@@ -1001,7 +1056,13 @@
+@@ -1133,7 +1188,13 @@
      wait_mark_sent();
  
      $display("[%0t] case %s: streaming", $realtime, name);
@@ -476,7 +479,7 @@
      limit = 0;
      for (int lane = 0; lane < LANES; lane++)
        if (in_count[lane] > limit) limit = in_count[lane];
-@@ -1343,6 +1404,174 @@
+@@ -1482,6 +1543,174 @@
      report_lanes("resets");
    endtask
  
@@ -651,7 +654,7 @@
    // plusargs, start and end of the run
    initial begin
      int watchdog_us;
-@@ -1360,6 +1589,9 @@
+@@ -1499,6 +1728,9 @@
      ring_since_release = 0;
      ring_pending_bytes = 0;
      frame_id = 0;
@@ -661,7 +664,7 @@
      pend_state = PEND_NONE;
      pend_value = 0;
      pend_addr = 0;
-@@ -1392,6 +1624,9 @@
+@@ -1537,6 +1769,9 @@
        gen_gap_request[lane] = 1'b0;
        gen_gaps_sent[lane] = 0;
        gen_packets[lane] = 0;
@@ -671,7 +674,7 @@
        for (int k = 0; k < HISTORY; k++) begin
          hist_held[lane][k] = 1'b0;
          hist_offered[lane][k] = 1'b0;
-@@ -1509,6 +1744,10 @@
+@@ -1701,6 +1936,10 @@
          fail($sformatf("unknown test %s", test_name));
      endcase
  
