@@ -56,6 +56,15 @@ East   met3   2     ``ts_out_*`` of lane 2, ``scan_out[5:4]``        y 529 to 55
 Lane n has bits 8n+7 to 8n of the TS data buses and bit n of the other TS
 signals, the ready signals included.
 
+The descrambler must keep ``ts_in_valid`` high from byte 0 of a packet until
+byte 2 is accepted, and must accept that a lane holds ``ts_in_ready`` low
+between two packets while it finishes a SPLICE run. The hold starts only after
+byte 187 of a packet and lasts at most 110 + E cycles at 75 MHz (specification,
+Latest result time), plus any output stall. No hold happens when the splice
+fields start the payload and the selected variant's results reach the
+selector at least 104 + E cycles before the lane accepts byte 187 of the first
+SPLICE packet, which is how the bench's workload runs.
+
 Clocks and resets
 -----------------
 
@@ -104,9 +113,12 @@ Register ring
 The block is one node of the chip's daisy-chained register ring, with node
 id 01. It forwards each byte one ``ring_clk`` cycle after it arrives, which adds
 one cycle to the ring. Frames addressed to it must start at least 12
-``ring_clk`` cycles apart, and the first one after a main reset at least 10
-``ring_clk`` cycles after ``rst_n`` rises. A frame sent earlier is forwarded
-and not acted on. Reads are posted, so the word of a read comes back in the
+``ring_clk`` cycles apart, which holds while ``clk`` is faster than
+``ring_clk`` (above 20 MHz with ``ring_clk`` at 20 MHz). The first frame
+after a main reset must start more than 18 ``clk`` cycles plus one
+``ring_clk`` cycle after ``rst_n`` rises, which 10 ``ring_clk`` cycles cover
+with ``clk`` above 40 MHz. A frame sent earlier is forwarded and not acted
+on. Reads are posted, so the word of a read comes back in the
 next read frame addressed to the block.
 
 To start a lane, write its four PIDs and then set bit 0 of its CTRL

@@ -45,9 +45,16 @@ Transport stream ports
 ----------------------
 
 A byte moves in a cycle in which valid and ready are both high. Valid and the
-data may change at any time while ready is low. ``ts_in_start`` must be high
-on byte 0 of every 188-byte packet. The lane never lowers ``ts_in_ready``
-for its own work, only when the output is stalled or the lane is in reset.
+data may change at any time while ready is low, except that ``ts_in_valid``
+stays high from byte 0 of a packet until byte 2 has been accepted.
+``ts_in_start`` must be high on byte 0 of every 188-byte packet.
+``ts_in_ready`` falls when the output is stalled and while the lane is in
+reset. It also falls before byte 0 of a packet while the lane finishes a
+SPLICE run's selection and slice: after the lane has accepted byte 187 of a
+packet, counted from the last ``ts_in_start``, and until the slice is offered.
+It never falls between the bytes of a packet for this reason, and under the
+segment contract the hold lasts at most 110 + E cycles (specification, Latest
+result time), plus any output stall.
 
 Each output byte is presented 8 cycles after the input byte whose slot it
 takes was accepted, while ``ts_out_ready`` stays high. When ``ts_out_ready``
@@ -70,9 +77,11 @@ Both drops are counted. When the fourth word is accepted in cycle ``c``, the
 new mark is used for every lookup from cycle ``c + 1``. Until the first mark
 after a main reset, every bit reads 0.
 
-A lane's lookup is sampled by the hub in one cycle and answered from the mark
-in use in that cycle. A reload and a lookup in the same cycle therefore give
-the old mark, and a lookup one cycle after the fourth word gives the new one.
+The hub samples a lane's lookup six cycles after the lane accepts the fifth
+payload byte of the first SPLICE packet, plus any cycles in which the lane
+stalls in between, and answers it from the mark in use in that cycle. A
+reload and a lookup in the same cycle therefore give the old mark, and a
+lookup one cycle after the fourth word gives the new one.
 
 Register ring
 -------------
@@ -105,13 +114,15 @@ addressed to the hub, for example a read of the same address or of the ID
 register. Requests cross to the main domain one at a time and in order, so a
 read after a write to the same address returns the new value. Frames
 addressed to the hub must start at least 12 ``ring_clk`` cycles apart, which
-covers the round trip of the handshake, a write's return to zero before the
-next request, wire delay and one extra synchronizer cycle each way. After a
-main reset ends, the node takes no request for about 7 ``ring_clk`` cycles
-while it confirms that the main domain is up, so start the first frame to the
-hub at least 10 ``ring_clk`` cycles after ``rst_n`` rises. An earlier frame is
-forwarded and not acted on. A frame that arrives while the previous request
-is still in flight is forwarded but not acted on.
+holds while ``clk`` is faster than ``ring_clk`` (specification, section Ring
+request spacing). After a main reset, the node takes no request until the
+main domain has been up for 16 ``clk`` cycles and the node has seen it, so
+start the first frame to the hub more than 18 ``clk`` cycles plus one
+``ring_clk`` cycle after ``rst_n`` rises (10 ``ring_clk`` cycles with ``clk``
+above 40 MHz). An earlier frame is forwarded and not acted on. A frame that
+arrives while the previous request is still in flight is forwarded but not
+acted on. Such a read frame's answer is free, its read is dropped, and the
+next read frame answers with the ready bit clear.
 
 Registers
 ---------
@@ -126,7 +137,8 @@ Address    Name        Access  Reset     Contents
 0x00       ID          RO      see text  57 4D 45 in bits 31:8, LANES in bits 7:4, revision in 3:0
                                          (0 base, 1 fallback)
 0x01       MARK        RO      0         Bit 0 a mark is loaded, bits 15:8 marks loaded, bits 23:16
-                                         groups dropped (both counters wrap)
+                                         groups and stray words dropped, one count each (both
+                                         counters wrap)
 0x02       SCRATCH     RW      0         Free for software
 +0x0       CTRL        RW      0         Bit 0 splice enable
 +0x1       PID_MAIN    RW      1FFF      Bits 12:0 PID of the main video
@@ -135,14 +147,30 @@ Address    Name        Access  Reset     Contents
 +0x4       PID_SPLICE  RW      1FFF      Bits 12:0 PID of the SPLICE runs
 +0x8       STATUS      RO/W1C  0         Bit 0 fallback flag (W1C, reads 0 in the base revision),
                                          bit 1 half used by the last segment, or selected when it was
-                                         dropped (1 is B), bit 2 last segment spliced, bit 3 A valid,
-                                         bit 4 B valid, bit 5 A gap, bit 6 B gap, bits 31:16 last
-                                         segment number. Written at each first SPLICE packet
+                                         dropped (1 is B), bit 2 last segment counted as spliced, also
+                                         when it is then counted late with no slice inserted, bit 3 A
+                                         valid, bit 4 B valid, bit 5 A gap, bit 6 B gap, bits 31:16
+                                         last segment number. Written at each selection. A gap bit
+                                         is set when the half had a continuity gap inside its
+                                         variant, when its counter in the splice fields differs from
+                                         that of its last packet, or when no PES start of the half
+                                         has arrived since the last selection, so a half whose
+                                         variant did not arrive reads with its gap bit set.
+                                         A valid bit is set when the half held a complete variant of
+                                         at most 1024 bytes, not early, whose slice is supported. For
+                                         a half whose results come after the selection, the bit is
+                                         set when they come
 +0x9       SEGMENTS    RO/WC   0         Bits 15:0 segments spliced, bits 31:16 segments dropped
 +0xA       ERRORS0     RO/WC   0         Counts: bits 7:0 sync errors, 15:8 continuity gaps, 23:16
                                          parameter sets ignored, 31:24 FIFO overflows
 +0xB       ERRORS1     RO/WC   0         Counts: bits 7:0 unsupported or invalid variants, 15:8
-                                         truncated slices, 23:16 early variants, 31:24 late decodes
+                                         truncated slices, 23:16 early variants, 31:24 late decodes.
+                                         Bits 7:0 are counted once at each selection for each half
+                                         whose variant is too long or unsupported, early variants
+                                         excepted. A half that is still being decoded at the
+                                         selection is counted when its results come unsupported, or
+                                         when the next SPLICE packet or the half's next variant
+                                         comes first
 =========  ==========  ======  ========  =============================================================
 
 Counters saturate at their largest value. WC means that a write of any value
@@ -169,7 +197,12 @@ Context RAM port                        The TS parser's four cycles at each pack
                                         reserved. The decoder's reads and writes take the other
                                         cycles, in the order it issues them
 Configuration change and traffic        PID and enable values are sampled at byte 2 of each
-                                        packet. A PID write invalidates that class's context
+                                        packet. A PID write of any value invalidates that
+                                        class's context: the class's next packet classified
+                                        after the write starts fresh, without a continuity
+                                        check, and a variant whose packets continue after the
+                                        write is not valid at its selection. The write reaches
+                                        the lane together with the new value
 ======================================  ==========================================================
 
 Resets
@@ -182,10 +215,13 @@ rst_n alone        Configuration, the mark, the counters and all lane state are 
                    ts_in_ready, ts_out_valid and mark_ready are low while the reset is asserted and in
                    the cycle after its synchronized release. Ring frames are still forwarded, writes
                    are dropped and reads answer with the ready bit clear. A request in flight ends
-                   once, with the ready bit clear, and is never replayed
+                   once, with the ready bit clear, and is never replayed. After the release, the
+                   next read frame may still return the word of a read that completed before the
+                   reset
 ring_rst_n alone   Only the ring node's frame logic and handshake are cleared. ring_out_frame is low
                    and ring_out_data is 0 while the reset is asserted. Traffic, configuration and
-                   the mark are untouched. A request in flight is dropped and never invented
+                   the mark are untouched. A write in flight may or may not take effect, and never
+                   twice. A read in flight is dropped. No request is invented
 Both               Everything is cleared
 =================  ==================================================================================
 
@@ -194,4 +230,5 @@ the logic leaves reset two or three cycles after the pin rises. The first
 transfer is accepted in the cycle after ``ts_in_ready`` or ``mark_ready``
 rises. The ring node leaves reset on the second ``ring_clk`` rising edge after
 ``ring_rst_n`` rises, and the first frame may start in the cycle after that
-edge.
+edge, or one cycle later when ``clk`` is less than 1.5 times as fast as
+``ring_clk``.

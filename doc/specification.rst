@@ -29,7 +29,7 @@ Lane rate                  one byte per ``clk`` cycle, 600 Mbit/s
 Lane latency               8 cycles from acceptance to output
 Slice buffer               one 512x32 SRAM a lane
 Context RAM                one 256x32 SRAM a lane
-Decoder FIFO               128 entries
+Decoder FIFO               160 entries
 =========================  ====================================================
 
 Lane operation
@@ -72,7 +72,24 @@ The three header bytes of a packet must arrive without input gaps between
 them: once byte 0 is accepted, ``ts_in_valid`` stays high until byte 2 has
 been accepted. The lane classes a packet by its PID before byte 0 leaves, and
 with a fixed latency there is no room to wait for a late byte 2. A packet that
-breaks this rule is passed on as OTHER and counted as a sync error.
+breaks this rule is passed on whole as OTHER, with ``ts_out_start`` on byte 0
+only, and counted as one sync error. The ingress notes every cycle with
+``ts_in_valid`` low after it has accepted byte 0 and before byte 2, whatever
+``ts_in_ready`` is, and marks byte 2 with it, so output stalls neither hide
+nor cause such a gap.
+
+The lane holds its input for its own work in one case. Once it has accepted
+byte 187 of a packet, counted from the last ``ts_in_start``, it keeps
+``ts_in_ready`` low, and so holds off byte 0 of the next packet, while a
+SPLICE run waits for its splice fields or its mark bit, while its selection
+is being made, and while its selected slice is with the rewriter and not yet
+offered to the repacketizer. The bytes already accepted keep their latency of
+8 cycles, and the held cycles leave as empty slots. A selection that waits
+only for the selected half's decoder results is not held, because that wait
+has no bound. The hold is derived under Latest result time: it lasts at most
+110 + E cycles under the segment contract, and none when the splice fields
+start the payload and the results are early. A byte after byte 187 without a
+new start is never held.
 
 The lane core between the two skid buffers advances in every cycle in which
 its run signal is high. The run signal is a register that is high while the
@@ -115,16 +132,18 @@ The TS parser runs three cycles behind the ingress, so that every byte of a
 packet carries the packet's class, including bytes 0 to 2. A packet starts
 at a byte with ``ts_in_start`` high. Its PID is compared with the lane's four
 PID registers when byte 2 arrives, and the packet is classed as MAIN, A, B,
-SPLICE or OTHER. While the lane's splice enable bit is low, every packet is
-OTHER. The PID registers and the enable bit are sampled once for each packet
-at byte 2, so a change over the ring takes effect from the next packet.
+SPLICE or OTHER. When two PID registers hold the same PID, the first match of
+MAIN, A, B and SPLICE wins. While the lane's splice enable bit is low, every
+packet is OTHER. The PID registers and the enable bit are sampled once for
+each packet at byte 2, so a change over the ring takes effect from the next
+packet.
 
 The adaptation field control of byte 3 decides where the payload starts. A
 packet with a payload (control 01 or 11) must have the continuity counter of
 the previous packet of its class plus one, modulo 16. A packet that breaks
 this rule is marked with a continuity gap. The first packet of a class after
-reset, or after its PID register has been written, sets the counter without
-a gap.
+reset, or after any write to its PID register, sets the counter without a
+gap, also when the value written is the one that the register held.
 
 Per-PID context
 ~~~~~~~~~~~~~~~
@@ -134,10 +153,21 @@ SPLICE) are held in two words of the context RAM. In the four run cycles after b
 of a packet is taken from the ingress, the TS parser reads the two words of
 the packet's class and writes back the two words of the class before it.
 These four port cycles are reserved, so the parser never waits for the port.
-Back-to-back packets of one class keep their context in registers. Word 0
-holds the PID that the context belongs to, so a context saved under another
-PID value is taken as fresh, and every class starts fresh after reset. Only
+Back-to-back packets of one class keep their context in registers. Only
 packets with a payload are checked and update the counter.
+
+A class starts fresh after reset, when word 0 of its saved context holds
+another PID than the packet's, and after any write to its PID register. The
+hub passes every PID write to the lane beside the new value, and the parser
+keeps a flag for each class that the write sets and the class's next
+classified packet clears. That packet ignores both the saved context and the
+one in registers. A fresh packet takes its counter unchecked and its PES
+state starts idle, so a packet without payload_unit_start_indicator carries
+no ES bytes. A PES packet in progress when its PID register is written is
+therefore cut, and its NAL unit stays open until the next PES start of its
+class. On MAIN the parameter sets in the rest of that PES packet are not
+stored, and on A and B the variant never completes and is not valid at its
+selection.
 
 PES headers
 ~~~~~~~~~~~
@@ -174,11 +204,12 @@ its own bytes stopped. It finds start codes (00 00 01), removes
 emulation-prevention bytes (the 03 of 00 00 03), and gives each NAL unit's
 RBSP, starting with its header byte, to its users. A NAL unit ends at the
 next start code of its class, at the marked last ES byte of a bounded PES
-packet, or at the next PES start of its class. Zero bytes just before the
-end are trailing zeros and are dropped.
+packet, or at the next PES start of its class. Zero bytes of the byte stream
+just before the end are trailing zeros and are dropped. cabac_zero_words are
+RBSP data and are kept.
 
 The RBSP bytes of every NAL unit on A and B go to the selector. The element
-decoder takes the RBSP of these NAL units from a 128-entry FIFO, each entry
+decoder takes the RBSP of these NAL units from a 160-entry FIFO, each entry
 tagged with its class and with the first byte of each NAL unit marked:
 
 =========================  =================  ===================================
@@ -190,8 +221,11 @@ Coded slice (type 1 or 5)  A, B               the first 64 RBSP bytes
 Any other                  any                none
 =========================  =================  ===================================
 
-The decoder decodes one Exp-Golomb or fixed-length element per cycle, and
-two delta_scale elements per cycle when both are one-bit codes. Each
+The decoder decodes one Exp-Golomb or fixed-length element per cycle, and two
+one-bit codes per cycle in the scaling lists, the offset_for_ref_frame loop,
+the reference picture list modification loops and the weight table. A byte is
+loaded into the decoder's 48-bit window whenever it holds 40 bits or fewer, so
+elements of up to 8 bits never wait for bits. Each
 element's length sets where the next one starts, so the bit pointer, the
 window shift, the leading-zero count and the choice of the next element close
 in one cycle. When the FIFO's next entry belongs to another class than the
@@ -217,7 +251,8 @@ PPS
     deblocking_filter_control_present_flag and
     redundant_pic_cnt_present_flag, and stops after the last of these. A PPS
     with an id above 127, or one that ends before its last needed field, is
-    ignored and counted.
+    ignored and counted. A PPS with more than one slice group is stored after
+    num_slice_groups_minus1, and a slice that names it is unsupported.
 
 Slice header
     It reads the PPS and then the SPS that the slice names, decodes the whole
@@ -239,26 +274,35 @@ FIFO bound
 ~~~~~~~~~~
 
 The byte path never waits, so the FIFO must hold every byte that the decoder
-has not taken yet. The slowest legal content for the decoder is scaling-list
-data made of alternating one-bit and three-bit codes, which the decoder takes
-at 2 bits a cycle, or 4 cycles a byte. Ordinary header fields are faster, and
-bytes of a slice after its header are dropped at one a cycle.
+has not taken yet. No stretch of header data is taken at less than 2 bits a
+cycle, apart from single one-bit fields and the last element of a loop. The
+first 96 bytes of an SPS take at most about 400 cycles (384 on the slowest
+SPSs built), a PPS at most about 50, and a slice at most about 290 cycles
+from its first byte. Bytes of a unit after its last needed field are taken at
+one a cycle.
 
-The worst legal case is a MAIN packet with an SPS whose first 96 bytes are
-such scaling-list data, followed in the same packet by a PPS, and a slice of A
-in the next packet. The SPS takes 384 cycles. During its 96 cycles of arrival
-the decoder takes 24 bytes, so 72 are waiting. The PPS adds up to 32, and the
-slice's 64 bytes arrive in the next packet while the decoder is still in the
-SPS, which brings the peak to about 120 entries. The FIFO has 128. A slice of
-B cannot follow the slice of A in the next packet as well, so the segment
-contract below allows at most one SPS in a MAIN packet and requires at least
-two packets between the start of an SPS and the start of the second variant
-that follows it. The bench's corners run sends
-the densest SPS with a PPS and a variant slice behind it.
+The fill is highest when the 64th byte of the second variant enters the FIFO.
+With a PPS of 32 bytes after the SPS in the same packet, the SPS starts no
+later than byte 54 of that packet, and the second variant's NAL unit starts no
+earlier than byte 16 of the second packet after it, so that byte enters at
+least 401 cycles after the first byte of the SPS. The last byte of the SPS
+enters the decoder's window about 20 cycles before the SPS is done, so by then
+the FIFO holds at most the PPS (32 entries) and both variants (128 entries),
+160 in all. An SPS that starts later leaves room for a shorter PPS only. The
+FIFO has 160 entries. The fullest FIFO measured, over SPS starts from byte 16
+to 92 of the packet, PPSs of 8 to 32 bytes and the slowest SPS contents, held
+145 entries. The segment contract below therefore allows at most one SPS and
+one PPS in a MAIN packet and requires at least two packets between the start
+of an SPS and the start of the second variant that follows it. The bench's
+corners run sends the densest SPS with a PPS and a variant slice behind it,
+and its params run the SPS with 205 one-bit offset_for_ref_frame codes.
 
 When the FIFO is full, the NAL unit being admitted loses its remaining bytes:
 an SPS or PPS is then ignored, and a slice is unsupported. Each such event is
-counted.
+counted. A NAL unit whose first byte is not admitted still reaches the
+decoder as an empty unit, after the units ahead of it, so it gives results
+like any other. The FIFO keeps up to 255 such units of each class waiting for
+a free entry.
 
 Segment contract
 ----------------
@@ -273,7 +317,8 @@ data of each variant begins with at most eight zero bytes. The decoder results
 of the selected variant must reach the selector by the latest result time
 given below. The variants of segment k+1 start after the last SPLICE packet
 of segment k.
-SPS and PPS NAL units arrive on the MAIN PID, at most one SPS in a packet.
+SPS and PPS NAL units arrive on the MAIN PID, at most one SPS and one PPS in
+a packet.
 
 Storing the variants
 ~~~~~~~~~~~~~~~~~~~~
@@ -284,17 +329,24 @@ the first byte in bits 31:24. The selector writes one word for every four
 bytes, so writes need at most one port cycle in four. For each half it keeps:
 
 - the RBSP length in bytes;
-- the number of emulation-prevention bytes that the RBSP needs, counted as it
-  is written, by the insertion rule below;
+- the number of emulation-prevention bytes that the RBSP needs after its NAL
+  header byte, counted as it is written by the insertion rule below, with the
+  final 03 when the last byte is 00;
 - the continuity counter of the last packet of the variant, and a gap flag
   that is set by a continuity gap inside the variant;
+- whether a PES start of the half has arrived since the last selection;
 - the decoder's three results for the slice;
 - whether the half is complete and valid.
 
 A variant's half is restarted by the start of its PES packet, and only the
 first NAL unit after that start is stored. Every later NAL unit of that PES
-packet is ignored whole, and decoder results for it are discarded. A variant
-is complete at the end of its NAL unit. The gap flag is cleared at the
+packet is ignored whole, and decoder results for it are discarded. The
+decoder gives one set of results for every slice NAL unit of A and B, in the
+order of the units of its class, and the selector counts for each half the
+units whose results are still owed. When a PES start restarts the half, the
+results then owed belong to earlier units and are discarded as they arrive,
+so the half takes only the results of its own NAL unit, however far behind
+the decoder is. A variant is complete at the end of its NAL unit. The gap flag is cleared at the
 variant's PES start, so a gap on that first packet belongs to the segment
 before. The byte limits (the FIFO caps and the 1024-byte limit) count RBSP
 bytes including the NAL header byte, after trailing zeros are dropped.
@@ -305,25 +357,37 @@ or dropped, so a stale variant is never spliced in a later segment.
 Selection
 ~~~~~~~~~
 
-At the first SPLICE packet the selector reads the splice fields. It sets
-each half's gap flag also when the continuity counter in the fields differs
-from that of the last packet stored for the half, so that a lost last packet
-is charged to its own segment. It asks the hub for bit (segment number mod
-128) of the session mark. A bit of 0 selects A and a bit of 1 selects B.
+At the first SPLICE packet the selector reads the splice fields, wherever an
+adaptation field puts them in the packet. A run starts at the fifth payload
+byte. A first SPLICE packet with fewer than five payload bytes is dropped and
+starts no run: it changes no register and neither half, and a slice that is
+being sent goes on in the next SPLICE packets. A proper first SPLICE packet
+closes the run before it at its fifth payload byte, where a slice still being
+sent is cut and counted as truncated. A selection that still waits for
+decoder results when byte 0 of any first SPLICE packet reaches the selector
+is closed there, as at the second SPLICE packet.
+
+The selector sets each half's gap flag also when the continuity counter in
+the fields differs from that of the last packet stored for the half, or when
+no PES start of the half has arrived since the last selection (or since
+reset), so that a lost last packet, or a variant lost whole, is charged to its
+own segment. It asks the hub for bit (segment number mod 128) of the session
+mark. A bit of 0 selects A and a bit of 1 selects B.
 
 The selected half's decoder results start the rewriter, and the rewriter must
-have the output length when byte 0 of the second SPLICE packet reaches the
-selector, four cycles after the lane accepts that byte. Results that arrive no
-later than the latest result time, derived below, are always spliced. Results
-that arrive later, but before that byte reaches the selector, are spliced when
-the rewriter has the length by then. Otherwise no slice is inserted and every
+have offered the slice to the repacketizer when byte 0 of the second SPLICE
+packet reaches the selector, four cycles after the lane accepts that byte.
+Until then the lane holds off the packet after the first SPLICE packet (Byte
+path and latency). Results that arrive no later than the latest result time,
+derived below, are therefore always spliced, wherever the fields sit in the
+first SPLICE packet. Results that arrive later, but before that byte reaches
+the selector, are spliced when the rewriter has offered the slice by then.
+Otherwise no slice is inserted and every
 SPLICE packet of the run is dropped, and the segment, already counted as
 spliced at its selection, is also counted as late. When the results are still
 missing as that byte reaches the selector, the segment is dropped and counted
 as dropped and late. The selected half then reads as not valid in STATUS but is
-not counted as an invalid variant, even when a full FIFO had cut it. A first
-SPLICE packet with fewer than five payload bytes
-is dropped and starts no run.
+not counted as an invalid variant, even when a full FIFO had cut it.
 
 In the base revision the segment is spliced when the selected half is valid,
 complete, supported and without a gap. Otherwise no slice is inserted, every
@@ -331,7 +395,7 @@ SPLICE packet of the run is dropped, and the segment is counted as dropped.
 The selection term is kept in one place in ``wme_selector``.
 
 The fallback revision changes only that term: when the selected half has a
-continuity gap and the other half is valid, complete, supported and without a
+gap and the other half is valid, complete, supported and without a
 gap, the other half is used and the lane's sticky fallback flag is set.
 
 Rewriting
@@ -347,20 +411,24 @@ byte to its end, unchanged.
 
 Emulation prevention is inserted after the NAL header byte by the usual rule:
 whenever two zero bytes have been emitted since the last inserted byte and
-the next byte is 00, 01, 02 or 03, the byte 03 is emitted first.
+the next byte is 00, 01, 02 or 03, the byte 03 is emitted first. When the last
+byte of the new RBSP is 00, which happens only when it ends in
+cabac_zero_words, a final 03 is emitted after it, so the NAL unit never ends
+in a zero byte.
 
 Output length
 ~~~~~~~~~~~~~
 
 The output length in bytes is 4 (prefix and NAL header byte), plus the new
 RBSP length after the header byte, plus the emulation-prevention bytes that
-the new RBSP needs. When the results arrive by the latest result time, the
-rewriter finds it before the second SPLICE packet reaches the selector. Its
-pass reads the new header and the original bytes from the start of the RBSP up
+the new RBSP needs, the final 03 included. The rewriter finds it in a length
+pass, which reads the new header and the original bytes from the start of the RBSP up
 to the first non-zero slice-data byte, where the zero counts of the two
 streams become equal, and counts the emulation-prevention bytes of the new
-stream up to that point. The stored count of the whole original RBSP, less the
-original stream's count up to the same point, gives the rest. The buffer has
+stream up to that point. The stored count of the whole original RBSP, which
+includes its final 03, less the original stream's count up to the same point,
+gives the rest. A slice whose data holds no byte other than 00 is read to its
+end by the pass, which then counts every byte itself. The buffer has
 no writes during a SPLICE run, so the pass may read a word every cycle. The
 rewriter then restarts its reader for the output pass and offers the slice to
 the repacketizer once that pass has reached the new header.
@@ -368,12 +436,19 @@ the repacketizer once that pass has reached the new header.
 Latest result time
 ~~~~~~~~~~~~~~~~~~
 
-The rewriter starts two cycles after the selected half's results reach the
-selector, and its steps take a fixed number of cycles that depends on three
-figures of the slice. W is the byte of the original RBSP at which the
-rewriter starts to copy the old header bits after first_mb_in_slice, H is the
-number of bytes of the new RBSP after the NAL header byte up to the end of the
-new header, and Z is the number of zero bytes at the start of the slice data.
+Let f be the cycle in which the lane accepts the fifth payload byte of the
+first SPLICE packet, and a the cycle in which it accepts that packet's byte
+187. The selector reads the fifth byte in f + 4 and asks the hub for the mark
+bit, the hub samples the lookup in f + 6, and the selector takes the answer in
+m = f + 9. When the selector takes the selected half's results in cycle r,
+the selection is made in s = max(m, r + 1). The rewriter starts in s + 2 and
+offers the slice in o = s + 2 + T, where T is a fixed number of cycles that
+depends on four figures of the slice. W is the byte of the original RBSP at
+which the rewriter starts to copy the old header bits after
+first_mb_in_slice, H is the number of bytes of the new RBSP after the NAL
+header byte up to the end of the new header, Z is the number of zero bytes at
+the start of the slice data, and E is the number of emulation-prevention
+bytes that the length pass inserts up to the first non-zero slice-data byte.
 
 ==========================================================  ==================
 Rewriter step                                               Cycles
@@ -381,34 +456,73 @@ Rewriter step                                               Cycles
 Slice layout                                                5
 Length pass, NAL header byte and skip to the old header     W + 2
 Length pass, new header                                     H
-Length pass, slice data up to its first non-zero byte       Z + 1
+Length pass, slice data up to its first non-zero byte       Z + 1 + E
 End of the length pass                                      2
 Output length                                               3
 Output pass, reader restart up to the new header            W + 6
-Total, from the start to the slice offered                  19 + 2W + H + Z
+Total, from the start to the slice offered (T)              19 + 2W + H + Z + E
 ==========================================================  ==================
+
+From cycle a on, the lane holds byte 0 of the next packet as long as the
+selection waits for the fields or the mark, is being made, or waits for the
+rewriter. When s is no later than max(a, m), the hold lasts until o, so byte 0
+is accepted in o + 1 at the earliest and reaches the selector in o + 5, after
+the slice is offered. When s is later, nothing holds byte 0 in the cycle after
+max(a, m), and the rewriter needs far more than the five cycles that the byte
+then takes to reach the selector. The latest result time is therefore
+
+.. math::
+
+   r \le \max(a, f + 9) - 1
+
+It does not depend on the slice. With the fifth payload byte at packet byte
+178 or earlier it is the cycle before the lane accepts byte 187 of the first
+SPLICE packet, and otherwise eight cycles after the lane accepts the fifth
+payload byte:
+
+=============================================  ========  ===================
+Fields at packet bytes                         f         Latest result time
+=============================================  ========  ===================
+4 to 8 (no adaptation field)                   a - 179   a - 1
+154 to 158 (adaptation field of 150 bytes)     a - 29    a - 1
+182 to 186, reserved byte at 187               a - 1     a + 7
+183 to 187                                     a         a + 8
+=============================================  ========  ===================
+
+The decoder gives a slice's results at most 233 cycles after the lane
+accepts its last header byte, or its 64th RBSP byte when the header is
+longer, when no unit is ahead of it in the FIFO (212 on the slowest header
+built). A selected variant whose last header byte is accepted at least 234
+cycles before byte 187 of the first SPLICE packet is therefore always
+spliced. A unit still being decoded ahead of it, such as the other variant,
+adds up to about 290 cycles.
 
 The decoder takes Exp-Golomb codes of at most 31 bits, so the old
 first_mb_in_slice ends by bit 39, and the 16-bit slice address gives a new
 code of at most 33 bits. A supported header ends by bit 512, because it must
 end within the first 64 RBSP bytes. The largest 2W + H within these limits is
 72 (W = 4 and H = 64, for an old first_mb_in_slice ending at bit 33, a header
-ending at bit 505 and a 33-bit new code). With at most eight zero bytes at the
-start of the slice data, the slice is offered at most 2 + 19 + 72 + 8 = 101
-cycles after the results. Byte 0 of the second SPLICE packet reaches the
-selector four cycles after the lane accepts it, so the latest result time is
-97 cycles before the lane accepts that byte. Cycles here are cycles in which
-the lane core runs. The bench's deadline case gives the results 98 cycles
-before that byte on slices with H of 54 and 55, and there the slice is offered
-16 to 19 cycles before the byte is accepted, exactly as the table gives.
+ending at bit 505 and a 33-bit new code). Every emulation-prevention byte
+needs two zero bytes ahead of it, so E is at most (H + Z + 1) / 2.
+
+Without input gaps and output stalls the hold lasts o - a cycles when o is
+later than a, and none otherwise. Its longest case has the fields at bytes 183
+to 187 and the results in time, with s = a + 9, so the hold is 11 + T =
+30 + 2W + H + Z + E cycles, at most 110 + E under the segment contract (at
+most eight zero bytes at the start of the slice data). With the fields at the
+start of the payload and the results by a - 1 it is at most 2 + T = 101 + E.
+An output stall lengthens the hold by its length. Cycles here are cycles in
+which the lane core runs. The bench's adaptation case puts the fields at
+packet bytes 4 to 187 behind adaptation fields of 0 to 179 bytes, with the
+results early, and every segment is spliced.
 
 Repacketizing
 -------------
 
 The repacketizer passes OTHER and MAIN packets with the lane latency and
 drops A and B packets. The first SPLICE packet of a run is dropped, and its
-slot gives the rewriter a packet time to select the half and find the output
-length. Each later SPLICE packet of the run carries the next 184 bytes of the
+slot gives the rewriter time to select the half and find the output length,
+with the hold of Byte path and latency where its fields come late. Each later SPLICE packet of the run carries the next 184 bytes of the
 inserted NAL unit, in this form:
 
 - byte 0 is 47, bytes 1 and 2 carry the MAIN PID with the transport error,
@@ -439,14 +553,22 @@ missing SPLICE run looks like a restarted variant and is not counted.
 Violation                                    Outcome
 ===========================================  ====================================================
 Packet shorter than 188 bytes                The next start begins a new packet. The short packet
-                                             is passed on as it arrived and counted as a sync error
-Byte 0 other than 47, or bytes after 187     The packet is OTHER. Bytes after byte 187 without a
-                                             new start are dropped and counted as a sync error
+                                             is passed on as it arrived when it is OTHER or MAIN,
+                                             and dropped when it is A, B or SPLICE (what the slot
+                                             of a short SPLICE packet inside a run carries is
+                                             free). It is counted as a sync error
+Byte 0 other than 47, or bytes after 187     The packet is OTHER and counted as a sync error. Bytes
+                                             after byte 187 without a new start are dropped and
+                                             counted as one sync error
+Bytes before the first packet start          Bytes before the first ts_in_start after a reset are
+                                             dropped and not counted
 Variant over 1024 RBSP bytes                 Bytes beyond 1024 are not stored, the half is invalid
 Missing SPLICE run                           The next segment's variant restarts its half, and
                                              the stored segment is never inserted
 SPLICE run too short for the slice           The slice is cut at the end of the last packet of the
-                                             run, and counted as truncated
+                                             run, and counted as truncated at the fifth payload
+                                             byte of the next first SPLICE packet. Until then a
+                                             variant of that half is dropped as early
 Variants of k+1 before the last SPLICE of k  Bytes for the half being read are dropped, that half
                                              of k+1 is invalid, and counted as early
 CAVLC or unsupported slice                   The half is invalid, counted as unsupported
@@ -455,15 +577,21 @@ PPS id above 127                             The PPS is ignored and counted. A s
 Continuity gap in the selected variant       The segment is dropped (base revision), or the other
                                              variant is used (fallback revision)
 Continuity gap on MAIN                       Counted, and kept in the output numbering
-PID changed over the ring mid-stream         Takes effect at the next packet. A variant in
-                                             progress on the old PID is invalid
-Decoder results after the latest result      Spliced if the rewriter has the output length when
-time                                         byte 0 of the second SPLICE packet reaches the
-                                             selector, otherwise counted as spliced and late
-                                             with no slice inserted. Results still missing
-                                             then drop the segment, counted as late
-More than eight zero bytes at the start of   The latest result time is one cycle earlier for
-the slice data                               each further zero byte
+PID register written mid-stream              Takes effect at the next packet of its class,
+                                             whatever the value written. A variant in progress
+                                             on that PID is not valid at its selection
+Input gap inside bytes 0 to 2                The packet is passed on whole as OTHER and counted
+                                             as one sync error
+First SPLICE packet with fewer than five     Dropped. It starts no run and changes no register
+payload bytes                                or half, and a slice being sent goes on
+Decoder results after the latest result      Spliced if the rewriter has offered the slice to
+time                                         the repacketizer when byte 0 of the second SPLICE
+                                             packet reaches the selector, otherwise counted as
+                                             spliced and late with no slice inserted. Results
+                                             still missing then drop the segment, counted as
+                                             late
+More than eight zero bytes at the start of   The hold before the second SPLICE packet is one
+the slice data                               cycle longer for each further zero byte
 FIFO full                                    As described under the FIFO bound
 ===========================================  ====================================================
 
@@ -477,6 +605,73 @@ A lane asks for one bit of it at the first SPLICE packet of each segment. The
 register ring node forwards the ring, takes writes and posted reads addressed
 to it, and passes them to the registers through a four-phase handshake. The
 interface description gives the frames, the register map and the timing.
+
+Ring request spacing
+~~~~~~~~~~~~~~~~~~~~
+
+The ring node raises its request at the address byte of a read frame, one
+cycle after the header, and at the last byte of a write frame, five cycles
+after it. It takes a frame only when no request of its own is up or waiting,
+and it loads a read frame's answer at the header. Every request must
+therefore have fallen before the address byte of the next frame to the hub,
+and a read's request one cycle before the header of the next read frame.
+
+With ``Tc`` the ``clk`` period and ``Tr`` the ``ring_clk`` period, the worst
+phase is the one in which every change just misses an edge of the other
+clock, so each synchronizer takes up to one period more than its two flops.
+The request then reaches the registers after up to 2 ``Tc``, is taken and
+served in 2 more, and the acknowledge is seen by the node and ends the
+request within three ``ring_clk`` edges. After the request falls, the
+acknowledge falls up to 3 ``Tc`` later, and the next request can rise at the
+third ``ring_clk`` edge after that. In ``ring_clk`` cycles the request is up
+for ``q1`` and the return to zero takes ``q2``:
+
+.. math::
+
+   q_1 = \lfloor 4 T_c / T_r \rfloor + 3, \qquad
+   q_2 = \lfloor 3 T_c / T_r \rfloor + 3
+
+For frames to the hub that start ``S`` cycles apart, a write must end before
+the next frame (``5 + q1 <= S``), a series of requests must not fall behind
+(``q1 + q2 <= S``), and a read behind a write, whose request waits for the
+write's return to zero, must end before the next read frame:
+
+.. math::
+
+   5 + 2 q_1 + q_2 \le 2 S - 1
+
+=======================================  ====  ====  =======  =======  ============
+Clocks                                   q1    q2    5 + q1   q1 + q2  5 + 2q1 + q2
+=======================================  ====  ====  =======  =======  ============
+75 MHz and 20 MHz                        4     3     9        7        16
+``Tc`` shorter than ``Tr``, at most      6     5     11       11       22
+``Tc`` equal to ``Tr``                   7     6     12       13       25
+Limit for ``S`` = 12                                 12       12       23
+=======================================  ====  ====  =======  =======  ============
+
+The spacing of 12 cycles therefore holds while ``clk`` is faster than
+``ring_clk``, and fails when the two are equal. With ``ring_clk`` at 20 MHz,
+``clk`` must be above 20 MHz, and a slower ``ring_clk`` lowers that bound in
+proportion. The crossing's own register and wire delays, well under 1 ns,
+add to the 4 ``Tc``, so leave a small margin (at 21 MHz, 4 ``Tc`` is 9.5 ns
+shorter than 4 ``Tr``). At 75 MHz, 9 cycles would be enough.
+
+After a main reset the registers report the main domain up only 16 cycles
+after their reset synchronizer releases, up to 18 ``Tc`` after ``rst_n``
+rises, and the node sees it up to two ``ring_clk`` edges later. The first
+frame to the hub must therefore start more than 18 ``Tc`` plus one ``Tr``
+after ``rst_n`` rises, which is 6 ``ring_clk`` cycles at 75 MHz, and 10
+cycles cover every ``clk`` above 40 MHz.
+
+After a ring reset alone, the acknowledge of a request that the reset cut can
+still be up. It falls up to 3 ``Tc`` after the reset starts, and the node
+first samples it one cycle after it leaves reset, at least 2 ``Tr`` after the
+reset starts. If it is still up then, a read frame in the first cycle after
+the node leaves reset takes it for its own, and the next read frame returns
+the word of the cut read. A first frame in that cycle is therefore safe with
+``clk`` at least 1.5 times as fast as ``ring_clk`` (3 ``Tc`` shorter than
+2 ``Tr``), and a frame one cycle later is safe whenever ``clk`` is faster
+than ``ring_clk``.
 
 Clocks, resets and scan
 -----------------------
@@ -613,9 +808,8 @@ routed wire (0.58 ns of driver slew and 0.19 ns of line). On met3 and met4
 Repair judges a net by its estimated Steiner length, and the routed wire of
 the 1,646 nets over 400 um on the third build ran a median of 1.21 and a
 90th percentile of 1.62 times their half-perimeter. The flow therefore gives
-repair a limit of 700 um (1,150 um over 1.62) at placement and again on the
-global routes, and the global router moves long nets to met3 and met4 by its
-resistance-aware mode.
+repair a limit of 700 um (1,150 um over 1.62) at placement, and the global
+router moves long nets to met3 and met4 by its resistance-aware mode.
 
 Of the nets that sign-off found over the limit on the third build, all but
 two lay inside one lane, each a repair buffer driving loads 500 to 1,260 um
