@@ -319,6 +319,10 @@ def db_form(name):
     return name.replace("[", "\\[").replace("]", "\\]")
 
 
+# masters that the flow's set_flow_padding pads by a site
+PADDED = {"sky130_fd_sc_hd__conb_1", "sky130_fd_sc_hd__and2_0"}
+
+
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
 
@@ -547,8 +551,18 @@ def place_new_cells(patch, rounds=40):
     return places
 
 
+def leaf_distance(start, clock_net, place):
+    """Distance from a place to the driver of a clock leaf net."""
+    driver = start.driver.get(clock_net)
+    if driver is None or driver[0] not in start.places:
+        raise SystemExit("cones: FAIL clock net %s has no placed driver" % clock_net)
+    return distance(start.places[driver[0]], place)
+
+
 def insert_scan(patch, places):
-    """Join each new flop to the clock leaf and scan chain of its nearest flop on the same clock."""
+    """Join each new flop to the clock leaf whose driver is nearest, on the same clock, and to the
+    scan chain of that leaf's flop nearest to it. A leaf chosen by its nearest flop alone can have
+    its driver far away, and the long branch to the new flop then breaks the clock-pin slew limit."""
     start = patch.start
     scan_next = {}
     for name, (master, pins) in start.cells.items():
@@ -557,6 +571,7 @@ def insert_scan(patch, places):
             if driver:
                 scan_next.setdefault(driver[0], []).append(name)
     used = set()
+    best_key = None
     for name, entry in sorted(patch.new_registers.items()):
         clock_value = patch.values_patched[patch.patched.cells[name][1]["CLK"]]
         best = None
@@ -568,10 +583,13 @@ def insert_scan(patch, places):
             following = scan_next.get(other, [])
             if len(following) != 1 or SYNCHRONIZER.search(following[0]):
                 continue
-            if best is None or distance(start.places[other], places[name]) < distance(start.places[best], places[name]):
+            key = (leaf_distance(start, pins.get("CLK"), places[name]), distance(start.places[other], places[name]))
+            if best is None or key < best_key:
                 best = other
+                best_key = key
         if best is None:
             raise SystemExit("cones: FAIL no flop on the clock of %s to join" % name)
+        say("%s: leaf driver %.1f um away" % (name, best_key[0] / 1000.0))
         used.add(best)
         following = scan_next[best][0]
         best_pins = start.cells[best][1]
@@ -659,6 +677,9 @@ def reuse_swept(patch, places, dead, radius, any_radius=0):
     any_radius takes a new cell that is still unpaired, with the new cell's
     master, in its place: one resized instance where the edit would add one
     and remove one.
+    A master that the flow pads by a site (PADDED) is never given to a swept
+    cell of another master, because a cell reused in place is not legalised
+    and may abut its neighbour where the padding keeps npc.2 clean.
     Returns {new cell: (swept cell, master)}.
     """
     start = patch.start
@@ -682,6 +703,8 @@ def reuse_swept(patch, places, dead, radius, any_radius=0):
         for other in swept.get(family(master), ()):
             other_master = start.cells[other][0]
             if other_master != master:
+                if master in PADDED:
+                    continue
                 if pins(other_master) != pins(master):
                     continue
                 if library.widths.get(master, 1e9) > library.widths.get(other_master, 0.0):
@@ -699,7 +722,7 @@ def reuse_swept(patch, places, dead, radius, any_radius=0):
         taken.add(other)
     pairs = []
     for name, entry in patch.new_cells.items():
-        if name in reused:
+        if name in reused or entry["master"] in PADDED:
             continue
         width = library.widths.get(entry["master"], 1e9)
         for cells in swept.values():
