@@ -992,10 +992,11 @@ def case_overflow(rng, mark):
         b.packets += packets_b
 
         # An SPS, a short second SPS and four long PPSs fill the FIFO as A, the selected half,
-        # arrives. A's bytes enter only up to just past its pic_parameter_set_id, and the decoder
-        # meets the cut while it fetches the PPS and SPS that A names. It gives A's results when the
-        # fetch ends, after byte 0 of the second SPLICE packet has reached the selector. On the RTL of
-        # lanes 0 to 2 they came 3 to 5 cycles after that byte, and with a deeper FIFO, which cuts nothing, 39 to 46.
+        # arrives. A's bytes enter only up to just past its pic_parameter_set_id. On the mended
+        # decoder the cut reaches it about 19 cycles after its PPS and SPS fetch has ended, not
+        # during the fetch. A's results come after byte 0 of the second SPLICE packet has reached
+        # the selector: on lanes 0 to 2, 3 to 5 cycles after that byte, and with a deeper FIFO,
+        # which cuts nothing, 39 to 46.
         dense_sps(b, 7)
         nals = [st.nal_unit(st.write_sps(st.random_sps(rng, 8, profile=244, explicit_lists=True, dense=True,
                                                         chroma_format_idc=3))[:OVERFLOW_SPS[lane]])]
@@ -1014,6 +1015,18 @@ def case_overflow(rng, mark):
         b.main(2)
         b.counts = {"ignored": 2, "late": 1, "overflows": 1}
         lanes.append(b)
+
+    # A selection dropped as late uses up the PES starts before it, so a run with no new variant
+    # after it finds a gap in both halves, although its counters match. The lanes are built first,
+    # so that this segment leaves the timing above as it was.
+    for b in lanes:
+        bit = rng.randint(0, 1)
+        segment = b.next_segment(bit)
+        address = rng.randrange(0, 5000)
+        b.packets += b.run_packets(segment, address, b.counters.current(b.pids["A"]),
+                                   b.counters.current(b.pids["B"]), 2)
+        run_entry(b, segment, address, "B" if bit else "A", None, None, 1)
+        b.main(1)
     return lanes, [(0, mark)], []
 
 
@@ -1395,6 +1408,46 @@ def case_shortrun(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def monochrome_slice(b, pps_id, size, override, luma):
+    """P slice with a weight table of one list entry, whose luma_weight_l0_flag is luma."""
+    for _ in range(200):
+        base = b.slice(pps_id, size, nal_type=1, kind=st.P_SLICE, weights=True)
+        fields = dict(base.fields)
+        fields["override"] = override
+        fields["count_l0"] = 0
+        entry = (b.rng.randint(-128, 127), b.rng.randint(-128, 127)) if luma else None
+        fields["weights_l0"] = [(entry, None)]
+        result = st.Slice(base.sps, base.pps, fields, base.first_mb, base.data)
+        if result.header_bytes() <= 56:
+            return result
+    raise RuntimeError("no monochrome slice header fits")
+
+
+def case_monochrome(rng, mark):
+    # whether the one-entry count comes from the slice or from the PPS, luma_weight_l0_flag, and the
+    # selected half of each segment
+    plans = (((True, 0, "A"), (False, 0, "B")), ((False, 0, "B"), (True, 1, "A")),
+             ((True, 0, "B"), (False, 0, "A")), ((True, 1, "A"),), ((False, 0, "B"),))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+
+        # A monochrome SPS has no chroma weights, so the table is the denominator and one luma flag.
+        sps = b.new_sps(6, profile=100, chroma_format_idc=0)
+        pps = b.new_pps(20, 6)
+        pps.update(weighted_pred=1, num_ref_idx_l0_default=0)
+        b.parameter_sets([("sps", sps), ("pps", pps)])
+        for override, luma, chosen in plans[lane]:
+            weighted = monochrome_slice(b, 20, 120, override, luma)
+            other = b.slice(1, 110)
+            halves = (weighted, other) if chosen == "A" else (other, weighted)
+            b.segment(*halves, bit=int(chosen == "B"))
+            b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 def delimiter_variant(b, klass, slice_, trailed):
     """Variant PES whose slice NAL unit is followed by an access unit delimiter, or that holds
     the delimiter alone."""
@@ -1478,6 +1531,7 @@ CASES = [
     ("pidwrite", case_pidwrite),
     ("spans", case_spans),
     ("trailer", case_trailer),
+    ("monochrome", case_monochrome),
 ]
 
 

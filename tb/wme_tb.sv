@@ -1623,8 +1623,9 @@ module wme_tb;
         wait_main_active(20);
         repeat (10) @(negedge ring_clk);
         play_case("late", 1'b0, 0);
-        // A full FIFO cuts the selected slice while the decoder fetches its PPS and SPS. Its results
-        // wait for the fetch and reach the selector just after byte 0 of the second SPLICE packet.
+        // A full FIFO cuts the selected slice just past its pic_parameter_set_id. Its results reach
+        // the selector just after byte 0 of the second SPLICE packet, and a run after the dropped
+        // segment finds both halves with a gap.
         main_reset_assert();
         wait_cycles(12);
         main_reset_release();
@@ -1659,6 +1660,8 @@ module wme_tb;
         play_case_after_reset("restart");
         // An SPS with 205 one-bit offset_for_ref_frame codes must not overflow the decoder FIFO.
         play_case_after_reset("offsets");
+        // A monochrome P slice with one reference has a weight table of its denominator and one luma flag.
+        play_case_after_reset("monochrome");
       end
       "gaps": begin
         play_case("gaps", 1'b1, 0);
