@@ -72,7 +72,9 @@ Clocks and resets
 Clock          Functional mode      Notes
 =============  ===================  =======================================================
 ``clk``        75 MHz at most       Runs the lanes, the hub's registers and mark, and all
-                                    SRAMs. Each lane's tree is gated at its root
+                                    SRAMs. Each lane's tree is gated at its root. It must
+                                    be faster than ``ring_clk`` for the ring's frame
+                                    spacing to hold
 ``ring_clk``   20 MHz at most       Runs only the ring node, with no phase relation to
                                     ``clk``
 =============  ===================  =======================================================

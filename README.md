@@ -12,7 +12,34 @@ lane, placed flat.
 
 ## Status
 
-The base revision is **signed off**, with margin. `make signoff` ran as
+The RTL has changed since both revisions were laid out. Eight function
+defects found at the ports are mended: splice fields behind an adaptation
+field, a restarted variant rewritten with an earlier unit's results, a half
+lost whole without a gap, the final 03 after cabac_zero_words, one-bit
+offset_for_ref_frame codes that overflowed the decoder FIFO (now 160
+entries), PID writes of an unchanged value, input gaps inside a packet
+header, and first SPLICE packets with fewer than five payload bytes. Each
+has a bench case that failed on the earlier RTL (commit 8e9936a), and the
+mends are commits cdbb271, a95d2af and dc502c5 (runs/mends.rst). On the
+mended RTL, `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants`
+passes (bench 16 of 16 items, coverage, and mutants at 90%, 27 of 30), the
+fallback patch applies to it without fuzz, and the fallback revision's bench
+passes 16 of 16 items; these ran at commit 6f71910 and again in CI's run of
+the landing commit (.ci/run in a clean clone).
+
+**Neither revision has been laid out from the mended RTL.** The databases,
+sign-off results, hand-off views and layout figures below are those of the
+RTL before the mends (base at commit f0dd16b, fallback at commit dfc9396).
+They no longer match this checkout's sources, so there is no current
+release: `make release` and `make fallback` build new ones from the mended
+RTL, which has not been done, and `make signoff` has not been run on it. The
+mended RTL synthesizes to 68,354 cells (limit 74,000), and its placement
+reads setup +0.645 ns at ss and hold +0.108 ns at ff before the clock tree,
+both estimates (run place-mends, runs/place-mends.rst).
+
+### Last layouts, of the RTL before the mends
+
+The base revision was **signed off**, with margin. `make signoff` ran as
 one command in a clean checkout at commit 18cba6f (its build folder held
 both revisions' stages from earlier runs, which make kept since their
 inputs were unchanged) and read `SIGNOFF PASS wme: 29 passed` for the
@@ -24,10 +51,11 @@ its fill stage on, and its hand-off views (11 of 11) and checks passed
 again there; `make signoff` as a whole was not run again. The base's figures are
 those of its release, first signed off at commit f0dd16b (run
 eco-margin, runs/signoff-margin.txt, runs/route-hub.rst): setup +0.103 ns
-at ss and hold +0.062 ns at ff. The lock check had no lock beside that
-checkout, and passed in the project's folder.
+at ss and hold +0.062 ns at ff, both estimates because they rest on the
+SRAMs' typical-corner timing (see Targets and results). The lock check had
+no lock beside that checkout, and passed in the project's folder.
 
-The fallback revision now has a released database, GDS, hand-off views
+The fallback revision had a released database, GDS, hand-off views
 and checks, but it is **not signed off**. Run E (`make fallback` at
 commits 9ef1293 to dfc9396, resumed from run D's routed database; see
 runs/fallback.rst) routed its timing ECO clean: nets that the incremental
@@ -37,10 +65,11 @@ own. It changes 2,230 instances against the base (2.95%, bound 2,268),
 and ABC proves its netlist equal to the patched RTL's at all 29,064
 endpoints. Sign-off on it (`signoff run signoff/wme_fallback.toml --record` in the clean checkout at commit dfc9396, runs/signoff-fallback.txt) reads `SIGNOFF FAIL wme_fallback (not signed off): 25 passed; failed: drc, slack, clocks, electrical`:
 
-- slack: setup -0.655 ns at ss on 5 of 24,428 endpoints (worst in lane 1's
-  selector, ending in an a21oi_2 that drives 0.160 pF), hold +0.043 ns;
-- electrical: 279 pins over the slew limit and 10 drivers over their
-  capacitance at ss, mostly on nets that the timing ECO routed again with
+- slack (estimates): setup -0.655 ns at ss on 5 of 24,428 endpoints (worst
+  in lane 1's selector, ending in an a21oi_2 that drives 0.160 pF), hold
+  +0.043 ns;
+- electrical (estimates): 279 pins over the slew limit and 10 drivers over
+  their capacitance at ss, mostly on nets that the timing ECO routed again with
   detours through the packed strips round the selectors;
 - clocks: 21 register clock pins over 150 ps at tt (worst 235.39 ps, the
   new flop ev_fallback_reg of lane 0, which stands 466 um from the driver
@@ -54,9 +83,11 @@ simulation, bench, coverage, mutants, antenna, power and IR drop pass.
 Sign-off counts 2,209 changed instances, leaving diodes out. A second timing round, tried
 by hand, would take the count to 2,280 before any diode, over the bound.
 
-Release 1.0 is **not** declared: the fallback's slack and electrical
-misses have had three attempts (runs C, D and E, and the second round),
-but its clock-pin and DRC misses have had none yet.
+Release 1.0 is **not** declared: neither revision is laid out from the
+mended RTL. On the earlier layout the fallback's slack and electrical misses
+had three attempts (runs C, D and E, and the second round), and its
+clock-pin and DRC misses, which come from its edit stage (which clock leaf a
+new flop joins, and no left padding for an and2_0 reused in place), had none.
 
 The figures below come from the sign-off run on the release (run
 eco-margin: the fifth build rebuilt at commit 3d552f3, ECO stage of commit
@@ -64,8 +95,8 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 
 | Item | State |
 |---|---|
-| RTL, LANES = 3 | every bench run passes on RTL and on both netlists (sign-off bench 16 of 16, gatesim 24 of 24) |
-| Coverage, mutants | pass; six mutants survive (see Known weaknesses); the fallback's patched RTL also passes both (its sign-off run at dfc9396) |
+| RTL, LANES = 3 | mended RTL: every bench run passes (sign-off bench 16 of 16); the netlists below are of the earlier RTL, on which gatesim passed 24 of 24 |
+| Coverage, mutants | pass on the mended RTL: mutants 90% (27 of 30), three survivors (see Known weaknesses); the fallback's patched RTL passed both at dfc9396, before the mends |
 | Scan | 12,083 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
 | Clock tree | pass: clock-pin slew at most 124.23 ps at tt; port registers within 0.341 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
@@ -75,24 +106,32 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 
 ## Targets and results
 
-Base figures come from run eco-margin (sign-off at commit f0dd16b, and
-its project checks there); fallback figures from run E (sign-off of its
+The layout figures are those of the last layouts, of the RTL before the
+mends, and are not figures of this checkout's RTL. Base figures come from
+run eco-margin (sign-off at commit f0dd16b, and its project checks there); fallback figures from run E (sign-off of its
 release at commit dfc9396, runs/signoff-fallback.txt; its project checks
 from `make signoff` at commit 18cba6f, on the same cells and wires).
 
+The SRAM macros have a typical-corner Liberty only. The constraints derate
+their arcs by 10% at every corner (late 1.10, early 0.90), while the kit's
+cells are about twice as slow at ss as at tt, and sign-off takes 5 mW for
+each active SRAM in power and IR drop. Setup, hold, slew and capacitance,
+workload power and IR drop rest on these views and are estimates, marked
+below and wherever else they appear on this page.
+
 | Target | Specification | Base revision | Fallback revision |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.103 ns | **-0.655 ns**, 5 of 24,428 endpoints |
-| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst) | +0.043 ns at ff (worst) |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.103 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
+| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
 | Ring clock, scan shift | 20 MHz | met in both modes | met in both modes |
 | Port registers, clock window | within 0.5 ns of the mean | 0.341 ns at ss | 0.396 ns at ss |
 | Clock-pin slew | at most 150 ps | 124.23 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner | **279 slew pins, 10 capacitance** at ss |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | 600.0 |
-| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis | 60,339 after synthesis |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (estimate) | **279 slew pins, 10 capacitance** at ss (estimate) |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0, also on the mended RTL | 600.0 |
+| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis; 68,354 for the mended RTL | 60,339 after synthesis |
 | Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same |
-| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND | 0.283% VPWR, 0.272% VGND |
-| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each | 89.08 mW at tt |
+| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
+| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
 | Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | 11.3% (7.84 of 69.19 mW) |
 | Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | 8 of 8 chains, 12,086 flops |
 | DRC, LVS, antenna | clean | pass | **DRC: 1 marker (npc.2)**; LVS pass; antenna clean |
@@ -100,15 +139,30 @@ from `make signoff` at commit 18cba6f, on the same cells and wires).
 
 ## Known weaknesses
 
-- The selected variant's decoder results must reach the selector 97 cycles
-  before the lane accepts byte 0 of the second SPLICE packet, not at that
-  byte, because the rewriter takes up to 101 cycles from the results to the
-  output length (specification, Latest result time). The segment contract
-  now says so and limits the zero bytes at the start of slice data to eight.
-  Later results are spliced only when the rewriter is done by that byte, and
-  otherwise the segment is counted as spliced and late with no slice
-  inserted. The splice test's deadline case gives the results 98 cycles
-  ahead of that byte.
+- A lane now holds its input between two packets while a SPLICE run's
+  selection or slice is pending (specification, Byte path and latency), up
+  to 110 + E cycles, so the descrambler must tolerate that hold. The hold
+  ends only when the rewriter offers the selected slice; the rewriter always
+  does by design, and a failure there would keep the lane's input held until
+  reset. This follows from reading the RTL and was not simulated.
+- The latest result time, max(a, f + 9) - 1, was measured at its edge on
+  525 private runs (runs/mends.rst); the bench's deadline and late cases
+  check the edge of the RTL they were timed on.
+- The FIFO bound (160 entries) rests on at most one SPS and one PPS in a
+  MAIN packet, which the segment contract now states. Two 32-byte PPSs after
+  an SPS reached 153 entries in a trial, and a long run of small PPSs can
+  fill any FIFO. A slice start that finds the FIFO full waits as an empty
+  unit, counted per class up to 255, and past that count the half's results
+  would no longer match its unit.
+- The first packet of a class after reset or after a PID write sets the
+  continuity counter even when it has no payload, where the specification
+  says that only packets with a payload update it. This was found by reading
+  the TS parser, is not mended, and no bench case sends such a packet.
+- The reference model counts bytes that arrive before the first packet start
+  after a reset as a sync error, where the RTL drops them without a count, as
+  the specification says. No bench case sends such bytes.
+- A PID_MAIN write in the middle of a PES packet starts MAIN fresh, so the
+  parameter sets in the rest of that PES packet are not stored.
 - The selector takes a variant's PES start at byte 4 of its first packet and
   ignores every NAL unit after the first one of that PES (the params test's
   trailer case). A variant PES with a PES_packet_length of 0, which the
@@ -116,20 +170,23 @@ from `make signoff` at commit 18cba6f, on the same cells and wires).
   two bytes at its end reaches the selector after that point and would be
   stored in place of the next variant. This follows from the RTL and has not
   been simulated.
-- Six mutants survive. Mutant 98 (nal_parser busy held at 1) only keeps
-  lane 1's clock gate open, which no port or register shows, and only the
-  idle power measurement would see it. Judged unobservable at the ports by
-  reasoning, not by proof: 23 (SRAM chip select held active), 92 (rewriter
-  last_byte before slice_ready), 96 (ring node position after byte 5), 103
-  (segment counter saturation, 65,536 segments) and 110 (the settle
-  counter's hold arm). Mutants 26 (a slice cut by a full FIFO while its PPS
-  fetch is still running) and 29 (results arriving after byte 0 of the
-  second SPLICE packet) are killed by the splice test's overflow and late
-  cases. The reference model has no FIFO or decoder timing, so those cases
-  were timed on the RTL, and the generator gives the outcome that the
-  specification fixes (Selection, FIFO bound). The overflow case has two to
-  four cycles of margin in lane 0, so a change in the decoder's timing needs
-  it measured again.
+- On the mended RTL three mutants of sign-off's main sample survive (27 of
+  30 caught, 90%). Mutant 27 (the decoder finishing while a PPS fetch is
+  still running) is visible at the ports only when a full FIFO cuts the
+  selected slice within about three bytes after its pic_parameter_set_id
+  while the fetch runs, and no input found for it does that: it is a listed
+  miss. Mutant 14 (a lane's PID_B link register without reset) loads the
+  register's reset value at the clock edge that every main reset gives it,
+  and mutant 23 (the context RAM's chip select held active) changes no read
+  or write; both are judged unobservable by reasoning, not by proof. The
+  control sample's survivors are 93 (rewriter last_byte before
+  slice_ready), 98 (ring node position after byte 5), 101 (nal_parser busy
+  held at 1, which only keeps lane 1's clock gate open and only the idle
+  power measurement would see) and 106 (segment counter saturation, 65,536
+  segments). The timed cases (backlog, deadline, late, overflow) were timed
+  on the mended RTL, since the reference model has no FIFO or decoder
+  timing; deadline has its results exactly at the latest result time, so a
+  change in the decoder's timing needs them measured again.
 - The base's margin, +0.103 ns setup at ss and +0.062 ns hold at ff, comes
   from the ECO round, not from the route stage, whose database reads +0.023
   and +0.031 ns at sign-off. The fallback is repaired by the same ECO
