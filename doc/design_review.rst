@@ -3,7 +3,10 @@ Design review
 
 The architecture plan was reviewed before design work by reviewers who had
 no part in it and had only the requirements and the plan. A second reading of
-the plan later added five cases (S1 to S5). Each row gives the failing case,
+the plan later added five cases (S1 to S5). The changes of the mends (the
+input hold, the FIFO bound of 160 entries and the variant bookkeeping) were
+reviewed the same way, by a reviewer who had only the requirements and the
+changed plan, and added seven cases (H1 to H7). Each row gives the failing case,
 its severity, what was changed, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -33,10 +36,11 @@ R8      The last SPLICE slot's stuffing depends on       high      The selector 
         emulation-prevention bytes that are not known              prevention as it writes, a short pass at the
         yet when that byte leaves                                  splice counts the rewritten header's, and the
                                                                    slice starts in the second SPLICE packet (S3)
-R9      A High-profile SPS with explicit scaling lists   high      The specification derives the bound, the FIFO     ``workload``, ``corners``
-        puts the decoder far behind the byte path                  holds 128 entries, scaling-list codes of one bit
-                                                                   are taken two a cycle, SPS and PPS decoding
-                                                                   stops after the last needed field
+R9      A High-profile SPS with explicit scaling lists   high      The specification derives the bound, the FIFO     ``workload``, ``corners``,
+        puts the decoder far behind the byte path                  holds 160 entries, one-bit codes are taken two a  ``params`` (offsets)
+                                                                   cycle in the scaling lists and the other loops,
+                                                                   SPS and PPS decoding stops after the last needed
+                                                                   field
 R10     Ungated port registers arrive earlier than the   medium    The tree balances gated and ungated sinks to one  clock tree run
         mean of mostly gated sinks                                 latency
 R11     PPS ids up to 255 with SPS and context need      medium    PPS ids 0 to 127 are stored, a higher id is       ``params``
@@ -60,6 +64,23 @@ S4      Back-to-back ring writes arrive faster than the  medium    Frames addres
 S5      An SPS of one-bit scaling-list codes is denser   high      Two one-bit codes are decoded in one cycle, and   ``corners``
         than the plan's worst case                                 the bound is derived from alternating one-bit
                                                                    and three-bit codes
+H1      Minimal segments at the full rate with the       high      None in the RTL: the hold is what lets fields     ``splice`` (adaptation)
+        fields at bytes 183 to 187 are held 33 to 146              sit anywhere. The specification states that held
+        cycles each, so the lane takes 84 to 96% of                cycles are not made up and when no segment is
+        600 Mbit/s                                                 held; the rate for such streams stays open
+H2      Two MAIN packets in a row, each with a slow SPS  medium    Open: the contract's SPS spacing is not yet       none
+        and a 32-byte PPS, fill the FIFO to about 182              bounded, and no bench case sends such packets
+H3      A byte after byte 187 without a new start is     low       The specification says that every byte waits      none
+        held too, since ready is a register                        while the hold lasts
+H4      A first SPLICE packet shorter than 188 bytes     low       The specification limits the rule to first        none
+        never reaches byte 187 and is not held                     SPLICE packets of 188 bytes
+H5      A short first SPLICE packet changes no register  low       The specification says that it closes a waiting   ``splice`` (shortrun)
+        but still closes a selection that waits for                selection like any first SPLICE packet
+        results
+H6      A variant whose first NAL unit is not a slice    low       Outcome row: the selection waits, and the         none
+        owes no results                                            segment is dropped and counted late
+H7      A parameter set ahead of a slice in the FIFO     low       The result-time paragraph gives about 400 cycles  none
+        delays its results by more than 290 cycles                 for an SPS and 450 with its PPS
 ======  ===============================================  ========  ================================================  ============================
 
 Two budget corrections came with the first review and are in the

@@ -62,8 +62,10 @@ between two packets while it finishes a SPLICE run. The hold starts only after
 byte 187 of a packet and lasts at most 110 + E cycles at 75 MHz (specification,
 Latest result time), plus any output stall. No hold happens when the splice
 fields start the payload and the selected variant's results reach the
-selector at least 104 + E cycles before the lane accepts byte 187 of the first
-SPLICE packet, which is how the bench's workload runs.
+selector at least 102 + E cycles before the lane accepts byte 187 of the first
+SPLICE packet, which is how the bench's workload runs. Held cycles are not
+made up, so a stream that is held in every segment is accepted below
+600 Mbit/s.
 
 Clocks and resets
 -----------------

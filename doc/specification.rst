@@ -87,9 +87,18 @@ offered to the repacketizer. The bytes already accepted keep their latency of
 8 cycles, and the held cycles leave as empty slots. A selection that waits
 only for the selected half's decoder results is not held, because that wait
 has no bound. The hold is derived under Latest result time: it lasts at most
-110 + E cycles under the segment contract, and none when the splice fields
-start the payload and the results are early. A byte after byte 187 without a
-new start is never held.
+110 + E cycles under the segment contract. While the hold lasts every byte
+waits, also one that follows byte 187 without a new start. A first SPLICE
+packet shorter than 188 bytes never reaches byte 187 and is not held.
+
+The lane takes at most one byte a cycle, so held cycles are never made up. A
+stream that is held in every segment is accepted below 600 Mbit/s, and the
+descrambler must buffer what the hold keeps back. No segment is held when the
+selection is made at least 2 + T cycles before the lane accepts byte 187 of
+the first SPLICE packet (T from Latest result time, at most 99 + E), which
+needs the fifth payload byte at packet byte 77 - E or earlier and the selected
+half's results at least 102 + E cycles before byte 187 is accepted. The
+bench's workload is never held.
 
 The lane core between the two skid buffers advances in every cycle in which
 its run signal is high. The run signal is a register that is high while the
@@ -108,7 +117,8 @@ Both skid buffers hold up to two bytes and have registered ready signals.
 For the ingress buffer with ``n`` bytes held, a push when ``ts_in_valid`` and
 ``ts_in_ready`` are high, and a pop when a byte is held and run is high, the
 next count is ``n + push - pop`` and ``ts_in_ready`` in the next cycle is high
-exactly when that count is below 2. A byte pushed in cycle ``c`` can be popped
+exactly when that count is below 2 and no hold applies (Byte path and
+latency). A byte pushed in cycle ``c`` can be popped
 in cycle ``c + 1`` at the earliest. The output buffer follows the same rule,
 with the lane core as its source and ``ts_out_ready`` as its sink, and its
 first entry drives the ``ts_out_`` pins directly.
@@ -361,7 +371,9 @@ At the first SPLICE packet the selector reads the splice fields, wherever an
 adaptation field puts them in the packet. A run starts at the fifth payload
 byte. A first SPLICE packet with fewer than five payload bytes is dropped and
 starts no run: it changes no register and neither half, and a slice that is
-being sent goes on in the next SPLICE packets. A proper first SPLICE packet
+being sent goes on in the next SPLICE packets. Like any first SPLICE packet,
+it does close a selection that still waits for decoder results (below). A
+proper first SPLICE packet
 closes the run before it at its fifth payload byte, where a slice still being
 sent is cut and counted as truncated. A selection that still waits for
 decoder results when byte 0 of any first SPLICE packet reaches the selector
@@ -379,8 +391,8 @@ have offered the slice to the repacketizer when byte 0 of the second SPLICE
 packet reaches the selector, four cycles after the lane accepts that byte.
 Until then the lane holds off the packet after the first SPLICE packet (Byte
 path and latency). Results that arrive no later than the latest result time,
-derived below, are therefore always spliced, wherever the fields sit in the
-first SPLICE packet. Results that arrive later, but before that byte reaches
+derived below, are therefore always spliced, wherever the fields sit in a
+first SPLICE packet of 188 bytes. Results that arrive later, but before that byte reaches
 the selector, are spliced when the rewriter has offered the slice by then.
 Otherwise no slice is inserted and every
 SPLICE packet of the run is dropped, and the segment, already counted as
@@ -494,8 +506,9 @@ accepts its last header byte, or its 64th RBSP byte when the header is
 longer, when no unit is ahead of it in the FIFO (212 on the slowest header
 built). A selected variant whose last header byte is accepted at least 234
 cycles before byte 187 of the first SPLICE packet is therefore always
-spliced. A unit still being decoded ahead of it, such as the other variant,
-adds up to about 290 cycles.
+spliced. A unit still being decoded ahead of it adds what remains of that
+unit: up to about 290 cycles for the other variant, about 400 for an SPS and
+about 450 for an SPS with its PPS.
 
 The decoder takes Exp-Golomb codes of at most 31 bits, so the old
 first_mb_in_slice ends by bit 39, and the 16-bit slice address gives a new
@@ -572,6 +585,9 @@ SPLICE run too short for the slice           The slice is cut at the end of the 
 Variants of k+1 before the last SPLICE of k  Bytes for the half being read are dropped, that half
                                              of k+1 is invalid, and counted as early
 CAVLC or unsupported slice                   The half is invalid, counted as unsupported
+Variant whose first NAL unit is not a slice  No results are owed for it, so a selection of that
+                                             half waits, and the segment is dropped and counted
+                                             as late at byte 0 of the second SPLICE packet
 PPS id above 127                             The PPS is ignored and counted. A slice that names it
                                              is unsupported
 Continuity gap in the selected variant       The segment is dropped (base revision), or the other

@@ -141,7 +141,13 @@ below and wherever else they appear on this page.
 
 - A lane now holds its input between two packets while a SPLICE run's
   selection or slice is pending (specification, Byte path and latency), up
-  to 110 + E cycles, so the descrambler must tolerate that hold. The hold
+  to 110 + E cycles, so the descrambler must tolerate that hold. Held cycles
+  are not made up: a review of the changed plan (doc/design_review.rst, H1)
+  showed that minimal segments at the full rate with the fields at packet
+  bytes 183 to 187 are accepted at 84 to 96% of 600 Mbit/s. The lane keeps
+  600 Mbit/s only on streams that are never held (fifth payload byte at
+  packet byte 77 - E or earlier, results early enough), as the workload is;
+  the rate for other streams is open. The hold
   ends only when the rewriter offers the selected slice; the rewriter always
   does by design, and a failure there would keep the lane's input held until
   reset. This follows from reading the RTL and was not simulated.
@@ -149,7 +155,10 @@ below and wherever else they appear on this page.
   525 private runs (runs/mends.rst); the bench's deadline and late cases
   check the edge of the RTL they were timed on.
 - The FIFO bound (160 entries) rests on at most one SPS and one PPS in a
-  MAIN packet, which the segment contract now states. Two 32-byte PPSs after
+  MAIN packet, which the segment contract now states. Two MAIN packets in a
+  row that each carry a slow SPS and a 32-byte PPS reach about 182 entries
+  by the review's arithmetic (H2), and the contract does not yet bound the
+  spacing of SPSs; no bench case sends such packets. Two 32-byte PPSs after
   an SPS reached 153 entries in a trial, and a long run of small PPSs can
   fill any FIFO. A slice start that finds the FIFO full waits as an empty
   unit, counted per class up to 255, and past that count the half's results
@@ -163,6 +172,9 @@ below and wherever else they appear on this page.
   the specification says. No bench case sends such bytes.
 - A PID_MAIN write in the middle of a PES packet starts MAIN fresh, so the
   parameter sets in the rest of that PES packet are not stored.
+- The outcome of a variant whose first NAL unit is not a slice (no results
+  are owed, so a selection of it is dropped and counted late) is read from
+  the RTL and was not simulated.
 - The selector takes a variant's PES start at byte 4 of its first packet and
   ignores every NAL unit after the first one of that PES (the params test's
   trailer case). A variant PES with a PES_packet_length of 0, which the
