@@ -24,8 +24,12 @@ mends are commits cdbb271, a95d2af and dc502c5 (runs/mends.rst). On the
 mended RTL, `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants`
 passes (bench 16 of 16 items, coverage, and mutants at 90%, 27 of 30), the
 fallback patch applies to it without fuzz, and the fallback revision's bench
-passes 16 of 16 items; these ran at commit 6f71910 and again in CI's run of
-the landing commit (.ci/run in a clean clone).
+passes 16 of 16 items, as `.ci/run` read them in a clean clone at commit
+d5adb23, with the placement checks and both early sign-offs passing. Its
+floorplan check failed there on utilization: the mended netlist fills
+46.48% of the core in the outline fixed at RTL freeze, against 45% within
+one point, and the die area is a locked limit. That item is listed in
+signoff/pending and prints as OPEN.
 
 **Neither revision has been laid out from the mended RTL.** The databases,
 sign-off results, hand-off views and layout figures below are those of the
@@ -243,8 +247,8 @@ below and wherever else they appear on this page.
   second timing round does not fit (2,280 before diodes). The 66 unused
   swept diodes that the finish stage removes count as removed.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
-  minutes; with that setting it took 1,481 s on its last landing, against
-  an aim of 20 minutes.
+  minutes; with that setting it took 1,296 s in a clean clone at commit
+  d5adb23, against an aim of 20 minutes.
 
 ## Using the repository
 
