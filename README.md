@@ -100,7 +100,7 @@ f0dd16b), at commit f0dd16b, unless a row names another run.
 | Item | State |
 |---|---|
 | RTL, LANES = 3 | mended RTL: every bench run passes (sign-off bench 16 of 16); the netlists below are of the earlier RTL, on which gatesim passed 24 of 24 |
-| Coverage, mutants | pass on the mended RTL: mutants 90% (27 of 30), three survivors (see Known weaknesses); the fallback's patched RTL passed both at dfc9396, before the mends |
+| Coverage, mutants | pass on the mended RTL: mutants 90% (27 of 30), three survivors (see Known weaknesses); the fallback's patched copy of the mended RTL passes both too (`signoff run signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at commit f11fe6a, survivors 23 and 27 in its main sample) |
 | Scan | 12,083 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
 | Clock tree | pass: clock-pin slew at most 124.23 ps at tt; port registers within 0.341 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
