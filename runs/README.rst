@@ -38,6 +38,8 @@ fallback-C       3      route   -1.314     -16.895    +0.074     0         not r
 fallback-D       3      route   -0.835     -1.042     +0.033     0         not run  see record
 fallback-E       3      eco     -0.655     -1.255     +0.043     0         1        802,511
 place-mends      3      place   +0.645     0.000      +0.108     0         not run  798,374
+cts-mends        3      cts     +0.581     0.000      +0.050     not run   not run  see record
+route-mends      3      grt     +0.327     0.000      +0.085     2         not run  see record
 ===============  =====  ======  =========  =========  =========  ========  =======  ==========
 
 The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub and eco-margin rows give sign-off's figures on the extracted routed
@@ -64,5 +66,6 @@ Records:
 - fallback.rst: the fallback revision's ECO stage and its runs; row fallback-full is its full reroute on the release with margins (make fallback at commit 180b0da: detailed route converged to 0 violations in 2 h 35 min, then a segmentation fault in the antenna repair lost the route, runs/fallback-route-crash.txt); row fallback-A is run A (same-function reuse, commit 63a1410: routed, 709 diodes, count 2,277, over the bound) and row fallback-B is run B (any-function reuse and jumpers, commit 26e0389: routed clean with 742 diodes, count 1,816, timing from the finish stage's own extraction before any timing repair); row fallback-C is run C (repair of the edited nets before the route and spare diodes, commit fb18c84: routed clean with 657 diodes, 85 of them swept diodes reused, count 2,063, timing from the finish stage's own extraction before any timing repair); row fallback-D is run D (make fallback at commit 13a386a, with the repair at global route and the diode pool, resumed at commits 68244dc and d0491f3: routed clean, four diode rounds, count 1,959 before timing repair, timing from the finish stage's own extraction; its timing ECO's route left 20 to 28 shorts against lane 0's context RAM, so it has no release); row fallback-E is run E (make fallback resumed from run D's routed database at commits 9ef1293 to dfc9396: the timing ECO with guides of their own across the RAMs, routed clean, a fill of its own, count 2,230; sign-off's figures on its release, runs/signoff-fallback.txt)
 - mends.rst: the eight function defects mended in the RTL, their bench cases, and the latest result time measured on the hold
 - place-mends.rst: the first placement of the mended RTL
+- route-mends.rst: the clock tree of the mended RTL, and its route stage, which stopped at the incremental global route after repair with two overflowing routing cells above lane 0's context RAM
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

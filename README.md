@@ -39,7 +39,13 @@ release: `make release` and `make fallback` build new ones from the mended
 RTL, which has not been done, and `make signoff` has not been run on it. The
 mended RTL synthesizes to 68,354 cells (limit 74,000), and its placement
 reads setup +0.645 ns at ss and hold +0.108 ns at ff before the clock tree,
-both estimates (run place-mends, runs/place-mends.rst).
+both estimates (run place-mends, runs/place-mends.rst). Its clock tree
+stage ended with setup +0.581 ns and hold +0.050 ns, and 8 register clock
+pins over 0.18 ns at ss. Its route stage repaired setup to +0.327 ns on
+global-route parasitics and then stopped: the incremental global route of
+the repaired nets overflowed by one track in two routing cells above the
+north-west corner of lane 0's context RAM (runs/route-mends.rst). That is
+the next step of the new layout.
 
 ### Last layouts, of the RTL before the mends
 
