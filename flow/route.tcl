@@ -75,9 +75,20 @@ if {$setup_slack < 0.3} {
 }
 
 # Legalise the new cells, then route again only the nets that they touch.
+# The incremental route reroutes the changed nets without ripping up the
+# others, and on the first route stage of the mended RTL it ended with two
+# routing cells one track over, above the north-west corner of lane 0's
+# context RAM, on nets that the repair had not touched (the ring clock's
+# root, a main clock trunk), and stopped the stage (GRT-0116). It is
+# therefore let finish with congestion, and the whole design is then routed
+# globally again with the same rip-up rounds as the first route; that route
+# stops the stage if it still overflows.
 detailed_placement
-global_route -end_incremental -congestion_report_file $route_dir/congestion_repair.rpt
+global_route -end_incremental -allow_congestion
 set_thread_count $::env(NUM_THREADS)
+global_route -congestion_iterations 30 -congestion_report_file $route_dir/congestion_repair.rpt \
+  -resistance_aware -verbose
+puts "route: global route after the repair done without overflow"
 global_connect
 estimate_parasitics -global_routing
 report_slack repaired
