@@ -139,6 +139,7 @@ proc find_pin {name} {
   error "eco: pin $name not found"
 }
 set slow_nets [dict create]
+set slow_clock_nets [dict create]
 foreach pin_name [slow_load_pins ss_100C_1v60] {
   set pin [find_pin $pin_name]
   if {[get_property $pin direction] ne "input"} {
@@ -146,6 +147,7 @@ foreach pin_name [slow_load_pins ss_100C_1v60] {
   }
   set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
   if {[$net getSigType] eq "CLOCK"} {
+    dict lappend slow_clock_nets [$net getName] $pin_name
     continue
   }
   dict lappend slow_nets [$net getName] $pin_name
@@ -181,6 +183,62 @@ dict for {net_name pin_names} $slow_nets {
   puts [format "eco: %s, %d slow loads, buffered at (%.0f, %.0f) um" $net_name [llength $pin_names] $x $y]
 }
 puts "eco: $count long signal nets buffered for slew"
+
+# Clock nets with loads over the slew limit at ss. The tree keeps its
+# buffers and levels (see above), but the clock buffer that drives such a
+# net moves halfway between its own driver and the centre of its loads, and
+# the detailed placement below legalises it; only that net and the one into
+# the buffer are routed again. On the mended RTL's routed database a level-4
+# buffer of lane 0's register clock stood below lane 0's slice RAM with all
+# ten of its loads above the RAM, 460 um away, and two of them read 0.751 ns
+# against 0.75 at sign-off.
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set count 0
+dict for {net_name pin_names} $slow_clock_nets {
+  set net [$block findNet $net_name]
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match sky130_fd_sc_hd__clkbuf_* [[$driver getMaster] getName]]} {
+    error "eco: clock net $net_name is over the slew limit and has no clock buffer to move"
+  }
+  set source [net_driver [[$driver findITerm A] getNet]]
+  if {$source eq ""} {
+    error "eco: the clock buffer [$driver getName] has no driving cell to measure from"
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [inst_centre [$iterm getInst]] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+      incr loads
+    }
+  }
+  lassign [inst_centre $source] source_x source_y
+  lassign [inst_centre $driver] old_x old_y
+  set x [expr {($source_x + $sum_x / $loads) / 2.0}]
+  set y [expr {($source_y + $sum_y / $loads) / 2.0}]
+  set master [$driver getMaster]
+  $driver setPlacementStatus PLACED
+  $driver setLocation [expr {round($x - [$master getWidth] / 2.0)}] [expr {round($y - [$master getHeight] / 2.0)}]
+  incr count
+  puts [format "eco: %s, %d of %d loads over the slew limit, its driver %s moved from (%.0f, %.0f) to about (%.0f, %.0f) um" \
+    $net_name [llength $pin_names] $loads [$driver getName] [expr {$old_x / $dbu}] [expr {$old_y / $dbu}] \
+    [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+puts "eco: $count clock buffers moved for slew"
 
 # Drivers over their capacitance limit get a buf_4 beside the pin, which
 # then drives every load of the net.
@@ -250,7 +308,7 @@ foreach inst [$block getInsts] {
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 puts "eco: after the repair $added cells added, $resized resized, $moved moved, $removed removed"
 
-# Legalise with only the new and resized cells free.
+# Legalise with only the new, resized and moved cells free.
 foreach name $locked {
   set inst [$block findInst $name]
   if {$inst ne "NULL" && [lindex [dict get $before $name] 2] ne [[$inst getMaster] getName]} {
