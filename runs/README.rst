@@ -40,9 +40,12 @@ fallback-E       3      eco     -0.655     -1.255     +0.043     0         1    
 place-mends      3      place   +0.645     0.000      +0.108     0         not run  798,374
 cts-mends        3      cts     +0.581     0.000      +0.050     not run   not run  see record
 route-mends      3      grt     +0.327     0.000      +0.085     2         not run  see record
+route-mends2     3      grt     +0.267     0.000      +0.061     0         not run  see record
+eco-mends1       3      eco     +0.171     0.000      +0.075     0         0        see record
+eco-mends2       3      eco     +0.171     0.000      +0.045     0         0        888,592
 ===============  =====  ======  =========  =========  =========  ========  =======  ==========
 
-The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub and eco-margin rows give sign-off's figures on the extracted routed
+The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub, eco-margin, eco-mends1 and eco-mends2 rows give sign-off's figures on the extracted routed
 database (setup at ss, hold at ff), the router's overflow before detailed
 routing, and the count of the kit's DRC deck on its GDS.
 
@@ -67,5 +70,6 @@ Records:
 - mends.rst: the eight function defects mended in the RTL, their bench cases, and the latest result time measured on the hold
 - place-mends.rst: the first placement of the mended RTL
 - route-mends.rst: the clock tree of the mended RTL, and its route stage, which stopped at the incremental global route after repair with two overflowing routing cells above lane 0's context RAM
+- release-mends.rst: the route stage of the mended RTL run again with a full global route after the repair (row route-mends2, figures of the stage's own global-route estimate after the diodes), the first ECO round and its sign-off, which failed on two clock leaf inputs at 0.751 ns (row eco-mends1, runs/signoff-mends-first.txt), and the second round, which moved the clock buffer behind them and made the release (row eco-mends2, SIGNOFF PASS, runs/signoff-mends.txt)
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

@@ -254,3 +254,29 @@ read it back:
 
 The check reads each view back for its structure and figures; the Liberty
 arcs were not compared with a timing run on the netlist and SPEF.
+
+Release of the mended RTL
+-------------------------
+
+``make handoff NUM_THREADS=2`` in the project's folder at commit 66cdd5b, on
+the base release of the mended RTL (run eco-mends2, runs/release-mends.rst),
+wrote every view, each timing model in a session of its own corner, and
+read it back:
+
+.. code-block:: text
+
+   handoff_check: PASS wme.gds: 160,648,160 bytes, equal to the released GDS
+   handoff_check: PASS wme.lef: macro wme 2676.48 x 1784.32 um, 140 signal pins
+   handoff_check: PASS wme.v: module wme, 140 port bits
+   handoff_check: PASS wme_func.sdc: clk 13.333 ns, ring_clk 50 ns, scan_en 0, 135 ports with delays
+   handoff_check: PASS wme_shift.sdc: clk 50 ns, ring_clk 50 ns, scan_en 1, 135 ports with delays
+   handoff_check: PASS wme_ss_100C_1v60.lib: cell wme, 140 signal pins, 225 timing arcs, 100 C 1.60 V
+   handoff_check: PASS wme_tt_025C_1v80.lib: cell wme, 140 signal pins, 225 timing arcs, 25 C 1.80 V
+   handoff_check: PASS wme_ff_n40C_1v95.lib: cell wme, 140 signal pins, 225 timing arcs, -40 C 1.95 V
+   handoff_check: PASS wme_ss_100C_1v60.spef: 82197 nets
+   handoff_check: PASS wme_tt_025C_1v80.spef: 82197 nets
+   handoff_check: PASS wme_ff_n40C_1v95.spef: 82197 nets
+   handoff_check: PASS 11 of 11 views
+
+The same check ran on it as above, with the same limits: the Liberty arcs
+were not compared with a timing run on the netlist and SPEF.

@@ -55,11 +55,11 @@ Both cells lie just above the north-west corner of lane 0's context RAM,
 whose pin edge is at y 1621.50 and west edge at x 656.88, below the hub
 region. The nets through them include the root of the ring clock, a trunk
 net of the main clock and lane 0's selector and parser nets. The cause is
-read from these two cells and the floorplan; the fix (keeping repair cells
-off that strip or routing the ring clock's root elsewhere) has not been
-tried.
+read from these two cells and the floorplan.
 
-Not done
---------
+What followed
+-------------
 
-Detailed routing, the ECO round and sign-off of the mended RTL.
+The stage was changed to route the whole design globally again after the
+incremental route, and run again from this clock tree; that run, the ECO
+rounds and the sign-off of the release are in runs/release-mends.rst.

@@ -12,58 +12,58 @@ lane, placed flat.
 
 ## Status
 
-The RTL has changed since both revisions were laid out. Eight function
-defects found at the ports are mended: splice fields behind an adaptation
-field, a restarted variant rewritten with an earlier unit's results, a half
-lost whole without a gap, the final 03 after cabac_zero_words, one-bit
-offset_for_ref_frame codes that overflowed the decoder FIFO (now 160
-entries), PID writes of an unchanged value, input gaps inside a packet
-header, and first SPLICE packets with fewer than five payload bytes. Each
-has a bench case that failed on the earlier RTL (commit 8e9936a), and the
-mends are commits cdbb271, a95d2af and dc502c5 (runs/mends.rst). On the
-mended RTL, `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants`
-passes (bench 16 of 16 items, coverage, and mutants at 90%, 27 of 30), the
-fallback patch applies to it without fuzz, and the fallback revision's bench
-passes 16 of 16 items, as `.ci/run` read them in a clean clone at commit
-d5adb23, with the placement checks and both early sign-offs passing. Its
-floorplan check failed there on utilization: the mended netlist fills
+The RTL has changed since the fallback revision was last laid out. Eight
+function defects found at the ports are mended: splice fields behind an
+adaptation field, a restarted variant rewritten with an earlier unit's
+results, a half lost whole without a gap, the final 03 after
+cabac_zero_words, one-bit offset_for_ref_frame codes that overflowed the
+decoder FIFO (now 160 entries), PID writes of an unchanged value, input
+gaps inside a packet header, and first SPLICE packets with fewer than five
+payload bytes. Each has a bench case that failed on the earlier RTL
+(commit 8e9936a), and the mends are commits cdbb271, a95d2af and dc502c5
+(runs/mends.rst).
+
+**The base revision is signed off on the mended RTL.** Its release was
+built in this project's build folder with the flow of commit 66cdd5b from
+the placement of run place-mends on (runs/place-mends.rst,
+runs/route-mends.rst, runs/release-mends.rst), and `signoff run
+signoff/wme.toml -j 8 --record` on it, in the project's folder with the
+tree of commit 66cdd5b, reads `SIGNOFF PASS wme: 29 passed` (runs/signoff-mends.txt).
+Setup is +0.171 ns at ss and hold +0.045 ns at ff, both estimates because
+they rest on the SRAMs' typical-corner timing (see Targets and results).
+Gate-level simulation passed 24 of 24 items on its synthesized and
+routed netlists, and its logs show each of the eight new cases played on
+both netlists (4 to 8 times each). Two flow changes made it: the route stage now
+routes the whole design globally again after its repair, since the
+incremental route had overflowed by one track in two routing cells (commit
+1c0a7fc), and the ECO stage moves a clock buffer whose loads are over the
+slew limit (commit 66cdd5b), since the first release failed sign-off on
+two clock leaf inputs at 0.751 ns against 0.75 (runs/signoff-mends-first.txt).
+The project's checks on this release passed: `make check-floorplan` (with
+its utilization item OPEN, below), `check-scan` (8 of 8 chains shift,
+13,619 flops), `check-reset-x`, `check-clock` and `check-idle-power`
+(idle 11.0% of full load, 8.54 of 77.53 mW), and `make handoff` wrote and read back 11 of 11 views (runs/handoff.rst).
+
+The floorplan check's utilization item is open: the mended netlist fills
 46.48% of the core in the outline fixed at RTL freeze, against 45% within
-one point, and the die area is a locked limit. That item is listed in
+one point, and the die area is a locked limit. It is listed in
 signoff/pending and prints as OPEN.
 
-**Neither revision has been laid out from the mended RTL.** The databases,
-sign-off results, hand-off views and layout figures below are those of the
-RTL before the mends (base at commit f0dd16b, fallback at commit dfc9396).
-They no longer match this checkout's sources, so there is no current
-release: `make release` and `make fallback` build new ones from the mended
-RTL, which has not been done, and `make signoff` has not been run on it. The
-mended RTL synthesizes to 68,354 cells (limit 74,000), and its placement
-reads setup +0.645 ns at ss and hold +0.108 ns at ff before the clock tree,
-both estimates (run place-mends, runs/place-mends.rst). Its clock tree
-stage ended with setup +0.581 ns and hold +0.050 ns, and 8 register clock
-pins over 0.18 ns at ss. Its route stage repaired setup to +0.327 ns on
-global-route parasitics and then stopped: the incremental global route of
-the repaired nets overflowed by one track in two routing cells above the
-north-west corner of lane 0's context RAM (runs/route-mends.rst). That is
-the next step of the new layout.
+**The fallback revision has no layout of the mended RTL.** The fallback
+patch applies to the mended RTL without fuzz, and the fallback revision's
+bench, coverage and mutants pass on the patched copy (`signoff run
+signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at
+commit f11fe6a). Its ECO on the new base release (`make fallback`, with
+the edit-stage changes of commit 96bed3f for its clock-pin and npc.2
+misses) was started in the build folder and had not ended at this
+commit. Its last layout, run E, is of the RTL before the mends and no
+longer matches this checkout's sources; the fallback figures on this page
+are that layout's.
 
-### Last layouts, of the RTL before the mends
+Release 1.0 is **not** declared: the fallback revision has neither a
+layout of the mended RTL nor sign-off.
 
-The base revision was **signed off**, with margin. `make signoff` ran as
-one command in a clean checkout at commit 18cba6f (its build folder held
-both revisions' stages from earlier runs, which make kept since their
-inputs were unchanged) and read `SIGNOFF PASS wme: 29 passed` for the
-base, with the project's checks (floorplan, scan shift, reset X, clock,
-idle power) and the hand-off views passing on both revisions; it exited
-with an error because the fallback's sign-off failed. After the fallback
-fixes below, make rebuilt the fallback's release at commit dfc9396 from
-its fill stage on, and its hand-off views (11 of 11) and checks passed
-again there; `make signoff` as a whole was not run again. The base's figures are
-those of its release, first signed off at commit f0dd16b (run
-eco-margin, runs/signoff-margin.txt, runs/route-hub.rst): setup +0.103 ns
-at ss and hold +0.062 ns at ff, both estimates because they rest on the
-SRAMs' typical-corner timing (see Targets and results). The lock check had
-no lock beside that checkout, and passed in the project's folder.
+### Fallback revision: last layout, of the RTL before the mends
 
 The fallback revision had a released database, GDS, hand-off views
 and checks, but it is **not signed off**. Run E (`make fallback` at
@@ -93,34 +93,29 @@ simulation, bench, coverage, mutants, antenna, power and IR drop pass.
 Sign-off counts 2,209 changed instances, leaving diodes out. A second timing round, tried
 by hand, would take the count to 2,280 before any diode, over the bound.
 
-Release 1.0 is **not** declared: neither revision is laid out from the
-mended RTL. On the earlier layout the fallback's slack and electrical misses
-had three attempts (runs C, D and E, and the second round), and its
-clock-pin and DRC misses, which come from its edit stage (which clock leaf a
-new flop joins, and no left padding for an and2_0 reused in place), had none.
-
-The figures below come from the sign-off run on the release (run
-eco-margin: the fifth build rebuilt at commit 3d552f3, ECO stage of commit
-f0dd16b), at commit f0dd16b, unless a row names another run.
+The figures below come from the sign-off run on the base release at commit
+66cdd5b (run eco-mends2, runs/signoff-mends.txt), unless a row names
+another run.
 
 | Item | State |
 |---|---|
-| RTL, LANES = 3 | mended RTL: every bench run passes (sign-off bench 16 of 16); the netlists below are of the earlier RTL, on which gatesim passed 24 of 24 |
+| RTL, LANES = 3 | mended RTL: every bench run passes (sign-off bench 16 of 16), and gate-level simulation on the base release's netlists passes 24 of 24 |
 | Coverage, mutants | pass on the mended RTL: mutants 90% (27 of 30), three survivors (see Known weaknesses); the fallback's patched copy of the mended RTL passes both too (`signoff run signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at commit f11fe6a, survivors 23 and 27 in its main sample) |
-| Scan | 12,083 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
-| Clock tree | pass: clock-pin slew at most 124.23 ps at tt; port registers within 0.341 ns of the mean at ss |
+| Scan | 13,619 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
+| Clock tree | pass: clock-pin slew at most 140.39 ps at tt; clk port registers within 0.470 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
-| ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 5 cells added, 3 resized, 0 router violations; it made the release |
+| ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 2 cells added, one clock buffer moved, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, specification, cases and bench pass on the patched RTL and on its netlists; run E (commits 9ef1293 to dfc9396) is released: routed clean, count 2,230 (2.95%), proved equal to the patched RTL; sign-off fails on slack, electrical, clocks, and DRC (one npc.2 marker); its hand-off views, scan shift (12,086 flops), reset X, clock and idle power checks pass |
+| Fallback revision | patch, bench, coverage and mutants pass on the patched mended RTL; no layout of it yet. Run E (commits 9ef1293 to dfc9396, RTL before the mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
 
 ## Targets and results
 
-The layout figures are those of the last layouts, of the RTL before the
-mends, and are not figures of this checkout's RTL. Base figures come from
-run eco-margin (sign-off at commit f0dd16b, and its project checks there); fallback figures from run E (sign-off of its
+Base figures come from the mended RTL's release (run eco-mends2, sign-off
+at commit 66cdd5b, and the project's checks on it there). Fallback figures
+come from run E, the layout of the RTL before the mends (sign-off of its
 release at commit dfc9396, runs/signoff-fallback.txt; its project checks
-from `make signoff` at commit 18cba6f, on the same cells and wires).
+from `make signoff` at commit 18cba6f, on the same cells and wires); they
+are not figures of this checkout's RTL.
 
 The SRAM macros have a typical-corner Liberty only. The constraints derate
 their arcs by 10% at every corner (late 1.10, early 0.90), while the kit's
@@ -129,21 +124,21 @@ each active SRAM in power and IR drop. Setup, hold, slew and capacitance,
 workload power and IR drop rest on these views and are estimates, marked
 below and wherever else they appear on this page.
 
-| Target | Specification | Base revision | Fallback revision |
+| Target | Specification | Base revision (mended RTL) | Fallback revision (run E, earlier RTL) |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.103 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
-| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.171 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
+| Hold at every corner | WNS >= 0 | +0.045 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
 | Ring clock, scan shift | 20 MHz | met in both modes | met in both modes |
-| Port registers, clock window | within 0.5 ns of the mean | 0.341 ns at ss | 0.396 ns at ss |
-| Clock-pin slew | at most 150 ps | 124.23 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
+| Port registers, clock window | within 0.5 ns of the mean | 0.470 ns at ss | 0.396 ns at ss |
+| Clock-pin slew | at most 150 ps | 140.39 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (estimate) | **279 slew pins, 10 capacitance** at ss (estimate) |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0, also on the mended RTL | 600.0 |
-| Cells | about 37,000 (limit 74,000) | 60,190 after synthesis; 68,354 for the mended RTL | 60,339 after synthesis |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | 600.0 |
+| Cells | about 37,000 (limit 74,000) | 68,348 after synthesis (sign-off's count) | 60,339 after synthesis |
 | Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same |
-| Static IR drop | at most 3% per rail | 0.280% VPWR, 0.271% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
-| Power, workload | recorded | 88.76 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
-| Idle power | at most 15% of full load | 11.3% (7.79 of 68.78 mW) | 11.3% (7.84 of 69.19 mW) |
-| Scan shift | every chain shifts | 8 of 8 chains, 12,083 flops | 8 of 8 chains, 12,086 flops |
+| Static IR drop | at most 3% per rail | 0.274% VPWR, 0.273% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
+| Power, workload | recorded | 95.24 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
+| Idle power | at most 15% of full load | 11.0% (8.54 of 77.53 mW) | 11.3% (7.84 of 69.19 mW) |
+| Scan shift | every chain shifts | 8 of 8 chains, 13,619 flops | 8 of 8 chains, 12,086 flops |
 | DRC, LVS, antenna | clean | pass | **DRC: 1 marker (npc.2)**; LVS pass; antenna clean |
 | ECO size | at most 3% of the base's instances | | 2,230 (2.95%), bound 2,268 |
 
@@ -209,18 +204,32 @@ below and wherever else they appear on this page.
   on the mended RTL, since the reference model has no FIFO or decoder
   timing; deadline has its results exactly at the latest result time, so a
   change in the decoder's timing needs them measured again.
-- The base's margin, +0.103 ns setup at ss and +0.062 ns hold at ff, comes
-  from the ECO round, not from the route stage, whose database reads +0.023
-  and +0.031 ns at sign-off. The fallback is repaired by the same ECO
-  script after its route, at 0.03 ns margins; run E's repair reached
-  +0.057 ns of setup on its extracted wires, and the route of its 781 nets
-  took it to -0.655 ns.
-- The route stage's own last timing uses global-route parasitics and read
-  +0.418 ns of setup where sign-off read +0.023; the ECO stage's extraction
-  agrees with sign-off within 1 ps.
+- The base's hold margin is thin: +0.045 ns at ff, under the ECO stage's
+  0.06 ns aim, on lane 0's selector ``wr_data`` registers into its slice
+  RAM. The ECO stage moved the clock buffer above those registers after
+  its hold repair, which saw the earlier wires only, and the move made
+  their clock earlier; a second repair on the extracted wires was not run.
+  Setup at ss is +0.171 ns, and the clock-pin slew of 140.39 ps at tt and
+  the clk port-register spread of 0.470 ns at ss are within 10 ps and 30
+  ps of their limits. The ECO stage moves only clock buffers whose own net
+  is over the slew limit; the tree builder's placement of a buffer across
+  a RAM from its loads (runs/release-mends.rst) is not prevented at the
+  tree. The fallback is repaired by the same ECO script after its route,
+  at 0.03 ns margins; run E's repair reached +0.057 ns of setup on its
+  extracted wires, and the route of its 781 nets took it to -0.655 ns.
+- The route stage's own last timing uses global-route parasitics: on the
+  mended RTL it read +0.154 ns of setup at ss and -0.134 ns of hold at ff
+  where the ECO stage's extraction read +0.170 and +0.074 ns. The ECO
+  stage's extraction agreed with sign-off within 1 ps on the fifth build.
+- The route stage routes the whole design globally a second time after
+  its repair, since the incremental route left congestion on nets that
+  the repair had not touched; setup on global-route parasitics moved from
+  +0.327 to -0.040 ns at ss through that route, and to +0.267 ns after the
+  diodes. Why the estimate moves that much was not looked into.
 - The ECO stage's rounds so far were small (15 buffers on the third build,
-  5 cells added and 3 resized on the fifth).
-- The global-route repair takes 80 to 105 minutes on one thread, and with
+  5 cells added and 3 resized on the fifth, 2 added and 1 moved on the
+  mended RTL).
+- The global-route repair takes 55 to 105 minutes on one thread, and with
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
 - The fallback ECO routes every net again (the route of the touched nets
