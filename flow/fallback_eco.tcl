@@ -427,16 +427,29 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-set moved 0
+# A cell that the repair resized was free here, even where the repair gave
+# it back its master of the start database (a reused swept cell resized to
+# its old master): on the mended RTL's first run two such moves, or two
+# others, stopped the stage, and the message did not name them. Only cells
+# that were locked here count, and the message names them.
+set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 2] eq [[$inst getMaster] getName]
-      && [list {*}[$inst getLocation]] ne [lrange [dict get $before $name] 0 1]} {
-    incr moved
+  if {![dict exists $before $name] || [list {*}[$inst getLocation]] eq [lrange [dict get $before $name] 0 1]} {
+    continue
   }
+  set master [[$inst getMaster] getName]
+  if {[lindex [dict get $before $name] 2] ne $master} {
+    continue
+  }
+  if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+    puts "fallback: $name, resized by the repair back to its master $master, moved in the second legalisation"
+    continue
+  }
+  lappend moved "$name ([$inst getPlacementStatus])"
 }
-if {$moved > 0} {
-  error "fallback: the second legalisation moved $moved unchanged cells of the start database"
+if {[llength $moved] > 0} {
+  error "fallback: the second legalisation moved [llength $moved] unchanged cells of the start database: [lrange $moved 0 9]"
 }
 estimate_parasitics -placement
 report_slack repaired
