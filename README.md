@@ -55,8 +55,14 @@ bench, coverage and mutants pass on the patched copy (`signoff run
 signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at
 commit f11fe6a). Its ECO on the new base release (`make fallback`, with
 the edit-stage changes of commit 96bed3f for its clock-pin and npc.2
-misses) was started in the build folder and had not ended at this
-commit. Its last layout, run E, is of the RTL before the mends and no
+misses) first stopped in its edit stage: the check after the second
+legalisation counted two cells that the repair had resized back to their
+start masters, which that legalisation leaves free. The check now counts
+only the cells that it locks and names them (commit 61e6f83); run again,
+the edit stage passed (setup +1.275 ns at ss and hold +0.014 ns at ff on
+placement estimates) and its global-route stage had not ended at this
+commit. Its new flops' nearest clock-leaf drivers are 179, 220 and 296 um
+away, so the clock-pin slew of their leaves is a risk again. Its last layout, run E, is of the RTL before the mends and no
 longer matches this checkout's sources; the fallback figures on this page
 are that layout's.
 
