@@ -60,8 +60,9 @@ legalisation counted two cells that the repair had resized back to their
 start masters, which that legalisation leaves free. The check now counts
 only the cells that it locks and names them (commit 61e6f83); run again,
 the edit stage passed (setup +1.275 ns at ss and hold +0.014 ns at ff on
-placement estimates) and its global-route stage had not ended at this
-commit. Its new flops' nearest clock-leaf drivers are 179, 220 and 296 um
+placement estimates). Its global-route stage then stopped: the full
+route left 5 routing cells over, and the repair inside the incremental
+route ended with GRT-0232 (congestion too high); runs/fallback.rst, run F. Its new flops' nearest clock-leaf drivers are 179, 220 and 296 um
 away, so the clock-pin slew of their leaves is a risk again. Its last layout, run E, is of the RTL before the mends and no
 longer matches this checkout's sources; the fallback figures on this page
 are that layout's.
