@@ -152,10 +152,12 @@ def check_lane(builder, stream, gaps, output):
                    "inserted packet at slot %d has a wrong header" % begin)
             control = body[3] >> 4
             expect(control in (1, 3), "inserted packet at slot %d has control %d" % (begin, control))
-            if control == 3:
+            if control == 3 and len(body) > 5:
+                # a short inserted packet ends inside its stuffing
                 length = body[4]
+                stuffing = body[6:5 + length]
                 if length:
-                    expect(body[5] == 0 and body[6:5 + length] == [0xFF] * (length - 1),
+                    expect(body[5] == 0 and stuffing == [0xFF] * len(stuffing),
                            "inserted packet at slot %d has a bad stuffing field" % begin)
             runs[previous[-1]]["packets"].append(body)
             main_out.append(("inserted", body))

@@ -1080,6 +1080,103 @@ def case_adaptation(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def one_bit_slice(b, pps_id, first_mb, length):
+    """B slice whose header, NAL header byte included, is length bytes, most of it one-bit codes of the
+    weight table, the list modification loops and the marking loop."""
+    pps = b.pps[pps_id]
+    sps = b.sps[pps["sps_id"]]
+    base = st.random_slice(b.rng, sps, pps, 1, 2, st.B_SLICE, weights=True)
+    base.update(slice_type=6, frame_num=0, direct_spatial=1, override=True, luma_log2_denom=0,
+                chroma_log2_denom=0, cabac_init_idc=0, slice_qp_delta=0)
+    counts = [(count_l0, count_l1) for count_l0 in range(4, 16) for count_l1 in range(4, 16)]
+    for count_l0, count_l1 in sorted(counts, key=lambda pair: -sum(pair)):
+        for modifications in range(0, 17):
+            for operations in range(0, 24):
+                fields = dict(base, count_l0=count_l0, count_l1=count_l1)
+                fields["mod_l0"] = fields["mod_l1"] = [(0, 0)] * modifications if modifications else None
+                fields["mmco"] = [(1, 0, 0)] * operations if operations else None
+                fields["weights_l0"] = [((0, 0), [0, 0, 0, 0])] * (count_l0 + 1)
+                fields["weights_l1"] = [((0, 0), [0, 0, 0, 0])] * (count_l1 + 1)
+                result = st.Slice(sps, pps, fields, first_mb, [])
+                if result.header_bytes() == length:
+                    return result
+                if result.header_bytes() > length:
+                    break
+    raise RuntimeError("no one-bit slice header of %d bytes" % length)
+
+
+def placed_slice(b, pps_id, length, zeros):
+    """One-bit slice whose last header byte lies at packet byte 141 of its variant packet, 234 bytes
+    ahead of byte 187 of the next packet. Its slice data begins with `zeros` zero bytes."""
+    base = one_bit_slice(b, pps_id, b.rng.randrange(32767, 65535), length)
+    for size in range(1, 100):
+        data = [0] * zeros + [b.rng.randint(4, 255)] + st.random_slice_data(b.rng, size, zero_runs=False)
+        result = st.Slice(base.sps, base.pps, base.fields, base.first_mb, data)
+        last = len(st.escape(result.rbsp[1:length]))
+        if st.PACKET_SIZE - len(result.nal()) + last == 141:
+            return result
+    raise RuntimeError("no placed slice")
+
+
+def case_fullrate(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+
+        # SPS and PPS of the one-bit slices, two packets ahead of the first variant
+        sps = b.new_sps(1, profile=100)
+        sps.update(log2_max_frame_num_minus4=0, pic_order_cnt_type=2, frame_mbs_only=1)
+        pps = b.new_pps(5, 1)
+        pps.update(entropy=1, weighted_pred=1, weighted_bipred_idc=1, deblocking_filter_control_present=0,
+                   redundant_pic_cnt_present=0)
+        b.parameter_sets([("sps", sps), ("pps", pps)], filler=False)
+        b.main(1)
+
+        # splice fields at packet bytes 183 to 187, behind an adaptation field of 179 bytes
+        for number in range(8):
+            bit = (lane + number) % 2
+            segment = b.next_segment(bit)
+            address = rng.randrange(0, 5000)
+            slice_a = rbsp_slice(b, 0, 100)
+            slice_b = rbsp_slice(b, 1, 100)
+            packets_a = b.variant("A", slice_a)
+            packets_b = b.variant("B", slice_b)
+            b.packets += packets_a + packets_b
+            b.main(2)
+            needs = max(b.needed(slice_a, address), b.needed(slice_b, address))
+            assert len(packets_a) == len(packets_b) == needs == 1
+            b.packets += b.run_packets(segment, address, last_counter(packets_a), last_counter(packets_b),
+                                       needs + 1, payload=st.PAYLOAD_SIZE - 179)
+            run_entry(b, segment, address, "B" if bit else "A", "B" if bit else "A", slice_b if bit else slice_a,
+                      needs)
+
+        # The selected half's last header byte is accepted 234 cycles before byte 187 of the first
+        # SPLICE packet, whose fields sit at payload byte 0. With no unit ahead of it in the FIFO the
+        # decoder may take up to 233 cycles, so the results can come as late as the cycle before byte
+        # 187. The other half comes two packets earlier and has left the FIFO by then. The headers are
+        # 24 or 63 bytes, with up to eight zero bytes ahead of the slice data.
+        for number, (length, zeros) in enumerate(((24, 0), (24, 8), (63, 8))):
+            bit = (lane + number) % 2
+            chosen, other = ("B", "A") if bit else ("A", "B")
+            segment = b.next_segment(bit)
+            address = 65535 if number != 1 else rng.randrange(32767, 65535)
+            slices = {chosen: placed_slice(b, 5, length, zeros), other: rbsp_slice(b, 1, 100)}
+            packets = {other: b.variant(other, slices[other])}
+            b.packets += packets[other]
+            b.main(2)
+            packets[chosen] = b.variant(chosen, slices[chosen])
+            b.packets += packets[chosen]
+            needs = max(b.needed(slices["A"], address), b.needed(slices["B"], address))
+            assert len(packets[chosen]) == needs == 1
+            b.packets += b.run_packets(segment, address, last_counter(packets["A"]), last_counter(packets["B"]),
+                                       needs + 1)
+            run_entry(b, segment, address, chosen, chosen, slices[chosen], needs)
+        b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 def zero_word_slice(b, pps_id, address, length=None, target=None):
     """Slice that ends in five cabac_zero_words, with an RBSP of length bytes or a rewritten NAL unit of
     target bytes."""
@@ -1408,6 +1505,33 @@ def case_shortrun(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def case_shortlast(rng, mark):
+    # length of the short last packet of the first run, and the bits of the two segments
+    plans = ((100, 0, 1), (60, 1, 0), (140, 0, 0), (6, 1, 1), (120, 1, 0))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        length, first_bit, second_bit = plans[lane]
+
+        # The slice needs two packets, the second of them with 40 bytes after its stuffing, and that
+        # packet is cut before its slice bytes. The slice is never finished, and the next run's
+        # fields must let it go without a truncation, so that the next segment is spliced.
+        address = rng.randrange(0, 128)
+        slice_a = boundary_slice(b, 0, address, 2, 40)
+        slice_b = boundary_slice(b, 1, address, 2, 40)
+        entry = b.segment(slice_a, slice_b, bit=first_bit, address=address)
+        b.packets[-1].data = b.packets[-1].data[:length]
+        entry["truncated"] = True
+        entry["slots"] = 1
+        b.main(1)
+        b.segment(b.slice(0, 130), b.slice(1, 140), bit=second_bit)
+        b.main(1)
+        b.counts = {"sync": 1}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 def monochrome_slice(b, pps_id, size, override, luma):
     """P slice with a weight table of one list entry, whose luma_weight_l0_flag is luma."""
     for _ in range(200):
@@ -1522,8 +1646,10 @@ CASES = [
     ("late", case_late),
     ("overflow", case_overflow),
     ("adaptation", case_adaptation),
+    ("fullrate", case_fullrate),
     ("zerowords", case_zerowords),
     ("shortrun", case_shortrun),
+    ("shortlast", case_shortlast),
     ("unstarted", case_unstarted),
     ("restart", case_restart),
     ("offsets", case_offsets),

@@ -127,10 +127,18 @@ module wme_tb;
   int    gap_left [LANES];
   int    stall_left [LANES];
   int    accepted [LANES];
-  real   first_accept_ns [LANES];
-  real   last_accept_ns [LANES];
   int    held_cycles [LANES];
   int    held_hot_cycles [LANES];
+
+  // input rate of the case being played, and offered bytes that the lane did not take
+  bit     rate_check;
+  real    lowest_mbps;
+  int     case_accepted [LANES];
+  longint case_first_cycle [LANES];
+  longint case_last_cycle [LANES];
+  int     refused_cycles [LANES];
+  int     refused_runs [LANES];
+  longint refused_since [LANES];
 
   // directed traffic generator
   logic [12:0] gen_pid_main [LANES];
@@ -310,6 +318,25 @@ module wme_tb;
     in_count[lane] = start + PACKET_BYTES;
     out_count[lane] = in_count[lane];
     gen_packets[lane]++;
+  endfunction
+
+  function automatic int packet_byte(int lane, int index);
+    int base;
+    base = lane * MAX_ENTRIES;
+    for (int k = 0; k < PACKET_BYTES && k <= index; k++)
+      if (in_word[base + index - k][8])
+        return k;
+    return -1;
+  endfunction
+
+  // Called in the cycle that takes a byte which the lane left in earlier cycles.
+  function automatic void refused_byte_taken(int lane);
+    refused_runs[lane]++;
+    if (rate_check)
+      fail($sformatf("lane %0d: input byte %0d (byte %0d of its packet) offered from cycle %0d was taken in cycle %0d, %0d cycles late, although ts_out_ready stayed high",
+                     lane, in_next[lane], packet_byte(lane, in_next[lane]), refused_since[lane], cycle,
+                     cycle - refused_since[lane]));
+    refused_since[lane] = -1;
   endfunction
 
   function automatic void main_step();
@@ -496,11 +523,21 @@ module wme_tb;
         if (!rst_n)
           fail($sformatf("lane %0d: byte accepted while rst_n is low", lane));
         accept_cycle[base + in_next[lane]] = cycle;
-        if (accepted[lane] == 0)
-          first_accept_ns[lane] = $realtime;
-        last_accept_ns[lane] = $realtime;
+        if (case_accepted[lane] == 0)
+          case_first_cycle[lane] = cycle;
+        case_last_cycle[lane] = cycle;
+        case_accepted[lane]++;
         accepted[lane]++;
+        if (refused_since[lane] >= 0)
+          refused_byte_taken(lane);
         in_next[lane]++;
+      end
+
+      // count the cycles in which the lane leaves an offered byte
+      if (main_active && next_in_valid[lane] && ts_in_ready[lane] !== 1'b1) begin
+        if (refused_since[lane] < 0)
+          refused_since[lane] = cycle;
+        refused_cycles[lane]++;
       end
 
       // check the ready rules of the skid buffers
@@ -1117,6 +1154,7 @@ module wme_tb;
 
     $display("[%0t] case %s: loading", $realtime, name);
     load_case(name);
+    start_rate(name);
     if (reset_first)
       power_up_reset();
 
@@ -1149,6 +1187,7 @@ module wme_tb;
     if (mark_sent_next < mark_total)
       fail($sformatf("case %s: only %0d of %0d marks were sent", name, mark_sent_next, mark_total));
     report_lanes({"case ", name});
+    report_rate(name);
 
     // check that nothing more comes out
     wait_cycles(200);
@@ -1165,20 +1204,46 @@ module wme_tb;
     ring_wait_idle();
   endtask
 
-  // workload figure
-  task automatic report_workload();
-    real lowest;
-    real rate;
-    real window_us;
-    lowest = 1.0e9;
+  // input rate
+
+  // Every case must be taken at one byte a cycle whenever ts_out_ready stays high.
+  task automatic start_rate(string name);
+    rate_check = !stall_mode;
     for (int lane = 0; lane < LANES; lane++) begin
-      window_us = (last_accept_ns[lane] - first_accept_ns[lane] + period_ns) / 1000.0;
-      rate = accepted[lane] > 0 ? accepted[lane] * 8.0 / window_us : 0.0;
-      $display("[%0t] workload lane %0d: %0d bytes accepted in %0.3f us, %0.1f Mbit/s", $realtime, lane,
-               accepted[lane], window_us, rate);
-      if (rate < lowest) lowest = rate;
+      case_accepted[lane] = 0;
+      case_first_cycle[lane] = 0;
+      case_last_cycle[lane] = 0;
+      refused_cycles[lane] = 0;
+      refused_runs[lane] = 0;
+      refused_since[lane] = -1;
     end
-    $display("FIGURE lane_mbps %0.1f", lowest);
+  endtask
+
+  task automatic report_rate(string name);
+    longint window;
+    real rate;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (case_accepted[lane] == 0)
+        continue;
+      window = case_last_cycle[lane] - case_first_cycle[lane] + 1;
+      rate = case_accepted[lane] * 8.0 * 1000.0 / (window * period_ns);
+      $display("[%0t] case %s lane %0d: %0d bytes accepted in %0d cycles, %0.1f Mbit/s, offered bytes left for %0d cycles in %0d stretches",
+               $realtime, name, lane, case_accepted[lane], window, rate, refused_cycles[lane], refused_runs[lane]);
+      if (rate_check && refused_since[lane] >= 0)
+        fail($sformatf("lane %0d: input byte %0d offered from cycle %0d was never taken", lane, in_next[lane],
+                       refused_since[lane]));
+      if (rate_check && refused_cycles[lane] > 0)
+        fail($sformatf("lane %0d: case %s accepted at %0.1f Mbit/s, below one byte a cycle, with offered bytes left for %0d cycles",
+                       lane, name, rate, refused_cycles[lane]));
+      if (lowest_mbps < 0.0 || rate < lowest_mbps)
+        lowest_mbps = rate;
+    end
+    rate_check = 1'b0;
+  endtask
+
+  // lowest lane rate over the cases of the run
+  task automatic report_workload();
+    $display("FIGURE lane_mbps %0.1f", lowest_mbps);
   endtask
 
   // directed traffic
@@ -1490,6 +1555,8 @@ module wme_tb;
     cycle = 0;
     ring_cycle = 0;
     stream_on = 1'b0;
+    rate_check = 1'b0;
+    lowest_mbps = -1.0;
     main_since_release = 0;
     main_active = 1'b0;
     main_abort = 1'b0;
@@ -1521,8 +1588,10 @@ module wme_tb;
       gap_left[lane] = 0;
       stall_left[lane] = 0;
       accepted[lane] = 0;
-      first_accept_ns[lane] = 0.0;
-      last_accept_ns[lane] = 0.0;
+      case_accepted[lane] = 0;
+      refused_cycles[lane] = 0;
+      refused_runs[lane] = 0;
+      refused_since[lane] = -1;
       held_cycles[lane] = 0;
       held_hot_cycles[lane] = 0;
       pause_slot[lane] = -1;
@@ -1594,6 +1663,9 @@ module wme_tb;
     case (test_name)
       "workload": begin
         play_case("workload", 1'b1, 0);
+        // Splice fields at the end of the first SPLICE packet, and selected slice headers that end
+        // 234 cycles before its byte 187, must not slow the lane below one byte a cycle.
+        play_case_after_reset("fullrate");
         report_workload();
       end
       "splice": begin
@@ -1638,6 +1710,9 @@ module wme_tb;
         play_case_after_reset("zerowords");
         // A first SPLICE packet with 4 or 1 payload bytes starts no run and leaves both halves.
         play_case_after_reset("shortrun");
+        // A run whose last packet is cut short before its slice bytes leaves a slice that is never
+        // finished, and the next run's fields let it go, uncounted, so that the next segment is spliced.
+        play_case_after_reset("shortlast");
       end
       "params": begin
         play_case("params", 1'b1, 0);
