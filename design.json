@@ -13,6 +13,7 @@
     "rtl/wme_nal_decoder.sv",
     "rtl/wme_nal_fifo.sv",
     "rtl/wme_nal_parser.sv",
+    "rtl/wme_packet_delay.sv",
     "rtl/wme_regs.sv",
     "rtl/wme_repacketizer.sv",
     "rtl/wme_reset_sync.sv",

@@ -6,7 +6,8 @@ no part in it and had only the requirements and the plan. A second reading of
 the plan later added five cases (S1 to S5). The changes of the mends (the
 input hold, the FIFO bound of 160 entries and the variant bookkeeping) were
 reviewed the same way, by a reviewer who had only the requirements and the
-changed plan, and added seven cases (H1 to H7). Each row gives the failing case,
+changed plan, and added seven cases (H1 to H7). The packet delay that replaced
+the input hold was reviewed the same way and added nine cases (P1 to P9). Each row gives the failing case,
 its severity, what was changed, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -64,16 +65,16 @@ S4      Back-to-back ring writes arrive faster than the  medium    Frames addres
 S5      An SPS of one-bit scaling-list codes is denser   high      Two one-bit codes are decoded in one cycle, and   ``corners``
         than the plan's worst case                                 the bound is derived from alternating one-bit
                                                                    and three-bit codes
-H1      Minimal segments at the full rate with the       high      None in the RTL: the hold is what lets fields     ``splice`` (adaptation)
-        fields at bytes 183 to 187 are held 33 to 146              sit anywhere. The specification states that held
-        cycles each, so the lane takes 84 to 96% of                cycles are not made up and when no segment is
-        600 Mbit/s                                                 held; the rate for such streams stays open
+H1      Minimal segments at the full rate with the       high      The input hold is gone. A 141-stage packet delay  ``workload`` (fullrate)
+        fields at bytes 183 to 187 are held 33 to 146              ahead of the repacketizer gives the rewriter its
+        cycles each, so the lane takes 84 to 96% of                time, and the lane latency is 149 cycles
+        600 Mbit/s
 H2      Two MAIN packets in a row, each with a slow SPS  medium    Open: the contract's SPS spacing is not yet       none
         and a 32-byte PPS, fill the FIFO to about 182              bounded, and no bench case sends such packets
-H3      A byte after byte 187 without a new start is     low       The specification says that every byte waits      none
-        held too, since ready is a register                        while the hold lasts
-H4      A first SPLICE packet shorter than 188 bytes     low       The specification limits the rule to first        none
-        never reaches byte 187 and is not held                     SPLICE packets of 188 bytes
+H3      A byte after byte 187 without a new start is     low       No hold remains                                   none
+        held too, since ready is a register
+H4      A first SPLICE packet shorter than 188 bytes     low       No hold remains                                   none
+        never reaches byte 187 and is not held
 H5      A short first SPLICE packet changes no register  low       The specification says that it closes a waiting   ``splice`` (shortrun)
         but still closes a selection that waits for                selection like any first SPLICE packet
         results
@@ -81,6 +82,28 @@ H6      A variant whose first NAL unit is not a slice    low       Outcome row: 
         owes no results                                            segment is dropped and counted late
 H7      A parameter set ahead of a slice in the FIFO     low       The result-time paragraph gives about 400 cycles  none
         delays its results by more than 290 cycles                 for an SPS and 450 with its PPS
+P1      A variant of the selected half right after the   high      The interface's buffer row states the condition   ``splice`` (late, deadline)
+        run is dropped as early by the interface's                 of the specification: early only while the slice
+        rule, though the specification stores it                   still needs packets
+P2      A run whose last needed packet is short never    high      A slice still held at the next run's fields is    ``splice`` (shortlast)
+        finishes its slice, and the next selection                 let go when their byte leaves the delay
+        waits for it forever
+P3      The delay's area is not derived, and the         medium    The floorplan run gives the utilization, which    floorplan check
+        outline was fixed before it                                stays a pending item
+P4      Variants of k+1 inside run k slow its length     medium    Outcome row: such a variant of the other half is  none
+        pass, or restart the selected half while its               stored and may make the slice late. The restart
+        selection waits for results                                of a waiting half is listed as a weakness
+P5      A run that stops mid-way keeps its slice held    medium    Listed as a weakness, unchanged from before the   none
+        until the next run, and the lane clock running             delay
+P6      A new selection can wait for an old slice also   low       The specification says so, and that the segment   none
+        with full-length packets, when no packet lies              contract never makes it wait
+        between the runs
+P7      The lane clock runs about 150 cycles after the   low       The specification gives the figure                ``idle``
+        last byte, not a few
+P8      A stall of the output need not stop the input    low       The interface says when the input stalls          ``splice`` (stalls)
+        within two cycles
+P9      The wrap margin is stated for the whole old      low       The specification states it for the unread words  none
+        variant, not for its unread words
 ======  ===============================================  ========  ================================================  ============================
 
 Two budget corrections came with the first review and are in the

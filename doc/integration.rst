@@ -57,15 +57,10 @@ Lane n has bits 8n+7 to 8n of the TS data buses and bit n of the other TS
 signals, the ready signals included.
 
 The descrambler must keep ``ts_in_valid`` high from byte 0 of a packet until
-byte 2 is accepted, and must accept that a lane holds ``ts_in_ready`` low
-between two packets while it finishes a SPLICE run. The hold starts only after
-byte 187 of a packet and lasts at most 110 + E cycles at 75 MHz (specification,
-Latest result time), plus any output stall. No hold happens when the splice
-fields start the payload and the selected variant's results reach the
-selector at least 102 + E cycles before the lane accepts byte 187 of the first
-SPLICE packet, which is how the bench's workload runs. Held cycles are not
-made up, so a stream that is held in every segment is accepted below
-600 Mbit/s.
+byte 2 is accepted. A lane lowers ``ts_in_ready`` only while the recording
+DMA stalls its output, so it takes one byte a cycle, 600 Mbit/s at 75 MHz,
+on every stream. Each byte leaves 149 cycles after it was accepted, about
+2 us at 75 MHz.
 
 Clocks and resets
 -----------------

@@ -48,18 +48,16 @@ A byte moves in a cycle in which valid and ready are both high. Valid and the
 data may change at any time while ready is low, except that ``ts_in_valid``
 stays high from byte 0 of a packet until byte 2 has been accepted.
 ``ts_in_start`` must be high on byte 0 of every 188-byte packet.
-``ts_in_ready`` falls when the output is stalled and while the lane is in
-reset. It also falls before byte 0 of a packet while the lane finishes a
-SPLICE run's selection and slice: after the lane has accepted byte 187 of a
-packet, counted from the last ``ts_in_start``, and until the slice is offered.
-It never falls between the bytes of a packet for this reason, and under the
-segment contract the hold lasts at most 110 + E cycles (specification, Latest
-result time), plus any output stall.
+``ts_in_ready`` falls only when the output is stalled and while the lane is
+in reset, so a lane takes a byte in every cycle of an unstalled stream.
 
-Each output byte is presented 8 cycles after the input byte whose slot it
-takes was accepted, while ``ts_out_ready`` stays high. When ``ts_out_ready``
-falls, the lane stalls as a whole, and ``ts_in_ready`` falls within two
-cycles. The skid buffer rules are given in the specification.
+Each output byte is presented 149 cycles after the input byte whose slot it
+takes was accepted, while ``ts_out_ready`` stays high. While ``ts_out_ready``
+is low, bytes that reach the output skid buffer wait there. Once it is full
+the lane stalls as a whole, and ``ts_in_ready`` falls within two cycles.
+Dropped packets and empty slots never reach the skid buffer, so a stall of
+the output can last without stopping the input. The skid buffer rules are
+given in the specification.
 
 The output stream is the input stream with A and B packets removed, SPLICE
 packets replaced by the inserted slice or removed, and MAIN continuity
@@ -191,8 +189,10 @@ Mark reload and a lane's lookup         The lookup gets the mark in use in the c
 Two lanes' lookups in one cycle         Each lane has its own path and both are answered in the
                                         same cycle
 Buffer write and release                Writes have the port first. The rewriter reads in the
-                                        other cycles, and writes to the half being read are
-                                        dropped (early variant)
+                                        other cycles. A variant of the half being read is
+                                        dropped (early variant) while the slice still needs
+                                        SPLICE packets that have not reached the selector,
+                                        and stored after the slice otherwise
 Context RAM port                        The TS parser's four cycles at each packet boundary are
                                         reserved. The decoder's reads and writes take the other
                                         cycles, in the order it issues them

@@ -26,7 +26,7 @@ Main clock and reset       ``clk`` (13.333 ns), ``rst_n`` (active low)
 Ring clock and reset       ``ring_clk`` (50 ns), ``ring_rst_n`` (active low)
 Modes                      ``func`` (scan_en at 0), ``shift`` (scan_en at 1)
 Lane rate                  one byte per ``clk`` cycle, 600 Mbit/s
-Lane latency               8 cycles from acceptance to output
+Lane latency               149 cycles from acceptance to output
 Slice buffer               one 512x32 SRAM a lane
 Context RAM                one 256x32 SRAM a lane
 Decoder FIFO               160 entries
@@ -52,6 +52,8 @@ Selector          ``wme_selector``       Stores both variants, reads the SPLICE 
 Slice buffer      ``wme_slice_buffer``   512x32 SRAM shared by writes and reads
 Header rewriter   ``wme_rewriter``       New first_mb_in_slice, new alignment bits,
                                          emulation-prevention insertion, output length
+Packet delay      ``wme_packet_delay``   141-stage delay of the packet stream ahead of the
+                                         repacketizer
 Repacketizer      ``wme_repacketizer``   Drops, fills and renumbers packets, two-entry
                                          output skid buffer
 Context           ``wme_context``        256x32 SRAM port shared by the two parsers
@@ -60,45 +62,36 @@ Context           ``wme_context``        256x32 SRAM port shared by the two pars
 Byte path and latency
 ~~~~~~~~~~~~~~~~~~~~~
 
-The byte path never waits for the decoder or for the buffer. Each lane
-accepts one byte in every cycle in which ``ts_in_valid`` and ``ts_in_ready``
-are both high. A byte that is passed on, or whose output slot is filled with
-slice data, is presented on ``ts_out_data`` exactly 8 cycles after it was
+The byte path never waits for the decoder, the buffer or the rewriter. Each
+lane accepts one byte in every cycle in which ``ts_in_valid`` and
+``ts_in_ready`` are both high, and ``ts_in_ready`` stays high while the output
+is not stalled, so a lane takes one byte a cycle, 600 Mbit/s, on every
+stream. A byte that is passed on, or whose output slot is filled with slice
+data, is presented on ``ts_out_data`` exactly 149 cycles after it was
 accepted, as long as ``ts_out_ready`` has stayed high. Idle input cycles move
 through the pipeline as empty slots, so a packet always leaves completely
 even when the input stops after its last byte.
 
 The three header bytes of a packet must arrive without input gaps between
 them: once byte 0 is accepted, ``ts_in_valid`` stays high until byte 2 has
-been accepted. The lane classes a packet by its PID before byte 0 leaves, and
-with a fixed latency there is no room to wait for a late byte 2. A packet that
+been accepted. The lane classes a packet by its PID before byte 0 leaves the
+TS parser, and there is no room to wait for a late byte 2. A packet that
 breaks this rule is passed on whole as OTHER, with ``ts_out_start`` on byte 0
 only, and counted as one sync error. The ingress notes every cycle with
 ``ts_in_valid`` low after it has accepted byte 0 and before byte 2, whatever
 ``ts_in_ready`` is, and marks byte 2 with it, so output stalls neither hide
 nor cause such a gap.
 
-The lane holds its input for its own work in one case. Once it has accepted
-byte 187 of a packet, counted from the last ``ts_in_start``, it keeps
-``ts_in_ready`` low, and so holds off byte 0 of the next packet, while a
-SPLICE run waits for its splice fields or its mark bit, while its selection
-is being made, and while its selected slice is with the rewriter and not yet
-offered to the repacketizer. The bytes already accepted keep their latency of
-8 cycles, and the held cycles leave as empty slots. A selection that waits
-only for the selected half's decoder results is not held, because that wait
-has no bound. The hold is derived under Latest result time: it lasts at most
-110 + E cycles under the segment contract. While the hold lasts every byte
-waits, also one that follows byte 187 without a new start. A first SPLICE
-packet shorter than 188 bytes never reaches byte 187 and is not held.
-
-The lane takes at most one byte a cycle, so held cycles are never made up. A
-stream that is held in every segment is accepted below 600 Mbit/s, and the
-descrambler must buffer what the hold keeps back. No segment is held when the
-selection is made at least 2 + T cycles before the lane accepts byte 187 of
-the first SPLICE packet (T from Latest result time, at most 99 + E), which
-needs the fifth payload byte at packet byte 77 - E or earlier and the selected
-half's results at least 102 + E cycles before byte 187 is accepted. The
-bench's workload is never held.
+The selector reads the splice fields and starts the rewriter as the bytes
+arrive, while the repacketizer sees the packet stream 141 cycles later,
+behind the packet delay. Those cycles let the rewriter prepare the slice of a
+segment whose fields come at the very end of the first SPLICE packet before
+the second SPLICE packet reaches the repacketizer (Latest result time). The
+selector marks byte 0 of the second SPLICE packet of a run as it passes, and
+checks the slice when that byte leaves the delay. The delay carries the data,
+start and valid bit of every byte and what the repacketizer does with it
+(pass, renumber, fill or drop). SPLICE packets are never passed on, so their
+bytes carry the selector's mark through the delay in place of their data.
 
 The lane core between the two skid buffers advances in every cycle in which
 its run signal is high. The run signal is a register that is high while the
@@ -117,8 +110,7 @@ Both skid buffers hold up to two bytes and have registered ready signals.
 For the ingress buffer with ``n`` bytes held, a push when ``ts_in_valid`` and
 ``ts_in_ready`` are high, and a pop when a byte is held and run is high, the
 next count is ``n + push - pop`` and ``ts_in_ready`` in the next cycle is high
-exactly when that count is below 2 and no hold applies (Byte path and
-latency). A byte pushed in cycle ``c`` can be popped
+exactly when that count is below 2. A byte pushed in cycle ``c`` can be popped
 in cycle ``c + 1`` at the earliest. The output buffer follows the same rule,
 with the lane core as its source and ``ts_out_ready`` as its sink, and its
 first entry drives the ``ts_out_`` pins directly.
@@ -132,7 +124,8 @@ which come from registers. A unit is busy while it holds a byte, an
 outstanding SRAM access, an unfinished element, a slice being rewritten or an
 event that the hub has not taken yet. Variants that wait in the slice buffer
 and stored parameter sets do not count as activity, so a lane without
-traffic stops its clock within a few cycles. The ingress registers run on the
+traffic stops its clock once its last bytes have left the packet delay, about
+150 cycles after its last input byte. The ingress registers run on the
 free-running clock, so the first byte after an idle period is never lost.
 
 Packet classification
@@ -335,9 +328,16 @@ Storing the variants
 
 Words 0 to 255 of the slice buffer hold variant A and words 256 to 511
 variant B, as RBSP starting with the NAL header byte, four bytes a word with
-the first byte in bits 31:24. The selector writes one word for every four
-bytes, so writes need at most one port cycle in four. For each half it keeps:
+the first byte in bits 31:24. Each variant starts at the word after the
+previous variant of its half and wraps round within the half. The slice of a
+segment is read out behind the packet delay, after the next segment's
+variant of the same half may have started. Under the segment contract at
+most 141 bytes of the slice are still unread when the new variant writes its
+first word, and the new variant must write about 880 bytes before it reaches
+a word of the slice that is still unread. The selector writes one word for every four bytes, so writes need
+at most one port cycle in four. For each half it keeps:
 
+- the word at which the variant starts;
 - the RBSP length in bytes;
 - the number of emulation-prevention bytes that the RBSP needs after its NAL
   header byte, counted as it is written by the insertion rule below, with the
@@ -373,11 +373,15 @@ byte. A first SPLICE packet with fewer than five payload bytes is dropped and
 starts no run: it changes no register and neither half, and a slice that is
 being sent goes on in the next SPLICE packets. Like any first SPLICE packet,
 it does close a selection that still waits for decoder results (below). A
-proper first SPLICE packet
-closes the run before it at its fifth payload byte, where a slice still being
-sent is cut and counted as truncated. A selection that still waits for
-decoder results when byte 0 of any first SPLICE packet reaches the selector
-is closed there, as at the second SPLICE packet.
+proper first SPLICE packet closes the run before it at its fifth payload
+byte. When the slice of that run needs more SPLICE packets than have reached
+the selector by then, it is counted as truncated there. A slice still held
+is let go when that byte reaches the repacketizer, after every packet ahead
+of it has taken its slice bytes, and a new selection waits until then. Under
+the segment contract a slice is always let go earlier, with its last byte. A selection
+that still waits for decoder results when byte 0 of any first SPLICE packet
+reaches the selector is closed there, as when byte 0 of the second SPLICE
+packet reaches the repacketizer.
 
 The selector sets each half's gap flag also when the continuity counter in
 the fields differs from that of the last packet stored for the half, or when
@@ -388,17 +392,15 @@ mark. A bit of 0 selects A and a bit of 1 selects B.
 
 The selected half's decoder results start the rewriter, and the rewriter must
 have offered the slice to the repacketizer when byte 0 of the second SPLICE
-packet reaches the selector, four cycles after the lane accepts that byte.
-Until then the lane holds off the packet after the first SPLICE packet (Byte
-path and latency). Results that arrive no later than the latest result time,
-derived below, are therefore always spliced, wherever the fields sit in a
-first SPLICE packet of 188 bytes. Results that arrive later, but before that byte reaches
-the selector, are spliced when the rewriter has offered the slice by then.
-Otherwise no slice is inserted and every
-SPLICE packet of the run is dropped, and the segment, already counted as
-spliced at its selection, is also counted as late. When the results are still
-missing as that byte reaches the selector, the segment is dropped and counted
-as dropped and late. The selected half then reads as not valid in STATUS but is
+packet reaches the repacketizer, 145 cycles after the lane accepts that byte.
+Results that arrive no later than the latest result time, derived below, are
+therefore always spliced, wherever the fields sit in the first SPLICE packet.
+Results that arrive later, but before that byte reaches the repacketizer, are
+spliced when the rewriter has offered the slice by then. Otherwise no slice
+is inserted and every SPLICE packet of the run is dropped, and the segment,
+already counted as spliced at its selection, is also counted as late. When
+the results are still missing as that byte reaches the repacketizer, the
+segment is dropped and counted as dropped and late. The selected half then reads as not valid in STATUS but is
 not counted as an invalid variant, even when a full FIFO had cut it.
 
 In the base revision the segment is spliced when the selected half is valid,
@@ -454,8 +456,8 @@ first SPLICE packet, and a the cycle in which it accepts that packet's byte
 bit, the hub samples the lookup in f + 6, and the selector takes the answer in
 m = f + 9. When the selector takes the selected half's results in cycle r,
 the selection is made in s = max(m, r + 1). The rewriter starts in s + 2 and
-offers the slice in o = s + 2 + T, where T is a fixed number of cycles that
-depends on four figures of the slice. W is the byte of the original RBSP at
+offers the slice no later than o = s + 2 + T, where T, the most that the
+rewriter takes, depends on four figures of the slice. W is the byte of the original RBSP at
 which the rewriter starts to copy the old header bits after
 first_mb_in_slice, H is the number of bytes of the new RBSP after the NAL
 header byte up to the end of the new header, Z is the number of zero bytes at
@@ -463,7 +465,7 @@ the start of the slice data, and E is the number of emulation-prevention
 bytes that the length pass inserts up to the first non-zero slice-data byte.
 
 ==========================================================  ==================
-Rewriter step                                               Cycles
+Rewriter step                                               Most cycles
 ==========================================================  ==================
 Slice layout                                                5
 Length pass, NAL header byte and skip to the old header     W + 2
@@ -475,36 +477,27 @@ Output pass, reader restart up to the new header            W + 6
 Total, from the start to the slice offered (T)              19 + 2W + H + Z + E
 ==========================================================  ==================
 
-From cycle a on, the lane holds byte 0 of the next packet as long as the
-selection waits for the fields or the mark, is being made, or waits for the
-rewriter. When s is no later than max(a, m), the hold lasts until o, so byte 0
-is accepted in o + 1 at the earliest and reaches the selector in o + 5, after
-the slice is offered. When s is later, nothing holds byte 0 in the cycle after
-max(a, m), and the rewriter needs far more than the five cycles that the byte
-then takes to reach the selector. The latest result time is therefore
+The slice must be offered when byte 0 of the second SPLICE packet reaches
+the repacketizer. The lane accepts that byte in a + 1 at the earliest, and it
+reaches the repacketizer 145 cycles later, in a + 146. With the results in
+r no later than a + 8, the selection is made in s no later than a + 9,
+because m = f + 9 is no later than a + 9 either, and the slice is offered by
+a + 11 + T. The packet delay therefore needs 6 + T stages for the largest T
+that the segment contract allows, derived below. The latest result time is
 
 .. math::
 
-   r \le \max(a, f + 9) - 1
+   r \le a + 8
 
-It does not depend on the slice. With the fifth payload byte at packet byte
-178 or earlier it is the cycle before the lane accepts byte 187 of the first
-SPLICE packet, and otherwise eight cycles after the lane accepts the fifth
-payload byte:
-
-=============================================  ========  ===================
-Fields at packet bytes                         f         Latest result time
-=============================================  ========  ===================
-4 to 8 (no adaptation field)                   a - 179   a - 1
-154 to 158 (adaptation field of 150 bytes)     a - 29    a - 1
-182 to 186, reserved byte at 187               a - 1     a + 7
-183 to 187                                     a         a + 8
-=============================================  ========  ===================
+the eighth cycle after the lane accepts byte 187 of the first SPLICE packet,
+wherever the fields sit in that packet. It does not depend on the slice. A
+slice with a smaller T can still be spliced with later results, as stated
+under Selection, but only the latest result time is guaranteed.
 
 The decoder gives a slice's results at most 233 cycles after the lane
 accepts its last header byte, or its 64th RBSP byte when the header is
 longer, when no unit is ahead of it in the FIFO (212 on the slowest header
-built). A selected variant whose last header byte is accepted at least 234
+built). A selected variant whose last header byte is accepted at least 225
 cycles before byte 187 of the first SPLICE packet is therefore always
 spliced. A unit still being decoded ahead of it adds what remains of that
 unit: up to about 290 cycles for the other variant, about 400 for an SPS and
@@ -518,25 +511,23 @@ end within the first 64 RBSP bytes. The largest 2W + H within these limits is
 ending at bit 505 and a 33-bit new code). Every emulation-prevention byte
 needs two zero bytes ahead of it, so E is at most (H + Z + 1) / 2.
 
-Without input gaps and output stalls the hold lasts o - a cycles when o is
-later than a, and none otherwise. Its longest case has the fields at bytes 183
-to 187 and the results in time, with s = a + 9, so the hold is 11 + T =
-30 + 2W + H + Z + E cycles, at most 110 + E under the segment contract (at
-most eight zero bytes at the start of the slice data). With the fields at the
-start of the payload and the results by a - 1 it is at most 2 + T = 101 + E.
-An output stall lengthens the hold by its length. Cycles here are cycles in
-which the lane core runs. The bench's adaptation case puts the fields at
-packet bytes 4 to 187 behind adaptation fields of 0 to 179 bytes, with the
-results early, and every segment is spliced.
+Under the segment contract the slice data begins with at most eight zero
+bytes, so T is at most 19 + 72 + 8 + 36 = 135, and the packet delay has
+6 + 135 = 141 stages. Cycles here are cycles in which the lane core runs. An
+output stall stops the packet delay, the selector and the rewriter alike. The
+bench's adaptation case puts the fields at packet bytes 4 to 187 behind
+adaptation fields of 0 to 179 bytes, and its fullrate case sends segments of
+one-packet variants with the fields at bytes 183 to 187 in every cycle, and
+every segment is spliced without a cycle of ``ts_in_ready`` low.
 
 Repacketizing
 -------------
 
 The repacketizer passes OTHER and MAIN packets with the lane latency and
-drops A and B packets. The first SPLICE packet of a run is dropped, and its
-slot gives the rewriter time to select the half and find the output length,
-with the hold of Byte path and latency where its fields come late. Each later SPLICE packet of the run carries the next 184 bytes of the
-inserted NAL unit, in this form:
+drops A and B packets. The first SPLICE packet of a run is dropped. Its slot
+and the packet delay give the rewriter time to select the half and find the
+output length. Each later SPLICE packet of the run carries the next 184 bytes
+of the inserted NAL unit, in this form:
 
 - byte 0 is 47, bytes 1 and 2 carry the MAIN PID with the transport error,
   payload unit start and priority bits at 0;
@@ -582,12 +573,18 @@ SPLICE run too short for the slice           The slice is cut at the end of the 
                                              run, and counted as truncated at the fifth payload
                                              byte of the next first SPLICE packet. Until then a
                                              variant of that half is dropped as early
-Variants of k+1 before the last SPLICE of k  Bytes for the half being read are dropped, that half
-                                             of k+1 is invalid, and counted as early
+Last packet of a run shorter than 188 bytes  The packet carries the bytes of its slot that it
+                                             reaches. The slice is let go uncounted when the next
+                                             first SPLICE packet reaches the repacketizer
+Variants of k+1 before the last SPLICE       Bytes for the half being read are dropped, that half
+packet that the slice of k needs             of k+1 is invalid, and counted as early. A variant of
+                                             the other half is stored, and its writes can slow
+                                             the slice of k, which may then be late
 CAVLC or unsupported slice                   The half is invalid, counted as unsupported
 Variant whose first NAL unit is not a slice  No results are owed for it, so a selection of that
                                              half waits, and the segment is dropped and counted
-                                             as late at byte 0 of the second SPLICE packet
+                                             as late when byte 0 of the second SPLICE packet
+                                             reaches the repacketizer
 PPS id above 127                             The PPS is ignored and counted. A slice that names it
                                              is unsupported
 Continuity gap in the selected variant       The segment is dropped (base revision), or the other
@@ -602,12 +599,14 @@ First SPLICE packet with fewer than five     Dropped. It starts no run and chang
 payload bytes                                or half, and a slice being sent goes on
 Decoder results after the latest result      Spliced if the rewriter has offered the slice to
 time                                         the repacketizer when byte 0 of the second SPLICE
-                                             packet reaches the selector, otherwise counted as
+                                             packet reaches it, otherwise counted as
                                              spliced and late with no slice inserted. Results
                                              still missing then drop the segment, counted as
                                              late
-More than eight zero bytes at the start of   The hold before the second SPLICE packet is one
-the slice data                               cycle longer for each further zero byte
+More than eight zero bytes at the start of   Each further zero byte adds up to 1.5 cycles to the
+the slice data                               rewriter's time, so a slice with results at the
+                                             latest result time can be counted as spliced and
+                                             late, with no slice inserted
 FIFO full                                    As described under the FIFO bound
 ===========================================  ====================================================
 

@@ -940,7 +940,7 @@ def case_deadline(rng, mark):
 
 
 # SPS bytes and A's slice data for each lane
-LATE_PLANS = ((70, 16), (69, 20), (69, 12), (70, 16), (69, 20))
+LATE_PLANS = ((96, 43), (96, 43), (96, 43), (96, 43), (96, 43))
 
 
 def case_late(rng, mark):

@@ -10,7 +10,6 @@ module wme_ingress (
   output logic       ts_in_ready,
 
   input  logic       run,
-  input  logic       hold,
   output logic       in_valid,
   output logic [7:0] in_data,
   output logic       in_start,
@@ -37,9 +36,6 @@ module wme_ingress (
 
   logic [7:0] position;
   logic [7:0] position_next;
-  logic       last_push;
-  logic       after_last;
-  logic       after_last_next;
   logic       header_broken;
   logic       push_gap;
 
@@ -55,9 +51,7 @@ module wme_ingress (
   assign next_tail_valid = tail_load | (tail_valid & !pop);
 
   // count the bytes of each packet, stopping at byte 187
-  assign position_next   = ts_in_start ? 8'd0 : position + {7'd0, position != 8'd187};
-  assign last_push       = push & !ts_in_start & (position == 8'd186);
-  assign after_last_next = last_push | (after_last & !push);
+  assign position_next = ts_in_start ? 8'd0 : position + {7'd0, position != 8'd187};
 
   // Valid must stay high from byte 0 until byte 2 is taken. A byte taken after a cycle without
   // valid inside the header carries the mark, so the parser passes that packet on as OTHER.
@@ -75,7 +69,6 @@ module wme_ingress (
       tail_gap    <= 1'b0;
       header_broken <= 1'b0;
       position    <= 8'd187;
-      after_last  <= 1'b0;
       ts_in_ready <= 1'b0;
     end else begin
       head_valid <= next_head_valid;
@@ -107,11 +100,9 @@ module wme_ingress (
       if (push) begin
         position <= position_next;
       end
-      after_last <= after_last_next;
 
-      // Ready again while fewer than two entries are held. After byte 187 the selector may hold
-      // off the next packet, while the bytes already taken keep moving.
-      ts_in_ready <= !next_tail_valid & !(after_last_next & hold);
+      // ready again while fewer than two entries are held
+      ts_in_ready <= !next_tail_valid;
     end
   end
 

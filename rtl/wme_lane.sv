@@ -48,7 +48,6 @@ module wme_lane
   logic       in_start;
   logic       in_gap;
   logic       ingress_active;
-  logic       ingress_hold;
 
   // annotated packet stream
   logic       pkt_valid;
@@ -64,6 +63,15 @@ module wme_lane
   logic       pkt_pes_end;
   logic [3:0] pkt_cc;
   logic       pkt_gap;
+
+  // packet stream behind the delay
+  logic [1:0] pkt_kind;
+  logic [7:0] delay_data;
+  logic       late_valid;
+  logic [7:0] late_data;
+  logic       late_start;
+  logic [1:0] late_kind;
+  logic [2:0] delay_mark;
 
   // context RAM clients
   logic        ctx_a_req;
@@ -113,6 +121,7 @@ module wme_lane
   logic [9:0]  rw_ep_total;
   logic [9:0]  rw_mb_end;
   logic [9:0]  rw_hdr_end;
+  logic [7:0]  rw_base;
 
   // rewriter to repacketizer
   logic        slice_ready;
@@ -128,6 +137,7 @@ module wme_lane
   logic busy_buffer;
   logic busy_rewriter;
   logic busy_repack;
+  logic busy_delay;
   logic busy_context;
 
   logic [EVENTS-1:0] events_lane;
@@ -179,7 +189,7 @@ module wme_lane
   // Keep the lane clock running while the lane is in reset, so that every gated
   // register sees the reset with a clock edge whatever its power-up state.
   assign lane_enable = !rst_n | ingress_active | busy_parser | busy_nal | busy_selector | busy_buffer
-                     | busy_rewriter | busy_repack | busy_context;
+                     | busy_rewriter | busy_delay | busy_repack | busy_context;
 
   wme_clock_gate u_clock_gate (
     .clk      (clk),
@@ -196,7 +206,6 @@ module wme_lane
     .ts_in_start(ts_in_start),
     .ts_in_ready(ts_in_ready),
     .run        (run),
-    .hold       (ingress_hold),
     .in_valid   (in_valid),
     .in_data    (in_data),
     .in_start   (in_start),
@@ -333,7 +342,13 @@ module wme_lane
     .rw_ep_total   (rw_ep_total),
     .rw_mb_end     (rw_mb_end),
     .rw_hdr_end    (rw_hdr_end),
+    .rw_base       (rw_base),
     .slice_ready   (slice_ready),
+    .slice_len     (slice_len),
+    .delay_mark    (delay_mark),
+    .second_back   (late_valid & late_start & (late_kind == KIND_SPLICE) & late_data[0]),
+    .cut_back      (late_valid & (late_kind == KIND_DROP) & late_data[2]),
+    .back_tag      (late_data[1]),
     .status        (status),
     .ev_spliced    (events_selector[0]),
     .ev_dropped    (events_selector[1]),
@@ -342,7 +357,6 @@ module wme_lane
     .ev_early      (events_selector[4]),
     .ev_late       (events_selector[5]),
     .ev_fallback   (events_selector[6]),
-    .ingress_hold  (ingress_hold),
     .busy          (busy_selector)
   );
 
@@ -373,6 +387,7 @@ module wme_lane
     .rw_ep_total     (rw_ep_total),
     .rw_mb_end       (rw_mb_end),
     .rw_hdr_end      (rw_hdr_end),
+    .rw_base         (rw_base),
     .rd_req          (buf_rd_req),
     .rd_addr         (buf_rd_addr),
     .rd_gnt          (buf_rd_gnt),
@@ -386,16 +401,46 @@ module wme_lane
     .busy            (busy_rewriter)
   );
 
+  // The repacketizer only needs to know whether a byte is passed, renumbered, filled or
+  // dropped. Bytes that are filled or dropped are never passed on, so they carry the selector's
+  // marks of a run's fields and second packet, and the run's tag, through the delay.
+  always_comb begin
+    pkt_kind = KIND_DROP;
+    if (pkt_class == CLASS_OTHER) begin
+      pkt_kind = KIND_PASS;
+    end else if (pkt_class == CLASS_MAIN) begin
+      pkt_kind = KIND_MAIN;
+    end else if ((pkt_class == CLASS_SPLICE) & !pkt_pusi) begin
+      pkt_kind = KIND_SPLICE;
+    end
+  end
+
+  assign delay_data = ((pkt_kind == KIND_SPLICE) | (pkt_kind == KIND_DROP)) ? {5'd0, delay_mark} : pkt_data;
+
+  wme_packet_delay #(
+    .DEPTH(PACKET_DELAY)
+  ) u_packet_delay (
+    .clk      (clk_lane),
+    .rst_n    (rst_n),
+    .run      (run),
+    .in_valid (pkt_valid),
+    .in_data  (delay_data),
+    .in_start (pkt_start),
+    .in_kind  (pkt_kind),
+    .out_valid(late_valid),
+    .out_data (late_data),
+    .out_start(late_start),
+    .out_kind (late_kind),
+    .busy     (busy_delay)
+  );
+
   wme_repacketizer u_repacketizer (
     .clk             (clk_lane),
     .rst_n           (rst_n),
-    .pkt_valid       (pkt_valid),
-    .pkt_data        (pkt_data),
-    .pkt_pos         (pkt_pos),
-    .pkt_start       (pkt_start),
-    .pkt_last        (pkt_last),
-    .pkt_class       (pkt_class),
-    .pkt_pusi        (pkt_pusi),
+    .pkt_valid       (late_valid),
+    .pkt_data        (late_data),
+    .pkt_start       (late_start),
+    .pkt_kind        (late_kind),
     .cfg_pid_main    (link_pid_main),
     .slice_ready     (slice_ready),
     .slice_len       (slice_len),

@@ -9,6 +9,15 @@ package wme_pkg;
   localparam logic [2:0] CLASS_B      = 3'd3;
   localparam logic [2:0] CLASS_SPLICE = 3'd4;
 
+  // what the repacketizer does with a byte, given at the packet delay's input
+  localparam logic [1:0] KIND_PASS   = 2'd0;
+  localparam logic [1:0] KIND_MAIN   = 2'd1;
+  localparam logic [1:0] KIND_SPLICE = 2'd2;
+  localparam logic [1:0] KIND_DROP   = 2'd3;
+
+  // stages of the packet delay, the rewriter's longest time from the splice fields to the slice
+  localparam int PACKET_DELAY = 141;
+
   // lane events counted by the hub
   localparam int EV_SYNC_ERR    = 0;
   localparam int EV_CC_GAP      = 1;

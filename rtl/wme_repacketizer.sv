@@ -6,14 +6,11 @@ module wme_repacketizer
   input  logic        clk,
   input  logic        rst_n,
 
-  // annotated packet stream
+  // delayed packet stream
   input  logic        pkt_valid,
   input  logic [7:0]  pkt_data,
-  input  logic [7:0]  pkt_pos,
   input  logic        pkt_start,
-  input  logic        pkt_last,
-  input  logic [2:0]  pkt_class,
-  input  logic        pkt_pusi,
+  input  logic [1:0]  pkt_kind,
 
   input  logic [12:0] cfg_pid_main,
 
@@ -39,6 +36,9 @@ module wme_repacketizer
 );
 
   // packet state
+  logic [7:0]  pkt_pos;
+  logic [7:0]  last_pos;
+  logic        pkt_last;
   logic        fill;
   logic        full;
   logic [7:0]  data_start;
@@ -89,13 +89,17 @@ module wme_repacketizer
   logic        next_head_valid;
   logic        next_tail_valid;
 
-  assign is_main   = pkt_class == CLASS_MAIN;
-  assign is_splice = pkt_class == CLASS_SPLICE;
-  assign is_pass   = (pkt_class == CLASS_OTHER) | is_main;
+  // count the packet's bytes again behind the delay
+  assign pkt_pos  = pkt_start ? 8'd0 : last_pos + 8'd1;
+  assign pkt_last = pkt_pos == 8'd187;
+
+  assign is_main   = pkt_kind == KIND_MAIN;
+  assign is_splice = pkt_kind == KIND_SPLICE;
+  assign is_pass   = (pkt_kind == KIND_PASS) | is_main;
 
   // decide at byte 0 whether a SPLICE packet carries slice bytes
   assign new_packet = pkt_valid & pkt_start;
-  assign new_fill   = new_packet & is_splice & !pkt_pusi & slice_ready;
+  assign new_fill   = new_packet & is_splice & slice_ready;
   assign filled     = pkt_start ? new_fill : fill;
 
   // size the packet from the bytes still to send
@@ -138,6 +142,7 @@ module wme_repacketizer
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      last_pos   <= 8'd0;
       fill       <= 1'b0;
       full       <= 1'b0;
       data_start <= 8'd0;
@@ -148,6 +153,10 @@ module wme_repacketizer
       offset     <= 4'd0;
       last_cc    <= 4'hf;
     end else if (run) begin
+      if (pkt_valid) begin
+        last_pos <= pkt_pos;
+      end
+
       if (new_packet) begin
         fill <= new_fill;
       end else if (pkt_valid && pkt_last) begin

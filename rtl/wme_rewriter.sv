@@ -14,6 +14,7 @@ module wme_rewriter (
   input  logic [9:0]  rw_ep_total,
   input  logic [9:0]  rw_mb_end,
   input  logic [9:0]  rw_hdr_end,
+  input  logic [7:0]  rw_base,
 
   // slice buffer reads
   output logic        rd_req,
@@ -129,6 +130,7 @@ module wme_rewriter (
     .flush     (fetch_flush),
     .enable    (fetch_enable),
     .half      (rw_half),
+    .base      (rw_base),
     .rd_req    (rd_req),
     .rd_addr   (rd_addr),
     .rd_gnt    (rd_gnt),

@@ -7,6 +7,7 @@ module wme_rewriter_fetch (
   input  logic        flush,
   input  logic        enable,
   input  logic        half,
+  input  logic [7:0]  base,
 
   output logic        rd_req,
   output logic [8:0]  rd_addr,
@@ -53,8 +54,9 @@ module wme_rewriter_fetch (
       address <= 8'd0;
       credit  <= 2'd0;
     end else if (run) begin
+      // A variant starts anywhere in its half and wraps at its end.
       if (flush) begin
-        address <= 8'd0;
+        address <= base;
         credit  <= 2'd0;
       end else begin
         address <= address + {7'd0, rd_gnt};

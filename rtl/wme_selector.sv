@@ -47,7 +47,15 @@ module wme_selector
   output logic [9:0]  rw_ep_total,
   output logic [9:0]  rw_mb_end,
   output logic [9:0]  rw_hdr_end,
+  output logic [7:0]  rw_base,
   input  logic        slice_ready,
+  input  logic [11:0] slice_len,
+
+  // run events marked here and seen again behind the packet delay
+  output logic [2:0]  delay_mark,
+  input  logic        second_back,
+  input  logic        cut_back,
+  input  logic        back_tag,
 
   output logic [STATUS_BITS-1:0] status,
   output logic        ev_spliced,
@@ -57,7 +65,6 @@ module wme_selector
   output logic        ev_early,
   output logic        ev_late,
   output logic        ev_fallback,
-  output logic        ingress_hold,
   output logic        busy
 );
 
@@ -84,6 +91,7 @@ module wme_selector
   logic [1:0]  zero_run  [2];
   logic [23:0] packer    [2];
   logic [3:0]  last_cc   [2];
+  logic [7:0]  base      [2];
   logic [1:0]  gap;
   logic [1:0]  fresh;
   logic [1:0]  ignoring;
@@ -95,6 +103,10 @@ module wme_selector
   logic        reading;
   logic        ready_seen;
   logic        reading_now;
+  logic [3:0]  packets_seen;
+  logic [3:0]  packets_needed;
+  logic        pending;
+  logic        cut_wait;
 
   // ---------------------------------------------------------------------------
   // RBSP byte steering
@@ -145,10 +157,23 @@ module wme_selector
   assign result_here[1] = hdr_valid & hdr_half;
   assign result_take    = hdr_valid & expect_result[hdr_half] & (results_stale[hdr_half] == 9'd0);
 
-  // Bytes for the half that the rewriter reads are dropped, and the new variant
-  // of that half is invalid.
+  // The slice leaves behind the packet delay, so the rewriter still reads it after the
+  // last SPLICE packet that it needs has passed here. Only while that packet is still to
+  // come are bytes for the half being read dropped, and the new variant of that half is
+  // invalid. A later variant is written after the slice, which is read out long before
+  // the writes come round to it.
+  always_comb begin
+    packets_needed = 4'd1;
+    for (int k = 1; k < 9; k++) begin
+      if (slice_len > 12'(184 * k)) begin
+        packets_needed = 4'(k + 1);
+      end
+    end
+  end
+
   assign reading_now = reading & !(ready_seen & !slice_ready);
-  assign early_hit   = rbsp_valid & !ignored & reading_now & (rw_half == half)
+  assign pending     = reading_now & !cut_wait & (!(ready_seen | slice_ready) | (packets_seen < packets_needed));
+  assign early_hit   = rbsp_valid & !ignored & pending & (rw_half == half)
                      & (rbsp_first | !dropping[half]);
   assign early_event = run & early_hit;
 
@@ -202,6 +227,11 @@ module wme_selector
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
 
+  // A variant starts at the word after the previous variant of its half, modulo the half.
+  logic [7:0] base_now;
+
+  assign base_now = restart ? base[half] + 8'(({1'b0, length[half]} + 12'd3) >> 2) : base[half];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       wr_pending <= 1'b0;
@@ -210,10 +240,10 @@ module wme_selector
     end else if (run) begin
       wr_pending <= take & (emit_full | emit_part);
       if (take & emit_full) begin
-        wr_addr <= {half, length_now[9:2]};
+        wr_addr <= {half, base_now + length_now[9:2]};
         wr_data <= {packer[half], rbsp_data};
       end else if (take & emit_part) begin
-        wr_addr <= {half, store ? length_now[9:2] : length[half][9:2]};
+        wr_addr <= {half, base_now + (store ? length_now[9:2] : length[half][9:2])};
         wr_data <= {store ? packer_next : packer[half], 8'd0};
       end
     end
@@ -254,15 +284,16 @@ module wme_selector
   logic        splice_byte;
   logic        run_begin;
   logic        run_second;
+  logic        second_due;
+  logic        cut_due;
+  logic        run_tag;
   logic        field_byte;
   logic        fields_done;
   logic        undecided;
-  logic        abort_truncated;
+  logic        truncated;
   logic        abort_late;
   logic        drop_late;
   logic        decide;
-  logic        selecting;
-  logic        handed;
 
   logic [1:0]  fine;
   logic [1:0]  usable;
@@ -276,20 +307,26 @@ module wme_selector
   assign splice_byte = run & pkt_valid & (pkt_class == CLASS_SPLICE);
   assign run_begin   = splice_byte & pkt_start & pkt_pusi;
   assign run_second  = splice_byte & pkt_start & !pkt_pusi & !second_seen & (phase != PHASE_IDLE);
+  // The check at the second SPLICE packet is made when that packet reaches the repacketizer, and
+  // a slice still held at the next run's fields is let go when their byte gets there, after the
+  // last packet before it has taken its slice bytes. A mark of an earlier run, possible only with
+  // short SPLICE packets, is ignored.
+  assign delay_mark = {fields_done, fields_done ^ run_tag, run_second};
+  assign second_due = run & second_back & (back_tag == run_tag);
+  assign cut_due    = run & cut_back & (back_tag == run_tag) & cut_wait;
   assign field_byte  = splice_byte & pkt_payload & opening;
   assign fields_done = field_byte & (field_index == 3'd4);
 
-  // A first SPLICE packet whose adaptation field leaves fewer than five payload bytes is known
-  // at byte 4, long before its last byte, so it never holds the next packet.
+  // a first SPLICE packet with fewer than five payload bytes is known at byte 4
   assign few_fields = splice_byte & (pkt_pos == 8'd4) & !pkt_payload & (!payload_flag | (pkt_data > 8'd178));
 
   // A run starts at its fifth field byte, so a first SPLICE packet with fewer payload bytes leaves
   // the run before it as it was. Only a run still undecided is closed at byte 0.
   assign undecided       = phase == PHASE_SELECT;
-  assign abort_truncated = fields_done & reading_now & slice_ready;
+  assign truncated       = fields_done & pending & slice_ready;
   assign abort_late      = (fields_done & reading_now & !slice_ready)
-                         | (run_second & run_spliced & !slice_ready);
-  assign drop_late       = (run_begin | run_second) & undecided;
+                         | (second_due & run_spliced & !slice_ready);
+  assign drop_late       = (run_begin | second_due) & undecided;
 
   // half condition at the selection
   assign fine[0]    = have[0] & !bad[0] & complete[0] & hdr_got[0] & hdr_good[0];
@@ -305,7 +342,9 @@ module wme_selector
   assign select_ready = !waiting[use_half];
   assign use_fallback = 1'b0;
 
-  assign decide = run & (phase == PHASE_SELECT) & mark_got & select_ready & !drop_late;
+  // A slice that needs no more packets is let go before the next selection, which only short
+  // SPLICE packets can make wait.
+  assign decide = run & (phase == PHASE_SELECT) & mark_got & select_ready & !drop_late & !reading_now;
 
   // A decoder result that is still due for the other half is awaited after the
   // selection, so that its variant is not counted invalid only for being slow.
@@ -314,7 +353,7 @@ module wme_selector
   assign result_in[0]    = result_take & !hdr_half;
   assign result_in[1]    = result_take & hdr_half;
   assign result_fine     = have & ~bad & complete & {hdr_ok, hdr_ok};
-  assign result_lost     = result_wait & (restart_half | {2{fields_done | run_second}});
+  assign result_lost     = result_wait & (restart_half | {2{fields_done | second_due}});
 
   // Only a variant that is too long or unsupported counts as invalid. An absent
   // or incomplete one does not, and an early one counts only as early.
@@ -352,12 +391,16 @@ module wme_selector
       rw_ep_total     <= 10'd0;
       rw_mb_end       <= 10'd0;
       rw_hdr_end      <= 10'd0;
+      rw_base         <= 8'd0;
+      run_tag         <= 1'b0;
+      cut_wait        <= 1'b0;
+      packets_seen    <= 4'd0;
       reading         <= 1'b0;
       ready_seen      <= 1'b0;
       mark_index      <= 7'd0;
     end else if (run) begin
       rw_start        <= decide & use_ok;
-      rw_abort        <= abort_truncated | abort_late;
+      rw_abort        <= cut_due | abort_late;
       invalid_due     <= (invalid_due & (invalid_due - 2'd1)) | invalid_new;
 
       // collect the fields within their own packet
@@ -375,8 +418,16 @@ module wme_selector
       if (fields_done) begin
         second_seen <= 1'b0;
         run_spliced <= 1'b0;
+        run_tag     <= !run_tag;
       end else if (run_second) begin
         second_seen <= 1'b1;
+      end
+
+      // count the run's packets that can carry the slice
+      if (fields_done) begin
+        packets_seen <= 4'd0;
+      end else if (splice_byte & pkt_start & !pkt_pusi & (packets_seen != 4'd15)) begin
+        packets_seen <= packets_seen + 4'd1;
       end
 
       // close a run still undecided
@@ -427,16 +478,24 @@ module wme_selector
           rw_ep_total <= ep_count[use_half];
           rw_mb_end   <= mb_end[use_half];
           rw_hdr_end  <= header_end[use_half];
+          rw_base     <= base[use_half];
         end
       end else if (drop_late) begin
         status <= {segment, segment_gap[1], segment_gap[0], fine[1], fine[0], 1'b0, use_half};
+      end
+
+      // hold a slice still being sent at the next run's fields until its packets have left
+      if (fields_done & reading_now & slice_ready) begin
+        cut_wait <= 1'b1;
+      end else if (cut_due | !reading_now) begin
+        cut_wait <= 1'b0;
       end
 
       // follow the slice until the rewriter lets it go
       if (decide & use_ok) begin
         reading    <= 1'b1;
         ready_seen <= 1'b0;
-      end else if (abort_truncated | abort_late | (reading & ready_seen & !slice_ready)) begin
+      end else if (cut_due | abort_late | (reading & ready_seen & !slice_ready)) begin
         reading    <= 1'b0;
         ready_seen <= 1'b0;
       end else if (reading & slice_ready) begin
@@ -497,6 +556,7 @@ module wme_selector
         zero_run[h]   <= 2'd0;
         packer[h]     <= 24'd0;
         last_cc[h]    <= 4'd0;
+        base[h]       <= 8'd0;
       end
     end else if (run) begin
       // decoder results for the stored slice of a half
@@ -566,6 +626,7 @@ module wme_selector
           hdr_got[half]  <= 1'b0;
         end
       end else if (restart) begin
+        base[half]      <= base_now;
         have[half]      <= 1'b1;
         bad[half]       <= 1'b0;
         early_bad[half] <= 1'b0;
@@ -619,19 +680,12 @@ module wme_selector
       ev_spliced   <= decide & use_ok;
       ev_dropped   <= (decide & !use_ok) | (run & drop_late);
       ev_invalid   <= run & (invalid_due != 2'b00);
-      ev_truncated <= run & abort_truncated;
+      ev_truncated <= run & truncated;
       ev_early     <= early_event;
       ev_late      <= run & (abort_late | drop_late);
       ev_fallback  <= decide & use_fallback;
     end
   end
-
-  // Hold byte 0 of the next packet while the selection waits for the fields or the mark, or while
-  // the selected slice is with the rewriter, so that the slice is offered before the second SPLICE
-  // packet. A wait for decoder results alone is not held, because it has no bound.
-  assign selecting    = (phase == PHASE_SELECT) & (!mark_got | select_ready);
-  assign handed       = reading & !ready_seen & !slice_ready;
-  assign ingress_hold = opening | selecting | handed;
 
   assign busy = wr_pending | mark_req | mark_wait | (invalid_due != 2'b00) | rw_start | rw_abort
               | ((phase == PHASE_SELECT) & mark_got & select_ready)

@@ -5,7 +5,7 @@
 module wme_tb;
 
   localparam int LANES = 3;
-  localparam int LATENCY = 8;
+  localparam int LATENCY = 149;
   localparam int RING_LATENCY = 1;
   localparam int MAX_ENTRIES = 65536;
   localparam int FRAME_SPACING = 12;
