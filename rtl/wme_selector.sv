@@ -104,7 +104,10 @@ module wme_selector
   logic        ready_seen;
   logic        reading_now;
   logic [3:0]  packets_seen;
+  logic [3:0]  packets_count;
   logic [3:0]  packets_needed;
+  logic        packets_short;
+  logic        counted;
   logic        pending;
   logic        cut_wait;
 
@@ -163,16 +166,30 @@ module wme_selector
   // invalid. A later variant is written after the slice, which is read out long before
   // the writes come round to it.
   always_comb begin
-    packets_needed = 4'd1;
+    packets_count = 4'd1;
     for (int k = 1; k < 9; k++) begin
       if (slice_len > 12'(184 * k)) begin
-        packets_needed = 4'(k + 1);
+        packets_count = 4'(k + 1);
       end
     end
   end
 
+  // Count and compare in registers, two cycles behind, long before the first RBSP byte of a
+  // variant can follow the SPLICE packet that was counted.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      packets_needed <= 4'd1;
+      packets_short  <= 1'b0;
+      counted        <= 1'b0;
+    end else if (run) begin
+      packets_needed <= packets_count;
+      packets_short  <= packets_seen < packets_needed;
+      counted        <= ready_seen;
+    end
+  end
+
   assign reading_now = reading & !(ready_seen & !slice_ready);
-  assign pending     = reading_now & !cut_wait & (!(ready_seen | slice_ready) | (packets_seen < packets_needed));
+  assign pending     = reading_now & !cut_wait & (!counted | packets_short);
   assign early_hit   = rbsp_valid & !ignored & pending & (rw_half == half)
                      & (rbsp_first | !dropping[half]);
   assign early_event = run & early_hit;
@@ -227,10 +244,23 @@ module wme_selector
   logic [8:0]  wr_addr;
   logic [31:0] wr_data;
 
-  // A variant starts at the word after the previous variant of its half, modulo the half.
+  // A variant starts at the word after the previous variant of its half, modulo the half. The
+  // previous variant's length has long stopped changing when the next one restarts the half.
+  logic [7:0] base_after [2];
   logic [7:0] base_now;
 
-  assign base_now = restart ? base[half] + 8'(({1'b0, length[half]} + 12'd3) >> 2) : base[half];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      base_after[0] <= 8'd0;
+      base_after[1] <= 8'd0;
+    end else if (run) begin
+      for (int h = 0; h < 2; h++) begin
+        base_after[h] <= base[h] + 8'(({1'b0, length[h]} + 12'd3) >> 2);
+      end
+    end
+  end
+
+  assign base_now = restart ? base_after[half] : base[half];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
