@@ -1,6 +1,6 @@
 --- a/model/check_model.py
 +++ b/model/check_model.py
-@@ -299,7 +299,7 @@
+@@ -301,7 +301,7 @@
      parser.add_argument("names", nargs="*")
      args = parser.parse_args()
      directory = args.cases or (gc.CASES_DIR if args.revision == 0 else os.path.join(gc.CASES_DIR, "fallback"))
@@ -67,7 +67,7 @@
              used = other
          entry = {"segment": segment, "address": address, "chosen": chosen, "used": used,
                   "slice": {"A": slice_a, "B": slice_b}.get(used), "run": send_run, "slots": slots}
-@@ -522,11 +534,11 @@
+@@ -528,11 +540,11 @@
      return lanes, [(0, mark)], []
  
  
@@ -81,7 +81,7 @@
      b.setup(pps_count=1)
      b.null(1)
      b.packets[-1].data = b.packets[-1].data[:100]
-@@ -546,7 +558,7 @@
+@@ -552,7 +564,7 @@
      lanes.append(b)
  
      # variant over 1024 bytes, CAVLC slice
@@ -90,7 +90,7 @@
      b.setup(pps_count=1)
      cavlc = b.new_pps(4, 0, entropy=0)
      b.parameter_sets([("pps", cavlc)])
-@@ -564,7 +576,7 @@
+@@ -570,7 +582,7 @@
      lanes.append(b)
  
      # SPLICE run too short, then variants of the next segment before its last SPLICE packet
@@ -99,7 +99,7 @@
      b.setup(pps_count=1)
      slice_a = b.slice(0, 500)
      slice_b = b.slice(0, 500)
-@@ -602,7 +614,7 @@
+@@ -608,7 +620,7 @@
      lanes.append(b)
  
      # PID_B register differs from the stream
@@ -108,7 +108,7 @@
      b.config[wm.LANE_PID_B] = 0x1F00
      b.setup(pps_count=1)
      b.segment(b.slice(0, 120), b.slice(0, 120), bit=0)
-@@ -612,7 +624,7 @@
+@@ -618,7 +630,7 @@
      lanes.append(b)
  
      # missing SPLICE run
@@ -117,7 +117,7 @@
      b.setup(pps_count=1)
      b.segment(b.slice(0, 150), b.slice(0, 150), bit=0, send_run=False)
      b.main(1)
-@@ -1425,6 +1437,81 @@
+@@ -1632,6 +1644,81 @@
  def case_trailer(rng, mark):
      return spanning_pps(rng, mark, True)
  
@@ -199,7 +199,7 @@
  CASES = [
      ("workload", case_workload),
      ("splice", case_splice),
-@@ -1451,12 +1538,18 @@
+@@ -1661,12 +1748,18 @@
  ]
  
  
@@ -220,7 +220,7 @@
          lanes, marks, extra = function(rng, mark, revision)
      else:
          lanes, marks, extra = function(rng, mark)
-@@ -1526,12 +1619,12 @@
+@@ -1736,12 +1829,12 @@
      parser = argparse.ArgumentParser(description="Write the test cases from the reference model.")
      parser.add_argument("--out", help="output folder (default tests/cases, or tests/cases/fallback)")
      parser.add_argument("--revision", type=int, default=0, choices=(0, 1), help="0 base, 1 fallback")
@@ -266,7 +266,7 @@
  
 --- a/rtl/wme_selector.sv
 +++ b/rtl/wme_selector.sv
-@@ -268,10 +268,12 @@
+@@ -329,10 +329,12 @@
    logic [1:0]  usable;
    logic [1:0]  waiting;
    logic        choose_b;
@@ -279,7 +279,7 @@
  
    assign splice_byte = run & pkt_valid & (pkt_class == CLASS_SPLICE);
    assign run_begin   = splice_byte & pkt_start & pkt_pusi;
-@@ -299,11 +301,15 @@
+@@ -366,11 +368,15 @@
    assign waiting[1] = have[1] & !bad[1] & !hdr_got[1];
  
    // selection term
@@ -295,9 +295,9 @@
 +  assign use_fallback = try_other & use_ok;
 +  assign report_half  = use_ok ? use_half : choose_b;
  
-   assign decide = run & (phase == PHASE_SELECT) & mark_got & select_ready & !drop_late;
- 
-@@ -419,7 +425,7 @@
+   // A new selection waits until the slice of the run before has been let go.
+   assign decide = run & (phase == PHASE_SELECT) & mark_got & select_ready & !drop_late & !reading_now;
+@@ -499,7 +505,7 @@
          result_wait <= waiting & ~result_in;
          phase       <= PHASE_DONE;
          run_spliced <= use_ok;
@@ -306,15 +306,15 @@
          if (use_ok) begin
            rw_half     <= use_half;
            rw_address  <= address;
-@@ -429,7 +435,7 @@
-           rw_hdr_end  <= header_end[use_half];
+@@ -510,7 +516,7 @@
+           rw_base     <= base[use_half];
          end
        end else if (drop_late) begin
 -        status <= {segment, segment_gap[1], segment_gap[0], fine[1], fine[0], 1'b0, use_half};
 +        status <= {segment, segment_gap[1], segment_gap[0], fine[1], fine[0], 1'b0, choose_b};
        end
  
-       // follow the slice until the rewriter lets it go
+       // hold a slice still being sent at the next run's fields until its packets have left
 --- a/tb/wme_tb.sv
 +++ b/tb/wme_tb.sv
 @@ -37,6 +37,9 @@
@@ -335,7 +335,7 @@
    longint trace_from;
    longint trace_to;
  
-@@ -187,6 +191,10 @@
+@@ -195,6 +199,10 @@
    bit          frame_has_b [256];
    logic [8:0]  frame_got [256][6];
    string       frame_label [256];
@@ -346,7 +346,7 @@
  
    // register model and posted read state
    logic [31:0] reg_model [256];
-@@ -205,6 +213,16 @@
+@@ -213,6 +221,16 @@
    int          regs_total;
    int          file_buffer [MAX_ENTRIES];
  
@@ -363,7 +363,7 @@
    // helpers
  
    function automatic int unsigned random32();
-@@ -240,10 +258,25 @@
+@@ -248,10 +266,25 @@
      forever #(period_ns / 2.0) clk = ~clk;
    end
  
@@ -390,7 +390,7 @@
    end
  
    // main domain: sample, decide and drive at the falling edge of clk
-@@ -454,7 +487,9 @@
+@@ -481,7 +514,9 @@
          // bytes 1 and 2 follow byte 0 without a gap, as the interface requires
          header_burst = !word[8] && ((in_next[lane] >= 1 && in_word[base + in_next[lane] - 1][8])
                         || (in_next[lane] >= 2 && in_word[base + in_next[lane] - 2][8] && !in_word[base + in_next[lane] - 1][8]));
@@ -401,7 +401,7 @@
            gap_left[lane]--;
          end else if (header_burst) begin
            next_in_valid[lane] = 1'b1;
-@@ -595,7 +630,12 @@
+@@ -632,7 +667,12 @@
          index = tag & 7;
          tag = tag >> 3;
          frame_got[tag][index] = got;
@@ -415,7 +415,7 @@
            match_a = 1'b1;
            match_b = frame_has_b[tag];
            for (int k = 0; k < 6; k++) begin
-@@ -673,6 +713,8 @@
+@@ -710,6 +750,8 @@
        frame_expect_b[tag][5] = {1'b0, alternative_data[7:0]};
      end
      frame_label[tag] = label;
@@ -424,7 +424,7 @@
      ring_pending_bytes++;
      for (int k = 0; k < 6; k++) begin
        ring_tx_byte.push_back({k == 0, bytes[k]});
-@@ -738,6 +780,7 @@
+@@ -775,6 +817,7 @@
      bit check_ready;
      logic [31:0] check_data;
      label = $sformatf("read %02h (returns %02h)", address, pend_addr);
@@ -432,7 +432,7 @@
      check_ready = pend_state != PEND_NONE;
      check_data = pend_state != PEND_NONE ? pend_value : 32'd0;
      if (!rst_n) begin
-@@ -758,6 +801,12 @@
+@@ -795,6 +838,12 @@
      ring_transfers++;
    endtask
  
@@ -445,7 +445,7 @@
    task automatic ring_read_model(logic [7:0] address);
      ring_read(address, reg_model[address]);
    endtask
-@@ -959,6 +1008,8 @@
+@@ -996,6 +1045,8 @@
      for (int lane = 0; lane < LANES; lane++) begin
        base = lane * MAX_ENTRIES;
        lane_splice_packets = 0;
@@ -454,7 +454,7 @@
        for (int i = 0; i < MAX_ENTRIES; i++) begin
          hot_slot[base + i] = 1'b0;
          edge_slot[base + i] = 1'b0;
-@@ -978,6 +1029,10 @@
+@@ -1015,6 +1066,10 @@
            continue;
          lane_splice_packets++;
          first_of_run = in_word[base + i + 1][6];
@@ -465,7 +465,7 @@
          if (first_of_run) begin
            for (int k = i - 32; k < i + 2 * PACKET_BYTES + 16; k++)
              if (k >= 0 && k < MAX_ENTRIES) hot_slot[base + k] = 1'b1;
-@@ -1133,7 +1188,13 @@
+@@ -1171,7 +1226,13 @@
      wait_mark_sent();
  
      $display("[%0t] case %s: streaming", $realtime, name);
@@ -479,7 +479,7 @@
      limit = 0;
      for (int lane = 0; lane < LANES; lane++)
        if (in_count[lane] > limit) limit = in_count[lane];
-@@ -1482,6 +1543,174 @@
+@@ -1547,6 +1608,174 @@
      report_lanes("resets");
    endtask
  
@@ -654,7 +654,7 @@
    // plusargs, start and end of the run
    initial begin
      int watchdog_us;
-@@ -1499,6 +1728,9 @@
+@@ -1566,6 +1795,9 @@
      ring_since_release = 0;
      ring_pending_bytes = 0;
      frame_id = 0;
@@ -664,7 +664,7 @@
      pend_state = PEND_NONE;
      pend_value = 0;
      pend_addr = 0;
-@@ -1537,6 +1769,9 @@
+@@ -1606,6 +1838,9 @@
        gen_gap_request[lane] = 1'b0;
        gen_gaps_sent[lane] = 0;
        gen_packets[lane] = 0;
@@ -674,7 +674,7 @@
        for (int k = 0; k < HISTORY; k++) begin
          hist_held[lane][k] = 1'b0;
          hist_offered[lane][k] = 1'b0;
-@@ -1701,6 +1936,10 @@
+@@ -1780,6 +2015,10 @@
          fail($sformatf("unknown test %s", test_name));
      endcase
  

@@ -372,8 +372,7 @@ module wme_selector
   assign select_ready = !waiting[use_half];
   assign use_fallback = 1'b0;
 
-  // A slice that needs no more packets is let go before the next selection, which only short
-  // SPLICE packets can make wait.
+  // A new selection waits until the slice of the run before has been let go.
   assign decide = run & (phase == PHASE_SELECT) & mark_got & select_ready & !drop_late & !reading_now;
 
   // A decoder result that is still due for the other half is awaited after the
