@@ -1383,6 +1383,72 @@ def case_offsets(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def case_twosps(rng, mark):
+    # selected half, and whether the PPS behind each SPS is the 47-byte one with slice groups
+    plans = ((("A", False), ("B", True)), (("B", False),), (("A", True),), (("B", True),), (("A", False),))
+
+    def slow_sps(b, sps_id):
+        """High SPS of 96 bytes with eight scaling lists of alternating one- and three-bit codes and 205
+        offset_for_ref_frame of 0, whose needed fields end within the decoder's 96 bytes."""
+        for _ in range(2000):
+            sps = st.random_sps(b.rng, sps_id, profile=100, explicit_lists=True, dense=True)
+            sps.update(pic_order_cnt_type=1, offset_for_ref_frame=[0] * 205,
+                       log2_max_frame_num_minus4=b.rng.randint(0, 2), offset_for_non_ref_pic=b.rng.randint(-1, 1),
+                       offset_for_top_to_bottom_field=b.rng.randint(-1, 1), max_num_ref_frames=b.rng.randint(1, 16),
+                       width_mbs_minus1=b.rng.choice((39, 79, 119)), height_map_units_minus1=29, frame_mbs_only=1)
+            rbsp = st.write_sps(sps)
+            if len(rbsp) == wm.SPS_CAP:
+                wm.parse_sps(rbsp)
+                b.sps[sps_id] = sps
+                return sps
+        raise RuntimeError("no SPS of 96 bytes")
+
+    def grouped_pps(b, pps_id, sps_id):
+        """PPS of 47 bytes with eight slice groups, stored after num_slice_groups_minus1."""
+        for _ in range(2000):
+            pps = b.new_pps(pps_id, sps_id)
+            pps.update(slice_groups_minus1=7, run_length_minus1=b.rng.randrange(1 << 18, 1 << 20))
+            if len(st.write_pps(pps)) == 47:
+                return pps
+        raise RuntimeError("no PPS of 47 bytes")
+
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        for chosen, groups in plans[lane]:
+            other = "A" if chosen == "B" else "B"
+            segment = b.next_segment(int(chosen == "B"))
+            address = rng.randrange(0, 5000)
+
+            # two MAIN packets in a row, each with a PES start, a slow SPS and its PPS
+            for sps_id, pps_id in ((3, 11), (4, 12)):
+                sps = slow_sps(b, sps_id)
+                pps = grouped_pps(b, pps_id, sps_id) if groups else b.new_pps(pps_id, sps_id)
+                b.main_source.start_pes([st.nal_unit(st.write_sps(sps)), st.nal_unit(st.write_pps(pps))],
+                                        filler=False)
+                b.packets.append(b.main_source.packet(pcr=False))
+
+            # A slice group PPS is stored but no slice may name it, so the slices then name PPS 0.
+            slice_pps = 0 if groups else 12
+            slices = {chosen: b.slice(slice_pps, 110), other: b.slice(slice_pps, 100)}
+
+            # the other variant in the next packet, the selected one two packets after the second SPS
+            packets = {other: b.variant(other, slices[other])}
+            b.packets += packets[other]
+            packets[chosen] = b.variant(chosen, slices[chosen])
+            b.packets += packets[chosen]
+            assert len(packets["A"]) == 1 and len(packets["B"]) == 1
+            b.main(3)
+            needs = max(b.needed(slices["A"], address), b.needed(slices["B"], address))
+            b.packets += b.run_packets(segment, address, last_counter(packets["A"]), last_counter(packets["B"]),
+                                       needs + 1)
+            run_entry(b, segment, address, chosen, chosen, slices[chosen], needs)
+            b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 def case_pidwrite(rng, mark):
     # class whose PID register is written, and the values written in one pause of the input
     plans = (("MAIN", "same"), ("A", "same"), ("A", "away"), ("B", "same"), ("MAIN", "away"))
@@ -1653,6 +1719,7 @@ CASES = [
     ("unstarted", case_unstarted),
     ("restart", case_restart),
     ("offsets", case_offsets),
+    ("twosps", case_twosps),
     ("headergap", case_headergap),
     ("pidwrite", case_pidwrite),
     ("spans", case_spans),

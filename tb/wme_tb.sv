@@ -1735,6 +1735,8 @@ module wme_tb;
         play_case_after_reset("restart");
         // An SPS with 205 one-bit offset_for_ref_frame codes must not overflow the decoder FIFO.
         play_case_after_reset("offsets");
+        // Slow SPSs with their PPSs in two MAIN packets in a row must not overflow the decoder FIFO.
+        play_case_after_reset("twosps");
         // A monochrome P slice with one reference has a weight table of its denominator and one luma flag.
         play_case_after_reset("monochrome");
       end
