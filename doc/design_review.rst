@@ -69,8 +69,11 @@ H1      Minimal segments at the full rate with the       high      The input hol
         fields at bytes 183 to 187 are held 33 to 146              ahead of the repacketizer gives the rewriter its
         cycles each, so the lane takes 84 to 96% of                time, and the lane latency is 149 cycles
         600 Mbit/s
-H2      Two MAIN packets in a row, each with a slow SPS  medium    Open: the contract's SPS spacing is not yet       none
-        and a 32-byte PPS, fill the FIFO to about 182              bounded, and no bench case sends such packets
+H2      Two MAIN packets in a row, each with a slow SPS  medium    The FIFO holds 224 entries, which takes two such  ``params`` (twosps)
+        and a 32-byte PPS, fill the FIFO to about 182              packets in a row (199 measured). Open: a third
+                                                                   one in a row still overflows it, because the
+                                                                   decoder needs about 450 cycles for an SPS and a
+                                                                   PPS that arrive in 188
 H3      A byte after byte 187 without a new start is     low       No hold remains                                   none
         held too, since ready is a register
 H4      A first SPLICE packet shorter than 188 bytes     low       No hold remains                                   none

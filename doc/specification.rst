@@ -29,7 +29,7 @@ Lane rate                  one byte per ``clk`` cycle, 600 Mbit/s
 Lane latency               149 cycles from acceptance to output
 Slice buffer               one 512x32 SRAM a lane
 Context RAM                one 256x32 SRAM a lane
-Decoder FIFO               160 entries
+Decoder FIFO               224 entries
 =========================  ====================================================
 
 Lane operation
@@ -212,7 +212,7 @@ just before the end are trailing zeros and are dropped. cabac_zero_words are
 RBSP data and are kept.
 
 The RBSP bytes of every NAL unit on A and B go to the selector. The element
-decoder takes the RBSP of these NAL units from a 160-entry FIFO, each entry
+decoder takes the RBSP of these NAL units from a 224-entry FIFO, each entry
 tagged with its class and with the first byte of each NAL unit marked:
 
 =========================  =================  ===================================
@@ -292,13 +292,38 @@ least 401 cycles after the first byte of the SPS. The last byte of the SPS
 enters the decoder's window about 20 cycles before the SPS is done, so by then
 the FIFO holds at most the PPS (32 entries) and both variants (128 entries),
 160 in all. An SPS that starts later leaves room for a shorter PPS only. The
-FIFO has 160 entries. The fullest FIFO measured, over SPS starts from byte 16
-to 92 of the packet, PPSs of 8 to 32 bytes and the slowest SPS contents, held
-145 entries. The segment contract below therefore allows at most one SPS and
-one PPS in a MAIN packet and requires at least two packets between the start
-of an SPS and the start of the second variant that follows it. The bench's
-corners run sends the densest SPS with a PPS and a variant slice behind it,
-and its params run the SPS with 205 one-bit offset_for_ref_frame codes.
+fullest FIFO measured, over SPS starts from byte 16 to 92 of the packet, PPSs
+of 8 to 32 bytes and the slowest SPS contents, held 145 entries. The segment
+contract below therefore allows at most one SPS and one PPS in a MAIN packet
+and requires at least two packets between the start of an SPS and the start of
+the second variant that follows it.
+
+The contract does not space the MAIN packets that carry SPSs. Each such packet
+brings up to 128 entries in 188 cycles, but the decoder needs up to about 450
+cycles for its SPS and PPS (405 measured for the SPS with 205
+offset_for_ref_frame codes and a 40-byte PPS). Every further packet of this
+kind in a row therefore leaves about 70 more entries in the FIFO, and no depth
+holds an unbounded run of them. When a second such packet follows the first at
+once, the 64th byte of the second variant enters at least 589 cycles after the
+first SPS starts. The decoder has then spent about 450 cycles on the first SPS
+and its PPS and the rest on the second SPS, of which it has taken fewer than 40
+bytes. The FIFO then holds at most about 56 bytes of the second SPS, its PPS
+(32 entries) and both variants (128 entries), about 216 in all. A third such
+packet in a row adds up to 128 entries while the second SPS is still being
+decoded, which brings the worst case to about 300 entries.
+
+The FIFO therefore has 224 entries, above the 216 of two such packets in a row.
+It holds two MAIN packets in a row that each carry an SPS and a PPS, followed
+by both variants at the nearest spacing that the contract allows, but not
+three. The fullest FIFO measured with the 96-byte SPS of 205
+offset_for_ref_frame codes, PPSs of 7 and 40 bytes and variants with plain or
+long slice headers held 128 entries after one such packet and 199 after two in
+a row. Three in a row reached 220 to 252 entries, measured with a FIFO of 255
+entries, so most of them overflow this one. The bench's corners run sends the
+densest SPS with a PPS and a variant slice behind it, and its params run sends
+the SPS with 205 one-bit offset_for_ref_frame codes, alone and in two MAIN
+packets in a row, each with a short PPS or with a 47-byte PPS of eight slice
+groups.
 
 When the FIFO is full, the NAL unit being admitted loses its remaining bytes:
 an SPS or PPS is then ignored, and a slice is unsupported. Each such event is
@@ -500,8 +525,9 @@ longer, when no unit is ahead of it in the FIFO (212 on the slowest header
 built). A selected variant whose last header byte is accepted at least 225
 cycles before byte 187 of the first SPLICE packet is therefore always
 spliced. A unit still being decoded ahead of it adds what remains of that
-unit: up to about 290 cycles for the other variant, about 400 for an SPS and
-about 450 for an SPS with its PPS.
+unit: up to about 290 cycles for the other variant, about 400 for an SPS,
+about 450 for an SPS with its PPS, and about 900 for two MAIN packets in a
+row that each carry an SPS and a PPS.
 
 The decoder takes Exp-Golomb codes of at most 31 bits, so the old
 first_mb_in_slice ends by bit 39, and the 16-bit slice address gives a new

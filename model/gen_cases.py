@@ -913,8 +913,8 @@ def timed_segment(b, sps_bytes, size_a, bit, field=0, outcome=None):
 
 
 # SPS bytes and A's slice data for each lane, then the same with the adaptation field bytes
-DEADLINE_PLANS = ((69, 16, 70, 22, 175), (69, 20, 72, 22, 174), (69, 18, 69, 20, 175),
-                  (69, 16, 70, 22, 175), (69, 20, 72, 22, 174))
+DEADLINE_PLANS = ((70, 16, 70, 25, 175), (72, 25, 72, 23, 174), (70, 18, 69, 28, 175),
+                  (70, 16, 70, 25, 175), (72, 25, 72, 23, 174))
 
 
 def case_deadline(rng, mark):
@@ -926,11 +926,11 @@ def case_deadline(rng, mark):
         b.main(1)
 
         # B, the selected half, waits behind the ignored SPS and A's long header, and its results
-        # reach the selector exactly at the latest result time, the cycle before byte 187 of the
-        # first SPLICE packet is accepted. In the second segment the fields end at packet byte
-        # 8 + field, after byte 178, so the latest result time is eight cycles after the fifth field
-        # byte. On the RTL of lanes 0 to 2 all six arrived with no cycle to spare, and one cycle later
-        # each segment counts as spliced and late. Lanes 3 and 4 reuse the plans untimed.
+        # reach the selector at or just before the latest result time, eight cycles after the lane
+        # accepts byte 187 of the first SPLICE packet. In the second segment the fields end at packet
+        # byte 8 + field. On the RTL of lanes 0 to 2 the results came 0 to 3 cycles before that time in
+        # the first segment and 0 to 14 in the second. These slices need far less than the rewriter's
+        # longest time, so later results would still be spliced. Lanes 3 and 4 reuse the plans untimed.
         sps_bytes, size_a, late_sps_bytes, late_size_a, field = DEADLINE_PLANS[lane]
         timed_segment(b, sps_bytes, size_a, 1)
         timed_segment(b, late_sps_bytes, late_size_a, 1, field=field)
@@ -951,10 +951,10 @@ def case_late(rng, mark):
         b.parameter_sets([("pps", heavy_pps(b, 5))])
         b.main(1)
 
-        # B's results reach the selector one cycle after the latest result time, so nothing holds
-        # the second SPLICE packet, whose byte 0 reaches the selector before the rewriter can offer
-        # the slice. The segment counts as spliced and late, and no slice is inserted. On the RTL of
-        # lanes 0 to 2 the results came at the latest result time plus one, five cycles before that byte.
+        # B's results reach the selector so long after the latest result time that the rewriter has
+        # not offered the slice when byte 0 of the second SPLICE packet reaches the repacketizer. The
+        # segment counts as spliced and late, and no slice is inserted. On the RTL of lanes 0 to 2 the
+        # results came 75 to 83 cycles after the latest result time, 55 to 63 cycles before that byte.
         sps_bytes, size_a = LATE_PLANS[lane]
         timed_segment(b, sps_bytes, size_a, 1, outcome="spliced")
         b.counts = {"ignored": 2, "late": 1}
@@ -991,13 +991,12 @@ def case_overflow(rng, mark):
         packets_b = b.variant("B", slice_b)
         b.packets += packets_b
 
-        # An SPS, a short second SPS and four long PPSs fill the FIFO as A, the selected half,
-        # arrives. A's bytes enter only up to just past its pic_parameter_set_id. On the mended
-        # decoder the cut reaches it about 19 cycles after its PPS and SPS fetch has ended, not
-        # during the fetch. A's results come after byte 0 of the second SPLICE packet has reached
-        # the selector: on lanes 0 to 2, 3 to 5 cycles after that byte, and with a deeper FIFO,
-        # which cuts nothing, 39 to 46.
+        # Two dense SPSs in a row, then a short third SPS and four long PPSs, fill the FIFO as A, the
+        # selected half, arrives, so A is cut. A's results come after byte 0 of the second SPLICE packet
+        # has reached the repacketizer: on lanes 0 to 2, 81 to 95 cycles after that byte. Where in A's
+        # header the cut falls was not measured.
         dense_sps(b, 7)
+        dense_sps(b, 9)
         nals = [st.nal_unit(st.write_sps(st.random_sps(rng, 8, profile=244, explicit_lists=True, dense=True,
                                                         chroma_format_idc=3))[:OVERFLOW_SPS[lane]])]
         nals += [st.nal_unit(long_pps(b.new_pps(60 + k, 0), pad)) for k, pad in enumerate(OVERFLOW_PADS)]
@@ -1013,7 +1012,7 @@ def case_overflow(rng, mark):
                          "run": True, "slots": needs})
         b.late[segment] = "overflow"
         b.main(2)
-        b.counts = {"ignored": 2, "late": 1, "overflows": 1}
+        b.counts = {"ignored": 3, "late": 1, "overflows": 1}
         lanes.append(b)
 
     # A selection dropped as late uses up the PES starts before it, so a run with no new variant

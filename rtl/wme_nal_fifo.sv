@@ -26,7 +26,7 @@ module wme_nal_fifo
   output logic       busy
 );
 
-  localparam int         DEPTH = 160;
+  localparam int         DEPTH = 224;
   localparam int         WIDTH = 13;
   localparam logic [7:0] LAST  = 8'(DEPTH - 1);
 
