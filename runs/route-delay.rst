@@ -1,0 +1,36 @@
+Clock tree and route stage of the packet-delay RTL
+==================================================
+
+``make route NUM_THREADS=8`` in the project's build folder, from the
+placement of run place-delay2 (RTL of commit 4dc655e, with the 160-entry
+decoder FIFO), with the flow of the mended RTL's release unchanged. It was a
+trial of the larger netlist: the RTL changed again before it could end (the
+224-entry FIFO of commit a81824d), so no release can come from it.
+
+Scan stitching put 18,872 flops on the 8 chains (3,036 on each lane chain,
+against 2,161 on the release). The clock tree met its own aims:
+
+.. code-block:: text
+
+   cts: final    clk      ss_100C_1v60  insertion mean 5.139 min 4.460 max 5.559 ns, skew 1.099 ns, port registers +0.195 ns
+   cts: final, 0 register clock pins over 0.18 ns at ss, worst 0.159 ns
+   cts: ss_100C_1v60  setup WNS 0.246 TNS 0.000, hold WNS 0.101 TNS 0.000 ns
+   cts: ff_n40C_1v95  setup WNS 5.128 TNS 0.000, hold WNS 0.049 TNS 0.000 ns
+
+The route stage's full global route ended without overflow after its 30
+congestion rounds (met1 40.8%, met2 34.3% of their resources). On the
+global routes setup read -1.547 ns at ss (TNS -74.887 ns), every one of the
+worst ten paths the element decoder's loop in lane 2, ``element[6]_reg`` to
+``window[44]_reg``, where an and2_0 drives 35 fF at 0.875 ns of slew. The
+repair that follows then stopped the stage inside its incremental global
+route:
+
+.. code-block:: text
+
+   global: ss_100C_1v60  setup WNS -1.547 TNS -74.887, hold WNS 0.044 TNS 0.000 ns
+   [ERROR GRT-0183] Net clknet_0_clk_port: heap underflow during 3D maze routing.
+   Error: route.tcl, 67 GRT-0183
+
+The net is the clock root, which the repair does not edit. Why the
+incremental route took it up again, and why it failed there, was not looked
+into; the next layout of the final RTL has to get past this point first.
