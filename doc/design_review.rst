@@ -38,7 +38,7 @@ R8      The last SPLICE slot's stuffing depends on       high      The selector 
         yet when that byte leaves                                  splice counts the rewritten header's, and the
                                                                    slice starts in the second SPLICE packet (S3)
 R9      A High-profile SPS with explicit scaling lists   high      The specification derives the bound, the FIFO     ``workload``, ``corners``,
-        puts the decoder far behind the byte path                  holds 160 entries, one-bit codes are taken two a  ``params`` (offsets)
+        puts the decoder far behind the byte path                  holds 224 entries, one-bit codes are taken two a  ``params`` (offsets)
                                                                    cycle in the scaling lists and the other loops,
                                                                    SPS and PPS decoding stops after the last needed
                                                                    field

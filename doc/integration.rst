@@ -7,10 +7,15 @@ the chip's core ring, and time it with the timing models of its hand-off.
 The ports and registers are specified in the interface description and the
 behaviour in the specification.
 
-The release is the base revision of the mended RTL after its ECO round
-(run eco-mends2, commit 66cdd5b), which sign-off passed: setup +0.171 ns
-at ss, hold +0.045 ns at ff, 95.24 mW on the workload at tt, and 0.274% IR
-drop on VPWR and 0.273% on VGND. Its hand-off views, scan shift check and
+The release is the base revision after its ECO round (run eco-mends2,
+commit 66cdd5b), which sign-off passed: setup +0.171 ns at ss, hold
++0.045 ns at ff, 95.24 mW on the workload at tt, and 0.274% IR drop on
+VPWR and 0.273% on VGND. Its RTL is the one before the packet delay and the
+224-entry decoder FIFO: it holds its input after byte 187 of a first SPLICE
+packet while a slice is prepared, its latency is 8 cycles, and its scan
+chains are the shorter ones in the table below. The sections on the ports,
+latency and rate describe the RTL of this checkout, which has no release
+yet. Its hand-off views, scan shift check and
 idle-power check were run on it. A figure below that names the third build
 has not been measured again; the outline, pins and power grid are the
 same.

@@ -12,63 +12,64 @@ lane, placed flat.
 
 ## Status
 
-The RTL has changed since the fallback revision was last laid out. Eight
-function defects found at the ports are mended: splice fields behind an
-adaptation field, a restarted variant rewritten with an earlier unit's
-results, a half lost whole without a gap, the final 03 after
-cabac_zero_words, one-bit offset_for_ref_frame codes that overflowed the
-decoder FIFO (now 160 entries), PID writes of an unchanged value, input
-gaps inside a packet header, and first SPLICE packets with fewer than five
-payload bytes. Each has a bench case that failed on the earlier RTL
-(commit 8e9936a), and the mends are commits cdbb271, a95d2af and dc502c5
-(runs/mends.rst).
+The RTL has changed since either revision was last laid out, and neither
+revision has a layout or sign-off of this checkout's RTL. Release 1.0 is
+**not** declared.
 
-**The base revision is signed off on the mended RTL.** Its release was
-built in this project's build folder with the flow of commit 66cdd5b from
-the placement of run place-mends on (runs/place-mends.rst,
-runs/route-mends.rst, runs/release-mends.rst), and `signoff run
-signoff/wme.toml -j 8 --record` on it, in the project's folder with the
-tree of commit 66cdd5b, reads `SIGNOFF PASS wme: 29 passed` (runs/signoff-mends.txt).
-Setup is +0.171 ns at ss and hold +0.045 ns at ff, both estimates because
-they rest on the SRAMs' typical-corner timing (see Targets and results).
-Gate-level simulation passed 24 of 24 items on its synthesized and
-routed netlists, and its logs show each of the eight new cases played on
-both netlists (4 to 8 times each). Two flow changes made it: the route stage now
-routes the whole design globally again after its repair, since the
-incremental route had overflowed by one track in two routing cells (commit
-1c0a7fc), and the ECO stage moves a clock buffer whose loads are over the
-slew limit (commit 66cdd5b), since the first release failed sign-off on
-two clock leaf inputs at 0.751 ns against 0.75 (runs/signoff-mends-first.txt).
-The project's checks on this release passed: `make check-floorplan` (with
-its utilization item OPEN, below), `check-scan` (8 of 8 chains shift,
-13,619 flops), `check-reset-x`, `check-clock` and `check-idle-power`
-(idle 11.0% of full load, 8.54 of 77.53 mW), and `make handoff` wrote and read back 11 of 11 views (runs/handoff.rst).
+Two function defects found at the ports are mended in the RTL:
 
-The floorplan check's utilization item is open: the mended netlist fills
-46.48% of the core in the outline fixed at RTL freeze, against 45% within
-one point, and the die area is a locked limit. It is listed in
-signoff/pending and prints as OPEN.
+- A lane held its input after byte 187 of a first SPLICE packet until the
+  selected slice was ready, so streams with late splice fields were taken
+  below 600 Mbit/s (the bench's fullrate case: 579.2 to 580.8 Mbit/s on the
+  RTL of commit 7b56de7). A 141-stage packet delay ahead of the
+  repacketizer now gives the rewriter its time, so the lane latency is 149
+  cycles and the input is never held (commits 1ecf80d and 4dc655e). Every
+  bench run now fails on a cycle in which a lane leaves an offered byte
+  while its output is not stalled.
+- Two MAIN packets in a row, each with a slow SPS and a PPS, overflowed the
+  160-entry decoder FIFO. It now has 224 entries (commit a81824d), which
+  hold two such packets in a row but not three (see Known weaknesses).
 
-**The fallback revision has no layout of the mended RTL.** The fallback
-patch applies to the mended RTL without fuzz, and the fallback revision's
-bench, coverage and mutants pass on the patched copy (`signoff run
-signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at
-commit f11fe6a). Its ECO on the new base release (`make fallback`, with
-the edit-stage changes of commit 96bed3f for its clock-pin and npc.2
-misses) first stopped in its edit stage: the check after the second
-legalisation counted two cells that the repair had resized back to their
-start masters, which that legalisation leaves free. The check now counts
-only the cells that it locks and names them (commit 61e6f83); run again,
-the edit stage passed (setup +1.275 ns at ss and hold +0.014 ns at ff on
-placement estimates). Its global-route stage then stopped: the full
-route left 5 routing cells over, and the repair inside the incremental
-route ended with GRT-0232 (congestion too high); runs/fallback.rst, run F. Its new flops' nearest clock-leaf drivers are 179, 220 and 296 um
-away, so the clock-pin slew of their leaves is a risk again. Its last layout, run E, is of the RTL before the mends and no
-longer matches this checkout's sources; the fallback figures on this page
-are that layout's.
+Each has a bench case that failed on the RTL before it (fullrate and
+twosps, commits d20b56c and 4909174), and a review of the changed plan
+added the cases P1 to P9 of doc/design_review.rst, one of which (a run
+whose last packet is short, the shortlast case) was a fault of the first
+version of the packet delay. On this checkout's RTL `signoff run
+signoff/wme.toml --only lock,design,bench,coverage,mutants -j 8` passes
+(bench 16 of 16, lane_mbps 600.0 over the workload and fullrate cases), and
+the fallback revision's bench passes 16 of 16 on its patched copy.
 
-Release 1.0 is **not** declared: the fallback revision has neither a
-layout of the mended RTL nor sign-off.
+The larger RTL has been placed (runs/place-delay.rst: +0.511 ns of setup at
+ss on ideal clocks, 53.6% utilization, before the FIFO grew) and taken
+through its clock tree into the route stage (runs/route-delay.rst), which
+stopped with GRT-0183 in the incremental global route of its repair, on
+the clock root net.
+
+**The base revision's signed-off release is of the RTL before these
+mends.** It was built with the flow of commit 66cdd5b from the placement
+of run place-mends on (runs/place-mends.rst, runs/route-mends.rst,
+runs/release-mends.rst), and `signoff run signoff/wme.toml -j 8 --record`
+on it, with the tree of commit 66cdd5b, reads `SIGNOFF PASS wme: 29
+passed` (runs/signoff-mends.txt). That RTL holds its input as described
+above. The project's checks on that release passed: `make check-floorplan`
+(with its utilization item OPEN, below), `check-scan` (8 of 8 chains
+shift, 13,619 flops), `check-reset-x`, `check-clock` and
+`check-idle-power` (idle 11.0% of full load, 8.54 of 77.53 mW), and `make
+handoff` wrote and read back 11 of 11 views (runs/handoff.rst).
+
+The floorplan check's utilization item is open: the outline is fixed at
+RTL freeze, and the netlist of that release filled 46.48% of the core
+against 45% within one point; this checkout's RTL fills more (49.7% with
+scan twins at the floorplan of run place-delay2, before the FIFO grew). The
+die area is a locked limit. The item is listed in signoff/pending and
+prints as OPEN.
+
+**The fallback revision has no layout of the RTL after the earlier mends
+either.** Its ECO on the earlier base release (`make fallback`, run F in
+runs/fallback.rst) passed its edit stage and stopped in its global-route
+stage: the full route left 5 routing cells over, and the repair inside the
+incremental route ended with GRT-0232 (congestion too high). It has to be
+run again on a new base release of this RTL.
 
 ### Fallback revision: last layout, of the RTL before the mends
 
@@ -101,24 +102,26 @@ Sign-off counts 2,209 changed instances, leaving diodes out. A second timing rou
 by hand, would take the count to 2,280 before any diode, over the bound.
 
 The figures below come from the sign-off run on the base release at commit
-66cdd5b (run eco-mends2, runs/signoff-mends.txt), unless a row names
-another run.
+66cdd5b (run eco-mends2, runs/signoff-mends.txt), whose RTL is the one
+before the packet delay and the deeper FIFO, unless a row names another
+run.
 
 | Item | State |
 |---|---|
-| RTL, LANES = 3 | mended RTL: every bench run passes (sign-off bench 16 of 16), and gate-level simulation on the base release's netlists passes 24 of 24 |
-| Coverage, mutants | pass on the mended RTL: mutants 90% (27 of 30), three survivors (see Known weaknesses); the fallback's patched copy of the mended RTL passes both too (`signoff run signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at commit f11fe6a, survivors 23 and 27 in its main sample) |
+| RTL, LANES = 3 | this checkout's RTL: every bench run passes (sign-off bench 16 of 16 at commit a81824d); gate-level simulation last ran on the base release's netlists (the RTL before the packet delay), 24 of 24 |
+| Coverage, mutants | pass on this checkout's RTL (commit a81824d): lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy was last run for coverage and mutants on the RTL before the packet delay (commit f11fe6a) |
 | Scan | 13,619 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
 | Clock tree | pass: clock-pin slew at most 140.39 ps at tt; clk port registers within 0.470 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 2 cells added, one clock buffer moved, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | patch, bench, coverage and mutants pass on the patched mended RTL; no layout of it yet. Run E (commits 9ef1293 to dfc9396, RTL before the mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
+| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the bench passes 16 of 16 on the patched copy; no layout of the RTL after the earlier mends. Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
 
 ## Targets and results
 
-Base figures come from the mended RTL's release (run eco-mends2, sign-off
-at commit 66cdd5b, and the project's checks on it there). Fallback figures
+Base figures come from the release of the RTL before the packet delay and
+the deeper FIFO (run eco-mends2, sign-off at commit 66cdd5b, and the
+project's checks on it there), unless a cell names this checkout's RTL. Fallback figures
 come from run E, the layout of the RTL before the mends (sign-off of its
 release at commit dfc9396, runs/signoff-fallback.txt; its project checks
 from `make signoff` at commit 18cba6f, on the same cells and wires); they
@@ -131,7 +134,7 @@ each active SRAM in power and IR drop. Setup, hold, slew and capacitance,
 workload power and IR drop rest on these views and are estimates, marked
 below and wherever else they appear on this page.
 
-| Target | Specification | Base revision (mended RTL) | Fallback revision (run E, earlier RTL) |
+| Target | Specification | Base revision (release, RTL of commit 66cdd5b) | Fallback revision (run E, earlier RTL) |
 |---|---|---|---|
 | Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.171 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
 | Hold at every corner | WNS >= 0 | +0.045 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
@@ -139,8 +142,8 @@ below and wherever else they appear on this page.
 | Port registers, clock window | within 0.5 ns of the mean | 0.470 ns at ss | 0.396 ns at ss |
 | Clock-pin slew | at most 150 ps | 140.39 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (estimate) | **279 slew pins, 10 capacitance** at ss (estimate) |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0 | 600.0 |
-| Cells | about 37,000 (limit 74,000) | 68,348 after synthesis (sign-off's count) | 60,339 after synthesis |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | **579.2** on the fullrate case (not met), 600.0 on the workload; this checkout's RTL: 600.0 on both (bench at commit a81824d) | 600.0 on the workload; the fullrate case was not run on that RTL |
+| Cells | about 37,000 (limit 74,000) | 68,348 after synthesis (sign-off's count); this checkout's RTL: **90,585** after synthesis (`make synth` at commit a81824d), over the 74,000 | 60,339 after synthesis |
 | Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same |
 | Static IR drop | at most 3% per rail | 0.274% VPWR, 0.273% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
 | Power, workload | recorded | 95.24 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
@@ -151,30 +154,46 @@ below and wherever else they appear on this page.
 
 ## Known weaknesses
 
-- A lane now holds its input between two packets while a SPLICE run's
-  selection or slice is pending (specification, Byte path and latency), up
-  to 110 + E cycles, so the descrambler must tolerate that hold. Held cycles
-  are not made up: a review of the changed plan (doc/design_review.rst, H1)
-  showed that minimal segments at the full rate with the fields at packet
-  bytes 183 to 187 are accepted at 84 to 96% of 600 Mbit/s. The lane keeps
-  600 Mbit/s only on streams that are never held (fifth payload byte at
-  packet byte 77 - E or earlier, results early enough), as the workload is;
-  the rate for other streams is open. The hold
-  ends only when the rewriter offers the selected slice; the rewriter always
-  does by design, and a failure there would keep the lane's input held until
-  reset. This follows from reading the RTL and was not simulated.
-- The latest result time, max(a, f + 9) - 1, was measured at its edge on
-  525 private runs (runs/mends.rst); the bench's deadline and late cases
-  check the edge of the RTL they were timed on.
-- The FIFO bound (160 entries) rests on at most one SPS and one PPS in a
-  MAIN packet, which the segment contract now states. Two MAIN packets in a
-  row that each carry a slow SPS and a 32-byte PPS reach about 182 entries
-  by the review's arithmetic (H2), and the contract does not yet bound the
-  spacing of SPSs; no bench case sends such packets. Two 32-byte PPSs after
-  an SPS reached 153 entries in a trial, and a long run of small PPSs can
+- Neither revision has a layout of this checkout's RTL. The base
+  revision's release and its sign-off are of the RTL before the packet
+  delay and the deeper FIFO, which holds its input on streams with late
+  splice fields (579.2 Mbit/s on the fullrate case). The trial route of the
+  packet-delay RTL stopped with GRT-0183 (heap underflow) on the clock root
+  net inside the repair's incremental global route, and read -1.547 ns of
+  setup at ss on the decoder loop on global routes (runs/route-delay.rst);
+  neither has been looked into.
+- The packet delay adds 1,692 flops and 53,929 um2 of cells to each lane,
+  and the FIFO's 64 added entries 3,488 cells each (synthesis at commit
+  a81824d). The netlist is
+  now over the 74,000 cells of the limits file (sign-off's size check
+  allows half as much again), and the outline, fixed at RTL freeze, is
+  filled further past its 45% starting utilization. A lane's output leaves
+  149 cycles after its input, and its clock runs about 150 cycles after
+  its last byte.
+- The latest result time is r <= a + 8. The bench's deadline case puts the
+  selected half's results 0 to 14 cycles before it, on slices that need far
+  less than the rewriter's longest time, so no bench case has a slice
+  offered in the last cycle before the check at the second SPLICE packet.
+  The largest rewriter time (135 cycles), which sets the delay's 141
+  stages, is derived in the specification and was not reached on the bench.
+- The 224-entry FIFO holds two MAIN packets in a row that each carry a slow
+  SPS and a PPS ahead of the variants, but not three (220 to 252 entries
+  measured with a deeper FIFO), and the segment contract allows any number
+  in a row. Only a decoder that takes an SPS and a PPS within 188 cycles
+  would hold every run: one that takes the scaling-list and offset loops a
+  window byte a cycle passed the bench's new case but missed setup at ss by
+  9.5 ns when placed, and is not in the RTL. A long run of small PPSs can
   fill any FIFO. A slice start that finds the FIFO full waits as an empty
   unit, counted per class up to 255, and past that count the half's results
   would no longer match its unit.
+- A variant of the next segment that restarts the selected half while its
+  selection still waits for decoder results (a contract violation: it comes
+  before the run's second SPLICE packet) discards the results owed to the
+  waiting variant, so the selection can take the new variant's results
+  (review case P4). A run that stops before its slice is sent keeps the
+  slice held until the next run's fields, and the lane's clock running
+  until then (P5). Both follow from the specification and were not
+  simulated.
 - The first packet of a class after reset or after a PID write sets the
   continuity counter even when it has no payload, where the specification
   says that only packets with a payload update it. This was found by reading
@@ -194,23 +213,23 @@ below and wherever else they appear on this page.
   two bytes at its end reaches the selector after that point and would be
   stored in place of the next variant. This follows from the RTL and has not
   been simulated.
-- On the mended RTL three mutants of sign-off's main sample survive (27 of
-  30 caught, 90%). Mutant 27 (the decoder finishing while a PPS fetch is
+- On this checkout's RTL three mutants of sign-off's main sample survive
+  (27 of 30 caught, 90%). Mutant 29 (the decoder finishing while a PPS fetch is
   still running) is visible at the ports only when a full FIFO cuts the
   selected slice within about three bytes after its pic_parameter_set_id
   while the fetch runs, and no input found for it does that: it is a listed
-  miss. Mutant 14 (a lane's PID_B link register without reset) loads the
+  miss. Mutant 15 (a lane's PID_B link register without reset) loads the
   register's reset value at the clock edge that every main reset gives it,
-  and mutant 23 (the context RAM's chip select held active) changes no read
+  and mutant 24 (the context RAM's chip select held active) changes no read
   or write; both are judged unobservable by reasoning, not by proof. The
   control sample's survivors are 93 (rewriter last_byte before
   slice_ready), 98 (ring node position after byte 5), 101 (nal_parser busy
   held at 1, which only keeps lane 1's clock gate open and only the idle
   power measurement would see) and 106 (segment counter saturation, 65,536
   segments). The timed cases (backlog, deadline, late, overflow) were timed
-  on the mended RTL, since the reference model has no FIFO or decoder
-  timing; deadline has its results exactly at the latest result time, so a
-  change in the decoder's timing needs them measured again.
+  on this checkout's RTL (commit a81824d), since the reference model has no
+  FIFO or decoder timing, so a change in the decoder's timing needs them
+  measured again.
 - The base's hold margin is thin: +0.045 ns at ff, under the ECO stage's
   0.06 ns aim, on lane 0's selector ``wr_data`` registers into its slice
   RAM. The ECO stage moved the clock buffer above those registers after
