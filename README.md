@@ -288,8 +288,10 @@ below and wherever else they appear on this page.
   second timing round does not fit (2,280 before diodes). The 66 unused
   swept diodes that the finish stage removes count as removed.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
-  minutes; with that setting it took 1,296 s in a clean clone at commit
-  d5adb23, against an aim of 20 minutes.
+  minutes. With that setting it took 2,999 s in a clean clone at commit
+  aa93dc9 with 8 threads (9 steps passed), against an aim of 20 minutes:
+  its flow step alone, synthesis to stitched placement of the larger
+  netlist on 4 threads, took 2,849 s.
 
 ## Using the repository
 
