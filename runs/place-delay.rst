@@ -3,8 +3,9 @@ Placement with the packet delay
 
 ``make place NUM_THREADS=6`` in the project's build folder on the RTL of
 commit 1ecf80d (run place-delay1) and again on commit 4dc655e (run
-place-delay2), with the floorplan, hub region and timing-driven placement
-of the mended RTL's release unchanged. The outline is the one fixed at RTL
+place-delay2), and ``make place NUM_THREADS=4`` on commit a81824d, with the
+224-entry decoder FIFO (run place-fifo), with the floorplan, hub region and
+timing-driven placement of the mended RTL's release unchanged. The outline is the one fixed at RTL
 freeze, so the 141-stage packet delay of each lane raises the utilization
 again.
 
@@ -18,17 +19,17 @@ again.
    place: cell     92441 instances    1022544 um2
    place: core 4660350 um2, utilization 53.6%
 
-===========================  =================  =================  =================
-Figure                       place-mends        place-delay1       place-delay2
-===========================  =================  =================  =================
-Cells after synthesis        68,354             79,639             79,988
-Cells placed                 79,016             92,076             92,441
-Cell area placed (um2)       798,374            1,017,872          1,022,544
-Utilization                  48.8%              53.5%              53.6%
-Setup at ss (ideal clocks)   +0.645 ns          -2.406 ns          +0.511 ns
-Hold at ff (ideal clocks)    +0.108 ns          +0.045 ns          +0.046 ns
-Global route overflow        0                  0                  48
-===========================  =================  =================  =================
+===========================  =================  =================  =================  =================
+Figure                       place-mends        place-delay1       place-delay2       place-fifo
+===========================  =================  =================  =================  =================
+Cells after synthesis        68,354             79,639             79,988             90,585
+Cells placed                 79,016             92,076             92,441             104,370
+Cell area placed (um2)       798,374            1,017,872          1,022,544          1,146,279
+Utilization                  48.8%              53.5%              53.6%              56.3%
+Setup at ss (ideal clocks)   +0.645 ns          -2.406 ns          +0.511 ns          +0.498 ns
+Hold at ff (ideal clocks)    +0.108 ns          +0.045 ns          +0.046 ns          +0.093 ns
+Global route overflow        0                  0                  48                 0
+===========================  =================  =================  =================  =================
 
 The delay is 3,433 cells and 53,929 um2 a lane after synthesis: 1,692
 flops, each with its hold multiplexer, and the OR of the valid bits for
@@ -47,3 +48,9 @@ The global route of place-delay2 left 48 routing cells over (met1 18, met2
 1, met3 29), where place-delay1 had none on nearly the same netlist; where
 they lie was not looked at. The route stage routes again after the clock
 tree with its own congestion rounds. The picture is runs/place_delay.png.
+
+Run place-fifo places this checkout's RTL: the floorplan reads 52.1% with
+scan twins, the placement 56.3%, and the global route has no overflow (met1
+at 44.8% of its resources). The worst setup path is the decoder's loop
+again, lane 2 ``element[0]_reg`` to ``window[35]_reg``, at +0.498 ns. Its
+picture is runs/place_fifo.png.
