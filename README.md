@@ -39,11 +39,12 @@ signoff/wme.toml --only lock,design,bench,coverage,mutants -j 8` passes
 (bench 16 of 16, lane_mbps 600.0 over the workload and fullrate cases), and
 the fallback revision's bench passes 16 of 16 on its patched copy.
 
-The larger RTL has been placed (runs/place-delay.rst: +0.511 ns of setup at
-ss on ideal clocks, 53.6% utilization, before the FIFO grew) and taken
-through its clock tree into the route stage (runs/route-delay.rst), which
-stopped with GRT-0183 in the incremental global route of its repair, on
-the clock root net.
+This checkout's RTL has been placed (run place-fifo in
+runs/place-delay.rst: +0.498 ns of setup at ss on ideal clocks, 56.3%
+utilization, no overflow at its global route). The RTL before the FIFO
+grew was taken through its clock tree into the route stage
+(runs/route-delay.rst), which stopped with GRT-0183 in the incremental
+global route of its repair, on the clock root net.
 
 **The base revision's signed-off release is of the RTL before these
 mends.** It was built with the flow of commit 66cdd5b from the placement
@@ -59,8 +60,8 @@ handoff` wrote and read back 11 of 11 views (runs/handoff.rst).
 
 The floorplan check's utilization item is open: the outline is fixed at
 RTL freeze, and the netlist of that release filled 46.48% of the core
-against 45% within one point; this checkout's RTL fills more (49.7% with
-scan twins at the floorplan of run place-delay2, before the FIFO grew). The
+against 45% within one point; this checkout's RTL fills more (52.1% with
+scan twins at the floorplan of run place-fifo). The
 die area is a locked limit. The item is listed in signoff/pending and
 prints as OPEN.
 
