@@ -36,8 +36,9 @@ added the cases P1 to P9 of doc/design_review.rst, one of which (a run
 whose last packet is short, the shortlast case) was a fault of the first
 version of the packet delay. On this checkout's RTL `signoff run
 signoff/wme.toml --only lock,design,bench,coverage,mutants -j 8` passes
-(bench 16 of 16, lane_mbps 600.0 over the workload and fullrate cases), and
-the fallback revision's bench passes 16 of 16 on its patched copy.
+(bench 16 of 16, lane_mbps 600.0 over the workload and fullrate cases),
+`make check-reset-x` passes 4 of 4 runs, and the fallback revision's bench
+passes 16 of 16 on its patched copy.
 
 This checkout's RTL has been placed (run place-fifo in
 runs/place-delay.rst: +0.498 ns of setup at ss on ideal clocks, 56.3%
