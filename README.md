@@ -111,13 +111,13 @@ run.
 | Item | State |
 |---|---|
 | RTL, LANES = 3 | this checkout's RTL: every bench run passes (sign-off bench 16 of 16 at commit a81824d); gate-level simulation last ran on the base release's netlists (the RTL before the packet delay), 24 of 24 |
-| Coverage, mutants | pass on this checkout's RTL (commit a81824d): lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy was last run for coverage and mutants on the RTL before the packet delay (commit f11fe6a) |
+| Coverage, mutants | pass on this checkout's RTL (commit a81824d): lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy passes bench, coverage and mutants too, with the same survivors (`signoff run signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at commit 32d0d82) |
 | Scan | 13,619 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
 | Clock tree | pass: clock-pin slew at most 140.39 ps at tt; clk port registers within 0.470 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 2 cells added, one clock buffer moved, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the bench passes 16 of 16 on the patched copy; no layout of the RTL after the earlier mends. Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
+| Fallback revision | the patch applies to this checkout's RTL without fuzz, and bench (16 of 16), coverage and mutants pass on the patched copy; no layout of the RTL after the earlier mends. Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
 
 ## Targets and results
 
