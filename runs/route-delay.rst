@@ -34,3 +34,16 @@ route:
 The net is the clock root, which the repair does not edit. Why the
 incremental route took it up again, and why it failed there, was not looked
 into; the next layout of the final RTL has to get past this point first.
+
+The stop was tried again by hand on the tree's database, each time from a
+fresh load with the stage's settings and a full global route on 3 threads.
+The repair stopped with the same error on the same net in all three
+trials, about 15 minutes into ``repair_design``:
+
+- as in the stage, inside ``global_route -start_incremental``;
+- with every net of signal type CLOCK (1,386 nets) marked do-not-touch first;
+- without ``global_route -start_incremental``, on global-route parasitics
+  alone, so the global router is entered from the repair itself.
+
+Which edit of the repair makes the router take up the clock root net was
+not found.
