@@ -47,3 +47,19 @@ trials, about 15 minutes into ``repair_design``:
 
 Which edit of the repair makes the router take up the clock root net was
 not found.
+
+A fourth trial ran the same repair on placement parasitics instead of
+global-route ones. It ended without the error. Its log:
+
+.. code-block:: text
+
+   [INFO RSZ-0034] Found 3970 slew violations.
+   [INFO RSZ-0039] Resized 3482 instances.
+   [INFO RSZ-0038] Inserted 627 buffers in 519 nets.
+
+The trial then legalised the placement and routed the whole design
+globally again. On those routes setup read -1.648 ns at ss, and hold read
+-0.240 ns at ff, before any timing repair. The stop therefore comes from
+the router's own updates during the repair on global-route parasitics, not
+from the repair's edits alone. Whether ``repair_timing`` on global-route
+parasitics meets the same error was not tried.
