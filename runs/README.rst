@@ -76,6 +76,6 @@ Records:
 - route-mends.rst: the clock tree of the mended RTL, and its route stage, which stopped at the incremental global route after repair with two overflowing routing cells above lane 0's context RAM
 - release-mends.rst: the route stage of the mended RTL run again with a full global route after the repair (row route-mends2, figures of the stage's own global-route estimate after the diodes), the first ECO round and its sign-off, which failed on two clock leaf inputs at 0.751 ns (row eco-mends1, runs/signoff-mends-first.txt), and the second round, which moved the clock buffer behind them and made the release (row eco-mends2, SIGNOFF PASS, runs/signoff-mends.txt)
 - place-delay.rst: placements of the RTL with the 141-stage packet delay (rows place-delay1 and place-delay2), and of this checkout's RTL with the 224-entry FIFO (row place-fifo)
-- route-delay.rst: the clock tree and route stage of place-delay2 (row route-delay, global-route estimates), stopped by GRT-0183 in the repair's incremental global route
+- route-delay.rst: the clock tree and route stage of place-delay2 (row route-delay, global-route estimates), stopped by GRT-0183 in the repair's incremental global route, and hand trials of the repair's order after it
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

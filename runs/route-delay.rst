@@ -63,3 +63,24 @@ globally again. On those routes setup read -1.648 ns at ss, and hold read
 the router's own updates during the repair on global-route parasitics, not
 from the repair's edits alone. Whether ``repair_timing`` on global-route
 parasitics meets the same error was not tried.
+
+A fifth trial ran the stage in the order that the fourth suggests, with
+the route stage's script changed by hand and stopped before the detailed
+route. The order was: the slew repair on placement parasitics, the
+legalisation, a full global route allowed to end congested, and the timing
+repair on those routes (176 hold buffers, 23 setup buffers). The
+legalisation and the stage's full global route followed. That last route
+ended over after its 30 congestion rounds, so the change was not kept:
+
+.. code-block:: text
+
+   slew: ss_100C_1v60  setup WNS -1.648 TNS -71.830, hold WNS -0.046 TNS -0.052 ns
+   slew: ff_n40C_1v95  setup WNS 4.215 TNS 0.000, hold WNS -0.240 TNS -11.185 ns
+   met1            652500        258197           39.57%             1 /  0 /  4
+   met3            593902        173196           29.16%             1 /  0 /  2
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+Where the six routing cells lie was not looked at. In a sixth trial the
+same timing repair, on the routes before any later global route, read
++0.182 ns of setup at ss and +0.100 ns of hold at ff on global-route
+estimates.
