@@ -64,7 +64,7 @@ the router's own updates during the repair on global-route parasitics, not
 from the repair's edits alone. Whether ``repair_timing`` on global-route
 parasitics meets the same error was not tried.
 
-A fifth trial ran the stage in the order that the fourth suggests, with
+A sixth trial ran the stage in the order that the fourth suggests, with
 the route stage's script changed by hand and stopped before the detailed
 route. The order was: the slew repair on placement parasitics, the
 legalisation, a full global route allowed to end congested, and the timing
@@ -80,7 +80,7 @@ ended over after its 30 congestion rounds, so the change was not kept:
    met3            593902        173196           29.16%             1 /  0 /  2
    [ERROR GRT-0116] Global routing finished with congestion.
 
-Where the six routing cells lie was not looked at. In a sixth trial the
-same timing repair, on the routes before any later global route, read
-+0.182 ns of setup at ss and +0.100 ns of hold at ff on global-route
-estimates.
+Where the six routing cells lie was not looked at. The fifth trial, run
+before it, had stopped after the same timing repair, with no global route
+after it, and read +0.182 ns of setup at ss and +0.100 ns of hold at ff on
+global-route estimates.
