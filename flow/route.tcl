@@ -18,6 +18,20 @@ set_dont_use $flow_dont_use
 # by 0.0001 ns at ff_n40C_1v95 on one such path.
 unset_case_analysis [get_ports scan_en]
 
+# Route the clock nets with the default width and spacing. The tree builder
+# gives its nets non-default rules (71 nets on the clock database of the RTL
+# with the packet delay), and with them the incremental global route inside
+# repair_design stopped every time with GRT-0183 (heap underflow) on the main
+# clock's root net, clknet_0_clk_port (runs/route-delay.rst).
+set ndr_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] != "NULL"} {
+    $net setNonDefaultRule NULL
+    incr ndr_nets
+  }
+}
+puts "route: non-default rules taken off $ndr_nets clock nets"
+
 proc report_slack {label} {
   foreach corner $::corners {
     puts [format "%s: %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f ns" $label $corner \
