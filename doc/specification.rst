@@ -544,7 +544,12 @@ output stall stops the packet delay, the selector and the rewriter alike. The
 bench's adaptation case puts the fields at packet bytes 4 to 187 behind
 adaptation fields of 0 to 179 bytes, and its fullrate case sends segments of
 one-packet variants with the fields at bytes 183 to 187 in every cycle, and
-every segment is spliced without a cycle of ``ts_in_ready`` low.
+every segment is spliced without a cycle of ``ts_in_ready`` low. Its tmax
+case does the same with slices of T = 118 (W = 4, H = 64, Z = 8, E = 19),
+which offers each slice 17 cycles before the check. The bound of 135 is not
+reached by any header found: E is limited by the ones that every
+Exp-Golomb code carries, and 19 needs skipped fields outside their H.264
+ranges (13 within them).
 
 Repacketizing
 -------------

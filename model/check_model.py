@@ -90,12 +90,13 @@ def check_inserted_nal(nal, entry):
         expect(reader.bit() == 1, "cabac_alignment_one_bit is 0")
     data = rbsp[reader.position // 8:]
 
-    # parse the new header again with the variant's parameter sets
+    # Parse the new header again with the variant's parameter sets. The new first_mb_in_slice code can be
+    # up to 32 bits longer than the old one, so the new header may end past the variant's 64-byte limit.
     pps, _ = wm.parse_pps(st.write_pps(slice_.pps))
     sps, _ = wm.parse_sps(st.write_sps(slice_.sps))
     first_mb_end, header_end, supported = wm.parse_slice_header(
         [nal[3]] + rbsp, lambda ident, byte: pps if ident == pps["pps_id"] else None,
-        lambda ident, byte: sps if ident == sps["sps_id"] else None)
+        lambda ident, byte: sps if ident == sps["sps_id"] else None, cap=wm.SLICE_CAP + 4)
     expect(supported, "the inserted slice header does not parse")
     expect(first_mb_end == 8 + len(wm.ue_bits(address)) and header_end == first_mb_end + len(slice_.header_bits),
            "the inserted slice header ends at bit %d, %d expected" % (header_end, first_mb_end + len(slice_.header_bits)))

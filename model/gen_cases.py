@@ -1694,6 +1694,96 @@ def case_spans(rng, mark):
     return spanning_pps(rng, mark, False)
 
 
+def case_tmax(rng, mark):
+    address = 65535
+
+    # rewriter time of a selected slice
+    def rewriter_time(slice_):
+        first_mb_end = 8 + slice_.first_mb_length
+        bits = wm.ue_bits(address) + slice_.header_bits
+        while len(bits) % 8:
+            bits.append(1)
+        zeros = 0
+        while slice_.data[zeros] == 0:
+            zeros += 1
+        region = wm.bytes_of(bits) + slice_.data[:zeros + 1]
+        figures = {"W": first_mb_end // 8, "H": len(bits) // 8, "Z": zeros,
+                   "E": len(wm.insert_emulation_prevention(region)) - len(region)}
+        figures["T"] = 19 + 2 * figures["W"] + figures["H"] + figures["Z"] + figures["E"]
+        return figures
+
+    # The new header is 64 bytes and W is 4, but E is 19 against its bound of 36. The 33-bit code of
+    # address 65535 puts a one in the third byte, every Exp-Golomb code carries a one and is at most 31
+    # bits long, and only the weight flags and the fixed-length fields give long runs of zeros. To get
+    # there, values that the lane only skips (denominators, long-term indices, cabac_init_idc and
+    # slice_qp_delta) lie outside their H.264 ranges. Every value that steers the parse is in range.
+    sps = st.random_sps(rng, 0, profile=100)
+    sps.update(chroma_format_idc=1, log2_max_frame_num_minus4=5, pic_order_cnt_type=0, log2_max_poc_lsb_minus4=12,
+               frame_mbs_only=0)
+    pps = st.random_pps(rng, 0, 0)
+    pps.update(bottom_field_pic_order=0, weighted_pred=0, weighted_bipred_idc=1, deblocking_filter_control_present=0,
+               redundant_pic_cnt_present=1)
+    fields = {"nal_type": 1, "ref_idc": 1, "kind": st.B_SLICE, "slice_type": 1, "pps_id": 0, "colour_plane_id": 0,
+              "frame_num": 0, "field_pic": 1, "bottom_field": 0, "poc_lsb": 0, "redundant_pic_cnt": 63,
+              "direct_spatial": 0, "override": True, "count_l0": 31, "count_l1": 31, "mod_l0": None, "mod_l1": None,
+              "chroma_array_type": 1, "luma_log2_denom": 32767, "chroma_log2_denom": 255,
+              "weights_l0": [(None, None)] * 32, "weights_l1": [(None, None)] * 32,
+              "mmco": [(3, 1023, 4095), (3, 127, 32767), (3, 4095, 1023), (3, 1, 3)],
+              "cabac_init_idc": 8191, "slice_qp_delta": 16384}
+
+    # Slice data starts with eight zero bytes and a byte of 1 to 3. The old first_mb_in_slice code is 31
+    # bits, so the header ends at bit 511, and the last header byte lies at packet byte 150 of its
+    # one-packet variant, 225 cycles ahead of byte 187 of the next packet, so that the decoder's longest
+    # time still gives the results by the latest result time.
+    def placed_slice():
+        first_mb = rng.randrange(32767, 65535)
+        for size in range(1, 100):
+            data = [0] * 8 + [rng.randint(1, 3)] + st.random_slice_data(rng, size, zero_runs=False)
+            slice_ = st.Slice(sps, pps, dict(fields), first_mb, data)
+            last = len(st.escape(slice_.rbsp[1:wm.SLICE_CAP] + [0xFF])) - 1
+            if st.PACKET_SIZE - len(slice_.nal()) + last == 150:
+                return slice_
+        raise RuntimeError("no placed slice")
+
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.sps[0] = sps
+        b.pps[0] = pps
+        b.parameter_sets([("sps", sps), ("pps", pps)], filler=False)
+        b.main(2)
+
+        # send ten segments with the fields at packet bytes 183 to 187, then two with them at payload byte 0
+        times = []
+        for number in range(12):
+            bit = (lane + number) % 2
+            chosen, other = ("B", "A") if bit else ("A", "B")
+            segment = b.next_segment(bit)
+            slices = {"A": placed_slice(), "B": placed_slice()}
+            packets = {other: b.variant(other, slices[other])}
+            b.packets += packets[other]
+            b.main(2)
+            packets[chosen] = b.variant(chosen, slices[chosen])
+            b.packets += packets[chosen]
+            needs = max(b.needed(slices["A"], address), b.needed(slices["B"], address))
+            assert len(packets["A"]) == len(packets["B"]) == needs == 1
+            field = 179 if number < 10 else 0
+            b.packets += b.run_packets(segment, address, last_counter(packets["A"]), last_counter(packets["B"]),
+                                       needs + 1, payload=st.PAYLOAD_SIZE - field)
+            run_entry(b, segment, address, chosen, chosen, slices[chosen], needs)
+            times.append(rewriter_time(slices[chosen]))
+        b.main(1)
+
+        # report the figures of the selected slices
+        summary = {key: "/".join(str(value) for value in sorted(set(figures[key] for figures in times)))
+                   for key in "TWHZE"}
+        print("case tmax lane %d: %d segments, T %s (W %s, H %s, Z %s, E %s)"
+              % (lane, len(times), summary["T"], summary["W"], summary["H"], summary["Z"], summary["E"]))
+        assert all(figures["T"] == 118 for figures in times)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 def case_trailer(rng, mark):
     return spanning_pps(rng, mark, True)
 
@@ -1724,6 +1814,7 @@ CASES = [
     ("spans", case_spans),
     ("trailer", case_trailer),
     ("monochrome", case_monochrome),
+    ("tmax", case_tmax),
 ]
 
 

@@ -227,9 +227,9 @@ def parse_pps(rbsp):
     return fields, reader.position
 
 
-def parse_slice_header(rbsp, find_pps, find_sps):
+def parse_slice_header(rbsp, find_pps, find_sps, cap=SLICE_CAP):
     """Return (end of first_mb_in_slice, end of header, supported)."""
-    data = rbsp[:SLICE_CAP]
+    data = rbsp[:cap]
     if not data:
         return 0, 0, False
     nal_type = data[0] & 0x1F

@@ -1713,6 +1713,8 @@ module wme_tb;
         // A run whose last packet is cut short before its slice bytes leaves a slice that is never
         // finished, and the next run's fields let it go, uncounted, so that the next segment is spliced.
         play_case_after_reset("shortlast");
+        // Slices that keep the rewriter 118 cycles, fields at packet bytes 183 to 187, spliced at full rate.
+        play_case_after_reset("tmax");
       end
       "params": begin
         play_case("params", 1'b1, 0);
