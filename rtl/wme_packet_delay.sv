@@ -21,10 +21,12 @@ module wme_packet_delay #(
   output logic       busy
 );
 
-  logic [DEPTH-1:0] valid;
-  logic [DEPTH-1:0] start;
-  logic [7:0]       data [DEPTH];
-  logic [1:0]       kind [DEPTH];
+  // Packed, so that synthesis keeps one named flop per bit. As unpacked
+  // arrays they became memories, whose mapped flops lost their stage names.
+  logic [DEPTH-1:0]      valid;
+  logic [DEPTH-1:0]      start;
+  logic [DEPTH-1:0][7:0] data;
+  logic [DEPTH-1:0][1:0] kind;
 
   // shift one stage a cycle while the lane runs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -38,12 +40,8 @@ module wme_packet_delay #(
   always_ff @(posedge clk) begin
     if (run) begin
       start <= {start[DEPTH-2:0], in_start};
-      data[0] <= in_data;
-      kind[0] <= in_kind;
-      for (int k = 1; k < DEPTH; k++) begin
-        data[k] <= data[k-1];
-        kind[k] <= kind[k-1];
-      end
+      data  <= {data[DEPTH-2:0], in_data};
+      kind  <= {kind[DEPTH-2:0], in_kind};
     end
   end
 
