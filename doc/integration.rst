@@ -7,15 +7,13 @@ the chip's core ring, and time it with the timing models of its hand-off.
 The ports and registers are specified in the interface description and the
 behaviour in the specification.
 
-The release is the base revision after its ECO round (run eco-mends2,
-commit 66cdd5b), which sign-off passed: setup +0.171 ns at ss, hold
-+0.045 ns at ff, 95.24 mW on the workload at tt, and 0.274% IR drop on
-VPWR and 0.273% on VGND. Its RTL is the one before the packet delay and the
-224-entry decoder FIFO: it holds its input after byte 187 of a first SPLICE
-packet while a slice is prepared, its latency is 8 cycles, and its scan
-chains are the shorter ones in the table below. The sections on the ports,
-latency and rate describe the RTL of this checkout, which has no release
-yet. Its hand-off views, scan shift check and
+The release is the base revision after its ECO round (run eco-fifo), of the
+RTL of commit c0a22b6: setup +0.050 ns at ss, hold +0.027 ns at ff, 134.91
+mW on the workload at tt, and 0.347% IR drop on VPWR and 0.337% on VGND.
+Sign-off on it fails one check, rtl, which cannot pair the packet delay's
+registers with the netlist's flops by name; every other check passes. The
+RTL of this checkout differs from it only in how the delay's arrays are
+declared, and has no release yet. Its hand-off views, scan shift check and
 idle-power check were run on it. A figure below that names the third build
 has not been measured again; the outline, pins and power grid are the
 same.
@@ -163,20 +161,20 @@ lane clock gates are then open. In the functional mode ``scan_en`` must be
 =====  ============  ============  ============  =====
 Chain  Clock         ``scan_in``   ``scan_out``  Flops
 =====  ============  ============  ============  =====
-0      ``clk``       west          east          2,161
-1      ``clk``       west          east          2,160
-2      ``clk``       west          east          2,161
-3      ``clk``       west          east          2,160
-4      ``clk``       west          east          2,161
-5      ``clk``       west          east          2,160
+0      ``clk``       west          east          3,452
+1      ``clk``       west          east          3,452
+2      ``clk``       west          east          3,452
+3      ``clk``       west          east          3,452
+4      ``clk``       west          east          3,452
+5      ``clk``       west          east          3,452
 6      ``clk``       north         north         526
 7      ``ring_clk``  north         north         130
 =====  ============  ============  ============  =====
 
 Chains 2n and 2n+1 hold lane n, chain 6 the hub's ``clk`` flops and chain 7
-the ring node. The lengths come from the stitch stage of the mended RTL's
+the ring node. The lengths come from the stitch stage of the release's
 build. The project's scan shift check passed all eight chains at these
-lengths on the released netlist (``make check-scan``, run eco-mends2), shifting
+lengths on the released netlist (``make check-scan``, run eco-fifo), shifting
 the ``ring_clk`` chain with ``ring_clk`` alone and then the ``clk`` chains
 with ``clk`` alone. It covers shift only. No capture cycle and no test
 patterns have been run. Because ``scan_en`` is held by case analysis in both
@@ -189,7 +187,7 @@ Timing views
 ``make handoff`` writes the views of the released database into
 ``build/handoff`` and reads each one back before the stage ends. The run
 record Hand-off views gives what that check holds and how it was run on the
-third build and on the releases (runs eco-margin and eco-mends2, 11 of 11 views each).
+third build and on the releases (runs eco-margin, eco-mends2 and eco-fifo, 11 of 11 views each).
 
 ==========================  ====================================================================
 File                        Contents
@@ -225,16 +223,16 @@ Power
 =========================================  ================================  ============
 Figure                                     Value                             Run
 =========================================  ================================  ============
-Workload, whole block, tt                  95.24 mW, SRAMs at 5 mW each      Sign-off
+Workload, whole block, tt                  134.91 mW, SRAMs at 5 mW each     Sign-off
                                            when active (estimate)
-Standard cells, all lanes at full load     77.53 mW                          Idle check
-Standard cells, lanes idle                 8.54 mW, 11.0% of full load       Idle check
+Standard cells, all lanes at full load     116.86 mW                         Idle check
+Standard cells, lanes idle                 8.13 mW, 7.0% of full load        Idle check
                                            (limit 15%)
 SRAMs, lanes idle                          0.08 mW (estimate)                Idle check
-Static IR drop, worst rail                 0.27% of the supply               Sign-off
+Static IR drop, worst rail                 0.35% of the supply               Sign-off
 =========================================  ================================  ============
 
-Both runs are on the release (run eco-mends2, commit 66cdd5b). Sign-off is
+Both runs are on the release (run eco-fifo, commit c0a22b6). Sign-off is
 its sign-off of record, and the idle check is ``make check-idle-power``. All
 figures are at tt_025C_1v80. The SRAM figures are estimates, because their
 Liberty is for the typical corner only and sign-off takes 5 mW for each
@@ -267,7 +265,7 @@ Lane STATUS bit 0              Reads 0                              Sticky fallb
                                                                     bit to clear it
 Build                          The flow from the RTL                An ECO on the routed database of the
                                                                     base revision
-Figures on this page           Run eco-mends2                       Run E, where the text names it
+Figures on this page           Run eco-fifo                         Run E, where the text names it
 =============================  ===================================  =====================================
 
 The ECO changes the selection term that steers the slice buffer's writes and
@@ -278,8 +276,8 @@ revision can be a few flops longer than the table above. Its hand-off views
 come from the database of the ECO through the same stage.
 
 The fallback's last release (run E) is of the RTL before the mends, so it
-does not match the base release above; the fallback of the mended RTL has
-not been laid out yet. Run E is **not signed off**, and its views carry
+does not match the base release above; the fallback of this RTL has not
+been laid out yet. Run E is **not signed off**, and its views carry
 its misses: setup -0.655 ns at ss on 5 endpoints inside the lanes (no
 port path among them), 279 pins over the slew limit at ss, and 21
 register clock pins over 150 ps at tt. Its other figures: hold +0.043 ns

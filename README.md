@@ -12,9 +12,9 @@ lane, placed flat.
 
 ## Status
 
-The RTL has changed since either revision was last laid out, and neither
-revision has a layout or sign-off of this checkout's RTL. Release 1.0 is
-**not** declared.
+The base revision is laid out on the RTL of commit c0a22b6, and sign-off
+on that release fails one check (rtl, below). The fallback revision has no
+layout of that RTL. Release 1.0 is **not** declared.
 
 Two function defects found at the ports are mended in the RTL:
 
@@ -34,44 +34,62 @@ Each has a bench case that failed on the RTL before it (fullrate and
 twosps, commits d20b56c and 4909174), and a review of the changed plan
 added the cases P1 to P9 of doc/design_review.rst, one of which (a run
 whose last packet is short, the shortlast case) was a fault of the first
-version of the packet delay. On this checkout's RTL `signoff run
-signoff/wme.toml --only lock,design,bench,coverage,mutants -j 8` passes
-(bench 16 of 16, lane_mbps 600.0 over the workload and fullrate cases),
-`make check-reset-x` passes 4 of 4 runs, and the fallback revision's bench
-passes 16 of 16 on its patched copy.
+version of the packet delay. The tmax case (commit c0a22b6) sends slices
+of the largest rewriter time that a header was found for (118 cycles).
 
-This checkout's RTL has been placed (run place-fifo in
-runs/place-delay.rst: +0.498 ns of setup at ss on ideal clocks, 56.3%
-utilization, no overflow at its global route). The RTL before the FIFO
-grew was taken through its clock tree into the route stage
-(runs/route-delay.rst), which stopped with GRT-0183 in the incremental
-global route of its repair, on the clock root net.
+**The base release is of the RTL of commit c0a22b6.** It was built by
+`make release NUM_THREADS=8` with the flow of commit 193ceb0, from the
+placement of run place-fifo (runs/place-delay.rst, runs/route-fifo.rst).
+The route stage now takes the clock tree's non-default rules off the clock
+nets before its first global route, which ended the GRT-0183 stop of the
+trial route. `signoff run signoff/wme.toml -j 8 --record` on the release,
+with the tree of commit c0a22b6, reads `SIGNOFF FAIL wme (not signed off):
+28 passed; failed: rtl` (runs/signoff-fifo.txt). Timing, clocks,
+electrical, DRC, LVS, antenna, IR drop, equivalence of the synthesized and
+final netlists, gate-level simulation (24 of 24), bench, coverage and
+mutants pass. The rtl check, which pairs the RTL's registers with the
+final netlist's by name, found no partner for 3,216 RTL registers and
+2,547 netlist flops, and 1,838 registers whose next state it could not
+show equal:
 
-**The base revision's signed-off release is of the RTL before these
-mends.** It was built with the flow of commit 66cdd5b from the placement
-of run place-mends on (runs/place-mends.rst, runs/route-mends.rst,
-runs/release-mends.rst), and `signoff run signoff/wme.toml -j 8 --record`
-on it, with the tree of commit 66cdd5b, reads `SIGNOFF PASS wme: 29
-passed` (runs/signoff-mends.txt). That RTL holds its input as described
-above. The project's checks on that release passed: `make check-floorplan`
-(with its utilization item OPEN, below), `check-scan` (8 of 8 chains
-shift, 13,619 flops), `check-reset-x`, `check-clock` and
-`check-idle-power` (idle 11.0% of full load, 8.54 of 77.53 mW), and `make
-handoff` wrote and read back 11 of 11 views (runs/handoff.rst).
+```
+fail registers: 1838 of 18413 registers' next states differ from the RTL: g_lane[0].u_lane.u_packet_delay.kind[0], ...
+note: 3216 registers of the RTL have no partner: g_lane[0].u_lane.u_selector.phase[0], ..., g_lane[2].u_lane.u_packet_delay.kind[119][0], ...
+note: 2547 registers of the final netlist have no partner: _138097_, _138098_, _138099_, _138100_, _138101_ and 2542 more
+```
+
+3,150 of the unpaired RTL registers are stages 36 to 140 of the packet
+delay's data and kind. Synthesis took those unpacked arrays for memories,
+merged their words into wider ones and mapped them to flops whose names
+no longer give their stage (a wire named `kind[4][6]` in the netlist,
+where a stage holds two bits), and stages 36 to 140 kept no name at all.
+Gate-level simulation of the same netlist passes, so the fault is taken to
+be one of names, not of logic; this was read from the netlist and was not
+proved. This checkout's RTL (commit a93ed79) declares the delay's arrays
+packed, like its valid and start bits, and its synthesis (`make floorplan` in a scratch
+folder) names every one of the 1,410 data and kind flops of each lane. The
+change needs a new layout of the base revision, which has not been run.
+The project's checks on the release passed: `make check-floorplan` (with
+its utilization item OPEN, below), `check-scan` (8 of 8 chains shift,
+21,368 flops), `check-reset-x` (4 of 4 runs), `check-clock` and
+`check-idle-power` (7.0% of full load), and `make handoff` wrote and read
+back 11 of 11 views.
 
 The floorplan check's utilization item is open: the outline is fixed at
-RTL freeze, and the netlist of that release filled 46.48% of the core
-against 45% within one point; this checkout's RTL fills more (52.1% with
-scan twins at the floorplan of run place-fifo). The
-die area is a locked limit. The item is listed in signoff/pending and
+RTL freeze, and the stitched netlist fills 53.20% of the core against 45%
+within one point (58.74% with the route stage's buffers, on the release).
+The die area is a locked limit. The item is listed in signoff/pending and
 prints as OPEN.
 
-**The fallback revision has no layout of the RTL after the earlier mends
-either.** Its ECO on the earlier base release (`make fallback`, run F in
-runs/fallback.rst) passed its edit stage and stopped in its global-route
-stage: the full route left 5 routing cells over, and the repair inside the
-incremental route ended with GRT-0232 (congestion too high). It has to be
-run again on a new base release of this RTL.
+**The fallback revision has no layout of this RTL.** `make fallback` on
+the release of commit c0a22b6 (run F2 in runs/fallback.rst) passed its
+edit stage, with ABC proving all 48,498 endpoints, and stopped in its
+global-route stage as run F had: the full route left 47 routing cells
+over, and the repair inside the incremental global route ended with
+GRT-0232 (congestion too high). A trial of that stage by hand with the
+repair on global-route parasitics outside the incremental route passed
+the repair (113 buffers, 302 cells resized) but its next full route left
+42 cells over and setup at -2.233 ns at ss.
 
 ### Fallback revision: last layout, of the RTL before the mends
 
@@ -103,31 +121,31 @@ simulation, bench, coverage, mutants, antenna, power and IR drop pass.
 Sign-off counts 2,209 changed instances, leaving diodes out. A second timing round, tried
 by hand, would take the count to 2,280 before any diode, over the bound.
 
-The figures below come from the sign-off run on the base release at commit
-66cdd5b (run eco-mends2, runs/signoff-mends.txt), whose RTL is the one
-before the packet delay and the deeper FIFO, unless a row names another
-run.
+The figures below come from the sign-off run on the base release (run
+eco-fifo, RTL of commit c0a22b6, runs/signoff-fifo.txt), unless a row names
+another run.
 
 | Item | State |
 |---|---|
-| RTL, LANES = 3 | this checkout's RTL: every bench run passes (sign-off bench 16 of 16 at commit a81824d); gate-level simulation last ran on the base release's netlists (the RTL before the packet delay), 24 of 24 |
-| Coverage, mutants | pass on this checkout's RTL (commit a81824d): lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy passes bench, coverage and mutants too, with the same survivors (`signoff run signoff/wme_fallback.toml --only lock,design,bench,coverage,mutants` at commit 32d0d82) |
-| Scan | 13,619 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
-| Clock tree | pass: clock-pin slew at most 140.39 ps at tt; clk port registers within 0.470 ns of the mean at ss |
+| RTL, LANES = 3 | every bench run passes (sign-off bench 16 of 16, and on this checkout's RTL too), and gate-level simulation on the release's netlists 24 of 24; **sign-off's rtl check fails** on the release (Status) |
+| Coverage, mutants | lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy passes bench (16 of 16 at commit c0a22b6), and coverage and mutants at commit 32d0d82, with the same survivors |
+| Scan | 21,368 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
+| Clock tree | pass: clock-pin slew at most 143.66 ps at tt; clk port registers within 0.428 ns of the mean at ss |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
-| ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 2 cells added, one clock buffer moved, 0 router violations; it made the release |
+| ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 3 cells added, 5 resized, 0 router violations; it made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | the patch applies to this checkout's RTL without fuzz, and bench (16 of 16), coverage and mutants pass on the patched copy; no layout of the RTL after the earlier mends. Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
+| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the patched copy passes its bench; no layout of this RTL. Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
 
 ## Targets and results
 
-Base figures come from the release of the RTL before the packet delay and
-the deeper FIFO (run eco-mends2, sign-off at commit 66cdd5b, and the
-project's checks on it there), unless a cell names this checkout's RTL. Fallback figures
-come from run E, the layout of the RTL before the mends (sign-off of its
-release at commit dfc9396, runs/signoff-fallback.txt; its project checks
-from `make signoff` at commit 18cba6f, on the same cells and wires); they
-are not figures of this checkout's RTL.
+Base figures come from the release of the RTL of commit c0a22b6 (run
+eco-fifo, sign-off at that commit, and the project's checks on it there),
+which differs from this checkout's RTL only in how the packet delay's
+arrays are declared. Fallback
+figures come from run E, the layout of the RTL before the mends (sign-off
+of its release at commit dfc9396, runs/signoff-fallback.txt; its project
+checks from `make signoff` at commit 18cba6f, on the same cells and wires);
+they are not figures of this checkout's RTL.
 
 The SRAM macros have a typical-corner Liberty only. The constraints derate
 their arcs by 10% at every corner (late 1.10, early 0.90), while the kit's
@@ -136,48 +154,59 @@ each active SRAM in power and IR drop. Setup, hold, slew and capacitance,
 workload power and IR drop rest on these views and are estimates, marked
 below and wherever else they appear on this page.
 
-| Target | Specification | Base revision (release, RTL of commit 66cdd5b) | Fallback revision (run E, earlier RTL) |
+| Target | Specification | Base revision (release eco-fifo) | Fallback revision (run E, earlier RTL) |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.171 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
-| Hold at every corner | WNS >= 0 | +0.045 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.050 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
+| Hold at every corner | WNS >= 0 | +0.027 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
 | Ring clock, scan shift | 20 MHz | met in both modes | met in both modes |
-| Port registers, clock window | within 0.5 ns of the mean | 0.470 ns at ss | 0.396 ns at ss |
-| Clock-pin slew | at most 150 ps | 140.39 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
+| Port registers, clock window | within 0.5 ns of the mean | 0.428 ns at ss | 0.396 ns at ss |
+| Clock-pin slew | at most 150 ps | 143.66 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (estimate) | **279 slew pins, 10 capacitance** at ss (estimate) |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | **579.2** on the fullrate case (not met), 600.0 on the workload; this checkout's RTL: 600.0 on both (bench at commit a81824d) | 600.0 on the workload; the fullrate case was not run on that RTL |
-| Cells | about 37,000 (limit 74,000) | 68,348 after synthesis (sign-off's count); this checkout's RTL: **90,585** after synthesis (`make synth` at commit a81824d), over the 74,000 | 60,339 after synthesis |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0, the lowest lane rate over the workload and fullrate cases | 600.0 on the workload; the fullrate case was not run on that RTL |
+| Cells | about 37,000 (limit 74,000) | **90,579** after synthesis (sign-off's count), over the 74,000 | 60,339 after synthesis |
 | Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same |
-| Static IR drop | at most 3% per rail | 0.274% VPWR, 0.273% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
-| Power, workload | recorded | 95.24 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
-| Idle power | at most 15% of full load | 11.0% (8.54 of 77.53 mW) | 11.3% (7.84 of 69.19 mW) |
-| Scan shift | every chain shifts | 8 of 8 chains, 13,619 flops | 8 of 8 chains, 12,086 flops |
+| Static IR drop | at most 3% per rail | 0.347% VPWR, 0.337% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
+| Power, workload | recorded | 134.91 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
+| Idle power | at most 15% of full load | 7.0% (8.13 of 116.86 mW) | 11.3% (7.84 of 69.19 mW) |
+| Scan shift | every chain shifts | 8 of 8 chains, 21,368 flops | 8 of 8 chains, 12,086 flops |
 | DRC, LVS, antenna | clean | pass | **DRC: 1 marker (npc.2)**; LVS pass; antenna clean |
 | ECO size | at most 3% of the base's instances | | 2,230 (2.95%), bound 2,268 |
 
 ## Known weaknesses
 
-- Neither revision has a layout of this checkout's RTL. The base
-  revision's release and its sign-off are of the RTL before the packet
-  delay and the deeper FIFO, which holds its input on streams with late
-  splice fields (579.2 Mbit/s on the fullrate case). The trial route of the
-  packet-delay RTL stopped with GRT-0183 (heap underflow) on the clock root
-  net inside the repair's incremental global route, and read -1.547 ns of
-  setup at ss on the decoder loop on global routes (runs/route-delay.rst);
-  neither has been looked into.
+- The base release fails sign-off's rtl check, whose register pairing
+  breaks on the packet delay's unpacked arrays (Status). The mend in this
+  checkout's RTL was checked by the flop names of a scratch synthesis and
+  by the bench, not by the rtl check on a layout. The 66 other unpaired RTL
+  registers (the decoder's ``exits``, the selector's ``phase`` and
+  ``result_wait``, two rewriter registers) were not looked into.
+- The fallback revision has no layout of this checkout's RTL and is not
+  signed off. Its ECO stops in its global-route stage on congestion round
+  the selectors (runs/fallback.rst, run F2).
+- The route stage takes the tree's non-default rules off the clock nets,
+  since with them its repair stopped with GRT-0183 (heap underflow) on the
+  clock root net. The clock nets are therefore routed at the default width
+  and spacing. Sign-off's clock and slew checks pass on the result, and
+  why the router fails on a net with a rule was not read in its source.
 - The packet delay adds 1,692 flops and 53,929 um2 of cells to each lane,
   and the FIFO's 64 added entries 3,488 cells each (synthesis at commit
   a81824d). The netlist is
   now over the 74,000 cells of the limits file (sign-off's size check
   allows half as much again), and the outline, fixed at RTL freeze, is
-  filled further past its 45% starting utilization. A lane's output leaves
+  filled further past its 45% starting utilization (53.20% stitched,
+  58.74% on the release). A lane's output leaves
   149 cycles after its input, and its clock runs about 150 cycles after
   its last byte.
 - The latest result time is r <= a + 8. The bench's deadline case puts the
-  selected half's results 0 to 14 cycles before it, on slices that need far
-  less than the rewriter's longest time, so no bench case has a slice
-  offered in the last cycle before the check at the second SPLICE packet.
-  The largest rewriter time (135 cycles), which sets the delay's 141
-  stages, is derived in the specification and was not reached on the bench.
+  selected half's results 0 to 14 cycles before it. The bench's tightest slices
+  are those of the tmax case, offered 17 cycles before the check at the
+  second SPLICE packet (rewriter time 118, measured with a print in a
+  scratch copy of the RTL). The largest time that the specification
+  derives (135 cycles), which sets the delay's 141 stages, was not reached:
+  no header was found with more than 19 emulation-prevention bytes in the
+  rewritten region against the bound of 36, and 19 needs skipped fields
+  outside their H.264 ranges (13 within them). The last 17 stages of the
+  delay are therefore covered by the derivation alone.
 - The 224-entry FIFO holds two MAIN packets in a row that each carry a slow
   SPS and a PPS ahead of the variants, but not three (220 to 252 entries
   measured with a deeper FIFO), and the segment contract allows any number
@@ -232,23 +261,21 @@ below and wherever else they appear on this page.
   on this checkout's RTL (commit a81824d), since the reference model has no
   FIFO or decoder timing, so a change in the decoder's timing needs them
   measured again.
-- The base's hold margin is thin: +0.045 ns at ff, under the ECO stage's
-  0.06 ns aim, on lane 0's selector ``wr_data`` registers into its slice
-  RAM. The ECO stage moved the clock buffer above those registers after
-  its hold repair, which saw the earlier wires only, and the move made
-  their clock earlier; a second repair on the extracted wires was not run.
-  Setup at ss is +0.171 ns, and the clock-pin slew of 140.39 ps at tt and
-  the clk port-register spread of 0.470 ns at ss are within 10 ps and 30
-  ps of their limits. The ECO stage moves only clock buffers whose own net
-  is over the slew limit; the tree builder's placement of a buffer across
-  a RAM from its loads (runs/release-mends.rst) is not prevented at the
-  tree. The fallback is repaired by the same ECO script after its route,
-  at 0.03 ns margins; run E's repair reached +0.057 ns of setup on its
-  extracted wires, and the route of its 781 nets took it to -0.655 ns.
-- The route stage's own last timing uses global-route parasitics: on the
-  mended RTL it read +0.154 ns of setup at ss and -0.134 ns of hold at ff
-  where the ECO stage's extraction read +0.170 and +0.074 ns. The ECO
-  stage's extraction agreed with sign-off within 1 ps on the fifth build.
+- The base's margins are thin: setup +0.050 ns at ss, under the ECO
+  stage's 0.1 ns aim, and hold +0.027 ns at ff on the input port
+  ``ts_in_data[11]`` into lane 1's ingress, which the ECO stage's
+  extraction read at +0.073 ns. The setup path is the element decoder's
+  loop in lane 2 (``element[0]_reg`` to ``window[35]_reg``), which read
+  -1.687 ns on the
+  route stage's first global routes before repair. The ECO stage's repair
+  on the extracted wires did not take that path to its aim. The fallback
+  is repaired by the same ECO script after its route, at 0.03 ns margins;
+  run E's repair reached +0.057 ns of setup on its extracted wires, and
+  the route of its 781 nets took it to -0.655 ns.
+- The route stage's own last timing uses global-route parasitics: on this
+  RTL it read +0.436 ns of setup at ss and -0.051 ns of hold at ff where
+  the ECO stage's extraction read -0.128 and +0.064 ns. The ECO stage's
+  extraction agreed with sign-off within 1 ps on the fifth build.
 - The route stage routes the whole design globally a second time after
   its repair, since the incremental route left congestion on nets that
   the repair had not touched; setup on global-route parasitics moved from
@@ -256,7 +283,7 @@ below and wherever else they appear on this page.
   diodes. Why the estimate moves that much was not looked into.
 - The ECO stage's rounds so far were small (15 buffers on the third build,
   5 cells added and 3 resized on the fifth, 2 added and 1 moved on the
-  mended RTL).
+  mended RTL, 3 added and 5 resized on release eco-fifo).
 - The global-route repair takes 55 to 105 minutes on one thread, and with
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
