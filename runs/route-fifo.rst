@@ -130,9 +130,20 @@ registers that the check found different are taken to be paired with the
 wrong flops for the same reason; gate-level simulation of the netlist passes
 every bench run, but this was not proved. The other 66 unpaired RTL
 registers (the decoder's ``exits``, the selector's ``phase`` and
-``result_wait``, two rewriter registers) were not looked into.
+``result_wait``, two rewriter registers) were not looked into; the check
+passes on the packed RTL below.
 
 The delay's arrays are now declared packed, as its valid and start bits
-were. A synthesis of that RTL in a scratch folder names all 1,128 data and
-282 kind flops of each lane (90,500 cells, against 90,579). The bench
-passes on it. The change needs a new layout.
+were (commit a93ed79). ``make floorplan`` of that RTL in a scratch folder
+names all 1,128 data and 282 kind flops of each lane (90,500 cells, against
+90,579). Sign-off's rtl check alone, run with a copy of the configuration
+that names that floorplan database, passes:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 1078 s
+           note: not a full proof: 9 of 64720 compare points rest on 20000 random cycles
+
+That database has no scan flops, tree or repair buffers, so the check on a
+release of this RTL is still to be run. The bench, coverage and mutants
+pass on it with unchanged figures. The change needs a new layout.
