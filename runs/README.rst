@@ -49,6 +49,7 @@ route-delay      3      grt     -1.547     -74.887    +0.044     0         not r
 place-fifo       3      place   +0.498     0.000      +0.093     0         not run  1,146,279
 route-fifo       3      grt     +0.124     0.000      +0.083     0         not run  see record
 eco-fifo         3      eco     +0.050     0.000      +0.027     0         0        1,260,488
+place-packed     3      place   +0.836     0.000      +0.055     0         not run  1,147,845
 ===============  =====  ======  =========  =========  =========  ========  =======  ==========
 
 The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub, eco-margin, eco-mends1, eco-mends2 and eco-fifo rows give sign-off's figures on the extracted routed
@@ -77,7 +78,7 @@ Records:
 - place-mends.rst: the first placement of the mended RTL
 - route-mends.rst: the clock tree of the mended RTL, and its route stage, which stopped at the incremental global route after repair with two overflowing routing cells above lane 0's context RAM
 - release-mends.rst: the route stage of the mended RTL run again with a full global route after the repair (row route-mends2, figures of the stage's own global-route estimate after the diodes), the first ECO round and its sign-off, which failed on two clock leaf inputs at 0.751 ns (row eco-mends1, runs/signoff-mends-first.txt), and the second round, which moved the clock buffer behind them and made the release (row eco-mends2, SIGNOFF PASS, runs/signoff-mends.txt)
-- place-delay.rst: placements of the RTL with the 141-stage packet delay (rows place-delay1 and place-delay2), and of this checkout's RTL with the 224-entry FIFO (row place-fifo)
+- place-delay.rst: placements of the RTL with the 141-stage packet delay (rows place-delay1 and place-delay2), and of the RTL with the 224-entry FIFO (row place-fifo) and with the packet delay's arrays packed, this checkout's RTL (row place-packed)
 - route-delay.rst: the clock tree and route stage of place-delay2 (row route-delay, global-route estimates), stopped by GRT-0183 in the repair's incremental global route, and hand trials of the repair's order after it
 - route-fifo.rst: the clock tree, route stage and ECO round of place-fifo, this checkout's RTL, with the tree's non-default rules taken off the clock nets before routing (row route-fifo, global-route estimates after the repair), and the sign-off of the release (row eco-fifo, SIGNOFF FAIL on rtl alone, runs/signoff-fifo.txt)
 - handoff.rst: the hand-off views of that database

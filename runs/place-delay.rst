@@ -49,8 +49,16 @@ The global route of place-delay2 left 48 routing cells over (met1 18, met2
 they lie was not looked at. The route stage routes again after the clock
 tree with its own congestion rounds. The picture is runs/place_delay.png.
 
-Run place-fifo places this checkout's RTL: the floorplan reads 52.1% with
+Run place-fifo places the RTL of commit a81824d: the floorplan reads 52.1% with
 scan twins, the placement 56.3%, and the global route has no overflow (met1
 at 44.8% of its resources). The worst setup path is the decoder's loop
 again, lane 2 ``element[0]_reg`` to ``window[35]_reg``, at +0.498 ns. Its
 picture is runs/place_fifo.png.
+
+Run place-packed places the RTL of commit a93ed79, whose packet delay
+declares its arrays packed (90,500 cells after synthesis, 85 fewer). It
+took 53 minutes with ``make place NUM_THREADS=8``: 104,371 cells of
+1,147,845 um2, 56.3% utilization, no overflow at its global route, setup
++0.836 ns at ss on ideal clocks (the decoder's loop in lane 0,
+``element[1]_reg`` to ``window[39]_reg``) and hold +0.055 ns at ff before
+the tree. It is the start of the next layout of the base revision.

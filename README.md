@@ -72,7 +72,9 @@ Sign-off's rtl check alone, run on that floorplan database with a copy of
 the configuration that names it, passes (`PASS rtl 7 of 7`, 9 of 64,720
 compare points on random cycles). The bench, coverage and mutants pass on
 this RTL with the figures below. The change needs a new layout of the
-base revision, which has not been run.
+base revision: its placement (run place-packed, +0.836 ns of setup at ss on
+ideal clocks, no overflow) is done, and its clock tree, route, ECO and
+sign-off have not been run.
 The project's checks on the release passed: `make check-floorplan` (with
 its utilization item OPEN, below), `check-scan` (8 of 8 chains shift,
 21,368 flops), `check-reset-x` (4 of 4 runs), `check-clock` and
