@@ -551,6 +551,16 @@ def place_new_cells(patch, rounds=40):
     return places
 
 
+# Longest Manhattan distance (nm) from a new flop to the driver of the clock
+# leaf that it joins. Run E's new flop stood 466 um from the driver of its
+# 21-sink leaf, and 21 register clock pins broke the 150 ps slew limit at
+# tt, the worst on that flop; in
+# run F2 lane 2's stood 760 um from the nearest driver on its clock. A new
+# flop further away is moved toward the driver, which lengthens its data
+# nets instead of the leaf.
+LEAF_REACH = 150000
+
+
 def leaf_distance(start, clock_net, place):
     """Distance from a place to the driver of a clock leaf net."""
     driver = start.driver.get(clock_net)
@@ -590,6 +600,13 @@ def insert_scan(patch, places):
         if best is None:
             raise SystemExit("cones: FAIL no flop on the clock of %s to join" % name)
         say("%s: leaf driver %.1f um away" % (name, best_key[0] / 1000.0))
+        if best_key[0] > LEAF_REACH:
+            # Move the flop toward the leaf's driver, so that the leaf's wire stays short.
+            driver = start.places[start.driver[start.cells[best][1]["CLK"]][0]]
+            scale = LEAF_REACH / best_key[0]
+            places[name] = (int(driver[0] + (places[name][0] - driver[0]) * scale),
+                            int(driver[1] + (places[name][1] - driver[1]) * scale))
+            say("%s: moved to %.1f um from the leaf driver" % (name, leaf_distance(start, start.cells[best][1]["CLK"], places[name]) / 1000.0))
         used.add(best)
         following = scan_next[best][0]
         best_pins = start.cells[best][1]

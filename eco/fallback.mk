@@ -71,7 +71,13 @@ FALLBACK_ATTEMPTS   ?= 5
 FALLBACK_GR_OVERFLOW ?= 10
 FALLBACK_PROGRESS   := { grep --line-buffered -E '^(fallback|cones|stream|eco count|eco|fill):|ERROR|Error' || true; }
 FALLBACK_LEFS       := $(foreach f,$(CELL_LEF) $(SRAM_LEFS),--lef $(f))
-export PYTHON FALLBACK_START FALLBACK_BASE_SYNTH FALLBACK_SYNTH
+# Margins of the timing repair on the fallback's global routes, which are
+# rough (two full routes of run F2's repaired database, with met1 and met2
+# at 0.1 and 0.2 and at 0.15 and 0.15, read -0.573 and +0.041 ns at ss):
+# small, since every resized base cell counts.
+FALLBACK_GLOBAL_SETUP_MARGIN ?= 0.1
+FALLBACK_GLOBAL_HOLD_MARGIN  ?= 0.05
+export PYTHON FALLBACK_START FALLBACK_BASE_SYNTH FALLBACK_SYNTH FALLBACK_GLOBAL_SETUP_MARGIN FALLBACK_GLOBAL_HOLD_MARGIN
 export FALLBACK_ECO_DIR := $(FALLBACK_ECO)
 
 .PHONY: fallback
@@ -79,7 +85,8 @@ fallback: $(FALLBACK_RELEASE)/frozen_except.toml
 
 $(FALLBACK_ECO)/inputs.sha: $(FALLBACK_SYNTH)/wme.v FORCE
 	@$(STAMP) $@ $(foreach f,flow/fallback_eco.tcl flow/fallback_global.tcl flow/settings.tcl eco/cones.py \
-	  $(FALLBACK_START) $(FALLBACK_BASE_SYNTH) $(FALLBACK_SYNTH)/wme.v $(SDC_FILES),--file $(f)) --set "TOOLS=$(TOOLS)"
+	  $(FALLBACK_START) $(FALLBACK_BASE_SYNTH) $(FALLBACK_SYNTH)/wme.v $(SDC_FILES),--file $(f)) --set "TOOLS=$(TOOLS)" \
+	  --set FALLBACK_GLOBAL_SETUP_MARGIN=$(FALLBACK_GLOBAL_SETUP_MARGIN) --set FALLBACK_GLOBAL_HOLD_MARGIN=$(FALLBACK_GLOBAL_HOLD_MARGIN)
 
 $(FALLBACK_ECO)/edit.odb: $(FALLBACK_ECO)/inputs.sha
 	mkdir -p $(FALLBACK_ECO)

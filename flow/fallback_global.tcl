@@ -20,30 +20,35 @@ set_flow_padding
 # Capacity. A full global route of the base release, unchanged, met the
 # route stage's adjustments after 9 congestion rounds (2 min). With the
 # fallback's cells it did not: the new nets add about 300,000 um of wire
-# (6%), the overflow lay mostly round the selector of lane 0 below the
-# north edge, and after 30 rounds the router took the non-default rule off
-# one clock net after another, each followed by 30 more rounds. That run
-# had not ended after 24 minutes (one without the SDC, after 50), and one
-# with -allow_congestion went the same way. With met1 and met2 at 0.2 it ended after 30 rounds with 2
-# tiles over on met3, in 6 minutes. Those are left to the detailed router;
-# the make recipe reads the final overflow from the log and stops over its
-# bound.
-set_flow_route_adjustments
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.2
-global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $out_dir/congestion.rpt \
-  -resistance_aware -verbose
+# (6%), and the overflow lies in the strip between lane 0's context RAM and
+# the north edge, over the selector. With met1 and met2 at 0.2, run F2 left
+# 47 routing cells over, and 33 after the repair; on that repaired database,
+# 0.15 on both left 2 (hand trials). Those few are left to the detailed
+# router; the make recipe reads the final overflow from the log and stops
+# over its bound.
+proc route_fallback_globally {report} {
+  set_flow_route_adjustments
+  set_global_routing_layer_adjustment met1 0.15
+  set_global_routing_layer_adjustment met2 0.15
+  global_route -congestion_iterations 30 -allow_congestion -congestion_report_file $report \
+    -resistance_aware -verbose
+}
+route_fallback_globally $out_dir/congestion.rpt
 puts "fallback: global route done"
 
-# Repair the edited nets on global-route parasitics. The edit stage repairs
-# them on placement estimates, which run C's route outgrew: its global
-# route read 1,338 pins over the slew limit at ss (WNS -0.292 ns), and its
-# detailed route 1,935. Here repair_design works again on the nets that
-# touch a cell that is new or of another master than in the base, every
-# other net dont_touch, inside an incremental global route. A trial on run
-# C's placed database (by hand, four threads) added 150 buffers and resized
-# 307 cells, and left 161 slew pins and setup WNS +0.141 ns at ss on the
-# global route, with the count at 1,724 before diodes.
+# Repair on global-route parasitics. The edit stage repairs the edited nets
+# on placement estimates, which run C's route outgrew: its global route read
+# 1,338 pins over the slew limit at ss, and its detailed route 1,935. Here
+# repair_design works again on the nets that touch a cell that is new or of
+# another master than in the base, every other net dont_touch. Timing repair
+# then works on every net, as the route stage's does, since the full route
+# moves base nets too: on run F2 setup read -2.146 ns at ss after the design
+# repair, on lane 1's repacketizer-to-selector path that the edits lengthen,
+# and the repair took it to -0.198 ns with 6 buffers and 47 cells resized
+# (hand trial). Each changed cell counts against the 3% bound. The repair
+# runs outside an incremental global route, whose congestion rounds stopped
+# runs F and F2 with GRT-0232; the whole design is routed globally again
+# after it.
 proc report_global_timing {label} {
   foreach corner {ss_100C_1v60 ff_n40C_1v95} {
     puts [format "fallback: %-9s %-13s setup WNS %.3f TNS %.3f, hold WNS %.3f ns" $label $corner \
@@ -81,14 +86,16 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-global_route -start_incremental
 set_dont_use $flow_dont_use
 set_thread_count 1
 repair_design
-set_thread_count $::env(NUM_THREADS)
 foreach net $held {
   $net setDoNotTouch 0
 }
+report_global_timing design
+repair_timing -hold -hold_margin $::env(FALLBACK_GLOBAL_HOLD_MARGIN) -max_buffer_percent 1
+repair_timing -setup -setup_margin $::env(FALLBACK_GLOBAL_SETUP_MARGIN)
+set_thread_count $::env(NUM_THREADS)
 set locked {}
 set buffers 0
 set resized 0
@@ -103,12 +110,12 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-puts "fallback: repair of [dict size $edited_nets] edited nets added $buffers buffers and resized $resized cells"
+puts "fallback: repair of [dict size $edited_nets] edited nets and of timing added $buffers buffers and resized $resized cells"
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental -congestion_report_file $out_dir/congestion_repair.rpt
+route_fallback_globally $out_dir/congestion_repair.rpt
 estimate_parasitics -global_routing
 report_global_timing repaired
 
