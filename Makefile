@@ -51,7 +51,8 @@ CTS_DIR       := $(BUILD)/cts
 ROUTE_DIR     := $(BUILD)/route
 FINAL_DIR     := $(BUILD)/final
 ECO_DIR       := $(BUILD)/eco
-export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR STITCH_DIR CTS_DIR ROUTE_DIR FINAL_DIR ECO_DIR
+ECO2_DIR      := $(BUILD)/eco2
+export SYNTH_DIR FLOORPLAN_DIR SCAN_DIR PLACE_DIR STITCH_DIR CTS_DIR ROUTE_DIR FINAL_DIR ECO_DIR ECO2_DIR
 
 SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
@@ -193,12 +194,44 @@ $(ECO_DIR)/wme.gds: $(ECO_DIR)/wme.odb
 	  2>&1 | tee $(ECO_DIR)/stream.log | $(PROGRESS)
 	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO_DIR)/wme.png
 
+# A second ECO round, the same scripts on the first round's database. The
+# first round's repair is judged on estimates for the nets it changes, and
+# their routes can come out longer: on the packed packet-delay RTL it
+# buffered a 600 um net of lane 0's FIFO write tree in the strip between the
+# context RAM and the north edge, the router took the driver's side round
+# the RAM (0.457 pF), and setup at ss went from -0.479 to -0.691 ns. The
+# second round, on that round's own extraction, took it to +0.119 ns.
+$(ECO2_DIR)/inputs.sha: $(ECO_DIR)/wme.odb FORCE
+	@mkdir -p $(ECO2_DIR)
+	@$(STAMP) $@ $(foreach f,flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/settings.tcl $(ECO_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" \
+	  $(if $(ECO_SETUP_MARGIN),--set ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN)) $(if $(ECO_HOLD_MARGIN),--set ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN))
+
+$(ECO2_DIR)/wme.odb: $(ECO2_DIR)/inputs.sha
+	mkdir -p $(ECO2_DIR)
+	rm -f $(ECO2_DIR)/stale_nets.txt $(ECO2_DIR)/eco_route*.log
+	FINAL_DIR=$(ECO_DIR) ECO_DIR=$(ECO2_DIR) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(ECO2_DIR)/eco_extract.log | $(PROGRESS)
+	FINAL_DIR=$(ECO_DIR) ECO_DIR=$(ECO2_DIR) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(ECO2_DIR)/eco.log | $(PROGRESS)
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  log=$(ECO2_DIR)/eco_route$$attempt.log; \
+	  FINAL_DIR=$(ECO_DIR) ECO_DIR=$(ECO2_DIR) ECO_ROUTE_LOG=$$log $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$log | $(PROGRESS); status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "eco: the second round's router still stopped after $(ECO_ATTEMPTS) attempts"; exit 1
+
+$(ECO2_DIR)/wme.gds: $(ECO2_DIR)/wme.odb
+	$(PYTHON_EXE) flow/stream.py --def $(ECO2_DIR)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) \
+	  2>&1 | tee $(ECO2_DIR)/stream.log | $(PROGRESS)
+	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO2_DIR)/wme.png
+
 # The released database, GDS and netlist, which sign-off, the hand-off views
-# and the project's own checks read: the ECO stage's, which repairs what the
-# extracted route-stage database still misses, or the route stage's with
-# RELEASE_FROM=$(FINAL_DIR).
+# and the project's own checks read: the second ECO round's, which repairs
+# what the extracted databases still miss, or the first round's or the route
+# stage's with RELEASE_FROM=$(ECO_DIR) or $(FINAL_DIR).
 RELEASE_DIR  := $(BUILD)/release
-RELEASE_FROM ?= $(ECO_DIR)
+RELEASE_FROM ?= $(ECO2_DIR)
 export RELEASE_DIR
 
 release: $(RELEASE_DIR)/wme.gds
@@ -284,7 +317,7 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(RELEASE_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(ECO2_DIR) $(RELEASE_DIR) $(HANDOFF_DIR)
 
 FORCE:
 
