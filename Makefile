@@ -226,12 +226,44 @@ $(ECO2_DIR)/wme.gds: $(ECO2_DIR)/wme.odb
 	  2>&1 | tee $(ECO2_DIR)/stream.log | $(PROGRESS)
 	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO2_DIR)/wme.png
 
+# Clock ECO: eco_clock.tcl moves each register on a port path that stands
+# within ECO_CLOCK_MARGIN (ns) of sign-off's clock window or outside it to a
+# leaf of its own gated tree that arrives inside, and eco_route.tcl routes
+# the leaf nets again.
+ECO_CLOCK_DIR    := $(BUILD)/eco_clock
+ECO_CLOCK_MARGIN ?= 0.1
+export ECO_CLOCK_MARGIN
+$(ECO_CLOCK_DIR)/inputs.sha: $(ECO2_DIR)/wme.odb FORCE
+	@mkdir -p $(ECO_CLOCK_DIR)
+	@$(STAMP) $@ $(foreach f,flow/eco_clock.tcl flow/eco_route.tcl flow/settings.tcl $(ECO2_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
+	  $(foreach c,$(CORNERS),--file $(ECO2_DIR)/wme_$(c).spef) \
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" --set ECO_CLOCK_MARGIN=$(ECO_CLOCK_MARGIN)
+
+$(ECO_CLOCK_DIR)/wme.odb: $(ECO_CLOCK_DIR)/inputs.sha
+	mkdir -p $(ECO_CLOCK_DIR)
+	rm -f $(ECO_CLOCK_DIR)/stale_nets.txt $(ECO_CLOCK_DIR)/eco_route*.log
+	FINAL_DIR=$(ECO2_DIR) ECO_DIR=$(ECO_CLOCK_DIR) $(OPENROAD) flow/eco_clock.tcl 2>&1 | tee $(ECO_CLOCK_DIR)/eco_clock.log \
+	  | { grep --line-buffered -E '^eco_clock:|ERROR|Error' || true; }
+	for attempt in $$(seq 1 $(ECO_ATTEMPTS)); do \
+	  log=$(ECO_CLOCK_DIR)/eco_route$$attempt.log; \
+	  FINAL_DIR=$(ECO2_DIR) ECO_DIR=$(ECO_CLOCK_DIR) ECO_ROUTE_LOG=$$log $(OPENROAD) flow/eco_route.tcl 2>&1 | tee $$log | $(PROGRESS); status=$$?; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then exit $$status; fi; \
+	done; \
+	echo "eco: the clock ECO's router still stopped after $(ECO_ATTEMPTS) attempts"; exit 1
+
+$(ECO_CLOCK_DIR)/wme.gds: $(ECO_CLOCK_DIR)/wme.odb
+	$(PYTHON_EXE) flow/stream.py --def $(ECO_CLOCK_DIR)/wme.def --out $@ --tech $(KLAYOUT_TECH) --map $(KLAYOUT_MAP) \
+	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f)) $(foreach f,$(CELL_GDS) $(SRAM_GDS),--gds $(f)) \
+	  2>&1 | tee $(ECO_CLOCK_DIR)/stream.log | $(PROGRESS)
+	$(PYTHON_EXE) flow/routed_image.py --gds $@ --out $(ECO_CLOCK_DIR)/wme.png
+
 # The released database, GDS and netlist, which sign-off, the hand-off views
-# and the project's own checks read: the second ECO round's, which repairs
-# what the extracted databases still miss, or the first round's or the route
-# stage's with RELEASE_FROM=$(ECO_DIR) or $(FINAL_DIR).
+# and the project's own checks read: the clock ECO's, after two rounds that
+# repair what the extracted databases still miss, or an earlier stage's with
+# RELEASE_FROM=$(ECO2_DIR), $(ECO_DIR) or $(FINAL_DIR).
 RELEASE_DIR  := $(BUILD)/release
-RELEASE_FROM ?= $(ECO2_DIR)
+RELEASE_FROM ?= $(ECO_CLOCK_DIR)
 export RELEASE_DIR
 
 release: $(RELEASE_DIR)/wme.gds
@@ -317,7 +349,7 @@ signoff:
 	exit $$status
 
 clean:
-	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(ECO2_DIR) $(RELEASE_DIR) $(HANDOFF_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOORPLAN_DIR) $(SCAN_DIR) $(PLACE_DIR) $(STITCH_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINAL_DIR) $(ECO_DIR) $(ECO2_DIR) $(ECO_CLOCK_DIR) $(RELEASE_DIR) $(HANDOFF_DIR)
 
 FORCE:
 
