@@ -207,7 +207,11 @@ since a route of the touched nets alone overflowed round the selectors.
 Nets over the antenna rule get jumpers on their global routes, which add no
 instance, and diodes after the detailed route, which count. After the
 global route, ``repair_design`` works once more on the edited nets, on
-global-route parasitics, inside an incremental global route. Before the
+global-route parasitics, and ``repair_timing`` on every net, for hold and
+then setup at small margins (0.05 and 0.1 ns); a base cell that it resizes
+counts against the bound. The whole design is then routed globally again.
+A new flop that stands more than 150 um from the driver of the clock leaf
+it joins is first moved toward that driver. Before the
 first antenna round every diode of the base leaves its net, with its wires
 kept, so that the repair sees what the new routes need. In each round but
 the last, a new diode within 50 um of an unused diode gives way to it:

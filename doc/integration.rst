@@ -7,16 +7,13 @@ the chip's core ring, and time it with the timing models of its hand-off.
 The ports and registers are specified in the interface description and the
 behaviour in the specification.
 
-The release is the base revision after its ECO round (run eco-fifo), of the
-RTL of commit c0a22b6: setup +0.050 ns at ss, hold +0.027 ns at ff, 134.91
-mW on the workload at tt, and 0.347% IR drop on VPWR and 0.337% on VGND.
-Sign-off on it fails one check, rtl, which cannot pair the packet delay's
-registers with the netlist's flops by name; every other check passes. The
-RTL of this checkout differs from it only in how the delay's arrays are
-declared, and has no release yet. Its hand-off views, scan shift check and
-idle-power check were run on it. A figure below that names the third build
-has not been measured again; the outline, pins and power grid are the
-same.
+The release is the base revision after its two ECO rounds and its clock
+ECO (run eco-clock), of the RTL of commit a93ed79: setup +0.119 ns at ss,
+hold +0.062 ns at ff, 134.98 mW on the workload at tt, and 0.368% IR drop
+on VPWR and 0.357% on VGND. Sign-off on it reads SIGNOFF PASS. Its hand-off
+views, scan shift check and idle-power check were run on it. A figure
+below that names the third build has not been measured again; the
+outline, pins and power grid are the same.
 
 Outline and layers
 ------------------
@@ -174,7 +171,7 @@ Chain  Clock         ``scan_in``   ``scan_out``  Flops
 Chains 2n and 2n+1 hold lane n, chain 6 the hub's ``clk`` flops and chain 7
 the ring node. The lengths come from the stitch stage of the release's
 build. The project's scan shift check passed all eight chains at these
-lengths on the released netlist (``make check-scan``, run eco-fifo), shifting
+lengths on the released netlist (``make check-scan``, run eco-clock), shifting
 the ``ring_clk`` chain with ``ring_clk`` alone and then the ``clk`` chains
 with ``clk`` alone. It covers shift only. No capture cycle and no test
 patterns have been run. Because ``scan_en`` is held by case analysis in both
@@ -187,7 +184,7 @@ Timing views
 ``make handoff`` writes the views of the released database into
 ``build/handoff`` and reads each one back before the stage ends. The run
 record Hand-off views gives what that check holds and how it was run on the
-third build and on the releases (runs eco-margin, eco-mends2 and eco-fifo, 11 of 11 views each).
+third build and on the releases (runs eco-margin, eco-mends2, eco-fifo and eco-clock, 11 of 11 views each).
 
 ==========================  ====================================================================
 File                        Contents
@@ -223,16 +220,16 @@ Power
 =========================================  ================================  ============
 Figure                                     Value                             Run
 =========================================  ================================  ============
-Workload, whole block, tt                  134.91 mW, SRAMs at 5 mW each     Sign-off
+Workload, whole block, tt                  134.98 mW, SRAMs at 5 mW each     Sign-off
                                            when active (estimate)
-Standard cells, all lanes at full load     116.86 mW                         Idle check
-Standard cells, lanes idle                 8.13 mW, 7.0% of full load        Idle check
+Standard cells, all lanes at full load     116.62 mW                         Idle check
+Standard cells, lanes idle                 8.24 mW, 7.1% of full load        Idle check
                                            (limit 15%)
 SRAMs, lanes idle                          0.08 mW (estimate)                Idle check
-Static IR drop, worst rail                 0.35% of the supply               Sign-off
+Static IR drop, worst rail                 0.37% of the supply               Sign-off
 =========================================  ================================  ============
 
-Both runs are on the release (run eco-fifo, commit c0a22b6). Sign-off is
+Both runs are on the release (run eco-clock, commit a93ed79). Sign-off is
 its sign-off of record, and the idle check is ``make check-idle-power``. All
 figures are at tt_025C_1v80. The SRAM figures are estimates, because their
 Liberty is for the typical corner only and sign-off takes 5 mW for each
@@ -265,7 +262,7 @@ Lane STATUS bit 0              Reads 0                              Sticky fallb
                                                                     bit to clear it
 Build                          The flow from the RTL                An ECO on the routed database of the
                                                                     base revision
-Figures on this page           Run eco-fifo                         Run E, where the text names it
+Figures on this page           Run eco-clock                        Run E, where the text names it
 =============================  ===================================  =====================================
 
 The ECO changes the selection term that steers the slice buffer's writes and

@@ -50,9 +50,15 @@ place-fifo       3      place   +0.498     0.000      +0.093     0         not r
 route-fifo       3      grt     +0.124     0.000      +0.083     0         not run  see record
 eco-fifo         3      eco     +0.050     0.000      +0.027     0         0        1,260,488
 place-packed     3      place   +0.836     0.000      +0.055     0         not run  1,147,845
+cts-packed       3      cts     +0.610     0.000      -0.002     not run   not run  see record
+route-packed     3      grt     -0.114     -0.983     +0.084     0         not run  see record
+eco-packed1      3      eco     -0.691     -43.758    +0.063     0         not run  see record
+eco-packed2      3      eco     +0.118     0.000      +0.062     0         0        1,267,620
+eco-clock        3      eco     +0.119     0.000      +0.062     0         0        1,267,650
+fallback-F3      3      grt     -0.389     -0.389     +0.026     3         not run  see record
 ===============  =====  ======  =========  =========  =========  ========  =======  ==========
 
-The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub, eco-margin, eco-mends1, eco-mends2 and eco-fifo rows give sign-off's figures on the extracted routed
+The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub, eco-margin, eco-mends1, eco-mends2, eco-fifo, eco-packed2 and eco-clock rows give sign-off's figures on the extracted routed
 database (setup at ss, hold at ff), the router's overflow before detailed
 routing, and the count of the kit's DRC deck on its GDS.
 
@@ -73,13 +79,14 @@ Records:
 - cts-sinks.rst: the fourth build (rows cts-sinks and route-sinks), with the slow register clock pins buffered at the tree, and sign-off on its route stage's database; its flow changes were taken back out
 - route-hub.rst: the fifth build (rows place-hub, cts-hub, route-hub and eco-hub), with the hub region, timing-driven placement and the tree balanced on global routes, its route stage, the ECO round and the sign-off of the release (SIGNOFF PASS, runs/signoff-hub.txt); then (row eco-margin) its rebuild from a clean checkout on a new machine, the ECO round with 0.1 ns setup and 0.06 ns hold margins, and the sign-off of that release (SIGNOFF PASS, runs/signoff-margin.txt) with the project's checks and hand-off
 - eco-attempts.rst: why the ECO stage's first runs stopped, its runs on the third build, and the round that routes clean
-- fallback.rst: the fallback revision's ECO stage and its runs (run F, the fallback of the mended RTL, and run F2, the fallback on release eco-fifo, both stopped in their global-route stage); row fallback-full is its full reroute on the release with margins (make fallback at commit 180b0da: detailed route converged to 0 violations in 2 h 35 min, then a segmentation fault in the antenna repair lost the route, runs/fallback-route-crash.txt); row fallback-A is run A (same-function reuse, commit 63a1410: routed, 709 diodes, count 2,277, over the bound) and row fallback-B is run B (any-function reuse and jumpers, commit 26e0389: routed clean with 742 diodes, count 1,816, timing from the finish stage's own extraction before any timing repair); row fallback-C is run C (repair of the edited nets before the route and spare diodes, commit fb18c84: routed clean with 657 diodes, 85 of them swept diodes reused, count 2,063, timing from the finish stage's own extraction before any timing repair); row fallback-D is run D (make fallback at commit 13a386a, with the repair at global route and the diode pool, resumed at commits 68244dc and d0491f3: routed clean, four diode rounds, count 1,959 before timing repair, timing from the finish stage's own extraction; its timing ECO's route left 20 to 28 shorts against lane 0's context RAM, so it has no release); row fallback-E is run E (make fallback resumed from run D's routed database at commits 9ef1293 to dfc9396: the timing ECO with guides of their own across the RAMs, routed clean, a fill of its own, count 2,230; sign-off's figures on its release, runs/signoff-fallback.txt)
+- fallback.rst: the fallback revision's ECO stage and its runs (run F, the fallback of the mended RTL, and run F2, the fallback on release eco-fifo, both stopped in their global-route stage; row fallback-F3 is run F3, the fallback on the second ECO round of route-packed, global-route estimates after its repair, stopped in detailed route); row fallback-full is its full reroute on the release with margins (make fallback at commit 180b0da: detailed route converged to 0 violations in 2 h 35 min, then a segmentation fault in the antenna repair lost the route, runs/fallback-route-crash.txt); row fallback-A is run A (same-function reuse, commit 63a1410: routed, 709 diodes, count 2,277, over the bound) and row fallback-B is run B (any-function reuse and jumpers, commit 26e0389: routed clean with 742 diodes, count 1,816, timing from the finish stage's own extraction before any timing repair); row fallback-C is run C (repair of the edited nets before the route and spare diodes, commit fb18c84: routed clean with 657 diodes, 85 of them swept diodes reused, count 2,063, timing from the finish stage's own extraction before any timing repair); row fallback-D is run D (make fallback at commit 13a386a, with the repair at global route and the diode pool, resumed at commits 68244dc and d0491f3: routed clean, four diode rounds, count 1,959 before timing repair, timing from the finish stage's own extraction; its timing ECO's route left 20 to 28 shorts against lane 0's context RAM, so it has no release); row fallback-E is run E (make fallback resumed from run D's routed database at commits 9ef1293 to dfc9396: the timing ECO with guides of their own across the RAMs, routed clean, a fill of its own, count 2,230; sign-off's figures on its release, runs/signoff-fallback.txt)
 - mends.rst: the eight function defects mended in the RTL, their bench cases, and the latest result time measured on the hold
 - place-mends.rst: the first placement of the mended RTL
 - route-mends.rst: the clock tree of the mended RTL, and its route stage, which stopped at the incremental global route after repair with two overflowing routing cells above lane 0's context RAM
 - release-mends.rst: the route stage of the mended RTL run again with a full global route after the repair (row route-mends2, figures of the stage's own global-route estimate after the diodes), the first ECO round and its sign-off, which failed on two clock leaf inputs at 0.751 ns (row eco-mends1, runs/signoff-mends-first.txt), and the second round, which moved the clock buffer behind them and made the release (row eco-mends2, SIGNOFF PASS, runs/signoff-mends.txt)
 - place-delay.rst: placements of the RTL with the 141-stage packet delay (rows place-delay1 and place-delay2), and of the RTL with the 224-entry FIFO (row place-fifo) and with the packet delay's arrays packed, this checkout's RTL (row place-packed)
 - route-delay.rst: the clock tree and route stage of place-delay2 (row route-delay, global-route estimates), stopped by GRT-0183 in the repair's incremental global route, and hand trials of the repair's order after it
+- route-packed.rst: the clock tree, route stage and ECO rounds of place-packed, this checkout's RTL (rows cts-packed, route-packed with global-route estimates after the repair, and eco-packed1 with the ECO stage's own extraction), the second ECO round and its sign-off, which failed on one port register's clock arrival (row eco-packed2, runs/signoff-packed-eco2.txt), and the clock ECO that made the release and its sign-off (row eco-clock, runs/signoff-packed.txt)
 - route-fifo.rst: the clock tree, route stage and ECO round of place-fifo, this checkout's RTL, with the tree's non-default rules taken off the clock nets before routing (row route-fifo, global-route estimates after the repair), and the sign-off of the release (row eco-fifo, SIGNOFF FAIL on rtl alone, runs/signoff-fifo.txt)
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks

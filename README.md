@@ -12,90 +12,58 @@ lane, placed flat.
 
 ## Status
 
-The base revision is laid out on the RTL of commit c0a22b6, and sign-off
-on that release fails one check (rtl, below). The fallback revision has no
-layout of that RTL. Release 1.0 is **not** declared.
+The base revision is laid out on this checkout's RTL (commit a93ed79,
+unchanged since) by `make release`: the stages to the route and the first
+ECO round at 8 threads with the flow of commit 193ceb0, a second ECO round
+with the same scripts (run by hand, then made the stage of commit
+c4f3f68, which took its database), and the clock ECO of commit 763a075 at
+4 threads (runs/route-packed.rst). `signoff run signoff/wme.toml -j 10 --record` on
+that release reads `SIGNOFF PASS wme: 29 passed` (runs/signoff-packed.txt). The fallback
+revision has no layout of this RTL, so release 1.0 is **not** declared.
 
-Two function defects found at the ports are mended in the RTL:
+The RTL mends two function defects found at the ports:
 
 - A lane held its input after byte 187 of a first SPLICE packet until the
   selected slice was ready, so streams with late splice fields were taken
-  below 600 Mbit/s (the bench's fullrate case: 579.2 to 580.8 Mbit/s on the
-  RTL of commit 7b56de7). A 141-stage packet delay ahead of the
-  repacketizer now gives the rewriter its time, so the lane latency is 149
-  cycles and the input is never held (commits 1ecf80d and 4dc655e). Every
-  bench run now fails on a cycle in which a lane leaves an offered byte
-  while its output is not stalled.
+  below 600 Mbit/s. A 141-stage packet delay ahead of the repacketizer now
+  gives the rewriter its time, so the lane latency is 149 cycles and the
+  input is never held. Every bench run fails on a cycle in which a lane
+  leaves an offered byte while its output is not stalled.
 - Two MAIN packets in a row, each with a slow SPS and a PPS, overflowed the
-  160-entry decoder FIFO. It now has 224 entries (commit a81824d), which
-  hold two such packets in a row but not three (see Known weaknesses).
+  160-entry decoder FIFO. It now has 224 entries, which hold two such
+  packets in a row but not three (see Known weaknesses).
 
 Each has a bench case that failed on the RTL before it (fullrate and
-twosps, commits d20b56c and 4909174), and a review of the changed plan
-added the cases P1 to P9 of doc/design_review.rst, one of which (a run
-whose last packet is short, the shortlast case) was a fault of the first
-version of the packet delay. The tmax case (commit c0a22b6) sends slices
-of the largest rewriter time that a header was found for (118 cycles).
+twosps), and the review of the changed plan added the cases P1 to P9 of
+doc/design_review.rst. The tmax case sends slices of the largest rewriter
+time that a header was found for (118 cycles).
 
-**The base release is of the RTL of commit c0a22b6.** It was built by
-`make release NUM_THREADS=8` with the flow of commit 193ceb0, from the
-placement of run place-fifo (runs/place-delay.rst, runs/route-fifo.rst).
-The route stage now takes the clock tree's non-default rules off the clock
-nets before its first global route, which ended the GRT-0183 stop of the
-trial route. `signoff run signoff/wme.toml -j 8 --record` on the release,
-with the tree of commit c0a22b6, reads `SIGNOFF FAIL wme (not signed off):
-28 passed; failed: rtl` (runs/signoff-fifo.txt). Timing, clocks,
-electrical, DRC, LVS, antenna, IR drop, equivalence of the synthesized and
-final netlists, gate-level simulation (24 of 24), bench, coverage and
-mutants pass. The rtl check, which pairs the RTL's registers with the
-final netlist's by name, found no partner for 3,216 RTL registers and
-2,547 netlist flops, and 1,838 registers whose next state it could not
-show equal:
+The release's sign-off includes the rtl check, which pairs the RTL's
+registers with the final netlist's by name: it passes with the packet
+delay's arrays declared packed (`PASS rtl 7 of 7`; 9 of 64,720 compare
+points rest on random cycles). The clock ECO moved the head of scan chain
+0, lane 0's `u_bytes.held_data[1][7]_reg`, to another leaf of its gated
+tree: it stood 0.542 ns after the clock's mean at ss, over sign-off's
+0.5 ns window for registers on port paths, since the tree stage balances
+the functional ports' registers only.
 
-```
-fail registers: 1838 of 18413 registers' next states differ from the RTL: g_lane[0].u_lane.u_packet_delay.kind[0], ...
-note: 3216 registers of the RTL have no partner: g_lane[0].u_lane.u_selector.phase[0], ..., g_lane[2].u_lane.u_packet_delay.kind[119][0], ...
-note: 2547 registers of the final netlist have no partner: _138097_, _138098_, _138099_, _138100_, _138101_ and 2542 more
-```
-
-3,150 of the unpaired RTL registers are stages 36 to 140 of the packet
-delay's data and kind. Synthesis took those unpacked arrays for memories,
-merged their words into wider ones and mapped them to flops whose names
-no longer give their stage (a wire named `kind[4][6]` in the netlist,
-where a stage holds two bits), and stages 36 to 140 kept no name at all.
-Gate-level simulation of the same netlist passes, so the fault is taken to
-be one of names, not of logic; this was read from the netlist and was not
-proved. This checkout's RTL (commit a93ed79) declares the delay's arrays
-packed, like its valid and start bits, and its synthesis (`make floorplan` in a scratch
-folder) names every one of the 1,410 data and kind flops of each lane.
-Sign-off's rtl check alone, run on that floorplan database with a copy of
-the configuration that names it, passes (`PASS rtl 7 of 7`, 9 of 64,720
-compare points on random cycles). The bench, coverage and mutants pass on
-this RTL with the figures below. The change needs a new layout of the
-base revision: its placement (run place-packed, +0.836 ns of setup at ss on
-ideal clocks, no overflow) is done, and its clock tree, route, ECO and
-sign-off have not been run.
-The project's checks on the release passed: `make check-floorplan` (with
-its utilization item OPEN, below), `check-scan` (8 of 8 chains shift,
-21,368 flops), `check-reset-x` (4 of 4 runs), `check-clock` and
-`check-idle-power` (7.0% of full load), and `make handoff` wrote and read
-back 11 of 11 views.
+The project's checks on the release: `make check-floorplan` (with its utilization item OPEN, below), `check-scan` (8 of 8 chains shift, 21,368 flops), `check-reset-x` (4 of 4 runs), `check-clock` and `check-idle-power` (7.1% of full load) pass, and `make handoff` wrote and read back 11 of 11 views.
 
 The floorplan check's utilization item is open: the outline is fixed at
-RTL freeze, and the stitched netlist fills 53.20% of the core against 45%
-within one point (58.74% with the route stage's buffers, on the release).
-The die area is a locked limit. The item is listed in signoff/pending and
-prints as OPEN.
+RTL freeze, and the stitched netlist fills 53.19% of the core against 45%
+within one point. The die area is a locked limit. The item is listed in
+signoff/pending and prints as OPEN.
 
-**The fallback revision has no layout of this RTL.** `make fallback` on
-the release of commit c0a22b6 (run F2 in runs/fallback.rst) passed its
-edit stage, with ABC proving all 48,498 endpoints, and stopped in its
-global-route stage as run F had: the full route left 47 routing cells
-over, and the repair inside the incremental global route ended with
-GRT-0232 (congestion too high). A trial of that stage by hand with the
-repair on global-route parasitics outside the incremental route passed
-the repair (113 buffers, 302 cells resized) but its next full route left
-42 cells over and setup at -2.233 ns at ss.
+**The fallback revision has no layout of this RTL.** Run F3
+(runs/fallback.rst), `make fallback` on the release of the second ECO
+round before its clock ECO, passed its edit stage (ABC proved all 48,498
+endpoints) and its global-route stage (3 routing cells over, bound 10;
+setup -0.389 ns at ss and 518 slew misses on global routes after the
+repair), and was stopped early in its detailed route, since the base
+release was then replaced by the clock ECO's. The fallback's patched sources pass the bench (16 of 16),
+coverage (lines 98.8%, branches 96.5%) and mutants (27 of 30, survivors
+15, 24 and 29) on this checkout's RTL (sign-off's lock, design, bench,
+coverage and mutants checks on the fallback configuration).
 
 ### Fallback revision: last layout, of the RTL before the mends
 
@@ -128,26 +96,24 @@ Sign-off counts 2,209 changed instances, leaving diodes out. A second timing rou
 by hand, would take the count to 2,280 before any diode, over the bound.
 
 The figures below come from the sign-off run on the base release (run
-eco-fifo, RTL of commit c0a22b6, runs/signoff-fifo.txt), unless a row names
-another run.
+eco-clock, RTL of commit a93ed79, runs/signoff-packed.txt), unless a row
+names another run.
 
 | Item | State |
 |---|---|
-| RTL, LANES = 3 | every bench run passes (sign-off bench 16 of 16, and on this checkout's RTL too), and gate-level simulation on the release's netlists 24 of 24; **sign-off's rtl check fails** on the release (Status) |
-| Coverage, mutants | lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy passes bench (16 of 16 at commit c0a22b6), and coverage and mutants at commit 32d0d82, with the same survivors |
+| RTL, LANES = 3 | every bench run passes (sign-off bench 16 of 16), gate-level simulation on the release's netlists 24 of 24, and sign-off's rtl check pairs and compares the RTL's registers with the final netlist's (7 of 7) |
+| Coverage, mutants | lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy passes bench, coverage and mutants on this checkout's RTL with the same survivors |
 | Scan | 21,368 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
-| Clock tree | pass: clock-pin slew at most 143.66 ps at tt; clk port registers within 0.428 ns of the mean at ss |
+| Clock tree | pass: clock-pin slew at most 139.57 ps at tt (at the register that the clock ECO moved); clk port registers within 0.396 ns of the mean at ss, ring_clk within 0.658 ns (window 1.5 ns) |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
-| ECO stage | a round on the routed database with 0.1 ns setup and 0.06 ns hold margins: 3 cells added, 5 resized, 0 router violations; it made the release |
+| ECO stages | two rounds on the routed database with 0.1 ns setup and 0.06 ns hold margins (11 cells added and 16 resized, then 4 added and 8 resized), and a clock ECO that moved one register's clock pin to another leaf; 0 router violations in each; the clock ECO made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the patched copy passes its bench; no layout of this RTL. Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
+| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the patched copy passes its bench; no layout of this RTL (run F3 stopped in detailed route). Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
 
 ## Targets and results
 
-Base figures come from the release of the RTL of commit c0a22b6 (run
-eco-fifo, sign-off at that commit, and the project's checks on it there),
-which differs from this checkout's RTL only in how the packet delay's
-arrays are declared. Fallback
+Base figures come from the release of this checkout's RTL (run eco-clock,
+sign-off at commit 763a075, and the project's checks on it). Fallback
 figures come from run E, the layout of the RTL before the mends (sign-off
 of its release at commit dfc9396, runs/signoff-fallback.txt; its project
 checks from `make signoff` at commit 18cba6f, on the same cells and wires);
@@ -160,33 +126,42 @@ each active SRAM in power and IR drop. Setup, hold, slew and capacitance,
 workload power and IR drop rest on these views and are estimates, marked
 below and wherever else they appear on this page.
 
-| Target | Specification | Base revision (release eco-fifo) | Fallback revision (run E, earlier RTL) |
+| Target | Specification | Base revision (release eco-clock) | Fallback revision (run E, earlier RTL) |
 |---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.050 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
-| Hold at every corner | WNS >= 0 | +0.027 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.119 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
+| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
 | Ring clock, scan shift | 20 MHz | met in both modes | met in both modes |
-| Port registers, clock window | within 0.5 ns of the mean | 0.428 ns at ss | 0.396 ns at ss |
-| Clock-pin slew | at most 150 ps | 143.66 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
+| Port registers, clock window | within 0.5 ns of the mean | 0.396 ns at ss | 0.396 ns at ss |
+| Clock-pin slew | at most 150 ps | 139.57 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
 | Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (estimate) | **279 slew pins, 10 capacitance** at ss (estimate) |
 | Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0, the lowest lane rate over the workload and fullrate cases | 600.0 on the workload; the fullrate case was not run on that RTL |
-| Cells | about 37,000 (limit 74,000) | **90,579** after synthesis (sign-off's count), over the 74,000 | 60,339 after synthesis |
+| Cells | about 37,000 (limit 74,000) | **90,494** after synthesis (sign-off's count), over the 74,000 | 60,339 after synthesis |
 | Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same |
-| Static IR drop | at most 3% per rail | 0.347% VPWR, 0.337% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
-| Power, workload | recorded | 134.91 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
-| Idle power | at most 15% of full load | 7.0% (8.13 of 116.86 mW) | 11.3% (7.84 of 69.19 mW) |
+| Static IR drop | at most 3% per rail | 0.368% VPWR, 0.357% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
+| Power, workload | recorded | 134.98 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
+| Idle power | at most 15% of full load | 7.1% (8.24 of 116.62 mW) | 11.3% (7.84 of 69.19 mW) |
 | Scan shift | every chain shifts | 8 of 8 chains, 21,368 flops | 8 of 8 chains, 12,086 flops |
 | DRC, LVS, antenna | clean | pass | **DRC: 1 marker (npc.2)**; LVS pass; antenna clean |
 | ECO size | at most 3% of the base's instances | | 2,230 (2.95%), bound 2,268 |
 
 ## Known weaknesses
 
-- The base release fails sign-off's rtl check, whose register pairing
-  breaks on the packet delay's unpacked arrays (Status). The mend in this
-  checkout's RTL passed that check on its synthesized netlist before scan
-  insertion and layout, not yet on a release.
 - The fallback revision has no layout of this checkout's RTL and is not
-  signed off. Its ECO stops in its global-route stage on congestion round
-  the selectors (runs/fallback.rst, run F2).
+  signed off. Its ECO passed its edit and global-route stages on the
+  second ECO round's release (run F3), with setup at -0.389 ns and 518
+  slew misses on global routes after the repair; its detailed route,
+  finish, timing ECO and sign-off, about four hours of machine time, have
+  not run, and it must start again from the release of the clock ECO.
+- The clock tree stage and `make check-clock` measure the registers of the
+  functional ports only (ts_*, mark_*, ring_*), while sign-off's clock
+  window takes in the heads and tails of the scan chains too. On this
+  release the head of chain 0 stood 0.542 ns after the mean at ss; the
+  clock ECO moved it to a leaf of its gated tree whose driver stands
+  334 um away, the nearest leaf that arrives inside the window.
+- Lane 0's 2,688 FIFO flops are spread over 2.2 mm of the lane's band, and
+  their write tree runs in the 160 um strip between the context RAM and
+  the north edge, the most crowded part of the die; the first ECO round's
+  buffer on that tree was routed round the RAM (runs/route-packed.rst).
 - The route stage takes the tree's non-default rules off the clock nets,
   since with them its repair stopped with GRT-0183 (heap underflow) on the
   clock root net. The clock nets are therefore routed at the default width
@@ -197,8 +172,8 @@ below and wherever else they appear on this page.
   a81824d). The netlist is
   now over the 74,000 cells of the limits file (sign-off's size check
   allows half as much again), and the outline, fixed at RTL freeze, is
-  filled further past its 45% starting utilization (53.20% stitched,
-  58.74% on the release). A lane's output leaves
+  filled further past its 45% starting utilization (53.19% stitched,
+  58.89% on the release). A lane's output leaves
   149 cycles after its input, and its clock runs about 150 cycles after
   its last byte.
 - The latest result time is r <= a + 8. The bench's deadline case puts the
@@ -265,21 +240,21 @@ below and wherever else they appear on this page.
   on this checkout's RTL (commit a81824d), since the reference model has no
   FIFO or decoder timing, so a change in the decoder's timing needs them
   measured again.
-- The base's margins are thin: setup +0.050 ns at ss, under the ECO
-  stage's 0.1 ns aim, and hold +0.027 ns at ff on the input port
-  ``ts_in_data[11]`` into lane 1's ingress, which the ECO stage's
-  extraction read at +0.073 ns. The setup path is the element decoder's
-  loop in lane 2 (``element[0]_reg`` to ``window[35]_reg``), which read
-  -1.687 ns on the
-  route stage's first global routes before repair. The ECO stage's repair
-  on the extracted wires did not take that path to its aim. The fallback
+- The base's margins are thin: setup +0.119 ns at ss, on lane 1's
+  element decoder loop (``element[4]_reg`` to ``window[14]_reg``), and
+  hold +0.062 ns at ff, from the input port ``ts_in_data[14]`` into lane
+  1's ingress (``tail_data[6]_reg``), both about the ECO stage's aims (0.1
+  and 0.06 ns).
+  The decoder loop read -1.226 ns on the route stage's first global
+  routes before repair. The fallback
   is repaired by the same ECO script after its route, at 0.03 ns margins;
   run E's repair reached +0.057 ns of setup on its extracted wires, and
   the route of its 781 nets took it to -0.655 ns.
 - The route stage's own last timing uses global-route parasitics: on this
-  RTL it read +0.436 ns of setup at ss and -0.051 ns of hold at ff where
-  the ECO stage's extraction read -0.128 and +0.064 ns. The ECO stage's
-  extraction agreed with sign-off within 1 ps on the fifth build.
+  RTL it read +0.176 ns of setup at ss and -0.079 ns of hold at ff where
+  the ECO stage's extraction read -0.479 and +0.063 ns. The second ECO
+  round's extraction read +0.119 and +0.064 ns, and sign-off +0.118 and
+  +0.062 ns on its release.
 - The route stage routes the whole design globally a second time after
   its repair, since the incremental route left congestion on nets that
   the repair had not touched; setup on global-route parasitics moved from
@@ -287,7 +262,10 @@ below and wherever else they appear on this page.
   diodes. Why the estimate moves that much was not looked into.
 - The ECO stage's rounds so far were small (15 buffers on the third build,
   5 cells added and 3 resized on the fifth, 2 added and 1 moved on the
-  mended RTL, 3 added and 5 resized on release eco-fifo).
+  mended RTL, 3 added and 5 resized on release eco-fifo). Its repair is
+  judged on estimates for the nets that it changes: on this RTL the first
+  round read +0.100 ns on them and -0.691 ns once they were routed, and
+  a second round was needed; the flow now always runs two.
 - The global-route repair takes 55 to 105 minutes on one thread, and with
   the 700 um wire limit it did not end its first pass in an hour, so the
   limit is applied at placement only.
@@ -322,9 +300,10 @@ below and wherever else they appear on this page.
   swept diodes that the finish stage removes count as removed.
 - CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
   minutes. With that setting it took 2,999 s in a clean clone at commit
-  aa93dc9 with 8 threads (9 steps passed), against an aim of 20 minutes:
-  its flow step alone, synthesis to stitched placement of the larger
-  netlist on 4 threads, took 2,849 s.
+  aa93dc9 with 8 threads (9 steps passed), and the last landing's CI run
+  4,005 s, against an aim of 20 minutes: its flow step alone, synthesis to
+  stitched placement of the larger netlist on 4 threads, took 2,849 s at
+  commit aa93dc9.
 
 ## Using the repository
 
@@ -338,7 +317,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | `signoff run signoff/wme.toml --only lock,design,bench,coverage,mutants` | The test command: the locked limits, design.json, every bench run on the RTL, coverage and mutants |
 | `make synth`, `make floorplan`, `make scan`, `make place` | The flow stages through placement, each saved under `build/`, redone only when the content of its inputs changes |
 | `make stitch`, `make cts`, `make route` | Scan stitching, clock tree, and routing with streaming to GDS and the layout picture |
-| `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked; the released database, GDS and netlist in `build/release`, from the ECO stage unless `RELEASE_FROM=build/final`; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
+| `make eco`, `make release`, `make handoff` | Slew, hold and antenna ECO on the routed database, with unchanged cells locked, in two rounds (`build/eco`, `build/eco2`), then a clock ECO that moves port-path registers outside the clock window to another leaf of their tree (`build/eco_clock`); the released database, GDS and netlist in `build/release`, from the clock ECO unless `RELEASE_FROM` names an earlier stage's folder; hand-off views of the release (GDS, LEF, Liberty and SPEF by corner, netlist, SDC for each mode), checked by check_handoff.py |
 | `make fallback-src`, `make fallback`, `make fallback-handoff`, `make fallback-checks` | The fallback revision's patched sources and design file in `build/fallback`; its ECO on the released database (swept cells reused in place, new cells spread, edited nets sized and buffered, every net routed again and the edited nets repaired at global route, jumpers, diodes drawn first from the base's and the swept ones, then the base's timing ECO, with nets guided across a RAM given guides of their pins' box, and a fill in a session of its own); its hand-off views and the project's checks on it |
 | `make checks`, `make signoff` | The project's own checks on the release; both revisions from a clean checkout to their releases, then `signoff` on each side by side (SIGNOFF_JOBS cores each) with the hand-off views and the checks on each |
 | `python3 model/gen_cases.py` | Writes the test cases in `tests/cases/` from the reference model |
