@@ -54,13 +54,11 @@ RTL freeze, and the stitched netlist fills 53.19% of the core against 45%
 within one point. The die area is a locked limit. The item is listed in
 signoff/pending and prints as OPEN.
 
-**The fallback revision has no layout of this RTL.** Run F3
-(runs/fallback.rst), `make fallback` on the release of the second ECO
-round before its clock ECO, passed its edit stage (ABC proved all 48,498
-endpoints) and its global-route stage (3 routing cells over, bound 10;
-setup -0.389 ns at ss and 518 slew misses on global routes after the
-repair), and was stopped early in its detailed route, since the base
-release was then replaced by the clock ECO's. The fallback's patched sources pass the bench (16 of 16),
+**The fallback revision has no layout of this RTL.** Run F4
+(runs/fallback.rst), `make fallback` on the release, passed its edit stage
+(ABC proved all 48,498 endpoints) and its global-route stage (3 routing
+cells over, bound 10; setup -0.207 ns at ss and 492 slew misses on global
+routes after the repair), and was stopped early in its detailed route. The fallback's patched sources pass the bench (16 of 16),
 coverage (lines 98.8%, branches 96.5%) and mutants (27 of 30, survivors
 15, 24 and 29) on this checkout's RTL (sign-off's lock, design, bench,
 coverage and mutants checks on the fallback configuration).
@@ -108,7 +106,7 @@ names another run.
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stages | two rounds on the routed database with 0.1 ns setup and 0.06 ns hold margins (11 cells added and 16 resized, then 4 added and 8 resized), and a clock ECO that moved one register's clock pin to another leaf; 0 router violations in each; the clock ECO made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the patched copy passes its bench; no layout of this RTL (run F3 stopped in detailed route). Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
+| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the patched copy passes its bench; no layout of this RTL (run F4 stopped in detailed route). Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
 
 ## Targets and results
 
@@ -148,10 +146,12 @@ below and wherever else they appear on this page.
 
 - The fallback revision has no layout of this checkout's RTL and is not
   signed off. Its ECO passed its edit and global-route stages on the
-  second ECO round's release (run F3), with setup at -0.389 ns and 518
-  slew misses on global routes after the repair; its detailed route,
-  finish, timing ECO and sign-off, about four hours of machine time, have
-  not run, and it must start again from the release of the clock ECO.
+  release (run F4), with setup at -0.207 ns and 492 slew misses on global
+  routes after the repair; its detailed route, finish, timing ECO and
+  sign-off, about four hours of machine time, have not run. Its
+  changed-instance count was not taken: the logs' added, resized and
+  swept cells sum to about 3,300 before diodes, against 3% of the base's
+  instances, a bound that was not computed for this base.
 - The clock tree stage and `make check-clock` measure the registers of the
   functional ports only (ts_*, mark_*, ring_*), while sign-off's clock
   window takes in the heads and tails of the scan chains too. On this
