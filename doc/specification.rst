@@ -406,7 +406,8 @@ of it has taken its slice bytes, and a new selection waits until then. Under
 the segment contract a slice is always let go earlier, with its last byte. A selection
 that still waits for decoder results when byte 0 of any first SPLICE packet
 reaches the selector is closed there, as when byte 0 of the second SPLICE
-packet reaches the repacketizer.
+packet reaches the repacketizer. A selection that still waits for a held
+slice is closed in the same way.
 
 The selector sets each half's gap flag also when the continuity counter in
 the fields differs from that of the last packet stored for the half, or when
@@ -603,10 +604,18 @@ Missing SPLICE run                           The next segment's variant restarts
 SPLICE run too short for the slice           The slice is cut at the end of the last packet of the
                                              run, and counted as truncated at the fifth payload
                                              byte of the next first SPLICE packet. Until then a
-                                             variant of that half is dropped as early
+                                             variant of that half is dropped as early. The next
+                                             segment's selection waits until its fifth payload
+                                             byte reaches the repacketizer, and a segment whose
+                                             second SPLICE packet reaches it first is dropped
+                                             and counted late
 Last packet of a run shorter than 188 bytes  The packet carries the bytes of its slot that it
                                              reaches. The slice is let go uncounted when the next
-                                             first SPLICE packet reaches the repacketizer
+                                             first SPLICE packet reaches the repacketizer. The
+                                             next segment's selection waits until its fifth
+                                             payload byte reaches the repacketizer, and a segment
+                                             whose second SPLICE packet reaches it first is
+                                             dropped and counted late
 Variants of k+1 before the last SPLICE       Bytes for the half being read are dropped, that half
 packet that the slice of k needs             of k+1 is invalid, and counted as early. A variant of
                                              the other half is stored, and its writes can slow
