@@ -45,6 +45,7 @@ class LaneBuilder:
         self.counts = {}
         self.late = {}
         self.writes = []
+        self.live_writes = set()
         self.segment_number = rng.randrange(0, 50000)
         self.pts = rng.randrange(1 << 32)
 
@@ -65,6 +66,12 @@ class LaneBuilder:
     def write(self, offset, data):
         """Register write over the ring before the next packet of this lane."""
         self.writes.append((self.byte_count(), offset, data))
+
+    def live_write(self, index, offset, data):
+        """Register write over the ring that starts once the lane has accepted the byte before index,
+        with the input kept running. The lane sees it before the next packet start at or after index."""
+        self.writes.append((index, offset, data))
+        self.live_writes.add(index)
 
     def parameter_sets(self, sets, filler=True, first_payload=None):
         nals = []
@@ -202,9 +209,10 @@ class LaneBuilder:
 # names the segments whose selected half has its results after the latest result time, with the
 # outcome that the specification fixes. With "spliced" the results came before byte 0 of the second
 # SPLICE packet reached the selector but too late for the rewriter: the segment counts as spliced and
-# late, and no slice is inserted. With "dropped" or "overflow" they were still missing then: the
-# segment counts as dropped and late, and the half's valid bit in STATUS reads 0. That half is never
-# judged, so it is not counted as invalid. With "overflow" a full FIFO cut it, and one overflow counts.
+# late, and no slice is inserted. With "dropped" or "overflow" they were still missing then, or the
+# selection still waited for a slice held from the run before: the segment counts as dropped and
+# late, and the half's valid bit in STATUS reads 0. That half is never judged, so it is not counted
+# as invalid. With "overflow" a full FIFO cut it, and one overflow counts.
 class TimedLane(wm.Lane):
     def __init__(self, registers, marks, revision, late):
         super().__init__(registers, marks, revision)
@@ -1382,34 +1390,36 @@ def case_offsets(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def slow_sps(b, sps_id):
+    """High SPS of 96 bytes with eight scaling lists of alternating one- and three-bit codes and 205
+    offset_for_ref_frame of 0, whose needed fields end within the decoder's 96 bytes."""
+    for _ in range(2000):
+        sps = st.random_sps(b.rng, sps_id, profile=100, explicit_lists=True, dense=True)
+        sps.update(pic_order_cnt_type=1, offset_for_ref_frame=[0] * 205,
+                   log2_max_frame_num_minus4=b.rng.randint(0, 2), offset_for_non_ref_pic=b.rng.randint(-1, 1),
+                   offset_for_top_to_bottom_field=b.rng.randint(-1, 1), max_num_ref_frames=b.rng.randint(1, 16),
+                   width_mbs_minus1=b.rng.choice((39, 79, 119)), height_map_units_minus1=29, frame_mbs_only=1)
+        rbsp = st.write_sps(sps)
+        if len(rbsp) == wm.SPS_CAP:
+            wm.parse_sps(rbsp)
+            b.sps[sps_id] = sps
+            return sps
+    raise RuntimeError("no SPS of 96 bytes")
+
+
+def grouped_pps(b, pps_id, sps_id):
+    """PPS of 47 bytes with eight slice groups, stored after num_slice_groups_minus1."""
+    for _ in range(2000):
+        pps = b.new_pps(pps_id, sps_id)
+        pps.update(slice_groups_minus1=7, run_length_minus1=b.rng.randrange(1 << 18, 1 << 20))
+        if len(st.write_pps(pps)) == 47:
+            return pps
+    raise RuntimeError("no PPS of 47 bytes")
+
+
 def case_twosps(rng, mark):
     # selected half, and whether the PPS behind each SPS is the 47-byte one with slice groups
     plans = ((("A", False), ("B", True)), (("B", False),), (("A", True),), (("B", True),), (("A", False),))
-
-    def slow_sps(b, sps_id):
-        """High SPS of 96 bytes with eight scaling lists of alternating one- and three-bit codes and 205
-        offset_for_ref_frame of 0, whose needed fields end within the decoder's 96 bytes."""
-        for _ in range(2000):
-            sps = st.random_sps(b.rng, sps_id, profile=100, explicit_lists=True, dense=True)
-            sps.update(pic_order_cnt_type=1, offset_for_ref_frame=[0] * 205,
-                       log2_max_frame_num_minus4=b.rng.randint(0, 2), offset_for_non_ref_pic=b.rng.randint(-1, 1),
-                       offset_for_top_to_bottom_field=b.rng.randint(-1, 1), max_num_ref_frames=b.rng.randint(1, 16),
-                       width_mbs_minus1=b.rng.choice((39, 79, 119)), height_map_units_minus1=29, frame_mbs_only=1)
-            rbsp = st.write_sps(sps)
-            if len(rbsp) == wm.SPS_CAP:
-                wm.parse_sps(rbsp)
-                b.sps[sps_id] = sps
-                return sps
-        raise RuntimeError("no SPS of 96 bytes")
-
-    def grouped_pps(b, pps_id, sps_id):
-        """PPS of 47 bytes with eight slice groups, stored after num_slice_groups_minus1."""
-        for _ in range(2000):
-            pps = b.new_pps(pps_id, sps_id)
-            pps.update(slice_groups_minus1=7, run_length_minus1=b.rng.randrange(1 << 18, 1 << 20))
-            if len(st.write_pps(pps)) == 47:
-                return pps
-        raise RuntimeError("no PPS of 47 bytes")
 
     lanes = []
     for lane in range(LANES):
@@ -1444,6 +1454,75 @@ def case_twosps(rng, mark):
                                        needs + 1)
             run_entry(b, segment, address, chosen, chosen, slices[chosen], needs)
             b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def dense_set_packet(b, sps_id, pps_id):
+    """MAIN packet with a PES start, the densest SPS of the FIFO bound cut to 100 bytes and a 47-byte PPS
+    of eight slice groups behind it. The decoder takes the first 96 bytes of that SPS, most at four
+    cycles a byte, and then ignores it, so the cut changes nothing but the room left for the PPS."""
+    densest = st.random_sps(b.rng, sps_id, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
+    b.sps[sps_id] = densest
+    pps = grouped_pps(b, pps_id, sps_id)
+    nals = [st.nal_unit(st.write_sps(densest)[:100]), st.nal_unit(st.write_pps(pps))]
+    b.main_source.start_pes(nals, filler=False)
+    b.packets.append(b.main_source.packet(pcr=False))
+    assert not b.main_source.queue, "SPS and PPS do not fit in one MAIN packet"
+
+
+def slow_set_packet(b, sps_id, pps_id):
+    """MAIN packet with a PES start, a slow 96-byte SPS and a 47-byte PPS of eight slice groups."""
+    sps = slow_sps(b, sps_id)
+    pps = grouped_pps(b, pps_id, sps_id)
+    b.main_source.start_pes([st.nal_unit(st.write_sps(sps)), st.nal_unit(st.write_pps(pps))], filler=False)
+    b.packets.append(b.main_source.packet(pcr=False))
+    assert not b.main_source.queue, "SPS and PPS do not fit in one MAIN packet"
+
+
+def case_threesps(rng, mark):
+    # selected half, whether it comes first or second of the two variants, the MAIN packets in a row
+    # that each carry an SPS and a PPS, and whether those SPSs are the slow ones or the densest
+    plans = ((("A", "first", 3, "slow"), ("B", "second", 3, "slow"), ("A", "second", 4, "slow")),
+             (("B", "first", 3, "slow"), ("A", "second", 3, "slow"), ("B", "first", 6, "slow")),
+             (("A", "second", 3, "dense"), ("B", "first", 4, "dense")),
+             (("B", "second", 5, "slow"),),
+             (("A", "first", 3, "dense"),))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        ignored = 0
+        for chosen, order, count, kind in plans[lane]:
+            other = "A" if chosen == "B" else "B"
+            segment = b.next_segment(int(chosen == "B"))
+            address = rng.randrange(0, 5000)
+
+            # MAIN packets in a row, each with a PES start, an SPS and a PPS of its own ids
+            for k in range(count):
+                if kind == "dense":
+                    dense_set_packet(b, 3 + k, 11 + k)
+                    ignored += 1
+                else:
+                    slow_set_packet(b, 3 + k, 11 + k)
+
+            # Slice group PPSs are stored but no slice may name them, so the slices name PPS 0.
+            slices = {chosen: b.slice(0, 90), other: b.slice(1, 80)}
+
+            # both variants in the next two packets, then the run once the decoder has caught up
+            first, second = (chosen, other) if order == "first" else (other, chosen)
+            packets = {first: b.variant(first, slices[first])}
+            b.packets += packets[first]
+            packets[second] = b.variant(second, slices[second])
+            b.packets += packets[second]
+            assert len(packets["A"]) == 1 and len(packets["B"]) == 1
+            b.main(2 + 3 * count)
+            needs = max(b.needed(slices["A"], address), b.needed(slices["B"], address))
+            b.packets += b.run_packets(segment, address, last_counter(packets["A"]), last_counter(packets["B"]),
+                                       needs + 1)
+            run_entry(b, segment, address, chosen, chosen, slices[chosen], needs)
+            b.main(1)
+        b.counts = {"ignored": ignored}
         lanes.append(b)
     return lanes, [(0, mark)], []
 
@@ -1488,6 +1567,53 @@ def case_pidwrite(rng, mark):
         # a whole segment afterwards is spliced
         b.segment(b.slice(0, 120), b.slice(1, 130), bit=int(klass == "B"))
         b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def variant_packet_count(slice_):
+    """TS packets of a variant PES with a PTS, as variant_packets sends it."""
+    return -(-len(st.pes_header(0, pts=0) + [0, 0, 0, 1] + slice_.nal()) // st.PAYLOAD_SIZE)
+
+
+def case_pidsample(rng, mark):
+    # selected half and RBSP bytes of both variants in each round, and the SPLICE packets after the
+    # first one
+    plans = (((0, 300, 3), (0, 300, 3), (1, 300, 3), (0, 300, 3)),
+             ((1, 300, 3), (1, 300, 3), (0, 300, 3), (1, 300, 3)),
+             ((0, 300, 3), (1, 100, 1), (1, 400, 3), (0, 100, 1)),
+             ((1, 300, 3), (0, 300, 3)),
+             ((0, 100, 1), (1, 300, 3)))
+    lanes = []
+    taken = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        values = [b.pids["MAIN"] ^ 0x0A55, b.pids["MAIN"]]
+        for number, (bit, size, slots) in enumerate(plans[lane]):
+            slice_a = rbsp_slice(b, 0, size)
+            slice_b = rbsp_slice(b, 1, size)
+
+            # The ring takes one write at a time, so MAIN packets ahead of the segment keep the writes
+            # of different lanes more than a packet apart.
+            lead = variant_packet_count(slice_a) + variant_packet_count(slice_b) + 3
+            while any(abs(b.byte_count() + lead * st.PACKET_SIZE - other) < st.PACKET_SIZE for other in taken):
+                b.main(1)
+            second = b.byte_count() + lead * st.PACKET_SIZE
+            taken.append(second)
+
+            # PID_MAIN written once the lane has taken byte 2 of the second SPLICE packet. The inserted
+            # packet in that slot keeps the PID sampled at its byte 2, and the write takes effect from
+            # the third SPLICE packet, where the model applies it.
+            entry = b.segment(slice_a, slice_b, bit=bit, between=1, run_slots=slots)
+            assert b.needed(entry["slice"], entry["address"]) <= slots
+            assert ((b.packets[-slots].data[1] & 0x1F) << 8 | b.packets[-slots].data[2]) == b.pids["SPLICE"]
+            assert b.byte_count() - slots * st.PACKET_SIZE == second
+            value = values[number % 2]
+            b.live_write(second + 3, wm.LANE_PID_MAIN, value)
+            b.main_source.pid = value
+            b.pids["MAIN"] = value
+            b.main(2)
         lanes.append(b)
     return lanes, [(0, mark)], []
 
@@ -1566,6 +1692,67 @@ def case_shortrun(rng, mark):
         chosen = "B" if second_bit else "A"
         run_entry(b, segment, address, chosen, chosen, slice_b if second_bit else slice_a, needs)
         b.main(1)
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def case_cutslot(rng, mark):
+    # RBSP bytes of the cut variants and the SPLICE packets after the first one, then the adaptation
+    # field bytes ahead of the next segment's splice fields, in each round
+    plans = (((500, 2, 179), (500, 2, 0)),
+             ((500, 2, 179), (650, 3, 179)),
+             ((500, 2, 179), (500, 2, 0)),
+             ((500, 2, 179),),
+             ((650, 3, 179),))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        counts = {"truncated": 0, "early": 0, "late": 0}
+        for number, (size, slots, field) in enumerate(plans[lane]):
+            cut_bit = (lane + number) % 2
+            cut_half, other_half = ("B", "A") if cut_bit else ("A", "B")
+
+            # The run is one packet short, so the slice has sent two (or three) of its packets when the
+            # next run starts, and the selector still holds it.
+            address = rng.randrange(0, 5000)
+            slice_a = rbsp_slice(b, 0, size)
+            slice_b = rbsp_slice(b, 1, size)
+            assert b.needed(slice_a, address) == b.needed(slice_b, address) == slots + 1
+            b.segment(slice_a, slice_b, bit=cut_bit, address=address, run_slots=slots)
+            b.main(1)
+            counts["truncated"] += 1
+
+            # The next segment selects the other half, and its variant of the held half is early. Its
+            # selection waits until the fifth payload byte reaches the repacketizer. With the fields at
+            # packet bytes 183 to 187, byte 0 of the second SPLICE packet gets there before a selection,
+            # so the segment is dropped and counted late, and no packet takes that slot. With the fields
+            # at payload byte 0 the rewriter has some 180 cycles left, and the segment is spliced.
+            segment = b.next_segment(1 - cut_bit)
+            address = rng.randrange(0, 5000)
+            slices = {"A": rbsp_slice(b, 0, 100), "B": rbsp_slice(b, 1, 100)}
+            packets_a = b.variant("A", slices["A"])
+            b.packets += packets_a
+            b.main(2)
+            packets_b = b.variant("B", slices["B"])
+            b.packets += packets_b
+            b.main(2)
+            assert max(b.needed(slices["A"], address), b.needed(slices["B"], address)) == 1
+            b.packets += b.run_packets(segment, address, last_counter(packets_a), last_counter(packets_b), 3,
+                                       payload=st.PAYLOAD_SIZE - field)
+            counts["early"] += 1
+            if field == 179:
+                run_entry(b, segment, address, other_half, None, None, 2)
+                b.late[segment] = "dropped"
+                counts["late"] += 1
+            else:
+                run_entry(b, segment, address, other_half, other_half, slices[other_half], 2)
+            b.main(1)
+
+        # a whole segment afterwards is spliced
+        b.segment(b.slice(0, 120), b.slice(1, 130), bit=lane % 2)
+        b.main(1)
+        b.counts = counts
         lanes.append(b)
     return lanes, [(0, mark)], []
 
@@ -1805,12 +1992,15 @@ CASES = [
     ("zerowords", case_zerowords),
     ("shortrun", case_shortrun),
     ("shortlast", case_shortlast),
+    ("cutslot", case_cutslot),
     ("unstarted", case_unstarted),
     ("restart", case_restart),
     ("offsets", case_offsets),
     ("twosps", case_twosps),
+    ("threesps", case_threesps),
     ("headergap", case_headergap),
     ("pidwrite", case_pidwrite),
+    ("pidsample", case_pidsample),
     ("spans", case_spans),
     ("trailer", case_trailer),
     ("monochrome", case_monochrome),
@@ -1835,15 +2025,18 @@ def build_case(name, revision=0):
     cfg += extra
     streams = [build_stream(b) for b in lanes]
     gaps = [st.stream_gaps(b.packets) for b in lanes]
-    writes = [(slot, wm.lane_base(b.lane) + offset, data) for b in lanes for slot, offset, data in b.writes]
+    writes = [(slot, wm.lane_base(b.lane) + offset, data) for b in lanes for slot, offset, data in b.writes
+              if slot not in b.live_writes]
+    live = [(slot, wm.lane_base(b.lane) + offset, data) for b in lanes for slot, offset, data in b.writes
+            if slot in b.live_writes]
     chip = wm.Chip(LANES, cfg, [(at, mark_words(value)) for at, value in marks], revision)
     for builder in lanes:
         if builder.late:
             chip.lanes[builder.lane] = TimedLane(chip.lane_registers[builder.lane], chip.marks, revision,
                                                  builder.late)
-    outputs = chip.run(streams, gaps, writes)
+    outputs = chip.run(streams, gaps, writes + live)
     return {"name": name, "lanes": lanes, "cfg": cfg, "marks": marks, "streams": streams, "gaps": gaps,
-            "writes": writes, "outputs": outputs, "chip": chip, "registers": chip.registers()}
+            "writes": writes, "live": live, "outputs": outputs, "chip": chip, "registers": chip.registers()}
 
 
 def write_words(path, words, width):
@@ -1868,6 +2061,9 @@ def write_case(case, directory):
     # ring writes between packets, each before the byte of its index in its lane's input
     if case["writes"]:
         write_words(prefix + ".writes.hex", [word for write in case["writes"] for word in write], 8)
+    # ring writes started once the lane has accepted the byte before their index, input kept running
+    if case["live"]:
+        write_words(prefix + ".live.hex", [word for write in case["live"] for word in write], 8)
 
     # bits 15:12 of an input word hold the idle input cycles before that byte
     for lane in range(LANES):

@@ -13,6 +13,7 @@ module wme_tb;
   localparam int HISTORY = 8;
   localparam int HOLD_LIMIT = 200;
   localparam int MAX_WRITES = 64;
+  localparam int LIVE_WRITE_CYCLES = 100;
   localparam logic [4:0] HUB_NODE = 5'h01;
 
   localparam logic [7:0] REG_ID = 8'h00;
@@ -161,6 +162,15 @@ module wme_tb;
   int          write_total;
   int          pause_slot [LANES];
   int          forced_gap_slot [LANES];
+
+  // ring writes that a case starts at an input byte while the input keeps running
+  int          live_slot [MAX_WRITES];
+  int          live_address [MAX_WRITES];
+  int          live_data [MAX_WRITES];
+  int          live_total;
+  int          live_sent;
+  int          live_case;
+  longint      frame_end_cycle [256];
 
   // per-lane history for the stall checks, indexed by cycle modulo HISTORY
   bit    hist_held [LANES][HISTORY];
@@ -672,6 +682,8 @@ module wme_tb;
     ring_pipe_byte[0] = sent;
     ring_pipe_tag[0] = tag;
     ring_pipe_live[0] = live;
+    if (tag >= 0 && (tag & 7) == 5)
+      frame_end_cycle[tag >> 3] = cycle;
     ring_in_frame <= sent[8];
     ring_in_data <= sent[7:0];
   endfunction
@@ -686,6 +698,7 @@ module wme_tb;
     logic [7:0] expect_header;
     tag = frame_id;
     frame_id = (frame_id + 1) % 256;
+    frame_end_cycle[tag] = -1;
     bytes[0] = header;
     bytes[1] = address;
     bytes[2] = data[31:24];
@@ -1073,6 +1086,20 @@ module wme_tb;
       write_lane = write_address[k] / 16 - 1;
       pause_slot[write_lane] = write_slot[k];
     end
+
+    // take the ring writes that start at an input byte without holding the input
+    load_file($sformatf("%s.live.hex", name), count, 1'b0);
+    live_total = 0;
+    live_sent = 0;
+    live_case++;
+    for (int i = 0; i + 2 < count && live_total < MAX_WRITES; i += 3) begin
+      if (file_buffer[i + 2] < 16 * (LANES + 1)) begin
+        live_slot[live_total] = file_buffer[i + 1];
+        live_address[live_total] = file_buffer[i + 2];
+        live_data[live_total] = file_buffer[i + 3];
+        live_total++;
+      end
+    end
   endtask
 
   // Hold a lane before each of its ring writes until the write has reached the registers, so that
@@ -1101,6 +1128,45 @@ module wme_tb;
       wait_cycles(2 * LATENCY);
     end
     pause_slot[lane] = -1;
+  endtask
+
+  // Start each ring write of a lane once the lane has accepted the byte before its index, and keep
+  // the input running. The case counts on the lane seeing the write before byte 0 of that packet
+  // leaves the packet delay, so a frame that ends late on a busy ring fails the run.
+  task automatic play_live_writes(int lane);
+    int n;
+    int tag;
+    int own_case;
+    longint taken;
+    own_case = live_case;
+    for (int k = 0; k < live_total; k++) begin
+      if (live_address[k] / 16 - 1 != lane)
+        continue;
+      n = 0;
+      while (in_next[lane] < live_slot[k]) begin
+        @(negedge clk);
+        // a write left over from an earlier case is never sent into the next one
+        if (live_case != own_case)
+          return;
+        n++;
+        if (n > 8 * MAX_ENTRIES) begin
+          fail($sformatf("lane %0d: input never reached byte %0d for its ring write", lane, live_slot[k]));
+          return;
+        end
+      end
+      taken = accept_cycle[lane * MAX_ENTRIES + live_slot[k] - 1];
+      tag = frame_id;
+      ring_write(8'(live_address[k]), 32'(live_data[k]));
+      while (frame_end_cycle[tag] < 0)
+        @(negedge clk);
+      $display("[%0t] lane %0d: ring write %02h = %08h at input byte %0d, frame ended %0d cycles after byte %0d was accepted",
+               $realtime, lane, live_address[k], live_data[k], live_slot[k], frame_end_cycle[tag] - taken,
+               live_slot[k] - 1);
+      if (frame_end_cycle[tag] - taken > LIVE_WRITE_CYCLES)
+        fail($sformatf("lane %0d: ring write %02h ended %0d cycles after input byte %0d, more than the %0d that the case allows",
+                       lane, live_address[k], frame_end_cycle[tag] - taken, live_slot[k] - 1, LIVE_WRITE_CYCLES));
+      live_sent++;
+    end
   endtask
 
   task automatic wait_cycles(int n);
@@ -1182,10 +1248,16 @@ module wme_tb;
         fork
           play_lane_writes(held);
         join_none
+      if (live_total > 0)
+        fork
+          play_live_writes(held);
+        join_none
     end
     wait_drained(limit);
     if (mark_sent_next < mark_total)
       fail($sformatf("case %s: only %0d of %0d marks were sent", name, mark_sent_next, mark_total));
+    if (live_sent < live_total)
+      fail($sformatf("case %s: only %0d of %0d ring writes at input bytes were sent", name, live_sent, live_total));
     report_lanes({"case ", name});
     report_rate(name);
 
@@ -1574,6 +1646,9 @@ module wme_tb;
     regs_total = 0;
     cfg_total = 0;
     write_total = 0;
+    live_total = 0;
+    live_sent = 0;
+    live_case = 0;
     for (int k = 0; k < RING_LATENCY; k++) begin
       ring_pipe_live[k] = 1'b0;
       ring_pipe_byte[k] = '0;
@@ -1713,6 +1788,10 @@ module wme_tb;
         // A run whose last packet is cut short before its slice bytes leaves a slice that is never
         // finished, and the next run's fields let it go, uncounted, so that the next segment is spliced.
         play_case_after_reset("shortlast");
+        // A slice cut by a run one packet short is held until the next run's fifth payload byte
+        // reaches the repacketizer. A next segment whose second SPLICE packet gets there first is
+        // dropped and counted late, with nothing sent in that slot.
+        play_case_after_reset("cutslot");
         // Slices that keep the rewriter 118 cycles, fields at packet bytes 183 to 187, spliced at full rate.
         play_case_after_reset("tmax");
       end
@@ -1739,6 +1818,8 @@ module wme_tb;
         play_case_after_reset("offsets");
         // Slow SPSs with their PPSs in two MAIN packets in a row must not overflow the decoder FIFO.
         play_case_after_reset("twosps");
+        // Three to six such MAIN packets in a row, with the slow or the densest SPS, still must not.
+        play_case_after_reset("threesps");
         // A monochrome P slice with one reference has a weight table of its denominator and one luma flag.
         play_case_after_reset("monochrome");
       end
@@ -1777,6 +1858,9 @@ module wme_tb;
         test_ring();
         // A PID write of any value starts its class fresh and cuts the variant in progress on it.
         play_case_after_reset("pidwrite");
+        // PID_MAIN written just after byte 2 of a second SPLICE packet: the inserted packet in that
+        // slot keeps the PID sampled at its own byte 2, and the new PID starts with the next packet.
+        play_case_after_reset("pidsample");
       end
       "resets":
         test_resets();
