@@ -561,8 +561,9 @@ and the packet delay give the rewriter time to select the half and find the
 output length. Each later SPLICE packet of the run carries the next 184 bytes
 of the inserted NAL unit, in this form:
 
-- byte 0 is 47, bytes 1 and 2 carry the MAIN PID with the transport error,
-  payload unit start and priority bits at 0;
+- byte 0 is 47, bytes 1 and 2 carry the MAIN PID that was in force at byte 2
+  of the SPLICE packet whose slot it takes, with the transport error, payload
+  unit start and priority bits at 0;
 - byte 3 has scrambling control 00, adaptation field control 01, or 11 for
   the last packet of the slice when it is not full, and the continuity
   counter;

@@ -56,6 +56,7 @@ module wme_lane
   logic       pkt_start;
   logic       pkt_last;
   logic [2:0] pkt_class;
+  logic [12:0] pkt_pid_main;
   logic       pkt_pusi;
   logic       pkt_payload;
   logic       pkt_es;
@@ -72,6 +73,7 @@ module wme_lane
   logic       late_start;
   logic [1:0] late_kind;
   logic [2:0] delay_mark;
+  logic [4:0] pid_piece;
 
   // context RAM clients
   logic        ctx_a_req;
@@ -239,6 +241,7 @@ module wme_lane
     .pkt_start      (pkt_start),
     .pkt_last       (pkt_last),
     .pkt_class      (pkt_class),
+    .pkt_pid_main   (pkt_pid_main),
     .pkt_pusi       (pkt_pusi),
     .pkt_payload    (pkt_payload),
     .pkt_es         (pkt_es),
@@ -415,7 +418,22 @@ module wme_lane
     end
   end
 
-  assign delay_data = ((pkt_kind == KIND_SPLICE) | (pkt_kind == KIND_DROP)) ? {5'd0, delay_mark} : pkt_data;
+  // Bits 7:3 of bytes 0 to 2 of a SPLICE packet carry the MAIN PID sampled at its byte 2, for
+  // the inserted packet that takes its place.
+  always_comb begin
+    pid_piece = 5'd0;
+    if (pkt_kind == KIND_SPLICE) begin
+      if (pkt_pos == 8'd0) begin
+        pid_piece = pkt_pid_main[12:8];
+      end else if (pkt_pos == 8'd1) begin
+        pid_piece = pkt_pid_main[7:3];
+      end else if (pkt_pos == 8'd2) begin
+        pid_piece = {2'b00, pkt_pid_main[2:0]};
+      end
+    end
+  end
+
+  assign delay_data = ((pkt_kind == KIND_SPLICE) | (pkt_kind == KIND_DROP)) ? {pid_piece, delay_mark} : pkt_data;
 
   wme_packet_delay #(
     .DEPTH(PACKET_DELAY)
@@ -441,8 +459,8 @@ module wme_lane
     .pkt_data        (late_data),
     .pkt_start       (late_start),
     .pkt_kind        (late_kind),
-    .cfg_pid_main    (link_pid_main),
     .slice_ready     (slice_ready),
+    .slice_cut       (rw_abort),
     .slice_len       (slice_len),
     .slice_data      (slice_data),
     .slice_data_valid(slice_data_valid),

@@ -12,10 +12,9 @@ module wme_repacketizer
   input  logic        pkt_start,
   input  logic [1:0]  pkt_kind,
 
-  input  logic [12:0] cfg_pid_main,
-
   // inserted NAL unit
   input  logic        slice_ready,
+  input  logic        slice_cut,
   input  logic [11:0] slice_len,
   input  logic [7:0]  slice_data,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -45,7 +44,8 @@ module wme_repacketizer
   logic [7:0]  field_len;
   logic [11:0] remaining;
   logic        run_first;
-  logic [12:0] pid;
+  logic [4:0]  pid_high;
+  logic [4:0]  pid_middle;
   logic [3:0]  offset;
   logic [3:0]  last_cc;
 
@@ -97,9 +97,10 @@ module wme_repacketizer
   assign is_splice = pkt_kind == KIND_SPLICE;
   assign is_pass   = (pkt_kind == KIND_PASS) | is_main;
 
-  // decide at byte 0 whether a SPLICE packet carries slice bytes
+  // Decide at byte 0 whether a SPLICE packet carries slice bytes. A slice cut in the
+  // cycle before still shows ready, so the cut holds it off.
   assign new_packet = pkt_valid & pkt_start;
-  assign new_fill   = new_packet & is_splice & slice_ready;
+  assign new_fill   = new_packet & is_splice & slice_ready & !slice_cut;
   assign filled     = pkt_start ? new_fill : fill;
 
   // size the packet from the bytes still to send
@@ -121,9 +122,9 @@ module wme_repacketizer
       if (pkt_pos == 8'd0) begin
         out_byte = 8'h47;
       end else if (pkt_pos == 8'd1) begin
-        out_byte = {3'b000, pid[12:8]};
+        out_byte = {3'b000, pid_high};
       end else if (pkt_pos == 8'd2) begin
-        out_byte = pid[7:0];
+        out_byte = {pid_middle, pkt_data[5:3]};
       end else if (pkt_pos == 8'd3) begin
         out_byte = {2'b00, full ? 2'b01 : 2'b11, insert_cc};
       end else if (take) begin
@@ -149,7 +150,8 @@ module wme_repacketizer
       field_len  <= 8'd0;
       remaining  <= 12'd0;
       run_first  <= 1'b0;
-      pid        <= 13'd0;
+      pid_high   <= 5'd0;
+      pid_middle <= 5'd0;
       offset     <= 4'd0;
       last_cc    <= 4'hf;
     end else if (run) begin
@@ -177,9 +179,14 @@ module wme_repacketizer
         field_len  <= 8'd183 - count[7:0];
         remaining  <= count;
         run_first  <= 1'b0;
-        pid        <= cfg_pid_main;
+        pid_high   <= pkt_data[7:3];
       end else if (take) begin
         remaining <= remaining - 12'd1;
+      end
+
+      // the PID's middle bits ride on byte 1 of the SPLICE packet
+      if (pkt_valid && fill && pkt_pos == 8'd1) begin
+        pid_middle <= pkt_data[7:3];
       end
 
       // renumber the MAIN PID counters

@@ -32,6 +32,7 @@ module wme_ts_parser
   output logic        pkt_start,
   output logic        pkt_last,
   output logic [2:0]  pkt_class,
+  output logic [12:0] pkt_pid_main,
   output logic        pkt_pusi,
   output logic        pkt_payload,
   output logic        pkt_es,
@@ -219,6 +220,16 @@ module wme_ts_parser
   // entries of the current packet take them on their way.
   assign decide   = pop & is_pos2;
   assign pusi_now = pop & is_pos1;
+
+  // The MAIN PID in force for this packet goes with it, for the packet that the
+  // repacketizer may put in its place behind the packet delay.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pkt_pid_main <= 13'h1fff;
+    end else if (decide) begin
+      pkt_pid_main <= cfg_pid_main;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
