@@ -10,6 +10,7 @@
     "rtl/wme_lane.sv",
     "rtl/wme_mark.sv",
     "rtl/wme_nal_bytes.sv",
+    "rtl/wme_nal_loop.sv",
     "rtl/wme_nal_decoder.sv",
     "rtl/wme_nal_fifo.sv",
     "rtl/wme_nal_parser.sv",

@@ -7,7 +7,10 @@ the plan later added five cases (S1 to S5). The changes of the mends (the
 input hold, the FIFO bound of 160 entries and the variant bookkeeping) were
 reviewed the same way, by a reviewer who had only the requirements and the
 changed plan, and added seven cases (H1 to H7). The packet delay that replaced
-the input hold was reviewed the same way and added nine cases (P1 to P9). Each row gives the failing case,
+the input hold was reviewed the same way and added nine cases (P1 to P9). The
+loop engine, the FIFO skip and their bound, and the changed outcome rows for a
+held slice, were reviewed the same way on the specification alone and added
+nine cases (Q1 to Q9). Each row gives the failing case,
 its severity, what was changed, and the bench run or flow run that covers it.
 Bench runs are named by their ``+test`` plusarg.
 
@@ -69,11 +72,11 @@ H1      Minimal segments at the full rate with the       high      The input hol
         fields at bytes 183 to 187 are held 33 to 146              ahead of the repacketizer gives the rewriter its
         cycles each, so the lane takes 84 to 96% of                time, and the lane latency is 149 cycles
         600 Mbit/s
-H2      Two MAIN packets in a row, each with a slow SPS  medium    The FIFO holds 224 entries, which takes two such  ``params`` (twosps)
-        and a 32-byte PPS, fill the FIFO to about 182              packets in a row (199 measured). Open: a third
-                                                                   one in a row still overflows it, because the
-                                                                   decoder needs about 450 cycles for an SPS and a
-                                                                   PPS that arrive in 188
+H2      Two MAIN packets in a row, each with a slow SPS  medium    The loop engine takes the scaling matrix and the  ``params`` (twosps,
+        and a 32-byte PPS, fill the FIFO to about 182              offset loop eight bits a cycle, and a stored      threesps)
+                                                                   set's rest is skipped, so an SPS and a PPS take
+                                                                   at most 180 cycles and the 224 entries hold any
+                                                                   number of such packets in a row
 H3      A byte after byte 187 without a new start is     low       No hold remains                                   none
         held too, since ready is a register
 H4      A first SPLICE packet shorter than 188 bytes     low       No hold remains                                   none
@@ -107,6 +110,33 @@ P8      A stall of the output need not stop the input    low       The interface
         within two cycles
 P9      The wrap margin is stated for the whole old      low       The specification states it for the unread words  none
         variant, not for its unread words
+Q1      Both variants with slice headers of about 290    high      Open. The FIFO bound covers MAIN packets ahead    none
+        cycles each, then two MAIN packets that each               of the variants only, and the specification
+        carry an SPS and a PPS, need about 250 FIFO                states that this input cuts the second PPS
+        entries
+Q2      An SEI ahead of the SPS puts the SPS start at    medium    The bound now takes the later unit's start at     ``params`` (threesps)
+        byte 85 and the PPS at byte 184, past the                  byte 92, so a packet's units end by byte 84 of
+        bound's byte 54                                            the next and the FIFO needs 209 entries
+Q3      A list that ends in the first bit of a loop      medium    No byte is loaded in the rewind cycle. The        ``params`` (threesps),
+        byte puts 7 bits back while the window loads a             specification now says so                         ``corners``
+        byte, 55 bits in a 48-bit window
+Q4      The twelve seq_scaling_list_present_flag bits    low       The loop engine takes the flags too, which the    ``corners``
+        of a 4:4:4 SPS would add 12 element steps to               specification now states
+        the 144 cycles
+Q5      A PPS with 31-bit codes for its QP fields needs  low       The bound takes 32 cycles for such a PPS and 180  none
+        about 30 cycles, over the 24 given for any PPS             for a packet
+Q6      Class switches between MAIN and a variant save   low       Open. The specification says that the bound       none
+        and restore the decoder's state, up to about 31            takes no switch and that interleaved MAIN and
+        cycles, which no figure counts                             variant packets are not bounded
+Q7      The short-run rows name only the drop, while a   medium    Both rows now give both outcomes and let the      ``splice`` (cutslot)
+        segment selected after the held slice is let go            slice go at the fifth payload byte
+        can be spliced and late, and the short-packet
+        row named another release point
+Q8      A PID_MAIN write between the second and third    low       The PID-write row states it, with the continuity  ``ring`` (pidsample)
+        SPLICE packets of a run sends one slice on two             gap at the first MAIN packet on the new PID
+        PIDs
+Q9      An offset_for_ref_frame of 2^31 - 1 needs a      low       Such an SPS is ignored and counted, which the     none
+        63-bit code, which the loop engine cannot take             specification now states
 ======  ===============================================  ========  ================================================  ============================
 
 Two budget corrections came with the first review and are in the

@@ -225,8 +225,16 @@ Any other                  any                none
 =========================  =================  ===================================
 
 The decoder decodes one Exp-Golomb or fixed-length element per cycle, and two
-one-bit codes per cycle in the scaling lists, the offset_for_ref_frame loop,
-the reference picture list modification loops and the weight table. A byte is
+one-bit codes per cycle in the reference picture list modification loops and
+the weight table. The scaling matrix (every seq_scaling_list_present_flag and
+delta_scale) and the offset_for_ref_frame loop are parsed by a loop engine
+(``wme_nal_loop``) that takes the top eight bits of the window in every cycle,
+whatever codes they hold, and keeps the state of the code that crosses into
+the next byte. A list or loop that ends inside a byte costs one more cycle, in
+which the bits after its end are put back in front of the window and no byte
+is loaded. nextScale is formed modulo 256 for every delta_scale value. A code
+of more than 31 bits in the loops, such as an offset_for_ref_frame beyond
+32767 in magnitude, makes the SPS ignored and counted, as it does elsewhere. A byte is
 loaded into the decoder's 48-bit window whenever it holds 40 bits or fewer, so
 elements of up to 8 bits never wait for bits. Each
 element's length sets where the next one starts, so the bit pointer, the
@@ -267,7 +275,14 @@ Slice header
     within the first 64 bytes, and every cabac_alignment_one_bit is 1.
 
 A parameter set is stored as soon as its last needed field is decoded, so
-that a slice in the next packet can use a PPS that ended its packet. The
+that a slice in the next packet can use a PPS that ended its packet. The rest
+of its entries then leave the FIFO in one cycle. The FIFO holds the start
+addresses of up to four runs behind its head, a run being the entries of one
+NAL unit between entries of other classes, and in the cycle after the
+decoder takes a leftover entry of a finished MAIN unit its read pointer moves
+to the next run. When a fifth run starts while four are held, the entries of
+that NAL unit after the runs held leave one a cycle. Slice entries are never
+skipped. The
 stored flags of the 128 PPS and 32 SPS entries are registers cleared by
 reset, because the SRAM holds no known value after power-up. A set that is
 ignored leaves an older entry with the same id in place. A slice's results
@@ -277,53 +292,48 @@ FIFO bound
 ~~~~~~~~~~
 
 The byte path never waits, so the FIFO must hold every byte that the decoder
-has not taken yet. No stretch of header data is taken at less than 2 bits a
-cycle, apart from single one-bit fields and the last element of a loop. The
-first 96 bytes of an SPS take at most about 400 cycles (384 on the slowest
-SPSs built), a PPS at most about 50, and a slice at most about 290 cycles
-from its first byte. Bytes of a unit after its last needed field are taken at
-one a cycle.
+has not taken yet. Counted from the cycle in which the decoder takes a unit's
+first entry, with all its entries in the FIFO, the first 96 bytes of any SPS
+take at most 144 cycles, and the first 32 bytes of a PPS at most 24 when its
+fields are within their H.264 ranges, or 32 when its Exp-Golomb codes are
+long enough that the window waits for bytes. The skip of a unit's rest adds
+up to two cycles. The SPS needs at most 26 element
+steps, 102 loop bytes, 13 rewinds and 3 cycles to start and store. The loop bytes are
+counted from the 768 bits of the 96 bytes, less the at least 56 bits of the
+fields outside the loops, plus up to seven bits put back at each of at most
+13 list and loop ends. A slice takes at most about 290 cycles from its first
+byte.
 
-The fill is highest when the 64th byte of the second variant enters the FIFO.
-With a PPS of 32 bytes after the SPS in the same packet, the SPS starts no
-later than byte 54 of that packet, and the second variant's NAL unit starts no
-earlier than byte 16 of the second packet after it, so that byte enters at
-least 401 cycles after the first byte of the SPS. The last byte of the SPS
-enters the decoder's window about 20 cycles before the SPS is done, so by then
-the FIFO holds at most the PPS (32 entries) and both variants (128 entries),
-160 in all. An SPS that starts later leaves room for a shorter PPS only. The
-fullest FIFO measured, over SPS starts from byte 16 to 92 of the packet, PPSs
-of 8 to 32 bytes and the slowest SPS contents, held 145 entries. The segment
-contract below therefore allows at most one SPS and one PPS in a MAIN packet
-and requires at least two packets between the start of an SPS and the start of
-the second variant that follows it.
+One MAIN packet can carry one SPS and one PPS, so the decoder needs at most
+180 cycles for the parameter sets of one packet, less than the 188 cycles in
+which the next packet arrives. The packet's 184 payload bytes must hold the
+96 bytes of the SPS and a PPS of at least 4 bytes with their start codes, so
+the later of the two starts no later than byte 92, and the units of a packet
+that finds the decoder free are done no later than 272 cycles after its
+byte 0, which is byte 84 of the next packet. The time from a packet's byte 0
+to the end of its units is at most max(92, f - 188) + 180, where f is that
+time for the packet before, so it never rises above 272. The backlog
+therefore does not grow with the number of packets in a row.
 
-The contract does not space the MAIN packets that carry SPSs. Each such packet
-brings up to 128 entries in 188 cycles, but the decoder needs up to about 450
-cycles for its SPS and PPS (405 measured for the SPS with 205
-offset_for_ref_frame codes and a 40-byte PPS). Every further packet of this
-kind in a row therefore leaves about 70 more entries in the FIFO, and no depth
-holds an unbounded run of them. When a second such packet follows the first at
-once, the 64th byte of the second variant enters at least 589 cycles after the
-first SPS starts. The decoder has then spent about 450 cycles on the first SPS
-and its PPS and the rest on the second SPS, of which it has taken fewer than 40
-bytes. The FIFO then holds at most about 56 bytes of the second SPS, its PPS
-(32 entries) and both variants (128 entries), about 216 in all. A third such
-packet in a row adds up to 128 entries while the second SPS is still being
-decoded, which brings the worst case to about 300 entries.
-
-The FIFO therefore has 224 entries, above the 216 of two such packets in a row.
-It holds two MAIN packets in a row that each carry an SPS and a PPS, followed
-by both variants at the nearest spacing that the contract allows, but not
-three. The fullest FIFO measured with the 96-byte SPS of 205
-offset_for_ref_frame codes, PPSs of 7 and 40 bytes and variants with plain or
-long slice headers held 128 entries after one such packet and 199 after two in
-a row. Three in a row reached 220 to 252 entries, measured with a FIFO of 255
-entries, so most of them overflow this one. The bench's corners run sends the
-densest SPS with a PPS and a variant slice behind it, and its params run sends
-the SPS with 205 one-bit offset_for_ref_frame codes, alone and in two MAIN
-packets in a row, each with a short PPS or with a 47-byte PPS of eight slice
-groups.
+While a packet's parameter sets are decoded, the FIFO holds at most their 128
+entries and the entries of the next packet up to its byte 84, at most 81, so
+209 in all. When the variants follow in the next two packets, the decoder has
+finished the last MAIN packet by byte 84 of the first variant's packet, and
+when the 64th byte of the second variant enters, the FIFO holds at most both
+variants (128 entries). The FIFO of 224 entries therefore holds any number of
+MAIN packets in a row that each carry an SPS and a PPS, followed by both
+variants, with 15 entries to spare. This count takes no class switch: a
+switch between MAIN and a variant's class saves and restores the decoder's
+state through the context RAM port, up to about 31 cycles, and MAIN packets
+interleaved with variant packets are not bounded here. Neither are MAIN
+packets that arrive right after the variants while both slice headers are
+still decoded: two slices of about 290 cycles each followed by two such MAIN
+packets need about 250 entries, so the second PPS is cut and counted. The
+bench's threesps case sends three to six MAIN packets in a row, with the slow
+SPS of eight scaling lists of alternating one- and three-bit codes and 205
+offset_for_ref_frame codes or with the densest SPS, each followed by a
+47-byte PPS of eight slice groups, and its corners and params runs send the
+densest SPS with a PPS and a variant slice behind it.
 
 When the FIFO is full, the NAL unit being admitted loses its remaining bytes:
 an SPS or PPS is then ignored, and a slice is unsupported. Each such event is
@@ -526,9 +536,10 @@ longer, when no unit is ahead of it in the FIFO (212 on the slowest header
 built). A selected variant whose last header byte is accepted at least 225
 cycles before byte 187 of the first SPLICE packet is therefore always
 spliced. A unit still being decoded ahead of it adds what remains of that
-unit: up to about 290 cycles for the other variant, about 400 for an SPS,
-about 450 for an SPS with its PPS, and about 900 for two MAIN packets in a
-row that each carry an SPS and a PPS.
+unit: up to about 290 cycles for the other variant, 146 for an SPS and 180
+for an SPS with its PPS. For any number of MAIN packets in a row that each
+carry an SPS and a PPS, the units of the last one end no later than byte 84
+of the packet after it.
 
 The decoder takes Exp-Golomb codes of at most 31 bits, so the old
 first_mb_in_slice ends by bit 39, and the 16-bit slice address gives a new
@@ -609,14 +620,18 @@ SPLICE run too short for the slice           The slice is cut at the end of the 
                                              segment's selection waits until its fifth payload
                                              byte reaches the repacketizer, and a segment whose
                                              second SPLICE packet reaches it first is dropped
-                                             and counted late
+                                             and counted late. Otherwise it is selected then,
+                                             and is counted spliced and late when the slice is
+                                             not offered in time
 Last packet of a run shorter than 188 bytes  The packet carries the bytes of its slot that it
-                                             reaches. The slice is let go uncounted when the next
-                                             first SPLICE packet reaches the repacketizer. The
-                                             next segment's selection waits until its fifth
-                                             payload byte reaches the repacketizer, and a segment
-                                             whose second SPLICE packet reaches it first is
-                                             dropped and counted late
+                                             reaches. The slice is let go uncounted when the
+                                             fifth payload byte of the next first SPLICE packet
+                                             reaches the repacketizer. The next segment's
+                                             selection waits until then, and a segment whose
+                                             second SPLICE packet reaches it first is dropped
+                                             and counted late. Otherwise it is selected then,
+                                             and is counted spliced and late when the slice is
+                                             not offered in time
 Variants of k+1 before the last SPLICE       Bytes for the half being read are dropped, that half
 packet that the slice of k needs             of k+1 is invalid, and counted as early. A variant of
                                              the other half is stored, and its writes can slow
@@ -633,7 +648,13 @@ Continuity gap in the selected variant       The segment is dropped (base revisi
 Continuity gap on MAIN                       Counted, and kept in the output numbering
 PID register written mid-stream              Takes effect at the next packet of its class,
                                              whatever the value written. A variant in progress
-                                             on that PID is not valid at its selection
+                                             on that PID is not valid at its selection. After a
+                                             PID_MAIN write, inserted packets whose SPLICE
+                                             packet's byte 2 comes later carry the new PID, so a
+                                             slice can leave on two PIDs, and the MAIN counters
+                                             go on from the packets before, so the output can
+                                             show a continuity gap at the first MAIN packet on
+                                             the new PID
 Input gap inside bytes 0 to 2                The packet is passed on whole as OTHER and counted
                                              as one sync error
 First SPLICE packet with fewer than five     Dropped. It starts no run and changes no register

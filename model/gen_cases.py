@@ -880,26 +880,39 @@ def case_backlog(rng, mark):
     return lanes, [(0, mark)], []
 
 
-def dense_sps(b, sps_id, length=None):
-    """MAIN packet with a 4:4:4 SPS of dense scaling lists, cut to length bytes if given. The decoder
-    takes up to 96 bytes of it, most at four cycles a byte, and then ignores it."""
-    densest = st.random_sps(b.rng, sps_id, profile=244, explicit_lists=True, dense=True, chroma_format_idc=3)
-    rbsp = st.write_sps(densest)
-    b.main_source.start_pes([st.nal_unit(rbsp[:length] if length else rbsp)], filler=False)
-    b.main(1)
+def one_bit_sets(b):
+    """MAIN packet with the SPS and PPS of the one-bit slices."""
+    sps = b.new_sps(1, profile=100)
+    sps.update(log2_max_frame_num_minus4=0, pic_order_cnt_type=2, frame_mbs_only=1)
+    pps = b.new_pps(6, 1)
+    pps.update(entropy=1, weighted_pred=1, weighted_bipred_idc=1, deblocking_filter_control_present=0,
+               redundant_pic_cnt_present=0)
+    b.parameter_sets([("sps", sps), ("pps", pps)], filler=False)
 
 
-def timed_segment(b, sps_bytes, size_a, bit, field=0, outcome=None):
-    """Segment whose selected half waits in the decoder behind a dense SPS, a second one cut to
-    sps_bytes and A's long header. A byte of the cut SPS moves the results by about three cycles,
-    and one of A's slice data, up to the FIFO cap, by one. An adaptation field of field bytes puts the
-    splice fields at the end of the first SPLICE packet."""
-    dense_sps(b, 7)
-    dense_sps(b, 8, sps_bytes)
+def timed_slice(b, length, size, zeros=0, first_mb=None):
+    """One-bit slice with a header of length bytes and size bytes of slice data, the first zeros of
+    them zero bytes."""
+    first_mb = b.rng.randrange(0, 5000) if first_mb is None else first_mb
+    base = one_bit_slice(b, 6, first_mb, length)
+    data = [0] * zeros + [b.rng.randint(4, 255)] + st.random_slice_data(b.rng, size - zeros - 1, zero_runs=False)
+    return st.Slice(base.sps, base.pps, base.fields, base.first_mb, data)
+
+
+def timed_segment(b, length_b, size_b, bit, field=0, outcome=None, zeros=0, length_a=60):
+    """Segment whose selected half B waits in the decoder behind A. Both headers are mostly one-bit
+    codes, which the decoder takes two a cycle, and both NAL units end their packets. A byte of B's
+    header moves the results by about four cycles. An adaptation field of field bytes puts the splice
+    fields at the end of the first SPLICE packet, and zeros puts that many zero bytes ahead of B's
+    slice data."""
     segment = b.next_segment(bit)
-    address = b.rng.randrange(0, 5000)
-    slice_a = heavy_slice(b, 5, size_a)
-    slice_b = heavy_slice(b, 5, 24)
+    address = 65535 if zeros else b.rng.randrange(0, 5000)
+    slice_a = timed_slice(b, length_a, 1)
+    slice_b = timed_slice(b, length_b, size_b)
+    if zeros:
+        # of a few slices with a 31-bit first_mb_in_slice code, keep the longest rewritten one
+        candidates = [timed_slice(b, length_b, size_b, zeros, b.rng.randrange(32767, 65535)) for _ in range(12)]
+        slice_b = max(candidates, key=lambda candidate: len(candidate.rewritten(address)))
     packets_a = b.variant("A", slice_a)
     packets_b = b.variant("B", slice_b)
     b.packets += packets_a + packets_b
@@ -920,9 +933,9 @@ def timed_segment(b, sps_bytes, size_a, bit, field=0, outcome=None):
     b.main(2)
 
 
-# SPS bytes and A's slice data for each lane, then the same with the adaptation field bytes
-DEADLINE_PLANS = ((70, 16, 70, 25, 175), (72, 25, 72, 23, 174), (70, 18, 69, 28, 175),
-                  (70, 16, 70, 25, 175), (72, 25, 72, 23, 174))
+# B's header bytes and slice data for each lane, then the same with the adaptation field bytes
+DEADLINE_PLANS = ((50, 1, 50, 3, 175), (50, 3, 50, 5, 174), (50, 5, 50, 1, 175),
+                  (50, 1, 50, 3, 175), (50, 3, 50, 5, 174))
 
 
 def case_deadline(rng, mark):
@@ -930,25 +943,24 @@ def case_deadline(rng, mark):
     for lane in range(LANES):
         b = LaneBuilder(rng, lane, mark)
         b.setup(pps_count=1)
-        b.parameter_sets([("pps", heavy_pps(b, 5))])
+        one_bit_sets(b)
         b.main(1)
 
-        # B, the selected half, waits behind the ignored SPS and A's long header, and its results
-        # reach the selector at or just before the latest result time, eight cycles after the lane
-        # accepts byte 187 of the first SPLICE packet. In the second segment the fields end at packet
-        # byte 8 + field. On the RTL of lanes 0 to 2 the results came 0 to 3 cycles before that time in
-        # the first segment and 0 to 14 in the second. These slices need far less than the rewriter's
-        # longest time, so later results would still be spliced. Lanes 3 and 4 reuse the plans untimed.
-        sps_bytes, size_a, late_sps_bytes, late_size_a, field = DEADLINE_PLANS[lane]
-        timed_segment(b, sps_bytes, size_a, 1)
-        timed_segment(b, late_sps_bytes, late_size_a, 1, field=field)
-        b.counts = {"ignored": 4}
+        # B, the selected half, waits behind A's 60-byte header, and its results reach the selector at
+        # or just before the latest result time, eight cycles after the lane accepts byte 187 of the
+        # first SPLICE packet. In the second segment the fields end at packet byte 8 + field. On the
+        # RTL of lanes 0 to 2 the results came 0 to 2 cycles before that time in the first segment and
+        # 1 to 2 in the second. These slices need far less than the rewriter's longest time, so later
+        # results would still be spliced. Lanes 3 and 4 reuse the plans untimed.
+        length_b, size_b, late_length_b, late_size_b, field = DEADLINE_PLANS[lane]
+        timed_segment(b, length_b, size_b, 1)
+        timed_segment(b, late_length_b, late_size_b, 1, field=field)
         lanes.append(b)
     return lanes, [(0, mark)], []
 
 
-# SPS bytes and A's slice data for each lane
-LATE_PLANS = ((96, 43), (96, 43), (96, 43), (96, 43), (96, 43))
+# B's slice data and the MAIN packets ahead of the segment for each lane
+LATE_PLANS = ((9, 1), (12, 1), (14, 2), (9, 1), (9, 1))
 
 
 def case_late(rng, mark):
@@ -956,16 +968,19 @@ def case_late(rng, mark):
     for lane in range(LANES):
         b = LaneBuilder(rng, lane, mark)
         b.setup(pps_count=1)
-        b.parameter_sets([("pps", heavy_pps(b, 5))])
-        b.main(1)
+        one_bit_sets(b)
+        size_b, lead = LATE_PLANS[lane]
+        b.main(lead)
 
         # B's results reach the selector so long after the latest result time that the rewriter has
         # not offered the slice when byte 0 of the second SPLICE packet reaches the repacketizer. The
-        # segment counts as spliced and late, and no slice is inserted. On the RTL of lanes 0 to 2 the
-        # results came 75 to 83 cycles after the latest result time, 55 to 63 cycles before that byte.
-        sps_bytes, size_a = LATE_PLANS[lane]
-        timed_segment(b, sps_bytes, size_a, 1, outcome="spliced")
-        b.counts = {"ignored": 2, "late": 1}
+        # segment counts as spliced and late, and no slice is inserted. Both headers are the longest
+        # one-bit ones, and B has a 31-bit first_mb_in_slice, the address 65535 and eight zero bytes
+        # ahead of its slice data, so that the rewriter needs about 100 cycles. On the RTL of lanes 0
+        # to 2 the results came 39 to 40 cycles after the latest result time, 98 to 99 cycles before
+        # that byte, and the rewriter had not offered the slice then.
+        timed_segment(b, 61, size_b, 1, outcome="spliced", zeros=8, length_a=61)
+        b.counts = {"late": 1}
         lanes.append(b)
     return lanes, [(0, mark)], []
 
@@ -981,6 +996,20 @@ def header_slice(b, pps_id, nal_length, first_mb, slice_type):
     raise RuntimeError("no header slice")
 
 
+def slow_variant(b, klass, slice_, lengths):
+    """Variant PES whose slice NAL unit is followed by one-bit slices with headers of these lengths.
+    The selector ignores them, but the decoder takes each at about four cycles a header byte."""
+    b.pts = (b.pts + 3003) % (1 << 33)
+    es = [0, 0, 0, 1] + slice_.nal()
+    for length in lengths:
+        es += [0, 0, 0, 1] + timed_slice(b, length, 1).nal()
+    pes = st.pes_header(len(es), pts=b.pts) + es
+    return st.pes_packets(b.counters, b.pids[klass], pes, klass, note="variant")
+
+
+# header bytes of the one-bit slices behind B for each lane
+OVERFLOW_UNITS = ((60, 60, 60), (60, 60, 60, 20), (61, 61, 61), (60, 60, 60), (60, 60, 60))
+
 # second SPS bytes for each lane, and the pad bytes of the long PPSs
 OVERFLOW_SPS = (30, 33, 29, 28, 28)
 OVERFLOW_PADS = (28, 28, 28, 1)
@@ -992,19 +1021,19 @@ def case_overflow(rng, mark):
         b = LaneBuilder(rng, lane, mark)
         b.setup(pps_count=1)
         b.parameter_sets([("pps", heavy_pps(b, 5)), ("pps", b.new_pps(100, 0))])
+        one_bit_sets(b)
         b.main(1)
         segment = b.next_segment(0)
         address = rng.randrange(0, 5000)
         slice_b = heavy_slice(b, 5, 24)
-        packets_b = b.variant("B", slice_b)
+        packets_b = slow_variant(b, "B", slice_b, OVERFLOW_UNITS[lane])
         b.packets += packets_b
 
-        # Two dense SPSs in a row, then a short third SPS and four long PPSs, fill the FIFO as A, the
-        # selected half, arrives, so A is cut. A's results come after byte 0 of the second SPLICE packet
-        # has reached the repacketizer: on lanes 0 to 2, 81 to 95 cycles after that byte. Where in A's
-        # header the cut falls was not measured.
-        dense_sps(b, 7)
-        dense_sps(b, 9)
+        # B's PES carries three or four one-bit slices behind its own, which the selector ignores but
+        # the decoder takes at about four cycles a header byte. They, a short SPS and four long PPSs
+        # fill the FIFO as A, the selected half, arrives, so A is cut. A's results come after byte 0 of
+        # the second SPLICE packet has reached the repacketizer: on the RTL of lanes 0 to 2, 4 to 65
+        # cycles after that byte. Where in A's header the cut falls was not measured.
         nals = [st.nal_unit(st.write_sps(st.random_sps(rng, 8, profile=244, explicit_lists=True, dense=True,
                                                         chroma_format_idc=3))[:OVERFLOW_SPS[lane]])]
         nals += [st.nal_unit(long_pps(b.new_pps(60 + k, 0), pad)) for k, pad in enumerate(OVERFLOW_PADS)]
@@ -1020,7 +1049,7 @@ def case_overflow(rng, mark):
                          "run": True, "slots": needs})
         b.late[segment] = "overflow"
         b.main(2)
-        b.counts = {"ignored": 3, "late": 1, "overflows": 1}
+        b.counts = {"ignored": 1, "late": 1, "overflows": 1}
         lanes.append(b)
 
     # A selection dropped as late uses up the PES starts before it, so a run with no new variant
@@ -1971,6 +2000,146 @@ def case_tmax(rng, mark):
     return lanes, [(0, mark)], []
 
 
+def spread_deltas(rng, size):
+    """Delta values of one scaling list, mostly one- to five-bit codes with some long ones, that in
+    about half the lists bring nextScale to 0 and so end the list early."""
+    end = rng.randrange(0, size) if rng.random() < (0.5 if size == 16 else 0.8) else None
+    deltas = []
+    last = 8
+    for j in range(size):
+        if j == end:
+            deltas.append((128 - last) % 256 - 128)
+            break
+        pick = rng.random()
+        if pick < 0.6:
+            delta = rng.randint(-3, 3)
+        elif pick < 0.85:
+            delta = rng.choice((-1, 1)) * rng.randint(4, 20)
+        else:
+            delta = rng.randint(-128, 127)
+        value = (last + delta + 256) % 256
+        if value == 0:
+            delta += 1 if delta < 127 else -1
+            value = (last + delta + 256) % 256
+        deltas.append(delta)
+        last = value
+    return deltas
+
+
+def spread_sps(b, sps_id):
+    """High SPS whose eight scaling lists, each present or not, take delta_scale values of every size,
+    negative ones and ones that wrap past 0 and 255."""
+    for _ in range(2000):
+        sps = st.random_sps(b.rng, sps_id, profile=100, explicit_lists=True)
+        sps["scaling_lists"] = [spread_deltas(b.rng, 16 if k < 6 else 64) if b.rng.random() < 0.85 else None
+                                for k in range(8)]
+        rbsp = st.write_sps(sps)
+        if len(rbsp) <= 90:
+            wm.parse_sps(rbsp)
+            b.sps[sps_id] = sps
+            return sps
+    raise RuntimeError("no SPS of spread scaling lists within 90 bytes")
+
+
+def case_scalelists(rng, mark):
+    # Every SPS is named by the slices of the segment behind it, so that a list ended at another
+    # place moves the fields after it and changes what those slices give.
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=1)
+        ends = 0
+        for number in range(8):
+            sps_id = 1 + (8 * lane + number) % 31
+            pps_id = 20 + number
+            sps = spread_sps(b, sps_id)
+            pps = b.new_pps(pps_id, sps_id)
+            b.parameter_sets([("sps", sps), ("pps", pps)], filler=False)
+            b.segment(b.slice(pps_id, 40), b.slice(pps_id, 50), bit=(lane + number) % 2)
+            b.main(1)
+            ends += sum(1 for deltas in sps["scaling_lists"] if deltas is not None and (8 + sum(deltas)) % 256 == 0)
+        print("case scalelists lane %d: 8 SPSs, %d scaling lists ended by nextScale 0" % (lane, ends))
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+def case_missinghalf(rng, mark):
+    # Half that sends no variant in the last segment, and the half that segment selects. The
+    # selected half is always sent, so the outcome is the same in the fallback revision.
+    plans = (("B", "A"), ("A", "B"), ("B", "A"), ("A", "B"), ("B", "A"))
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=2)
+        cut_bit = lane % 2
+        other_half = "A" if cut_bit else "B"
+
+        # a slice cut by a run one packet short, still held when the next run's fields arrive
+        address = rng.randrange(0, 5000)
+        slice_a = rbsp_slice(b, 0, 500)
+        slice_b = rbsp_slice(b, 1, 500)
+        assert b.needed(slice_a, address) == b.needed(slice_b, address) == 3
+        b.segment(slice_a, slice_b, bit=cut_bit, address=address, run_slots=2)
+        b.main(1)
+
+        # With the next fields at packet bytes 183 to 187 the selection still waits for that slice when
+        # byte 0 of the second SPLICE packet reaches the repacketizer, so the segment is dropped late.
+        segment = b.next_segment(1 - cut_bit)
+        address = rng.randrange(0, 5000)
+        slices = {"A": rbsp_slice(b, 0, 100), "B": rbsp_slice(b, 1, 100)}
+        packets_a = b.variant("A", slices["A"])
+        b.packets += packets_a
+        b.main(2)
+        packets_b = b.variant("B", slices["B"])
+        b.packets += packets_b
+        b.main(2)
+        b.packets += b.run_packets(segment, address, last_counter(packets_a), last_counter(packets_b), 3,
+                                   payload=st.PAYLOAD_SIZE - 179)
+        run_entry(b, segment, address, other_half, None, None, 2)
+        b.late[segment] = "dropped"
+        b.main(1)
+
+        # The late selection used up both PES starts, so the half without a variant now has a gap,
+        # although its counter in the fields is that of its last packet. The lane ends here, so that
+        # the gap bits are read in STATUS.
+        missing, chosen = plans[lane]
+        present = {"A": rbsp_slice(b, 0, 120), "B": rbsp_slice(b, 1, 130)}
+        present[missing] = None
+        b.segment(present["A"], present["B"], bit=int(chosen == "B"))
+        b.main(1)
+        b.counts = {"truncated": 1, "early": 1, "late": 1}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
+# header bytes of the one-bit slices behind B's own slice at the end of each lane
+TAIL_LENGTHS = (60, 60, 55)
+
+
+def case_tailbacklog(rng, mark):
+    lanes = []
+    for lane in range(LANES):
+        b = LaneBuilder(rng, lane, mark)
+        b.setup(pps_count=1)
+        one_bit_sets(b)
+        b.main(1)
+        b.segment(b.slice(0, 100), b.slice(0, 110), bit=lane % 2)
+        b.main(1)
+
+        # B's last PES carries one-bit slices behind its own, which the decoder takes at about four
+        # cycles a header byte, and a PPS with an id above 127 comes last. The decoder reaches that PPS
+        # after the lane's last byte has left the packet delay, and counts it as ignored before the
+        # registers are read. On the RTL of lane 0 the PPS was still in decode when the rest of the
+        # lane had gone idle with a last one-bit slice of 45 to 61 header bytes, and not with 40.
+        b.packets += slow_variant(b, "B", b.slice(0, 20), TAIL_LENGTHS)
+        ignored = b.new_pps(128 + lane, 0)
+        b.main_source.start_pes([st.nal_unit(st.write_pps(ignored)), [0x09, 0xF0]], filler=False)
+        b.main(1)
+        b.counts = {"ignored": 1}
+        lanes.append(b)
+    return lanes, [(0, mark)], []
+
+
 def case_trailer(rng, mark):
     return spanning_pps(rng, mark, True)
 
@@ -2005,6 +2174,9 @@ CASES = [
     ("trailer", case_trailer),
     ("monochrome", case_monochrome),
     ("tmax", case_tmax),
+    ("scalelists", case_scalelists),
+    ("missinghalf", case_missinghalf),
+    ("tailbacklog", case_tailbacklog),
 ]
 
 

@@ -15,6 +15,7 @@ module wme_nal_decoder
   input  logic        head_last,
   input  logic        head_empty,
   output logic        take,
+  output logic        skip,
 
   // context RAM, client b
   output logic        ctx_req,
@@ -51,8 +52,8 @@ module wme_nal_decoder
   localparam logic [6:0] S_DEPTH_CHROMA  = 7'd11;
   localparam logic [6:0] S_BYPASS        = 7'd12;
   localparam logic [6:0] S_MATRIX        = 7'd13;
-  localparam logic [6:0] S_LIST          = 7'd14;
-  localparam logic [6:0] S_DELTA         = 7'd15;
+  localparam logic [6:0] S_LISTS         = 7'd14;
+  localparam logic [6:0] S_LISTS_END     = 7'd15;
   localparam logic [6:0] S_FRAME_NUM     = 7'd16;
   localparam logic [6:0] S_POC_TYPE      = 7'd17;
   localparam logic [6:0] S_POC_LSB       = 7'd18;
@@ -60,12 +61,13 @@ module wme_nal_decoder
   localparam logic [6:0] S_OFFSET_NONREF = 7'd20;
   localparam logic [6:0] S_OFFSET_FIELD  = 7'd21;
   localparam logic [6:0] S_CYCLE         = 7'd22;
-  localparam logic [6:0] S_OFFSET_REF    = 7'd23;
+  localparam logic [6:0] S_OFFSETS       = 7'd23;
   localparam logic [6:0] S_MAX_REFS      = 7'd24;
   localparam logic [6:0] S_GAPS          = 7'd25;
   localparam logic [6:0] S_WIDTH         = 7'd26;
   localparam logic [6:0] S_HEIGHT        = 7'd27;
   localparam logic [6:0] S_FRAME_MBS     = 7'd28;
+  localparam logic [6:0] S_OFFSETS_END   = 7'd29;
   localparam logic [6:0] P_ID            = 7'd32;
   localparam logic [6:0] P_SPS_ID        = 7'd33;
   localparam logic [6:0] P_ENTROPY       = 7'd34;
@@ -154,8 +156,12 @@ module wme_nal_decoder
   localparam logic [2:0] FETCH_SPS      = 3'd3;
   localparam logic [2:0] FETCH_SPS_WAIT = 3'd4;
 
+  // loop engine phases
+  localparam logic [1:0] PHASE_FLAG = 2'd0;
+  localparam logic [1:0] PHASE_ZERO = 2'd1;
+
   localparam int IMAGE_WORDS = 7;
-  localparam int IMAGE_PAD   = 20;
+  localparam int IMAGE_PAD   = 6;
 
   // decoder state of the current class, saved and restored as one image
   logic [47:0] window;
@@ -168,7 +174,9 @@ module wme_nal_decoder
   logic [7:0]  count;
   logic [3:0]  list;
   logic [7:0]  last_scale;
-  logic        scale_end;
+  logic [1:0]  loop_phase;
+  logic [3:0]  loop_length;
+  logic [8:0]  loop_golomb;
   logic        failed;
   logic        stopped;
   logic        cut;
@@ -188,6 +196,17 @@ module wme_nal_decoder
   logic [9:0]  hdr_pos;
   logic        fetched;
 
+  // rewind after a loop byte in which a list or the loop ends
+  logic        rewind;
+  logic [2:0]  rewind_bit;
+  logic        rewind_finish;
+  logic        loop_short;
+  logic [7:0]  tail;
+  logic [55:0] window_tail;
+  logic [55:0] window_after;
+  logic [47:0] window_rewound;
+  logic [5:0]  fill_rewound;
+
   logic [47:0] window_next;
   logic [5:0]  fill_next;
   logic [6:0]  loaded_next;
@@ -198,7 +217,9 @@ module wme_nal_decoder
   logic [7:0]  count_next;
   logic [3:0]  list_next;
   logic [7:0]  last_scale_next;
-  logic        scale_end_next;
+  logic [1:0]  loop_phase_next;
+  logic [3:0]  loop_length_next;
+  logic [8:0]  loop_golomb_next;
   logic        failed_next;
   logic        stopped_next;
   logic        cut_next;
@@ -225,9 +246,9 @@ module wme_nal_decoder
   logic [IMAGE_PAD-1:0]      unused_image;
 
   assign image = {window, fill, loaded, ended, element, value, value_zeros, count, list,
-                  last_scale, scale_end, failed, stopped, cut, is_sps, is_pps, high, ps_id, pword,
-                  sword, slice_type, field_pic, ref_idc, idr, refs_l0, refs_l1, mb_end, hdr_pos,
-                  fetched, {IMAGE_PAD{1'b0}}};
+                  last_scale, loop_phase, loop_length, loop_golomb, failed, stopped, cut, is_sps,
+                  is_pps, high, ps_id, pword, sword, slice_type, field_pic, ref_idc, idr, refs_l0,
+                  refs_l1, mb_end, hdr_pos, fetched, {IMAGE_PAD{1'b0}}};
 
   // control registers
   logic [1:0]  bank;
@@ -296,7 +317,7 @@ module wme_nal_decoder
   logic [6:0]  current;
   logic [24:0] choice;
   logic        next_fetch;
-  logic        next_delta;
+  logic        next_lists;
   logic        next_align;
   logic        next_done;
   logic        next_fail;
@@ -304,12 +325,12 @@ module wme_nal_decoder
   logic        next_luma_offset;
   logic        next_chroma_flag;
   logic        next_chroma_offset;
-  logic        next_offset_ref;
+  logic        next_offsets;
   logic        next_partnered;
 
   assign current            = choice[6:0];
   assign next_fetch         = choice[13];
-  assign next_delta         = choice[12];
+  assign next_lists         = choice[12];
   assign next_align         = choice[11];
   assign next_done          = choice[10];
   assign next_fail          = choice[9];
@@ -317,7 +338,7 @@ module wme_nal_decoder
   assign next_luma_offset   = choice[20];
   assign next_chroma_flag   = choice[21];
   assign next_chroma_offset = choice[22];
-  assign next_offset_ref    = choice[23];
+  assign next_offsets       = choice[23];
   assign next_partnered     = choice[24];
 
   // Each element carries its coding and the tests made on it, so that they are
@@ -328,12 +349,12 @@ module wme_nal_decoder
     coding = CODE_GOLOMB;
     size   = 4'b0000;
     case (target)
-      E_DONE, E_FAIL, H_FETCH: coding = CODE_NONE;
+      E_DONE, E_FAIL, H_FETCH, S_LISTS, S_LISTS_END, S_OFFSETS, S_OFFSETS_END: coding = CODE_NONE;
       E_HEADER, S_PROFILE, S_CONSTRAINT, S_LEVEL: begin
         coding = CODE_FIXED;
         size   = 4'b0010;
       end
-      S_SEPARATE, S_BYPASS, S_MATRIX, S_LIST, S_DELTA_ZERO, S_GAPS, S_FRAME_MBS, P_ENTROPY,
+      S_SEPARATE, S_BYPASS, S_MATRIX, S_DELTA_ZERO, S_GAPS, S_FRAME_MBS, P_ENTROPY,
       P_BOTTOM, P_WP, P_DEBLOCK, P_CONSTRAINED, P_REDUNDANT, H_FIELD, H_BOTTOM, H_DIRECT,
       H_OVERRIDE, H_MOD_FLAG0, H_MOD_FLAG1, W_LUMA_FLAG, W_CHROMA_FLAG, M_NO_OUTPUT,
       M_LONG_TERM, M_ADAPTIVE, H_SP_SWITCH: begin
@@ -352,8 +373,8 @@ module wme_nal_decoder
     endcase
     return {target == H_MOD_IDC0 || target == H_MOD_ARG0 || target == H_MOD_IDC1
               || target == H_MOD_ARG1 || target == W_LUMA_WEIGHT || target == W_CHROMA_WEIGHT,
-            target == S_OFFSET_REF, target == W_CHROMA_OFFSET, target == W_CHROMA_FLAG,
-            target == W_LUMA_OFFSET, coding, size, target == H_FETCH, target == S_DELTA,
+            target == S_OFFSETS, target == W_CHROMA_OFFSET, target == W_CHROMA_FLAG,
+            target == W_LUMA_OFFSET, coding, size, target == H_FETCH, target == S_LISTS,
             target == H_ALIGN, target == E_DONE, target == E_FAIL, target == W_LUMA_FLAG,
             target == W_CHROMA_WEIGHT, target};
   endfunction
@@ -365,21 +386,14 @@ module wme_nal_decoder
   logic [7:0] count_step;
   logic       count_step_zero;
   logic [3:0] list_step;
-  logic       last_list;
-  logic [6:0] list_size;
 
-  // Flags of count are kept in flops beside it, so its wide compares stay off the
-  // sequencer. count_full is exact only while element is S_DELTA, where it is read.
+  // A flag of count is kept in a flop beside it, so its wide compare stays off the
+  // sequencer.
   logic       count_zero;
-  logic       count_full;
   logic       count_one;
   logic       count_zero_next;
-  logic       count_full_next;
 
   assign count_one = (count == 8'd1);
-
-  assign last_list = (list == ((chroma_format == 2'd3) ? 4'd11 : 4'd7));
-  assign list_size = (list < 4'd6) ? 7'd16 : 7'd64;
 
   always_comb begin
     choice = entry_of(E_FAIL);
@@ -416,24 +430,9 @@ module wme_nal_decoder
       S_DEPTH_LUMA:   choice = entry_of(S_DEPTH_CHROMA);
       S_DEPTH_CHROMA: choice = entry_of(S_BYPASS);
       S_BYPASS:       choice = entry_of(S_MATRIX);
-      S_MATRIX: begin
-        if (value[0]) begin
-          choice = entry_of(S_LIST);
-          list_step = 4'd0;
-        end else begin
-          choice = entry_of(S_FRAME_NUM);
-        end
-      end
-      S_LIST, S_DELTA: begin
-        if (element == S_LIST ? value[0] : !(scale_end | count_full)) begin
-          choice = entry_of(S_DELTA);
-        end else if (last_list) begin
-          choice = entry_of(S_FRAME_NUM);
-        end else begin
-          choice = entry_of(S_LIST);
-          list_step = list + 4'd1;
-        end
-      end
+      S_MATRIX:    choice = value[0] ? entry_of(S_LISTS) : entry_of(S_FRAME_NUM);
+      S_LISTS:     choice = entry_of(S_LISTS);
+      S_LISTS_END: choice = entry_of(S_FRAME_NUM);
       S_FRAME_NUM: begin
         if (!over_13) begin
           choice = entry_of(S_POC_TYPE);
@@ -461,21 +460,13 @@ module wme_nal_decoder
           if (value_one) begin
             choice = entry_of(S_MAX_REFS);
           end else begin
-            choice = entry_of(S_OFFSET_REF);
-            count_step = value[7:0] - 8'd2;
-            count_step_zero = (value[7:0] == 8'd2);
+            choice = entry_of(S_OFFSETS);
+            count_step = 8'(value[8:0] - 9'd1);
           end
         end
       end
-      S_OFFSET_REF: begin
-        if (count_zero) begin
-          choice = entry_of(S_MAX_REFS);
-        end else begin
-          choice = entry_of(S_OFFSET_REF);
-          count_step = count - 8'd1;
-          count_step_zero = count_one;
-        end
-      end
+      S_OFFSETS:     choice = entry_of(S_OFFSETS);
+      S_OFFSETS_END: choice = entry_of(S_MAX_REFS);
       S_MAX_REFS:  choice = entry_of(S_GAPS);
       S_GAPS:      choice = entry_of(S_WIDTH);
       S_WIDTH:     choice = entry_of(S_HEIGHT);
@@ -758,8 +749,6 @@ module wme_nal_decoder
   // element decode: leading zeros, length, value
   logic [31:0] top;
   logic [4:0]  zeros;
-  logic        double_delta;
-  logic [7:0]  delta_base;
   logic [15:0] golomb;
   logic [15:0] fixed_value;
   logic        too_long;
@@ -792,40 +781,11 @@ module wme_nal_decoder
   endfunction
 
   assign zeros        = leading_zeros(top[31:16]);
-  assign delta_base   = (element == S_LIST) ? 8'd0 : count;
-  assign double_delta = next_delta & top[31] & top[30]
-                      & ({1'b0, delta_base} + 9'd2 <= {2'd0, list_size});
   assign too_long     = (code == CODE_GOLOMB) & zeros[4];
-
-  // count flags after a delta_scale step
-  logic delta_full_one;
-  logic delta_full_two;
-  logic delta_wrap_one;
-  logic delta_wrap_two;
-
-  assign delta_full_one = (element != S_LIST) & (count == ((list < 4'd6) ? 8'd15 : 8'd63));
-  assign delta_full_two = (element != S_LIST) & (count == ((list < 4'd6) ? 8'd14 : 8'd62));
-  assign delta_wrap_one = (element != S_LIST) & (count == 8'd255);
-  assign delta_wrap_two = (element != S_LIST) & (count == 8'd254);
 
   // codeNum + 1 for Exp-Golomb codes, raw bits for fixed ones
   assign golomb       = 16'(top >> {~zeros[3:0], 1'b1});
   assign fixed_value  = top[31:16] >> (5'd16 - variable_width);
-
-  // delta_scale: nextScale and the end-of-list test
-  // last_scale is the scale before the delta held in value, so the sum is formed from
-  // registers and only the compare with the new code is behind the leading-zero count.
-  logic [7:0] scale_now;
-  logic [7:0] scale_negative;
-  logic [7:0] scale_step;
-  logic       scale_zero;
-
-  assign scale_step     = value[8:1];
-  assign scale_now      = (element == S_LIST) ? 8'd8
-                        : value[0] ? last_scale - scale_step : last_scale + scale_step;
-  assign scale_negative = 8'd0 - scale_now;
-  assign scale_zero     = (golomb[15:9] == 7'd0)
-                        & (golomb[8:1] == (golomb[0] ? scale_now : scale_negative));
 
   // alignment bits up to the byte boundary must be ones
   logic       align_ok;
@@ -861,10 +821,14 @@ module wme_nal_decoder
   assign room       = !(fill[5] & (fill[4] | (fill[3] & (fill[2:0] != 3'd0))));
   assign starting   = running & same_bank & !active & head_first;
   assign stray      = running & same_bank & !active & !head_first;
-  assign feeding    = running & same_bank & active & !ended & !head_first & (stopped | room);
+  assign feeding    = running & same_bank & active & !ended & !head_first & (stopped | room)
+                    & !rewind;
   assign inserting  = feeding & !stopped & !head_empty;
   assign broken     = running & same_bank & active & !ended & head_first;
   assign take       = starting | stray | feeding;
+
+  // The rest of a parameter set after its last needed field leaves the FIFO at once.
+  assign skip       = stray & (bank == 2'd0);
 
   logic parameters_cleared;
 
@@ -899,18 +863,17 @@ module wme_nal_decoder
   assign fill_golomb   = ({1'b0, zeros[3:0], 1'b1} <= fill);
   assign fit_length    = (code == CODE_NONE) | (width_one & fill_one) | (width_two & fill_two)
                        | (width_eight & fill_eight) | (width_variable & fill_variable)
-                       | ((code == CODE_GOLOMB) & (double_delta ? fill_two : fill_golomb));
+                       | ((code == CODE_GOLOMB) & fill_golomb);
 
-  // Two one-bit codes in a row are taken in one cycle in the offset_for_ref_frame loop, the
-  // list modification loops and the weight table. The second element follows from the first
-  // one's bit, so the pair is found from registers and the top two window bits alone. A bit
-  // past the fill reads as 0, so only a second bit that may be 0 needs the fill compare.
+  // Two one-bit codes in a row are taken in one cycle in the list modification loops and the
+  // weight table. The second element follows from the first one's bit, so the pair is found
+  // from registers and the top two window bits alone. A bit past the fill reads as 0, so only
+  // a second bit that may be 0 needs the fill compare.
   logic       entries_left;
   logic       luma_from_denominator;
   logic       luma_last;
   logic       luma_second_list;
   logic       entries_after_luma;
-  logic       offsets_left;
   logic       pair_one;
   logic       pair_zero;
   logic       pair;
@@ -922,10 +885,8 @@ module wme_nal_decoder
                                : count_zero ? (refs_l1 == 6'd1) : count_one;
   assign luma_second_list      = !luma_from_denominator & (count_zero | list[0]);
   assign entries_after_luma    = !luma_last | (!luma_second_list & type_b);
-  assign offsets_left          = (element == S_CYCLE) ? !value_two : !count_one;
 
   assign pair_one  = (next_partnered & top[30])
-                   | (next_offset_ref & offsets_left & top[30])
                    | (next_luma_flag & top[30])
                    | (next_luma_offset & (chroma_array | entries_left) & fill_two)
                    | (next_chroma_flag & top[30])
@@ -952,9 +913,6 @@ module wme_nal_decoder
   // differs from it in bit 0 alone.
   always_comb begin
     partner = {current[6:1], !current[0]};
-    if (next_offset_ref) begin
-      partner = S_OFFSET_REF;
-    end
     if (partner_luma_flag) begin
       partner = W_LUMA_FLAG;
     end
@@ -969,10 +927,61 @@ module wme_nal_decoder
     end
   end
 
+  // scaling lists and offset_for_ref_frame, a byte a cycle
+  logic       looping;
+  logic       loop_lists;
+  logic       loop_step;
+  logic       loop_starved;
+  logic [1:0] loop_phase_out;
+  logic [3:0] loop_length_out;
+  logic [8:0] loop_golomb_out;
+  logic [7:0] loop_count_out;
+  logic [7:0] loop_scale_out;
+  logic [3:0] loop_list_out;
+  logic       loop_stop;
+  logic       loop_finish;
+  logic [2:0] loop_stop_bit;
+  logic       loop_fail;
+
+  assign looping      = (element == S_LISTS) | (element == S_OFFSETS);
+  assign loop_lists   = (element == S_LISTS);
+
+  // The last loop byte of a NAL unit may hold fewer than eight bits, because the offsets
+  // loop can be followed by as few as five. Its bits past the fill read as 0, and the unit
+  // fails in the next cycle unless the loop ended within the bits loaded, which leaves the
+  // rewound fill below 56.
+  assign loop_step    = running & active & !stopped & looping & !rewind & !loop_short
+                      & (fill_eight | ended);
+  assign loop_starved = running & loop_short & (!rewind | (fill_rewound[5:3] == 3'b111));
+
+  wme_nal_loop u_loop (
+    .bits       (window[47:40]),
+    .lists      (loop_lists),
+    .phase      (loop_phase),
+    .length     (loop_length),
+    .golomb     (loop_golomb),
+    .count      (count),
+    .scale      (last_scale),
+    .list       (list),
+    .last_list  ((chroma_format == 2'd3) ? 4'd11 : 4'd7),
+    .phase_next (loop_phase_out),
+    .length_next(loop_length_out),
+    .golomb_next(loop_golomb_out),
+    .count_next (loop_count_out),
+    .scale_next (loop_scale_out),
+    .list_next  (loop_list_out),
+    .stop       (loop_stop),
+    .finish     (loop_finish),
+    .stop_bit   (loop_stop_bit),
+    .fail       (loop_fail)
+  );
+
   // Near the end of a NAL unit whose end is not known yet, an element is taken one cycle
   // after its length was found to fit the loaded bits, to keep the compare off the loop.
   logic fits;
-  assign step       = running & active & !stopped
+  logic decoding;
+  assign decoding   = running & active & !stopped & !looping & !rewind;
+  assign step       = decoding
                     & ((code == CODE_NONE) ? (!next_fetch | fetched) : (bits_ready | fits));
   assign overrun    = step & ended & (code != CODE_NONE) & !fit_length;
 
@@ -988,7 +997,8 @@ module wme_nal_decoder
   logic fit_now;
   logic progress;
   assign fit_now    = (code != CODE_NONE) & !too_long & fit_length;
-  assign progress   = !stopped & ((code == CODE_NONE) | bits_ready | fit_now);
+  assign progress   = !stopped & (rewind | (looping ? fill_eight
+                                            : ((code == CODE_NONE) | bits_ready | fit_now)));
   assign needs_fifo = !active | (!ended & !progress & !(stopped & (bank == 2'd0)));
   assign switching  = running & head_valid & (head_bank != bank) & needs_fifo
                     & (fetch == FETCH_IDLE) & !ctx_req;
@@ -1001,6 +1011,12 @@ module wme_nal_decoder
   assign window_fed = inserting ? (window | ({head_data, 40'd0} >> fill)) : window;
   assign fill_fed   = fill + (inserting ? 6'd8 : 6'd0);
 
+  // A list or loop that ends inside its last byte puts the bits after its end back in front.
+  assign window_tail    = {tail[6:0], window, 1'b0};
+  assign window_after   = window_tail << rewind_bit;
+  assign window_rewound = window_after[55:8];
+  assign fill_rewound   = fill + 6'd7 - {3'd0, rewind_bit};
+
   // Each width class has its own shifted window, fill and value, formed from registers and
   // the leading-zero count. The element choice only drives the one-hot pick at the end,
   // which keeps the sequencer and the barrel shifter in parallel.
@@ -1010,6 +1026,7 @@ module wme_nal_decoder
   logic        pick_eight;
   logic        pick_variable;
   logic        pick_golomb;
+  logic        pick_rewind;
   logic [47:0] window_variable;
   logic [47:0] window_golomb;
   logic [47:0] window_shifted;
@@ -1017,11 +1034,13 @@ module wme_nal_decoder
   logic [15:0] value_shifted;
 
   assign pick_one      = step & width_one & !pair;
-  assign pick_two      = step & (width_two | double_delta | pair);
-  assign pick_eight    = step & width_eight;
+  assign pick_two      = step & (width_two | pair);
+  assign pick_eight    = (step & width_eight) | loop_step;
   assign pick_variable = step & width_variable;
-  assign pick_golomb   = step & (code == CODE_GOLOMB) & !double_delta & !pair;
-  assign pick_none     = !(pick_one | pick_two | pick_eight | pick_variable | pick_golomb);
+  assign pick_golomb   = step & (code == CODE_GOLOMB) & !pair;
+  assign pick_rewind   = running & rewind;
+  assign pick_none     = !(pick_one | pick_two | pick_eight | pick_variable | pick_golomb
+                           | pick_rewind);
 
   assign window_variable = window_fed << variable_width;
   assign window_golomb   = window_fed << {zeros[3:0], 1'b1};
@@ -1031,20 +1050,22 @@ module wme_nal_decoder
                         | ({48{pick_two}}      & {window_fed[45:0], 2'b00})
                         | ({48{pick_eight}}    & {window_fed[39:0], 8'd0})
                         | ({48{pick_variable}} & window_variable)
-                        | ({48{pick_golomb}}   & window_golomb);
+                        | ({48{pick_golomb}}   & window_golomb)
+                        | ({48{pick_rewind}}   & window_rewound);
 
   assign fill_shifted = ({6{pick_none}}     & fill_fed)
                       | ({6{pick_one}}      & (fill_fed - 6'd1))
                       | ({6{pick_two}}      & (fill_fed - 6'd2))
                       | ({6{pick_eight}}    & (fill_fed - 6'd8))
                       | ({6{pick_variable}} & (fill_fed - {1'b0, variable_width}))
-                      | ({6{pick_golomb}}   & (fill_fed - {1'b0, zeros[3:0], 1'b1}));
+                      | ({6{pick_golomb}}   & (fill_fed - {1'b0, zeros[3:0], 1'b1}))
+                      | ({6{pick_rewind}}   & fill_rewound);
 
   assign value_shifted = ({16{pick_one}}      & {15'd0, top[31]})
                        | ({16{step & width_two}}  & {14'd0, top[31:30]})
-                       | ({16{pick_eight}}    & {8'd0, top[31:24]})
+                       | ({16{step & width_eight}} & {8'd0, top[31:24]})
                        | ({16{pick_variable}} & (variable_align ? {15'd0, align_ok} : fixed_value))
-                       | ({16{pick_golomb | double_delta}} & golomb)
+                       | ({16{pick_golomb}}   & golomb)
                        | ({16{step & pair}}       & {15'd0, top[30]});
 
   always_comb begin
@@ -1058,7 +1079,9 @@ module wme_nal_decoder
     count_next      = count;
     list_next       = list;
     last_scale_next = last_scale;
-    scale_end_next  = scale_end;
+    loop_phase_next = loop_phase;
+    loop_length_next = loop_length;
+    loop_golomb_next = loop_golomb;
     failed_next     = failed;
     stopped_next    = stopped;
     cut_next        = cut;
@@ -1081,7 +1104,6 @@ module wme_nal_decoder
     unused_image    = '0;
     restore_word    = ctx_rdata;
     count_zero_next = count_zero;
-    count_full_next = count_full;
 
     // window refill and element step
     if (running) begin
@@ -1111,21 +1133,20 @@ module wme_nal_decoder
       count_next   = count_step;
       list_next    = list_step;
       count_zero_next = count_step_zero;
-      count_full_next = double_delta ? delta_full_two : delta_full_one;
-      if (next_delta) begin
-        count_next = delta_base + (double_delta ? 8'd2 : 8'd1);
-        count_zero_next = double_delta ? delta_wrap_two : delta_wrap_one;
-        last_scale_next = scale_now;
-        scale_end_next  = scale_zero & !double_delta;
+
+      // start a loop at its first flag or code
+      if (next_lists) begin
+        list_next       = 4'd0;
+        loop_phase_next = PHASE_FLAG;
+      end
+      if (next_offsets) begin
+        loop_phase_next  = PHASE_ZERO;
+        loop_length_next = 4'd0;
       end
 
       // step the counters once more for the second element of a pair
       if (pair) begin
         element_next = partner;
-        if (next_offset_ref) begin
-          count_next      = count_step - 8'd1;
-          count_zero_next = (count_step == 8'd1);
-        end
         if (partner_luma_flag && !count_step_zero) begin
           count_next      = count_step - 8'd1;
           count_zero_next = (count_step == 8'd1);
@@ -1149,6 +1170,34 @@ module wme_nal_decoder
       if (next_fail || too_long || overrun) begin
         failed_next  = 1'b1;
         stopped_next = 1'b1;
+      end
+    end
+
+    // loop byte
+    if (loop_step) begin
+      loop_phase_next  = loop_phase_out;
+      loop_length_next = loop_length_out;
+      loop_golomb_next = loop_golomb_out;
+      count_next       = loop_count_out;
+      last_scale_next  = loop_scale_out;
+      list_next        = loop_list_out;
+      if (loop_fail) begin
+        failed_next  = 1'b1;
+        stopped_next = 1'b1;
+      end
+    end
+    if (loop_starved) begin
+      failed_next  = 1'b1;
+      stopped_next = 1'b1;
+    end
+
+    // The end found in a loop byte takes effect in the rewind, so that the end tests
+    // drive only the rewind flops.
+    if (running && rewind) begin
+      loop_phase_next = PHASE_FLAG;
+      list_next       = list + 4'd1;
+      if (rewind_finish) begin
+        element_next = loop_lists ? S_LISTS_END : S_OFFSETS_END;
       end
     end
 
@@ -1246,12 +1295,12 @@ module wme_nal_decoder
         end
       end
       {window_next, fill_next, loaded_next, ended_next, element_next, value_next,
-       value_zeros_next, count_next, list_next, last_scale_next, scale_end_next, failed_next,
-       stopped_next, cut_next, is_sps_next, is_pps_next, high_next, ps_id_next, pword_kept,
-       sword_kept, slice_type_next, field_pic_next, ref_idc_next, idr_next, refs_l0_next,
-       refs_l1_next, mb_end_next, hdr_pos_next, fetched_next, unused_image} = image_restored;
+       value_zeros_next, count_next, list_next, last_scale_next, loop_phase_next,
+       loop_length_next, loop_golomb_next, failed_next, stopped_next, cut_next, is_sps_next,
+       is_pps_next, high_next, ps_id_next, pword_kept, sword_kept, slice_type_next,
+       field_pic_next, ref_idc_next, idr_next, refs_l0_next, refs_l1_next, mb_end_next,
+       hdr_pos_next, fetched_next, unused_image} = image_restored;
       count_zero_next = (count_next == 8'd0);
-      count_full_next = (count_next == ((list_next < 4'd6) ? 8'd16 : 8'd64));
     end
   end
 
@@ -1287,10 +1336,11 @@ module wme_nal_decoder
     value_zeros <= value_zeros_next;
     count      <= count_next;
     count_zero <= count_zero_next;
-    count_full <= count_full_next;
     list       <= list_next;
     last_scale <= last_scale_next;
-    scale_end  <= scale_end_next;
+    loop_phase <= loop_phase_next;
+    loop_length <= loop_length_next;
+    loop_golomb <= loop_golomb_next;
     failed     <= failed_next;
     stopped    <= stopped_next;
     cut        <= cut_next;
@@ -1309,6 +1359,20 @@ module wme_nal_decoder
     mb_end     <= mb_end_next;
     hdr_pos    <= hdr_pos_next;
     fetched    <= fetched_next;
+  end
+
+  // The rewind lasts one cycle and never meets a save, because the class still
+  // progresses in it. It is read only while a NAL unit is active.
+  always_ff @(posedge clk) begin
+    if (running) begin
+      rewind     <= loop_step & loop_stop;
+      loop_short <= loop_step & !fill_eight;
+    end
+    if (running && loop_step) begin
+      tail          <= window[47:40];
+      rewind_bit    <= loop_stop_bit;
+      rewind_finish <= loop_finish;
+    end
   end
 
   // control: class switch, save and restore, fetch, store

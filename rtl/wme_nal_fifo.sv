@@ -15,6 +15,7 @@ module wme_nal_fifo
   input  logic       in_empty,
 
   input  logic       take,
+  input  logic       skip,
   output logic       head_valid,
   output logic [7:0] head_data,
   output logic [1:0] head_bank,
@@ -28,6 +29,7 @@ module wme_nal_fifo
 
   localparam int         DEPTH = 224;
   localparam int         WIDTH = 13;
+  localparam int         RUNS  = 4;
   localparam logic [7:0] LAST  = 8'(DEPTH - 1);
 
   // entry {data, bank, first, last, empty}; an empty entry carries the cut flag in data bit 0
@@ -65,6 +67,21 @@ module wme_nal_fifo
   logic       push;
   logic [WIDTH-1:0] push_entry;
   logic       load_head;
+
+  // Starts of the runs held behind the head, a run being the entries of one NAL unit
+  // between two entries of other banks. A skip drops the rest of the head's run at once.
+  logic [7:0] run_start [RUNS];
+  logic [2:0] runs;
+  logic       runs_lost;
+  logic [7:0] lost_run;
+  logic       run_dropped;
+  logic [1:0] push_bank;
+  logic       run_begins;
+  logic       skipping;
+  logic       skip_all;
+  logic [7:0] skipped;
+  logic [7:0] taken;
+  logic       run_reached;
 
   assign full = (stored + {7'd0, head_valid}) == 8'(DEPTH);
 
@@ -134,7 +151,22 @@ module wme_nal_fifo
     end
   end
 
-  assign load_head = (!head_valid | take) & (stored != 8'd0);
+  // A new run starts at a unit's first entry and at a change of bank.
+  assign run_begins = push & (push_entry[2] | (push_entry[4:3] != push_bank));
+
+  // Skip to the oldest run start held, or drop every entry when the head's run is the only
+  // one stored. Once a run start was lost to a full list, only the starts held are used
+  // until the head reaches the last start lost. A skip only moves the read pointer, and the
+  // head is loaded from it in the next cycle, so the decoder's take stays off the memory's
+  // read multiplexer.
+  assign skipping     = take & skip & ((runs != 3'd0) | !runs_lost);
+  assign skip_all     = skipping & (runs == 3'd0);
+  assign skipped      = (run_start[0] >= read_pointer) ? run_start[0] - read_pointer
+                                                       : run_start[0] + 8'(DEPTH) - read_pointer;
+  assign load_head    = (!head_valid | take) & (stored != 8'd0) & !skipping;
+  assign run_reached  = load_head & (runs != 3'd0) & (read_pointer == run_start[0]);
+  assign taken        = skip_all ? stored : (skipping ? skipped : {7'd0, load_head});
+  assign run_dropped  = run_begins & (runs_lost | (runs == 3'(RUNS) & !run_reached));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,6 +183,10 @@ module wme_nal_fifo
       read_pointer  <= 8'd0;
       stored        <= 8'd0;
       head_valid    <= 1'b0;
+      push_bank     <= 2'd0;
+      runs          <= 3'd0;
+      runs_lost     <= 1'b0;
+      lost_run      <= 8'd0;
     end else if (run) begin
       if (in_valid) begin
         admitted[in_bank] <= now_admitted;
@@ -177,15 +213,50 @@ module wme_nal_fifo
       end
       if (push) begin
         write_pointer <= (write_pointer == LAST) ? 8'd0 : write_pointer + 8'd1;
+        push_bank     <= push_entry[4:3];
       end
-      if (load_head) begin
+      if (skip_all) begin
+        read_pointer <= write_pointer;
+      end else if (skipping) begin
+        read_pointer <= run_start[0];
+      end else if (load_head) begin
         read_pointer <= (read_pointer == LAST) ? 8'd0 : read_pointer + 8'd1;
       end
-      stored <= stored + {7'd0, push} - {7'd0, load_head};
+      stored <= stored + {7'd0, push} - taken;
       if (load_head) begin
         head_valid <= 1'b1;
       end else if (take) begin
         head_valid <= 1'b0;
+      end
+
+      // count the run starts held, and stop adding once one is lost
+      if (run_reached && !(run_begins && !run_dropped)) begin
+        runs <= runs - 3'd1;
+      end else if (!run_reached && run_begins && !run_dropped) begin
+        runs <= runs + 3'd1;
+      end
+      if (run_dropped) begin
+        runs_lost <= 1'b1;
+        lost_run  <= write_pointer;
+      end else if (load_head && read_pointer == lost_run) begin
+        runs_lost <= 1'b0;
+      end
+    end
+  end
+
+  // Shift the run starts down as the head reaches the oldest, and add the new one behind.
+  logic [2:0] run_slot;
+
+  assign run_slot = run_reached ? runs - 3'd1 : runs;
+
+  always_ff @(posedge clk) begin
+    if (run) begin
+      for (int k = 0; k < RUNS; k++) begin
+        if (run_begins && !run_dropped && run_slot == 3'(k)) begin
+          run_start[k] <= write_pointer;
+        end else if (run_reached && k < RUNS - 1) begin
+          run_start[k] <= run_start[k+1];
+        end
       end
     end
   end

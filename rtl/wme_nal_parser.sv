@@ -57,6 +57,7 @@ module wme_nal_parser
   logic       head_last;
   logic       head_empty;
   logic       take;
+  logic       skip;
 
   logic       busy_bytes;
   logic       busy_fifo;
@@ -113,6 +114,7 @@ module wme_nal_parser
     .in_last    (entry_last),
     .in_empty   (entry_empty),
     .take       (take),
+    .skip       (skip),
     .head_valid (head_valid),
     .head_data  (head_data),
     .head_bank  (head_bank),
@@ -134,6 +136,7 @@ module wme_nal_parser
     .head_last    (head_last),
     .head_empty   (head_empty),
     .take         (take),
+    .skip         (skip),
     .ctx_req      (ctx_req),
     .ctx_we       (ctx_we),
     .ctx_addr     (ctx_addr),

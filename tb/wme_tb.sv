@@ -1792,6 +1792,9 @@ module wme_tb;
         // reaches the repacketizer. A next segment whose second SPLICE packet gets there first is
         // dropped and counted late, with nothing sent in that slot.
         play_case_after_reset("cutslot");
+        // A segment dropped late uses up the PES starts before it, so a half that sends no variant in
+        // the next segment reads with its gap bit set.
+        play_case_after_reset("missinghalf");
         // Slices that keep the rewriter 118 cycles, fields at packet bytes 183 to 187, spliced at full rate.
         play_case_after_reset("tmax");
       end
@@ -1822,6 +1825,12 @@ module wme_tb;
         play_case_after_reset("threesps");
         // A monochrome P slice with one reference has a weight table of its denominator and one luma flag.
         play_case_after_reset("monochrome");
+        // Scaling lists with delta_scale values of every size, many of them ended early by a nextScale
+        // of 0, must leave the SPS fields after them where the slices expect them.
+        play_case_after_reset("scalelists");
+        // The decoder still works well after the last byte has left the lane, and its last unit must
+        // still be counted before the registers are read.
+        play_case_after_reset("tailbacklog");
       end
       "gaps": begin
         play_case("gaps", 1'b1, 0);
