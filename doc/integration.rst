@@ -11,7 +11,11 @@ The release is the base revision after its two ECO rounds and its clock
 ECO (run eco-clock), of the RTL of commit a93ed79: setup +0.119 ns at ss,
 hold +0.062 ns at ff, 134.98 mW on the workload at tt, and 0.368% IR drop
 on VPWR and 0.357% on VGND. Sign-off on it reads SIGNOFF PASS. Its hand-off
-views, scan shift check and idle-power check were run on it. A figure
+views, scan shift check and idle-power check were run on it. That RTL lacks
+three later mends (the PID of an inserted packet, the slot after a cut slice
+and the decoder's loop engine), which have no layout yet, so the views of a
+release with them will differ in cells and timing but not in outline, pins
+or power grid. A figure
 below that names the third build has not been measured again; the
 outline, pins and power grid are the same.
 

@@ -12,56 +12,60 @@ lane, placed flat.
 
 ## Status
 
-The base revision is laid out on this checkout's RTL (commit a93ed79,
-unchanged since) by `make release`: the stages to the route and the first
-ECO round at 8 threads with the flow of commit 193ceb0, a second ECO round
-with the same scripts (run by hand, then made the stage of commit
-c4f3f68, which took its database), and the clock ECO of commit 763a075 at
-4 threads (runs/route-packed.rst). `signoff run signoff/wme.toml -j 10 --record` on
-that release reads `SIGNOFF PASS wme: 29 passed` (runs/signoff-packed.txt). The fallback
-revision has no layout of this RTL, so release 1.0 is **not** declared.
+**This checkout's RTL has no layout, and neither revision is signed off on
+it.** It mends three faults of the RTL of commit a93ed79, each with a bench
+case that fails on that RTL and passes on this one:
 
-The RTL mends two function defects found at the ports:
+- An inserted packet took the MAIN PID from the live register when its
+  SPLICE packet left the packet delay, so a PID_MAIN write in those 141
+  cycles moved it to the new PID. The TS parser's sample of byte 2 now
+  rides the delay in the spare bits of the SPLICE packet (case pidsample).
+- After a run too short for its slice, a next run whose splice fields end
+  at byte 187 got one packet of stale bytes from the cut slice, because
+  the cut reached the repacketizer a cycle after byte 0 of the next
+  packet. The cut now holds that packet off (case cutslot).
+- Three or more MAIN packets in a row, each with a slow SPS and a PPS,
+  overflowed the 224-entry decoder FIFO, since the decoder took about 450
+  cycles for what arrives in 188. A loop engine now takes the scaling
+  matrix and the offset_for_ref_frame loop eight window bits a cycle, and
+  the rest of a stored parameter set leaves the FIFO in one skip, so an SPS
+  and a PPS take at most 180 cycles and the FIFO holds any number of such
+  packets in a row (case threesps, three to six in a row). The review of
+  this change (cases Q1 to Q9 of doc/design_review.rst) left two cases
+  open, listed under Known weaknesses.
 
-- A lane held its input after byte 187 of a first SPLICE packet until the
-  selected slice was ready, so streams with late splice fields were taken
-  below 600 Mbit/s. A 141-stage packet delay ahead of the repacketizer now
-  gives the rewriter its time, so the lane latency is 149 cycles and the
-  input is never held. Every bench run fails on a cycle in which a lane
-  leaves an offered byte while its output is not stalled.
-- Two MAIN packets in a row, each with a slow SPS and a PPS, overflowed the
-  160-entry decoder FIFO. It now has 224 entries, which hold two such
-  packets in a row but not three (see Known weaknesses).
+The last layouts that finished, and what their RTL lacks:
 
-Each has a bench case that failed on the RTL before it (fullrate and
-twosps), and the review of the changed plan added the cases P1 to P9 of
-doc/design_review.rst. The tmax case sends slices of the largest rewriter
-time that a header was found for (118 cycles).
+| Revision | Last layout | Sign-off | RTL lacks |
+|---|---|---|---|
+| Base | release eco-clock of the RTL of commit a93ed79 (flow of commit 763a075, runs/route-packed.rst) | `SIGNOFF PASS wme: 29 passed` (commit c5b03eb, runs/signoff-packed.txt) | the three mends above |
+| Fallback | run E, of the RTL before the mends of commit a93ed79 (commits 9ef1293 to dfc9396) | `SIGNOFF FAIL` on slack, electrical, clocks and DRC (runs/signoff-fallback.txt) | the mends of a93ed79 and the three above |
 
-The release's sign-off includes the rtl check, which pairs the RTL's
-registers with the final netlist's by name: it passes with the packet
-delay's arrays declared packed (`PASS rtl 7 of 7`; 9 of 64,720 compare
-points rest on random cycles). The clock ECO moved the head of scan chain
-0, lane 0's `u_bytes.held_data[1][7]_reg`, to another leaf of its gated
-tree: it stood 0.542 ns after the clock's mean at ss, over sign-off's
-0.5 ns window for registers on port paths, since the tree stage balances
-the functional ports' registers only.
+Release 1.0 is **not** declared. The base release of a93ed79 was rebuilt
+from a clean build folder on a new machine with the flow's stages up to
+its second ECO round and its clock ECO's scripts run by hand (run
+rebuild-packed, runs/rebuild.rst), which repeated the recorded stage
+figures of that release; the fallback ECO on it (run F4's stages on, about four
+hours) was not run again, so the fallback revision still has no layout of
+the RTL of a93ed79 either. Three placements
+(runs/place-loop.rst) judged the decoder change: the first missed setup by
+2.294 ns at ss on the FIFO's skip, which fed the decoder's take into the
+FIFO's read multiplexer. A third placement, of this checkout's RTL, in
+which the skip moves only the read pointer and the head is loaded from it
+a cycle later, meets setup at +0.748 ns on ideal clocks (place-packed,
+a93ed79: +0.836 ns).
 
-The project's checks on the release: `make check-floorplan` (with its utilization item OPEN, below), `check-scan` (8 of 8 chains shift, 21,368 flops), `check-reset-x` (4 of 4 runs), `check-clock` and `check-idle-power` (7.1% of full load) pass, and `make handoff` wrote and read back 11 of 11 views.
-
-The floorplan check's utilization item is open: the outline is fixed at
-RTL freeze, and the stitched netlist fills 53.19% of the core against 45%
-within one point. The die area is a locked limit. The item is listed in
-signoff/pending and prints as OPEN.
-
-**The fallback revision has no layout of this RTL.** Run F4
-(runs/fallback.rst), `make fallback` on the release, passed its edit stage
-(ABC proved all 48,498 endpoints) and its global-route stage (3 routing
-cells over, bound 10; setup -0.207 ns at ss and 492 slew misses on global
-routes after the repair), and was stopped early in its detailed route. The fallback's patched sources pass the bench (16 of 16),
-coverage (lines 98.8%, branches 96.5%) and mutants (27 of 30, survivors
-15, 24 and 29) on this checkout's RTL (sign-off's lock, design, bench,
-coverage and mutants checks on the fallback configuration).
+The figures of the tables below are those of the release of a93ed79. On
+that release the project's checks pass: `make check-floorplan` (with its
+utilization item OPEN: the outline is fixed at RTL freeze and the stitched
+netlist fills 53.19% of the core against 45% within one point, listed in
+signoff/pending), `check-scan` (8 of 8 chains shift, 21,368 flops),
+`check-reset-x` (4 of 4 runs), `check-clock` and `check-idle-power` (7.1% of
+full load), and `make handoff` wrote and read back 11 of 11 views. On this
+checkout's RTL, `check-reset-x` passes (4 of 4 runs), and sign-off's lock,
+design, bench, coverage and mutants checks pass: bench 16 of 16, lines
+98.5%, branches 96.5%, mutants 26 of 30 (86.7%) and control 17 of 20 (85%).
+The fallback's patched copy of this RTL passes its bench (16 of 16).
 
 ### Fallback revision: last layout, of the RTL before the mends
 
@@ -99,23 +103,25 @@ names another run.
 
 | Item | State |
 |---|---|
-| RTL, LANES = 3 | every bench run passes (sign-off bench 16 of 16), gate-level simulation on the release's netlists 24 of 24, and sign-off's rtl check pairs and compares the RTL's registers with the final netlist's (7 of 7) |
-| Coverage, mutants | lines 98.7%, branches 96.4%, mutants 90% (27 of 30) with survivors 15, 24 and 29 (see Known weaknesses), control sample 80% (16 of 20); the fallback's patched copy passes bench, coverage and mutants on this checkout's RTL with the same survivors |
+| RTL, LANES = 3 | on the release of a93ed79: every bench run passed (sign-off bench 16 of 16), gate-level simulation on the release's netlists 24 of 24, and sign-off's rtl check paired and compared the RTL's registers with the final netlist's (7 of 7); on this checkout's RTL: bench 16 of 16, no netlist simulated |
+| Coverage, mutants | this checkout's RTL: lines 98.5%, branches 96.5%, mutants 86.7% (26 of 30) with survivors 16, 25, 29 and 34 (see Known weaknesses), control sample 85% (17 of 20) |
 | Scan | 21,368 flops on 8 chains; `make check-scan` shifts all 8 on the released netlist |
 | Clock tree | pass: clock-pin slew at most 139.57 ps at tt (at the register that the clock ECO moved); clk port registers within 0.396 ns of the mean at ss, ring_clk within 0.658 ns (window 1.5 ns) |
 | Routing, GDS | routed clean, DRC and LVS pass, antenna clean |
 | ECO stages | two rounds on the routed database with 0.1 ns setup and 0.06 ns hold margins (11 cells added and 16 resized, then 4 added and 8 resized), and a clock ECO that moved one register's clock pin to another leaf; 0 router violations in each; the clock ECO made the release |
 | Hand-off views | `make handoff` wrote and read back 11 of 11 views of the release |
-| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the patched copy passes its bench; no layout of this RTL (run F4 stopped in detailed route). Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
+| Fallback revision | the patch applies to this checkout's RTL without fuzz, and the patched copy passes its bench; no layout of this RTL or of a93ed79 (run F4, on a93ed79, stopped in detailed route). Run E (commits 9ef1293 to dfc9396, RTL before the earlier mends): routed clean, count 2,230 (2.95%), proved equal to its patched RTL; sign-off failed on slack, electrical, clocks, and DRC (one npc.2 marker) |
 
 ## Targets and results
 
-Base figures come from the release of this checkout's RTL (run eco-clock,
-sign-off at commit 763a075, and the project's checks on it). Fallback
+Base figures come from the release of the RTL of commit a93ed79 (run
+eco-clock, sign-off at commit 763a075, and the project's checks on it),
+which lacks this checkout's three mends; this checkout's RTL has no
+layout. Fallback
 figures come from run E, the layout of the RTL before the mends (sign-off
 of its release at commit dfc9396, runs/signoff-fallback.txt; its project
 checks from `make signoff` at commit 18cba6f, on the same cells and wires);
-they are not figures of this checkout's RTL.
+they are not figures of this checkout's RTL either.
 
 The SRAM macros have a typical-corner Liberty only. The constraints derate
 their arcs by 10% at every corner (late 1.10, early 0.90), while the kit's
@@ -144,9 +150,9 @@ below and wherever else they appear on this page.
 
 ## Known weaknesses
 
-- The fallback revision has no layout of this checkout's RTL and is not
-  signed off. Its ECO passed its edit and global-route stages on the
-  release (run F4), with setup at -0.207 ns and 492 slew misses on global
+- The fallback revision has no layout of this checkout's RTL nor of the
+  RTL of a93ed79, and is not signed off. Its ECO passed its edit and
+  global-route stages on the release of a93ed79 (run F4), with setup at -0.207 ns and 492 slew misses on global
   routes after the repair; its detailed route, finish, timing ECO and
   sign-off, about four hours of machine time, have not run. Its
   changed-instance count was not taken: the logs' added, resized and
@@ -186,16 +192,37 @@ below and wherever else they appear on this page.
   rewritten region against the bound of 36, and 19 needs skipped fields
   outside their H.264 ranges (13 within them). The last 17 stages of the
   delay are therefore covered by the derivation alone.
-- The 224-entry FIFO holds two MAIN packets in a row that each carry a slow
-  SPS and a PPS ahead of the variants, but not three (220 to 252 entries
-  measured with a deeper FIFO), and the segment contract allows any number
-  in a row. Only a decoder that takes an SPS and a PPS within 188 cycles
-  would hold every run: one that takes the scaling-list and offset loops a
-  window byte a cycle passed the bench's new case but missed setup at ss by
-  9.5 ns when placed, and is not in the RTL. A long run of small PPSs can
-  fill any FIFO. A slice start that finds the FIFO full waits as an empty
-  unit, counted per class up to 255, and past that count the half's results
-  would no longer match its unit.
+- This checkout's RTL has been placed (run place-loop3) but not taken
+  through the clock tree or routing, so its timing after layout is
+  unknown. It meets setup at +0.748 ns on ideal clocks (a93ed79: +0.836
+  ns), on the FIFO's stored count and then the loop engine's rewind
+  flops, its netlist is about 6,000 cells larger than that of a93ed79,
+  and the placement's global-route estimate had 1,181 overflowing routing
+  cells at the place stage's settings where a93ed79 had none (met2 at
+  about 46% of its resources against 39%). Where the overflow lies was
+  not looked at.
+- Two cases of the review of the decoder change stay open (Q1 and Q6 of
+  doc/design_review.rst): both variants with slow slice headers followed at
+  once by two MAIN packets that each carry an SPS and a PPS overflow the
+  FIFO, and the FIFO bound counts no class switch, so MAIN packets
+  interleaved with variant packets are not bounded. The specification
+  states both.
+- The decoder takes codes of up to 31 bits in the scaling lists and the
+  offset loop, as elsewhere, and ignores an SPS with a longer one (such as
+  an offset_for_ref_frame beyond 32767 in magnitude), while the reference
+  model accepts codes of 16 to 31 zeros. No bench case sends one.
+- The faster decoder changed what the timed cases reach. deadline, late
+  and overflow were timed again on this RTL, and their comments give the
+  figures measured on the decoder of an earlier state of this work, before
+  its last loop-engine edits and the FIFO skip's final form; their
+  outcomes were checked on the final RTL. late holds its edge by 1 to 3
+  cycles of the rewriter's time, and overflow's lane 0 by 4 cycles, and
+  overflow now also sends slices behind B's own in its PES. backlog,
+  restart (busy_decoder) and the FIFO-filling parts of corners, params,
+  offsets and twosps were not timed again: they pass, but their comments
+  describe the old decoder's timing, and parameter sets within the
+  contract can no longer fill the FIFO, so they test less than their
+  comments say.
 - A variant of the next segment that restarts the selected half while its
   selection still waits for decoder results (a contract violation: it comes
   before the run's second SPLICE packet) discards the results owed to the
@@ -223,23 +250,24 @@ below and wherever else they appear on this page.
   two bytes at its end reaches the selector after that point and would be
   stored in place of the next variant. This follows from the RTL and has not
   been simulated.
-- On this checkout's RTL three mutants of sign-off's main sample survive
-  (27 of 30 caught, 90%). Mutant 29 (the decoder finishing while a PPS fetch is
-  still running) is visible at the ports only when a full FIFO cuts the
-  selected slice within about three bytes after its pic_parameter_set_id
-  while the fetch runs, and no input found for it does that: it is a listed
-  miss. Mutant 15 (a lane's PID_B link register without reset) loads the
-  register's reset value at the clock edge that every main reset gives it,
-  and mutant 24 (the context RAM's chip select held active) changes no read
-  or write; both are judged unobservable by reasoning, not by proof. The
-  control sample's survivors are 93 (rewriter last_byte before
-  slice_ready), 98 (ring node position after byte 5), 101 (nal_parser busy
-  held at 1, which only keeps lane 1's clock gate open and only the idle
-  power measurement would see) and 106 (segment counter saturation, 65,536
-  segments). The timed cases (backlog, deadline, late, overflow) were timed
-  on this checkout's RTL (commit a81824d), since the reference model has no
-  FIFO or decoder timing, so a change in the decoder's timing needs them
-  measured again.
+- On this checkout's RTL four mutants of sign-off's main sample survive
+  (26 of 30 caught, 86.7%). Mutant 29 (the decoder finishing while a PPS
+  fetch is still running) is visible at the ports only when a full FIFO
+  cuts the selected slice within about three bytes after its
+  pic_parameter_set_id while the fetch runs, and no input found for it
+  does that: it is a listed miss. Mutant 34 (bit 5 of the FIFO's oldest run
+  start held at 0 where a skip loads it into the read pointer) would send a
+  skip to an entry 32 addresses back, and no bench case skips to such a
+  start while the entries there still matter: it is a listed miss, found
+  in the last run and not yet answered by a case. Mutant 16 (a lane's PID_B
+  link register without reset) loads the register's reset value at the
+  clock edge that every main reset gives it, and mutant 25 (the context
+  RAM's chip select held active) changes no read or write; both are judged
+  unobservable by reasoning, not by proof. The control sample's survivors
+  are 98 (ring node position after byte 5, which only a change to the ring
+  test would reach), 102 (nal_parser busy held at 1, which only keeps lane
+  1's clock gate open and only the idle power measurement would see) and
+  107 (segment counter saturation, 65,536 segments).
 - The base's margins are thin: setup +0.119 ns at ss, on lane 1's
   element decoder loop (``element[4]_reg`` to ``window[14]_reg``), and
   hold +0.062 ns at ff, from the input port ``ts_in_data[14]`` into lane
@@ -263,7 +291,7 @@ below and wherever else they appear on this page.
 - The ECO stage's rounds so far were small (15 buffers on the third build,
   5 cells added and 3 resized on the fifth, 2 added and 1 moved on the
   mended RTL, 3 added and 5 resized on release eco-fifo). Its repair is
-  judged on estimates for the nets that it changes: on this RTL the first
+  judged on estimates for the nets that it changes: on the RTL of a93ed79 the first
   round read +0.100 ns on them and -0.691 ns once they were routed, and
   a second round was needed; the flow now always runs two.
 - The global-route repair takes 55 to 105 minutes on one thread, and with
