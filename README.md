@@ -58,7 +58,8 @@ a93ed79: +0.836 ns).
 The figures of the tables below are those of the release of a93ed79. On
 that release the project's checks pass: `make check-floorplan` (with its
 utilization item OPEN: the outline is fixed at RTL freeze and the stitched
-netlist fills 53.19% of the core against 45% within one point, listed in
+netlist fills 53.19% of the core against 45% within one point (54.04% with
+this checkout's RTL, stitched in run place-loop3), listed in
 signoff/pending), `check-scan` (8 of 8 chains shift, 21,368 flops),
 `check-reset-x` (4 of 4 runs), `check-clock` and `check-idle-power` (7.1% of
 full load), and `make handoff` wrote and read back 11 of 11 views. On this
