@@ -67,3 +67,11 @@ The loop engine adds about 1,576 cells a lane and the skip about 500. The
 netlist stays under sign-off's size limit of half again the 74,000 cells
 of the limits file, and the utilization item stays open in signoff/pending.
 None of these runs went on to the clock tree or routing.
+
+On place-loop3's database the checks that CI runs on a placement were run
+by hand: scripts/check_place.tcl in both modes (no unmatched name, no
+unconstrained endpoint, clean supplies), ``signoff run --early`` on the
+base and the fallback configurations (lock, placement, constrained,
+exceptions and sdc pass), and, after ``make stitch`` in the same folder
+(21,614 flops on 8 chains), scripts/check_floorplan.py, which passes every
+item but the utilization, OPEN at 54.04%.
