@@ -114,7 +114,7 @@ $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/wme.odb FORCE
 $(PLACE_DIR)/wme.odb: $(PLACE_DIR)/inputs.sha
 	mkdir -p $(PLACE_DIR)
 	$(OPENROAD) flow/place.tcl 2>&1 | tee $(PLACE_DIR)/place.log | $(PROGRESS)
-	sed -n '/GRT-0096/,/GRT-0014/p' $(PLACE_DIR)/place.log > $(PLACE_DIR)/congestion.rpt
+	sed -n '/GRT-0096/,/GRT-0014/p' $(PLACE_DIR)/place.log > $(PLACE_DIR)/congestion_summary.rpt
 	$(PYTHON_EXE) flow/layout_image.py --def $(PLACE_DIR)/picture.def --out $(PLACE_DIR)/wme.png \
 	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f))
 	rm -f $(PLACE_DIR)/picture.def

@@ -104,7 +104,7 @@ if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN) eq "
   puts "place: global placement without timing, as PLACE_TIMING_DRIVEN=0 asks"
   global_placement -density 0.55
 } else {
-  global_placement -density 0.55 -timing_driven
+  global_placement -density 0.47 -timing_driven -routability_driven
 }
 set_thread_count 1
 puts "place: global placement done"

@@ -1,0 +1,79 @@
+Placement spread for routing
+============================
+
+On this checkout's RTL the route stage stopped at its first global route
+with GRT-0116 (congestion), so ``make release`` and ``make signoff`` ended
+with no routed database. Its placement (place-loop3, placed again here as
+row place-dense with ``make place NUM_THREADS=8``) had left 1,181
+overflowing routing cells at the place stage's own global-route settings.
+
+Where the overflow lay
+----------------------
+
+A global route of place-dense's database with the place stage's settings
+(met1 0.45, met2 0.35, met3 and met4 0.1) and its regions written to a
+file of their own (1,966 regions, 1,036 horizontal and 1,031 vertical
+overflow), binned into tiles of 268 x 223 um, put every overflowing cell
+between x 1,070 and 2,140 um and y 670 to 1,560 um, with none west of the
+centre. 1,764 of the regions have a capacity of 0, and all of those lie
+from x 1,104 to 2,008 um and y 635 to 1,615 um: over the east edge of
+lane 0's and lane 1's context RAMs, the strips east of them, and their
+slice-buffer RAMs (x 1,337 to 2,020 um), that is, nets that the router
+takes across a RAM because the strips round it are full. 422 of them carry lane 1's
+slice-buffer RAM data (``ram_rdata``); the rest are mostly repair and
+scan buffer nets.
+
+The placement of place-dense packs the lanes' cells at the target density
+of 0.55 against an average of 43.2% over the space that the macros leave
+free (GPL-0019), so the cells crowd the strips round the RAMs and leave
+space at the die's west and south-west edges. The loop engine and the
+FIFO's skip add about 6,000 cells to the lanes' bands.
+
+The placements
+--------------
+
+Two placements changed only the global placement line of flow/place.tcl,
+each in a folder of its own:
+
+- place-route55: the density of 0.55, with ``-routability_driven``.
+- place-spread: a density of 0.47, four points above the average, with
+  ``-routability_driven``.
+
+===========================  =================  =================  =================
+Figure                       place-dense        place-route55      place-spread
+===========================  =================  =================  =================
+Threads                      8                  4                  6
+Cells placed                 111,439            112,271            112,878
+Cell area placed (um2)       1,199,061          1,202,319          1,213,098
+Utilization                  57.4%              57.5%              57.7%
+Setup at ss (ideal clocks)   +0.748 ns          -0.094 ns          -0.074 ns
+Hold at ff (ideal clocks)    +0.089 ns          +0.065 ns          +0.107 ns
+Global route overflow        1,181              125                0
+met1 usage                   48.2%              49.7%              57.7%
+met2 usage                   45.5%              46.6%              45.2%
+Wire length (um)             7,618,145          7,920,648          7,796,896
+===========================  =================  =================  =================
+
+place-dense repeats place-loop3's figures exactly on another thread count.
+In both routability runs the placer's routability rounds ended with
+GPL-0089 (reverting to the round of least estimated congestion, target not
+reached); the inflation was 12.47% of the cell area at 0.55 and 6.89% at
+0.47. The lower density, not the inflation alone, took the overflow to 0.
+
+Each routability placement misses setup at ideal clocks on one endpoint:
+place-route55 on lane 2's FIFO stored count (from the repacketizer's
+``run`` flop, as in place-dense), place-spread on lane 1's loop engine
+(``loop_length[1]_reg`` to ``rewind_reg``, -0.074 ns, the next path
++0.012 ns). The route stage repairs setup to a margin of 0.3 ns on its
+global routes.
+
+flow/place.tcl now places with ``-density 0.47 -timing_driven
+-routability_driven``. The placement without timing that CI runs
+(PLACE_TIMING_DRIVEN=0) was not changed and still uses 0.55 without
+routability; CI does not route.
+
+runs/place_spread.png is place-spread's placement (``make place`` draws it
+without taps). The place stage's Makefile rule wrote the log's congestion
+summary over the regions file that flow/place.tcl writes under the same
+name; the summary now goes to ``congestion_summary.rpt``, and
+``congestion.rpt`` keeps the regions.
