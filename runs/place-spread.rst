@@ -67,6 +67,15 @@ place-route55 on lane 2's FIFO stored count (from the repacketizer's
 +0.012 ns). The route stage repairs setup to a margin of 0.3 ns on its
 global routes.
 
+A fourth placement, place-mid, ran after place-spread had been taken on
+to the route stage and that stage's first global route had read -1.962
+ns of setup before repair: ``-density 0.51 -routability_driven`` on 4
+threads, to see whether a denser placement keeps more of the timing. It
+did not: setup -0.347 ns at ideal clocks (TNS -1.128 ns, lane 0's loop
+engine, ``loop_length[3]_reg`` to ``rewind_bit[0]_reg``), hold +0.125 ns,
+1,206,571 um2 of cells, and 37 overflowing cells at the place stage's
+global route (met1 54.3%, met2 50.0%, 8,517,353 um).
+
 flow/place.tcl now places with ``-density 0.47 -timing_driven
 -routability_driven``. The placement without timing that CI runs
 (PLACE_TIMING_DRIVEN=0) was not changed and still uses 0.55 without
@@ -77,3 +86,30 @@ without taps). The place stage's Makefile rule wrote the log's congestion
 summary over the regions file that flow/place.tcl writes under the same
 name; the summary now goes to ``congestion_summary.rpt``, and
 ``congestion.rpt`` keeps the regions.
+
+Route stage on place-spread
+---------------------------
+
+``make release NUM_THREADS=14`` went on from place-spread's folder
+(stitch: 21,614 flops on 8 chains; clock tree: setup +0.008 ns at ss, hold
+-0.003 ns at ff with scan_en free). The route stage's log:
+
+.. code-block:: text
+
+   route: global route done without overflow
+   global: ss_100C_1v60  setup WNS -1.962 TNS -461.884, hold WNS -0.058 TNS -0.109 ns
+   global: ff_n40C_1v95  setup WNS 4.915 TNS 0.000, hold WNS -0.191 TNS -13.412 ns
+   route: global route after the repair done without overflow
+   repaired: ss_100C_1v60  setup WNS 0.051 TNS 0.000, hold WNS 0.391 TNS 0.000 ns
+   repaired: ff_n40C_1v95  setup WNS 4.972 TNS 0.000, hold WNS 0.092 TNS 0.000 ns
+   antenna: ss_100C_1v60  setup WNS 0.028 TNS 0.000, hold WNS 0.393 TNS 0.000 ns
+
+The first global route used met1 55.74%, met2 43.85%, met3 30.36% and
+met4 9.88% of their resources (8,238,206 um). Its worst setup path runs
+from lane 2's FIFO ``head_valid_reg`` through about a dozen buffers of
+long wires and the write enables into ``memory[190][2]_reg``. The repair
+on the global routes took about 75 minutes on one thread.
+
+The detailed route's violations after its first three iterations were
+92,597, 54,233 and 50,589, about 13 minutes an iteration on 14 threads.
+It had not ended when this record was written.

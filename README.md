@@ -12,21 +12,47 @@ lane, placed flat.
 
 ## Status
 
-**This checkout's RTL has no layout, and neither revision is signed off on
-it.** It mends three faults of the RTL of commit a93ed79, each with a bench
-case that fails on that RTL and passes on this one:
+**Neither revision of this checkout's RTL is laid out or signed off.**
+The flow now places so that the route stage's global route meets its
+capacities; the detailed route of the base revision on that placement had
+not finished at this commit.
+
+- Placement: global placement is timing- and routability-driven at a
+  target density of 0.47 (runs/place-spread.rst). At the density of 0.55
+  that placed the RTL of commit a93ed79, this RTL's placement left 1,181
+  overflowing cells at the place stage's global route, nets taken across
+  lane 0's and lane 1's RAMs, and the route stage stopped at its first
+  global route (GRT-0116), so `make release` and `make signoff` ended
+  without a routed database. At 0.47 the place stage's global route has no
+  overflow, and setup misses by 0.074 ns at ideal clocks on one endpoint
+  (run place-spread).
+- Route stage on run place-spread, flow of this commit, 14 threads: the
+  first global route and the one after repair have no overflow. Setup at
+  ss on the first global routes reads -1.962 ns (TNS -461.884 ns), on
+  lane 2's FIFO write path from ``head_valid_reg``; after the stage's
+  repair it reads +0.051 ns, hold +0.092 ns at ff, and +0.028 ns of setup
+  after the diodes. Its detailed route was in its fourth iteration with
+  50,589 violations after the third when this commit was made; it has not
+  ended, and the ECO rounds, clock ECO, sign-off and the fallback ECO have
+  not run on this RTL.
+- runs/signoff.csv, which sign-off writes with `--record`, holds the
+  figures of the base release of a93ed79 (rows wme, commit c5b03eb) and of
+  the fallback's run E (rows wme_fallback, commit dfc9396), not of this
+  checkout's RTL.
+
+This checkout's RTL mends three faults of the RTL of commit a93ed79, each
+with a bench case that fails on that RTL and passes on this one:
 
 - An inserted packet took the MAIN PID from the live register when its
   SPLICE packet left the packet delay, so a PID_MAIN write in those 141
-  cycles moved it to the new PID. The TS parser's sample of byte 2 now
-  rides the delay in the spare bits of the SPLICE packet (case pidsample).
+  cycles moved it to the new PID. The TS parser's sample of byte 2 rides
+  the delay in the spare bits of the SPLICE packet (case pidsample).
 - After a run too short for its slice, a next run whose splice fields end
   at byte 187 got one packet of stale bytes from the cut slice, because
   the cut reached the repacketizer a cycle after byte 0 of the next
-  packet. The cut now holds that packet off (case cutslot).
+  packet. The cut holds that packet off (case cutslot).
 - Three or more MAIN packets in a row, each with a slow SPS and a PPS,
-  overflowed the 224-entry decoder FIFO, since the decoder took about 450
-  cycles for what arrives in 188. A loop engine now takes the scaling
+  overflowed the 224-entry decoder FIFO. A loop engine takes the scaling
   matrix and the offset_for_ref_frame loop eight window bits a cycle, and
   the rest of a stored parameter set leaves the FIFO in one skip, so an SPS
   and a PPS take at most 180 cycles and the FIFO holds any number of such
@@ -34,39 +60,23 @@ case that fails on that RTL and passes on this one:
   this change (cases Q1 to Q9 of doc/design_review.rst) left two cases
   open, listed under Known weaknesses.
 
-The last layouts that finished, and what their RTL lacks:
+On this checkout's RTL, sign-off's lock, design, bench, coverage and
+mutants checks pass: bench 16 of 16, lines 98.5%, branches 96.5%, mutants
+26 of 30 (86.7%) and control 17 of 20 (85%); `check-reset-x` passes (4 of
+4 runs), and the fallback's patched copy passes its bench (16 of 16). The
+utilization item of `make check-floorplan` is OPEN: the outline is fixed
+at RTL freeze and the stitched netlist fills 54.04% of the core against
+45% within one point (listed in signoff/pending).
+
+The last layouts that finished are of earlier RTL:
 
 | Revision | Last layout | Sign-off | RTL lacks |
 |---|---|---|---|
 | Base | release eco-clock of the RTL of commit a93ed79 (flow of commit 763a075, runs/route-packed.rst) | `SIGNOFF PASS wme: 29 passed` (commit c5b03eb, runs/signoff-packed.txt) | the three mends above |
 | Fallback | run E, of the RTL before the mends of commit a93ed79 (commits 9ef1293 to dfc9396) | `SIGNOFF FAIL` on slack, electrical, clocks and DRC (runs/signoff-fallback.txt) | the mends of a93ed79 and the three above |
 
-Release 1.0 is **not** declared. The base release of a93ed79 was rebuilt
-from a clean build folder on a new machine with the flow's stages up to
-its second ECO round and its clock ECO's scripts run by hand (run
-rebuild-packed, runs/rebuild.rst), which repeated the recorded stage
-figures of that release; the fallback ECO on it (run F4's stages on, about four
-hours) was not run again, so the fallback revision still has no layout of
-the RTL of a93ed79 either. Three placements
-(runs/place-loop.rst) judged the decoder change: the first missed setup by
-2.294 ns at ss on the FIFO's skip, which fed the decoder's take into the
-FIFO's read multiplexer. A third placement, of this checkout's RTL, in
-which the skip moves only the read pointer and the head is loaded from it
-a cycle later, meets setup at +0.748 ns on ideal clocks (place-packed,
-a93ed79: +0.836 ns).
-
-The figures of the tables below are those of the release of a93ed79. On
-that release the project's checks pass: `make check-floorplan` (with its
-utilization item OPEN: the outline is fixed at RTL freeze and the stitched
-netlist fills 53.19% of the core against 45% within one point (54.04% with
-this checkout's RTL, stitched in run place-loop3), listed in
-signoff/pending), `check-scan` (8 of 8 chains shift, 21,368 flops),
-`check-reset-x` (4 of 4 runs), `check-clock` and `check-idle-power` (7.1% of
-full load), and `make handoff` wrote and read back 11 of 11 views. On this
-checkout's RTL, `check-reset-x` passes (4 of 4 runs), and sign-off's lock,
-design, bench, coverage and mutants checks pass: bench 16 of 16, lines
-98.5%, branches 96.5%, mutants 26 of 30 (86.7%) and control 17 of 20 (85%).
-The fallback's patched copy of this RTL passes its bench (16 of 16).
+Release 1.0 is **not** declared. The figures of the tables below are
+those of these earlier layouts, as each row says.
 
 ### Fallback revision: last layout, of the RTL before the mends
 
@@ -193,15 +203,19 @@ below and wherever else they appear on this page.
   rewritten region against the bound of 36, and 19 needs skipped fields
   outside their H.264 ranges (13 within them). The last 17 stages of the
   delay are therefore covered by the derivation alone.
-- This checkout's RTL has been placed (run place-loop3) but not taken
-  through the clock tree or routing, so its timing after layout is
-  unknown. It meets setup at +0.748 ns on ideal clocks (a93ed79: +0.836
-  ns), on the FIFO's stored count and then the loop engine's rewind
-  flops, its netlist is about 6,000 cells larger than that of a93ed79,
-  and the placement's global-route estimate had 1,181 overflowing routing
-  cells at the place stage's settings where a93ed79 had none (met2 at
-  about 46% of its resources against 39%). Where the overflow lies was
-  not looked at.
+- This checkout's RTL has no routed database, so its timing after
+  extraction is unknown. Its netlist is about 6,000 cells larger than that
+  of a93ed79. The placement spread to a density of 0.47 for routing costs
+  timing: setup -0.074 ns at ideal clocks (0.55: +0.748 ns), and -1.962 ns
+  on the route stage's first global routes before repair (a93ed79:
+  -1.226 ns), on a lane FIFO's write path, which runs through about a
+  dozen buffers of long wires from ``head_valid_reg`` to the entries'
+  flops. The route stage's repair took it to +0.051 ns.
+- The placement that CI runs without timing (PLACE_TIMING_DRIVEN=0) still
+  places at a density of 0.55 without routability, and no CI step checks
+  the place stage's global-route overflow, so CI would not have caught the
+  route stage's congestion. The flow's placement and CI's now differ in
+  density as well as in timing.
 - Two cases of the review of the decoder change stay open (Q1 and Q6 of
   doc/design_review.rst): both variants with slow slice headers followed at
   once by two MAIN packets that each carry an SPS and a PPS overflow the
