@@ -110,6 +110,27 @@ from lane 2's FIFO ``head_valid_reg`` through about a dozen buffers of
 long wires and the write enables into ``memory[190][2]_reg``. The repair
 on the global routes took about 75 minutes on one thread.
 
-The detailed route's violations after its first three iterations were
-92,597, 54,233 and 50,589, about 13 minutes an iteration on 14 threads.
-It had not ended when this record was written.
+The detailed route (run route-spread) ended with 0 violations after 14
+iterations in 62 minutes on 14 threads (92,597, 54,233 and 50,589 after
+the first three). Three diode rounds each routed again to 0 violations,
+and the antenna check found 0 net and 0 pin violations. The whole stage
+took 3 hours 40 minutes. Its own last timing, on global-route
+parasitics:
+
+.. code-block:: text
+
+   route: ss_100C_1v60  setup WNS 0.323 TNS 0.000, hold WNS 0.129 TNS 0.000 ns
+   route: ff_n40C_1v95  setup WNS 4.933 TNS 0.000, hold WNS -0.027 TNS -0.076 ns
+   route: tt_025C_1v80  setup WNS 4.428 TNS 0.000, hold WNS 0.033 TNS 0.000 ns
+
+with 6 pins over the 0.75 ns slew limit at ss (worst 0.81 ns). The ECO
+stage's extraction of the routed database reads:
+
+.. code-block:: text
+
+   eco: routed   ss_100C_1v60  setup WNS -0.358 TNS -6.261, hold WNS 0.316 TNS 0.000 ns
+   eco: routed   ff_n40C_1v95  setup WNS 4.973 TNS 0.000, hold WNS 0.054 TNS 0.000 ns
+   eco: routed   tt_025C_1v80  setup WNS 4.350 TNS 0.000, hold WNS 0.125 TNS 0.000 ns
+
+runs/route_spread.png is the routed database before the ECO rounds
+(``make build/final/wme.gds``).

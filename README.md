@@ -12,10 +12,10 @@ lane, placed flat.
 
 ## Status
 
-**Neither revision of this checkout's RTL is laid out or signed off.**
-The flow now places so that the route stage's global route meets its
-capacities; the detailed route of the base revision on that placement had
-not finished at this commit.
+**Neither revision of this checkout's RTL is signed off.** The flow now
+places so that the route stage's global route meets its capacities, and
+the base revision of this RTL is routed (run route-spread); its ECO
+rounds, clock ECO and sign-off had not run at this commit.
 
 - Placement: global placement is timing- and routability-driven at a
   target density of 0.47 (runs/place-spread.rst). At the density of 0.55
@@ -26,15 +26,18 @@ not finished at this commit.
   without a routed database. At 0.47 the place stage's global route has no
   overflow, and setup misses by 0.074 ns at ideal clocks on one endpoint
   (run place-spread).
-- Route stage on run place-spread, flow of this commit, 14 threads: the
-  first global route and the one after repair have no overflow. Setup at
-  ss on the first global routes reads -1.962 ns (TNS -461.884 ns), on
-  lane 2's FIFO write path from ``head_valid_reg``; after the stage's
-  repair it reads +0.051 ns, hold +0.092 ns at ff, and +0.028 ns of setup
-  after the diodes. Its detailed route was in its fourth iteration with
-  50,589 violations after the third when this commit was made; it has not
-  ended, and the ECO rounds, clock ECO, sign-off and the fallback ECO have
-  not run on this RTL.
+- Route stage on run place-spread, flow of this commit, 14 threads: both
+  global routes end without overflow; setup at ss reads -1.962 ns on the
+  first global routes, on lane 2's FIFO write path from
+  ``head_valid_reg``, and +0.051 ns after the stage's repair. The detailed
+  route and its three diode rounds end with 0 violations, and the antenna
+  check finds none. On the ECO stage's extraction of the routed database
+  setup reads **-0.358 ns** at ss (TNS -6.261 ns) and hold +0.054 ns at
+  ff; these are before the ECO rounds, which repair to 0.1 ns and 0.06 ns.
+- Not run on this RTL: the ECO rounds' results, the clock ECO, the
+  release, sign-off, the project's checks on a release, the hand-off views
+  and the fallback ECO. `make signoff` therefore has no result on this
+  commit yet.
 - runs/signoff.csv, which sign-off writes with `--record`, holds the
   figures of the base release of a93ed79 (rows wme, commit c5b03eb) and of
   the fallback's run E (rows wme_fallback, commit dfc9396), not of this
@@ -203,14 +206,14 @@ below and wherever else they appear on this page.
   rewritten region against the bound of 36, and 19 needs skipped fields
   outside their H.264 ranges (13 within them). The last 17 stages of the
   delay are therefore covered by the derivation alone.
-- This checkout's RTL has no routed database, so its timing after
-  extraction is unknown. Its netlist is about 6,000 cells larger than that
-  of a93ed79. The placement spread to a density of 0.47 for routing costs
-  timing: setup -0.074 ns at ideal clocks (0.55: +0.748 ns), and -1.962 ns
-  on the route stage's first global routes before repair (a93ed79:
-  -1.226 ns), on a lane FIFO's write path, which runs through about a
-  dozen buffers of long wires from ``head_valid_reg`` to the entries'
-  flops. The route stage's repair took it to +0.051 ns.
+- The placement spread to a density of 0.47 for routing costs timing:
+  setup -0.074 ns at ideal clocks (0.55: +0.748 ns), -1.962 ns on the
+  route stage's first global routes before repair (a93ed79: -1.226 ns),
+  and -0.358 ns on the extracted routed database (a93ed79: -0.479 ns),
+  before the ECO rounds. The global-route path runs through about a dozen
+  buffers of long wires from a lane FIFO's ``head_valid_reg`` to the
+  entries' flops. The netlist is about 6,000 cells larger than that of
+  a93ed79.
 - The placement that CI runs without timing (PLACE_TIMING_DRIVEN=0) still
   places at a density of 0.55 without routability, and no CI step checks
   the place stage's global-route overflow, so CI would not have caught the
