@@ -132,5 +132,16 @@ stage's extraction of the routed database reads:
    eco: routed   ff_n40C_1v95  setup WNS 4.973 TNS 0.000, hold WNS 0.054 TNS 0.000 ns
    eco: routed   tt_025C_1v80  setup WNS 4.350 TNS 0.000, hold WNS 0.125 TNS 0.000 ns
 
+The first ECO round (run eco-spread1, 0.1 ns setup and 0.06 ns hold
+margins) added 5 cells and resized 8, routed 24 nets again in one
+attempt with no violation left by the router and a clean antenna check,
+and its own extraction reads:
+
+.. code-block:: text
+
+   eco: eco      ss_100C_1v60  setup WNS 0.092 TNS 0.000, hold WNS 0.317 TNS 0.000 ns
+   eco: eco      ff_n40C_1v95  setup WNS 4.973 TNS 0.000, hold WNS 0.070 TNS 0.000 ns
+   eco: eco      tt_025C_1v80  setup WNS 4.351 TNS 0.000, hold WNS 0.126 TNS 0.000 ns
+
 runs/route_spread.png is the routed database before the ECO rounds
 (``make build/final/wme.gds``).

@@ -14,8 +14,9 @@ lane, placed flat.
 
 **Neither revision of this checkout's RTL is signed off.** The flow now
 places so that the route stage's global route meets its capacities, and
-the base revision of this RTL is routed (run route-spread); its ECO
-rounds, clock ECO and sign-off had not run at this commit.
+the base revision of this RTL is routed (run route-spread) and through
+its first ECO round; its second round, clock ECO and sign-off had not run
+at this commit.
 
 - Placement: global placement is timing- and routability-driven at a
   target density of 0.47 (runs/place-spread.rst). At the density of 0.55
@@ -33,8 +34,10 @@ rounds, clock ECO and sign-off had not run at this commit.
   route and its three diode rounds end with 0 violations, and the antenna
   check finds none. On the ECO stage's extraction of the routed database
   setup reads **-0.358 ns** at ss (TNS -6.261 ns) and hold +0.054 ns at
-  ff; these are before the ECO rounds, which repair to 0.1 ns and 0.06 ns.
-- Not run on this RTL: the ECO rounds' results, the clock ECO, the
+  ff. The first ECO round (5 cells added, 8 resized, 24 nets routed again
+  with no router violation and a clean antenna check) takes them to
+  +0.092 ns and +0.070 ns on its own extraction (run eco-spread1).
+- Not run on this RTL by this commit: the second ECO round, the clock ECO, the
   release, sign-off, the project's checks on a release, the hand-off views
   and the fallback ECO. `make signoff` therefore has no result on this
   commit yet.
