@@ -143,5 +143,16 @@ and its own extraction reads:
    eco: eco      ff_n40C_1v95  setup WNS 4.973 TNS 0.000, hold WNS 0.070 TNS 0.000 ns
    eco: eco      tt_025C_1v80  setup WNS 4.351 TNS 0.000, hold WNS 0.126 TNS 0.000 ns
 
+The second ECO round (run eco-spread2) resized 1 cell and routed 2 nets
+again, with no router violation and a clean antenna check:
+
+.. code-block:: text
+
+   eco: eco      ss_100C_1v60  setup WNS 0.147 TNS 0.000, hold WNS 0.317 TNS 0.000 ns
+   eco: eco      ff_n40C_1v95  setup WNS 4.973 TNS 0.000, hold WNS 0.070 TNS 0.000 ns
+
+The clock ECO, the release and sign-off had not run when this record
+was written.
+
 runs/route_spread.png is the routed database before the ECO rounds
 (``make build/final/wme.gds``).

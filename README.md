@@ -15,8 +15,7 @@ lane, placed flat.
 **Neither revision of this checkout's RTL is signed off.** The flow now
 places so that the route stage's global route meets its capacities, and
 the base revision of this RTL is routed (run route-spread) and through
-its first ECO round; its second round, clock ECO and sign-off had not run
-at this commit.
+both ECO rounds; its clock ECO and sign-off had not run at this commit.
 
 - Placement: global placement is timing- and routability-driven at a
   target density of 0.47 (runs/place-spread.rst). At the density of 0.55
@@ -36,8 +35,11 @@ at this commit.
   setup reads **-0.358 ns** at ss (TNS -6.261 ns) and hold +0.054 ns at
   ff. The first ECO round (5 cells added, 8 resized, 24 nets routed again
   with no router violation and a clean antenna check) takes them to
-  +0.092 ns and +0.070 ns on its own extraction (run eco-spread1).
-- Not run on this RTL by this commit: the second ECO round, the clock ECO, the
+  +0.092 ns and +0.070 ns on its own extraction (run eco-spread1), and the
+  second round (1 cell resized, 2 nets routed again) to +0.147 ns and
+  +0.070 ns (run eco-spread2). These are the flow's estimates, not
+  sign-off's.
+- Not run on this RTL by this commit: the clock ECO, the
   release, sign-off, the project's checks on a release, the hand-off views
   and the fallback ECO. `make signoff` therefore has no result on this
   commit yet.
