@@ -35,12 +35,15 @@ SDC_FUNC  ?= constraints/wme_func.sdc
 SDC_SHIFT ?= constraints/wme_shift.sdc
 SDC_FILES := $(SDC_FUNC) $(wildcard $(dir $(SDC_FUNC))*.sdc)
 
-# flow settings; PLACE_TIMING_DRIVEN=0 places without timing (CI)
+# flow settings
 ABC_DELAY_PS ?= 8000
-PLACE_TIMING_DRIVEN ?= 1
+# Total global-route overflow (tiles) that the place stage allows at its own
+# layer adjustments. With 1,181 there the route stage stopped on congestion
+# (GRT-0116). The check runs before the scan stitch, on every make.
+PLACE_GR_OVERFLOW ?= 0
 
 export LANES NUM_THREADS PDK_ROOT LIB_SLOW LIB_FAST LIB_TYP TECH_LEF CELL_LEF
-export SRAM_LEFS SRAM_LIBS RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS PLACE_TIMING_DRIVEN
+export SRAM_LEFS SRAM_LIBS RTL_FILES SDC_FUNC SDC_SHIFT ABC_DELAY_PS
 
 SYNTH_DIR     := $(BUILD)/synth
 FLOORPLAN_DIR := $(BUILD)/floorplan
@@ -109,7 +112,7 @@ $(SCAN_DIR)/wme.odb: $(SCAN_DIR)/inputs.sha
 
 $(PLACE_DIR)/inputs.sha: $(SCAN_DIR)/wme.odb FORCE
 	@$(STAMP) $@ $(foreach f,flow/place.tcl flow/settings.tcl $(SCAN_DIR)/wme.odb $(SDC_FILES) $(SRAM_LIBS),--file $(f)) \
-	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)" $(if $(filter 0,$(PLACE_TIMING_DRIVEN)),--set PLACE_TIMING_DRIVEN=0)
+	  --set SDC_FUNC=$(SDC_FUNC) --set "TOOLS=$(TOOLS)"
 
 $(PLACE_DIR)/wme.odb: $(PLACE_DIR)/inputs.sha
 	mkdir -p $(PLACE_DIR)
@@ -119,7 +122,10 @@ $(PLACE_DIR)/wme.odb: $(PLACE_DIR)/inputs.sha
 	  $(foreach f,$(TECH_LEF) $(CELL_LEF) $(SRAM_LEFS),--lef $(f))
 	rm -f $(PLACE_DIR)/picture.def
 
-$(STITCH_DIR)/inputs.sha: $(PLACE_DIR)/wme.odb FORCE
+$(PLACE_DIR)/overflow.rpt: $(PLACE_DIR)/wme.odb FORCE
+	$(PYTHON) scripts/grt_overflow.py --log $(PLACE_DIR)/place.log --bound $(PLACE_GR_OVERFLOW) | tee $@
+
+$(STITCH_DIR)/inputs.sha: $(PLACE_DIR)/wme.odb $(PLACE_DIR)/overflow.rpt FORCE
 	@$(STAMP) $@ $(foreach f,flow/stitch.tcl flow/settings.tcl $(PLACE_DIR)/wme.odb,--file $(f)) --set "TOOLS=$(TOOLS)"
 
 $(STITCH_DIR)/wme.odb: $(STITCH_DIR)/inputs.sha

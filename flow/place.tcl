@@ -93,19 +93,14 @@ set_thread_count 1
 repair_design -pre_placement -buffer_gain 4.0
 puts "place: buffered the nets of high fanout"
 
-# Timing-driven global placement. Since the element decoder was
-# restructured it costs about nine minutes on four threads (16 against 7 for
-# the stage) and gives +1.446 ns of setup at ss after repair against +0.896,
-# with 4% less cell area. CI, which checks the constraints and the placement
-# but not timing closure, sets PLACE_TIMING_DRIVEN=0 to save that time.
+# Timing- and routability-driven global placement at a target density of
+# 0.47 (runs/place-spread.rst). At 0.55 this stage's global route of this
+# RTL overflowed by 1,181 and the route stage stopped on congestion. At
+# 0.47 with routability but without -timing_driven it overflowed by 29,164
+# (run place-notiming), so CI places with this same line.
 set_flow_padding
 set_thread_count $::env(NUM_THREADS)
-if {[info exists ::env(PLACE_TIMING_DRIVEN)] && $::env(PLACE_TIMING_DRIVEN) eq "0"} {
-  puts "place: global placement without timing, as PLACE_TIMING_DRIVEN=0 asks"
-  global_placement -density 0.55
-} else {
-  global_placement -density 0.47 -timing_driven -routability_driven
-}
+global_placement -density 0.47 -timing_driven -routability_driven
 set_thread_count 1
 puts "place: global placement done"
 

@@ -65,6 +65,7 @@ place-dense      3      place   +0.748     0.000      +0.089     1181      not r
 place-route55    3      place   -0.094     -0.094     +0.065     125       not run  1,202,319
 place-spread     3      place   -0.074     -0.074     +0.107     0         not run  1,213,098
 place-mid        3      place   -0.347     -1.128     +0.125     37        not run  1,206,571
+place-notiming   3      place   -5.741     -96.320    +0.111     29164     not run  1,267,157
 route-spread     3      route   -0.358     -6.261     +0.054     0         0        see record
 eco-spread1      3      eco     +0.092     0.000      +0.070     0         0        see record
 eco-spread2      3      eco     +0.147     0.000      +0.070     0         0        see record
@@ -94,7 +95,7 @@ Records:
 - fallback.rst: the fallback revision's ECO stage and its runs (run F, the fallback of the mended RTL, and run F2, the fallback on release eco-fifo, both stopped in their global-route stage; row fallback-F3 is run F3, the fallback on the second ECO round of route-packed, global-route estimates after its repair, stopped in detailed route, and row fallback-F4 is run F4, the same on the release of the clock ECO, also stopped in detailed route); row fallback-full is its full reroute on the release with margins (make fallback at commit 180b0da: detailed route converged to 0 violations in 2 h 35 min, then a segmentation fault in the antenna repair lost the route, runs/fallback-route-crash.txt); row fallback-A is run A (same-function reuse, commit 63a1410: routed, 709 diodes, count 2,277, over the bound) and row fallback-B is run B (any-function reuse and jumpers, commit 26e0389: routed clean with 742 diodes, count 1,816, timing from the finish stage's own extraction before any timing repair); row fallback-C is run C (repair of the edited nets before the route and spare diodes, commit fb18c84: routed clean with 657 diodes, 85 of them swept diodes reused, count 2,063, timing from the finish stage's own extraction before any timing repair); row fallback-D is run D (make fallback at commit 13a386a, with the repair at global route and the diode pool, resumed at commits 68244dc and d0491f3: routed clean, four diode rounds, count 1,959 before timing repair, timing from the finish stage's own extraction; its timing ECO's route left 20 to 28 shorts against lane 0's context RAM, so it has no release); row fallback-E is run E (make fallback resumed from run D's routed database at commits 9ef1293 to dfc9396: the timing ECO with guides of their own across the RAMs, routed clean, a fill of its own, count 2,230; sign-off's figures on its release, runs/signoff-fallback.txt)
 - rebuild.rst: the base release of a93ed79 built again from an empty build folder on a new machine (row rebuild-packed, the second ECO round's own extraction), with the recorded figures at every stage, and its clock ECO run by hand
 - place-loop.rst: three placements of this checkout's RTL, with the decoder's loop engine and the FIFO's skip (rows place-loop1 to place-loop3)
-- place-spread.rst: where place-loop3's global-route overflow lay, and three placements with routability-driven global placement at densities of 0.55, 0.47 and 0.51 (rows place-dense, place-route55, place-spread and place-mid); the flow places at 0.47; and the route stage on place-spread (row route-spread, extracted timing before the ECO rounds) and its two ECO rounds (rows eco-spread1 and eco-spread2)
+- place-spread.rst: where place-loop3's global-route overflow lay, and three placements with routability-driven global placement at densities of 0.55, 0.47 and 0.51 (rows place-dense, place-route55, place-spread and place-mid); the flow places at 0.47; the same placement without timing (row place-notiming) and the CI change; and the route stage on place-spread (row route-spread, extracted timing before the ECO rounds) and its two ECO rounds (rows eco-spread1 and eco-spread2)
 - mends.rst: the eight function defects mended in the RTL, their bench cases, and the latest result time measured on the hold
 - place-mends.rst: the first placement of the mended RTL
 - route-mends.rst: the clock tree of the mended RTL, and its route stage, which stopped at the incremental global route after repair with two overflowing routing cells above lane 0's context RAM

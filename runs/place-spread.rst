@@ -77,9 +77,42 @@ engine, ``loop_length[3]_reg`` to ``rewind_bit[0]_reg``), hold +0.125 ns,
 global route (met1 54.3%, met2 50.0%, 8,517,353 um).
 
 flow/place.tcl now places with ``-density 0.47 -timing_driven
--routability_driven``. The placement without timing that CI runs
-(PLACE_TIMING_DRIVEN=0) was not changed and still uses 0.55 without
-routability; CI does not route.
+-routability_driven``.
+
+Placement without timing, and CI
+--------------------------------
+
+CI placed without timing (PLACE_TIMING_DRIVEN=0, ``-density 0.55``
+without routability) and checked no global-route overflow, so it could
+not have caught the route stage's congestion. A placement with the new
+line less ``-timing_driven`` (run place-notiming: ``-density 0.47
+-routability_driven``, ``make place NUM_THREADS=4 PLACE_TIMING_DRIVEN=0``
+in a worktree, 80 minutes) did not spread the cells as the timing-driven
+one does:
+
+.. code-block:: text
+
+   place: worst setup slack -5.741 ns, TNS -96.320 ns at ss_100C_1v60
+   place: worst hold slack 0.111 ns at ff_n40C_1v95, before the clock tree
+   place: cell    109737 instances    1267157 um2
+   place: core 4660350 um2, utilization 58.9%
+   Total          2019338       1016507           50.34%            30 / 21 / 29164
+   [INFO GRT-0018] Total wirelength: 9900299 um
+
+The switch is therefore gone: flow/place.tcl has the one placement line,
+and CI runs it. The Makefile checks the place stage's last global route
+with scripts/grt_overflow.py before the scan stitch
+(``PLACE_GR_OVERFLOW``, 0 by default) and stops there when it overflows.
+The check failed on a copy of this RTL's place log with its total row set
+to 29,164 tiles, and on that log with a bound of -1 (``make
+build/place/overflow.rpt PLACE_GR_OVERFLOW=-1``, exit 2), and passed on
+the log at the bound of 0.
+
+``bash .ci/run`` with these changes, in a clean worktree with an empty
+build folder and HOME, 12 threads, beside a route stage on 14 threads:
+9 steps passed in 4,071 s; the flow step took 3,816 s, and its placement
+repeated place-spread's figures (112,878 cells, 1,213,098 um2, setup
+-0.074 ns, hold +0.107 ns, overflow 0, 7,796,896 um).
 
 runs/place_spread.png is place-spread's placement (``make place`` draws it
 without taps). The place stage's Makefile rule wrote the log's congestion

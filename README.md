@@ -26,6 +26,9 @@ both ECO rounds; its clock ECO and sign-off had not run at this commit.
   without a routed database. At 0.47 the place stage's global route has no
   overflow, and setup misses by 0.074 ns at ideal clocks on one endpoint
   (run place-spread).
+  The flow now stops before the scan stitch when the place stage's global
+  route overflows, and CI places as the release does and runs that check
+  (9 of 9 CI steps passed, 4,071 s).
 - Route stage on run place-spread, flow of this commit, 14 threads: both
   global routes end without overflow; setup at ss reads -1.962 ns on the
   first global routes, on lane 2's FIFO write path from
@@ -219,11 +222,14 @@ below and wherever else they appear on this page.
   buffers of long wires from a lane FIFO's ``head_valid_reg`` to the
   entries' flops. The netlist is about 6,000 cells larger than that of
   a93ed79.
-- The placement that CI runs without timing (PLACE_TIMING_DRIVEN=0) still
-  places at a density of 0.55 without routability, and no CI step checks
-  the place stage's global-route overflow, so CI would not have caught the
-  route stage's congestion. The flow's placement and CI's now differ in
-  density as well as in timing.
+- CI now places with the release's line (timing- and routability-driven
+  at 0.47), since a placement without timing at the same density and
+  routability overflowed by 29,164 (run place-notiming), and `make
+  stitch` and every later target stop when the place stage's global
+  route overflows at all (`PLACE_GR_OVERFLOW`, scripts/grt_overflow.py). The bound of 0 is taken
+  at the place stage's own layer adjustments, which are tighter than the
+  route stage's; whether a small overflow there would still route was not
+  tried.
 - Two cases of the review of the decoder change stay open (Q1 and Q6 of
   doc/design_review.rst): both variants with slow slice headers followed at
   once by two MAIN packets that each carry an SPS and a PPS overflow the
@@ -349,12 +355,17 @@ below and wherever else they appear on this page.
 - The fallback's count has 38 instances left under the 3% bound, so a
   second timing round does not fit (2,280 before diodes). The 66 unused
   swept diodes that the finish stage removes count as removed.
-- CI places without timing (PLACE_TIMING_DRIVEN=0) to save about nine
-  minutes. With that setting it took 2,999 s in a clean clone at commit
-  aa93dc9 with 8 threads (9 steps passed), and the last landing's CI run
-  4,005 s, against an aim of 20 minutes: its flow step alone, synthesis to
-  stitched placement of the larger netlist on 4 threads, took 2,849 s at
-  commit aa93dc9.
+- CI runs the release's placement, which costs about nine minutes more
+  than one without timing. `bash .ci/run` took 4,071 s (9 steps passed)
+  in a clean worktree of this checkout's flow with 12 threads, while a
+  route stage ran beside it; its flow step, synthesis to stitched
+  placement on 8 threads, took 3,816 s. The aim is 20 minutes.
+- `make signoff` from an empty build folder is long: on 14 threads,
+  synthesis to placement took about 60 minutes, stitch and clock tree
+  about 30, and the route stage 3 hours 40 minutes (run route-spread),
+  before two ECO rounds (about 50 minutes), the clock ECO, sign-off, and
+  the fallback ECO (about four hours on run E's base). No single run of
+  it on this RTL has ended.
 
 ## Using the repository
 
@@ -393,6 +404,7 @@ sky130_fd_sc_hd and sky130_sram_macros under `$PDK_ROOT`.
 | scripts/check_handoff.py | Every hand-off view present and whole: Liberty arcs per port and corner, LEF size, SPEF net counts, SDC clocks and case values | truncated views, a swapped corner, a driving-cell line, a wrong LEF size |
 | scripts/eco_count.py | An ECO database changes at most 3% of the base's instances (added, removed, resized, moved); rewired instances, with master and place kept, are reported and not counted. Its except list names only what the [frozen] table keeps and the ECO changed (base cells removed or placed elsewhere, new cells on clock nets) | a copy with 2,895 moved cells (3.86%) |
 | flow/fallback_fill.tcl (check_rows_filled) | Every row of the fallback's release is covered from end to end by cells, taps and fill | run E's database before the fresh fill: 26 of 1,587 rows open, 911.72 um (FILL_CHECK_ONLY=1) |
+| scripts/grt_overflow.py | The last global route in an OpenROAD log overflows by no more than a bound: the place stage's (0, checked before the scan stitch) and the fallback's global-route stage's (10) | a copy of the place log of this RTL with its total row set to 29,164 tiles; that place log with a bound of -1 (`make build/place/overflow.rpt PLACE_GR_OVERFLOW=-1`); a log with no final congestion report |
 | eco/cones.py | The fallback ECO's edits are proved equal to the patched netlist, register by register, before they are written | an unproved edit set (rw_address[13]) |
 
 A miss of check_floorplan.py that is listed in signoff/pending (key
