@@ -235,7 +235,9 @@ $(ECO2_DIR)/wme.gds: $(ECO2_DIR)/wme.odb
 # Clock ECO: eco_clock.tcl moves each register on a port path that stands
 # within ECO_CLOCK_MARGIN (ns) of sign-off's clock window or outside it to a
 # leaf of its own gated tree that arrives inside, and eco_route.tcl routes
-# the leaf nets again.
+# the leaf nets again. A register that it cannot move (one on a clock-delay
+# net of the tree stage, or with no leaf that fits) is named in its log and
+# left for sign-off to judge.
 ECO_CLOCK_DIR    := $(BUILD)/eco_clock
 ECO_CLOCK_MARGIN ?= 0.1
 export ECO_CLOCK_MARGIN

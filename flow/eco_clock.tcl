@@ -11,7 +11,10 @@
 # corner, is moved here to another leaf net of its own gated tree, the
 # nearest one whose sinks arrive a further 0.1 ns inside the limit at every
 # corner; both leaf nets are then routed again by eco_route.tcl. No cell is
-# added or moved.
+# added or moved. A register that has no such leaf, or whose clock net is
+# no leaf of a built tree (the clock-tree stage's delay nets ahead of port
+# registers, port_clock*), stays where it is and is named, with its offset
+# and whether it lies inside the window; sign-off's clock window judges it.
 
 source [file join [file dirname [info script]] settings.tcl]
 
@@ -63,13 +66,28 @@ proc tree_of {net_name} {
   return ""
 }
 
+# name a register that stays on its leaf
+set left 0
+set left_outside 0
+proc leave {inst_name worst limit reason} {
+  incr ::left
+  if {abs($worst) > $limit} {
+    incr ::left_outside
+    set where "outside the window of $limit ns"
+  } else {
+    set where "inside the window of $limit ns"
+  }
+  puts [format "eco_clock: left %s, %+.3f ns from the mean, %s: %s" $inst_name $worst $where $reason]
+}
+
 remove_fillers
 global_route -start_incremental
 set moved 0
 set touched [dict create]
 foreach clock {clk ring_clk} {
   set period [get_property [get_clocks $clock] period]
-  set window [expr {max(0.03 * $period, 0.5) - $margin}]
+  set limit [expr {max(0.03 * $period, 0.5)}]
+  set window [expr {$limit - $margin}]
   # arrivals in seconds, midway between early and late
   lassign [::clock_arrival::measure $clock] name pins means
   # arrival of each register and of each leaf net's sinks, per corner
@@ -101,12 +119,14 @@ foreach clock {clk ring_clk} {
     set inst [dict get $port_set $inst_name]
     set clock_iterm [$inst findITerm CLK]
     if {$clock_iterm eq "NULL"} {
-      error "eco_clock: $inst_name is [format %+.3f $worst] ns from the mean and has no CLK pin to move"
+      leave $inst_name $worst $limit "no CLK pin to move"
+      continue
     }
     set old_net [$clock_iterm getNet]
     set tree [tree_of [$old_net getName]]
     if {$tree eq ""} {
-      error "eco_clock: $inst_name is [format %+.3f $worst] ns from the mean on [$old_net getName], which is no leaf of a built tree"
+      leave $inst_name $worst $limit "its clock net [$old_net getName] is no leaf of a built tree"
+      continue
     }
     lassign [$inst getLocation] x y
     set best ""
@@ -147,7 +167,8 @@ foreach clock {clk ring_clk} {
       }
     }
     if {$best eq ""} {
-      error "eco_clock: $inst_name is [format %+.3f $worst] ns from the mean, and no leaf of $tree arrives within [expr {$window - 0.1}] ns"
+      leave $inst_name $worst $limit "no leaf of $tree arrives within [expr {$window - 0.1}] ns"
+      continue
     }
     foreach net [list $old_net $best] {
       dict set touched [$net getName] $net
@@ -159,7 +180,7 @@ foreach clock {clk ring_clk} {
       $inst_name $worst [$old_net getName] [$best getName] [expr {$best_distance / double($dbu)}]]
   }
 }
-puts "eco_clock: $moved registers moved to another leaf"
+puts "eco_clock: $moved registers moved to another leaf, $left left in place ($left_outside of them outside the window)"
 
 dict for {name net} $touched {
   set wire [$net getWire]
