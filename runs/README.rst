@@ -66,6 +66,7 @@ place-route55    3      place   -0.094     -0.094     +0.065     125       not r
 place-spread     3      place   -0.074     -0.074     +0.107     0         not run  1,213,098
 place-mid        3      place   -0.347     -1.128     +0.125     37        not run  1,206,571
 place-notiming   3      place   -5.741     -96.320    +0.111     29164     not run  1,267,157
+rebuild-spread   3      eco     +0.113     0.000      +0.070     0         0        see record
 route-spread     3      route   -0.358     -6.261     +0.054     0         0        see record
 eco-spread1      3      eco     +0.092     0.000      +0.070     0         0        see record
 eco-spread2      3      eco     +0.147     0.000      +0.070     0         0        see record
@@ -106,3 +107,4 @@ Records:
 - route-fifo.rst: the clock tree, route stage and ECO round of place-fifo, this checkout's RTL, with the tree's non-default rules taken off the clock nets before routing (row route-fifo, global-route estimates after the repair), and the sign-off of the release (row eco-fifo, SIGNOFF FAIL on rtl alone, runs/signoff-fifo.txt)
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks
+- rebuild-spread.rst: the base release of this RTL rebuilt from an empty build folder on the spread placement, the clock ECO change, and the release's sign-off (row rebuild-spread, ECO-stage extraction of the second round)
