@@ -113,3 +113,43 @@ database, whose only change is the rerouted reset nets; its timing reads
 as the second round's.
 
 runs/release_spread.png is the released layout.
+
+Sign-off of the release
+-----------------------
+
+``signoff run signoff/wme.toml -j 8 --record`` in the checkout at commit
+6a87def, on 8 cores beside the fallback ECO (runs/signoff-spread.txt):
+
+.. code-block:: text
+
+   FAIL  clocks       13 of 16 items passed, 1161 s
+           fail port_skew/func/ss_100C_1v60/clk: 0.68043 ns (at most 0.5), u_hub.u_regs.events[24]_reg/CLK at 5.181, mean 5.862; 44 of 207 port registers over
+           fail slew/func/tt_025C_1v80: 151.13 ps (at most 150), u_hub.u_ring_node.ring_out_data[7]_reg/CLK; 1 of 21614 pins over
+           fail slew/shift/tt_025C_1v80: 151.13 ps (at most 150), u_hub.u_ring_node.ring_out_data[7]_reg/CLK; 1 of 21614 pins over
+   SIGNOFF FAIL wme (not signed off): 28 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults, record
+
+Slack passed (setup +0.113 ns at ss, hold +0.070 ns at ff, as recorded
+in runs/signoff.csv), as did electrical, DRC, LVS, antenna, grid, IR drop
+(0.333% VPWR, 0.324% VGND), power (137.49 mW at tt), equivalence, rtl,
+gate-level simulation (24 of 24), bench, coverage and mutants. The port
+skew passes at tt (0.383 ns) and ff (0.181 ns). The ring clock's port
+registers stand within 0.614 ns at ss (window 1.5 ns).
+
+Neither miss was attempted. The port registers of clk that sign-off finds
+early at ss are, by the clock ECO's measure, the lane ingress registers on
+the clock-tree stage's delay nets and u_hub.u_regs.events[24]_reg, which
+the tree stage balances on placement estimates (-0.407 to +0.337 ns there)
+and which read up to 0.680 ns early on extracted wires. Closing them needs
+the clock-tree stage to balance on estimates nearer the routed wires, or
+the delay nets to be trimmed after routing, and the design routed again.
+The project's checks, the hand-off views and the fallback's sign-off were
+not run on this release.
+
+The fallback ECO on this release (``make fallback NUM_THREADS=6``, from a
+worktree of commit dd758ba with the clock ECO change): eco/cones.py proved
+the edits at its eighth attempt (all 49,062 endpoints); the edit stage's
+repair read -2.164 ns at ss on placement estimates; the global-route stage
+passed its overflow bound with 0 and its repair read -0.208 ns at ss,
++0.105 ns hold at ff, and 245 slew and 1 capacitance pins over on global
+routes. Its detailed route of every net had started when this record was
+written.

@@ -1,19 +1,19 @@
 name,figure,value
 wme,bench_cycles,25364
 wme,bench_lane_mbps,600
-wme,cell_area_um2,1.26765e+06
+wme,cell_area_um2,1.34818e+06
 wme,core_area_um2,4.66035e+06
 wme,die_area_um2,4.7757e+06
-wme,excepted_endpoints,11232
+wme,excepted_endpoints,11506
 wme,exceptions,8
-wme,hold_slack_ns,0.061952
+wme,hold_slack_ns,0.06976
 wme,max_delays_ns,13.333
 wme,period_ns,13.333
-wme,power_mw,134.985
-wme,setup_slack_ns,0.118542
-wme,synth_cells,90494
-wme,timed_endpoints,96884
-wme,wire_length_um,5.27556e+06
+wme,power_mw,137.485
+wme,setup_slack_ns,0.112527
+wme,synth_cells,96483
+wme,timed_endpoints,98077
+wme,wire_length_um,6.00409e+06
 wme_fallback,bench_cycles,9349
 wme_fallback,bench_lane_mbps,600
 wme_fallback,cell_area_um2,802511

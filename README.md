@@ -12,44 +12,52 @@ lane, placed flat.
 
 ## Status
 
-**Neither revision of this checkout's RTL is signed off.** The flow now
-places so that the route stage's global route meets its capacities, and
-the base revision of this RTL is routed (run route-spread) and through
-both ECO rounds; its clock ECO and sign-off had not run at this commit.
+**Neither revision of this checkout's RTL is signed off.** The base
+release of this RTL (run rebuild-spread, runs/rebuild-spread.rst: RTL and
+flow of commit dd758ba, with the clock ECO of commit 6a87def) reads
+`SIGNOFF FAIL wme (not signed off): 28 passed; failed: clocks`
+(runs/signoff-spread.txt). The fallback ECO on that release passed its
+edit and global-route stages, and its detailed route had not ended at this
+commit, so `make signoff` has not yet run to its end on this RTL.
 
 - Placement: global placement is timing- and routability-driven at a
   target density of 0.47 (runs/place-spread.rst). At the density of 0.55
-  that placed the RTL of commit a93ed79, this RTL's placement left 1,181
-  overflowing cells at the place stage's global route, nets taken across
-  lane 0's and lane 1's RAMs, and the route stage stopped at its first
-  global route (GRT-0116), so `make release` and `make signoff` ended
-  without a routed database. At 0.47 the place stage's global route has no
-  overflow, and setup misses by 0.074 ns at ideal clocks on one endpoint
-  (run place-spread).
-  The flow now stops before the scan stitch when the place stage's global
-  route overflows, and CI places as the release does and runs that check
-  (9 of 9 CI steps passed, 4,071 s).
-- Route stage on run place-spread, flow of this commit, 14 threads: both
-  global routes end without overflow; setup at ss reads -1.962 ns on the
-  first global routes, on lane 2's FIFO write path from
-  ``head_valid_reg``, and +0.051 ns after the stage's repair. The detailed
-  route and its three diode rounds end with 0 violations, and the antenna
-  check finds none. On the ECO stage's extraction of the routed database
-  setup reads **-0.358 ns** at ss (TNS -6.261 ns) and hold +0.054 ns at
-  ff. The first ECO round (5 cells added, 8 resized, 24 nets routed again
-  with no router violation and a clean antenna check) takes them to
-  +0.092 ns and +0.070 ns on its own extraction (run eco-spread1), and the
-  second round (1 cell resized, 2 nets routed again) to +0.147 ns and
-  +0.070 ns (run eco-spread2). These are the flow's estimates, not
-  sign-off's.
-- Not run on this RTL by this commit: the clock ECO, the
-  release, sign-off, the project's checks on a release, the hand-off views
-  and the fallback ECO. `make signoff` therefore has no result on this
-  commit yet.
-- runs/signoff.csv, which sign-off writes with `--record`, holds the
-  figures of the base release of a93ed79 (rows wme, commit c5b03eb) and of
-  the fallback's run E (rows wme_fallback, commit dfc9396), not of this
-  checkout's RTL.
+  that placed the RTL of commit a93ed79, this RTL's placement overflowed
+  by 1,181 at the place stage's global route, on nets taken across lane 0's
+  and lane 1's RAMs, and the route stage stopped at its first global route
+  (GRT-0116), so `make release` and `make signoff` ended without a routed
+  database. At 0.47 the place stage's global route has no overflow, and
+  setup misses by 0.074 ns at ideal clocks on one endpoint (run
+  place-spread). The flow now stops before the scan stitch when the place
+  stage's global route overflows, and CI places as the release does and
+  runs that check (9 of 9 CI steps passed, 4,071 s).
+- Route and ECO stages (run rebuild-spread, 14 threads): both global
+  routes end without overflow, setup at ss reads -1.959 ns on the first
+  global routes and +0.076 ns after the stage's repair, and the detailed
+  route and its three diode rounds end with 0 violations in 2 hours 32
+  minutes for the stage. The ECO stage's extraction reads -0.111 ns at ss
+  before its rounds and +0.113 ns after the second; hold +0.070 ns at ff.
+- The clock ECO now names each register that it cannot move and goes on
+  (it stopped the release on a register on a clock-delay net). On this
+  database it moved none and left 43 port registers outside the window by
+  its own measure.
+- Sign-off of the base release: setup +0.113 ns at ss, hold +0.070 ns at
+  ff; slack, electrical, DRC, LVS, antenna, grid, IR drop (0.333% VPWR,
+  0.324% VGND), power (137.49 mW at tt), equivalence, gate-level
+  simulation (24 of 24), bench, coverage and mutants pass. The misses, both
+  in the clocks check:
+  - **port_skew** of clk at ss: **0.680 ns** from the mean (at most 0.5),
+    44 of 207 port registers over, the worst u_hub.u_regs.events[24]_reg,
+    early; at tt 0.383 ns and at ff 0.181 ns pass. By the clock ECO's
+    measure the others are lane ingress registers on the clock-tree
+    stage's delay nets (-0.500 to -0.565 ns).
+  - **clock-pin slew** at tt: **151.13 ps** (at most 150) on one pin,
+    u_hub.u_ring_node.ring_out_data[7]_reg/CLK, in both modes.
+  Neither was attempted: both need the clock-tree stage changed and the
+  design routed again.
+- runs/signoff.csv, written with `--record`, holds this release's figures
+  (rows wme) and those of the fallback's run E (rows wme_fallback, commit
+  dfc9396, RTL before the mends), not of this RTL's fallback.
 
 This checkout's RTL mends three faults of the RTL of commit a93ed79, each
 with a bench case that fails on that RTL and passes on this one:
@@ -79,15 +87,15 @@ utilization item of `make check-floorplan` is OPEN: the outline is fixed
 at RTL freeze and the stitched netlist fills 54.04% of the core against
 45% within one point (listed in signoff/pending).
 
-The last layouts that finished are of earlier RTL:
+The last layouts that finished before this RTL's base release, of earlier RTL:
 
 | Revision | Last layout | Sign-off | RTL lacks |
 |---|---|---|---|
 | Base | release eco-clock of the RTL of commit a93ed79 (flow of commit 763a075, runs/route-packed.rst) | `SIGNOFF PASS wme: 29 passed` (commit c5b03eb, runs/signoff-packed.txt) | the three mends above |
 | Fallback | run E, of the RTL before the mends of commit a93ed79 (commits 9ef1293 to dfc9396) | `SIGNOFF FAIL` on slack, electrical, clocks and DRC (runs/signoff-fallback.txt) | the mends of a93ed79 and the three above |
 
-Release 1.0 is **not** declared. The figures of the tables below are
-those of these earlier layouts, as each row says.
+Release 1.0 is **not** declared. Each column of the tables below names
+the layout that its figures come from.
 
 ### Fallback revision: last layout, of the RTL before the mends
 
@@ -136,10 +144,11 @@ names another run.
 
 ## Targets and results
 
-Base figures come from the release of the RTL of commit a93ed79 (run
-eco-clock, sign-off at commit 763a075, and the project's checks on it),
-which lacks this checkout's three mends; this checkout's RTL has no
-layout. Fallback
+The first base column is this RTL's release (run rebuild-spread, sign-off
+at commit 6a87def, runs/signoff-spread.txt); the project's checks and the
+hand-off views were not run on it. The second comes from the release of
+the RTL of commit a93ed79 (run eco-clock, sign-off at commit 763a075, and
+the project's checks on it), which lacks this checkout's three mends. Fallback
 figures come from run E, the layout of the RTL before the mends (sign-off
 of its release at commit dfc9396, runs/signoff-fallback.txt; its project
 checks from `make signoff` at commit 18cba6f, on the same cells and wires);
@@ -152,34 +161,35 @@ each active SRAM in power and IR drop. Setup, hold, slew and capacitance,
 workload power and IR drop rest on these views and are estimates, marked
 below and wherever else they appear on this page.
 
-| Target | Specification | Base revision (release eco-clock) | Fallback revision (run E, earlier RTL) |
-|---|---|---|---|
-| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.119 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
-| Hold at every corner | WNS >= 0 | +0.062 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
-| Ring clock, scan shift | 20 MHz | met in both modes | met in both modes |
-| Port registers, clock window | within 0.5 ns of the mean | 0.396 ns at ss | 0.396 ns at ss |
-| Clock-pin slew | at most 150 ps | 139.57 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
-| Slew and capacitance | Liberty and SDC limits | 0 pins over at every corner (estimate) | **279 slew pins, 10 capacitance** at ss (estimate) |
-| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600.0, the lowest lane rate over the workload and fullrate cases | 600.0 on the workload; the fullrate case was not run on that RTL |
-| Cells | about 37,000 (limit 74,000) | **90,494** after synthesis (sign-off's count), over the 74,000 | 60,339 after synthesis |
-| Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same |
-| Static IR drop | at most 3% per rail | 0.368% VPWR, 0.357% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
-| Power, workload | recorded | 134.98 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
-| Idle power | at most 15% of full load | 7.1% (8.24 of 116.62 mW) | 11.3% (7.84 of 69.19 mW) |
-| Scan shift | every chain shifts | 8 of 8 chains, 21,368 flops | 8 of 8 chains, 12,086 flops |
-| DRC, LVS, antenna | clean | pass | **DRC: 1 marker (npc.2)**; LVS pass; antenna clean |
-| ECO size | at most 3% of the base's instances | | 2,230 (2.95%), bound 2,268 |
+| Target | Specification | Base, this RTL (run rebuild-spread) | Base, RTL of a93ed79 (release eco-clock) | Fallback revision (run E, earlier RTL) |
+|---|---|---|---|---|
+| Main clock, setup at ss 1.60 V 100 C | 13.333 ns, WNS >= 0 | +0.113 ns (estimate) | +0.119 ns (estimate) | **-0.655 ns** (estimate), 5 of 24,428 endpoints |
+| Hold at every corner | WNS >= 0 | +0.070 ns at ff (worst, estimate) | +0.062 ns at ff (worst, estimate) | +0.043 ns at ff (worst, estimate) |
+| Ring clock, scan shift | 20 MHz | met in both modes (slack passed) | met in both modes | met in both modes |
+| Port registers, clock window | within 0.5 ns of the mean | **0.680 ns** at ss for clk, 44 of 207 over; ring_clk 0.614 ns (window 1.5 ns) | 0.396 ns at ss | 0.396 ns at ss |
+| Clock-pin slew | at most 150 ps | **151.13 ps** at tt, 1 pin over | 139.57 ps at tt, 0 pins over | **235.39 ps** at tt, 21 pins over |
+| Slew and capacitance | Liberty and SDC limits | 0 pins over (electrical passed, estimate) | 0 pins over at every corner (estimate) | **279 slew pins, 10 capacitance** at ss (estimate) |
+| Lane throughput (bench_lane_mbps) | at least 600 Mbit/s | 600 (bench_lane_mbps) | 600.0, the lowest lane rate over the workload and fullrate cases | 600.0 on the workload; the fullrate case was not run on that RTL |
+| Cells | about 37,000 (limit 74,000) | **96,483** after synthesis (sign-off's count), over the 74,000 | **90,494** after synthesis (sign-off's count), over the 74,000 | 60,339 after synthesis |
+| Outline | die_area_um2 4,775,000 to 4,775,697 | 2676.48 x 1784.32 um, 4,775,697 | the same | the same |
+| Static IR drop | at most 3% per rail | 0.333% VPWR, 0.324% VGND (estimate) | 0.368% VPWR, 0.357% VGND (estimate) | 0.283% VPWR, 0.272% VGND (estimate) |
+| Power, workload | recorded | 137.49 mW at tt, SRAMs at 5 mW each (estimate) | 134.98 mW at tt, SRAMs at 5 mW each (estimate) | 89.08 mW at tt, SRAMs at 5 mW each (estimate) |
+| Idle power | at most 15% of full load | not run on this release | 7.1% (8.24 of 116.62 mW) | 11.3% (7.84 of 69.19 mW) |
+| Scan shift | every chain shifts | not run on this release (21,614 flops stitched on 8 chains) | 8 of 8 chains, 21,368 flops | 8 of 8 chains, 12,086 flops |
+| DRC, LVS, antenna | clean | pass | pass | **DRC: 1 marker (npc.2)**; LVS pass; antenna clean |
+| ECO size | at most 3% of the base's instances | | | 2,230 (2.95%), bound 2,268 |
 
 ## Known weaknesses
 
-- The fallback revision has no layout of this checkout's RTL nor of the
-  RTL of a93ed79, and is not signed off. Its ECO passed its edit and
-  global-route stages on the release of a93ed79 (run F4), with setup at -0.207 ns and 492 slew misses on global
-  routes after the repair; its detailed route, finish, timing ECO and
-  sign-off, about four hours of machine time, have not run. Its
-  changed-instance count was not taken: the logs' added, resized and
-  swept cells sum to about 3,300 before diodes, against 3% of the base's
-  instances, a bound that was not computed for this base.
+- The fallback revision has no layout of this checkout's RTL and is not
+  signed off. On this RTL's base release its ECO passed the edit stage
+  (eco/cones.py proved the edits at its eighth attempt, all 49,062
+  endpoints; repaired setup
+  -2.164 ns at ss on placement estimates) and the global-route stage
+  (overflow 0; setup -0.208 ns at ss, hold +0.105 ns at ff and 245 slew
+  and 1 capacitance pins over on global routes after its repair); its
+  detailed route of every net had started when this commit was made, and
+  its finish, timing ECO, count and sign-off have not run.
 - The clock tree stage and `make check-clock` measure the registers of the
   functional ports only (ts_*, mark_*, ring_*), while sign-off's clock
   window takes in the heads and tails of the scan chains too. On this
