@@ -151,5 +151,5 @@ the edits at its eighth attempt (all 49,062 endpoints); the edit stage's
 repair read -2.164 ns at ss on placement estimates; the global-route stage
 passed its overflow bound with 0 and its repair read -0.208 ns at ss,
 +0.105 ns hold at ff, and 245 slew and 1 capacitance pins over on global
-routes. Its detailed route of every net had started when this record was
-written.
+routes. Its detailed route of every net was stopped unfinished, for want
+of time.

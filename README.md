@@ -8,7 +8,7 @@ spliced stream to the recording DMA at one byte per cycle. It is built in
 sky130 with the sky130_fd_sc_hd library at 75 MHz, with two SRAM macros a
 lane, placed flat.
 
-![routed layout](runs/route.png)
+![routed layout of the base release of this RTL (run rebuild-spread)](runs/release_spread.png)
 
 ## Status
 
@@ -17,8 +17,9 @@ release of this RTL (run rebuild-spread, runs/rebuild-spread.rst: RTL and
 flow of commit dd758ba, with the clock ECO of commit 6a87def) reads
 `SIGNOFF FAIL wme (not signed off): 28 passed; failed: clocks`
 (runs/signoff-spread.txt). The fallback ECO on that release passed its
-edit and global-route stages, and its detailed route had not ended at this
-commit, so `make signoff` has not yet run to its end on this RTL.
+edit and global-route stages; its detailed route was stopped unfinished
+for want of time, so `make signoff` has not yet run to its end on this
+RTL.
 
 - Placement: global placement is timing- and routability-driven at a
   target density of 0.47 (runs/place-spread.rst). At the density of 0.55
@@ -188,7 +189,7 @@ below and wherever else they appear on this page.
   -2.164 ns at ss on placement estimates) and the global-route stage
   (overflow 0; setup -0.208 ns at ss, hold +0.105 ns at ff and 245 slew
   and 1 capacitance pins over on global routes after its repair); its
-  detailed route of every net had started when this commit was made, and
+  detailed route of every net was stopped unfinished for want of time, and
   its finish, timing ECO, count and sign-off have not run.
 - The clock tree stage and `make check-clock` measure the registers of the
   functional ports only (ts_*, mark_*, ring_*), while sign-off's clock
