@@ -160,7 +160,8 @@ Address    Name        Access  Reset     Contents
                                          set when they come
 +0x9       SEGMENTS    RO/WC   0         Bits 15:0 segments spliced, bits 31:16 segments dropped
 +0xA       ERRORS0     RO/WC   0         Counts: bits 7:0 sync errors, 15:8 continuity gaps, 23:16
-                                         parameter sets ignored, 31:24 FIFO overflows
+                                         parameter sets ignored (not those cut by a full FIFO), 31:24
+                                         FIFO overflows
 +0xB       ERRORS1     RO/WC   0         Counts: bits 7:0 unsupported or invalid variants, 15:8
                                          truncated slices, 23:16 early variants, 31:24 late decodes.
                                          Bits 7:0 are counted once at each selection for each half
@@ -168,7 +169,8 @@ Address    Name        Access  Reset     Contents
                                          excepted. A half that is still being decoded at the
                                          selection is counted when its results come unsupported, or
                                          when the next SPLICE packet or the half's next variant
-                                         comes first
+                                         comes first. A selection closed undecided, dropped and
+                                         counted late, counts neither half
 =========  ==========  ======  ========  =============================================================
 
 Counters saturate at their largest value. WC means that a write of any value

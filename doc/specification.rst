@@ -252,7 +252,12 @@ SPS
     frame_mbs_only_flag. It parses scaling lists and the
     offset_for_ref_frame loop to reach them, and stops after
     frame_mbs_only_flag. An SPS whose fields do not end within the bytes that
-    enter the FIFO is ignored and counted.
+    enter the FIFO is ignored, and counted as ignored, or as a FIFO overflow
+    alone when a full FIFO cut it. An SPS is also ignored and counted when
+    its seq_parameter_set_id, chroma_format_idc, log2_max_frame_num_minus4,
+    pic_order_cnt_type, log2_max_pic_order_cnt_lsb_minus4 or
+    num_ref_frames_in_pic_order_cnt_cycle value is outside its H.264 range
+    (0 to 31, 0 to 3, 0 to 12, 0 to 2, 0 to 12 and 0 to 255).
 
 PPS
     For pic_parameter_set_id 0 to 127 it stores seq_parameter_set_id,
@@ -262,7 +267,11 @@ PPS
     deblocking_filter_control_present_flag and
     redundant_pic_cnt_present_flag, and stops after the last of these. A PPS
     with an id above 127, or one that ends before its last needed field, is
-    ignored and counted. A PPS with more than one slice group is stored after
+    ignored and counted (as a FIFO overflow alone when a full FIFO cut it).
+    So is a PPS whose seq_parameter_set_id,
+    num_ref_idx_l0_default_active_minus1 or
+    num_ref_idx_l1_default_active_minus1 value is outside its H.264 range (0
+    to 31 each). A PPS with more than one slice group is stored after
     num_slice_groups_minus1, and a slice that names it is unsupported.
 
 Slice header
@@ -272,7 +281,11 @@ Slice header
     the end of the header, and whether the slice is supported. A slice is
     supported when its NAL type is 1 or 5, its PPS and SPS are stored, the
     PPS has entropy_coding_mode_flag set and one slice group, the header ends
-    within the first 64 bytes, and every cabac_alignment_one_bit is 1.
+    within the first 64 bytes, every cabac_alignment_one_bit is 1, and its
+    slice_type, num_ref_idx_l0_active_minus1 and num_ref_idx_l1_active_minus1,
+    modification_of_pic_nums_idc and memory_management_control_operation
+    values are within their H.264 ranges (0 to 9, 0 to 31, 0 to 3 and 0 to
+    6).
 
 A parameter set is stored as soon as its last needed field is decoded, so
 that a slice in the next packet can use a PPS that ended its packet. The rest
@@ -336,9 +349,10 @@ offset_for_ref_frame codes or with the densest SPS, each followed by a
 densest SPS with a PPS and a variant slice behind it.
 
 When the FIFO is full, the NAL unit being admitted loses its remaining bytes:
-an SPS or PPS is then ignored, and a slice is unsupported. Each such event is
-counted. A NAL unit whose first byte is not admitted still reaches the
-decoder as an empty unit, after the units ahead of it, so it gives results
+an SPS or PPS is then ignored, and a slice is unsupported. Each such cut is
+counted once, as a FIFO overflow, and a parameter set cut this way is not
+counted as ignored. A NAL unit whose first byte is not admitted still reaches
+the decoder as an empty unit, after the units ahead of it, so it gives results
 like any other. The FIFO keeps up to 255 such units of each class waiting for
 a free entry.
 
@@ -383,18 +397,20 @@ at most one port cycle in four. For each half it keeps:
 - the decoder's three results for the slice;
 - whether the half is complete and valid.
 
-A variant's half is restarted by the start of its PES packet, and only the
-first NAL unit after that start is stored. Every later NAL unit of that PES
-packet is ignored whole, and decoder results for it are discarded. The
-decoder gives one set of results for every slice NAL unit of A and B, in the
-order of the units of its class, and the selector counts for each half the
-units whose results are still owed. When a PES start restarts the half, the
-results then owed belong to earlier units and are discarded as they arrive,
-so the half takes only the results of its own NAL unit, however far behind
-the decoder is. A variant is complete at the end of its NAL unit. The gap flag is cleared at the
-variant's PES start, so a gap on that first packet belongs to the segment
-before. The byte limits (the FIFO caps and the 1024-byte limit) count RBSP
-bytes including the NAL header byte, after trailing zeros are dropped.
+A variant's half is restarted by the NAL header byte of the first NAL unit
+after the start of its PES packet, and only that NAL unit is stored; a PES
+packet without one leaves the half as it was. Every later NAL unit of that PES
+packet is ignored whole, and decoder results for it are discarded. The decoder
+gives one set of results for every slice NAL unit of A and B, in the order of
+the units of its class, and the selector counts for each half the units whose
+results are still owed. When the NAL header byte restarts the half, the
+results then owed belong to earlier units and are discarded as they arrive, so
+the half takes only the results of its own NAL unit, however far behind the
+decoder is. A variant is complete at the end of its NAL unit. The gap flag is
+cleared at the variant's PES start, so a gap on that first packet belongs to
+the segment before. The byte limits (the FIFO caps and the 1024-byte limit)
+count RBSP bytes including the NAL header byte, after trailing zeros are
+dropped.
 
 At every selection both halves are used up, whether the segment was spliced
 or dropped, so a stale variant is never spliced in a later segment.
@@ -619,19 +635,19 @@ SPLICE run too short for the slice           The slice is cut at the end of the 
                                              variant of that half is dropped as early. The next
                                              segment's selection waits until its fifth payload
                                              byte reaches the repacketizer, and a segment whose
-                                             second SPLICE packet reaches it first is dropped
-                                             and counted late. Otherwise it is selected then,
-                                             and is counted spliced and late when the slice is
-                                             not offered in time
+                                             second SPLICE packet reaches it no later than the
+                                             cycle after is dropped and counted late. Otherwise
+                                             it is selected then, and is counted spliced and
+                                             late when the slice is not offered in time
 Last packet of a run shorter than 188 bytes  The packet carries the bytes of its slot that it
                                              reaches. The slice is let go uncounted when the
                                              fifth payload byte of the next first SPLICE packet
                                              reaches the repacketizer. The next segment's
                                              selection waits until then, and a segment whose
-                                             second SPLICE packet reaches it first is dropped
-                                             and counted late. Otherwise it is selected then,
-                                             and is counted spliced and late when the slice is
-                                             not offered in time
+                                             second SPLICE packet reaches it no later than the
+                                             cycle after is dropped and counted late. Otherwise
+                                             it is selected then, and is counted spliced and
+                                             late when the slice is not offered in time
 Variants of k+1 before the last SPLICE       Bytes for the half being read are dropped, that half
 packet that the slice of k needs             of k+1 is invalid, and counted as early. A variant of
                                              the other half is stored, and its writes can slow
