@@ -70,6 +70,7 @@ rebuild-spread   3      eco     +0.113     0.000      +0.070     0         0    
 route-spread     3      route   -0.358     -6.261     +0.054     0         0        see record
 eco-spread1      3      eco     +0.092     0.000      +0.070     0         0        see record
 eco-spread2      3      eco     +0.147     0.000      +0.070     0         0        see record
+signoff-clean    3      grt     +0.076     0.000      +0.064     0         not run  see record
 ===============  =====  ======  =========  =========  =========  ========  =======  ==========
 
 The route-first, route-centred, route-branch, route-sinks, second route-hub, eco-hub, eco-margin, eco-mends1, eco-mends2, eco-fifo, eco-packed2 and eco-clock rows give sign-off's figures on the extracted routed
@@ -108,3 +109,4 @@ Records:
 - handoff.rst: the hand-off views of that database
 - scan-shift.rst, reset-x.rst, idle-power.rst, clock-figures.rst: the project's own checks
 - rebuild-spread.rst: the base release of this RTL rebuilt from an empty build folder on the spread placement, the clock ECO change, and the release's sign-off (row rebuild-spread, ECO-stage extraction of the second round)
+- signoff-clean.rst: ``make signoff`` from an empty build folder at commit ec23987, stopped in the route stage's detailed route (row signoff-clean, global-route estimates after the repair)

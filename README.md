@@ -19,7 +19,11 @@ flow of commit dd758ba, with the clock ECO of commit 6a87def) reads
 (runs/signoff-spread.txt). The fallback ECO on that release passed its
 edit and global-route stages; its detailed route was stopped unfinished
 for want of time, so `make signoff` has not yet run to its end on this
-RTL.
+RTL. From an empty build folder on 14 threads it reaches the route stage's
+detailed route with the figures of run rebuild-spread (run signoff-clean,
+runs/signoff-clean.rst, commit ec23987, stopped there); the whole target,
+both revisions and both sign-offs, takes about ten hours on this 15-core
+machine, longer than one working session, and has not been run whole.
 
 - Placement: global placement is timing- and routability-driven at a
   target density of 0.47 (runs/place-spread.rst). At the density of 0.55
@@ -372,11 +376,19 @@ below and wherever else they appear on this page.
   route stage ran beside it; its flow step, synthesis to stitched
   placement on 8 threads, took 3,816 s. The aim is 20 minutes.
 - `make signoff` from an empty build folder is long: on 14 threads,
-  synthesis to placement took about 60 minutes, stitch and clock tree
-  about 30, and the route stage 3 hours 40 minutes (run route-spread),
-  before two ECO rounds (about 50 minutes), the clock ECO, sign-off, and
-  the fallback ECO (about four hours on run E's base). No single run of
-  it on this RTL has ended.
+  synthesis to placement took 62 to 88 minutes, stitch and clock tree 32
+  to 56 (runs rebuild-spread and signoff-clean), and the route stage 2
+  hours 32 minutes (run rebuild-spread), before two ECO rounds (about 52
+  minutes), the clock ECO (about 25), the fallback ECO (about four hours
+  on run E's base) and the two sign-offs (about 45 minutes side by side).
+  No single run of it on this RTL has ended.
+- The fallback's [frozen] except list, signoff/wme_fallback_except.toml,
+  was written from run E's release, of the RTL before the mends. The
+  last step of `make fallback` compares the list that the ECO writes with
+  that committed copy and fails when they differ, so on this RTL it fails
+  there until a finished fallback of this RTL writes the list and it is
+  committed; `make signoff` then goes on to both sign-offs and reports
+  that step as failed.
 
 ## Using the repository
 
